@@ -44,7 +44,8 @@ Port            Dir   Width  Description
 clk             in    1      core clock, 1.25 ns
 rst_n           in    1      core reset, active low, asynchronous to ``clk``
 hclk            in    1      fabric clock, 2.5 ns, asynchronous to ``clk``
-hresetn         in    1      fabric reset, active low
+hresetn         in    1      fabric reset, active low, asynchronous to
+                             ``hclk``
 scan_en         in    1      scan shift enable
 scan_in         in    33     scan chain inputs; chains 0 to 31 on ``clk``,
                              chain 32 on ``hclk``
@@ -192,10 +193,14 @@ cluster returns three results a cycle.
 3.2 Slots
 ---------
 
-A load allocated in its bank in cycle c ("on time") owns writeback slot c+8
-on its own lane. With no stall c = 2. A lane in which no load is allocated
-in cycle c leaves slot c+8 free. The top grants free slots to banks that
-hold late loads (section 3.5). No two results ever share a slot.
+A load allocated in its bank in cycle c straight from its lane's VA register
+is on time and owns writeback slot c+8 on its own lane. A load accepted in
+cycle a reaches steering in cycle a+2 unless its lane stalled. A load that
+waits in a conflict buffer is late, and so is an on-time entry that is not
+picked in cycle c+3, which gives up its slot. A lane in which no load is
+allocated in cycle c leaves slot c+8 free. The top grants free slots to
+banks that hold late entries (section 3.5). No two results ever share a
+slot.
 
 3.3 Wakeup and cancel
 ---------------------
@@ -206,26 +211,37 @@ replay result has no wakeup.
 
 A load accepted on lane N in cycle a gets ``wkN_cancel`` with its ``dst`` in
 cycle a+8 unless its result with status data or uncorrectable is on
-``wbN_`` in cycle a+10. A cancel and a wakeup of another load can be in the
-same cycle on one lane. A cancelled load later returns exactly one result,
-with a wakeup two cycles ahead unless it is a replay.
+``wbN_`` in cycle a+10. A load delayed by a stall of its lane therefore gets
+a cancel even when it is on time for its slot c+8. A cancel and a wakeup of
+another load can be in the same cycle on one lane. A cancelled load later
+returns exactly one result, with a wakeup two cycles ahead unless it is a
+replay. A core reset is the only exception to these rules (section 5.1).
 
 3.4 Steering conflicts and stalls
 ---------------------------------
 
 Each bank takes at most one allocation a cycle. Two lanes that load the same
 8-byte word (equal VA[47:3]) in one cycle are allocated together as a pair,
-which counts as one allocation and uses two queue entries. When more loads
-want a bank than it can take, the lowest lane at or after a rotating
-priority pointer wins, and the pointer moves on by one lane each cycle.
+which counts as one allocation and uses two queue entries. The lower lane's
+payload goes to copy 0 and the upper lane's to copy 1.
+
+When more loads want a bank than it can take, the first lane at or after a
+rotating priority pointer wins, together with the lane that forms a pair
+with it. One pointer serves all banks. It points at lane 0 in the first
+cycle after a core reset and moves on by one lane every cycle, whether or
+not a conflict occurs. When three lanes load the same word, the winner and
+the next of them in pointer order form the pair, and the third load loses.
 
 A load that loses its bank's allocation, or finds the bank without a free
-entry, goes with its tag result into that bank's two-entry conflict buffer at
-the top, and later reaches the bank as a late load. The lane keeps moving.
+entry, goes with its tag result into that bank's two-entry conflict buffer
+at the top, and later reaches the bank as a late load. The two loads of a
+pair that loses are buffered as two single loads. The lane keeps moving.
+
 A load that can be neither allocated nor buffered in its cycle stalls its
-lane. The stall holds the load in the VA register, repeats its lookup, and
-lowers ``isN_ready`` from the next cycle. A load that waited in the conflict
-buffer or in a stalled stage is late.
+lane, whatever the bank's credit. The stalled load stays in the VA register
+and repeats its lookup on ``tgN_`` in every cycle, and ``isN_ready`` is low
+from the next cycle. The load uses the response to the lookup of the cycle
+in which it leaves the VA register.
 
 A conflict buffer entry is allocated in its bank in a cycle in which no lane
 allocates that bank, once its tag result is known and the bank has a free
@@ -239,13 +255,18 @@ A late entry can be picked only with a grant. In cycle d-7 the top grants
 slot d on a lane that had no allocation in cycle d-8 to a bank that reported
 late entries and had no on-time allocation in cycle d-8. A bank that reports
 a same-line pair can receive two grants in one cycle. The grant reaches the
-bank on ``gr_`` in cycle d-6 and is used by the pick of cycle d-5.
+bank on ``gr_`` in cycle d-6 and is used by the pick of cycle d-5. When
+several banks hold late entries, the order in which they receive free slots
+is not specified.
 
 When a bank has reported late entries for CTRL.LATE_LIMIT cycles without a
 grant, the top throttles: it holds one lane's ``isN_ready`` low for one
 cycle t and, in cycle t+2, sends every load for that bank to its conflict
 buffer (or stalls it) instead of allocating it. The bank then has no on-time
-pick in the pick cycle of the freed slot t+10, and the grant is made.
+pick in the pick cycle of the freed slot t+10, and the grant is made. Which
+lane is held is not specified. With LATE_LIMIT at 0 the throttle is off, and
+a late load can then wait without bound while every lane allocates in every
+cycle.
 
 3.6 Merged reads
 ----------------
@@ -254,17 +275,22 @@ Each entry records which payload copies hold its payload: both for a single
 allocation, copy 0 for the lower lane of a pair and copy 1 for the upper one.
 The pick chooses the oldest ready entry and, where the cycle allows a second
 result, the oldest ready entry to the same line whose payload lies in the
-other copy. Two entries of one bank to the same line load the same 8-byte
-word, so one data read serves both. A second result is allowed with an
-on-time pair, or with two grants.
+other copy and whose tag result is the same. Two entries of one bank to the
+same line load the same 8-byte word, so one data read serves both. A second
+result is allowed with an on-time pair, or with two grants.
+
+When the two loads of a pair get different tag results (a hit and a miss,
+for example after a malformed response), they are picked as single entries,
+and at least one of them becomes late.
 
 3.7 Tag misses and replays
 --------------------------
 
 A miss frees the entry's data read. The entry becomes a replay entry, which
-needs no SRAM and is never blocked. An on-time miss returns status replay on
-its own slot in cycle 10, with a cancel in cycle 8. A late replay entry
-returns on a granted slot without a wakeup.
+needs no SRAM and is never blocked. An on-time replay entry returns status
+replay on its own slot c+8, with a cancel in cycle a+8. A late replay entry
+returns on a granted slot without a wakeup. An entry that a fill turns into
+a replay entry (section 4.2) returns in the same way.
 
 4 Memory writes
 ===============
@@ -272,30 +298,67 @@ returns on a granted slot without a wakeup.
 4.1 Fills and stores
 --------------------
 
-Fills and stores are written in the order of acceptance, one operation at a
-time. A fill and a store accepted in the same cycle are written fill first.
-``fl_ready`` is low in every cycle in which a store is waiting or its
-read-modify-write is in progress, so a fill accepted in cycle f is always
-written in every bank in cycle f+2. A full store is written in its bank two
-cycles after it leaves the store register. A partial store (mask not 0xFF)
-reads the word and its check byte in cycle R, corrects it, merges its bytes
-and writes word and check byte in cycle R+3. A store with mask 0 writes
-nothing. The next fill or store is accepted only after the write.
+Fills and stores are written in the order of acceptance, and a bank makes at
+most one write a cycle. A fill and a store accepted in the same cycle are
+written fill first. A fill writes its set and way in all eight banks in one
+cycle. The cycles of each operation, counted from its acceptance in cycle t,
+are listed below. The offset d is 1 for a store accepted in the same cycle
+as a fill and 0 otherwise.
 
-A write in cycle W is seen by every load whose data read is in a later cycle.
-Loads to the word of a partial store are held from R to R+3, and loads of the
-bank are not picked in cycle R. A load is not picked in a cycle in which its
-data SRAM, or the check row of its set, is written.
+=========================== ============== ============= ====================
+Operation                   On bank ports  Read          Write (W)
+=========================== ============== ============= ====================
+Fill                        t+1            none          t+2
+Full store (mask 0xFF)      t+1+d          none          t+2+d
+Partial store               t+1+d          R = t+2+d     R+3
+Store with mask 0           t+1+d          none          none
+=========================== ============== ============= ====================
+
+A partial store reads the word and its check byte in cycle R, corrects the
+word, merges its bytes and writes word and check byte in cycle R+3. A store
+with mask 0 is accepted and counted, and reads and writes nothing.
+
+After a store is accepted in cycle t, ``fl_ready`` and ``st_ready`` are low
+at least from cycle t+1 to cycle W-2 and high again by cycle W+1, unless
+another store or a reset holds them low. For a store with mask 0, W is taken
+as t+2+d. Every fill or store accepted after a store is therefore written
+after it. Fills can be accepted in consecutive cycles.
+
+A write in cycle W is seen by every load picked after cycle W. No load is
+picked in a cycle in which its data SRAM, or the check row of its set, is
+written. No load of the bank is picked in the read cycle R of a partial
+store, and no load of that store's word from R to R+3. Replay entries need
+no SRAM and are not held by these rules. Because a load picked
+in cycle p has its result on ``wbN_`` in cycle p+5, a load of a word written
+in cycle W returns the old contents when its result is on ``wbN_`` in cycle
+W+4 or earlier, and the new contents otherwise. A store carries its set and
+way, and the block does not check them against the tags.
 
 4.2 Fills and tag responses
 ---------------------------
 
 The tag and DTLB block updates its tags for a fill accepted in cycle f so that
 every response from cycle f+2 on reflects the fill, and no response before
-it does. A fill to set s and way w, written in cycle f+2, replays every load
-to set s whose way is w or not yet known in its entry, in the bank queue, in
-the bank's allocation register and in the conflict buffer. A load with a
-response of cycle f+2 or later is not replayed by it.
+it does. The fill, to set s and way w, is written in cycle W = f+2. The
+outcome for a load to set s depends on the cycle r of the response that the
+load uses, as listed below.
+
+=============== ===================== =========================================
+Response cycle  Tag result            Outcome
+=============== ===================== =========================================
+f+2 or later    any                   not replayed by this fill
+f or f+1        hit in way w          replayed
+f or f+1        hit in another way    replayed or returns its data, and
+                                      either outcome is allowed
+f-1 or earlier  hit in way w          returns the old line's data if its
+                                      result is on ``wbN_`` in cycle W+4 or
+                                      earlier, and is replayed otherwise
+f-1 or earlier  hit in another way    not replayed
+=============== ===================== =========================================
+
+A miss is a replay in any case. The rule holds wherever the load waits: in
+the bank queue, in the bank's allocation register or in the conflict
+buffer. A replayed load returns as section 3.7 states.
 
 4.3 Error correction
 --------------------
@@ -303,42 +366,159 @@ response of cycle f+2 or later is not replayed by it.
 Each 64-bit word is protected by an 8-bit Hsiao SEC-DED code, stored in the
 check SRAM row of its set at the byte of its way. A single-bit error is
 corrected in the loaded data and logged, and the load returns status data. A
-double-bit error returns status uncorrectable and is logged. A partial store
-that reads a double-bit error writes the merged word with check bits 0 and 1
-inverted, so later reads still report it as uncorrectable, and logs it.
-Errors are never written back by loads.
+double-bit error returns status uncorrectable and is logged. Errors are never
+written back by loads.
+
+A partial store that reads a single-bit error corrects it in the merged word,
+which is written with fresh check bits. A partial store that reads a
+double-bit error writes the merged word with check bits 0 and 1 inverted, so
+later reads still report it as uncorrectable. Both cases are logged with
+ECC_STATUS.STORE set and counted like the errors found by loads.
+
+Errors are found, counted and logged once per data read. A merged read that
+finds an error counts and logs it once, and both of its results carry the
+status.
 
 5 Resets
 ========
 
-Both resets are synchronised by two flops and applied synchronously.
+Both resets pass a two-flop synchronizer and are applied synchronously. The
+timing below is counted from four edges. Edge E is the third rising edge of
+``clk`` at which ``rst_n`` is low, and edge H the third rising edge of
+``clk`` at which it is high again. Edges F and G are the same edges of
+``hclk`` for ``hresetn``.
 
-While ``rst_n`` is low, ``isN_ready``, ``fl_ready`` and ``st_ready`` are low,
-queued loads are dropped without wakeup, cancel or writeback, and AHB accesses
-to registers get an ERROR response. ``isN_ready``, ``fl_ready`` and
-``st_ready`` are first high in the cycle that follows the third rising edge of
-``clk`` at which ``rst_n`` is high.
+``rst_n`` must stay low for at least eight rising edges of ``clk``, and
+``hresetn`` for at least four rising edges of ``hclk``. The data and check
+arrays keep their contents through either reset.
 
-While ``hresetn`` is low, load traffic continues. A register write whose
-request has reached the ``clk`` side still takes effect. ``ahb_readyout`` is
-high and ``ahb_resp`` is OKAY, and no transfer is accepted. The first address
-phase accepted is in the cycle that follows the third rising edge of ``hclk``
-at which ``hresetn`` is high.
+5.1 Core reset
+--------------
+
+The ``clk`` domain takes its reset state at edge E and runs again from edge
+H. From the cycle after edge E to the cycle that ends at edge H,
+``isN_ready``, ``fl_ready``, ``st_ready``, ``wbN_valid``, ``wkN_valid``,
+``wkN_cancel`` and ``tgN_valid`` are low, and every register of section 6
+except ID holds its reset value.
+
+Every load in flight is dropped without wakeup, cancel or writeback. Results
+on ``wbN_`` up to the cycle that ends at edge E are valid. A load whose
+result is not on ``wbN_`` by then gets none, so a wakeup or cancel in one of
+the last two cycles before edge E can be left without a result. A fill or
+store whose write cycle ends at or before edge E is written. One accepted
+earlier but written later is written or dropped, and a fill is then written
+in every bank or in none.
+
+A core reset alone leaves the ``hclk`` domain running, and the ID register
+answers throughout. Every other word access, to a mapped address or not,
+needs the ``clk`` domain, with the outcomes listed below by the time at
+which its address phase is accepted.
+
+- From the fourth rising edge of ``hclk`` after edge E until edge H, the
+  access gets an ERROR response and has no effect.
+- Any access accepted before edge H leaves no effect after the reset,
+  whatever its response.
+- An access accepted after edge H gets either an ERROR response with no
+  effect or an OKAY response with its effect.
+- From the fourth rising edge of ``hclk`` after edge H, every access
+  completes normally.
+
+A read that gets OKAY returns the register's value in some cycle of the
+access.
+
+5.2 Fabric reset
+----------------
+
+The ``hclk`` domain takes its reset state at edge F and runs again from edge
+G. Load traffic, fills, stores and every register of section 6 are not
+affected. From the cycle after edge F to the cycle that ends at edge G,
+``ahb_readyout`` is high, ``ahb_resp`` is OKAY and no transfer is accepted.
+The master drives IDLE while ``hresetn`` is low, as AHB-Lite requires. The
+first address phase accepted is in the cycle that follows edge G.
+
+An access in progress when ``hresetn`` falls loses its response. A write
+whose request has been raised takes effect in the ``clk`` domain exactly
+once, because ``hresetn`` clears neither a raised request nor the held
+address and data. The request is raised at the end of the write's first
+data-phase cycle, or later if the previous access's handshake has not yet
+finished, which takes at most eight ``hclk`` cycles after that access's
+response. A write whose first data-phase cycle ended before ``hresetn`` fell
+and whose address phase came at least eight ``hclk`` cycles after the
+previous response therefore takes effect. Any other write cut off by the
+reset takes effect at most once. A read has no effect.
+
+5.3 Register handshake
+----------------------
 
 The handshake between the domains uses a request and an acknowledge, each
-through a two-flop synchroniser, and held address, data and read data. A
-request raised before ``hresetn`` stays raised until the acknowledge is seen,
-during or after the reset, so the handshake always completes. After any
-reset, each side starts a new access only when it has seen the other side's
-signal low. An access that is waiting when ``rst_n`` is asserted gets an
-ERROR response, and whatever it changed is cleared by that reset.
+through a two-flop synchronizer, with the address and write data held while
+the request is high and the read data held while the acknowledge is high.
+The ``clk`` side acts on a request that it sees high and raises the
+acknowledge. The ``hclk`` side completes the access when it sees the
+acknowledge high, and lowers the request. The ``clk`` side then lowers the
+acknowledge.
+
+After any reset, each side starts a new access only when it has seen the
+other side's signal low. The ``hclk`` side raises a new request only after
+seeing the acknowledge low, and the ``clk`` side acts on a request only
+after seeing it low. A request kept through ``hresetn`` is not bound by that
+rule. It is lowered as soon as the acknowledge is seen high, during or after
+the fabric reset, so the handshake always finishes. An access accepted after
+the fabric reset waits, with ``ahb_readyout`` low, until that handshake has
+finished.
+
+A core reset lowers the acknowledge and clears the ``clk`` side. The
+``hclk`` side sees the core reset through a synchronizer, answers a waiting
+access with ERROR and lowers its request.
+
+5.4 First transfers after a reset
+---------------------------------
+
+The first cycle in which each port accepts a transfer after a reset of one
+domain alone is listed below. After a reset of both domains, each row takes
+the later of its two entries.
+
+=============== =================================== =========================
+Port            After a core reset                  After a fabric reset
+=============== =================================== =========================
+``isN_``        cycle after edge H                  not affected
+``fl_``         cycle after edge H                  not affected
+``st_``         cycle after edge H                  not affected
+``tgN_``        responses are used only for         not affected
+                requests, the first two cycles
+                after the first accepted load
+``wbN_``,       first result ten cycles after the   not affected
+``wkN_``        first accepted load
+``ahb_``, ID    not affected                        cycle after edge G
+``ahb_``, other normal from the fourth rising edge  cycle after edge G, with
+addresses       of ``hclk`` after edge H, ERROR or  wait states while a kept
+                OKAY before it (section 5.1)        request finishes
+=============== =================================== =========================
 
 6 Registers
 ===========
 
-Registers are 32 bits wide at word addresses. Only word accesses (HSIZE 2)
-are allowed; any other size gets an ERROR response. Unmapped addresses read
-as zero and ignore writes. Every register except ID is in the ``clk`` domain.
+Registers are 32 bits wide at word addresses, and HADDR[1:0] are ignored.
+Only word accesses (HSIZE 2) are allowed, and any other size gets an ERROR
+response. An ERROR response takes two cycles, as AHB-Lite requires. NONSEQ
+and SEQ transfers are handled alike, and IDLE and BUSY transfers get an OKAY
+response with no wait state. Unmapped addresses read as zero and ignore
+writes. Every register except ID is in the ``clk`` domain, and every word
+access to another address, mapped or not, passes the handshake of section
+5.3. Its number of wait states is not fixed.
+
+The register types are listed below.
+
+==== ==========================================================================
+Type Access
+==== ==========================================================================
+RO   read only, writes are ignored
+RW   read and write
+W1C  read, and writing 1 to a bit clears it
+RC   counter, reads return the count and a write of any value clears it
+==== ==========================================================================
+
+The registers are listed below.
 
 =========== ============== ==== ==============================================
 Address     Name           Type Fields
@@ -357,7 +537,7 @@ Address     Name           Type Fields
 0x028       CNT_REPLAYS    RC   results with status replay
 0x02C       CNT_CANCELS    RC   cancels
 0x030       CNT_MERGED     RC   merged reads
-0x034       CNT_CORRECTED  RC   single-bit errors corrected
+0x034       CNT_CORRECTED  RC   single-bit errors corrected, loads and stores
 0x038       CNT_UNCORRECT  RC   double-bit errors found, loads and stores
 0x03C       CNT_STALLS     RC   lane cycles with ``isN_ready`` low outside
                                 reset
@@ -365,12 +545,24 @@ Address     Name           Type Fields
 0x044       CNT_STORES     RC   stores accepted
 =========== ============== ==== ==============================================
 
-RC counters wrap at 2^32 and are cleared by any write. While INJECT.ENABLE
-is set, every fill or store written in bank INJECT.BANK stores its 72-bit
-codeword (data bits 0 to 63, check bits 64 to 71) with bit BIT0 inverted,
-and also bit BIT1 when DOUBLE is set. ECC_STATUS and ECC_ADDR hold the first
-error found; a later error while VALID is set sets OVERFLOW. Of several banks
-that find errors in one cycle, the lowest bank is logged.
+ECC_STATUS, ECC_ADDR and every counter reset to zero. RC counters wrap at
+2^32 and count every event of a cycle, so a counter can advance by up to
+three in one cycle for lane events and up to eight for bank events. An event
+in the cycle in which a write clears its counter may be counted or not. A write takes effect in the ``clk`` domain before its OKAY
+response, and its order against the load, fill and store traffic of the
+same cycles is not specified.
+
+While INJECT.ENABLE is set, every fill or store written in bank INJECT.BANK
+stores its 72-bit codeword (data bits 0 to 63, check bits 64 to 71) with bit
+BIT0 inverted, and also bit BIT1 when DOUBLE is set. A bit number above 71
+inverts nothing, and BIT1 equal to BIT0 inverts that bit once.
+
+ECC_STATUS and ECC_ADDR hold the first error found. Logging an error sets
+VALID and writes UNCORRECTABLE, STORE and ECC_ADDR for it. Of several banks
+that find errors in one cycle, the lowest bank is logged. An error that is
+not logged sets OVERFLOW, whether it comes while VALID is set or from
+another bank in the cycle of the logged one. An error found in the cycle in
+which a write clears VALID is logged, and VALID stays set.
 
 7 Bank partition ports
 ======================
@@ -378,7 +570,13 @@ that find errors in one cycle, the lowest bank is logged.
 Every port of ``lsu_bank`` lies on its spine-facing edge. Every input is
 captured in a register inside the bank, and every output is driven from a
 register, except ``clk``, ``scan_en`` and ``scan_in``. The bank reset
-``rst_n`` is synchronous and comes from a register at the top.
+``rst_n`` is synchronous and comes from a register at the top. Like the
+other inputs it is captured in a register, so the bank takes its reset state
+at the second rising edge of ``clk`` at which its ``rst_n`` is low, and acts
+on its inputs from the second cycle in which ``rst_n`` is high. In reset every output holds its reset
+value, with every valid bit low. The banks therefore enter and leave reset
+two cycles after the top logic, which the top ports do not show. The ports
+are listed below.
 
 ======================= === ===== ============================================
 Port                    Dir Width Description
@@ -468,3 +666,67 @@ pick                        c+3 on time, or the cycle after ``gr_``
 
 The top drives ``rd_`` from the result of each lane onto ``wbN_`` in the next
 cycle, and ``rt_`` onto ``wkN_`` in the next cycle.
+
+8 Requests that meet
+====================
+
+The outcome of every case in which requests meet on one address or resource
+is listed below, with the section that gives its rule. Where the outcome is
+not fixed, the table says which outcomes are allowed.
+
+=============================== =============================================== =======
+Requests                        Outcome                                         Section
+=============================== =============================================== =======
+Two or three lanes, different   one load, or one pair, is allocated by the      3.4
+words of one bank, one cycle    priority pointer, and the others are buffered
+                                as late loads or stall their lanes
+Two lanes, one word, one cycle  allocated as a pair, both on time, one merged   3.4,
+                                read when their tag results are equal           3.6
+Three lanes, one word, one      the winner and the next lane in pointer order   3.4
+cycle                           form the pair, the third load is buffered
+Pair with different tag         picked as single entries, at least one late     3.6
+results
+Lane load and conflict buffer   the buffer allocates only in a cycle with no    3.4
+entry for one bank              lane allocation, except that a full buffer's
+                                older entry goes first
+Late entries of several banks,  order of grants not specified, and the          3.5
+one free slot                   throttle bounds the wait while LATE_LIMIT is
+                                not 0
+Cancel and wakeup, one lane,    both are driven, in separate fields             3.3
+one cycle
+Load and a write to its data    the load is not picked in the write cycle and   4.1
+SRAM or check row, one cycle    is picked later
+Load and a full or partial      old contents if the result is on ``wbN_`` by    4.1
+store to its word               cycle W+4, new contents otherwise
+Load and a partial store's      no load of the bank is picked in cycle R, and   4.1
+read, one bank                  none of the word from R to R+3
+Load and a fill to its set      by the response cycle of the load, as in the    4.2
+                                table of section 4.2, in the queue, the
+                                allocation register or the conflict buffer
+Fill and tag response           responses from cycle f+2 on reflect the fill    4.2
+Fill and store, one cycle       fill written first                              4.1
+Fill and store to one set and   written in the order of acceptance              4.1
+way, different cycles
+Two fills to one set and way    written in the order of acceptance, each        4.1,
+                                replaying loads as section 4.2 states           4.2
+Errors in several banks, one    the lowest bank is logged, OVERFLOW is set      6
+cycle
+Error and a write clearing      the error is logged and VALID stays set         6
+ECC_STATUS.VALID
+Counter event and a write       the event may be counted or not                 6
+clearing the counter
+Register write and load, fill   the write takes effect before its OKAY          6
+or store traffic                response, in an order against the traffic that
+                                is not specified
+Load, fill or store traffic     loads in flight dropped, writes done or         5.1
+and a core reset                dropped as section 5.1 states
+Load, fill or store traffic     not affected                                    5.2
+and a fabric reset
+AHB access and a core reset     ERROR or OKAY by the time of its address        5.1
+                                phase, and no effect survives from an address
+                                phase before edge H
+AHB access and a fabric reset   response lost, and a raised write request       5.2
+                                still takes effect once
+AHB access and a request kept   the access waits until the kept handshake       5.3
+through a fabric reset          finishes
+=============================== =============================================== =======
