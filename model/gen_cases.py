@@ -1,0 +1,1182 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py: writes the testbench cases into tests/cases
+# ============================================================================
+
+import argparse
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import lsu_ecc  # noqa: E402
+import lsu_model as m  # noqa: E402
+from lsu_cases import Case, CHECK_ERROR, CHECK_EITHER, CHECK_NONE, \
+    AHB_CORE_RESET, AHB_FABRIC_RESET, AHB_NO_TRANSFER, AHB_OTHER_SLAVE, \
+    AHB_PIPELINED, AHB_SEQ  # noqa: E402
+
+# ============================================================================
+# Addresses
+# ============================================================================
+
+
+def new_line(case, set_index):
+    while True:
+        tag = case.rng.getrandbits(35)
+        if tag >> 31 < m.LANE0_MALFORMED_REGION:
+            return tag << 7 | set_index
+
+
+def lane0_malformed_line(case, set_index):
+    return (m.LANE0_MALFORMED_REGION << 31 | case.rng.getrandbits(31)) << 7 | set_index
+
+
+def malformed_line(case, set_index, both_high):
+    top = 0xF if both_high else 0xE
+    return (top << 31 | case.rng.getrandbits(31)) << 7 | set_index
+
+
+def address(line, bank, offset=0):
+    return m.line_address(line, bank, offset)
+
+
+def populate(case, sets, ways=range(8), gap=3):
+    lines = {}
+    for set_index in sets:
+        for way in ways:
+            line = new_line(case, set_index)
+            case.fill(line, way)
+            lines[(set_index, way)] = line
+            case.wait(gap)
+    case.settle()
+    case.drain()
+    return lines
+
+
+def random_load(case, lane, lines, bank=None, ontime=False, keys=None):
+    """A hit load to a random resident line that differs from the lane's
+    previous address."""
+    keys = keys or list(lines)
+    while True:
+        key = case.rng.choice(keys)
+        b = case.rng.randrange(8) if bank is None else bank
+        size = case.rng.randrange(4)
+        va = address(lines[key], b, case.random_offset(size))
+        if va != case.last_va[lane]:
+            return case.load(lane, va, size | case.rng.getrandbits(1) << 2, ontime=ontime)
+
+
+# ============================================================================
+# workload: bank-spread stream on all lanes
+# ============================================================================
+
+STREAM_CYCLES = 2040
+WINDOW_CYCLES = 2000
+
+
+def workload():
+    case = Case("workload", 11)
+    case.phase("fill the data array")
+    lines = populate(case, range(128))
+    case.clear_counters()
+
+    case.phase("bank-spread stream")
+    for cycle in range(STREAM_CYCLES):
+        banks = case.rng.sample(range(8), 3)
+        for lane in range(3):
+            random_load(case, lane, lines, bank=banks[lane], ontime=True)
+        if cycle == 40:
+            case.window(WINDOW_CYCLES)
+        case.wait(1)
+    case.check_counters()
+    return case
+
+
+# ============================================================================
+# conflicts: steering conflicts, pairs and merged reads (R6, R7)
+# ============================================================================
+
+
+def conflicts():
+    case = Case("conflicts", 12)
+    lines = populate(case, range(0, 16))
+    keys = list(lines)
+    case.set_ctrl(0)
+    case.clear_counters()
+
+    case.phase("two lanes to one bank")
+    for _ in range(40):
+        bank = case.rng.randrange(8)
+        pair_lanes = case.rng.sample(range(3), 2)
+        first, second = case.rng.sample(keys, 2)
+        case.load(pair_lanes[0], address(lines[first], bank, 0), 3, ontime=None)
+        case.load(pair_lanes[1], address(lines[second], bank, 0), 3, ontime=None)
+        third = [n for n in range(3) if n not in pair_lanes][0]
+        random_load(case, third, lines, bank=(bank + case.rng.randrange(1, 8)) % 8,
+                    ontime=None)
+        case.wait(case.rng.choice([1, 2, 4, 7]))
+    case.drain()
+
+    case.phase("three lanes to one bank")
+    for _ in range(30):
+        bank = case.rng.randrange(8)
+        chosen = case.rng.sample(keys, 3)
+        for lane in range(3):
+            random_load(case, lane, lines, bank=bank, keys=[chosen[lane]])
+        case.wait(case.rng.choice([1, 3, 6]))
+    case.drain()
+    case.check_counters()
+
+    case.phase("two lanes to one word")
+    case.clear_counters()
+    for _ in range(40):
+        key = case.rng.choice(keys)
+        bank = case.rng.randrange(8)
+        pair_lanes = case.rng.sample(range(3), 2)
+        for lane in pair_lanes:
+            while True:
+                size = case.rng.randrange(4)
+                va = address(lines[key], bank, case.random_offset(size))
+                if va != case.last_va[lane]:
+                    break
+            case.load(lane, va, size | case.rng.getrandbits(1) << 2, ontime=True)
+        third = [n for n in range(3) if n not in pair_lanes][0]
+        if case.rng.random() < 0.7:
+            random_load(case, third, lines, bank=(bank + case.rng.randrange(1, 8)) % 8,
+                        ontime=True)
+        case.wait(case.rng.choice([1, 2, 5]))
+    case.check_counters()
+
+    case.phase("three lanes to one word")
+    case.clear_counters()
+    for _ in range(30):
+        key = case.rng.choice(keys)
+        bank = case.rng.randrange(8)
+        for lane in range(3):
+            while True:
+                size = case.rng.randrange(4)
+                va = address(lines[key], bank, case.random_offset(size))
+                if va != case.last_va[lane]:
+                    break
+            case.load(lane, va, size | case.rng.getrandbits(1) << 2)
+        case.wait(case.rng.choice([1, 2, 6]))
+    case.check_counters()
+
+    case.phase("stream with same-bank pairs")
+    case.clear_counters()
+    cooldown = [0] * 8
+    for cycle in range(400):
+        free = [b for b in range(8) if cooldown[b] == 0]
+        banks = case.rng.sample(free, 3)
+        if cycle % 3 == 0:
+            pair_lanes = [(0, 1), (1, 2), (0, 2)][cycle // 3 % 3]
+            banks[pair_lanes[1]] = banks[pair_lanes[0]]
+            cooldown[banks[pair_lanes[0]]] = 6
+        for lane in range(3):
+            random_load(case, lane, lines, bank=banks[lane], ontime=None)
+        cooldown = [max(0, value - 1) for value in cooldown]
+        case.wait(1)
+    case.check_counters()
+
+    case.phase("stream into two banks")
+    case.set_ctrl(16)
+    case.clear_counters()
+    for cycle in range(300):
+        for lane in range(3):
+            if case.rng.random() < 0.8:
+                random_load(case, lane, lines, bank=case.rng.randrange(2), ontime=False)
+        case.wait(1)
+    case.check_counters()
+    return case
+
+
+# ============================================================================
+# writes: fills and stores among loads (R1, R3, R8, cases S2 and S6)
+# ============================================================================
+
+
+def writes():
+    case = Case("writes", 13)
+    lines = populate(case, range(20, 36))
+    keys = list(lines)
+    case.clear_counters()
+
+    case.phase("stores among loads")
+    for _ in range(60):
+        set_index, way = case.rng.choice(keys)
+        bank = case.rng.randrange(8)
+        mask = case.rng.choice([0xFF, 0x0F, 0xF0, 0x01, 0x80, 0x3C, 0x00, 0x5A])
+        case.store(bank, set_index, way, mask, case.rng.getrandbits(64))
+        for lane in range(3):
+            if case.rng.random() < 0.6:
+                size = case.rng.randrange(4)
+                va = address(lines[(set_index, way)], bank, case.random_offset(size))
+                if va != case.last_va[lane]:
+                    case.load(lane, va, size | case.rng.getrandbits(1) << 2)
+        for delay in range(case.rng.randrange(2, 9)):
+            lane = case.rng.randrange(3)
+            size = case.rng.randrange(4)
+            va = address(lines[(set_index, way)], bank, case.random_offset(size))
+            if va != case.last_va[lane]:
+                case.load(lane, va, size | case.rng.getrandbits(1) << 2)
+            case.wait(1)
+    case.drain()
+    case.check_counters()
+
+    case.phase("R1 partial store and load")
+    for lead in [4, 3, 2, 3, 2, 1]:
+        for same_set in [False, True]:
+            (set_a, way_a), (set_b, way_b) = case.rng.sample(keys, 2)
+            if same_set:
+                set_b = set_a
+                way_b = (way_a + 2 + case.rng.randrange(5)) % 8
+                if way_b // 2 == way_a // 2:
+                    way_b = (way_b + 2) % 8
+            elif way_b // 2 == way_a // 2:
+                way_b = (way_b + 2) % 8
+            bank = case.rng.randrange(8)
+            case.load(0, address(lines[(set_b, way_b)], bank, 0), 3)
+            case.wait(lead)
+            case.store(bank, set_a, way_a, 0x0F, case.rng.getrandbits(64))
+            case.load(1, address(lines[(set_b, way_b)], bank, 4), 2)
+            case.wait(1)
+            case.load(2, address(lines[(set_b, way_b)], bank, 2), 1)
+            case.wait(12)
+            case.load(0, address(lines[(set_a, way_a)], bank, 0), 3)
+            case.load(1, address(lines[(set_b, way_b)], bank, 0), 3)
+            case.wait(12)
+    case.drain()
+
+    case.phase("R3 fill behind partial store")
+    for mask in [0x0F, 0xF0, 0x01, 0xFF]:
+        set_index, way = case.rng.choice(keys)
+        bank = case.rng.randrange(8)
+        old_line = lines[(set_index, way)]
+        case.store(bank, set_index, way, mask, case.rng.getrandbits(64))
+        new = new_line(case, set_index)
+        case.fill(new, way)
+        lines[(set_index, way)] = new
+        for delay in range(10):
+            lane = delay % 3
+            case.load(lane, address(new, bank, 0) if delay % 2 else address(old_line, bank, 0), 3)
+            case.wait(1)
+        case.wait(10)
+        for lane in range(3):
+            case.load(lane, address(new, (bank + lane) % 8, 0), 3)
+        case.wait(20)
+    case.drain()
+
+    case.phase("S2 store and two fills")
+    for _ in range(4):
+        (set_s, way_s), (set_f, way_f) = case.rng.sample(keys, 2)
+        if set_f == set_s:
+            continue
+        bank = case.rng.randrange(8)
+        case.store(bank, set_s, way_s, case.rng.choice([0xFF, 0x33]), case.rng.getrandbits(64),
+                   with_next=True)
+        first = new_line(case, set_f)
+        case.fill(first, way_f)
+        lines[(set_f, way_f)] = first
+        case.wait(1)
+        second = new_line(case, set_s)
+        case.fill(second, way_s)
+        lines[(set_s, way_s)] = second
+        case.wait(14)
+        for lane in range(3):
+            case.load(lane, address(second, bank if lane == 0 else (bank + lane) % 8, 0), 3)
+        case.wait(1)
+        for lane in range(3):
+            case.load(lane, address(first, (bank + lane) % 8, 0), 3)
+        case.wait(20)
+    case.drain()
+
+    case.phase("S6 load while a fill writes")
+    for lead in [2, 3, 4, 2, 3, 4]:
+        set_index, way = case.rng.choice(keys)
+        other = (way + case.rng.randrange(1, 8)) % 8
+        bank = case.rng.randrange(8)
+        case.load(0, address(lines[(set_index, other)], bank, 0), 3)
+        case.load(1, address(lines[(set_index ^ 1, way)], bank, 0), 3)
+        case.wait(lead)
+        new = new_line(case, set_index)
+        case.fill(new, way)
+        lines[(set_index, way)] = new
+        case.load(2, address(lines[(set_index, other)], (bank + 1) % 8, 0), 3)
+        case.wait(20)
+    case.drain()
+
+    case.phase("R8 refill of a used way")
+    for _ in range(4):
+        set_index, way = case.rng.choice(keys)
+        first = new_line(case, set_index)
+        case.fill(first, way, words=[(1 << 64) - 1] * 8)
+        lines[(set_index, way)] = first
+        case.wait(6)
+        for bank in range(8):
+            case.load(bank % 3, address(first, bank, 0), 3)
+            case.wait(1)
+        second = new_line(case, set_index)
+        case.fill(second, way, words=[case.rng.getrandbits(64) & 0x5555_5555_5555_5555
+                                      for _ in range(8)])
+        lines[(set_index, way)] = second
+        case.wait(6)
+        for bank in range(8):
+            case.load(bank % 3, address(second, bank, 0), 3)
+            case.wait(1)
+        case.load(0, address(first, 0, 0), 3)
+        case.wait(12)
+    case.drain()
+
+    case.phase("fills among loads to one set")
+    set_index = case.rng.choice(range(20, 36))
+    for cycle in range(120):
+        for lane in range(3):
+            way = case.rng.randrange(8)
+            random_load(case, lane, lines, keys=[(set_index, way)])
+        if cycle % 9 == 4:
+            way = case.rng.randrange(8)
+            new = new_line(case, set_index)
+            case.fill(new, way)
+            lines[(set_index, way)] = new
+        case.wait(1)
+    case.drain()
+    case.check_counters()
+    return case
+
+
+# ============================================================================
+# ecc: injected errors, the ECC log and partial stores (R4)
+# ============================================================================
+
+
+def logged_load(case, lane, va, op=3, store=False):
+    """A load that finds the error of its word; the log keeps the first."""
+    load = case.load(lane, va, op)
+    bank = m.bank_of(va)
+    set_index = m.set_of(va)
+    way = case.way_of(m.line_of(va))
+    word = case.array.current(bank, set_index, way).codeword
+    kind, _, syndrome = lsu_ecc.decode(word)
+    if kind != lsu_ecc.CLEAN:
+        case.regs.log_error(bank, set_index, way, syndrome, kind == lsu_ecc.DOUBLE, store)
+    return load
+
+
+def ecc():
+    case = Case("ecc", 14)
+    lines = populate(case, range(40, 48))
+    keys = list(lines)
+    case.clear_log()
+    case.check_log()
+    case.clear_counters()
+
+    case.phase("single and double errors")
+    patterns = [(0, 0, False), (37, 0, False), (63, 0, False), (64, 0, False),
+                (71, 0, False), (3, 50, True), (10, 66, True), (65, 70, True),
+                (0, 63, True), (56, 57, True), (100, 0, False), (21, 21, True),
+                (72, 5, True)]
+    for bit0, bit1, double in patterns:
+        bank = case.rng.randrange(8)
+        set_index, way = case.rng.choice(keys)
+        case.set_inject(m.inject_value(bank, bit0, bit1, double))
+        line = new_line(case, set_index)
+        case.fill(line, way)
+        lines[(set_index, way)] = line
+        case.wait(4)
+        case.set_inject(0)
+        case.clear_log()
+        logged_load(case, 0, address(line, bank, 0), 3)
+        case.wait(1)
+        case.load(1, address(line, (bank + 1) % 8, 0), 3)
+        case.drain()
+        case.check_log()
+        logged_load(case, 2, address(line, bank, 4), 6)
+        case.drain()
+        case.check_log()
+    case.check_counters()
+
+    case.phase("lowest bank is logged")
+    case.clear_counters()
+    for first_bank, second_bank in [(2, 5), (6, 1), (0, 7)]:
+        (set_a, way_a), (set_b, way_b) = case.rng.sample(keys, 2)
+        case.set_inject(m.inject_value(first_bank, 5))
+        line_a = new_line(case, set_a)
+        case.fill(line_a, way_a)
+        lines[(set_a, way_a)] = line_a
+        case.wait(4)
+        case.set_inject(m.inject_value(second_bank, 9, 20, True))
+        line_b = new_line(case, set_b)
+        case.fill(line_b, way_b)
+        lines[(set_b, way_b)] = line_b
+        case.wait(4)
+        case.set_inject(0)
+        case.clear_log()
+        case.load(0, address(line_b, second_bank, 0), 3, ontime=True)
+        case.load(1, address(line_a, first_bank, 0), 3, ontime=True)
+        low = min(first_bank, second_bank)
+        if low == first_bank:
+            syndrome = lsu_ecc.COLUMNS[5]
+            way, set_index, uncorrectable = way_a, set_a, False
+        else:
+            syndrome = lsu_ecc.COLUMNS[9] ^ lsu_ecc.COLUMNS[20]
+            way, set_index, uncorrectable = way_b, set_b, True
+        case.drain()
+        case.regs.ecc_status = (m.ECC_VALID | m.ECC_OVERFLOW
+                                | m.ECC_UNCORRECTABLE * int(uncorrectable))
+        case.regs.ecc_addr = m.ecc_addr_value(low, set_index, way, syndrome)
+        case.check_log()
+    case.check_counters()
+
+    case.phase("R4 double error under store")
+    case.clear_counters()
+    for mask in [0x0F, 0xF0, 0x81]:
+        bank = case.rng.randrange(8)
+        set_index, way = case.rng.choice(keys)
+        case.set_inject(m.inject_value(bank, 2, 40, True))
+        line = new_line(case, set_index)
+        case.fill(line, way)
+        lines[(set_index, way)] = line
+        case.wait(4)
+        case.set_inject(0)
+        case.clear_log()
+        case.store(bank, set_index, way, mask, case.rng.getrandbits(64))
+        case.wait(12)
+        case.drain()
+        case.check_log()
+        case.clear_log()
+        logged_load(case, 1, address(line, bank, 0), 3)
+        case.drain()
+        case.check_log()
+        case.load(2, address(line, bank, 0), 2)
+        case.wait(2)
+        case.load(0, address(line, bank, 4), 4)
+        case.drain()
+    case.check_counters()
+
+    case.phase("single error under store")
+    case.clear_counters()
+    for mask in [0x0F, 0xFE]:
+        bank = case.rng.randrange(8)
+        set_index, way = case.rng.choice(keys)
+        case.set_inject(m.inject_value(bank, 17))
+        line = new_line(case, set_index)
+        case.fill(line, way)
+        lines[(set_index, way)] = line
+        case.wait(4)
+        case.set_inject(0)
+        case.clear_log()
+        case.store(bank, set_index, way, mask, case.rng.getrandbits(64))
+        case.wait(12)
+        case.drain()
+        case.check_log()
+        case.load(0, address(line, bank, 0), 3)
+        case.drain()
+    case.check_counters()
+
+    case.phase("error injected into a store")
+    case.clear_counters()
+    for mask in [0xFF, 0x3C]:
+        bank = case.rng.randrange(8)
+        set_index, way = case.rng.choice(keys)
+        case.set_inject(m.inject_value(bank, 44))
+        case.store(bank, set_index, way, mask, case.rng.getrandbits(64))
+        case.wait(10)
+        case.set_inject(0)
+        case.clear_log()
+        logged_load(case, 1, address(lines[(set_index, way)], bank, 0), 3)
+        case.drain()
+        case.check_log()
+    case.check_counters()
+
+    case.phase("overflow and merged error")
+    case.clear_counters()
+    bank = 3
+    set_index, way = case.rng.choice(keys)
+    case.set_inject(m.inject_value(bank, 30))
+    line = new_line(case, set_index)
+    case.fill(line, way)
+    lines[(set_index, way)] = line
+    case.wait(4)
+    case.set_inject(0)
+    case.clear_log()
+    logged_load(case, 0, address(line, bank, 0), 3)
+    case.wait(3)
+    logged_load(case, 1, address(line, bank, 4), 2)
+    case.drain()
+    case.check_log()
+    case.clear_log()
+    case.load(0, address(line, bank, 0), 3, ontime=True)
+    case.load(2, address(line, bank, 2), 1, ontime=True)
+    case.drain()
+    case.ahb_read(m.REG_ECC_STATUS, m.ECC_VALID)
+    case.ahb_sync()
+    case.check_counters()
+    case.clear_log()
+    return case
+
+
+# ============================================================================
+# tagmiss: misses, malformed responses and replays (case S3)
+# ============================================================================
+
+
+def tagmiss():
+    case = Case("tagmiss", 15)
+    lines = populate(case, range(60, 72))
+    keys = list(lines)
+    case.clear_counters()
+
+    case.phase("misses and malformed responses")
+    for _ in range(60):
+        for lane in range(3):
+            kind = case.rng.randrange(4)
+            set_index = case.rng.randrange(60, 72)
+            if kind == 0:
+                random_load(case, lane, lines)
+                continue
+            if kind == 1:
+                line = new_line(case, set_index)
+            else:
+                line = malformed_line(case, set_index, kind == 2)
+            case.load(lane, address(line, case.rng.randrange(8), 0), 3)
+        case.wait(case.rng.choice([1, 1, 2, 5]))
+    case.drain()
+    case.check_counters()
+
+    case.phase("on-time misses")
+    for lane in range(3):
+        for kind in range(3):
+            set_index = case.rng.randrange(60, 72)
+            if kind == 0:
+                line = new_line(case, set_index)
+            else:
+                line = malformed_line(case, set_index, kind == 1)
+            case.load(lane, address(line, lane, 0), 3, slot=True)
+            case.wait(3)
+    case.drain()
+
+    case.phase("missing pairs")
+    for _ in range(12):
+        set_index = case.rng.randrange(60, 72)
+        line = new_line(case, set_index) if case.rng.random() < 0.5 \
+            else malformed_line(case, set_index, case.rng.random() < 0.5)
+        bank = case.rng.randrange(8)
+        case.load(0, address(line, bank, 0), 2)
+        case.load(1, address(line, bank, 4), 2)
+        random_load(case, 2, lines, bank=(bank + 1) % 8)
+        case.wait(3)
+    case.drain()
+
+    case.phase("pairs with different responses")
+    for repeat in range(12):
+        set_index = 60 + repeat
+        way = case.rng.randrange(8)
+        line = lane0_malformed_line(case, set_index)
+        case.fill(line, way)
+        lines[(set_index, way)] = line
+        case.wait(4)
+        bank = case.rng.randrange(8)
+        partner = 1 + repeat % 2
+        case.load(0, address(line, bank, 0), 3)
+        case.load(partner, address(line, bank, 4), 2)
+        random_load(case, 3 - partner, lines, bank=(bank + 1) % 8)
+        case.wait(case.rng.choice([1, 3, 8]))
+    case.drain()
+
+    case.phase("S3 buffered miss and grant")
+    case.clear_counters()
+    for repeat in range(8):
+        loser_bank = 5
+        first, second = case.rng.sample(keys, 2)
+        case.load(0, address(lines[first], loser_bank, 0), 3)
+        case.load(2, address(lines[second], loser_bank, 0), 3)
+        random_load(case, 1, lines, bank=2)
+        case.wait(1)
+        for cycle in range(3):
+            for lane, bank in zip(range(3), [1, 2, 3]):
+                random_load(case, lane, lines, bank=bank)
+            case.wait(1)
+        miss_lane = [0, 1][repeat % 2]
+        hit_lane = 1 - miss_lane
+        miss = new_line(case, case.rng.randrange(60, 72)) if repeat < 4 \
+            else malformed_line(case, case.rng.randrange(60, 72), True)
+        case.load(miss_lane, address(miss, 0, 0), 3)
+        hit_line = lines[case.rng.choice(keys)]
+        hit_va = address(hit_line, 0, 0)
+        if hit_va == case.last_va[hit_lane]:
+            hit_va = address(hit_line, 0, 4)
+        case.load(hit_lane, hit_va, 3 if hit_va & 7 == 0 else 2)
+        random_load(case, 2, lines, bank=4)
+        case.wait(1)
+        for cycle in range(10):
+            for lane, bank in zip(range(3), [1, 2, 3]):
+                random_load(case, lane, lines, bank=bank)
+            case.wait(1)
+        case.drain()
+    case.check_counters()
+
+    case.phase("stall with fill between lookups")
+    for lane_of_fill in range(3):
+        set_index = case.rng.randrange(60, 72)
+        way = case.rng.randrange(8)
+        for lane in range(3):
+            random_load(case, lane, lines, bank=0)
+        case.wait(1)
+        target = new_line(case, set_index)
+        for lane in range(3):
+            if lane == lane_of_fill:
+                case.load(lane, address(target, 0, 0), 3)
+            else:
+                random_load(case, lane, lines, bank=0)
+        case.wait(1)
+        case.wait(1)
+        case.fill(target, way)
+        lines[(set_index, way)] = target
+        case.wait(20)
+        case.drain()
+    case.check_counters()
+    return case
+
+
+# ============================================================================
+# snoop: fills against tag responses and queued loads (R5, case S1)
+# ============================================================================
+
+
+def nominal_outcome(old, way, offset):
+    """Outcome of an on-time load of the old line when the fill that
+    replaces it is accepted offset cycles after the load."""
+    accept = 0
+    response = accept + 3
+    fill = accept + offset
+    tags = m.TagArray()
+    tags.fill(old & 0x7F, way, old, fill - 100)
+    tags.fill(old & 0x7F, way, old ^ 1 << 8, fill)
+    kind, hit_way = tags.lookup(address(old, 0), response)
+    if kind != m.HIT:
+        return "miss and replay"
+    outcomes = m.fill_outcome(response, hit_way, way, fill + m.FILL_WRITE_DELAY,
+                              accept + 10)
+    return " or ".join(sorted(outcomes))
+
+
+def snoop():
+    case = Case("snoop", 16)
+    lines = populate(case, range(80, 100))
+    case.clear_counters()
+
+    case.phase("R5 fill against each cycle")
+    sets = list(range(80, 100))
+    for offset in range(-3, 9):
+        for lane in range(3):
+            set_index = sets[(offset + 3) * 3 % 20 + lane % 2]
+            way = case.rng.randrange(8)
+            old = lines[(set_index, way)]
+            bank = case.rng.randrange(8)
+            new = new_line(case, set_index)
+            case.note(f"fill accepted {offset:+d} cycles from the load of the old line: "
+                      f"{nominal_outcome(old, way, offset)} when on time")
+            if offset < 0:
+                case.fill(new, way)
+                lines[(set_index, way)] = new
+                case.wait(-offset)
+                case.load(lane, address(old, bank, 0), 3)
+                case.load((lane + 1) % 3, address(new, (bank + 1) % 8, 0), 3)
+            else:
+                case.load(lane, address(old, bank, 0), 3)
+                case.wait(offset)
+                case.fill(new, way)
+                lines[(set_index, way)] = new
+            case.wait(16)
+            case.load(lane, address(new, bank, 0), 3)
+            case.load((lane + 1) % 3, address(old, bank, 0), 3)
+            case.wait(4)
+    case.drain()
+
+    case.phase("R5 fill against a pair")
+    for offset in range(-1, 6):
+        set_index = sets[offset + 5]
+        way = case.rng.randrange(8)
+        old = lines[(set_index, way)]
+        bank = case.rng.randrange(8)
+        case.load(0, address(old, bank, 0), 2)
+        case.load(2, address(old, bank, 4), 2)
+        case.wait(offset + 1)
+        new = new_line(case, set_index)
+        case.fill(new, way)
+        lines[(set_index, way)] = new
+        case.wait(16)
+    case.drain()
+
+    case.phase("S1 buffered load and fill")
+    for repeat in range(6):
+        set_index = sets[repeat + 8]
+        way_p, way_q = case.rng.sample(range(8), 2)
+        line_p = lines[(set_index, way_p)]
+        line_q = lines[(set_index, way_q)]
+        case.load(0, address(line_p, 0, 0), 3)
+        case.load(1, address(line_q, 0, 0), 3)
+        case.wait(1)
+        for cycle in range(14):
+            other_set = sets[(repeat + 12 + cycle) % 20]
+            if other_set == set_index:
+                other_set = sets[(repeat + 13) % 20]
+            random_load(case, 2, lines, bank=0, keys=[(other_set, w) for w in range(8)])
+            random_load(case, 0, lines, bank=1 + cycle % 3)
+            if cycle == 1:
+                new = new_line(case, set_index)
+                case.fill(new, way_q)
+                lines[(set_index, way_q)] = new
+            if cycle == 6:
+                new = new_line(case, set_index)
+                case.fill(new, way_p)
+                lines[(set_index, way_p)] = new
+            case.wait(1)
+        case.drain()
+
+    case.phase("fill and late loads in a set")
+    for repeat in range(6):
+        set_index = sets[repeat]
+        for cycle in range(4):
+            for lane in range(3):
+                random_load(case, lane, lines, bank=repeat % 8,
+                            keys=[(set_index, w) for w in range(8)])
+            if cycle == 2:
+                way = case.rng.randrange(8)
+                new = new_line(case, set_index)
+                case.fill(new, way)
+                lines[(set_index, way)] = new
+            case.wait(1)
+        case.wait(12)
+    case.drain()
+    case.check_counters()
+    return case
+
+
+# ============================================================================
+# throttle: starved late loads, full queues and stalls (R2, case S4)
+# ============================================================================
+
+
+def throttle():
+    case = Case("throttle", 17)
+    lines = populate(case, range(100, 112))
+    keys = list(lines)
+
+    # A fill accepted in cycle f writes in f+2, the pick cycle of the load
+    # accepted in f-3, so that load finds its data SRAM busy and turns late
+    # while lane 0 keeps bank 0 allocated in every cycle.
+    stream_set = 100
+
+    case.phase("R2 stream and fill, idle lanes")
+    case.set_ctrl(4)
+    case.clear_counters()
+    for cycle in range(160):
+        va = address(lines[(stream_set, cycle % 8)], 0, (cycle % 2) * 4)
+        case.load(0, va, 2, deadline=60)
+        if cycle % 30 == 10:
+            fill_set = 101 + cycle // 30
+            way = (cycle - 3) % 8
+            new = new_line(case, fill_set)
+            case.fill(new, way)
+            lines[(fill_set, way)] = new
+        case.wait(1)
+    case.check_counters()
+
+    case.phase("R2 stream and fill, busy lanes")
+    case.clear_counters()
+    for cycle in range(160):
+        va = address(lines[(stream_set, cycle % 8)], 0, (cycle % 2) * 4)
+        case.load(0, va, 2, deadline=80)
+        random_load(case, 1, lines, bank=1 + cycle % 3)
+        random_load(case, 2, lines, bank=4 + cycle % 4)
+        if cycle % 30 == 10:
+            fill_set = 101 + cycle // 30
+            way = (cycle - 3) % 8
+            new = new_line(case, fill_set)
+            case.fill(new, way)
+            lines[(fill_set, way)] = new
+        case.wait(1)
+    case.check_counters()
+
+    case.phase("throttle off")
+    case.set_ctrl(0)
+    case.clear_counters()
+    for cycle in range(120):
+        va = address(lines[(stream_set, cycle % 8)], 0, (cycle % 2) * 4)
+        case.load(0, va, 2, report=17 <= cycle <= 19)
+        if cycle == 20:
+            way = (cycle - 3) % 8
+            new = new_line(case, 110)
+            case.fill(new, way)
+            lines[(110, way)] = new
+        case.wait(1)
+    case.check_counters()
+
+    case.phase("buffered load under stream")
+    case.set_ctrl(4)
+    for cycle in range(100):
+        way = cycle % 8
+        va = address(lines[(stream_set, way)], 0, (cycle % 2) * 4)
+        case.load(0, va, 2, report=cycle == 5)
+        if cycle == 5:
+            case.load(1, address(lines[(104, 3)], 0, 0), 3, report=True)
+        case.wait(1)
+    case.drain()
+
+    case.phase("S4 three lanes two cycles")
+    case.clear_counters()
+    for repeat in range(6):
+        bank = repeat % 8
+        for cycle in range(2):
+            chosen = case.rng.sample(keys, 3)
+            for lane in range(3):
+                random_load(case, lane, lines, bank=bank, keys=[chosen[lane]])
+            case.wait(1)
+        case.wait(case.rng.choice([1, 5, 20]))
+    case.drain()
+    case.check_counters()
+
+    case.phase("queue full with throttle off")
+    case.set_ctrl(0)
+    case.clear_counters()
+    for period in range(30):
+        chosen = case.rng.sample(keys, 3)
+        for lane in range(3):
+            random_load(case, lane, lines, bank=0, keys=[chosen[lane]])
+        case.wait(1)
+        for cycle in range(2):
+            banks = case.rng.sample(range(1, 8), 3)
+            for lane in range(3):
+                random_load(case, lane, lines, bank=banks[lane])
+            case.wait(1)
+    case.drain()
+    case.check_counters()
+
+    case.phase("queue full with throttle on")
+    case.set_ctrl(1)
+    case.clear_counters()
+    for period in range(30):
+        chosen = case.rng.sample(keys, 3)
+        for lane in range(3):
+            random_load(case, lane, lines, bank=7, keys=[chosen[lane]])
+        case.wait(1)
+        for cycle in range(2):
+            banks = case.rng.sample(range(0, 7), 3)
+            for lane in range(3):
+                random_load(case, lane, lines, bank=banks[lane])
+            case.wait(1)
+    case.drain()
+    case.check_counters()
+    case.set_ctrl(16)
+    return case
+
+
+# ============================================================================
+# reset_core: rst_n alone in mid-traffic (R9)
+# ============================================================================
+
+
+def traffic(case, lines, cycles, chance=0.8):
+    for _ in range(cycles):
+        for lane in range(3):
+            if case.rng.random() < chance:
+                random_load(case, lane, lines)
+        case.wait(1)
+
+
+def reset_core():
+    case = Case("reset_core", 18)
+    lines = populate(case, range(0, 128, 8))
+    case.set_ctrl(9)
+    case.set_inject(m.inject_value(6, 12, enable=False))
+    case.clear_counters()
+
+    case.phase("rst_n in mid-traffic")
+    traffic(case, lines, 40)
+    case.reset_core(24)
+    traffic(case, lines, 30)
+    set_index, way = (8, 3)
+    new = new_line(case, set_index)
+    case.fill(new, way, with_next=True)
+    lines[(set_index, way)] = new
+    case.store(2, 16, 5, 0xFF, case.rng.getrandbits(64))
+    traffic(case, lines, 40)
+    case.drain()
+    case.ahb_read(m.REG_CTRL)
+    case.wait(60)
+    case.ahb_read(m.REG_CTRL)
+    case.ahb_read(m.REG_INJECT)
+    case.ahb_read(m.REG_ECC_STATUS)
+    case.ahb_sync()
+    case.check_counters()
+
+    case.phase("rst_n during loads in every stage")
+    case.clear_counters()
+    for start in range(12):
+        traffic(case, lines, 8 + start, chance=1.0)
+        case.reset_core(8 + start % 4, offset_ps=200 + 50 * start)
+        traffic(case, lines, 12, chance=1.0)
+        case.drain()
+    case.check_counters()
+
+    case.phase("R9 AHB write and rst_n")
+    case.set_ctrl(7)
+    case.clear_counters()
+    case.ahb_write(m.REG_CTRL, 11, check=CHECK_EITHER, flags=AHB_CORE_RESET,
+                   param=1, param2=48, effect=False)
+    case.ahb_read(m.REG_CTRL, check=CHECK_ERROR)
+    case.ahb_read(m.REG_ID)
+    case.ahb_read(0x048, 0, check=CHECK_ERROR)
+    case.regs.reset()
+    traffic(case, lines, 60)
+    case.ahb_sync()
+    case.drain()
+    case.wait(40)
+    case.ahb_read(m.REG_CTRL)
+    case.ahb_sync()
+    traffic(case, lines, 30)
+    case.check_counters()
+
+    case.phase("AHB right after rst_n")
+    case.reset_core(30)
+    case.wait(34)
+    case.ahb_read(m.REG_CTRL, check=CHECK_EITHER)
+    case.ahb_read(m.REG_CTRL, check=CHECK_EITHER)
+    traffic(case, lines, 40)
+    case.ahb_sync()
+    case.wait(40)
+    case.ahb_write(m.REG_CTRL, 5)
+    case.ahb_read(m.REG_CTRL)
+    case.ahb_sync()
+    case.drain()
+    return case
+
+
+# ============================================================================
+# reset_fabric: hresetn alone in mid-traffic (R9, case S5)
+# ============================================================================
+
+
+def reset_fabric():
+    case = Case("reset_fabric", 19)
+    lines = populate(case, range(4, 128, 8))
+    case.set_ctrl(12)
+    case.clear_counters()
+
+    case.phase("S5 hresetn in a write")
+    for wait_cycles in [1, 2, 4]:
+        value = [9, 3, 27][wait_cycles // 2]
+        case.ahb_sync()
+        case.wait(24)
+        case.ahb_write(m.REG_CTRL, value, check=CHECK_NONE, flags=AHB_FABRIC_RESET,
+                       param=wait_cycles, param2=10)
+        case.ahb_read(m.REG_CTRL)
+        case.ahb_read(m.REG_ID)
+        traffic(case, lines, 60)
+        case.ahb_sync()
+        case.ahb_write(m.REG_CTRL, value + 1)
+        case.ahb_read(m.REG_CTRL)
+        traffic(case, lines, 20)
+        case.ahb_sync()
+    case.check_counters()
+
+    case.phase("hresetn while idle")
+    case.clear_counters()
+    traffic(case, lines, 10)
+    case.reset_fabric(12)
+    case.ahb_write(m.REG_CTRL, 4)
+    case.ahb_read(m.REG_CTRL)
+    traffic(case, lines, 50)
+    case.ahb_sync()
+    case.check_counters()
+
+    case.phase("hresetn in a read")
+    case.wait(24)
+    case.ahb_read(m.REG_CNT_LOADS, check=CHECK_NONE, flags=AHB_FABRIC_RESET,
+                  param=2, param2=6)
+    case.ahb_read(m.REG_CTRL)
+    traffic(case, lines, 40)
+    case.ahb_sync()
+    case.ahb_read(m.REG_ID)
+    case.ahb_sync()
+    case.drain()
+    return case
+
+
+# ============================================================================
+# ahb: registers, sizes and responses
+# ============================================================================
+
+
+def ahb():
+    case = Case("ahb", 20)
+    lines = populate(case, range(120, 124), gap=4)
+
+    case.phase("reset values")
+    for address_value in [m.REG_ID, m.REG_CTRL, m.REG_INJECT, m.REG_ECC_STATUS,
+                          m.REG_ECC_ADDR]:
+        case.ahb_read(address_value)
+    case.ahb_sync()
+
+    case.phase("read and write")
+    for value in [0, 31, 0xFFFF_FFFF, 0x1234_5678, 16]:
+        case.ahb_write(m.REG_CTRL, value)
+        case.ahb_read(m.REG_CTRL)
+    for value in [0x7FFFE, 0x5_5554, 0xFFFF_FFFE, 0]:
+        case.ahb_write(m.REG_INJECT, value)
+        case.ahb_read(m.REG_INJECT)
+    case.ahb_write(m.REG_ID, 0xFFFF_FFFF)
+    case.ahb_read(m.REG_ID)
+    case.ahb_write(m.REG_ECC_ADDR, 0xFFFF_FFFF)
+    case.ahb_read(m.REG_ECC_ADDR)
+    case.ahb_write(m.REG_CTRL | 3, 6)
+    case.ahb_read(m.REG_CTRL | 2)
+    case.ahb_read(m.REG_ID | 1)
+    case.ahb_write(m.REG_INJECT | 1, 0x2A)
+    case.ahb_read(m.REG_INJECT | 3)
+    case.ahb_write(m.REG_INJECT, 0)
+    for address_value in [0x014, 0x018, 0x01C, 0x048, 0x100, 0x7FC, 0xFFC]:
+        case.ahb_write(address_value, 0xFFFF_FFFF)
+        case.ahb_read(address_value, 0, 0xFFFF_FFFF)
+    case.ahb_sync()
+
+    case.phase("sizes")
+    for size in [0, 1, 3, 4]:
+        case.ahb_write(m.REG_CTRL, 3, size=size)
+        case.ahb_read(m.REG_CTRL, size=size)
+        case.ahb_read(m.REG_ID, size=size)
+    case.ahb_read(m.REG_CTRL)
+    case.ahb_sync()
+
+    case.phase("transfer types")
+    case.ahb(True, m.REG_CTRL, 7, flags=AHB_NO_TRANSFER, param=0, check=CHECK_NONE)
+    case.ahb(True, m.REG_CTRL, 7, flags=AHB_NO_TRANSFER, param=1, check=CHECK_NONE)
+    case.ahb_read(m.REG_CTRL)
+    case.ahb(True, m.REG_CTRL, 9, flags=AHB_OTHER_SLAVE | AHB_PIPELINED, param=3,
+             check=CHECK_NONE)
+    case.ahb_write(m.REG_CTRL, 21, flags=AHB_PIPELINED)
+    case.ahb(False, m.REG_CTRL, flags=AHB_OTHER_SLAVE | AHB_PIPELINED, param=5,
+             check=CHECK_NONE)
+    case.ahb_read(m.REG_CTRL, flags=AHB_PIPELINED)
+    case.ahb_write(m.REG_CTRL, 2, flags=AHB_SEQ | AHB_PIPELINED)
+    case.ahb_read(m.REG_CTRL, flags=AHB_SEQ | AHB_PIPELINED)
+    case.ahb_read(m.REG_ID, flags=AHB_PIPELINED)
+    case.ahb_write(m.REG_CTRL, 16, flags=AHB_PIPELINED)
+    case.ahb_read(m.REG_CTRL, size=1, flags=AHB_PIPELINED)
+    case.ahb_read(m.REG_CTRL)
+    case.ahb_sync()
+
+    case.phase("counters")
+    case.clear_counters()
+    traffic(case, lines, 60)
+    set_index, way = 121, 2
+    new = new_line(case, set_index)
+    case.fill(new, way)
+    lines[(set_index, way)] = new
+    case.store(3, 120, 1, 0xFF, case.rng.getrandbits(64))
+    case.store(4, 120, 1, 0x00, case.rng.getrandbits(64))
+    traffic(case, lines, 20)
+    case.check_counters()
+    for address_value in m.COUNTERS:
+        case.ahb_write(address_value, case.rng.getrandbits(32))
+    case.ahb_sync()
+    case.snap()
+    case.check_counters()
+
+    case.phase("ECC_STATUS write one to clear")
+    bank = 2
+    case.set_inject(m.inject_value(bank, 6, 61, True))
+    line = new_line(case, 122)
+    case.fill(line, 4)
+    lines[(122, 4)] = line
+    case.wait(4)
+    case.set_inject(0)
+    case.clear_log()
+    logged_load(case, 0, address(line, bank, 0), 3)
+    case.wait(2)
+    logged_load(case, 1, address(line, bank, 0), 2)
+    case.drain()
+    case.check_log()
+    for bits in [0x0, 0x2, 0x8, 0x1, 0x4]:
+        case.ahb_write(m.REG_ECC_STATUS, bits)
+        case.ahb_read(m.REG_ECC_STATUS)
+    case.ahb_read(m.REG_ECC_ADDR)
+    case.ahb_sync()
+    return case
+
+
+# ============================================================================
+# mixed: random traffic of every kind
+# ============================================================================
+
+
+def mixed():
+    case = Case("mixed", 21)
+    sets = list(range(24, 40))
+    lines = populate(case, sets, gap=3)
+    case.clear_counters()
+
+    case.phase("random traffic")
+    for block, late_limit in enumerate([16, 1, 0, 31, 3, 16]):
+        case.set_ctrl(late_limit)
+        case.clear_counters()
+        for cycle in range(700):
+            for lane in range(3):
+                roll = case.rng.random()
+                if roll < 0.55:
+                    random_load(case, lane, lines)
+                elif roll < 0.65:
+                    random_load(case, lane, lines, bank=case.rng.randrange(2))
+                elif roll < 0.7:
+                    line = new_line(case, case.rng.choice(sets))
+                    case.load(lane, address(line, case.rng.randrange(8), 0), 3)
+                elif roll < 0.72:
+                    line = malformed_line(case, case.rng.choice(sets), case.rng.random() < 0.5)
+                    case.load(lane, address(line, case.rng.randrange(8), 0), 3)
+            if cycle % 7 == 3:
+                set_index = case.rng.choice(sets)
+                way = case.rng.randrange(8)
+                if case.rng.random() < 0.4:
+                    new = new_line(case, set_index)
+                    case.fill(new, way)
+                    lines[(set_index, way)] = new
+                else:
+                    mask = case.rng.choice([0xFF, 0xFF, 0x0F, 0x01, 0xC3, 0x00])
+                    case.store(case.rng.randrange(8), set_index, way, mask,
+                               case.rng.getrandbits(64))
+            case.wait(1)
+        case.check_counters()
+    return case
+
+
+# ============================================================================
+# Output
+# ============================================================================
+
+RUNS = [workload, conflicts, writes, ecc, tagmiss, snoop, throttle, reset_core,
+        reset_fabric, ahb, mixed]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    lsu_ecc.check_code()
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for run in RUNS:
+        if args.only and run.__name__ not in args.only:
+            continue
+        case = run()
+        case.drain()
+        case.ahb_sync()
+        for name, lines in case.finish().items():
+            (out / name).write_text("\n".join(lines) + "\n")
+        print(f"{case.name}: {case.commands} commands, {len(case.loads)} loads, "
+              f"{len(case.fills)} fills, {case.stores} stores")
+
+
+if __name__ == "__main__":
+    main()
