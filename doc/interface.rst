@@ -239,9 +239,11 @@ pair that loses are buffered as two single loads. The lane keeps moving.
 
 A load that can be neither allocated nor buffered in its cycle stalls its
 lane, whatever the bank's credit. The stalled load stays in the VA register
-and repeats its lookup on ``tgN_`` in every cycle, and ``isN_ready`` is low
-from the next cycle. The load uses the response to the lookup of the cycle
-in which it leaves the VA register.
+and repeats its lookup on ``tgN_`` in every cycle. Behind it the lane holds
+at most two loads, in its issue register and a one-load skid register, and
+``isN_ready`` is low in every cycle that follows one in which the skid
+register is left holding a load. The load uses the response to the lookup of
+the cycle in which it leaves the VA register.
 
 A conflict buffer entry is allocated in its bank in a cycle in which no lane
 allocates that bank, once its tag result is known and the bank has a free

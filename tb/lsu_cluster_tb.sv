@@ -1149,9 +1149,9 @@ module lsu_cluster_tb;
             load_last_look[index] = cycle;
             lookup_now[lane]      = index;
             cover_repeat_lookup++;
-            if (ready_now[lane])
-              fail($sformatf("%s: repeated lookup in cycle %0d with is%0d_ready high",
-                             load_name(index), cycle, lane));
+            if (accepted_tail[lane] - lookup_next[lane] > 2)
+              fail($sformatf("%s: repeated lookup in cycle %0d with %0d loads held behind it on lane %0d",
+                             load_name(index), cycle, accepted_tail[lane] - lookup_next[lane], lane));
           end else if (head >= 0 && tg_va[48*lane +: 48] == load_va[head]) begin
             lookup_next[lane]++;
             lookup_load[lane]     = head;
