@@ -16,7 +16,7 @@ package lsu_pkg;
   localparam int OP_BITS        = 3;
   localparam int PAYLOAD_BITS   = 25;
   localparam int PAYLOAD_WIDTH  = 46;
-  localparam int QUEUE_ENTRIES  = 24;
+  localparam int QUEUE_ENTRIES  = 26;
   localparam int BANK_CHAINS    = 4;
   localparam int SCAN_CHAINS    = 33;
 
