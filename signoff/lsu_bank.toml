@@ -28,6 +28,26 @@ model = ["models/fakeregfile_128x64.v"]
 name  = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+# Port budgets of the bank: every input is captured and every output driven
+# by a register at the bank edge, so the top's wire and logic get the rest of
+# the cycle (constraints/lsu_bank.func.sdc gives the derivation)
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.875]
+output_ns = [0.0, 0.875]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -1,0 +1,183 @@
+# ============================================================================
+# Makefile: flow of both levels and the floorplan checks
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+NUM_CORES    ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   := build/flow
+
+.PHONY: all FORCE
+all: place
+
+include $(wildcard mk/*.mk)
+
+# ----------------------------------------------------------------------------
+# ORFS
+# ----------------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so its list is repeated here with
+# DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# $(call orfs,BLOCK,TARGETS)
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile -f $(CURDIR)/flow/lib/orfs.mk \
+         DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS='$(DONT_USE)' $(2)
+
+# $(call script,BLOCK,SCRIPT,VARIABLES)
+script = $(call orfs,$(1),flow-script FLOW_SCRIPT=$(CURDIR)/$(2) $(3))
+
+# Stage results per block
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+bank_rtl := rtl/lsu_pkg.sv $(sort $(wildcard rtl/bank/*.sv rtl/mem/*.sv)) \
+            $(filter-out %/lsu_clock_gate.sv,$(sort $(wildcard rtl/common/*.sv))) \
+            flow/lib/lsu_clock_gate.v
+top_rtl  := rtl/lsu_pkg.sv $(filter-out %/lsu_clock_gate.sv,$(sort $(wildcard rtl/common/*.sv))) \
+            $(sort $(wildcard rtl/top/*.sv)) flow/lib/lsu_clock_gate.v
+
+bank_abstract := $(FLOW_BUILD)/lsu_bank/abstract/lsu_bank.lef \
+                 $(FLOW_BUILD)/lsu_bank/abstract/lsu_bank_slow.lib \
+                 $(FLOW_BUILD)/lsu_bank/abstract/lsu_bank_fast.lib \
+                 $(FLOW_BUILD)/lsu_bank/abstract/lsu_bank_typical.lib
+
+lsu_bank_synth        := $(bank_rtl) flow/lsu_bank/config.mk constraints/lsu_bank.func.sdc \
+                         flow/lib/orfs.mk
+lsu_bank_floorplan    := $(addprefix flow/lsu_bank/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) \
+                         flow/lib/plan.tcl flow/lib/scan.tcl
+lsu_bank_gplace       := flow/lsu_bank/place.tcl flow/lib/scan.tcl flow/lib/sram.tcl
+lsu_bank_place        := flow/lib/supplies.tcl
+
+lsu_cluster_synth     := $(top_rtl) flow/lsu_cluster/config.mk constraints/lsu_cluster.func.sdc \
+                         flow/lib/orfs.mk $(bank_abstract)
+lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) \
+                         flow/lib/plan.tcl flow/lib/scan.tcl
+lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lib/scan.tcl
+lsu_cluster_place     := flow/lib/supplies.tcl
+
+# ORFS steps of each stage
+synth_steps     := do-yosys-canonicalize do-yosys do-1_synth
+floorplan_steps := do-floorplan
+gplace_steps    := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+place_steps     := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs, the settings or the stage
+# before it changes. Its .sig file keeps its date while the content hash
+# stays the same.
+SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) $(shell yosys -V) $(shell openroad -version 2>/dev/null)
+
+# $(call stage,BLOCK,STAGE,PREVIOUS)
+define stage
+$(FLOW_BUILD)/$(1)/$(2).sig: FORCE
+	@flow/lib/signature.sh $$@ '$$(SETTINGS)' $($(1)_$(2))
+
+$(FLOW_BUILD)/$(1)/$(2).done: $(FLOW_BUILD)/$(1)/$(2).sig $(if $(3),$(FLOW_BUILD)/$(1)/$(3).done)
+	$(call orfs,$(1),$($(2)_steps))
+	$(call script,$(1),flow/lib/report.tcl,STAGE=$(2))
+	touch $$@
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(FLOW_BUILD)/$(1)/$(2).done
+endef
+
+$(eval $(call stage,lsu_bank,synth,))
+$(eval $(call stage,lsu_bank,floorplan,synth))
+$(eval $(call stage,lsu_bank,gplace,floorplan))
+$(eval $(call stage,lsu_bank,place,gplace))
+$(eval $(call stage,lsu_cluster,synth,))
+$(eval $(call stage,lsu_cluster,floorplan,synth))
+$(eval $(call stage,lsu_cluster,gplace,floorplan))
+$(eval $(call stage,lsu_cluster,place,gplace))
+
+# The top reads the bank through its abstract.
+$(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)
+
+.PHONY: synth floorplan place
+synth:     synth-lsu_bank synth-lsu_cluster
+floorplan: floorplan-lsu_bank floorplan-lsu_cluster
+place:     place-lsu_bank place-lsu_cluster
+
+# ----------------------------------------------------------------------------
+# Bank abstract
+# ----------------------------------------------------------------------------
+
+# One session for each corner, so that each view keeps its own clock-to-output.
+$(bank_abstract) &: $(FLOW_BUILD)/lsu_bank/place.done flow/lib/abstract.tcl
+	$(call script,lsu_bank,flow/lib/abstract.tcl,CORNERS=slow BANK_ABSTRACT=1)
+	$(call script,lsu_bank,flow/lib/abstract.tcl,CORNERS=fast BANK_ABSTRACT=1)
+	$(call script,lsu_bank,flow/lib/abstract.tcl,CORNERS=typical BANK_ABSTRACT=1)
+
+.PHONY: abstract-lsu_bank
+abstract-lsu_bank: $(bank_abstract)
+
+# ----------------------------------------------------------------------------
+# Queue depth
+# ----------------------------------------------------------------------------
+
+# Synthesis alone at another QUEUE_ENTRIES, in a variant folder of its own
+.PHONY: synth-queue
+synth-queue:
+	test -n "$(QUEUE_ENTRIES)" || { echo "synth-queue: set QUEUE_ENTRIES"; exit 1; }
+	$(call orfs,lsu_bank,FLOW_VARIANT=queue$(QUEUE_ENTRIES) \
+	  VERILOG_TOP_PARAMS='QUEUE_ENTRIES $(QUEUE_ENTRIES)' do-yosys-canonicalize do-yosys)
+	grep -E "Chip area|cells$$" \
+	  $(FLOW_BUILD)/lsu_bank/reports/asap7/lsu_bank/queue$(QUEUE_ENTRIES)/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# CI: the bank through global placement, failing on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply
+.PHONY: ci-place
+ci-place: $(FLOW_BUILD)/lsu_bank/gplace.done
+	$(call script,lsu_bank,flow/lib/ci_check.tcl,STAGE=gplace)
+
+# Floorplan and scan targets of a placed level
+.PHONY: check-floorplan
+check-floorplan: check-floorplan-lsu_bank check-floorplan-lsu_cluster
+check-floorplan-%: $(FLOW_BUILD)/%/place.done FORCE
+	$(call script,$*,scripts/check_floorplan.py,CHECK_ODB=$(CURDIR)/$(call results,$*)/3_place.odb \
+	  BANK_ODB=$(CURDIR)/$(call results,lsu_bank)/3_place.odb)
+
+# The same check on a placed bank that tests/cases/floorplan_bad.tcl has
+# damaged must fail, and must name each fault.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(FLOW_BUILD)/lsu_bank/place.done
+	$(call script,lsu_bank,tests/cases/floorplan_bad.tcl,BAD_ODB=$(CURDIR)/$(FLOW_BUILD)/lsu_bank/bad.odb)
+	if $(call script,lsu_bank,scripts/check_floorplan.py,CHECK_ODB=$(CURDIR)/$(FLOW_BUILD)/lsu_bank/bad.odb) \
+	     > $(FLOW_BUILD)/lsu_bank/bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the damaged bank passed"; exit 1; \
+	fi
+	for fault in "pin side" "macro orientation" "scan chain" "keep-out"; do \
+	  grep -q "FAIL $$fault" $(FLOW_BUILD)/lsu_bank/bad.log \
+	    || { echo "check-floorplan-bad: missed $$fault"; exit 1; }; \
+	done
+	echo "check-floorplan-bad: every fault was caught"
+
+# SLVT share of the placed cells
+.PHONY: check-vt
+check-vt: check-vt-lsu_bank check-vt-lsu_cluster
+check-vt-%: $(FLOW_BUILD)/%/place.done FORCE
+	$(call script,$*,scripts/check_vt_mix.py,CHECK_ODB=$(CURDIR)/$(call results,$*)/3_place.odb)
+
+# Layout pictures, drawn without a display
+.PHONY: images
+images: $(FLOW_BUILD)/lsu_bank/place.done $(FLOW_BUILD)/lsu_cluster/place.done
+	QT_QPA_PLATFORM=offscreen $(call script,lsu_bank,flow/lib/image.tcl, \
+	  IMAGE=$(CURDIR)/$(FLOW_BUILD)/lsu_bank_placed.png IMAGE_WIDTH=1600)
+	QT_QPA_PLATFORM=offscreen $(call script,lsu_cluster,flow/lib/image.tcl, \
+	  IMAGE=$(CURDIR)/$(FLOW_BUILD)/lsu_cluster_placed.png IMAGE_WIDTH=3000)
+
+FORCE:

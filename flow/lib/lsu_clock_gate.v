@@ -1,0 +1,19 @@
+// ============================================================================
+// lsu_clock_gate.v: clock gate wrapper mapped to the kit cell
+// ============================================================================
+
+module lsu_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

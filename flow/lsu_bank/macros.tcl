@@ -1,0 +1,75 @@
+# ============================================================================
+# macros.tcl: bank macro row along the edge away from the spine
+# ============================================================================
+
+source $::env(FLOW_LIB)/plan.tcl
+
+# Every macro has its pins on its west edge when unrotated. Neighbours are
+# paired so that their pin edges face one pin-access channel, and the check
+# RAM faces its own channel at the east end:
+#   payload0 MY | payload1 R0 || data0 MY | data1 R0 || data2 MY | data3 R0 | check R0
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+set payload [macros_of fakeregfile_32x46]
+set data    [macros_of fakeram_256x64]
+set check   [macros_of fakeregfile_128x64]
+if {[llength $payload] != 2 || [llength $data] != 4 || [llength $check] != 1} {
+  utl::error FLW 901 "bank macros: expected 2 payload, 4 data and 1 check RAM, found\
+    [llength $payload], [llength $data] and [llength $check]"
+}
+
+# Row sequence: instance, orientation, space after it
+set sequence [list \
+  [lindex $payload 0] MY $::plan(pair_channel) \
+  [lindex $payload 1] R0 $::plan(pair_gap) \
+  [lindex $data 0]    MY $::plan(pair_channel) \
+  [lindex $data 1]    R0 $::plan(pair_gap) \
+  [lindex $data 2]    MY $::plan(pair_channel) \
+  [lindex $data 3]    R0 $::plan(end_channel) \
+  [lindex $check 0]   R0 0.0]
+
+# ----------------------------------------------------------------------------
+# Row extent
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set row_width 0.0
+foreach {name orient space} $sequence {
+  set master [[$block findInst $name] getMaster]
+  set row_width [expr {$row_width + [ord::dbu_to_microns [$master getWidth]] + $space}]
+}
+set core_left  [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_low   [ord::dbu_to_microns [$core yMin]]
+set core_high  [ord::dbu_to_microns [$core yMax]]
+
+# The row is centred, and sits on the bank edge opposite the spine.
+set x [plan_snap [expr {($core_left + $core_right - $row_width) / 2.0}] $::plan(site_width)]
+if {$::env(SPINE_EDGE) eq "top"} {
+  set y $core_low
+} else {
+  set y $core_high
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+foreach {name orient space} $sequence {
+  set inst   [$block findInst $name]
+  set width  [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set row_y  [expr {$::env(SPINE_EDGE) eq "top" ? $y : $y - $height}]
+  place_macro -macro_name $name -location [list $x $row_y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set x [plan_snap [expr {$x + $width + $space}] $::plan(site_width)]
+}

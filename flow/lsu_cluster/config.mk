@@ -1,0 +1,79 @@
+# ============================================================================
+# config.mk: flow settings of the top level
+# ============================================================================
+
+export PROJECT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export BLOCK_DIR       := $(PROJECT_DIR)/flow/lsu_cluster
+export FLOW_LIB        := $(PROJECT_DIR)/flow/lib
+export BANK_VIEWS      := $(PROJECT_DIR)/build/flow/lsu_bank/abstract
+
+export DESIGN_NAME      = lsu_cluster
+export PLATFORM         = asap7
+export WORK_HOME       ?= $(PROJECT_DIR)/build/flow/lsu_cluster
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The banks enter as hardened macros, known to synthesis by their Liberty
+# view alone. The clock gate wrapper is read as its cell-level twin.
+export VERILOG_FILES    = $(PROJECT_DIR)/rtl/lsu_pkg.sv \
+                          $(filter-out %/lsu_clock_gate.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+                          $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
+                          $(FLOW_LIB)/lsu_clock_gate.v
+export SDC_FILE         = $(PROJECT_DIR)/constraints/lsu_cluster.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# Flops and clock buffers take the first flavour.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+
+# The bank views are written from the placed bank, one corner a session.
+export ADDITIONAL_LEFS  = $(BANK_VIEWS)/lsu_bank.lef
+export ADDITIONAL_LIBS  = $(BANK_VIEWS)/lsu_bank_slow.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/lsu_bank_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/lsu_bank_fast.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The stock adder map and ABC's default script give slow carry chains here.
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export ABC_AREA         = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL    = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(BLOCK_DIR)/macros.tcl
+export IO_CONSTRAINTS       = $(BLOCK_DIR)/pins.tcl
+export PDN_TCL              = $(BLOCK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL   = $(BLOCK_DIR)/scan.tcl
+
+export SCAN_CHAINS          = 33
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.55
+export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
+export IO_PLACER_V          = M7
+export IO_PLACER_H          = M6
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
+export TNS_END_PERCENT      = 100
+export SKIP_REPORT_METRICS  = 1

@@ -1,0 +1,33 @@
+# ============================================================================
+# macros.tcl: two rows of four banks about the spine
+# ============================================================================
+
+source $::env(FLOW_LIB)/plan.tcl
+
+# Column j holds u_bank(2j) in the north row, mirrored about x, and
+# u_bank(2j+1) in the south row, so that every bank faces the spine with
+# its pin edge.
+set block [ord::get_db_block]
+set bank  [[ord::get_db] findMaster lsu_bank]
+set bank_width  [ord::dbu_to_microns [$bank getWidth]]
+set bank_height [ord::dbu_to_microns [$bank getHeight]]
+set spine [plan_snap $::plan(spine) $::plan(row_height)]
+
+set south_y $::plan(margin_y)
+set north_y [expr {$::plan(margin_y) + $bank_height + $spine}]
+
+for {set column 0} {$column < 4} {incr column} {
+  set x [plan_snap [expr {$::plan(margin_x) + $column * ($bank_width + $::plan(channel))}] \
+           $::plan(site_width)]
+  set north u_bank[expr {2 * $column}]
+  set south u_bank[expr {2 * $column + 1}]
+  foreach name [list $north $south] {
+    if {[$block findInst $name] eq "NULL"} {
+      utl::error FLW 951 "top banks: no instance $name"
+    }
+  }
+  place_macro -macro_name $north -location [list $x $north_y] -orientation MX -exact
+  place_macro -macro_name $south -location [list $x $south_y] -orientation R0 -exact
+  [$block findInst $north] setPlacementStatus FIRM
+  [$block findInst $south] setPlacementStatus FIRM
+}
