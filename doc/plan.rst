@@ -224,6 +224,13 @@ Write path and events bank  fill and store write scheduling, fill snoop,  3,000
 The estimates give about 20,000 cells a bank and 12,000 at the top. The pick
 loop is the hardest unit and is written first.
 
+The first synthesis of the full RTL gave 18,440 cells a bank at 24 entries,
+so ``QUEUE_ENTRIES`` is set to 26, which gives 20,006 standard cells and the
+seven macros (run R01). The top gave 23,430 cells without the banks, almost
+twice the estimate. Most of it lies in the eight conflict buffers (about 590
+cells each), the return crossbar (about 3,000) and the registers (about
+2,100). The planned top size is corrected to that figure.
+
 5 Memories
 ==========
 
@@ -281,7 +288,10 @@ Outline chosen, 142 x 96 um                 13,632
 =========================================== ===========
 
 The chosen outline gives 51.7% utilization. These figures will be replaced
-by those of the first synthesis and fixed at RTL freeze.
+by those of the first synthesis and fixed at RTL freeze. From the first
+synthesis at 26 entries (2,611 um2 of cells) the rule gives a core of
+12,240 um2, and the floorplan script shapes the bank die as 137.862 x
+90.180 um so that the top comes out at 2.5:1 (run R02).
 
 The seven macros stand in one row along the long edge away from the spine,
 and take 87.4 um of the 142 um width. They are placed as three facing pairs

@@ -18,7 +18,8 @@ within the accepted range of 16 to 32 to come nearest that figure.
 
 Each count below is the flow's own synthesis (``make`` target ``synth`` of
 ``lsu_bank``, yosys with read_slang, ``-noabc``, LVT, RVT and SLVT at the WC
-corner, macros as black boxes), read from ``synth_stat.txt``. The 24-entry run
+corner), read from ``synth_stat.txt``, whose count includes the seven SRAM
+macros. The 24-entry run
 is the first synthesis of the full bank RTL. The 26 and 28 entry runs were
 made on copies of the same checkout with only the package constant changed.
 
@@ -39,7 +40,8 @@ loop.
 3 Decision
 ==========
 
-``QUEUE_ENTRIES`` is 26, which gives 20,013 cells. Both payload copies have 32
+``QUEUE_ENTRIES`` is 26, which gives 20,013 cells, or 20,006 standard cells
+and the seven macros. Both payload copies have 32
 words, so every entry has its own payload word at 26 as at 24. The 24-entry
 bank had been placed with a setup slack of +21 ps at SS before the change, so
 the longer pick loop of two more entries was accepted at this stage and is
