@@ -1,0 +1,89 @@
+# ============================================================================
+# checks.mk: bus plan latencies and four-state reset simulation
+# ============================================================================
+
+# The bench runs come from bench.mk, which the top Makefile reads first.
+ifndef BENCH_RUNS
+include $(dir $(lastword $(MAKEFILE_LIST)))bench.mk
+endif
+
+CHECK_DIR     ?= build/checks
+CHECK_PYTHON  ?= python3
+
+.PHONY: check-bus-plan check-bus-plan-signoff check-bus-plan-bad xcheck xcheck-bad
+
+# ----------------------------------------------------------------------------
+# Bus plan
+# ----------------------------------------------------------------------------
+
+BUS_PLAN       := doc/bus_plan.rst
+BUS_PLAN_CHECK := $(CHECK_PYTHON) scripts/check_bus_plan.py --plan $(BUS_PLAN)
+BUS_PLAN_BAD   := tests/cases/bus_plan_bad.log
+SIGNOFF_REPORT ?= build/signoff/lsu_cluster/report.json
+
+# Every bench run prints the three latency figures.
+check-bus-plan: bench-run
+	$(BUS_PLAN_CHECK) $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)
+
+check-bus-plan-signoff:
+	$(BUS_PLAN_CHECK) $(SIGNOFF_REPORT)
+
+# A log with a wrong load-to-use figure must fail, on that figure.
+check-bus-plan-bad:
+	mkdir -p $(CHECK_DIR)
+	if $(BUS_PLAN_CHECK) $(BUS_PLAN_BAD) > $(CHECK_DIR)/bus_plan_bad.log 2>&1; then \
+	  cat $(CHECK_DIR)/bus_plan_bad.log; \
+	  echo "check-bus-plan-bad: the wrong figure passed"; exit 1; \
+	fi
+	cat $(CHECK_DIR)/bus_plan_bad.log
+	grep -q '^FAIL load_to_use_cycles 11, plan 10' $(CHECK_DIR)/bus_plan_bad.log \
+	  || { echo "check-bus-plan-bad: failed for another reason"; exit 1; }
+	echo "check-bus-plan-bad: the wrong figure was caught"
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+XCHECK_PACKAGES := rtl/lsu_pkg.sv rtl/bank/lsu_ecc_pkg.sv
+XCHECK_UNITS    := $(filter-out $(XCHECK_PACKAGES), \
+                     $(sort $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/bank/*.sv rtl/top/*.sv)))
+XCHECK_MODELS   := $(sort $(wildcard models/*.v))
+XCHECK_TB       := tests/xcheck/lsu_xcheck_tb.sv
+XCHECK_BAD      := $(CHECK_DIR)/xcheck_bad
+
+# Icarus prints a "sorry" line for each constant select in an always_comb
+# block and then makes the block sensitive to the whole vector, which
+# changes no result.
+# $(call xcheck_build,DIRECTORY,RTL FILES)
+xcheck_build = mkdir -p $(1) && \
+  iverilog -g2012 -o $(1)/xcheck.vvp -s lsu_xcheck_tb $(2) $(XCHECK_MODELS) $(XCHECK_TB) \
+    > $(1)/build.log 2>&1 || { grep -v 'sorry: constant selects' $(1)/build.log; exit 1; }
+
+# $(call xcheck_run,DIRECTORY,NAME,PLUSARGS)
+xcheck_run = vvp -n $(1)/xcheck.vvp $(3) > $(1)/$(2).log 2>&1; \
+  grep '^XCHECK' $(1)/$(2).log; \
+  grep -v '\$$finish' $(1)/$(2).log | tail -n 1 | grep -qx 'XCHECK PASS'
+
+# Idle data inputs at zero, then unknown
+xcheck:
+	$(call xcheck_build,$(CHECK_DIR)/xcheck,$(XCHECK_PACKAGES) $(XCHECK_UNITS))
+	$(call xcheck_run,$(CHECK_DIR)/xcheck,idle_zero,)
+	$(call xcheck_run,$(CHECK_DIR)/xcheck,idle_unknown,+idle_unknown)
+
+# The same simulation of a copy in which the VA register's valid bit, which
+# drives tgN_valid, has lost its reset must fail on tg_valid.
+xcheck-bad:
+	rm -rf $(XCHECK_BAD)
+	mkdir -p $(XCHECK_BAD)
+	cp -r rtl $(XCHECK_BAD)/rtl
+	sed -i "/va_valid <= 1'b0;/d" $(XCHECK_BAD)/rtl/top/lsu_lane.sv
+	if cmp -s rtl/top/lsu_lane.sv $(XCHECK_BAD)/rtl/top/lsu_lane.sv; then \
+	  echo "xcheck-bad: the reset line was not found"; exit 1; \
+	fi
+	$(call xcheck_build,$(XCHECK_BAD),$(addprefix $(XCHECK_BAD)/,$(XCHECK_PACKAGES) $(XCHECK_UNITS)))
+	if $(call xcheck_run,$(XCHECK_BAD),idle_zero,); then \
+	  echo "xcheck-bad: the damaged copy passed"; exit 1; \
+	fi
+	grep -q '^XCHECK unknown tg_valid' $(XCHECK_BAD)/idle_zero.log \
+	  || { echo "xcheck-bad: tg_valid was not reported"; exit 1; }
+	echo "xcheck-bad: the lost reset was caught"
