@@ -195,6 +195,10 @@ def conflicts():
 # ============================================================================
 
 
+# Late loads of one word under a partial store
+HOLD_LATE_LOADS = 24
+
+
 def writes():
     case = Case("writes", 13)
     lines = populate(case, range(20, 36))
@@ -327,6 +331,47 @@ def writes():
         case.wait(12)
     case.drain()
 
+    case.phase("partial store holds in each bank")
+    for bank in range(8):
+        set_index, way = case.rng.choice(keys)
+        line = lines[(set_index, way)]
+
+        # Loads accepted three cycles to none before the store are picked in
+        # its read cycle or while its word is held.
+        for lead, lanes in enumerate([(0, 1), (0, 1), (2,), (0, 1)]):
+            for lane in lanes:
+                size = case.rng.randrange(3)
+                case.load(lane, address(line, bank, case.random_offset(size)),
+                          size | case.rng.getrandbits(1) << 2)
+            if lead == 3:
+                case.store(bank, set_index, way, case.rng.choice([0x0F, 0x3C, 0x81, 0xFE]),
+                           case.rng.getrandbits(64))
+            case.wait(1)
+        case.load(2, address(line, bank, 0), 3)
+        case.wait(24)
+    case.drain()
+
+    # Late loads of one word wait for grants, which come in every cycle once
+    # the lanes go idle, so every entry that holds one is ready during the
+    # partial store's hold. An on-time pair to the word takes the last two
+    # entries and reaches its pick in the first cycle of the hold.
+    case.phase("partial store over late loads")
+    case.set_ctrl(0)
+    for bank in range(8):
+        run = QueueRun(case, lines, bank, keys)
+        key = case.rng.choice(keys)
+        for _ in range(HOLD_LATE_LOADS):
+            run.step([run.late(key)], key[1] // 2)
+        run.finish(key[1] // 2)
+        line = lines[key]
+        case.load(0, address(line, bank, 0), 2)
+        case.load(1, address(line, bank, 4), 2)
+        case.wait(2)
+        case.store(bank, key[0], key[1], case.rng.choice([0x0F, 0x3C, 0x81, 0xFE]),
+                   case.rng.getrandbits(64))
+        case.drain()
+    case.set_ctrl(16)
+
     case.phase("fills among loads to one set")
     set_index = case.rng.choice(range(20, 36))
     for cycle in range(120):
@@ -360,6 +405,53 @@ def logged_load(case, lane, va, op=3, store=False):
     if kind != lsu_ecc.CLEAN:
         case.regs.log_error(bank, set_index, way, syndrome, kind == lsu_ecc.DOUBLE, store)
     return load
+
+
+# Every codeword bit is injected once as BIT0 and once as BIT1 of a double
+# error, BIT1 running through the bits in another order. Single errors take
+# bank BIT0 mod 8, so that each bank corrects every eighth bit.
+INJECT_BATCH = 36
+INJECT_STRIDE = 5
+INJECT_OFFSET = 7
+
+
+def inject_every_bit(case, lines, double):
+    for first in range(0, lsu_ecc.CODE_BITS, INJECT_BATCH):
+        batch = []
+        targets = case.rng.sample(sorted(lines), INJECT_BATCH)
+        for bit0, (set_index, way) in zip(range(first, first + INJECT_BATCH), targets):
+            if double:
+                bank = case.rng.randrange(8)
+                bit1 = (INJECT_STRIDE * bit0 + INJECT_OFFSET) % lsu_ecc.CODE_BITS
+            else:
+                bank = bit0 % 8
+                bit1 = case.rng.randrange(lsu_ecc.CODE_BITS)
+            case.ahb_write(m.REG_INJECT, m.inject_value(bank, bit0, bit1, double))
+            case.ahb_sync()
+            case.wait(2)
+            line = new_line(case, set_index)
+            case.fill(line, way)
+            lines[(set_index, way)] = line
+            case.wait(4)
+            batch.append((line, bank))
+        case.set_inject(0)
+        case.clear_log()
+
+        # The first error is logged alone, and every later one overflows.
+        line, bank = batch[0]
+        logged_load(case, 0, address(line, bank, case.random_offset()), None)
+        case.wait(4)
+        for number, (line, bank) in enumerate(batch[1:]):
+            logged_load(case, number % 3, address(line, bank, 0), 3)
+            if number % 3 == 2:
+                case.wait(1)
+
+        # One word again as a pair, whose merged read counts its error once
+        case.wait(1)
+        case.load(0, address(line, bank, 0), 2, ontime=True)
+        case.load(1, address(line, bank, 4), 2, ontime=True)
+        case.drain()
+        case.check_log()
 
 
 def ecc():
@@ -510,6 +602,17 @@ def ecc():
     case.drain()
     case.ahb_read(m.REG_ECC_STATUS, m.ECC_VALID)
     case.ahb_sync()
+    case.check_counters()
+    case.clear_log()
+
+    case.phase("double errors at every bit")
+    case.clear_counters()
+    inject_every_bit(case, lines, True)
+    case.check_counters()
+
+    case.phase("single errors at every bit")
+    case.clear_counters()
+    inject_every_bit(case, lines, False)
     case.check_counters()
     case.clear_log()
     return case
@@ -868,8 +971,191 @@ def throttle():
             case.wait(1)
     case.drain()
     case.check_counters()
+    deep_queue(case, lines)
     case.set_ctrl(16)
     return case
+
+
+# ============================================================================
+# deep queue: late entries past entry 16 in every bank
+# ============================================================================
+
+# Fills to a spare set keep every load of one data array from its pick while
+# the other lanes load other banks, so that no slot is ever free and, with
+# the throttle off, late entries pile up in allocation order. A miss is never
+# blocked and frees its entry at once, which moves later allocations around
+# it. Each letter below is one cycle of the bank under test: L a late single
+# and B one that finds the queue full, P an on-time pair of two late loads, H
+# a pair whose lane-0 load misses and whose lane-1 load turns late, X a pair
+# that misses on both lanes, M a single miss, W a late single on lane 2 to
+# the line of H, and - no load. Among the merges, other letters are late
+# singles, two of one letter load one line, and P is a pair to the word of S.
+QUEUE_SPARE_SET = 112
+QUEUE_AGES = "LMLLXLMLMLLLMLLLLLLMPLMLMLML-------LLLLLLBB"
+QUEUE_REFILL = "LLLLLLLLLL"
+QUEUE_MERGES = "AABBCCDDEEFHFHGGII-JKSP-QX-----MR----T"
+QUEUE_TAILS = "MMH--H-LXW"
+QUEUE_IDLE = 20
+
+
+class QueueRun:
+    """Cycles of one deep-queue sequence in one bank. A fill issued three
+    cycles after a load is written in that load's pick cycle, so the fill of
+    each cycle blocks the data array chosen three cycles before."""
+
+    def __init__(self, case, lines, bank, busy_keys):
+        self.case = case
+        self.lines = lines
+        self.bank = bank
+        self.busy_keys = busy_keys
+        others = [b for b in range(8) if b != bank]
+        self.busy_banks = [others[0:2], others[2:5], others[5:7]]
+        self.arrays = []
+
+    def step(self, loads=(), array=None, fill=True):
+        case = self.case
+        if array is None:
+            array = case.rng.randrange(4)
+        self.arrays.append(array)
+        used = set()
+        for lane, va, op, order in loads:
+            case.load(lane, va, op, order=order)
+            used.add(lane)
+        keys = [key for key in self.busy_keys if key[1] // 2 != array]
+        for lane in range(3):
+            if lane not in used:
+                bank = case.rng.choice(self.busy_banks[lane])
+                random_load(case, lane, self.lines, bank=bank, ontime=None, keys=keys)
+        if fill and len(self.arrays) > 3:
+            blocked = self.arrays[-4]
+            case.fill(new_line(case, QUEUE_SPARE_SET), 2 * blocked + case.rng.randrange(2))
+        case.wait(1)
+
+    def finish(self, array=None):
+        for _ in range(3):
+            self.step(array=array)
+        self.arrays = []
+
+    def release(self, grants):
+        """Free every lane for one cycle in six, so that the bank has no grant
+        in flight when it is granted again and can take two slots for a pair."""
+        for _ in range(grants):
+            for _ in range(5):
+                self.step(fill=False)
+            self.case.wait(1)
+        self.case.drain()
+        self.arrays = []
+
+    def late(self, key, order=False):
+        case = self.case
+        size = case.rng.randrange(4)
+        va = address(self.lines[key], self.bank, case.random_offset(size))
+        return (0, va, size | case.rng.getrandbits(1) << 2, order)
+
+    def miss(self):
+        line = new_line(self.case, self.case.rng.randrange(100, 112))
+        return address(line, self.bank, 0)
+
+
+def deep_queue(case, lines):
+    tail_set = 111
+    tail_line = lane0_malformed_line(case, tail_set)
+    case.fill(tail_line, 1)
+    lines[(tail_set, 1)] = tail_line
+    case.wait(4)
+    keys = [key for key in sorted(lines) if key[0] != tail_set]
+    busy_keys = [key for key in keys if key[1] >= 2]
+
+    # Ages are checked on loads of data array 0 alone, so that a fill in the
+    # pick cycle of a grant blocks every late entry alike.
+    for set_index in range(QUEUE_SPARE_SET + 1, QUEUE_SPARE_SET + 11):
+        for way in range(2):
+            lines[(set_index, way)] = new_line(case, set_index)
+            case.fill(lines[(set_index, way)], way)
+            case.wait(1)
+    case.settle()
+    case.drain()
+    array0 = [key for key in sorted(lines) if key[1] < 2 and key[0] != tail_set]
+    upper = [key for key in keys if key[1] >= 4]
+    case.set_ctrl(0)
+
+    for bank in range(8):
+        run = QueueRun(case, lines, bank, busy_keys)
+
+        case.phase(f"deep queue ages, bank {bank}")
+        pool = case.rng.sample(array0, len(array0))
+        for letter in QUEUE_AGES:
+            if letter in "LB":
+                run.step([run.late(pool.pop(), True)], 0)
+            elif letter == "M":
+                run.step([(0, run.miss(), 3, False)], 0)
+            elif letter == "X":
+                va = run.miss()
+                run.step([(0, va, 2, False), (1, va | 4, 2, False)], 0)
+            elif letter == "P":
+                line = lines[pool.pop()]
+                run.step([(0, address(line, bank, 0), 2, True),
+                          (1, address(line, bank, 4), 2, False)], 0)
+            else:
+                run.step(array=0)
+        run.finish(0)
+
+        # The oldest entries leave through the slots of idle cycles, and the
+        # entries that follow reuse their numbers while being younger.
+        case.wait(QUEUE_IDLE)
+        for _ in QUEUE_REFILL:
+            run.step([run.late(pool.pop(), True)], 0)
+        run.finish(0)
+        case.drain()
+
+        # Data arrays 2 and 3 here, against array 0 above, so that every
+        # entry holds both values of the upper way bit.
+        case.phase(f"deep queue merges, bank {bank}")
+        pool = case.rng.sample(upper, len(upper))
+        words = {}
+        for letter in QUEUE_MERGES:
+            if letter == "-":
+                run.step()
+            elif letter == "M":
+                run.step([(0, run.miss(), 3, False)])
+            elif letter == "X":
+                va = run.miss()
+                run.step([(0, va, 2, False), (1, va | 4, 2, False)])
+            elif letter == "H":
+                run.step([(0, address(tail_line, bank, 0), 2, False),
+                          (1, address(tail_line, bank, 4), 2, False)], 0)
+            elif letter == "P":
+                key = words["S"]
+                run.step([(0, address(lines[key], bank, 2), 1, False),
+                          (1, address(lines[key], bank, 6), 1, False)], key[1] // 2)
+            else:
+                if letter not in words:
+                    words[letter] = pool.pop()
+                key = words[letter]
+                run.step([run.late(key)], key[1] // 2)
+        run.finish()
+        run.release(20)
+
+        case.phase(f"deep queue lone tails, bank {bank}")
+        for letter in QUEUE_TAILS:
+            if letter == "M":
+                run.step([(0, run.miss(), 3, False)])
+            elif letter == "X":
+                va = run.miss()
+                run.step([(0, va, 2, False), (1, va | 4, 2, False)])
+            elif letter == "L":
+                key = pool.pop()
+                run.step([run.late(key)], key[1] // 2)
+            elif letter == "H":
+                run.step([(0, address(tail_line, bank, 0), 3, False),
+                          (1, address(tail_line, bank, 0), 2, False)], 0)
+            elif letter == "W":
+                run.step([(2, address(tail_line, bank, 4), 2, False)], 0)
+            else:
+                run.step()
+        run.finish()
+        run.release(2)
+    case.check_counters()
 
 
 # ============================================================================

@@ -34,6 +34,7 @@ LOAD_ONTIME = 1
 LOAD_DEADLINE = 2
 LOAD_SLOT = 4
 LOAD_REPORT = 8
+LOAD_ORDER = 16
 
 # A conflict buffer entry is taken as drained no earlier than this many
 # cycles after it entered, when deciding which loads must be on time.
@@ -244,7 +245,7 @@ class Case:
     # Loads
 
     def load(self, lane, va, op=None, ontime=False, deadline=None, dst=None,
-             slot=False, report=False):
+             slot=False, report=False, order=False):
         if len(self.loads) >= MAX_LOADS:
             raise ValueError("too many loads")
         if op is None:
@@ -262,7 +263,7 @@ class Case:
         if dst is None:
             dst = self.rng.getrandbits(8)
         flags = (LOAD_DEADLINE * int(deadline is not None) | LOAD_SLOT * int(slot)
-                 | LOAD_REPORT * int(report))
+                 | LOAD_REPORT * int(report) | LOAD_ORDER * int(order))
         load = Load(len(self.loads), lane, va, op, dst, self.rob, base, imm,
                     flags, deadline or 0, self.array.writes, self.now)
         load.ontime = ontime

@@ -45,6 +45,7 @@ module lsu_cluster_tb;
   localparam int FLAG_DEADLINE = 1;
   localparam int FLAG_SLOT     = 2;
   localparam int FLAG_REPORT   = 3;
+  localparam int FLAG_ORDER    = 4;
 
   localparam int STATUS_REPLAY = 1;
 
@@ -386,6 +387,12 @@ module lsu_cluster_tb;
 
   int          rob_owner [512];
   int          in_flight;
+
+  // Loads that must return in program order, as the late entries of one
+  // bank allocated in that order
+  int          order_load    [MAX_LOADS];
+  int          order_count;
+  int          order_done;
 
   // Lane queues: loads waiting to be offered, and accepted loads in order
   int          lane_queue    [3][LANE_DEPTH];
@@ -821,6 +828,8 @@ module lsu_cluster_tb;
     cover_first_cycle_accepts  = 0;
     cover_fill_behind_store    = 0;
     in_flight              = 0;
+    order_count            = 0;
+    order_done             = 0;
     write_head             = 0;
     write_tail             = 0;
     offered_fill           = -1;
@@ -1278,6 +1287,18 @@ module lsu_cluster_tb;
         end
       end
 
+      // Age order of late entries
+      while (order_done < order_count
+             && (load_state[order_load[order_done]] == STATE_RETURNED
+                 || load_state[order_load[order_done]] == STATE_DROPPED))
+        order_done++;
+      for (int i = order_done; i < order_count; i++) begin
+        index = order_load[i];
+        if (load_state[index] == STATE_RETURNED && load_result[index] == cycle)
+          fail($sformatf("%s: returned before the older %s", load_name(index),
+                         load_name(order_load[order_done])));
+      end
+
       for (int b = 0; b < 8; b++) begin
         if (bank_results[b] == 2) begin
           tally[COUNT_MERGED]++;
@@ -1446,6 +1467,10 @@ module lsu_cluster_tb;
               load_state[index]    = STATE_QUEUED;
               if (agu(word[97:34], word[33:22]) != word[145:98])
                 fail($sformatf("case file: load %0d address does not match base and immediate", index));
+              if (load_flags[index][FLAG_ORDER]) begin
+                order_load[order_count] = index;
+                order_count++;
+              end
               lane_queue[load_lane[index]][lane_tail[load_lane[index]] % LANE_DEPTH] = index;
               lane_tail[load_lane[index]]++;
             end
