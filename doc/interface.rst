@@ -276,14 +276,20 @@ cycle.
 Each entry records which payload copies hold its payload: both for a single
 allocation, copy 0 for the lower lane of a pair and copy 1 for the upper one.
 The pick chooses the oldest ready entry and, where the cycle allows a second
-result, the oldest ready entry to the same line whose payload lies in the
-other copy and whose tag result is the same. Two entries of one bank to the
-same line load the same 8-byte word, so one data read serves both. A second
-result is allowed with an on-time pair, or with two grants.
+result, a ready entry to the same line whose payload lies in the other copy.
+Two entries of one bank to the same line load the same 8-byte word, so one
+data read serves both. A second result is allowed with an on-time pair, or
+with two grants.
 
-When the two loads of a pair get different tag results (a hit and a miss,
-for example after a malformed response), they are picked as single entries,
-and at least one of them becomes late.
+The two loads of an on-time pair are picked together in their pick cycle
+whatever their tag results, so a pair with a hit and a miss (for example
+after a malformed response) returns data and a replay in its two slots.
+
+With two grants, the bank picks the oldest late entry and the partner that
+it reported on ``pk_pair``, when both are still ready. Otherwise it returns
+one result and the second grant is left unused. Merging a late pair is
+therefore allowed but not required, and the order of results is the same
+either way.
 
 3.7 Tag misses and replays
 --------------------------
