@@ -53,6 +53,10 @@ lsu_bank_floorplan    := $(addprefix flow/lsu_bank/,floorplan.tcl macros.tcl pin
                          flow/lib/plan.tcl flow/lib/scan.tcl
 lsu_bank_gplace       := flow/lsu_bank/place.tcl flow/lib/scan.tcl flow/lib/sram.tcl
 lsu_bank_place        := flow/lib/supplies.tcl
+lsu_bank_cts          := flow/lsu_bank/clock.tcl flow/lsu_bank/clock_repair.tcl flow/lib/clock.tcl
+lsu_bank_grt          := flow/lsu_bank/config.mk
+lsu_bank_route        := flow/lsu_bank/config.mk
+lsu_bank_final        := flow/lsu_bank/config.mk
 
 lsu_cluster_synth     := $(top_rtl) flow/lsu_cluster/config.mk constraints/lsu_cluster.func.sdc \
                          flow/lib/orfs.mk $(bank_abstract)
@@ -66,6 +70,10 @@ synth_steps     := do-yosys-canonicalize do-yosys do-1_synth
 floorplan_steps := do-floorplan
 gplace_steps    := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 place_steps     := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+cts_steps       := do-4_1_cts do-4_cts
+grt_steps       := do-5_1_grt
+route_steps     := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+final_steps     := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -94,6 +102,10 @@ $(eval $(call stage,lsu_bank,synth,))
 $(eval $(call stage,lsu_bank,floorplan,synth))
 $(eval $(call stage,lsu_bank,gplace,floorplan))
 $(eval $(call stage,lsu_bank,place,gplace))
+$(eval $(call stage,lsu_bank,cts,place))
+$(eval $(call stage,lsu_bank,grt,cts))
+$(eval $(call stage,lsu_bank,route,grt))
+$(eval $(call stage,lsu_bank,final,route))
 $(eval $(call stage,lsu_cluster,synth,))
 $(eval $(call stage,lsu_cluster,floorplan,synth))
 $(eval $(call stage,lsu_cluster,gplace,floorplan))

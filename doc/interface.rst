@@ -288,8 +288,7 @@ after a malformed response) returns data and a replay in its two slots.
 With two grants, the bank picks the oldest late entry and the partner that
 it reported on ``pk_pair``, when both are still ready. Otherwise it returns
 one result and the second grant is left unused. Merging a late pair is
-therefore allowed but not required, and the order of results is the same
-either way.
+therefore allowed but not required.
 
 3.7 Tag misses and replays
 --------------------------

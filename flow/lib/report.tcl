@@ -10,21 +10,52 @@ array set databases {
   floorplan {2_floorplan.odb  2_floorplan.sdc}
   gplace    {3_3_place_gp.odb 2_floorplan.sdc}
   place     {3_place.odb      3_place.sdc}
+  cts       {4_cts.odb        4_cts.sdc}
+  grt       {5_1_grt.odb      5_1_grt.sdc}
+  route     {5_route.odb      5_route.sdc}
+  final     {6_final.odb      6_final.sdc}
 }
 array set steps {
   synth     {1_1_yosys_canonicalize 1_2_yosys 1_synth}
   floorplan {2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn}
   gplace    {3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp}
   place     {3_4_place_resized 3_5_place_dp}
+  cts       {4_1_cts}
+  grt       {5_1_grt}
+  route     {5_2_route 5_3_fillcell}
+  final     {6_1_fill 6_report 6_1_merge}
 }
 load_design {*}$databases($stage)
-if {$stage in {gplace place}} {
-  estimate_parasitics -placement
-}
 
 set block [ord::get_db_block]
 file mkdir $::env(WORK_HOME)/reports
 set stem $::env(WORK_HOME)/reports/$stage
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Placement estimates before global routing, the router's guides after it,
+# and extraction of the routed wires, read once for each corner.
+set clock_built [expr {$stage in {cts grt route final}}]
+if {$clock_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage in {gplace place cts}} {
+  if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  }
+  estimate_parasitics -placement
+} elseif {$stage eq "grt"} {
+  estimate_parasitics -global_routing
+} elseif {$stage in {route final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $stem.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stem.spef
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Cells and areas
@@ -83,6 +114,8 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
   -fields {fanout cap slew} -format full_clock_expanded > $stem.paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
   -format end > $stem.endpoints.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -format full_clock_expanded > $stem.hold.txt
 
 # Worst endpoints with their start, logic depth and arrival
 set table [open $stem.worst.txt w]
@@ -92,7 +125,7 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
   set pins [[$path_end path] pins]
   # A register launch is named by the register, not by the clock port.
   set start [lindex $pins end]
-  foreach pin [lreverse $pins] {
+  foreach pin [lreverse [lrange $pins 1 end]] {
     set inst [$pin instance]
     if {$inst ne "NULL" && [regexp {^(DFF|SDF)} [get_name [$inst cell]]]} {
       set start $pin
@@ -112,18 +145,63 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
 close $table
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock {}
+if {$clock_built} {
+  file delete $stem.clock.txt
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner >> $stem.clock.txt
+    report_clock_skew -setup -scenes $corner >> $stem.clock.txt
+    report_clock_skew -hold -scenes $corner >> $stem.clock.txt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Overflow of the last global routing pass and the detailed router's markers
+proc log_text {name} {
+  set log $::env(LOG_DIR)/$name.log
+  if {![file exists $log]} {
+    utl::error FLW 932 "report: no log $log"
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+set overflow {}
+if {$stage eq "grt"} {
+  set pattern {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
+  set found [regexp -all -inline -line $pattern [log_text 5_1_grt]]
+  if {![llength $found]} {
+    utl::error FLW 933 "report: no congestion table in the global route log"
+  }
+  set overflow [lindex $found end]
+}
+set markers {}
+if {$stage in {route final}} {
+  set drc $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![file exists $drc]} {
+    utl::error FLW 934 "report: no detailed route report $drc"
+  }
+  set channel [open $drc]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+
+# ----------------------------------------------------------------------------
 # Run time and memory of the stage steps
 # ----------------------------------------------------------------------------
 
 set seconds 0.0
 set peak 0
 foreach step $steps($stage) {
-  set log $::env(LOG_DIR)/$step.log
-  if {![file exists $log]} {
-    utl::error FLW 930 "report: no log $log"
-  }
-  set text [read [set channel [open $log]]]
-  close $channel
+  set text [log_text $step]
   if {![regexp {Elapsed time: ([0-9:.]+)\[h:\]min:sec.*Peak memory: ([0-9]+)KB} $text -> elapsed memory]} {
     utl::error FLW 931 "report: no elapsed time in $log"
   }
@@ -161,6 +239,19 @@ foreach corner {slow fast} {
   puts $summary [format "%-24s %.1f" setup_wns_${corner}_ps [dict get $timing $corner wns]]
   puts $summary [format "%-24s %.1f" setup_tns_${corner}_ps [dict get $timing $corner tns]]
   puts $summary [format "%-24s %.1f" hold_wns_${corner}_ps  [dict get $timing $corner whs]]
+}
+foreach corner [dict keys $clock] {
+  set insertion [dict get $clock $corner]
+  puts $summary [format "%-24s %.1f %.1f %.1f" insertion_${corner}_min_mean_max_ps \
+    [dict get $insertion min] [dict get $insertion mean] [dict get $insertion max]]
+  puts $summary [format "%-24s %.1f" spread_${corner}_ps \
+    [expr {[dict get $insertion max] - [dict get $insertion min]}]]
+}
+if {$overflow ne ""} {
+  puts $summary [format "%-24s %s" overflow $overflow]
+}
+if {$markers ne ""} {
+  puts $summary [format "%-24s %d" route_markers $markers]
 }
 puts $summary [format "%-24s %.0f" run_time_s $seconds]
 puts $summary [format "%-24s %.0f" peak_memory_mb [expr {$peak / 1024.0}]]

@@ -80,3 +80,24 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
 export TNS_END_PERCENT      = 100
 export SKIP_REPORT_METRICS  = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CLOCK_WIRE_LAYER       = M5
+export SRAM_CLOCK_PINS        = clk rclk wclk
+
+# Repair runs in POST_CTS_TCL, after the SDC is read again, because the
+# flow unsets SDC_FILE before this stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC_FILE         = $(SDC_FILE)
+
+# Hold is repaired with margin at both corners, since flat timing and
+# extracted wires read block hold a few ps worse than estimates do.
+export HOLD_SLACK_MARGIN      = 15
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                                HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
