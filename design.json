@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/lsu_cluster/config.mk",
     "sdc": [
-      "constraints/lsu_cluster.func.sdc",
-      "constraints/lsu_cluster.shift.sdc"
+      "constraints/lsu_cluster.func.sdc"
     ]
   },
   "goal": null,

@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/lsu_bank/config.mk",
     "sdc": [
-      "constraints/lsu_bank.func.sdc",
-      "constraints/lsu_bank.shift.sdc"
+      "constraints/lsu_bank.func.sdc"
     ]
   },
   "goal": null,

@@ -4,7 +4,7 @@ include = "signoff/lsu_bank.limits.toml"
 design  = "designs/lsu_bank.json"
 
 [files]
-synth = "build/flow/lsu_bank/results/asap7/lsu_bank/base/1_synth.v"
+synth = "build/flow/lsu_bank/results/asap7/lsu_bank/base/1_2_yosys.v"
 odb   = "build/flow/lsu_bank/results/asap7/lsu_bank/base/6_final.odb"
 gds   = "build/flow/lsu_bank/results/asap7/lsu_bank/base/6_final.gds"
 

@@ -5,7 +5,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/lsu_cluster/results/asap7/lsu_cluster/base/1_synth.v"
+synth = "build/flow/lsu_cluster/results/asap7/lsu_cluster/base/1_2_yosys.v"
 odb   = "build/flow/lsu_cluster/results/asap7/lsu_cluster/base/6_final.odb"
 gds   = "build/flow/lsu_cluster/results/asap7/lsu_cluster/base/6_final.gds"
 
