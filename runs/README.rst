@@ -24,7 +24,5 @@ R02   lsu_cluster placement    +4.5     0        -8.4     --       --    26,647 
 
 Hold is listed before any hold repair, which comes with the clock tree.
 
-The records are:
-
-- R01, bank size against queue depth: ``r01_queue_entries.rst``.
-- R02, both levels through placement: ``r02_placement.rst``.
+The records are R01 "Bank size against queue depth" and R02 "Both levels
+through placement".
