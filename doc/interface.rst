@@ -307,7 +307,11 @@ a replay entry (section 4.2) returns in the same way.
 
 Fills and stores are written in the order of acceptance, and a bank makes at
 most one write a cycle. A fill and a store accepted in the same cycle are
-written fill first. A fill writes its set and way in all eight banks in one
+written fill first, so that the fill keeps its write cycle t+2 on which the
+tag order of section 4.2 rests. A store offered in the same cycle as a fill
+to its own set and way is therefore written into the filled line. A sender
+that means the line being replaced must have the store accepted in an
+earlier cycle. A fill writes its set and way in all eight banks in one
 cycle. The cycles of each operation, counted from its acceptance in cycle t,
 are listed below. The offset d is 1 for a store accepted in the same cycle
 as a fill and 0 otherwise.

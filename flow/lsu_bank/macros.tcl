@@ -61,6 +61,37 @@ if {$::env(SPINE_EDGE) eq "top"} {
 }
 
 # ----------------------------------------------------------------------------
+# Pins on the M4 tracks
+# ----------------------------------------------------------------------------
+
+# Every SRAM pin is a 24 nm square on M4. With the row on the core edge
+# (y = 0.270 um) each pin sat between two M4 tracks, and the detailed router
+# could not reach the pins that face the narrow channels (DRT-0255). Each
+# macro is therefore moved away from the core edge onto the next position at
+# which its pins lie on the track grid.
+set tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
+set ::track_origin [ord::dbu_to_microns [lindex $tracks 0]]
+set ::track_pitch  [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+
+# Centre of the first signal pin above the master's origin
+proc pin_offset {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  utl::error FLW 902 "bank macros: [$master getName] has no signal pin"
+}
+
+# The nearest y at or beyond row_y, away from the core edge, that puts the
+# pins on a track
+proc on_track {row_y offset away} {
+  set steps [expr {($row_y + $offset - $::track_origin) / $::track_pitch}]
+  set steps [expr {$away > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {$::track_origin + $steps * $::track_pitch - $offset}]
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -68,7 +99,11 @@ foreach {name orient space} $sequence {
   set inst   [$block findInst $name]
   set width  [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  set row_y  [expr {$::env(SPINE_EDGE) eq "top" ? $y : $y - $height}]
+  if {$::env(SPINE_EDGE) eq "top"} {
+    set row_y [on_track $y [pin_offset [$inst getMaster]] 1]
+  } else {
+    set row_y [on_track [expr {$y - $height}] [pin_offset [$inst getMaster]] -1]
+  }
   place_macro -macro_name $name -location [list $x $row_y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   set x [plan_snap [expr {$x + $width + $space}] $::plan(site_width)]
