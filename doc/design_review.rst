@@ -179,3 +179,58 @@ the testbench run (``+test=NAME``) or check that covers it.
        that cycle. The check SRAM model inverts the read data of a row read
        and written together, so a simulation shows the hazard.
      - ``writes``, Murphi bank model
+
+The protocol models found four more faults, listed below. Each model fails
+on its case with the stated rule taken out. The rules are not yet in the RTL
+or the interface specification, and the testbench has no case for them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 8 30 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A load enters its bank's conflict buffer while another lane loads the
+       same bank in every cycle and the bank keeps credit. The buffer never
+       fills and no late entry is reported, so the buffered load can wait
+       as long as the stream lasts.
+     - medium
+     - Open. The RTL counts cycles with an occupied conflict buffer toward
+       the throttle, which frees an allocation cycle. The model proposes
+       that a buffer head that has waited the late limit take the
+       allocation before any lane.
+     - Murphi slot model, configuration ``deep_queue``; testbench case to
+       be written
+   * - P2
+     - One priority pointer for all banks moves one lane a cycle and aliases
+       with a lane that issues every second cycle, so a stalled lane can
+       lose every freed entry for ever.
+     - medium
+     - Open. The model proposes a pointer for each bank that moves past the
+       last lane allocated or buffered.
+     - Murphi slot model, configuration ``idle_lanes``; testbench case to
+       be written
+   * - P3
+     - The throttle holds a lane whose stalled load had already lowered
+       ready, and loads accepted earlier reach steering on time in t+2, so
+       no slot is freed.
+     - medium
+     - Open. The model proposes that the throttled lane's VA register also
+       waits in t+2.
+     - Murphi slot model, configuration ``deep_queue``; testbench case to
+       be written
+   * - P4
+     - A fill and a full store that hit the line being replaced are
+       accepted in one cycle. The fill is written first, and the store then
+       writes old-line bytes into the new line with valid check bits.
+     - high
+     - Open. The interface now states that outcome. The model proposes that
+       ``fl_ready`` and ``st_ready`` are never high in one cycle; writing
+       the store first would move the fill's write past the cycle on which
+       the tag order rests.
+     - Murphi bank model, configuration ``two_writes``; testbench case to
+       be written

@@ -70,6 +70,12 @@ measured so far.
   the specification allows but does not require. Two at the top could be
   shown by cases with a particular entry order that the bench lacks.
 
+- The Murphi models found four faults in the slot and write rules (design
+  review P1 to P4): a buffered load that can wait without bound, a stalled
+  lane starved by the shared priority pointer, a throttle that can free no
+  slot, and a store accepted with a fill to its line. They are not fixed in
+  the RTL yet and have no testbench case yet.
+
 Every miss stands in `signoff/pending` with its figure or reason.
 
 ## Layout of the repository
