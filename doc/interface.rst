@@ -299,6 +299,26 @@ replay on its own slot c+8, with a cancel in cycle a+8. A late replay entry
 returns on a granted slot without a wakeup. An entry that a fill turns into
 a replay entry (section 4.2) returns in the same way.
 
+3.8 Rules settled with the protocol models
+------------------------------------------
+
+The protocol models needed the rules below, which the sections above leave
+open.
+
+- A stalled load that its lane later allocates in cycle c' is on time in
+  that cycle: it owns slot c'+8, and its tag result comes on ``tw_``. It
+  still gets its cancel in cycle a+8.
+- A pair needs two free entries. With one, its two loads are arbitrated as
+  single loads.
+- A grant whose pick is blocked by a write is not retried. The entry stays
+  late and is reported again on ``pk_late``.
+- A fill to the set of an entry whose tag result is in the bank's ``tw_``
+  register in the fill's write cycle replays that entry, whatever its way.
+  This replay is not needed but is allowed.
+- Of the allocations in the bank's allocation register in a fill's write
+  cycle, only late ones are compared with the fill. An on-time allocation
+  there has its tag response in cycle f+2 or later, which reflects the fill.
+
 4 Memory writes
 ===============
 
