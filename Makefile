@@ -17,6 +17,9 @@ include $(wildcard mk/*.mk)
 # ORFS
 # ----------------------------------------------------------------------------
 
+# The final report draws the layout, which needs no display.
+export QT_QPA_PLATFORM ?= offscreen
+
 # The platform overwrites DONT_USE_CELLS, so its list is repeated here with
 # DFFHQx4, which has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
