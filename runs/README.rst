@@ -20,9 +20,14 @@ Run   Level       Stage        WNS (ps) TNS (ps) Hold     Overflow DRC   Cells  
 R01   lsu_bank    synthesis    --       --       --       --       --    20,006   2,611
 R02   lsu_bank    placement    +71.9    0        -6.7     --       --    20,714   2,889
 R02   lsu_cluster placement    +4.5     0        -8.4     --       --    26,647   3,783
+R03   lsu_bank    clock tree   +3.3     0        +15.0    --       --    22,337   3,089
+R03   lsu_bank    global route +1.7     0        +15.0    0        --    22,424   3,096
+R03   lsu_bank    final        -77.5    -1,638   +9.6     0        0     22,424   3,096
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
-Hold is listed before any hold repair, which comes with the clock tree.
+Hold is listed before any hold repair at placement, which comes with the
+clock tree. The R03 final row is timed with parasitics extracted by the
+flow, not by the sign-off command.
 
-The records are R01 "Bank size against queue depth" and R02 "Both levels
-through placement".
+The records are R01 "Bank size against queue depth", R02 "Both levels
+through placement" and R03 "Bank clock tree and routing".

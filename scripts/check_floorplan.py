@@ -211,8 +211,11 @@ if not TOP:
             problems.append(f"{macro.getName()} turned {macro.getOrient()}")
         if side not in ("left", "right") or channel < plan["end_channel"] - 1e-6:
             problems.append(f"{macro.getName()} pins face {channel:.1f} um on its {side}")
-        if far_edge not in (box.yMin(), box.yMax()):
-            problems.append(f"{macro.getName()} is off the edge away from the spine")
+        # The macro row script lifts each macro by less than one M4 pitch
+        # (48 nm) so that its pins lie on the M4 tracks.
+        offset = min(abs(box.yMin() - far_edge), abs(box.yMax() - far_edge))
+        if um(offset) >= 0.048:
+            problems.append(f"{macro.getName()} is {um(offset):.3f} um off the edge away from the spine")
     result("macro orientation", not problems,
            f"{len(macros)} macros in one row, pins facing channels of at least {plan['end_channel']} um"
            + (f", first {problems[0]}" if problems else ""))

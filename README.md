@@ -23,12 +23,16 @@ row mirrored, with the spine between them.*
 ## Status
 
 Both levels are placed on their designed floorplans and meet setup at the
-slow corner after placement. No level has a clock tree, routing or GDS yet,
-so the design is **not signed off**. The function checks of the sign-off
+slow corner after placement. The bank has also been taken through its clock
+tree, routing and GDS with no routing marker, but misses setup by 77.5 ps at
+SS after extraction, in its pick loop. The top has no clock tree or routing
+yet, and no level has had a full sign-off run, so the design is **not signed
+off**. The function checks of the sign-off
 command (design, bench, coverage and mutants) pass at both levels. The
 placement figures come from run R02 on the RTL of commit `b3730f3` with the
-flow of commit `ad56ebd`; the bench, coverage and mutant figures come from
-commit `FIGURES_COMMIT`. Run records are in `runs/`.
+flow of commit `ad56ebd`, and the routed bank figures from run R03 on the
+same RTL with the flow of commit `73d241d`; the bench, coverage and mutant figures come from
+commit `f3b7842 (CI run of that commit)`. Run records are in `runs/`.
 
 The targets of the specification are listed below against what has been
 measured so far.
@@ -39,9 +43,9 @@ measured so far.
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
 | Bench, coverage, mutants | sign-off bars | pass at both levels; lines 99.5%, branches 99.3%; 27 of 30 and 19 of 20 mutants caught | `signoff run --only bench,coverage,mutants` |
-| Core clock at SS, setup | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +71.9 ps, top +4.5 ps after placement | R02, estimate: no tree, no routing |
+| Core clock at SS, setup | 1.25 ns, 35 ps uncertainty, 5% OCV | bank -77.5 ps routed (flow's extraction); top +4.5 ps after placement | R03; R02, estimate: no tree, no routing |
 | Placed setup slack at SS | no worse than -62 ps | met at both levels | R02 |
-| Hold at FF | 10 ps uncertainty | not judged before the clock tree | open |
+| Hold at FF | 10 ps uncertainty | bank +9.6 ps routed; top not judged before its clock tree | R03 |
 | Queue entries | 16 to 32 | 26, giving 20,006 synthesized cells a bank | R01 |
 | Partition utilization | 52% | 51.0% placed | R02 |
 | Channels between partitions | at most 12 um | 12.0 um | R02 |
@@ -53,9 +57,14 @@ measured so far.
 
 ## Open items
 
-- Clock trees, routing, GDS, abstracts from the routed bank and the full
-  sign-off of both levels have not been run, so timing at FF, hold, IR drop,
-  DRC and LVS are open. Flat timing across both levels, the scan shift
+- The routed bank misses setup by 77.5 ps at SS (52 endpoints, all in the
+  pick loop into the SRAM address and enable pins). The global-route
+  estimate was 60 to 80 ps more optimistic than extraction on those
+  endpoints, so the next run repairs with a larger setup margin (R03).
+- The top's clock tree and routing, abstracts from the routed bank, and the
+  full sign-off of both levels have not been run, so sign-off timing, IR
+  drop, DRC and LVS are open. The flow's own drop estimate for the bank,
+  with default activity and no macro power, reads 5.4% against its 1.0%. Flat timing across both levels, the scan shift
   simulation and the report of skew at port registers are not written yet.
 - The bank abstract used by the top is written from the placed bank with
   ideal clocks, so every top-level timing figure is an estimate.
