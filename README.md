@@ -32,7 +32,7 @@ command (design, bench, coverage and mutants) pass at both levels. The
 placement figures come from run R02 on the RTL of commit `b3730f3` with the
 flow of commit `ad56ebd`, and the routed bank figures from run R03 on the
 same RTL with the flow of commit `73d241d`; the bench, coverage and mutant figures come from
-commit `f3b7842 (CI run of that commit)`. Run records are in `runs/`.
+the CI run of commit `f3b7842`. Run records are in `runs/`.
 
 The targets of the specification are listed below against what has been
 measured so far.
