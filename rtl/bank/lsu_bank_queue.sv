@@ -85,13 +85,11 @@ module lsu_bank_queue
 
   // Set and data array of each entry
   logic [ENTRIES-1:0][SET_BITS-1:0]  set_q;
-  logic [ENTRIES-1:0][1:0]           array_q;
   logic [ENTRIES-1:0][3:0]           array_onehot_q;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign set_q[e]          = line_q[e][SET_BITS-1:0];
-    assign array_q[e]        = way_q[e][2:1];
-    assign array_onehot_q[e] = 4'b0001 << array_q[e];
+    assign array_onehot_q[e] = 4'b0001 << way_q[e][2:1];
   end
 
   // --------------------------------------------------------------------------
@@ -236,11 +234,16 @@ module lsu_bank_queue
   end
 
   // Array conflicts
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_array
+    // A generate loop, because Icarus takes no part select of an element
+    // indexed by a procedural loop variable.
+    assign write_array_match[e] = now_q[e] ? tag_write_match[slot_q[e]]
+                                           : (way_q[e][2:1] == write_way[2:1]);
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       write_set_match[e]   = (set_q[e] == write_set);
-      write_array_match[e] = now_q[e] ? tag_write_match[slot_q[e]]
-                                      : (array_q[e] == write_way[2:1]);
       hold_match[e]        = (set_q[e] == hold_set)
                            & (now_q[e] ? tag_hold_match[slot_q[e]] : (way_q[e] == hold_way));
       blocked[e]           = store_read
@@ -427,13 +430,27 @@ module lsu_bank_queue
         replay_q[e] <= alloc_replay;
         way_q[e]    <= alloc_tag_way;
         line_q[e]   <= alloc_line;
-        copy0_q[e]  <= ~alloc_second[e];
         copy1_q[e]  <= ~alloc_pair | alloc_second[e];
-        slot_q[e]   <= alloc_second[e];
       end else begin
         late_q[e]   <= late_q[e] | now_q[e];
         replay_q[e] <= replay[e] | snoop[e];
         way_q[e]    <= way[e];
+      end
+    end
+  end
+
+  // Payload copy and pair slot
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_copy
+    if (e == 0) begin : g_lowest
+      // Entry 0 is never the second free entry, so it takes copy 0 and slot 0.
+      assign copy0_q[e] = 1'b1;
+      assign slot_q[e]  = 1'b0;
+    end else begin : g_other
+      always_ff @(posedge clk) begin
+        if (alloc[e]) begin
+          copy0_q[e] <= ~alloc_second[e];
+          slot_q[e]  <= alloc_second[e];
+        end
       end
     end
   end

@@ -76,7 +76,6 @@ module lsu_bank_result
   logic [1:0]          read_late_q;
   logic                read_swap_q;
   logic                read_data_q;
-  logic                read_store_q;
   logic [SET_BITS-1:0] read_set_q;
   logic [WAY_BITS-1:0] read_way_q;
   logic [1:0]          read_lane0_q;
@@ -86,12 +85,10 @@ module lsu_bank_result
     if (reset) begin
       read_valid_q <= '0;
       read_data_q  <= 1'b0;
-      read_store_q <= 1'b0;
       ev_merged    <= 1'b0;
     end else begin
       read_valid_q <= pick_valid;
       read_data_q  <= data_read | store_read;
-      read_store_q <= store_read;
       ev_merged    <= pick_merged;
     end
   end
@@ -135,10 +132,7 @@ module lsu_bank_result
     rt_replay <= read_replay_q;
   end
 
-  logic [1:0]            correct_valid_q;
-  logic [1:0]            correct_replay_q;
   logic                  correct_data_q;
-  logic                  correct_store_q;
   logic [SET_BITS-1:0]   correct_set_q;
   logic [WAY_BITS-1:0]   correct_way_q;
   logic [OP_BITS-1:0]    correct_op0_q;
@@ -150,18 +144,13 @@ module lsu_bank_result
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      correct_valid_q <= '0;
-      correct_data_q  <= 1'b0;
-      correct_store_q <= 1'b0;
+      correct_data_q <= 1'b0;
     end else begin
-      correct_valid_q <= read_valid_q;
-      correct_data_q  <= read_data_q;
-      correct_store_q <= read_store_q;
+      correct_data_q <= read_data_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    correct_replay_q  <= read_replay_q;
     correct_set_q     <= read_set_q;
     correct_way_q     <= read_way_q;
     correct_op0_q     <= first.op;
@@ -205,18 +194,20 @@ module lsu_bank_result
   logic [2:0]         align_offset0_q;
   logic [2:0]         align_offset1_q;
 
-  // The correction register also holds a partial store's merged word, since
-  // no load reads the array in the store's read cycle.
+  // The result tag registers also give the valid and replay bits of the
+  // correction stage, which has no copy of its own.
   always_ff @(posedge clk) begin
     if (reset) begin
       align_valid_q <= '0;
     end else begin
-      align_valid_q <= correct_valid_q;
+      align_valid_q <= rt_valid;
     end
   end
 
+  // The correction register also holds a partial store's merged word, since
+  // no load reads the array in the store's read cycle.
   always_ff @(posedge clk) begin
-    align_replay_q       <= correct_replay_q;
+    align_replay_q       <= rt_replay;
     align_op0_q          <= correct_op0_q;
     align_op1_q          <= correct_op1_q;
     align_offset0_q      <= correct_offset0_q;
@@ -238,12 +229,14 @@ module lsu_bank_result
     end
   end
 
+  // The write sequence asserts store_merge while a partial store is in the
+  // correction stage.
   always_ff @(posedge clk) begin
     el_set           <= correct_set_q;
     el_way           <= correct_way_q;
     el_syndrome      <= syndrome;
     el_uncorrectable <= uncorrectable;
-    el_store         <= correct_store_q;
+    el_store         <= store_merge;
   end
 
   // --------------------------------------------------------------------------
