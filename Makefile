@@ -4,7 +4,7 @@
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
-NUM_CORES    ?= 8
+NUM_CORES    ?= 6
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_BUILD   := build/flow
 
@@ -59,6 +59,7 @@ lsu_bank_place        := flow/lib/supplies.tcl
 lsu_bank_cts          := flow/lsu_bank/clock.tcl flow/lsu_bank/clock_repair.tcl flow/lib/clock.tcl
 lsu_bank_grt          := flow/lsu_bank/config.mk
 lsu_bank_route        := flow/lsu_bank/config.mk
+lsu_bank_eco          := flow/lib/eco.tcl
 lsu_bank_final        := flow/lsu_bank/config.mk
 
 lsu_cluster_synth     := $(top_rtl) flow/lsu_cluster/config.mk constraints/lsu_cluster.func.sdc \
@@ -67,6 +68,31 @@ lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,floorplan.tcl macros.tcl 
                          flow/lib/plan.tcl flow/lib/scan.tcl
 lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lib/scan.tcl
 lsu_cluster_place     := flow/lib/supplies.tcl
+lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl
+lsu_cluster_grt       := flow/lsu_cluster/config.mk
+lsu_cluster_route     := flow/lsu_cluster/config.mk
+lsu_cluster_eco       := flow/lib/eco.tcl
+lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
+
+# Settings of one stage alone, which count in its signature. The repair
+# after the tree and at global route keeps 80 ps of setup margin in the
+# bank, the largest gap between the global-route estimate and extraction
+# on one pick-loop endpoint in run R03.
+lsu_bank_cts_args := SETUP_SLACK_MARGIN=80
+lsu_bank_grt_args := SETUP_SLACK_MARGIN=80 SLEW_MARGIN=20 CAP_MARGIN=20
+
+# Extracted wires put about 60 pins of the bank up to 12% over the slew
+# limit that the estimates met in run R03, so slew and capacitance are
+# repaired with 20% to spare.
+lsu_bank_place_args    := SLEW_MARGIN=20 CAP_MARGIN=20
+lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
+lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
+lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50
+lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
+
+# The repair on the routed database keeps 10 ps of setup and hold, the
+# hold figure because flat timing reads block hold a few ps worse.
+lsu_bank_eco_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
 
 # ORFS steps of each stage
 synth_steps     := do-yosys-canonicalize do-yosys do-1_synth
@@ -76,6 +102,7 @@ place_steps     := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sd
 cts_steps       := do-4_1_cts do-4_cts
 grt_steps       := do-5_1_grt
 route_steps     := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+eco_steps       := flow-script FLOW_SCRIPT=$(CURDIR)/flow/lib/eco.tcl
 final_steps     := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ----------------------------------------------------------------------------
@@ -90,10 +117,10 @@ SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) $(shell yosys -V) $(shell
 # $(call stage,BLOCK,STAGE,PREVIOUS)
 define stage
 $(FLOW_BUILD)/$(1)/$(2).sig: FORCE
-	@flow/lib/signature.sh $$@ '$$(SETTINGS)' $($(1)_$(2))
+	@flow/lib/signature.sh $$@ '$$(SETTINGS)$(if $($(1)_$(2)_args), $($(1)_$(2)_args))' $($(1)_$(2))
 
 $(FLOW_BUILD)/$(1)/$(2).done: $(FLOW_BUILD)/$(1)/$(2).sig $(if $(3),$(FLOW_BUILD)/$(1)/$(3).done)
-	$(call orfs,$(1),$($(2)_steps))
+	$(call orfs,$(1),$($(2)_steps) $($(1)_$(2)_args))
 	$(call script,$(1),flow/lib/report.tcl,STAGE=$(2))
 	touch $$@
 
@@ -108,11 +135,17 @@ $(eval $(call stage,lsu_bank,place,gplace))
 $(eval $(call stage,lsu_bank,cts,place))
 $(eval $(call stage,lsu_bank,grt,cts))
 $(eval $(call stage,lsu_bank,route,grt))
-$(eval $(call stage,lsu_bank,final,route))
+$(eval $(call stage,lsu_bank,eco,route))
+$(eval $(call stage,lsu_bank,final,eco))
 $(eval $(call stage,lsu_cluster,synth,))
 $(eval $(call stage,lsu_cluster,floorplan,synth))
 $(eval $(call stage,lsu_cluster,gplace,floorplan))
 $(eval $(call stage,lsu_cluster,place,gplace))
+$(eval $(call stage,lsu_cluster,cts,place))
+$(eval $(call stage,lsu_cluster,grt,cts))
+$(eval $(call stage,lsu_cluster,route,grt))
+$(eval $(call stage,lsu_cluster,eco,route))
+$(eval $(call stage,lsu_cluster,final,eco))
 
 # The top reads the bank through its abstract.
 $(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)
@@ -127,7 +160,7 @@ place:     place-lsu_bank place-lsu_cluster
 # ----------------------------------------------------------------------------
 
 # One session for each corner, so that each view keeps its own clock-to-output.
-$(bank_abstract) &: $(FLOW_BUILD)/lsu_bank/place.done flow/lib/abstract.tcl
+$(bank_abstract) &: $(FLOW_BUILD)/lsu_bank/final.done flow/lib/abstract.tcl
 	$(call script,lsu_bank,flow/lib/abstract.tcl,CORNERS=slow BANK_ABSTRACT=1)
 	$(call script,lsu_bank,flow/lib/abstract.tcl,CORNERS=fast BANK_ABSTRACT=1)
 	$(call script,lsu_bank,flow/lib/abstract.tcl,CORNERS=typical BANK_ABSTRACT=1)

@@ -13,6 +13,7 @@ array set databases {
   cts       {4_cts.odb        4_cts.sdc}
   grt       {5_1_grt.odb      5_1_grt.sdc}
   route     {5_route.odb      5_route.sdc}
+  eco       {5_route.odb      5_route.sdc}
   final     {6_final.odb      6_final.sdc}
 }
 array set steps {
@@ -23,6 +24,7 @@ array set steps {
   cts       {4_1_cts}
   grt       {5_1_grt}
   route     {5_2_route 5_3_fillcell}
+  eco       {}
   final     {6_1_fill 6_report 6_1_merge}
 }
 load_design {*}$databases($stage)
@@ -37,7 +39,7 @@ set stem $::env(WORK_HOME)/reports/$stage
 
 # Placement estimates before global routing, the router's guides after it,
 # and extraction of the routed wires, read once for each corner.
-set clock_built [expr {$stage in {cts grt route final}}]
+set clock_built [expr {$stage in {cts grt route eco final}}]
 if {$clock_built} {
   set_propagated_clock [all_clocks]
 }
@@ -48,7 +50,7 @@ if {$stage in {gplace place cts}} {
   estimate_parasitics -placement
 } elseif {$stage eq "grt"} {
   estimate_parasitics -global_routing
-} elseif {$stage in {route final}} {
+} elseif {$stage in {route eco final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $stem.spef
@@ -184,8 +186,12 @@ if {$stage eq "grt"} {
   set overflow [lindex $found end]
 }
 set markers {}
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
   set drc $::env(REPORTS_DIR)/5_route_drc.rpt
+  set eco_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+  if {$stage ne "route" && [file exists $eco_drc] && [file mtime $eco_drc] >= [file mtime $drc]} {
+    set drc $eco_drc
+  }
   if {![file exists $drc]} {
     utl::error FLW 934 "report: no detailed route report $drc"
   }

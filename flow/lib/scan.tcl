@@ -73,6 +73,10 @@ proc scan_swap {enable_port keep} {
     incr gates
   }
 
+  # The flow leaves the enable free, so that its net gets a buffer tree
+  # and meets the slew limit. The sign-off modes hold it by case analysis.
+  unset_case_analysis [get_ports $enable_port]
+
   utl::info FLW 911 "scan: $swapped flops swapped, [llength $kept] kept plain, $gates clock gates on $enable_port"
   foreach name $kept {
     utl::info FLW 912 "scan: plain flop $name"
@@ -172,6 +176,9 @@ proc scan_snake {insts band y_start} {
 proc scan_chain {insts in_net out_port} {
   set block [ord::get_db_block]
   set net   $in_net
+  if {[llength [$in_net getBTerms]]} {
+    set net [scan_port_buffer $in_net [lindex $insts 0] "[$in_net getName]_buffered"]
+  }
   foreach inst $insts {
     set si [$inst findITerm SI]
     if {[$si isConnected]} { $si disconnect }
@@ -191,7 +198,31 @@ proc scan_chain {insts in_net out_port} {
       scan_drop_net $old
     }
   }
-  $bterm connect $net
+  $bterm connect [scan_port_buffer $net [lindex $insts end] "${out_port}_buffered"]
+}
+
+# Ports are stitched after the flow buffers them, so each chain end gets a
+# buffer of its own, placed on the flop next to it until legalization.
+set ::scan_port_buffer BUFx4_ASAP7_75t_R
+
+proc scan_port_buffer {net inst name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_port_buffer]
+  set buffer [odb::dbInst_create $block $master "scan_buffer_[regsub -all {\W} $name _]"]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block [regsub -all {\W} $name _]]
+  [$buffer findITerm Y] connect $output
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {$iterm eq [$buffer findITerm A]} continue
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  return $output
 }
 
 # A tie cell left without loads goes with its net.

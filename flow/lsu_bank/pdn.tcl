@@ -28,10 +28,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 # The SRAM supply pins are M4 bars across each macro, joined by M5 straps
-# over it.
+# over it. At the core's 5.4 um pitch one strap pair crossed a 6 um wide
+# payload macro, whose 0.8 mW then dropped 17.7 mV in run R03, so the
+# straps over macros are four times denser.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46} \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

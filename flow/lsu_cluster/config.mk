@@ -77,3 +77,35 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
 export TNS_END_PERCENT      = 100
 export SKIP_REPORT_METRICS  = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CLOCK_WIRE_LAYER       = M5
+
+# Registers behind the 27 clock gates were clocked up to 236 ps after the
+# free ones with the stock tree, so the gated subtrees are balanced against
+# the rest. The bank clock pins keep the insertion of their abstract.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list $(CTS_BUF_LIST) -balance_levels
+
+# Repair runs in POST_CTS_TCL, after the SDC is read again, because the
+# flow unsets SDC_FILE before this stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC_FILE         = $(SDC_FILE)
+
+export HOLD_SLACK_MARGIN      = 15
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                                HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the flow's drop
+# analysis.
+export PRE_FINAL_REPORT_TCL   = $(BLOCK_DIR)/final.tcl

@@ -16,9 +16,21 @@ set spine [plan_snap $::plan(spine) $::plan(row_height)]
 set south_y $::plan(margin_y)
 set north_y [expr {$::plan(margin_y) + $bank_height + $spine}]
 
+# The bank's pins lie on its own M5 tracks, so each bank stands a whole
+# number of M5 pitches from the die origin as well as a whole number of
+# sites. Off that grid, the router found no access to some bank pins.
+set pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set site  [ord::microns_to_dbu $::plan(site_width)]
+set step  $pitch
+while {$step % $site} {
+  incr step $pitch
+}
+set step  [ord::dbu_to_microns $step]
+set first [plan_snap $::plan(margin_x) $step]
+set along [expr {floor(($bank_width + $::plan(channel)) / $step + 1e-6) * $step}]
+
 for {set column 0} {$column < 4} {incr column} {
-  set x [plan_snap [expr {$::plan(margin_x) + $column * ($bank_width + $::plan(channel))}] \
-           $::plan(site_width)]
+  set x [expr {$first + $column * $along}]
   set north u_bank[expr {2 * $column}]
   set south u_bank[expr {2 * $column + 1}]
   foreach name [list $north $south] {
