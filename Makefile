@@ -67,7 +67,7 @@ lsu_cluster_synth     := $(top_rtl) flow/lsu_cluster/config.mk constraints/lsu_c
 lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) \
                          flow/lib/plan.tcl flow/lib/scan.tcl
 lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lib/scan.tcl
-lsu_cluster_place     := flow/lib/supplies.tcl
+lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
 lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl
 lsu_cluster_grt       := flow/lsu_cluster/config.mk
 lsu_cluster_route     := flow/lsu_cluster/config.mk

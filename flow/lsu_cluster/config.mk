@@ -74,6 +74,7 @@ export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
 export IO_PLACER_V          = M7
 export IO_PLACER_H          = M6
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export PRE_RESIZE_TCL       = $(BLOCK_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
 export TNS_END_PERCENT      = 100
 export SKIP_REPORT_METRICS  = 1

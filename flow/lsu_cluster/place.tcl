@@ -38,5 +38,24 @@ set order [scan_snake $flops 10.0 [expr {([$pin yMin] + [$pin yMax]) / 2}]]
 scan_chain $order [scan_net_of_port "scan_in\[32\]"] "scan_out\[32\]"
 scan_report 32 $order
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The chains start and end on the east edge, far from most of their flops,
+# so each port buffer is moved from its flop to its port, and the long wire
+# lies behind the buffer, where repair can divide it.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set box [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match scan_buffer_* [$inst getName]]} continue
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+
 # New cells on the supplies
 global_connect
