@@ -181,8 +181,9 @@ the testbench run (``+test=NAME``) or check that covers it.
      - ``writes``, Murphi bank model
 
 The protocol models found four more faults, listed below. Each model fails
-on its case with the stated rule taken out. The rules are not yet in the RTL
-or the interface specification, and the testbench has no case for them yet.
+on its case with the stated rule taken out, and passes with it. The rules
+are in the RTL and the interface specification, and each is covered by a
+testbench check that fails on the RTL without it.
 
 .. list-table::
    :header-rows: 1
@@ -199,38 +200,44 @@ or the interface specification, and the testbench has no case for them yet.
        fills and no late entry is reported, so the buffered load can wait
        as long as the stream lasts.
      - medium
-     - Open. The RTL counts cycles with an occupied conflict buffer toward
-       the throttle, which frees an allocation cycle. The model proposes
-       that a buffer head that has waited the late limit take the
-       allocation before any lane.
-     - Murphi slot model, configuration ``deep_queue``; testbench case to
-       be written
+     - A buffer head that has waited CTRL.LATE_LIMIT cycles with its tag
+       result known (one cycle with LATE_LIMIT at 0) takes its bank's
+       allocation before any lane. The flag is registered per bank, and
+       buffered loads no longer count toward the throttle.
+     - ``throttle`` phases ``P1 buffer head, throttle off`` (deadline 30
+       cycles) and ``P1 buffer head waits its limit``, Murphi slot model,
+       ``deep_queue``
    * - P2
      - One priority pointer for all banks moves one lane a cycle and aliases
        with a lane that issues every second cycle, so a stalled lane can
        lose every freed entry for ever.
      - medium
-     - Open. The model proposes a pointer for each bank that moves past the
-       last lane allocated or buffered.
-     - Murphi slot model, configuration ``idle_lanes``; testbench case to
-       be written
+     - The lanes keep one priority order, held in three registers. Lanes
+       whose loads leave the VA register move behind the others, so a
+       stalled lane precedes every lane that moved a load since it stalled.
+       This replaces the model's pointer for each bank, which would put a
+       bank multiplexer in front of the steering decision.
+     - ``conflicts`` phase ``P2 three lanes on one bank`` with the order
+       check of the testbench, Murphi slot model, ``idle_lanes``. No
+       testbench traffic was found that starves a lane on the old RTL, so
+       the bench checks the order rule rather than the starvation.
    * - P3
      - The throttle holds a lane whose stalled load had already lowered
        ready, and loads accepted earlier reach steering on time in t+2, so
        no slot is freed.
      - medium
-     - Open. The model proposes that the throttled lane's VA register also
-       waits in t+2.
-     - Murphi slot model, configuration ``deep_queue``; testbench case to
-       be written
+     - The held lane's VA register also waits in t+2, as in a stall, and
+       its steering request is registered low for that cycle.
+     - ``throttle`` phase ``P3 throttle among stalls`` with the hold check
+       of the testbench, Murphi slot model, ``deep_queue``
    * - P4
      - A fill and a full store that hit the line being replaced are
        accepted in one cycle. The fill is written first, and the store then
        writes old-line bytes into the new line with valid check bits.
      - high
-     - Open. The interface now states that outcome. The model proposes that
-       ``fl_ready`` and ``st_ready`` are never high in one cycle; writing
-       the store first would move the fill's write past the cycle on which
-       the tag order rests.
-     - Murphi bank model, configuration ``two_writes``; testbench case to
-       be written
+     - ``fl_ready`` and ``st_ready`` come from two registers and are never
+       high in one cycle. ``fl_ready`` is the default, and ``st_ready``
+       follows a refused store, so a fill and a store offered together go
+       fill first in two cycles and the sender sees the order.
+     - port check in every testbench run, ``writes`` phase ``P4 fill and
+       store together``, Murphi bank model, ``two_writes``

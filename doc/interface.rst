@@ -225,12 +225,16 @@ Each bank takes at most one allocation a cycle. Two lanes that load the same
 which counts as one allocation and uses two queue entries. The lower lane's
 payload goes to copy 0 and the upper lane's to copy 1.
 
-When more loads want a bank than it can take, the first lane at or after a
-rotating priority pointer wins, together with the lane that forms a pair
-with it. One pointer serves all banks. It points at lane 0 in the first
-cycle after a core reset and moves on by one lane every cycle, whether or
-not a conflict occurs. When three lanes load the same word, the winner and
-the next of them in pointer order form the pair, and the third load loses.
+When more loads want a bank than it can take, the first lane in priority
+order wins, together with the lane that forms a pair with it. The lanes are
+kept in one priority order for all banks, lanes 0, 1, 2 in the first cycle
+after a core reset. At the end of every cycle the lanes whose loads left
+the VA register (allocated or buffered) move behind the other lanes, and
+each group keeps its own order. A lane that stalls or has no load therefore
+never loses priority, and a stalled lane precedes every lane that has moved
+a load since it stalled. When three lanes load the same word, the winner
+and the next of them in priority order form the pair, and the third load
+loses.
 
 A load that loses its bank's allocation, or finds the bank without a free
 entry, goes with its tag result into that bank's two-entry conflict buffer
@@ -248,7 +252,13 @@ the cycle in which it leaves the VA register.
 A conflict buffer entry is allocated in its bank in a cycle in which no lane
 allocates that bank, once its tag result is known and the bank has a free
 entry. The older buffer entry goes first. When the buffer is full, its older
-entry takes the bank's allocation before any lane.
+entry takes the bank's allocation before any lane. So does the older entry
+of a buffer that is not full, from the cycle after it has been the older
+entry with its tag result known for CTRL.LATE_LIMIT cycles, or for one cycle
+with LATE_LIMIT at 0. A buffered load therefore reaches its bank while other
+lanes load that bank in every cycle. For a load buffered in cycle c, whose
+tag result is known from cycle c+3, that is cycle c+3+LATE_LIMIT (c+4 with
+LATE_LIMIT at 0) if it is the only entry and the bank has a free entry.
 
 3.5 Late loads and grants
 -------------------------
@@ -264,11 +274,16 @@ is not specified.
 When a bank has reported late entries for CTRL.LATE_LIMIT cycles without a
 grant, the top throttles: it holds one lane's ``isN_ready`` low for one
 cycle t and, in cycle t+2, sends every load for that bank to its conflict
-buffer (or stalls it) instead of allocating it. The bank then has no on-time
-pick in the pick cycle of the freed slot t+10, and the grant is made. Which
-lane is held is not specified. With LATE_LIMIT at 0 the throttle is off, and
-a late load can then wait without bound while every lane allocates in every
-cycle.
+buffer (or stalls it) instead of allocating it. In cycle t+2 the held lane's
+VA register also waits, as in a stall, whatever the bank of its load, so
+that a load held back in its issue or skid register cannot reach steering
+in t+2. The held lane therefore allocates nothing in t+2, and slot t+10 on
+it is free. The bank has no on-time pick in the pick cycle of that slot,
+and the grant is made. Which lane is held is not specified. Buffered loads
+do not count toward the throttle, because they are bounded by the rule of
+section 3.4. With LATE_LIMIT at 0 the throttle is off, and a late entry in
+the bank queue can then wait without bound while every lane allocates in
+every cycle.
 
 3.6 Merged reads
 ----------------
@@ -326,23 +341,25 @@ open.
 --------------------
 
 Fills and stores are written in the order of acceptance, and a bank makes at
-most one write a cycle. A fill and a store accepted in the same cycle are
-written fill first, so that the fill keeps its write cycle t+2 on which the
-tag order of section 4.2 rests. A store offered in the same cycle as a fill
-to its own set and way is therefore written into the filled line. A sender
-that means the line being replaced must have the store accepted in an
-earlier cycle. A fill writes its set and way in all eight banks in one
-cycle. The cycles of each operation, counted from its acceptance in cycle t,
-are listed below. The offset d is 1 for a store accepted in the same cycle
-as a fill and 0 otherwise.
+most one write a cycle. ``fl_ready`` and ``st_ready`` are never high in the
+same cycle, so a fill and a store are never accepted together and the
+sender always sees which of them goes first. When neither port is held,
+``fl_ready`` is high, except in the cycle after one in which a store was
+offered and refused while no fill was refused. A fill and a store offered
+from the same cycle are therefore accepted fill first, and the store,
+written after the fill, goes into the filled line when it has the fill's
+set and way. A sender that means the line being replaced offers the store
+first and the fill only after the store is accepted. A fill writes its set
+and way in all eight banks in one cycle. The cycles of each operation,
+counted from its acceptance in cycle t, are listed below.
 
 =========================== ============== ============= ====================
 Operation                   On bank ports  Read          Write (W)
 =========================== ============== ============= ====================
 Fill                        t+1            none          t+2
-Full store (mask 0xFF)      t+1+d          none          t+2+d
-Partial store               t+1+d          R = t+2+d     R+3
-Store with mask 0           t+1+d          none          none
+Full store (mask 0xFF)      t+1            none          t+2
+Partial store               t+1            R = t+2       R+3
+Store with mask 0           t+1            none          none
 =========================== ============== ============= ====================
 
 A partial store reads the word and its check byte in cycle R, corrects the
@@ -350,10 +367,11 @@ word, merges its bytes and writes word and check byte in cycle R+3. A store
 with mask 0 is accepted and counted, and reads and writes nothing.
 
 After a store is accepted in cycle t, ``fl_ready`` and ``st_ready`` are low
-at least from cycle t+1 to cycle W-2 and high again by cycle W+1, unless
-another store or a reset holds them low. For a store with mask 0, W is taken
-as t+2+d. Every fill or store accepted after a store is therefore written
-after it. Fills can be accepted in consecutive cycles.
+at least from cycle t+1 to cycle W-2, and one of them is high again by cycle
+W+1 unless a reset holds both low. For a store with mask 0, W is taken as
+t+2. When a fill and a store both wait behind a store, the fill goes first.
+Every fill or store accepted after a store is therefore written after it.
+Fills can be accepted in consecutive cycles.
 
 A write in cycle W is seen by every load picked after cycle W. No load is
 picked in a cycle in which its data SRAM, or the check row of its set, is
@@ -513,8 +531,13 @@ the later of its two entries.
 Port            After a core reset                  After a fabric reset
 =============== =================================== =========================
 ``isN_``        cycle after edge H                  not affected
-``fl_``         cycle after edge H                  not affected
-``st_``         cycle after edge H                  not affected
+``fl_``         cycle after edge H, unless a store  not affected
+                alone was offered in the cycle that
+                ends at edge H
+``st_``         cycle after edge H if a store alone not affected
+                was offered in the cycle that ends
+                at edge H, else the cycle after a
+                store is first refused
 ``tgN_``        responses are used only for         not affected
                 requests, the first two cycles
                 after the first accepted load
@@ -709,20 +732,28 @@ not fixed, the table says which outcomes are allowed.
 Requests                        Outcome                                         Section
 =============================== =============================================== =======
 Two or three lanes, different   one load, or one pair, is allocated by the      3.4
-words of one bank, one cycle    priority pointer, and the others are buffered
-                                as late loads or stall their lanes
+words of one bank, one cycle    lane priority order, and the others are
+                                buffered as late loads or stall their lanes
+Stalled lane and lanes that     the stalled lane goes first, as the priority    3.4
+moved a load, one bank          order puts it ahead of every lane that moved a
+                                load since it stalled
 Two lanes, one word, one cycle  allocated as a pair, both on time, one merged   3.4,
                                 read when their tag results are equal           3.6
-Three lanes, one word, one      the winner and the next lane in pointer order   3.4
+Three lanes, one word, one      the winner and the next lane in priority order  3.4
 cycle                           form the pair, the third load is buffered
 Pair with different tag         picked as single entries, at least one late     3.6
 results
 Lane load and conflict buffer   the buffer allocates only in a cycle with no    3.4
-entry for one bank              lane allocation, except that a full buffer's
-                                older entry goes first
+entry for one bank              lane allocation, except that the older entry
+                                of a full buffer, or one that has waited
+                                LATE_LIMIT cycles with its tag result known,
+                                goes first
 Late entries of several banks,  order of grants not specified, and the          3.5
 one free slot                   throttle bounds the wait while LATE_LIMIT is
                                 not 0
+Throttle and loads held in the  the held lane's VA register waits in t+2, so    3.5
+held lane's issue or skid       its slot t+10 is free for the grant
+register
 Cancel and wakeup, one lane,    both are driven, in separate fields             3.3
 one cycle
 Load and a write to its data    the load is not picked in the write cycle and   4.1
@@ -735,7 +766,9 @@ Load and a fill to its set      by the response cycle of the load, as in the    
                                 table of section 4.2, in the queue, the
                                 allocation register or the conflict buffer
 Fill and tag response           responses from cycle f+2 on reflect the fill    4.2
-Fill and store, one cycle       fill written first                              4.1
+Fill and store, one cycle       never accepted together, ``fl_ready`` and       4.1
+                                ``st_ready`` are never both high; offered
+                                together, the fill is accepted first
 Fill and store to one set and   written in the order of acceptance              4.1
 way, different cycles
 Two fills to one set and way    written in the order of acceptance, each        4.1,

@@ -97,6 +97,10 @@ def workload():
 # ============================================================================
 
 
+P2_CYCLES = 150
+P2_DEADLINE = 200
+
+
 def conflicts():
     case = Case("conflicts", 12)
     lines = populate(case, range(0, 16))
@@ -187,6 +191,21 @@ def conflicts():
                 random_load(case, lane, lines, bank=case.rng.randrange(2), ontime=False)
         case.wait(1)
     case.check_counters()
+
+    # Every lane loads one bank in every cycle, so two of them stall while
+    # its buffer takes one entry at a time. A stalled lane moves ahead of
+    # every lane that steers a load, so none waits for ever.
+    case.phase("P2 three lanes on one bank")
+    case.set_ctrl(0)
+    case.clear_counters()
+    for cycle in range(P2_CYCLES):
+        for lane in range(3):
+            key = case.rng.choice(keys)
+            va = address(lines[key], 2, case.random_offset(3))
+            case.load(lane, va, 3, deadline=P2_DEADLINE)
+        case.wait(1)
+    case.check_counters()
+    case.set_ctrl(16)
     return case
 
 
@@ -291,6 +310,35 @@ def writes():
         case.wait(1)
         for lane in range(3):
             case.load(lane, address(first, (bank + lane) % 8, 0), 3)
+        case.wait(20)
+    case.drain()
+
+    # A fill and a store offered together are accepted in two cycles, fill
+    # first, so a store to the replaced way writes into the new line. A store
+    # offered a cycle ahead of the fill writes into the old one.
+    case.phase("P4 fill and store together")
+    for mask in [0xFF, 0x3C, 0xFF, 0x81]:
+        set_index, way = case.rng.choice(keys)
+        bank = case.rng.randrange(8)
+        new = new_line(case, set_index)
+        case.fill(new, way, with_next=True)
+        lines[(set_index, way)] = new
+        case.store(bank, set_index, way, mask, case.rng.getrandbits(64))
+        case.wait(14)
+        for lane in range(3):
+            case.load(lane, address(new, (bank + lane) % 8, 0), 3)
+        case.wait(20)
+    for mask in [0xFF, 0x0F]:
+        set_index, way = case.rng.choice(keys)
+        bank = case.rng.randrange(8)
+        case.store(bank, set_index, way, mask, case.rng.getrandbits(64))
+        case.wait(1)
+        new = new_line(case, set_index)
+        case.fill(new, way)
+        lines[(set_index, way)] = new
+        case.wait(14)
+        for lane in range(3):
+            case.load(lane, address(new, (bank + lane) % 8, 0), 3)
         case.wait(20)
     case.drain()
 
@@ -615,6 +663,28 @@ def ecc():
     inject_every_bit(case, lines, False)
     case.check_counters()
     case.clear_log()
+
+    # A store with mask 0 reads nothing, so the error stays for the load
+    case.phase("error under a store with mask 0")
+    case.clear_counters()
+    for bank in [1, 6]:
+        set_index, way = case.rng.choice(keys)
+        case.set_inject(m.inject_value(bank, 23))
+        line = new_line(case, set_index)
+        case.fill(line, way)
+        lines[(set_index, way)] = line
+        case.wait(4)
+        case.set_inject(0)
+        case.clear_log()
+        case.store(bank, set_index, way, 0x00, case.rng.getrandbits(64))
+        case.wait(12)
+        case.drain()
+        case.check_log()
+        logged_load(case, 0, address(line, bank, 0), 3)
+        case.drain()
+        case.check_log()
+    case.check_counters()
+    case.clear_log()
     return case
 
 
@@ -861,6 +931,15 @@ def snoop():
 # ============================================================================
 
 
+# Cycles from acceptance to result of a load that meets a buffered load
+# under a stream
+P1_DEADLINE = 30
+
+# Cycles and share of bank 0 in the stream of the throttle phase
+P3_CYCLES = 400
+P3_SHARE = 0.3
+
+
 def throttle():
     case = Case("throttle", 17)
     lines = populate(case, range(100, 112))
@@ -926,6 +1005,49 @@ def throttle():
             case.load(1, address(lines[(104, 3)], 0, 0), 3, report=True)
         case.wait(1)
     case.drain()
+
+    # With the throttle off, a buffered load still enters its bank once it
+    # has waited one cycle with its tag result known, whatever the stream.
+    case.phase("P1 buffer head, throttle off")
+    case.set_ctrl(0)
+    for cycle in range(100):
+        way = cycle % 8
+        va = address(lines[(stream_set, way)], 0, (cycle % 2) * 4)
+        case.load(0, va, 2, deadline=P1_DEADLINE)
+        if cycle == 5:
+            case.load(1, address(lines[(104, 3)], 0, 0), 3, deadline=P1_DEADLINE)
+        case.wait(1)
+    case.drain()
+
+    # A lone buffered load takes its bank's allocation only once it has
+    # waited LATE_LIMIT cycles with its tag result known, so the stream
+    # stays on time until then.
+    case.phase("P1 buffer head waits its limit")
+    case.set_ctrl(8)
+    for bank in range(8):
+        for cycle in range(16):
+            va = address(lines[(stream_set, cycle % 8)], bank, (cycle % 2) * 4)
+            case.load(0, va, 2, ontime=None)
+            if cycle == 2:
+                case.load(1, address(lines[(104, 5)], bank, 0), 3)
+            case.wait(1)
+        case.drain()
+    case.set_ctrl(4)
+
+    # Loads of bank 0 stall lanes while the other banks keep every slot
+    # taken, so bank 0 is throttled on lanes that hold loads behind a stall.
+    case.phase("P3 throttle among stalls")
+    case.set_ctrl(1)
+    case.clear_counters()
+    for cycle in range(P3_CYCLES):
+        banks = case.rng.sample(range(1, 8), 3)
+        for lane in range(3):
+            bank = 0 if case.rng.random() < P3_SHARE else banks[lane]
+            key = case.rng.choice(keys)
+            case.load(lane, address(lines[key], bank, 0), 3)
+        case.wait(1)
+    case.check_counters()
+    case.set_ctrl(4)
 
     case.phase("S4 three lanes two cycles")
     case.clear_counters()

@@ -40,6 +40,11 @@ LOAD_ORDER = 16
 # cycles after it entered, when deciding which loads must be on time.
 BUFFER_DRAIN_AGE = 4
 
+# A buffer head has its tag result known from this many cycles after it
+# entered, and takes its bank's allocation before any lane once it has
+# waited CTRL.LATE_LIMIT cycles more (at least one).
+BUFFER_KNOWN_AGE = 3
+
 # AHB checks
 CHECK_NONE = 0
 CHECK_OKAY = 1
@@ -178,11 +183,12 @@ class Case:
     # Steering model for on-time loads
     #
     # A load must be on time when it is alone in its bank in its cycle (or is
-    # one of two loads to one word) and the bank's conflict buffer cannot be
-    # full. The model keeps the largest buffer occupancy that the interface
-    # specification allows. A stall moves the later loads of its lane into
-    # other steering cycles, so after a possible stall no load is marked
-    # until the next drain.
+    # one of two loads to one word) and the bank's conflict buffer can be
+    # neither full nor led by a head that has waited its limit. The model
+    # keeps the largest buffer occupancy that the interface specification
+    # allows, and its oldest entry is at least as old as the real head. A
+    # stall moves the later loads of its lane into other steering cycles, so
+    # after a possible stall no load is marked until the next drain.
 
     def steer(self, loads):
         by_bank = {}
@@ -195,7 +201,8 @@ class Case:
             for load in group:
                 words.setdefault(m.word_of(load.va), []).append(load)
             allocations = sum((len(w) + 1) // 2 for w in words.values())
-            full = len(buffer) >= 2
+            due_age = BUFFER_KNOWN_AGE + max(self.regs.ctrl & m.CTRL_MASK, 1)
+            full = len(buffer) >= 2 or (len(buffer) > 0 and buffer[0] >= due_age)
             alone = allocations == 1 and len(group) <= 2
             for load in group:
                 safe = alone and not full and not self.shifted

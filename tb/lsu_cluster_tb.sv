@@ -404,6 +404,14 @@ module lsu_cluster_tb;
   int          lookup_load   [3];
   int          lookup_now    [3];
   int          lookup_before [3];
+  int          last_move     [3];
+
+  // Throttle cycles seen at the ports, and whether CTRL.LATE_LIMIT is 0
+  int          throttle_cycle [3];
+  logic        throttle_off;
+  int          throttle_off_from;
+  logic        ctrl_written;
+  logic [4:0]  ctrl_value;
 
   // Per-lane history rings, indexed by cycle modulo 16
   int          accept_ring_load   [3][16];
@@ -484,8 +492,13 @@ module lsu_cluster_tb;
   int          cover_miss_slot_given_away;
   int          cover_first_cycle_accepts;
   int          cover_fill_behind_store;
+  int          cover_stalled_lane_ahead;
+  int          cover_throttle_held_loads;
 
   int          cycle;
+  int          both_ready_cycles;
+  logic        fill_offered;
+  logic        store_offered;
   int          failures;
   int          core_lows;
   int          core_highs;
@@ -716,6 +729,8 @@ module lsu_cluster_tb;
       lookup_load[lane]   = -1;
       lookup_now[lane]    = -1;
       lookup_before[lane] = -1;
+      last_move[lane]     = -1;
+      throttle_cycle[lane] = -100;
       for (int i = 0; i < 16; i++) begin
         accept_ring_load[lane][i]  = -1;
         cancel_ring_valid[lane][i] = 1'b0;
@@ -723,6 +738,7 @@ module lsu_cluster_tb;
       end
     end
     if (core_reset) begin
+      throttle_off = 1'b0;
       for (int i = 0; i < TALLIES; i++) begin
         tally[i]      = 0;
         tally_base[i] = 0;
@@ -798,6 +814,8 @@ module lsu_cluster_tb;
       lookup_load[lane]   = -1;
       lookup_now[lane]    = -1;
       lookup_before[lane] = -1;
+      last_move[lane]     = -1;
+      throttle_cycle[lane] = -100;
       for (int i = 0; i < 16; i++) begin
         accept_ring_load[lane][i]  = -1;
         accept_ring_cycle[lane][i] = -1;
@@ -827,6 +845,8 @@ module lsu_cluster_tb;
     cover_miss_slot_given_away = 0;
     cover_first_cycle_accepts  = 0;
     cover_fill_behind_store    = 0;
+    cover_stalled_lane_ahead   = 0;
+    cover_throttle_held_loads  = 0;
     in_flight              = 0;
     order_count            = 0;
     order_done             = 0;
@@ -860,6 +880,13 @@ module lsu_cluster_tb;
     cover_corrected        = 0;
     cover_uncorrectable    = 0;
     cycle                  = 0;
+    fill_offered           = 1'b0;
+    throttle_off           = 1'b0;
+    throttle_off_from      = 0;
+    ctrl_written           = 1'b0;
+    ctrl_value             = '0;
+    both_ready_cycles      = 0;
+    store_offered          = 1'b0;
     failures               = 0;
     core_lows              = 0;
     core_highs             = 0;
@@ -924,6 +951,8 @@ module lsu_cluster_tb;
     $display("COVER slots_of_missing_loads_given_away %0d", cover_miss_slot_given_away);
     $display("COVER accepts_in_first_cycle_after_reset %0d", cover_first_cycle_accepts);
     $display("COVER fills_behind_stores_to_their_way %0d", cover_fill_behind_store);
+    $display("COVER stalled_lanes_ahead_with_throttle_off %0d", cover_stalled_lane_ahead);
+    $display("COVER loads_held_by_a_throttle %0d", cover_throttle_held_loads);
     $display("COVER ahb_accesses_in_first_cycle_after_hresetn %0d", ahb_first_accesses);
     for (int i = -4; i <= 8; i++)
       if (cover_fill_offset[i] != 0)
@@ -936,6 +965,8 @@ module lsu_cluster_tb;
       $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
       $display("FIGURE loads_per_cycle %0.3f", real'(window_count) / real'(window_length));
     end
+    if (both_ready_cycles > 0)
+      $display("NOTE fl_ready and st_ready high together in %0d cycles", both_ready_cycles);
     $display("FIGURE load_to_use_cycles %0d", latency_max);
     $display("FIGURE wakeup_lead_min_cycles %0d", lead_min == 1000 ? 0 : lead_min);
     $display("FIGURE wakeup_lead_max_cycles %0d", lead_max);
@@ -957,6 +988,7 @@ module lsu_cluster_tb;
     logic [2:0]  ready_now;
     logic        fill_ready_now;
     logic        store_ready_now;
+    logic        store_first;
     int          index;
     int          head;
     int          bank;
@@ -988,6 +1020,9 @@ module lsu_cluster_tb;
     ready_now       = is_ready;
     fill_ready_now  = fl_ready;
     store_ready_now = st_ready;
+    store_first     = store_offered & !fill_offered;
+    fill_offered    = fl_valid;
+    store_offered   = st_valid;
 
     if (required_low)
       checking = 1'b1;
@@ -1016,9 +1051,20 @@ module lsu_cluster_tb;
           fail($sformatf("writeback %03b wakeup %03b cancel %03b lookup %03b while rst_n is applied",
                          wb_valid, wk_valid, wk_cancel, tg_valid));
       end
-      if (first_high && (ready_now != 3'b111 || !fill_ready_now || !store_ready_now))
-        fail($sformatf("ready low in the first cycle after reset: is %03b fl %0b st %0b",
-                       ready_now, fill_ready_now, store_ready_now));
+      // The store port is ready first only for a store offered alone in the
+      // last cycle of the reset
+      if (first_high && (ready_now != 3'b111 || fill_ready_now == store_first
+                         || store_ready_now != store_first))
+        fail($sformatf("ready in the first cycle after reset: is %03b fl %0b st %0b, expected is 111 fl %0b st %0b",
+                       ready_now, fill_ready_now, store_ready_now, !store_first, store_first));
+
+      // A fill and a store are never accepted in one cycle. Only the first
+      // such cycle is reported, to keep the other checks in view.
+      if (fill_ready_now && store_ready_now) begin
+        if (both_ready_cycles == 0)
+          fail("fl_ready and st_ready high in the same cycle");
+        both_ready_cycles++;
+      end
 
       // ----------------------------------------------------------------------
       // Acceptances
@@ -1123,9 +1169,9 @@ module lsu_cluster_tb;
       if (cycle > store_accept && cycle <= store_write - 2 && (fill_ready_now || store_ready_now))
         fail($sformatf("fl_ready %0b st_ready %0b in cycle %0d, store accepted in cycle %0d is written in cycle %0d",
                        fill_ready_now, store_ready_now, cycle, store_accept, store_write));
-      if (cycle == store_write + 1 && !required_low && (!fill_ready_now || !store_ready_now))
-        fail($sformatf("fl_ready %0b st_ready %0b in cycle %0d, one cycle after the write of the store accepted in cycle %0d",
-                       fill_ready_now, store_ready_now, cycle, store_accept));
+      if (cycle == store_write + 1 && !required_low && !fill_ready_now && !store_ready_now)
+        fail($sformatf("fl_ready and st_ready low in cycle %0d, one cycle after the write of the store accepted in cycle %0d",
+                       cycle, store_accept));
 
       // ----------------------------------------------------------------------
       // Tag responses to the lookups of the previous cycle
@@ -1179,6 +1225,54 @@ module lsu_cluster_tb;
                            head >= 0 ? load_name(head) : "none"));
           end
         end
+      end
+
+      // ----------------------------------------------------------------------
+      // Lane order and throttle holds, from the lookups
+      // ----------------------------------------------------------------------
+
+      // A lane whose load repeats its lookup stalled in the cycle before,
+      // and one whose load leaves the VA register moved it on. With the
+      // throttle off, a lane precedes every lane that moved a load more
+      // recently, so no such lane moves on in its bank while it stalls,
+      // unless it joins a third lane's load of its word as a pair.
+      if (throttle_off && cycle >= throttle_off_from + 3 && core_highs > 6) begin
+        for (int n = 0; n < 3; n++) begin
+          for (int m = 0; m < 3; m++) begin
+            int k;
+            k = 3 - n - m;
+            if (m != n && lookup_before[n] >= 0 && lookup_before[m] >= 0
+                && last_move[n] < last_move[m] && last_move[m] < cycle - 1
+                && load_va[lookup_before[n]][5:3] == load_va[lookup_before[m]][5:3]) begin
+              cover_stalled_lane_ahead++;
+              if (lookup_now[n] == lookup_before[n] && lookup_now[m] != lookup_before[m]
+                  && !(lookup_before[k] >= 0
+                       && load_va[lookup_before[k]][47:3] == load_va[lookup_before[m]][47:3]))
+                fail($sformatf("%s stalled in cycle %0d while %s moved on in its bank; its lane last moved a load in cycle %0d, the other lane in cycle %0d",
+                               load_name(lookup_before[n]), cycle - 1, load_name(lookup_before[m]),
+                               last_move[n], last_move[m]));
+            end
+          end
+        end
+      end
+      for (int lane = 0; lane < 3; lane++) begin
+        if (lookup_before[lane] >= 0 && lookup_now[lane] != lookup_before[lane])
+          last_move[lane] = cycle - 1;
+      end
+
+      // Ready low with the skid register empty is a throttle of that lane in
+      // cycle t. The load in its VA register in t+2 waits there, so it looks
+      // up again in t+3.
+      for (int lane = 0; lane < 3; lane++) begin
+        if (!ready_now[lane] && !required_low && core_highs > 4
+            && accepted_tail[lane] - lookup_next[lane] < 2)
+          throttle_cycle[lane] = cycle;
+        if (cycle == throttle_cycle[lane] + 3 && lookup_before[lane] >= 0)
+          cover_throttle_held_loads++;
+        if (cycle == throttle_cycle[lane] + 3 && lookup_before[lane] >= 0
+            && lookup_now[lane] != lookup_before[lane])
+          fail($sformatf("%s in the VA register of lane %0d in cycle %0d, two cycles after a throttle held the lane, was steered",
+                         load_name(lookup_before[lane]), lane, cycle - 1));
       end
 
       // ----------------------------------------------------------------------
@@ -1405,8 +1499,14 @@ module lsu_cluster_tb;
               block_kind = BLOCK_NONE;
           end
           BLOCK_SYNC: begin
-            if (!ahb_busy && cycle >= last_ahb_push + 3)
+            if (!ahb_busy && cycle >= last_ahb_push + 3) begin
               block_kind = BLOCK_NONE;
+              if (ctrl_written) begin
+                throttle_off      = ctrl_value == '0;
+                throttle_off_from = cycle + 8;
+                ctrl_written      = 1'b0;
+              end
+            end
           end
           default: block_kind = BLOCK_NONE;
         endcase
@@ -1490,6 +1590,12 @@ module lsu_cluster_tb;
                   low  += tally[COUNT_STORE_SINGLE] - tally_base[COUNT_STORE_SINGLE];
                   high  = low;
                 end
+              end
+              // A CTRL write counts from a settled sync after it
+              if (opcode == OP_AHB && word[0] && word[15:4] == 12'h004) begin
+                throttle_off = 1'b0;
+                ctrl_written = word[3:1] == 3'd2 && word[127:120] == '0;
+                ctrl_value   = word[20:16];
               end
               ahb_push      <= 1'b1;
               ahb_push_word <= word;

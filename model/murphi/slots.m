@@ -15,8 +15,9 @@
 -- interface; with any of them at 0 the model fails (findings M1 to M3 in
 -- the README). HEAD_RULE gives a conflict buffer head that has waited
 -- LATE_LIMIT cycles the allocation before any lane. FAIR_RULE orders the
--- lanes of each bank from a pointer that moves past the last lane served
--- instead of one lane each cycle. HOLD_RULE also holds the VA register of
+-- lanes by the cycle in which each last steered a load, the lane that has
+-- waited longer first, instead of from a pointer that moves one lane each
+-- cycle. HOLD_RULE also holds the VA register of
 -- the throttled lane in the diversion cycle.
 const
   LANES      : 2;
@@ -119,7 +120,7 @@ type
     -- lanes and steering
     lane    : array [lane_t] of lane_state_t;
     ptr     : lane_t;
-    bptr    : array [bank_t] of lane_t;
+    first   : lane_t;
     buf     : array [bank_t] of array [buffer_n] of buffered_t;
     bufwait : array [bank_t] of wait_t;
     head    : array [bank_t] of 0..LATE_LIMIT;
@@ -404,6 +405,7 @@ var
   bf       : array [buffer_n] of buffered_t;
   cnt      : count_b;
   al       : array [slot_n] of entry_t;
+  other    : lane_t;
 begin
   for n: lane_t do
     outcome[n] := R_NONE;
@@ -424,7 +426,7 @@ begin
     ncand := 0;
     undefine cand;
     for i: lane_t do
-      l := ((FAIR_RULE = 1 ? o.bptr[b] : o.ptr) + i) % LANES;
+      l := ((FAIR_RULE = 1 ? o.first : o.ptr) + i) % LANES;
       if o.lane[l].vr.valid & !held(o, l) then
         if vb[l] = b then
           cand[ncand] := l;
@@ -506,10 +508,6 @@ begin
     endfor;
 
     -- losers go to the buffer or stall their lane
-    st.bptr[b] := o.bptr[b];
-    if winners = 1 then
-      st.bptr[b] := (cand[0] + 1) % LANES;
-    endif;
     for i: slot_n do
       if i < ncand then
         l := cand[i];
@@ -519,7 +517,6 @@ begin
             bf[cnt].known := false;
             cnt := cnt + 1;
             outcome[l] := R_BUFFERED;
-            st.bptr[b] := (l + 1) % LANES;
           else
             outcome[l] := R_STALLED;
             st.lane[l].vr.bank := b;
@@ -545,6 +542,14 @@ begin
       st.head[b] := o.head[b] + 1;
     endif;
   endfor;
+
+  -- with two lanes the order is the lane ahead; it passes to the other
+  -- lane when only the lane ahead steered its load
+  other := (o.first + 1) % LANES;
+  if (outcome[o.first] = R_ONTIME | outcome[o.first] = R_BUFFERED)
+     & outcome[other] != R_ONTIME & outcome[other] != R_BUFFERED then
+    st.first := other;
+  endif;
 
   -- pk_free is registered at the top and counted one cycle later
   for b: bank_t do
@@ -863,9 +868,7 @@ begin
     endfor;
   endfor;
   st.ptr := 0;
-  for b: bank_t do
-    st.bptr[b] := 0;
-  endfor;
+  st.first := 0;
   for b: bank_t do
     for i: buffer_n do
       clear_buffered(st.buf[b][i]);

@@ -145,8 +145,10 @@ module lsu_cluster
   logic [LANES-1:0][OP_BITS-1:0]       is_op;
   logic [LANES-1:0]                    accept;
   logic [LANES-1:0]                    hold_ready;
+  logic [LANES-1:0]                    hold_va;
+  logic [LANES-1:0]                    hold_va_next;
   logic [LANES-1:0]                    stall;
-  logic [LANES-1:0]                    va_valid;
+  logic [LANES-1:0]                    va_live;
   logic [LANES-1:0]                    va_fresh;
   logic [LANES-1:0][BANKS-1:0]         va_bank;
   logic [LANES-1:0][VA_BITS-1:0]       va;
@@ -167,7 +169,6 @@ module lsu_cluster
   logic [LANES-1:0]                    lane_on_track;
   logic [BANKS-1:0]                    bank_alloc;
   logic [BANKS-1:0]                    buffer_take;
-  logic [BANKS-1:0]                    buffer_busy;
   logic [BANKS-1:0]                    divert;
   logic [LANES-1:0]                    result_valid;
   logic [LANES-1:0]                    result_replay;
@@ -300,34 +301,35 @@ module lsu_cluster
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     lsu_lane u_lane (
-      .clk        (clk),
-      .rst        (core_rst),
-      .scan_en    (scan_en),
-      .is_valid   (is_valid[n]),
-      .is_ready   (is_ready[n]),
-      .is_base    (is_base[n]),
-      .is_imm     (is_imm[n]),
-      .is_dst     (is_dst[n]),
-      .is_rob     (is_rob[n]),
-      .is_op      (is_op[n]),
-      .accept     (accept[n]),
-      .hold_ready (hold_ready[n]),
-      .stall      (stall[n]),
-      .va_valid   (va_valid[n]),
-      .va_fresh   (va_fresh[n]),
-      .va_bank    (va_bank[n]),
-      .va         (va[n]),
-      .agu_va     (agu_va[n]),
-      .va_dst     (va_dst[n]),
-      .va_rob     (va_rob[n]),
-      .va_op      (va_op[n]),
-      .tg_valid   (tg_valid[n]),
-      .tg_va      (tg_va[n]),
-      .tg_hit     (tg_hit[n]),
-      .tg_miss    (tg_miss[n]),
-      .tg_way     (tg_way[n]),
-      .tag_hit    (tag_hit[n]),
-      .tag_way    (tag_way[n])
+      .clk          (clk),
+      .rst          (core_rst),
+      .scan_en      (scan_en),
+      .is_valid     (is_valid[n]),
+      .is_ready     (is_ready[n]),
+      .is_base      (is_base[n]),
+      .is_imm       (is_imm[n]),
+      .is_dst       (is_dst[n]),
+      .is_rob       (is_rob[n]),
+      .is_op        (is_op[n]),
+      .accept       (accept[n]),
+      .hold_ready   (hold_ready[n]),
+      .hold_va_next (hold_va_next[n]),
+      .stall        (stall[n]),
+      .va_live      (va_live[n]),
+      .va_fresh     (va_fresh[n]),
+      .va_bank      (va_bank[n]),
+      .va           (va[n]),
+      .agu_va       (agu_va[n]),
+      .va_dst       (va_dst[n]),
+      .va_rob       (va_rob[n]),
+      .va_op        (va_op[n]),
+      .tg_valid     (tg_valid[n]),
+      .tg_va        (tg_va[n]),
+      .tg_hit       (tg_hit[n]),
+      .tg_miss      (tg_miss[n]),
+      .tg_way       (tg_way[n]),
+      .tag_hit      (tag_hit[n]),
+      .tag_way      (tag_way[n])
     );
   end
 
@@ -349,7 +351,8 @@ module lsu_cluster
     .clk           (clk),
     .rst           (core_rst),
     .scan_en       (scan_en),
-    .va_valid      (va_valid),
+    .late_limit    (late_limit),
+    .va_live       (va_live),
     .va_fresh      (va_fresh),
     .va_bank       (va_bank),
     .va            (va),
@@ -361,11 +364,11 @@ module lsu_cluster
     .tag_way       (tag_way),
     .stall         (stall),
     .divert        (divert),
+    .hold_va       (hold_va),
     .lane_alloc    (lane_alloc),
     .lane_on_track (lane_on_track),
     .bank_alloc    (bank_alloc),
     .buffer_take   (buffer_take),
-    .buffer_busy   (buffer_busy),
     .fill_valid    (fill_valid),
     .fill_set      (fill_set),
     .fill_way      (fill_way),
@@ -392,9 +395,10 @@ module lsu_cluster
     .lane_on_track (lane_on_track),
     .bank_alloc    (bank_alloc),
     .buffer_take   (buffer_take),
-    .buffer_busy   (buffer_busy),
     .divert        (divert),
     .hold_ready    (hold_ready),
+    .hold_va       (hold_va),
+    .hold_va_next  (hold_va_next),
     .accept        (accept),
     .accept_dst    (is_dst),
     .accepted      (accepted),

@@ -21,8 +21,9 @@ module lsu_lane
 
   // Steering
   input  logic                hold_ready,
+  input  logic                hold_va_next,
   input  logic                stall,
-  output logic                va_valid,
+  output logic                va_live,
   output logic                va_fresh,
   output logic [BANKS-1:0]    va_bank,
   output logic [VA_BITS-1:0]  va,
@@ -53,6 +54,7 @@ module lsu_lane
   issue_t             skid_load;
   issue_t             issue_load;
   logic               ready_q;
+  logic               va_valid;
   logic               skid_valid;
   logic               skid_next;
   logic               issue_valid;
@@ -142,6 +144,16 @@ module lsu_lane
       va_fresh <= issue_fresh;
     end else begin
       va_fresh <= 1'b0;
+    end
+  end
+
+  // Steering request, low while a throttle holds the VA register. It is
+  // registered here so that the hold adds no gate to the steering cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      va_live <= 1'b0;
+    end else begin
+      va_live <= (stall ? va_valid : issue_valid) & !hold_va_next;
     end
   end
 

@@ -14,9 +14,10 @@ module lsu_slot_control
   input  logic [LANES-1:0]               lane_on_track,
   input  logic [BANKS-1:0]               bank_alloc,
   input  logic [BANKS-1:0]               buffer_take,
-  input  logic [BANKS-1:0]               buffer_busy,
   output logic [BANKS-1:0]               divert,
   output logic [LANES-1:0]               hold_ready,
+  output logic [LANES-1:0]               hold_va,
+  output logic [LANES-1:0]               hold_va_next,
 
   // Issue acceptance
   input  logic [LANES-1:0]               accept,
@@ -70,6 +71,7 @@ module lsu_slot_control
   logic [3:0]                                       throttle_stage;
   logic [2:0]                                       throttle_bank;
   logic [1:0]                                       throttle_lane;
+  logic [LANES-1:0]                                 throttle_held;
 
   logic [LANES-1:0][ACCEPT_DEPTH-1:0]               accept_history;
   logic [LANES-1:0][ACCEPT_DEPTH-1:0][DST_BITS-1:0] dst_history;
@@ -213,11 +215,11 @@ module lsu_slot_control
 
   assign fire = (throttle_stage == 4'd0) & (trigger != '0) & !rst;
 
-  // Buffered loads count as waiting too, because only a cycle without a lane
-  // allocation lets them into the bank.
+  // A buffered load does not count here, because a buffer head that has
+  // waited LATE_LIMIT cycles takes its bank's allocation from the lanes.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (rst || !(late_seen[b] || buffer_busy[b]) || gr_valid[b] != 2'b00 || buffer_take[b]
+      if (rst || !late_seen[b] || gr_valid[b] != 2'b00 || buffer_take[b]
           || (fire && fire_bank == 3'(b))) begin
         starve[b] <= '0;
       end else if (starve[b] != 5'd31) begin
@@ -241,15 +243,21 @@ module lsu_slot_control
   always_ff @(posedge clk) begin
     if (fire) begin
       throttle_bank <= fire_bank;
+      throttle_held <= hold_ready;
     end
   end
 
-  // Ready low in t, loads for the bank diverted in t+2, grant first in t+3
+  // Ready low in t, loads for the bank diverted in t+2, grant first in t+3.
+  // The held lane's VA register also waits in t+2, because a load that was
+  // held back in its issue or skid register would otherwise reach steering
+  // then and take the slot that the throttle frees.
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       hold_ready[n] = fire & (throttle_lane == 2'(n));
     end
   end
+
+  assign hold_va_next = {LANES{throttle_stage[1]}} & throttle_held;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
@@ -258,6 +266,11 @@ module lsu_slot_control
       end else begin
         divert[b] <= throttle_stage[1] & (throttle_bank == 3'(b));
       end
+    end
+    if (rst) begin
+      hold_va <= '0;
+    end else begin
+      hold_va <= hold_va_next;
     end
   end
 

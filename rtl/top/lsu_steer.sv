@@ -8,9 +8,10 @@ module lsu_steer
   input  logic                                clk,
   input  logic                                rst,
   input  logic                                scan_en,
+  input  logic [4:0]                          late_limit,
 
   // VA registers and tag registers of the lanes
-  input  logic [LANES-1:0]                    va_valid,
+  input  logic [LANES-1:0]                    va_live,
   input  logic [LANES-1:0]                    va_fresh,
   input  logic [LANES-1:0][BANKS-1:0]         va_bank,
   input  logic [LANES-1:0][VA_BITS-1:0]       va,
@@ -24,11 +25,11 @@ module lsu_steer
 
   // Slot control
   input  logic [BANKS-1:0]                    divert,
+  input  logic [LANES-1:0]                    hold_va,
   output logic [LANES-1:0]                    lane_alloc,
   output logic [LANES-1:0]                    lane_on_track,
   output logic [BANKS-1:0]                    bank_alloc,
   output logic [BANKS-1:0]                    buffer_take,
-  output logic [BANKS-1:0]                    buffer_busy,
 
   // Fill register
   input  logic                                fill_valid,
@@ -65,8 +66,9 @@ module lsu_steer
     logic       slot;
   } record_t;
 
-  logic [LANES-1:0]                        pointer;
+  logic [2:0]                              lane_order;
   logic [LANES-1:0][LANES-1:0]             precedes;
+  logic [LANES-1:0]                        moved;
   logic [LANES-1:0][LANES-1:0]             same_bank;
   logic [LANES-1:0][LANES-1:0]             same_bank_next;
   logic [LANES-1:0][LANES-1:0]             same_word;
@@ -96,6 +98,8 @@ module lsu_steer
   logic [LANES-1:0]                        lane_second;
   logic [LANES-1:0]                        lane_upper;
   logic [BANKS-1:0]                        buffer_full;
+  logic [BANKS-1:0]                        buffer_first_bank;
+  logic [BANKS-1:0]                        head_due;
   logic [BANKS-1:0]                        buffer_empty;
   logic [BANKS-1:0][LANES-1:0]             winner;
   logic [BANKS-1:0][LANES-1:0]             allocated;
@@ -126,26 +130,32 @@ module lsu_steer
   // Lane order
   // ==========================================================================
 
-  // One-hot priority pointer, one lane further each cycle
+  // The lanes are kept in a priority order, lane 0 first after reset. At
+  // the end of each cycle the lanes whose loads left the VA register move
+  // behind the others, so a stalled or idle lane only gains priority. Bits
+  // 0, 1 and 2 of lane_order say that lane 0 precedes 1, 0 precedes 2 and 1
+  // precedes 2.
+  assign moved = lane_alloc | lane_buffered;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer <= 3'b001;
+      lane_order <= 3'b111;
     end else begin
-      pointer <= {pointer[1:0], pointer[2]};
-    end
-  end
-
-  // Lane m comes before lane n when m holds the pointer, or follows the lane
-  // that holds it while n does not
-  for (genvar m = 0; m < LANES; m++) begin : g_order
-    for (genvar n = 0; n < LANES; n++) begin : g_pair
-      if (m == n) begin : g_self
-        assign precedes[m][n] = 1'b0;
-      end else begin : g_other
-        assign precedes[m][n] = pointer[m] | (pointer[(m + LANES - 1) % LANES] & !pointer[n]);
+      if (moved[0] != moved[1]) begin
+        lane_order[0] <= moved[1];
+      end
+      if (moved[0] != moved[2]) begin
+        lane_order[1] <= moved[2];
+      end
+      if (moved[1] != moved[2]) begin
+        lane_order[2] <= moved[2];
       end
     end
   end
+
+  assign precedes[0] = {lane_order[1], lane_order[0], 1'b0};
+  assign precedes[1] = {lane_order[2], 1'b0, !lane_order[0]};
+  assign precedes[2] = {1'b0, !lane_order[2], !lane_order[1]};
 
   // ==========================================================================
   // Lane relations
@@ -212,7 +222,7 @@ module lsu_steer
     assign lane_payload[n].rob    = va_rob[n];
     assign lane_payload[n].dst    = va_dst[n];
     for (genvar b = 0; b < BANKS; b++) begin : g_request
-      assign request[b][n] = va_valid[n] & va_bank[n][b];
+      assign request[b][n] = va_live[n] & va_bank[n][b];
     end
   end
 
@@ -220,10 +230,13 @@ module lsu_steer
   // Allocation, seen from each lane
   // ==========================================================================
 
+  // A full buffer, or a head that has waited LATE_LIMIT cycles, takes the
+  // bank's allocation before any lane
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      buffer_full[b]  = buffer_occupied[b] == 2'b11;
-      buffer_empty[b] = buffer_occupied[b] == 2'b00;
+      buffer_full[b]       = buffer_occupied[b] == 2'b11;
+      buffer_empty[b]      = buffer_occupied[b] == 2'b00;
+      buffer_first_bank[b] = buffer_full[b] | head_due[b];
     end
   end
 
@@ -237,6 +250,7 @@ module lsu_steer
     logic ahead_a;
     logic ahead_b;
     logic first;
+    logic lane_priority;
     logic two_ahead;
     logic a_first;
     logic b_first;
@@ -254,31 +268,32 @@ module lsu_steer
     assign lane_credit_one[n]  = (va_bank[n] & credit_one) != '0;
     assign lane_credit_two[n]  = (va_bank[n] & credit_two) != '0;
     assign lane_full[n]        = (va_bank[n] & buffer_full) != '0;
+    assign lane_priority       = (va_bank[n] & buffer_first_bank) != '0;
     assign lane_empty[n]       = (va_bank[n] & buffer_empty) != '0;
     assign lane_head[n]        = (va_bank[n] & head_ready) != '0;
     assign lane_divert[n]      = (va_bank[n] & divert) != '0;
     assign lane_first_entry[n] = (va_bank[n] & buffer_first_entry) != '0;
 
     // Other lanes ahead in the same bank
-    assign ahead_a    = va_valid[A] & same_bank[n][A] & precedes[A][n];
-    assign ahead_b    = va_valid[B] & same_bank[n][B] & precedes[B][n];
+    assign ahead_a    = va_live[A] & same_bank[n][A] & precedes[A][n];
+    assign ahead_b    = va_live[B] & same_bank[n][B] & precedes[B][n];
     assign first      = !ahead_a & !ahead_b;
     assign two_ahead  = ahead_a & ahead_b;
     assign a_first    = ahead_a & !(ahead_b & precedes[B][A]);
     assign b_first    = ahead_b & !(ahead_a & precedes[A][B]);
     assign pair_ahead = same_word[A][B];
 
-    assign buffer_first = lane_full[n] & lane_head[n] & lane_credit_one[n];
+    assign buffer_first = lane_priority & lane_head[n] & lane_credit_one[n];
     assign go           = lane_credit_one[n] & !buffer_first & !lane_divert[n];
     assign take_here    = buffer_first | (lane_divert[n] & lane_head[n] & lane_credit_one[n]);
 
     // Same word as the first lane of the bank, and no earlier lane joined it
     assign same_as_first = (a_first & same_word[n][A]) | (b_first & same_word[n][B]);
 
-    assign lane_winner[n]  = va_valid[n] & go & first;
-    assign lane_partner[n] = va_valid[n] & go & lane_credit_two[n] & !first & same_as_first
+    assign lane_winner[n]  = va_live[n] & go & first;
+    assign lane_partner[n] = va_live[n] & go & lane_credit_two[n] & !first & same_as_first
                            & !(two_ahead & pair_ahead);
-    assign lane_loser[n]   = va_valid[n] & !lane_winner[n] & !lane_partner[n];
+    assign lane_loser[n]   = va_live[n] & !lane_winner[n] & !lane_partner[n];
 
     // With no allocation every lane ahead is a loser. Otherwise only the
     // middle one of two lanes ahead can be, unless it joined the first.
@@ -290,7 +305,7 @@ module lsu_steer
 
     assign lane_buffered[n] = lane_loser[n] & !losers_ahead_two & (losers_ahead_one ? room_two : room_one);
     assign lane_second[n]   = losers_ahead_one;
-    assign stall[n]         = lane_loser[n] & !lane_buffered[n];
+    assign stall[n]         = (lane_loser[n] & !lane_buffered[n]) | hold_va[n];
 
     // Slot 1 of a pair is its upper lane
     assign lane_upper[n] = ((n > A) & lane_alloc[A] & same_bank[n][A])
@@ -319,7 +334,7 @@ module lsu_steer
 
     assign single[b] = winner[b] != '0;
     assign pair[b]   = (lane_partner & in_bank) != '0;
-    assign take[b]   = head_ready[b] & credit_one[b] & (buffer_full[b] | !any_request);
+    assign take[b]   = head_ready[b] & credit_one[b] & (buffer_first_bank[b] | !any_request);
 
     // Slot 0 is the lower lane of a pair
     assign slot0[b][0] = allocated[b][0];
@@ -329,7 +344,6 @@ module lsu_steer
 
     assign bank_alloc[b]  = single[b];
     assign buffer_take[b] = take[b];
-    assign buffer_busy[b] = !buffer_empty[b];
 
     // Allocation bus, with the winner's line for both lanes of a pair
     assign al_valid[b]     = {pair[b], single[b] | take[b]};
@@ -382,6 +396,25 @@ module lsu_steer
             credit_two[b] <= kept > CREDIT_BITS'(1);
           end
         endcase
+      end
+    end
+
+    // Cycles the buffer head has waited with its tag result known. The
+    // compare is made a cycle ahead, so the steering sees a register, and
+    // with LATE_LIMIT at 0 the head goes first from its second such cycle.
+    // The flag holds until the head leaves, so the count may wrap.
+    logic [4:0] head_wait;
+    logic [5:0] head_wait_next;
+
+    assign head_wait_next = 6'(head_wait) + 6'd1;
+
+    always_ff @(posedge clk) begin
+      if (rst || take[b] || !head_ready[b]) begin
+        head_wait   <= '0;
+        head_due[b] <= 1'b0;
+      end else begin
+        head_wait   <= head_wait_next[4:0];
+        head_due[b] <= head_due[b] | (head_wait_next >= 6'(late_limit));
       end
     end
 

@@ -43,22 +43,25 @@ module lsu_write_station
   output logic                       store_event
 );
 
-  logic       ready_q;
+  logic       fill_ready_q;
+  logic       store_ready_q;
+  logic       store_turn;
+  logic       fill_kept;
+  logic       store_kept;
+  logic       idle_next;
   logic       fill_accept;
   logic       store_accept;
   logic       store_waiting;
   logic [2:0] store_bank;
-  logic       store_go;
-  logic       waiting_next;
   logic [2:0] busy;
   logic [2:0] busy_next;
   logic       fill_clk;
   logic       store_clk;
 
-  assign fl_ready     = ready_q;
-  assign st_ready     = ready_q;
-  assign fill_accept  = fl_valid & ready_q;
-  assign store_accept = st_valid & ready_q;
+  assign fl_ready     = fill_ready_q;
+  assign st_ready     = store_ready_q;
+  assign fill_accept  = fl_valid & fill_ready_q;
+  assign store_accept = st_valid & store_ready_q;
 
   // ==========================================================================
   // Fill register
@@ -91,20 +94,17 @@ module lsu_write_station
   // Store register
   // ==========================================================================
 
-  // A fill accepted with the store is on the fill bus first, so the store
-  // waits while the fill register is full.
-  assign store_go     = store_waiting & !fill_valid;
-  assign waiting_next = (store_waiting & !store_go) | store_accept;
-
+  // A store never shares its acceptance cycle with a fill, so it is on the
+  // store bus in the next cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       store_waiting <= 1'b0;
-      store_event   <= 1'b0;
     end else begin
-      store_waiting <= waiting_next;
-      store_event   <= store_accept;
+      store_waiting <= store_accept;
     end
   end
+
+  assign store_event = store_waiting;
 
   lsu_clock_gate u_store_gate (
     .clk         (clk),
@@ -124,7 +124,7 @@ module lsu_write_station
   // A store with mask 0 writes nothing and is not sent
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      store_valid[b] = store_go & (store_bank == 3'(b)) & (store_mask != 8'h00);
+      store_valid[b] = store_waiting & (store_bank == 3'(b)) & (store_mask != 8'h00);
     end
   end
 
@@ -137,7 +137,7 @@ module lsu_write_station
   // until the cycle after that write.
   always_comb begin
     busy_next = (busy != 3'd0) ? busy - 3'd1 : 3'd0;
-    if (store_go) begin
+    if (store_waiting) begin
       if (store_mask == 8'hFF) begin
         busy_next = 3'd1;
       end else if (store_mask != 8'h00) begin
@@ -146,13 +146,28 @@ module lsu_write_station
     end
   end
 
+  // ==========================================================================
+  // Port selection
+  // ==========================================================================
+
+  // Only one port is ready in a cycle, so two writes are never accepted
+  // together. The fill port is ready unless a store was kept waiting alone,
+  // which keeps a fill and a store offered together in the order fill
+  // first, and lets a store in between two fills.
+  assign fill_kept  = fl_valid & !fill_ready_q;
+  assign store_kept = st_valid & !store_ready_q;
+  assign idle_next  = !store_accept & (busy_next == 3'd0);
+  assign store_turn = store_kept & !fill_kept;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy    <= '0;
-      ready_q <= 1'b0;
+      busy          <= '0;
+      fill_ready_q  <= 1'b0;
+      store_ready_q <= 1'b0;
     end else begin
-      busy    <= busy_next;
-      ready_q <= !waiting_next & (busy_next == 3'd0);
+      busy          <= busy_next;
+      fill_ready_q  <= idle_next & !store_turn;
+      store_ready_q <= idle_next & store_turn;
     end
   end
 
