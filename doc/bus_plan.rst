@@ -78,13 +78,13 @@ Wakeup        ``wkN_``  54    wakeup register (top, return crossbar)   spine, th
 Fill          ``fl_``   524   L2 to the fill register (top, fill and   M7 over the      crosses u_bank1,  2
                               store station), then to the operation    south banks,     u_bank3, u_bank5,
                               register (bank, write path),             then spine       u_bank7, feeds
-                              ``fl_ready`` from the station's ready                     all eight
-                              register
+                              ``fl_ready`` from the fill ready                          all eight
+                              register (top, fill and store station)
 Store         ``st_``   87    L2 to the store register (top, fill and  M7 at the middle crosses u_bank3   2
                               store station), then to the operation    of the south     and u_bank5,
                               register (bank, write path),             edge, then spine feeds all eight
-                              ``st_ready`` from the station's ready
-                              register
+                              ``st_ready`` from the store ready
+                              register (top, fill and store station)
 AHB           ``ahb_``  86    AHB-Lite master to the state and address spine            none              1
                               registers (top, AHB slave, ``hclk``),
                               with the response driven from registers
@@ -108,10 +108,10 @@ Bank reset    ``rst_n`` 8     bank reset register (top, spine centre)  spine    
 In the Layers column, spine means M4 to M6 inside the spine. Cycles are
 ``clk`` cycles, except for the AHB row, which counts ``hclk`` cycles, and the
 scan row, which counts 10 ns shift cycles. A fill or store takes one cycle
-to its register at the top and one more to the bank. A store accepted in the
-same cycle as a fill waits one cycle in its register, so that the fill
-reaches the banks first (Ambergris-LSU interface specification, section
-4.1).
+to its register at the top and one more to the bank. ``fl_ready`` and
+``st_ready`` are never high in one cycle, so a fill and a store are not
+accepted together and neither waits in its register (Ambergris-LSU
+interface specification, section 4.1).
 
 The AHB slave reaches the registers in the ``clk`` domain through a request
 and acknowledge handshake. Each side passes a two-flop synchronizer, and the

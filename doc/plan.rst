@@ -71,7 +71,7 @@ Cycle Unit         Level      Work
 1     AGU          top        base + sign-extended immediate (48 bits), bank
                               = VA[5:3]
 2     steering     top        VA register drives ``tgN_va``, one allocation
-                              per bank by rotating lane priority and bank
+                              per bank by lane priority order and bank
                               credit, pair detection, ``al_`` bus to the banks
 3     allocate     bank       free entry found, line address VA[47:6] and the
                               age and same-line matrices updated in flops,
@@ -124,13 +124,29 @@ the load still owns it, and otherwise waits for a granted slot.
 Each bank takes one allocation a cycle. Two lanes that load the same 8-byte
 word in one cycle are allocated together as a pair: two entries, the lower
 lane's payload in copy 0 and the other's in copy 1, picked together in cycle
-5 into both lanes' own slots. Any other load that loses its bank's
-allocation, or finds the bank without credit, goes with its tag result into
-a two-entry conflict buffer of that bank at the top. It is allocated as a
-late entry in a later cycle in which no lane allocates the bank, and the
-lane keeps moving, so later loads on it keep their slots. A lane stalls
-(``isN_ready`` low) only when its load can be neither allocated nor
-buffered in that cycle.
+5 into both lanes' own slots. When more lanes want a bank, the first lane in
+the lane priority order wins, together with a lane that pairs with it. The
+order is common to all banks and held in three registers, each of which says
+which of two lanes goes first. At the end of each cycle the lanes whose
+loads left the VA register move behind the others, so a stalled lane
+precedes every lane that has moved a load since it stalled.
+
+Any other load that loses its bank's allocation, or finds the bank without
+credit, goes with its tag result into a two-entry conflict buffer of that
+bank at the top. The lane keeps moving, so later loads on it keep their
+slots. A lane stalls (its load stays in the VA register) only when the load
+can be neither allocated nor buffered in that cycle, or in cycle t+2 of a
+throttle that holds the lane (section 3.8).
+
+The older buffer entry is allocated as a late entry once its tag result is
+known and the bank has credit, normally in a cycle in which no lane
+allocates the bank. It takes the allocation before any lane when the buffer
+is full, or when it has waited ``CTRL.LATE_LIMIT`` cycles with its tag
+result known. A wait counter and a registered flag per bank mark that case,
+to keep the counter compare out of the steering path. A buffered load
+therefore reaches its bank even while other lanes load that bank in every
+cycle. The exact cycle is given in the Ambergris-LSU interface
+specification, section 3.4.
 
 3.5 Merged reads
 ----------------
@@ -159,13 +175,17 @@ which any of the following holds:
 3.7 Fills and stores
 --------------------
 
-Fills and stores are written in the order of acceptance, and a fill and a
-store accepted in one cycle are written fill first. A fill writes one way of
-one set in all eight banks in one cycle, two cycles after it is accepted. A
-partial store reads its word and check byte, corrects the word, merges its
-bytes and writes word and check byte three cycles after the read. A fill
-or store accepted after a store is written after it, so a fill cannot
-overtake a store to the same set and way.
+Fills and stores are written in the order of acceptance. ``fl_ready`` and
+``st_ready`` come from two registers and are never high in one cycle.
+``fl_ready`` is the default, and ``st_ready`` follows a refused store. A
+fill and a store offered together are therefore accepted fill first in two
+cycles, and the sender sees the order (Ambergris-LSU interface
+specification, section 4.1). A fill writes one way of one set in all eight
+banks in one cycle, two cycles after it is accepted. A partial store reads
+its word and check byte, corrects the word, merges its bytes and writes word
+and check byte three cycles after the read. A fill or store accepted after a
+store is written after it, so a fill cannot overtake a store to the same set
+and way.
 
 A fill replays every load to its set whose way equals the fill's way or is
 not yet known, wherever the load waits: in the bank queue, in the bank's
@@ -180,12 +200,18 @@ uncorrectable, and the error is logged.
 3.8 Throttle
 ------------
 
-When a bank has reported late entries for ``CTRL.LATE_LIMIT`` cycles without
-a grant, the top holds one lane's ``isN_ready`` low for one cycle t. Two
-cycles later it sends that cycle's loads for the bank to the conflict buffer,
-or stalls them, instead of allocating them. The bank then has no on-time pick
-in cycle t+5, the pick cycle of the freed slot t+10, and the grant can be
-made.
+When a bank has reported late entries in its queue for ``CTRL.LATE_LIMIT``
+cycles without a grant, the top holds one lane's ``isN_ready`` low for one
+cycle t. In cycle t+2 it sends that cycle's loads for the bank to the
+conflict buffer, or stalls them, instead of allocating them. The held lane's
+VA register also waits in t+2, as in a stall, because a load held back in
+its issue or skid register would otherwise reach steering then and take the
+slot. The held lane then allocates nothing in t+2 and leaves slot t+10 free.
+The bank has no on-time pick in cycle t+5, the pick cycle of that slot, and
+the grant can be made. Loads in a conflict buffer do not count toward the
+throttle, because the buffer rule of section 3.4 bounds their wait. The
+exact rule is given in the Ambergris-LSU interface specification, section
+3.5.
 
 4 Units
 =======
@@ -208,7 +234,8 @@ control                     cancel and wakeup registers, destination tag
 Return crossbar       top   tag stage and data stage of the 16-source,    4,000
                             3-lane crossbar, writeback registers
 Fill and store        top   fill register per column, store register,     1,500
-stations                    write ordering and ready logic
+stations                    write ordering, fill and store ready
+                            registers
 AHB and registers     top   AHB-Lite slave on ``hclk``, handshake          1,500
                             crossing, configuration, counters, ECC log,
                             error injection
