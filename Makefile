@@ -66,7 +66,7 @@ lsu_cluster_synth     := $(top_rtl) flow/lsu_cluster/config.mk constraints/lsu_c
                          flow/lib/orfs.mk $(bank_abstract)
 lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) \
                          flow/lib/plan.tcl flow/lib/scan.tcl
-lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lib/scan.tcl
+lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/io.tcl flow/lib/scan.tcl
 lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
 lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl
 lsu_cluster_grt       := flow/lsu_cluster/config.mk
@@ -88,11 +88,11 @@ lsu_bank_place_args    := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50
-lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
+lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0
 
 # The repair on the routed database keeps 10 ps of setup and hold, the
 # hold figure because flat timing reads block hold a few ps worse.
-lsu_bank_eco_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
+lsu_bank_eco_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0
 
 # ORFS steps of each stage
 synth_steps     := do-yosys-canonicalize do-yosys do-1_synth

@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -26,7 +27,24 @@ report_worst_slack -min
 # Repair
 # ----------------------------------------------------------------------------
 
-# Nets that the repair touches are estimated from their global routes.
+# Pins of every signal net, with the place and master of each instance, so
+# that the nets which the repair touches can be found afterwards
+proc eco_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set found {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend found [list [$inst getName] [[$iterm getMTerm] getName] \
+                          [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $found]
+  }
+  return $pins
+}
+
+set before [eco_pins]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
@@ -39,6 +57,20 @@ set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose
+
+# The wires of a net whose pins changed or moved are taken out, so that the
+# router routes it afresh from new guides.
+set after   [eco_pins]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 951 "eco: $touched nets touched"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
@@ -46,8 +78,10 @@ global_connect
 # Route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -droute_end_iter 64
+if {$touched} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+    -droute_end_iter 64
+}
 if {![design_is_routed]} {
   utl::error FLW 950 "eco: nets left unrouted"
 }
