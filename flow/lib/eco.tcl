@@ -13,10 +13,10 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# The route stage's report extracted this database in a session of its own.
+# Extraction here would drop the router's patches from the database that
+# this round writes, and sign-off then finds them missing from the GDS.
+set spef $::env(WORK_HOME)/reports/route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
