@@ -64,7 +64,7 @@ lsu_bank_final        := flow/lsu_bank/config.mk
 
 lsu_cluster_synth     := $(top_rtl) flow/lsu_cluster/config.mk constraints/lsu_cluster.func.sdc \
                          flow/lib/orfs.mk $(bank_abstract)
-lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) \
+lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,plan.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) \
                          flow/lib/plan.tcl flow/lib/scan.tcl
 lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/io.tcl flow/lib/scan.tcl
 lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
@@ -165,8 +165,14 @@ $(bank_abstract) &: $(FLOW_BUILD)/lsu_bank/final.done flow/lib/abstract.tcl
 	$(call script,lsu_bank,flow/lib/abstract.tcl,CORNERS=fast BANK_ABSTRACT=1)
 	$(call script,lsu_bank,flow/lib/abstract.tcl,CORNERS=typical BANK_ABSTRACT=1)
 
-.PHONY: abstract-lsu_bank
+.PHONY: abstract-lsu_bank abstract-placed-lsu_bank
 abstract-lsu_bank: $(bank_abstract)
+
+# Continuous integration synthesizes the top without routing the bank, from
+# views of the placed bank in the same place. Make is then told not to
+# remake the views: make -o FILE for each of $(bank_abstract).
+abstract-placed-lsu_bank: $(FLOW_BUILD)/lsu_bank/place.done flow/lib/abstract.tcl
+	$(foreach corner,slow fast typical,$(call script,lsu_bank,flow/lib/abstract.tcl,CORNERS=$(corner) BANK_ABSTRACT=1 ABSTRACT_PLACED=1);)
 
 # ----------------------------------------------------------------------------
 # Queue depth

@@ -314,11 +314,11 @@ Core at 52% utilization                     13,566
 Outline chosen, 142 x 96 um                 13,632
 =========================================== ===========
 
-The chosen outline gives 51.7% utilization. These figures will be replaced
-by those of the first synthesis and fixed at RTL freeze. From the first
-synthesis at 26 entries (2,611 um2 of cells) the rule gives a core of
-12,240 um2, and the floorplan script shapes the bank die as 137.862 x
-90.180 um so that the top comes out at 2.5:1 (run R02).
+The chosen outline gives 51.7% utilization. These figures were replaced
+by those of synthesis and are fixed at RTL freeze (section 6.4). From the
+synthesis of the frozen RTL at 26 entries (2,580 um2 of cells) the rule gives
+a core of 12,170 um2, and the floorplan script shapes the bank die as
+137.538 x 89.910 um (run R06).
 
 The seven macros stand in one row along the long edge away from the spine,
 and take 87.4 um of the 142 um width. They are placed as three facing pairs
@@ -344,25 +344,35 @@ feedthrough.
 The top holds two rows of four banks on either side of a horizontal spine.
 Column j holds ``u_bank(2j)`` in the north row, mirrored about the x axis,
 and ``u_bank(2j+1)`` in the south row, so that each bank's pin edge faces
-the spine. The outline follows from the bank. It is 4 x 142 um plus three
-12 um channels, 604 um, wide and 2 x 96 um plus a 50 um spine, 242 um, high.
-That is a ratio of 2.50 and a die area of 146,168 um2.
+the spine. The outline follows from the bank: four banks, three channels of
+at most 12 um and margins of 4 um make the width, and two banks, the spine
+and margins of 4.05 um the height.
 
-The bank origins are listed below (lower left corner of the placed
-outline).
+The spine is 70 um high. The first estimate of 50 um rested on the buses
+that cross it (listed below) and on 12,000 top cells, but the top carries
+about 31,000 cells after its clock tree and hold repair, and global routing
+of the placed top ended with 139 to 297 overflows after 30 rounds, all next
+to the north and south pins, while M2 to M4 were 40% used over the whole
+die. At 70 um the top outline is 594.162 x 258.120 um, a ratio of 2.30 and
+a die area of 153,365 um2.
 
-========= ============= ===========
-Instance  Origin (um)   Orientation
-========= ============= ===========
-u_bank0   (0, 146)      MX
-u_bank1   (0, 0)        R0
-u_bank2   (154, 146)    MX
-u_bank3   (154, 0)      R0
-u_bank4   (308, 146)    MX
-u_bank5   (308, 0)      R0
-u_bank6   (462, 146)    MX
-u_bank7   (462, 0)      R0
-========= ============= ===========
+Each bank stands a whole number of M5 pitches and placement sites from the
+die origin (a step of 0.432 um), because the router found no access to bank
+pins off the top's M5 track grid. The bank origins are listed below (lower
+left corner of the placed outline), with channels of 11.934 um.
+
+========= ================== ===========
+Instance  Origin (um)        Orientation
+========= ================== ===========
+u_bank0   (4.320, 164.160)   MX
+u_bank1   (4.320, 4.050)     R0
+u_bank2   (153.792, 164.160) MX
+u_bank3   (153.792, 4.050)   R0
+u_bank4   (303.264, 164.160) MX
+u_bank5   (303.264, 4.050)   R0
+u_bank6   (452.736, 164.160) MX
+u_bank7   (452.736, 4.050)   R0
+========= ================== ===========
 
 The channels hold no logic. The middle one, between columns 1 and 2,
 carries the clock trunk. The spine is divided as follows.
@@ -393,9 +403,9 @@ Total                                                       1,159
 =========================================================== =======
 
 A 50 um spine has 1,041 M4 tracks and 781 M6 tracks. Less the M6 power
-straps, about 1,710 horizontal tracks remain, so the buses take 68% of them
-and the rest serves local wiring. A 40 um spine would be 85% full. The top's
-own 12,000 cells need about 2,200 um2, 7% of the spine.
+straps, about 1,710 horizontal tracks remain, so the buses take 68% of them.
+That left too little for the local wiring of the top's cells, which came to
+31,000 rather than 12,000, and the spine is 70 um high (section 6.2).
 
 The longest top-level buses run from the front end to the farthest bank's
 pin edge, about 550 um, and from the farthest column's results to the
@@ -436,6 +446,24 @@ lsu_bank      M1 to M6                  M1 and M2 rails, M5 and M6 straps,
 lsu_cluster   M1 to M7                  M7 straps between signal tracks, M8 and
                                         M9 straps
 ============= ========================= =======================================
+
+6.4 Outlines at RTL freeze
+--------------------------
+
+The RTL is frozen with the outlines listed below, measured from the first
+pass of both levels to GDS (runs R06 and R08). After the freeze an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
+
+=========== ================= ============ ============ ===========
+Level       Die (um)          Die (um2)    Core (um2)   Utilization
+=========== ================= ============ ============ ===========
+lsu_bank    137.538 x 89.910  12,366       12,195       52.8%
+lsu_cluster 594.162 x 258.120 153,365      see 6.2      ratio 2.30
+=========== ================= ============ ============ ===========
+
+The bank's utilization counts its cells after routing, taps and macros
+over its core, against the plan's 52%.
 
 7 Clocks
 ========

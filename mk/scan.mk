@@ -78,3 +78,20 @@ scan-shift-bad:
 	  echo "scan-shift-bad: an intact chain failed"; exit 1; \
 	fi
 	echo "scan-shift-bad: every damaged chain was caught"
+
+# ----------------------------------------------------------------------------
+# Placed bank
+# ----------------------------------------------------------------------------
+
+# Chains stand from global placement on, so continuous integration checks
+# them on the bank that it places.
+SCAN_PLACED := $(SCAN_DIR)/lsu_bank_placed.v
+
+$(SCAN_PLACED): $(FLOW_BUILD)/lsu_bank/gplace.done flow/lib/netlist.tcl
+	mkdir -p $(SCAN_DIR)
+	$(call script,lsu_bank,flow/lib/netlist.tcl, \
+	  NETLIST_ODB=$(CURDIR)/$(call results,lsu_bank)/3_3_place_gp.odb NETLIST_OUT=$(CURDIR)/$@)
+
+.PHONY: scan-shift-placed
+scan-shift-placed: $(SCAN_PLACED)
+	$(MAKE) --no-print-directory scan-shift-lsu_bank scan-shift-bad SCAN_BANK_NETLIST=$(SCAN_PLACED)

@@ -28,8 +28,14 @@ def result(name, ok, detail):
 
 
 def read_plan():
-    text = open(f"{PROJECT}/flow/lib/plan.tcl").read()
-    return {key: float(value) for key, value in re.findall(r"set ::plan\((\w+)\)\s+(\S+)", text)}
+    files = [f"{PROJECT}/flow/lib/plan.tcl"]
+    if TOP:
+        files.append(f"{PROJECT}/flow/lsu_cluster/plan.tcl")
+    plan = {}
+    for name in files:
+        text = open(name).read()
+        plan.update({key: float(value) for key, value in re.findall(r"set ::plan\((\w+)\)\s+(\S+)", text)})
+    return plan
 
 
 plan = read_plan()

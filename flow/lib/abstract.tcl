@@ -9,15 +9,23 @@ set source $::env(RESULTS_DIR)
 if {[info exists ::env(ABSTRACT_FROM)]} {
   set source $::env(ABSTRACT_FROM)
 }
-read_db $source/6_final.odb
-read_spef $source/6_final.spef
 
-# Port delays count from the built tree's mean register arrival. The clock
-# port has no driving cell here, because the timing model would add the
-# driver's delay to every arc.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# The clock port has no driving cell here, because the timing model would
+# add the driver's delay to every arc. Views of the placed bank, with ideal
+# clocks and estimated wires, serve only the top's synthesis in continuous
+# integration, which routes no bank.
+if {[info exists ::env(ABSTRACT_PLACED)]} {
+  read_db $source/3_place.odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_db $source/6_final.odb
+  read_spef $source/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Views

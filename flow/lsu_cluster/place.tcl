@@ -10,12 +10,63 @@ set block [ord::get_db_block]
 # Core chains 0 to 31
 # ----------------------------------------------------------------------------
 
-# Chain 4b+i enters bank b at scan_in[i] and leaves it at scan_out[i], then
-# runs through one of 32 strips of top flops, west to east, so that the
-# eight chains of each column take the strips above and below it.
-set strips [scan_strips [scan_flops clk] 32]
+# Chain 4b+i enters the top flop nearest its scan_in port, then bank b at
+# scan_in[i], leaves it at scan_out[i], runs through one of 32 strips of top
+# flops, west to east, and ends on the free flop nearest its scan_out port.
+# The flops at the ends keep the port paths short, which are timed in
+# functional mode too: run straight from the port, the path to the west
+# banks missed setup by 86 ps.
+proc nearest_flop {flops port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach flop $flops {
+    lassign [scan_center $flop] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set free [scan_flops clk]
+set ends {}
 for {set chain 0} {$chain < 32} {incr chain} {
-  set bank [$block findInst u_bank[expr {$chain / 4}]]
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set flop [nearest_flop $free $port]
+    dict set ends $port $flop
+    set free [lsearch -all -inline -not -exact $free $flop]
+  }
+}
+set strips [scan_strips $free 32]
+
+for {set chain 0} {$chain < 32} {incr chain} {
+  set bank  [$block findInst u_bank[expr {$chain / 4}]]
+  set entry [dict get $ends "scan_in\[$chain\]"]
+  set last  [dict get $ends "scan_out\[$chain\]"]
+
+  # Port to the entry flop, and the entry flop to the bank. The bank pin's
+  # net comes from the port through the flow's port buffer.
+  set bank_in [$bank findITerm "scan_in\[[expr {$chain % 4}]\]"]
+  set source  [$bank_in getNet]
+  if {$source eq "NULL"} {
+    utl::error FLW 954 "top scan: [$bank getName] scan_in[expr {$chain % 4}] has no net"
+  }
+  $bank_in disconnect
+  set si [$entry findITerm SI]
+  if {[$si isConnected]} { $si disconnect }
+  $si connect $source
+  set qn [$entry findITerm QN]
+  if {[$qn getNet] eq "NULL"} {
+    $qn connect [odb::dbNet_create $block "scan_[$entry getName]"]
+  }
+  $bank_in connect [$qn getNet]
+
+  # Bank to the strip and the last flop
   set exit [$bank findITerm "scan_out\[[expr {$chain % 4}]\]"]
   set net  [$exit getNet]
   if {$net eq "NULL"} {
@@ -23,9 +74,9 @@ for {set chain 0} {$chain < 32} {incr chain} {
     $exit connect $net
   }
   lassign [$exit getAvgXY] found x y
-  set order [scan_snake [lindex $strips $chain] 10.0 $y]
+  set order [concat [scan_snake [lindex $strips $chain] 10.0 $y] [list $last]]
   scan_chain $order $net "scan_out\[$chain\]"
-  scan_report $chain $order
+  scan_report $chain [concat [list $entry] $order]
 }
 
 # ----------------------------------------------------------------------------
