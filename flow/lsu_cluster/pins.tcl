@@ -39,11 +39,13 @@ proc column_right {column} {
 }
 
 # ----------------------------------------------------------------------------
-# North: issue lanes above column 0, writeback and wakeup over columns 1 and 2
+# North: issue lanes over column 0 and half of column 1, writeback and
+# wakeup over the rest of column 1 and column 2
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -pin_names [ports {is*}] -region top:[column_left 0]-[column_right 0]
-set_io_pin_constraint -pin_names [ports {wb* wk*}] -region top:[column_left 1]-[column_right 2]
+set split [expr {[column_left 1] + $bank_width / 2.0}]
+set_io_pin_constraint -pin_names [ports {is*}] -region top:[column_left 0]-$split
+set_io_pin_constraint -pin_names [ports {wb* wk*}] -region top:$split-[column_right 2]
 
 # The clock enters in the middle, over the channel between columns 1 and 2.
 set middle [expr {$width / 2.0}]
