@@ -234,4 +234,12 @@ images: $(FLOW_BUILD)/lsu_bank/place.done $(FLOW_BUILD)/lsu_cluster/place.done
 	QT_QPA_PLATFORM=offscreen $(call script,lsu_cluster,flow/lib/image.tcl, \
 	  IMAGE=$(CURDIR)/$(FLOW_BUILD)/lsu_cluster_placed.png IMAGE_WIDTH=3000)
 
+# Pictures of the final layouts, for the README
+.PHONY: images-final
+images-final: $(FLOW_BUILD)/lsu_bank/final.done $(FLOW_BUILD)/lsu_cluster/final.done
+	QT_QPA_PLATFORM=offscreen $(call script,lsu_bank,flow/lib/image.tcl, \
+	  IMAGE=$(CURDIR)/$(FLOW_BUILD)/lsu_bank_final.png IMAGE_WIDTH=1600 IMAGE_STAGE=6_final)
+	QT_QPA_PLATFORM=offscreen $(call script,lsu_cluster,flow/lib/image.tcl, \
+	  IMAGE=$(CURDIR)/$(FLOW_BUILD)/lsu_cluster_final.png IMAGE_WIDTH=3000 IMAGE_STAGE=6_final)
+
 FORCE:

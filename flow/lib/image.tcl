@@ -1,9 +1,10 @@
 # ============================================================================
-# image.tcl: layout picture of the placed level
+# image.tcl: layout picture of a level
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
 
 # Supply nets hidden, so that the cells show through the grid
 set die  [[ord::get_db_block] getDieArea]
