@@ -86,9 +86,13 @@ lsu_bank_grt_args := SETUP_SLACK_MARGIN=80 SLEW_MARGIN=20 CAP_MARGIN=20
 # repaired with 20% to spare.
 lsu_bank_place_args    := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
-lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
+lsu_cluster_grt_args   := SKIP_INCREMENTAL_REPAIR=1
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50
-lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0
+lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400
+
+# The top's hold repair at global route (run R10) stalled at -162 ps on a
+# scan path after 570 iterations, with the clock skew of its gated trees,
+# so the top repairs only after the tree and, bounded, on the routed wires.
 
 # The repair on the routed database keeps 10 ps of setup and hold, the
 # hold figure because flat timing reads block hold a few ps worse.
@@ -233,6 +237,24 @@ images: $(FLOW_BUILD)/lsu_bank/place.done $(FLOW_BUILD)/lsu_cluster/place.done
 	  IMAGE=$(CURDIR)/$(FLOW_BUILD)/lsu_bank_placed.png IMAGE_WIDTH=1600)
 	QT_QPA_PLATFORM=offscreen $(call script,lsu_cluster,flow/lib/image.tcl, \
 	  IMAGE=$(CURDIR)/$(FLOW_BUILD)/lsu_cluster_placed.png IMAGE_WIDTH=3000)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, then the sign-off command on each and the own checks of
+# the routed levels. Every part runs, and any failure fails the target.
+SIGNOFF_CORES ?= 8
+OWN_CHECKS    := scan-shift flat-timing port-clocks-lsu_bank port-clocks-lsu_cluster \
+                 clock-targets budgets ir-split
+
+.PHONY: signoff
+signoff: $(FLOW_BUILD)/lsu_bank/final.done $(bank_abstract) $(FLOW_BUILD)/lsu_cluster/final.done
+	status=0; \
+	signoff run signoff/lsu_bank.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/lsu_cluster.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # Pictures of the final layouts, for the README
 .PHONY: images-final

@@ -48,11 +48,15 @@ set before [eco_pins]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+set bound {}
+if {[info exists ::env(ECO_MAX_ITERATIONS)]} {
+  set bound [list -max_iterations $::env(ECO_MAX_ITERATIONS)]
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$bound
 
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose {*}$bound
 set_dont_use $delay_cells
 
 detailed_placement
