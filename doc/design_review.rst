@@ -103,8 +103,12 @@ the testbench run (``+test=NAME``) or check that covers it.
        1,500 top-to-bank bits need hold buffers.
      - medium
      - Each bank clock pin gets a latency target equal to the top registers'
-       insertion delay less the bank's own.
-     - own flat timing script, SS and FF, both levels
+       insertion delay less the bank's own. The top's tree builder takes the
+       bank's own insertion from its Liberty view (189 ps at SS) and places
+       the bank clock pins that much ahead of the registers.
+     - ``make clock-targets`` (within 15 ps at SS and FF) and
+       ``make flat-timing``; neither has run on the routed top yet, whose
+       own registers still spread by 352 ps (run R10b)
    * - R11
      - A bank of 137 x 92 um puts only the synthesized cells at 52%. With
        taps, scan, tree and hold cells the placed bank reaches about 56%.

@@ -23,11 +23,19 @@ R02   lsu_cluster placement    +4.5     0        -8.4     --       --    26,647 
 R03   lsu_bank    clock tree   +3.3     0        +15.0    --       --    22,337   3,089
 R03   lsu_bank    global route +1.7     0        +15.0    0        --    22,424   3,096
 R03   lsu_bank    final        -77.5    -1,638   +9.6     0        0     22,424   3,096
+R06   lsu_bank    global route +79.7    0        +15.0    0        --    22,190   3,078
+R06   lsu_bank    final        +20.7    0        +12.7    0        0     22,190   3,078
+R10   lsu_cluster clock tree   -61.2    -237     +11.5    --       --    33,143   4,637
+R10b  lsu_cluster global route -336.1   -6,813   -199.4   0        --    33,143   4,637
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
 clock tree. The R03 final row is timed with parasitics extracted by the
-flow, not by the sign-off command.
+flow; the R06 final row equals the sign-off command's figures. R10b has no
+repair at global route.
 
 The records are R01 "Bank size against queue depth", R02 "Both levels
-through placement" and R03 "Bank clock tree and routing".
+through placement", R03 "Bank clock tree and routing", R04 to R06 "Bank
+closure and sign-off" and R07 to R10 "Top clock tree and routing".
+runs/signoff.csv holds the figures of the last recorded sign-off run of each
+level.

@@ -15,75 +15,81 @@ The design is one top level, `lsu_cluster`, and eight copies of one hardened
 bank partition, `lsu_bank` (instances `u_bank0` to `u_bank7`), each with seven
 SRAM macros.
 
-![lsu_cluster after placement](doc/images/lsu_cluster_placed.png)
+![lsu_bank after routing](doc/images/lsu_bank_routed.png)
 
-*`lsu_cluster` after placement (run R02): two rows of four banks, the north
-row mirrored, with the spine between them.*
+*`lsu_bank` after routing (run R06): the seven SRAMs in a row along the south
+edge, the queue and data pipeline between them and the pin edge at the top.*
 
 ## Status
 
-Both levels are placed on their designed floorplans and meet setup at the
-slow corner after placement. The bank has also been taken through its clock
-tree, routing and GDS with no routing marker, but misses setup by 77.5 ps at
-SS after extraction, in its pick loop. The top has no clock tree or routing
-yet, and no level has had a full sign-off run, so the design is **not signed
-off**. The function checks of the sign-off
-command (design, bench, coverage and mutants) pass at both levels. The
-placement figures come from run R02 on the RTL of commit `b3730f3` with the
-flow of commit `ad56ebd`, and the routed bank figures from run R03 on the
-same RTL with the flow of commit `73d241d`; the bench, coverage and mutant figures come from
-the CI run of commit `f3b7842`. Run records are in `runs/`.
+Both levels have been taken from RTL to GDS once. The bank (run R06, flow
+of commit `b19364f`) passes every check of the sign-off command but one, the
+clock-pin slew at the typical corner (62.8 ps against 60 ps on four register
+pins), so its verdict is SIGNOFF OPEN. Setup and hold are met at every corner
+in both modes after extraction (+20.7 ps setup at SS, +12.7 ps hold at FF),
+DRC and LVS are clean, and the static drop is 0.62% against the bank's 1.0%.
+The top (run R10b, flow of commit `3e6058a`) routes without global-route
+overflow, but its clock tree clocks the registers behind its 27 clock gates
+up to 350 ps after the free ones, so it misses setup and hold by hundreds of
+picoseconds. Its detailed routing was still running when this state was written, so the top has had no sign-off run. The design is therefore **not signed off**.
+
+The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
 The targets of the specification are listed below against what has been
-measured so far.
+measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels; lines 99.5%, branches 99.3%; 27 of 30 and 19 of 20 mutants caught | `signoff run --only bench,coverage,mutants` |
-| Core clock at SS, setup | 1.25 ns, 35 ps uncertainty, 5% OCV | bank -77.5 ps routed (flow's extraction); top +4.5 ps after placement | R03; R02, estimate: no tree, no routing |
-| Placed setup slack at SS | no worse than -62 ps | met at both levels | R02 |
-| Hold at FF | 10 ps uncertainty | bank +9.6 ps routed; top not judged before its clock tree | R03 |
-| Queue entries | 16 to 32 | 26, giving 20,006 synthesized cells a bank | R01 |
-| Partition utilization | 52% | 51.0% placed | R02 |
-| Channels between partitions | at most 12 um | 12.0 um | R02 |
-| Top outline ratio | about 2.5:1 | 2.495 (595.5 x 238.7 um) | R02 |
-| SLVT share of cells | at most 28% | bank 11.6%, top 12.7% | R02, `make check-vt` |
-| Static IR drop | 1.0% bank, 2.0% top | not run | open |
+| Bench, coverage, mutants | sign-off bars | pass at both levels; top 99.5% lines, 99.4% branches, bank 100% and 100%; 26 of 30 and 19 of 20 mutants at each level | CI run of commit `7129952` |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +20.7 ps; top -336.1 ps at global route | sign-off R06; R10b, flow estimate |
+| Hold at FF | 10 ps uncertainty | bank +12.7 ps; top -199.4 ps at global route | sign-off R06; R10b, flow estimate |
+| Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R06 |
+| Partition utilization | 52% | 52.8% | sign-off R06 |
+| Channels between partitions | at most 12 um | 11.934 um | R10, `make check-floorplan` |
+| Top outline | plan estimate 2.5:1 | 594.162 x 258.900 um, 2.30:1 | R10 |
+| SLVT share of cells | at most 28% | bank 10.4%, top 10.5% | R06, R10b |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top not run | sign-off R06; R10b, flow estimate |
+| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top not run | `make scan-shift` |
+| Flat timing of both levels | no negative slack | not run on the routed top | `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off of both levels | SIGNOFF PASS | not run in full | open |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF OPEN (clock-pin slew at TT); top not run | sign-off R06; R10b, flow estimate |
 
 ## Open items
 
-- The routed bank misses setup by 77.5 ps at SS (52 endpoints, all in the
-  pick loop into the SRAM address and enable pins). The global-route
-  estimate was 60 to 80 ps more optimistic than extraction on those
-  endpoints, so the next run repairs with a larger setup margin (R03).
-- The top's clock tree and routing, abstracts from the routed bank, and the
-  full sign-off of both levels have not been run, so sign-off timing, IR
-  drop, DRC and LVS are open. The flow's own drop estimate for the bank,
-  with default activity and no macro power, reads 5.4% against its 1.0%. Flat timing across both levels, the scan shift
-  simulation and the report of skew at port registers are not written yet.
-- The bank abstract used by the top is written from the placed bank with
-  ideal clocks, so every top-level timing figure is an estimate.
-- The thinnest placed path at the top (+4.5 ps) runs from the last flop of a
-  scan chain to its `scan_out` port on the east edge, timed in functional
-  mode.
-- Top-level size: the plan estimated about 12,000 cells at the top. The first
-  synthesis gives 23,430, mostly in the eight conflict buffers, the return
-  crossbar and the registers, and the planned size is corrected to it.
-- Three of the 30 drawn mutants stay uncaught at each level. Most change a
-  bank output that the top never reads, or the merge of a late pair, which
-  the specification allows but does not require. Two at the top could be
-  shown by cases with a particular entry order that the bench lacks.
-
-- The Murphi models found four faults in the slot and write rules (design
-  review P1 to P4): a buffered load that can wait without bound, a stalled
-  lane starved by the shared priority pointer, a throttle that can free no
-  slot, and a store accepted with a fill to its line. They are not fixed in
-  the RTL yet and have no testbench case yet.
+- Top clock tree: 60% of the top's flops sit behind one of 27 clock gates,
+  whose subtrees the tree builder balances only coarsely. After global
+  routing the registers' insertion spreads from 414 to 766 ps at SS, which
+  gives the top's setup and hold misses (issue inputs into lane 0, scan
+  paths between gated and free flops) and fails the sign-off check of
+  port-register skew. The next top run is to hang each gate's clock pin
+  higher in the tree, by the insertion of its subtree, or to clone the
+  gates per leaf region (run record R07 to R10).
+- The top had no repair at global routing and has no ECO stage yet,
+  because its misses come from the tree (R10b).
+- Scan: in the top, the first flop of each core chain is taken near its
+  port, but the port's net still runs through the repeaters that
+  timing-driven placement put towards the bank, so four `scan_in` paths
+  miss setup in functional mode. The fix (remove those repeaters when the
+  chain is stitched) is not in the flow yet.
+- Bank: the clock-pin slew at TT reaches 62.8 ps against 60 ps on the four
+  registers that share a leaf with both clock pins of `u_payload0`; SRAM
+  clock pins are to get a leaf of their own in the next bank run.
+- Bank port budgets: the placed top of R02 used more than the 875 ps top
+  part on the allocation bus (doc/budgets.rst); the routed top's figures
+  are in the budget report of R10b.
+- Locked limits that misstate the specification: the planned cells of
+  `lsu_bank` (40,000 against about 20,000 a partition) and of `lsu_cluster`
+  (24,000 against about 12,000; the top synthesizes to 23,931), listed in
+  `signoff/pending`.
+- Three or four of the 30 drawn mutants stay uncaught at each level. Most
+  change a bank output that the top never reads, the merge of a late pair,
+  which the specification allows but does not require, or a mask-0 store,
+  which the bank ignores.
+- P2 (lane priority order) is covered by an order check at the ports; no
+  bench traffic was found that starves a lane on the old RTL.
 
 Every miss stands in `signoff/pending` with its figure or reason.
 
@@ -91,31 +97,34 @@ Every miss stands in `signoff/pending` with its figure or reason.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | design plan, interface specification, bus plan, design review table |
+| `doc/` | design plan, interface specification, bus plan, bank port budgets, design review table, layout pictures |
 | `rtl/` | SystemVerilog: `rtl/top`, `rtl/bank`, SRAM wrappers in `rtl/mem`, clock gate and synchronizers in `rtl/common` |
 | `models/` | simulation models of the three SRAM macros (plain writes and bit masks) |
 | `model/` | Python reference model and case generator; Murphi models in `model/murphi` |
-| `tb/`, `tests/cases/` | self-checking testbench and its generated cases |
+| `tb/`, `tests/` | self-checking testbench, its generated cases, the four-state reset bench and the bad inputs of the own checks |
 | `constraints/` | SDC of each level in modes `func` and `shift` |
-| `flow/` | flow library (`flow/lib`) and per-block settings, floorplan, pins, power grid, scan and placement scripts |
-| `scripts/` | own checks of floorplan, scan and Vt mix |
+| `flow/` | flow library (`flow/lib`) and per-level settings, floorplan, pins, power grid, scan, placement, clock tree and final scripts; the ECO stage is `flow/lib/eco.tcl` |
+| `scripts/` | own checks: floorplan, Vt mix, bus plan, scan shift, flat timing, port-register clocks, bank budgets, IR split, bump feed points |
 | `signoff/` | sign-off configuration and limits of each level, open items |
-| `runs/` | table of runs and records of the runs that decided something |
+| `runs/` | table of runs, records of the runs that decided something, and the recorded sign-off figures |
 
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every level,
 and yosys (with read_slang), OpenROAD, OpenROAD-flow-scripts with its asap7
-platform (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and Python 3.
-`make model` also needs rumur from Debian.
+platform (`$FLOW_HOME`), OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout
+and Python 3. `make model` also needs rumur from Debian.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency and four-state checks, the bank through placement, early constraint checks of both levels, floorplan and Vt checks |
-| `make place` | both levels from RTL through placement (`NUM_CORES`, default 8) |
+| `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency and four-state checks, the bank through placement with its floorplan, Vt and scan shift checks, the bad-input runs of the own checks, early constraint checks of both levels |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks on both levels |
+| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6) |
+| `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
 | `make check-floorplan check-vt` | own checks of the placed levels |
+| `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
 | `make cases`, `make bench bench-run` | regenerate the test cases, build and run the bench |
 | `make check-bus-plan`, `make xcheck` | measured latencies against the bus plan, four-state reset simulation |
 | `make model` | the Murphi models (outside CI) |
