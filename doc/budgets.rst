@@ -210,10 +210,36 @@ which the top exceeds its part, and its worst ``al_`` path carries the
 147.1 ps delay cell of section 3. The bank's ``rst_n`` is a reset input and
 is not among its port paths.
 
+The top with its clock tree (run R10, ``4_cts.odb`` with placement
+estimates, views of the routed bank) gives the figures below for each bus
+over all eight instances. With both levels' port registers clocked together
+the largest top part falls to 583.7 ps, within the 875 ps budget on every
+bus. The minimum is missed at FF on six pins: ``rd_data0`` outputs of
+``u_bank4`` and ``u_bank5`` by up to 42.3 ps and fill and grant inputs by up
+to 7.5 ps, where the top's capturing or launching registers sit early or
+late in its gated trees.
+
+===== ====== ===== ========= ========= ==================
+Bus   Side   Pins  Top max   Top min   Pin of the minimum
+                   (ps)      (ps)
+===== ====== ===== ========= ========= ==================
+al    input  800   555.8     16.8      u_bank3
+cf    input  128   493.3     97.2      u_bank6
+fl    input  600   374.8     -5.5      u_bank5
+gr    input  48    292.0     -7.5      u_bank3
+rst   input  8     289.4     10.1      u_bank3
+st    input  664   404.2     33.1      u_bank2
+tw    input  80    512.8     22.0      u_bank4
+el    output 168   583.7     30.6      u_bank5
+ev    output 24    436.2     13.4      u_bank4
+pk    output 40    262.7     11.4      u_bank2
+rd    output 1056  337.3     -42.3     u_bank4
+rt    output 336   411.9     -4.5      u_bank4
+===== ====== ===== ========= ========= ==================
+
 The routed top's figures will replace these. They come from the same target
 on the top's routed database and extracted parasitics, which are its default
-inputs. While the bank abstract is written from the placed bank, they remain
-estimates.
+inputs; the top was not routed to the end in this pass.
 
 6 Checks
 ========

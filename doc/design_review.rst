@@ -106,9 +106,9 @@ the testbench run (``+test=NAME``) or check that covers it.
        insertion delay less the bank's own. The top's tree builder takes the
        bank's own insertion from its Liberty view (189 ps at SS) and places
        the bank clock pins that much ahead of the registers.
-     - ``make clock-targets`` (within 15 ps at SS and FF) and
-       ``make flat-timing``; neither has run on the routed top yet, whose
-       own registers still spread by 352 ps (run R10b)
+     - ``make clock-targets`` (within 15 ps at SS and FF): after the top's
+       tree (run R10) every bank is within 15 ps at SS, and four are 17 to
+       18 ps late at FF; ``make flat-timing`` has not run on the routed top
    * - R11
      - A bank of 137 x 92 um puts only the synthesized cells at 52%. With
        taps, scan, tree and hold cells the placed bank reaches about 56%.

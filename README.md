@@ -53,6 +53,8 @@ measured.
 | SLVT share of cells | at most 28% | bank 10.4%, top 10.5% | R06, R10b |
 | Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top not run | sign-off R06; R10b, flow estimate |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top not run | `make scan-shift` |
+| Bank clock pins against the top registers | within 15 ps | SS: -5.6 to +13.5 ps on all banks; FF: four banks 17.0 to 18.1 ps late | top after its tree (R10), `make clock-targets` |
+| Bank port budgets in all eight contexts | top part 0 to 875 ps | at most 583.7 ps; six pins under 0 ps at FF (down to -42.3 ps) | top after its tree (R10), `make budgets` |
 | Flat timing of both levels | no negative slack | not run on the routed top | `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | Sign-off | SIGNOFF PASS | bank SIGNOFF OPEN (clock-pin slew at TT); top not run | sign-off R06; R10b, flow estimate |
