@@ -58,6 +58,12 @@ now 12 um and the spine 55 um, which gives an outline of 594.162 x
 11 extra rounds, with M2 at 27.8%, M4 at 29.3%, M6 at 23.5% and M7 at 3.8%
 of their tracks.
 
+The placed top of R10 is shown below, drawn from its global-route
+database (``make images-final`` draws the final ones). Part of the issue
+lanes' logic lies in the north strip, under the issue pins.
+
+.. image:: ../doc/images/lsu_cluster_global_route.png
+
 3 Clock tree
 ============
 
