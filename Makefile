@@ -71,7 +71,6 @@ lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
 lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl
 lsu_cluster_grt       := flow/lsu_cluster/config.mk
 lsu_cluster_route     := flow/lsu_cluster/config.mk
-lsu_cluster_eco       := flow/lib/eco.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
 
 # Settings of one stage alone, which count in its signature. The repair
@@ -88,11 +87,12 @@ lsu_bank_place_args    := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_grt_args   := SKIP_INCREMENTAL_REPAIR=1
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50
-lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400
 
 # The top's hold repair at global route (run R10) stalled at -162 ps on a
-# scan path after 570 iterations, with the clock skew of its gated trees,
-# so the top repairs only after the tree and, bounded, on the routed wires.
+# scan path after 570 iterations: global-route wires spread the arrivals of
+# its gated clock trees to 352 ps. Its misses come from the tree, which no
+# repair on the routed database mends, so the top has no ECO stage until
+# the tree is rebuilt.
 
 # The repair on the routed database keeps 10 ps of setup and hold, the
 # hold figure because flat timing reads block hold a few ps worse.
@@ -148,8 +148,7 @@ $(eval $(call stage,lsu_cluster,place,gplace))
 $(eval $(call stage,lsu_cluster,cts,place))
 $(eval $(call stage,lsu_cluster,grt,cts))
 $(eval $(call stage,lsu_cluster,route,grt))
-$(eval $(call stage,lsu_cluster,eco,route))
-$(eval $(call stage,lsu_cluster,final,eco))
+$(eval $(call stage,lsu_cluster,final,route))
 
 # The top reads the bank through its abstract.
 $(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)
