@@ -88,6 +88,9 @@ lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_grt_args   := SKIP_INCREMENTAL_REPAIR=1
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50
 
+# The top's GDS takes the routed bank's layout for every bank instance.
+lsu_cluster_final_args := ADDITIONAL_GDS=$(CURDIR)/$(call results,lsu_bank)/6_final.gds
+
 # The top's hold repair at global route (run R10) stalled at -162 ps on a
 # scan path after 570 iterations: global-route wires spread the arrivals of
 # its gated clock trees to 352 ps. Its misses come from the tree, which no

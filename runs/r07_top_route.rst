@@ -115,9 +115,50 @@ early, and the worst hold paths from those issue registers into the lane's
 skid registers, which are clocked late. Detailed routing began with 16,311
 violations after its first pass.
 
-Detailed routing had not ended when this record was written.
+Detailed routing began with 16,311 violations after its first pass and ended
+with none after three optimization rounds and the stubborn-tile rounds (16,311,
+3,315, 2,449, then under 800, then 0), in 82 minutes on six threads with a
+peak of 16.5 GB. With the wires extracted by the flow, the top misses setup
+by 439.4 ps at SS (TNS -10,332 ps) and meets it by 4.3 ps at FF, and misses
+hold by 113.3 ps at SS and 197.0 ps at FF. These misses have the causes of
+the global-route ones above. The final stage wrote the GDS, and the flow's
+own static drop analysis, fed over every top strap, read 1.99% on VDD.
 
-5 Open
+============ ======== ========= ========= ========= ========= =======
+Stage        Cells    Setup SS  Setup FF  Hold SS   Hold FF   Markers
+                      (ps)      (ps)      (ps)      (ps)
+============ ======== ========= ========= ========= ========= =======
+route        33,143   -439.4    +4.3      -113.3    -197.0    0
+============ ======== ========= ========= ========= ========= =======
+
+5 Checks on the routed top
+==========================
+
+The timing group of the sign-off command (``signoff run
+signoff/lsu_cluster.toml --only timing``) and the own scan shift simulation
+ran on the routed top. The results are listed below.
+
+============================ =================================================
+Check                        Result
+============================ =================================================
+Setup, func, SS              -431.9 ps, 88 of 10,809 endpoints, TNS -9.7 ns
+Setup, func, TT              -47.3 ps, 8 endpoints
+Hold, func and shift, FF     -197.0 ps, 582 endpoints, TNS -14.9 ns
+Pulse width, SS              -44.5 ps on 6 skid-register clock pins
+Slew, SS                     1,316 pins over 320 ps, worst 1.43 ns at input
+                             port buffers
+Capacitance                  84 pins over, all hold buffers
+Parasitics, corners, sdc     pass
+Scan shift simulation        33 chains, 26,459 flops with the eight bank
+                             copies, every bit at its length: pass
+============================ =================================================
+
+The slew and capacitance misses follow from the missing repair at global
+route: the flow's repair of slew and capacitance runs there, and at the
+input port buffers the wires from the north and south pins run 90 um over
+the banks.
+
+6 Open
 ======
 
 * The top tree: the gated subtrees must be balanced against the free
@@ -129,6 +170,9 @@ Detailed routing had not ended when this record was written.
 * The scan ports' repeaters (section 3): ``flow/lsu_cluster/place.tcl`` is
   to remove the repeaters on the old port-to-bank net when the chain is
   stitched. That change is not in the flow yet.
-* The top's sign-off run, flat timing, scan shift simulation, port-register
-  clocks, bank latency targets and bank budgets on the routed top were not
-  run in this session.
+* The top's full sign-off run, flat timing, port-register clocks, bank
+  latency targets and bank budgets on the routed top were not run in this
+  session; section 5 lists what was.
+* Slew and capacitance repair after global routing: the top skips the
+  whole repair there, which removed the stalled hold repair but also the
+  slew repair.

@@ -28,10 +28,10 @@ clock-pin slew at the typical corner (62.8 ps against 60 ps on four register
 pins), so its verdict is SIGNOFF OPEN. Setup and hold are met at every corner
 in both modes after extraction (+20.7 ps setup at SS, +12.7 ps hold at FF),
 DRC and LVS are clean, and the static drop is 0.62% against the bank's 1.0%.
-The top (run R10b, flow of commit `3e6058a`) routes without global-route
+The top (run R10b, flow of commit `f1950e0`) routes without global-route
 overflow, but its clock tree clocks the registers behind its 27 clock gates
 up to 350 ps after the free ones, so it misses setup and hold by hundreds of
-picoseconds. Its detailed routing was still running when this state was written, so the top has had no sign-off run. The design is therefore **not signed off**.
+picoseconds. Its detailed routing ends with no marker, but the timing group of the sign-off command finds setup missed by 432 ps at SS and hold by 197 ps at FF, and 1,316 pins over the slew limit, and the top has had no full sign-off run. The design is therefore **not signed off**.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
@@ -44,20 +44,20 @@ measured.
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
 | Bench, coverage, mutants | sign-off bars | pass at both levels; top 99.5% lines, 99.4% branches, bank 100% and 100%; 26 of 30 and 19 of 20 mutants at each level | CI run of commit `7129952` |
-| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +20.7 ps; top -336.1 ps at global route | sign-off R06; R10b, flow estimate |
-| Hold at FF | 10 ps uncertainty | bank +12.7 ps; top -199.4 ps at global route | sign-off R06; R10b, flow estimate |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +20.7 ps; top -431.9 ps (88 endpoints) | sign-off R06; sign-off timing group on R10b |
+| Hold at FF | 10 ps uncertainty | bank +12.7 ps; top -197.0 ps (582 endpoints) | sign-off R06; sign-off timing group on R10b |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R06 |
 | Partition utilization | 52% | 52.8% | sign-off R06 |
 | Channels between partitions | at most 12 um | 11.934 um | R10, `make check-floorplan` |
 | Top outline | plan estimate 2.5:1 | 594.162 x 258.900 um, 2.30:1 | R10 |
 | SLVT share of cells | at most 28% | bank 10.4%, top 10.5% | R06, R10b |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top not run | sign-off R06; R10b, flow estimate |
-| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top not run | `make scan-shift` |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top not run by sign-off | sign-off R06 |
+| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | SS: -5.6 to +13.5 ps on all banks; FF: four banks 17.0 to 18.1 ps late | top after its tree (R10), `make clock-targets` |
 | Bank port budgets in all eight contexts | top part 0 to 875 ps | at most 583.7 ps; six pins under 0 ps at FF (down to -42.3 ps) | top after its tree (R10), `make budgets` |
 | Flat timing of both levels | no negative slack | not run on the routed top | `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF OPEN (clock-pin slew at TT); top not run | sign-off R06; R10b, flow estimate |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF OPEN (clock-pin slew at TT); top not run in full | sign-off R06 |
 
 ## Open items
 
@@ -70,7 +70,10 @@ measured.
   higher in the tree, by the insertion of its subtree, or to clone the
   gates per leaf region (run record R07 to R10).
 - The top had no repair at global routing and has no ECO stage yet,
-  because its misses come from the tree (R10b).
+  because its misses come from the tree (R10b). Skipping that repair also
+  skipped its slew and capacitance repair, so 1,316 pins exceed the slew
+  limit, the worst at input port buffers 90 um below the north and south
+  pins.
 - Scan: in the top, the first flop of each core chain is taken near its
   port, but the port's net still runs through the repeaters that
   timing-driven placement put towards the bank, so four `scan_in` paths
@@ -79,9 +82,9 @@ measured.
 - Bank: the clock-pin slew at TT reaches 62.8 ps against 60 ps on the four
   registers that share a leaf with both clock pins of `u_payload0`; SRAM
   clock pins are to get a leaf of their own in the next bank run.
-- Bank port budgets: the placed top of R02 used more than the 875 ps top
-  part on the allocation bus (doc/budgets.rst); the routed top's figures
-  are in the budget report of R10b.
+- Bank port budgets: after the top's tree (R10) every bus keeps its top
+  part within 875 ps, but six pins fall under the 0 ps minimum at FF
+  (doc/budgets.rst); the routed top has not been measured.
 - Locked limits that misstate the specification: the planned cells of
   `lsu_bank` (40,000 against about 20,000 a partition) and of `lsu_cluster`
   (24,000 against about 12,000; the top synthesizes to 23,931), listed in
