@@ -148,13 +148,21 @@ Pulse width, SS              -44.5 ps on 6 skid-register clock pins
 Slew, SS                     1,316 pins over 320 ps, worst 1.43 ns at input
                              port buffers
 Capacitance                  84 pins over, all hold buffers
-Parasitics, corners, sdc     pass
+Port-register skew           175 to 202 ps against 62.5 ps, about 275 of
+                             1,627 port registers
+Clock-pin slew, TT           630.6 ps on 84 of 4,216 clock pins (lane skid
+                             registers), against 60 ps
+Parasitics, corners, sdc,    pass
+constrained, exceptions
 Scan shift simulation        33 chains, 26,459 flops with the eight bank
                              copies, every bit at its length: pass
 ============================ =================================================
 
-The slew and capacitance misses follow from the missing repair at global
-route: the flow's repair of slew and capacitance runs there, and at the
+The lane skid registers' clock pins see 630 ps of slew at TT, so the gated
+net behind each lane's skid gate is driven without a tree of its own; that
+gives the pulse-width misses too, and it is to be read first in the next
+top run. The slew and capacitance misses of the data nets follow from the
+missing repair at global route: the flow's repair of slew and capacitance runs there, and at the
 input port buffers the wires from the north and south pins run 90 um over
 the banks.
 

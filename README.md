@@ -66,7 +66,9 @@ measured.
   routing the registers' insertion spreads from 414 to 766 ps at SS, which
   gives the top's setup and hold misses (issue inputs into lane 0, scan
   paths between gated and free flops) and fails the sign-off check of
-  port-register skew. The next top run is to hang each gate's clock pin
+  port-register skew (175 to 202 ps against 62.5 ps). The lane skid
+  registers' clock pins also see 630 ps of slew at TT, so the nets behind
+  the skid gates were left without a tree of their own. The next top run is to hang each gate's clock pin
   higher in the tree, by the insertion of its subtree, or to clone the
   gates per leaf region (run record R07 to R10).
 - The top had no repair at global routing and has no ECO stage yet,
