@@ -28,6 +28,7 @@ R06   lsu_bank    final        +20.7    0        +12.7    0        0     22,190 
 R10   lsu_cluster clock tree   -61.2    -237     +11.5    --       --    33,143   4,637
 R10b  lsu_cluster global route -336.1   -6,813   -199.4   0        --    33,143   4,637
 R10b  lsu_cluster route        -439.4   -10,332  -197.0   0        0     33,143   4,637
+R10b  lsu_cluster final        -439.4   -10,332  -197.0   0        0     33,143   4,637
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
