@@ -68,9 +68,11 @@ lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,plan.tcl floorplan.tcl ma
                          flow/lib/plan.tcl flow/lib/scan.tcl
 lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/io.tcl flow/lib/scan.tcl
 lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
-lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl
+lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl \
+                         flow/lsu_cluster/balance.tcl
 lsu_cluster_grt       := flow/lsu_cluster/config.mk
 lsu_cluster_route     := flow/lsu_cluster/config.mk
+lsu_cluster_eco       := flow/lib/eco.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
 
 # Settings of one stage alone, which count in its signature. The repair
@@ -85,17 +87,24 @@ lsu_bank_grt_args := SETUP_SLACK_MARGIN=80 SLEW_MARGIN=20 CAP_MARGIN=20
 # repaired with 20% to spare.
 lsu_bank_place_args    := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
-lsu_cluster_grt_args   := SKIP_INCREMENTAL_REPAIR=1
+lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50
+lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+                          NUM_CORES=10
+
+# The top's detailed routing took 82 minutes on six threads (run R10b), so
+# its routing stages run on ten, fixed here so that a rerun repeats.
+lsu_cluster_route_args := NUM_CORES=10
 
 # The top's GDS takes the routed bank's layout for every bank instance.
 lsu_cluster_final_args := ADDITIONAL_GDS=$(CURDIR)/$(call results,lsu_bank)/6_final.gds
 
 # The top's hold repair at global route (run R10) stalled at -162 ps on a
-# scan path after 570 iterations: global-route wires spread the arrivals of
-# its gated clock trees to 352 ps. Its misses come from the tree, which no
-# repair on the routed database mends, so the top has no ECO stage until
-# the tree is rebuilt.
+# scan path after 570 iterations, when global-route wires spread the
+# arrivals of its clock tree to 352 ps. With the leaves padded to one
+# insertion (flow/lsu_cluster/balance.tcl) the top repairs at global route
+# again, slew and capacitance included, and on the routed database with a
+# bound on the iterations.
 
 # The repair on the routed database keeps 10 ps of setup and hold, the
 # hold figure because flat timing reads block hold a few ps worse.
@@ -151,7 +160,8 @@ $(eval $(call stage,lsu_cluster,place,gplace))
 $(eval $(call stage,lsu_cluster,cts,place))
 $(eval $(call stage,lsu_cluster,grt,cts))
 $(eval $(call stage,lsu_cluster,route,grt))
-$(eval $(call stage,lsu_cluster,final,route))
+$(eval $(call stage,lsu_cluster,eco,route))
+$(eval $(call stage,lsu_cluster,final,eco))
 
 # The top reads the bank through its abstract.
 $(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)

@@ -482,6 +482,28 @@ registers less the bank's own insertion delay, read from the bank's
 abstract. Bank and top registers are then clocked together, and flat timing
 across both levels checks the result.
 
+Most top registers sit behind one of 27 clock gates, and the tree builder
+balances the gated subtrees, the free registers and the bank pins only by
+its own delay model: in run R10 the top registers' clock arrivals spread
+from 414 to 766 ps at SS after global routing. The top tree is therefore
+built in four steps (``flow/lsu_cluster/clock.tcl``, ``clock_repair.tcl``
+and ``balance.tcl``):
+
+1. Before the tree, a clock gate whose registers lie both north of the
+   north bank row and in the spine (the lane skid and issue registers at
+   the issue pins) gets a twin gate in each further region, with the same
+   clock, enable and test enable, so that no gated tree crosses a bank row.
+2. The tree builder places its own buffers on every branch longer than
+   60 um.
+3. A leaf whose registers lie more than 30 um from its buffer has them
+   moved to a twin buffer among them, and every leaf that is early against
+   the 90th percentile of the leaf insertions (a bank clock pin counted with
+   its bank's own insertion from the bank view) gets buffers of about
+   27 ps each in front of its driver.
+4. A trial global route in the same session measures the leaves on its
+   wires, which cross the bank rows on M7 or go round them, and the early
+   leaves are padded again, to the 80th percentile of those insertions.
+
 ``hclk`` enters on the east edge and clocks only the AHB-Lite slave.
 Configuration, counters and the ECC log are in the ``clk`` domain. The
 slave reaches them through a request and acknowledge handshake, each signal

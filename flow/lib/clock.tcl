@@ -43,8 +43,10 @@ proc clock_leaves {} {
 
 # Each pin goes on the leaf whose buffer is nearest, so that the macro is
 # clocked with the registers around it. A macro clock pin loads a leaf like
-# fifty register clock pins, so a leaf that already feeds another macro is
-# passed over.
+# fifty register clock pins, so a leaf that already feeds a macro clock pin,
+# even the other pin of the same macro, is passed over: in run R06 the read
+# and write clock pins of one register file on one leaf gave 62.8 ps of
+# clock-pin slew at TT against the 60 ps limit.
 proc clock_attach_macros {} {
   set block  [ord::get_db_block]
   set leaves [clock_leaves]
@@ -60,16 +62,18 @@ proc clock_attach_macros {} {
     set best_distance {}
     foreach leaf $leaves {
       lassign $leaf net leaf_x leaf_y
-      set owner [expr {[dict exists $owners [$net getName]] ? [dict get $owners [$net getName]] : $name}]
-      if {$owner ne $name} continue
+      if {[dict exists $owners [$net getName]]} continue
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      utl::error FLW 943 "clock: no free leaf for $name/$pin"
+    }
     $iterm connect $best
-    dict set owners [$best getName] $name
+    dict set owners [$best getName] "$name/$pin"
     utl::info FLW 942 [format "clock: %s/%s on %s, buffer %.1f um away" \
       $name $pin [$best getName] [ord::dbu_to_microns $best_distance]]
   }

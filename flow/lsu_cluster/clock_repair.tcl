@@ -2,6 +2,41 @@
 # clock_repair.tcl: top port budgets and repair after the tree
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+source $::env(BLOCK_DIR)/balance.tcl
+set_propagated_clock [all_clocks]
+clock_split_far_leaves $::env(CLOCK_SPLIT_RADIUS)
+estimate_parasitics -placement
+foreach pass {1 2 3} {
+  clock_balance cts$pass
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# Global-route wires cross the bank rows on M7 or go round them, which the
+# placement estimates do not see: in a trial the north-strip registers
+# came out 60 ps later than the rest on them. A trial global route here
+# measures the leaves on its wires, and the early ones are padded again,
+# to a target of their own. The stage's database keeps no route; the
+# global-route stage routes afresh.
+set_global_routing_layer_adjustment $::env(CLOCK_TRIAL_LAYERS) 0.25
+set_routing_layers -clock $::env(CLOCK_TRIAL_CLOCK_LAYERS)
+set_routing_layers -signal $::env(CLOCK_TRIAL_LAYERS)
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+set ::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_GRT_PERCENTILE)
+unset ::clock_balance_target
+clock_balance grt
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
 # Port delays count from the registers' mean clock arrival, known only now.
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)

@@ -89,11 +89,31 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CLOCK_WIRE_LAYER       = M5
 
-# Registers behind the 27 clock gates were clocked up to 236 ps after the
-# free ones with the stock tree, so the gated subtrees are balanced against
-# the rest. The bank clock pins keep the insertion of their abstract.
+# Branches longer than 60 um get their buffers from the tree builder, the
+# same on every branch of a level, rather than from the net repair on some
+# branches only: in run R10 those repeaters made the east half of the
+# register tree up to 150 ps late. The bank clock pins count with the
+# insertion of their abstract.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list $(CTS_BUF_LIST) -balance_levels
+                                -buf_list $(CTS_BUF_LIST) -distance_between_buffers 60
+
+# After the tree, every clock leaf that is early against the 90th
+# percentile of the leaf insertions is padded with buffers of about 27 ps
+# each (flow/lsu_cluster/balance.tcl), in three passes.
+# Registers more than 30 um from their leaf buffer get a twin buffer first.
+export CLOCK_SPLIT_RADIUS       = 30
+export CLOCK_BALANCE_PERCENTILE = 90
+export CLOCK_BALANCE_TOLERANCE  = 12
+export CLOCK_BALANCE_STEP       = 27
+export CLOCK_BALANCE_BUFFER     = $(CTS_BUF_LIST)
+
+# On the wires of a trial global route the leaves are padded once more,
+# to the 80th percentile (flow/lsu_cluster/clock_repair.tcl).
+# The flow hides the routing layers from the clock tree stage, so the
+# trial route gets them under names of its own.
+export CLOCK_BALANCE_GRT_PERCENTILE = 80
+export CLOCK_TRIAL_LAYERS       = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_TRIAL_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # Repair runs in POST_CTS_TCL, after the SDC is read again, because the
 # flow unsets SDC_FILE before this stage.

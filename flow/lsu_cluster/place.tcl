@@ -33,6 +33,28 @@ proc nearest_flop {flops port} {
   return $best
 }
 
+# Walks back from a net that lost its last load, removing each buffer that
+# drove it alone, and returns the first net that still has a load or a port.
+proc scan_drop_repeaters {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  return $net
+}
+
 set free [scan_flops clk]
 set ends {}
 for {set chain 0} {$chain < 32} {incr chain} {
@@ -50,13 +72,15 @@ for {set chain 0} {$chain < 32} {incr chain} {
   set last  [dict get $ends "scan_out\[$chain\]"]
 
   # Port to the entry flop, and the entry flop to the bank. The bank pin's
-  # net comes from the port through the flow's port buffer.
+  # net comes from the port through the flow's port buffer and the
+  # repeaters that timing-driven placement put towards the bank, which go.
   set bank_in [$bank findITerm "scan_in\[[expr {$chain % 4}]\]"]
   set source  [$bank_in getNet]
   if {$source eq "NULL"} {
     utl::error FLW 954 "top scan: [$bank getName] scan_in[expr {$chain % 4}] has no net"
   }
   $bank_in disconnect
+  set source [scan_drop_repeaters $source]
   set si [$entry findITerm SI]
   if {[$si isConnected]} { $si disconnect }
   $si connect $source

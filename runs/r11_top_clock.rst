@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. r11_top_clock.rst: bank SRAM clock leaves and the top clock tree rebuilt
+.. ===========================================================================
+
+==============================================
+R11 and R12 Bank clock leaves and the top tree
+==============================================
+
+1 Runs
+======
+
+===== =========== ================ ============================================
+Run   Level       Restarted from   Change
+===== =========== ================ ============================================
+R11   lsu_bank    clock tree       each SRAM clock pin on a leaf of its own
+                                   (``flow/lib/clock.tcl``)
+R12   lsu_cluster synthesis        the views of the R11 bank; clock gates
+                                   twinned by region, leaves padded to one
+                                   insertion on placement and trial-route
+                                   wires; repair at global route again; ECO
+                                   stage; scan ports without the placement
+                                   repeaters
+===== =========== ================ ============================================
+
+The bank ran on six threads with ``make final-lsu_bank``; the top on six,
+with its routing and ECO stages on ten (``lsu_cluster_route_args``).
+
+2 Bank SRAM clock leaves (R11)
+==============================
+
+In run R06 the read and write clock pins of ``u_payload0`` (25 fF each)
+sat on the one leaf nearest the SRAM, with four registers, and sign-off
+read 62.8 ps of clock-pin slew at TT on those registers against 60 ps. In
+R11 a leaf takes at most one SRAM clock pin, so that the ten SRAM clock
+pins of the bank are spread over ten leaves. Sign-off of R11 reads 42.2 ps
+at most.
+
+3 Top clock tree trials
+=======================
+
+The trials ran in a separate session on the placed top of run R10b (views of
+the R06 bank), one change after the other, and were read with an own
+script that groups the top registers by the clock gate in front of them.
+Figures are the late clock arrival at the registers' clock pins at SS, over
+all 4,126 ``clk`` registers of the top, on the wires named.
+
+===== ============================================ =========== =============
+Trial Tree                                         Placement   Trial global
+                                                   wires (ps)  route (ps)
+===== ============================================ =========== =============
+C0    the tree builder as in R10                   457 to 656  --
+C1    C0 with buffers every 60 um on long branches 434 to 594  --
+C2    C1 with sink clusters of 10 within 25 um     434 to 607  --
+C3    C1, early leaves padded to the 90th          551 to 595  574 to 815
+      percentile, registers far from their leaf
+      buffer moved to a twin buffer
+C4    C3 with clock gates twinned by region        600 to 626  616 to 706
+C5    C4, leaves padded again on the wires of a    --          636 to 699
+      trial global route, to the 80th percentile
+===== ============================================ =========== =============
+
+Reading of the trials:
+
+* In C0 the east half of the register tree sat behind the repeaters that
+  the net repair put on its long branches only, and came 150 ps after the
+  west half. Buffers placed by the tree builder every 60 um (C1) removed
+  that split; smaller sink clusters (C2) gained nothing and were dropped.
+* In C3 the lane 0 skid registers came 230 ps late on global-route wires:
+  the skid gate sat in the strip north of the banks and one of its leaves,
+  a buffer there with six registers in the spine, had 59 fF of wire, 271 ps
+  of wire delay and 900 ps of slew. The wire went round the north bank row
+  through a channel, because M7 over the banks carries the issue buses.
+  Twinning each clock gate in each region that holds its registers (C4)
+  keeps every gated tree inside one region; four gates got a twin.
+* The placement estimates still miss the detours of the wires that reach
+  the north and south strips. Padding the leaves once more on the wires of
+  a trial global route (C5) gave a spread of 63 ps, the north-strip skid
+  and issue registers being the latest (695 to 699 ps against a mean of
+  660 ps). The bank clock pins then arrive at 436 to 464 ps, which with the
+  bank's own insertion of 207 ps at SS gives 643 to 671 ps.
+* Changing the netlist after the flow's global route failed twice: a second
+  padding pass inside the router's incremental mode stopped with EST-0104,
+  and a legalization after the router's repair crashed in the router's
+  net update. The second padding therefore runs in the clock-tree stage
+  on a trial route of its own, and the global-route stage keeps the flow's
+  own repair.
