@@ -72,7 +72,7 @@ lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repai
                          flow/lsu_cluster/balance.tcl
 lsu_cluster_grt       := flow/lsu_cluster/config.mk
 lsu_cluster_route     := flow/lsu_cluster/config.mk
-lsu_cluster_eco       := flow/lib/eco.tcl
+lsu_cluster_eco       := flow/lib/eco.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
 
 # Settings of one stage alone, which count in its signature. The repair
@@ -90,7 +90,8 @@ lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50
 lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
-                          NUM_CORES=10
+                          NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
+                          CLOCK_BALANCE_ECO_PERCENTILE=85
 
 # The top's detailed routing took 82 minutes on six threads (run R10b), so
 # its routing stages run on ten, fixed here so that a rerun repeats.

@@ -486,7 +486,7 @@ Most top registers sit behind one of 27 clock gates, and the tree builder
 balances the gated subtrees, the free registers and the bank pins only by
 its own delay model: in run R10 the top registers' clock arrivals spread
 from 414 to 766 ps at SS after global routing. The top tree is therefore
-built in four steps (``flow/lsu_cluster/clock.tcl``, ``clock_repair.tcl``
+built in five steps (``flow/lsu_cluster/clock.tcl``, ``clock_repair.tcl``
 and ``balance.tcl``):
 
 1. Before the tree, a clock gate whose registers lie both north of the
@@ -503,6 +503,13 @@ and ``balance.tcl``):
 4. A trial global route in the same session measures the leaves on its
    wires, which cross the bank rows on M7 or go round them, and the early
    leaves are padded again, to the 80th percentile of those insertions.
+5. The ECO stage pads the early leaves once more on the wires extracted
+   after detailed routing, to the 85th percentile
+   (``flow/lsu_cluster/eco_clock.tcl``).
+
+Padding only delays a leaf, so a leaf or bank pin that comes out late on
+the routed wires stays late; the north-strip registers, reached round or
+over the bank rows, are the latest.
 
 ``hclk`` enters on the east edge and clocks only the AHB-Lite slave.
 Configuration, counters and the ECC log are in the ``clk`` domain. The

@@ -47,6 +47,12 @@ proc eco_pins {} {
 set before [eco_pins]
 remove_fillers
 global_route -start_incremental
+
+# A level may change its clock tree first (ECO_CLOCK_TCL), with the router
+# in the same incremental mode as the repair.
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set bound {}
 if {[info exists ::env(ECO_MAX_ITERATIONS)]} {
