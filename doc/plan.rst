@@ -503,9 +503,12 @@ and ``balance.tcl``):
 4. A trial global route in the same session measures the leaves on its
    wires, which cross the bank rows on M7 or go round them, and the early
    leaves are padded again, to the 80th percentile of those insertions.
-5. The ECO stage pads the early leaves once more on the wires extracted
-   after detailed routing, to the 85th percentile
-   (``flow/lsu_cluster/eco_clock.tcl``).
+5. The ECO stage is to pad the early leaves once more on the wires
+   extracted after detailed routing, to the 85th percentile
+   (``flow/lsu_cluster/eco_clock.tcl``). In run R12 its legalization moved
+   cells by up to 19.5 um and the router then stopped with DRT-1231, so the
+   top's final stage follows its route stage until the ECO keeps cells in
+   place.
 
 Padding only delays a leaf, so a leaf or bank pin that comes out late on
 the routed wires stays late; the north-strip registers, reached round or

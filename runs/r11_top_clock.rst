@@ -84,3 +84,48 @@ Reading of the trials:
   net update. The second padding therefore runs in the clock-tree stage
   on a trial route of its own, and the global-route stage keeps the flow's
   own repair.
+
+4 Top run R12
+=============
+
+R12 carried the steps of trial C5 into the flow (``flow/lsu_cluster``), on
+the views of the R11 bank, with the repair at global route back and an ECO
+stage that was to pad the early leaves once more on the extracted wires
+before its repair (``eco_clock.tcl``, 85th percentile). The table lists the
+flow's own figures at each stage: placement estimates up to the tree,
+global-route wires, then the route stage's extraction.
+
+============ ======== ========= ========= ========= ========= =======
+Stage        Cells    Setup SS  Setup FF  Hold SS   Hold FF   Markers
+                      (ps)      (ps)      (ps)      (ps)
+============ ======== ========= ========= ========= ========= =======
+place        28,047   +2.3      +181.3    -3.3      -8.7      --
+clock tree   34,054   +51.4     +207.9    +15.6     +14.8     --
+global route 36,125   -2.3      +195.7    +20.2     +13.2     --
+route        36,125   -29.2     +200.6    +14.9     -4.3      0
+============ ======== ========= ========= ========= ========= =======
+
+The clock-tree stage twinned five clock gates (83 registers moved), moved
+52 registers of 23 leaves to twin or moved buffers, and padded 316 leaves
+with 554 buffers and then 83 with 83 on placement wires, and 247 with 248
+on the wires of its trial route. Its hold repair on placement estimates
+inserted 4,156 hold buffers, and the repair at global route 960 more.
+Global routing ended without overflow (M7 3.5% used) and detailed routing
+with no marker.
+
+On the global-route wires the top registers' clock arrivals at SS spread
+from 599 to 699 ps (mean 633 ps); the latest are the skid and issue
+registers of lanes 1 and 2 in the north strip (678 to 699 ps). The bank
+clock pins came at 416 to 495 ps, which with the bank's own 207 ps gives
+623 to 702 ps: u_bank4 and u_bank6 late by 40 and 60 ps against the mean.
+On the extracted wires the ECO stage read the leaves at 557 to 672 ps,
+padded 290 of them with 307 buffers to 612.6 ps, and inserted 102 hold
+buffers. Its legalization then moved cells by 2,012 um in all and up to
+19.5 um, so that 4,895 nets lost their wires and were routed afresh. The
+router's first round ended with 20,660 markers and its second with 1,607,
+and in its third it stopped with DRT-1231: the D pin of a moved register
+(``u_steer.g_bank[1].u_buffer.g_entry[0].entry_payload[9]``) had no access
+point. The ECO stage was taken out of the top's chain (``Makefile``), and
+the final stage of R12 follows its route stage, without the ECO's clock
+padding and repair. The ECO has to keep the cells in place (pad buffers in
+free sites next to their leaf, legalization bounded) before it can return.
