@@ -210,36 +210,40 @@ which the top exceeds its part, and its worst ``al_`` path carries the
 147.1 ps delay cell of section 3. The bank's ``rst_n`` is a reset input and
 is not among its port paths.
 
-The top with its clock tree (run R10, ``4_cts.odb`` with placement
-estimates, views of the routed bank) gives the figures below for each bus
-over all eight instances. With both levels' port registers clocked together
-the largest top part falls to 583.7 ps, within the 875 ps budget on every
-bus. The minimum is missed at FF on six pins: ``rd_data0`` outputs of
-``u_bank4`` and ``u_bank5`` by up to 42.3 ps and fill and grant inputs by up
-to 7.5 ps, where the top's capturing or launching registers sit early or
-late in its gated trees.
+The routed top of run R12 (``6_final.odb`` with its extraction, views of
+the routed bank of run R11) gives the figures below for each bus over all
+eight instances, the top maximum at SS and the top minimum at FF
+(``make budgets``). The top part exceeds the 875 ps budget on the ``al_``
+inputs of every bank and on ``el_valid`` of ``u_bank5`` to ``u_bank7``, up
+to 1,031.4 ps at ``u_bank7/al_payload0[21]``; the bank's own setup slack on
+that pin is 53.2 ps. The minimum is missed at FF on ``rd_data0`` and
+``pk_pair`` outputs of ``u_bank3`` to ``u_bank5`` (down to -18.1 ps) and at
+SS on ``pk_free[0]`` of ``u_bank2`` (-1.7 ps). Three banks are clocked 26 to
+64 ps after the top's port registers on these wires (``make
+clock-targets``), which moves their budgets by as much.
 
-===== ====== ===== ========= ========= ==================
-Bus   Side   Pins  Top max   Top min   Pin of the minimum
-                   (ps)      (ps)
-===== ====== ===== ========= ========= ==================
-al    input  800   555.8     16.8      u_bank3
-cf    input  128   493.3     97.2      u_bank6
-fl    input  600   374.8     -5.5      u_bank5
-gr    input  48    292.0     -7.5      u_bank3
-rst   input  8     289.4     10.1      u_bank3
-st    input  664   404.2     33.1      u_bank2
-tw    input  80    512.8     22.0      u_bank4
-el    output 168   583.7     30.6      u_bank5
-ev    output 24    436.2     13.4      u_bank4
-pk    output 40    262.7     11.4      u_bank2
-rd    output 1056  337.3     -42.3     u_bank4
-rt    output 336   411.9     -4.5      u_bank4
-===== ====== ===== ========= ========= ==================
+===== ====== ===== ========= ========================== ========= ==========================
+Bus   Side   Pins  Top max   Pin of the maximum         Top min   Pin of the minimum
+                   SS (ps)                              FF (ps)
+===== ====== ===== ========= ========================== ========= ==========================
+al    input  800   1,031.4   u_bank7/al_payload0[21]    14.2      u_bank5/al_payload0[23]
+cf    input  128   628.2     u_bank1/cf_inject_bit1[0]  46.8      u_bank6/cf_inject_bit1[6]
+fl    input  600   576.9     u_bank6/fl_set[4]          9.3       u_bank6/fl_data[38]
+gr    input  48    371.0     u_bank6/gr_lane1[0]        28.4      u_bank3/gr_lane0[0]
+rst   input  8     394.9     u_bank7/rst_n              35.7      u_bank3/rst_n
+st    input  664   610.8     u_bank7/st_valid           19.3      u_bank2/st_data[15]
+tw    input  80    790.0     u_bank7/tw_hit[0]          27.8      u_bank0/tw_valid[0]
+el    output 168   949.4     u_bank5/el_valid           45.4      u_bank4/el_valid
+ev    output 24    799.1     u_bank0/ev_uncorrectable   21.5      u_bank6/ev_uncorrectable
+pk    output 40    384.3     u_bank1/pk_late[1]         -2.7      u_bank3/pk_pair
+rd    output 1056  612.4     u_bank1/rd_data0[48]       -18.1     u_bank4/rd_data0[55]
+rt    output 336   704.0     u_bank1/rt_lane1[1]        12.8      u_bank4/rt_rob1[7]
+===== ====== ===== ========= ========================== ========= ==========================
 
-The routed top's figures will replace these. They come from the same target
-on the top's routed database and extracted parasitics, which are its default
-inputs; the top was not routed to the end in this pass.
+With the top's tree of run R10 (``4_cts.odb``, placement estimates) the
+largest top part had been 583.7 ps and the lowest minimum -42.3 ps. The
+routed top's ``al_`` paths are longer than those estimates, and the misses
+are listed in ``signoff/pending`` (``bank_budgets``).
 
 6 Checks
 ========

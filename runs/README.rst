@@ -29,15 +29,22 @@ R10   lsu_cluster clock tree   -61.2    -237     +11.5    --       --    33,143 
 R10b  lsu_cluster global route -336.1   -6,813   -199.4   0        --    33,143   4,637
 R10b  lsu_cluster route        -439.4   -10,332  -197.0   0        0     33,143   4,637
 R10b  lsu_cluster final        -439.4   -10,332  -197.0   0        0     33,143   4,637
+R11   lsu_bank    global route +80.8    0        +15.0    0        --    22,205   3,081
+R11   lsu_bank    final        +12.8    0        +13.0    0        2     22,205   3,081
+R12   lsu_cluster clock tree   +51.4    0        +14.8    --       --    34,054   4,831
+R12   lsu_cluster global route -2.3     -4       +13.2    0        --    36,125   5,160
+R12   lsu_cluster route        -29.2    -100     -4.3     0        0     36,125   5,160
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
 clock tree. The R03 final row is timed with parasitics extracted by the
-flow; the R06 final row equals the sign-off command's figures. R10b has no
-repair at global route.
+flow; the R06 and R11 final rows equal the sign-off command's figures.
+R10b has no repair at global route. R11's DRC column counts the router's
+markers, which the sign-off DRC does not flag.
 
 The records are R01 "Bank size against queue depth", R02 "Both levels
 through placement", R03 "Bank clock tree and routing", R04 to R06 "Bank
-closure and sign-off" and R07 to R10 "Top clock tree and routing".
+closure and sign-off", R07 to R10 "Top clock tree and routing" and R11 and
+R12 "Bank clock leaves and the top tree".
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.

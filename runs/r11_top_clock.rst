@@ -129,3 +129,57 @@ point. The ECO stage was taken out of the top's chain (``Makefile``), and
 the final stage of R12 follows its route stage, without the ECO's clock
 padding and repair. The ECO has to keep the cells in place (pad buffers in
 free sites next to their leaf, legalization bounded) before it can return.
+
+5 Sign-off and own checks of R12
+================================
+
+The whole sign-off command ran on the R12 top (``signoff run
+signoff/lsu_cluster.toml --record``, ten jobs), with the pending rows of
+R10b for slack, clocks, electrical and levels. Its first findings on the
+checks that had not run on the top before were three omissions of the
+configuration, not of the design: 64 unread inputs (HADDR[1:0], HTRANS[0],
+HWDATA[31:19] and bits 63:48 of the issue bases, all unused by the
+interface specification), the crossings of the register handshake (two-flop
+synchronizers for request, acknowledge and the core-reset status, and the
+address, write data and read data held across them), and the bank scan
+inputs that the top's chains rewire, which the bank reads only with scan
+enable high. With these listed in ``signoff/lsu_cluster.toml``, runs of
+``--only structure,crossings`` and ``--only equiv,rtl`` pass all four.
+
+======================== =====================================================
+Check                    Result on R12
+======================== =====================================================
+Setup, func, SS          -7.7 ps, 2 of 10,814 endpoints (is1_base into lane 1
+                         issue registers)
+Hold, func, FF           -4.3 ps, 36 endpoints; SS -1.0 ps, TT -2.2 ps
+Port-register skew, SS   70.0 ps against 62.5 ps, 43 of 1,627 port registers
+                         (lane 2 skid registers in the north strip)
+Clock-pin slew, TT       within 60 ps
+Slew, SS                 71 pins over, worst 528 ps at the test-enable pins of
+                         the clock gates' north twins
+Static IR drop           VDD 11.1%, VSS 11.7% against 2.0%, worst at u_bank3
+                         and u_bank1
+Bench, coverage,         pass
+mutants, gate-level
+simulation, power, LVS,
+routing, placement,
+grid, macros, SDC
+Structure, crossings,    fail in the full run for the omissions above; pass
+equiv, rtl               with them listed (separate runs)
+======================== =====================================================
+
+Own checks on the routed top and the R11 bank:
+
+============================ =================================================
+Check                        Result
+============================ =================================================
+Flat timing (each bank copy  func SS: setup -39.2 ps, 16 endpoints; func FF:
+by its SPEF)                 hold -15.2 ps, 55 endpoints; shift SS and FF pass
+Bank latency targets         u_bank4, u_bank6, u_bank7 late by 26.3 to 63.3 ps
+                             at SS and 27.6 to 63.6 ps at FF (tolerance 15 ps)
+Bank port budgets            top part up to 1,031.4 ps at SS (al_ of u_bank7)
+                             against 875 ps; down to -18.1 ps at FF
+                             (rd_data0 of u_bank4)
+Scan shift                   33 chains, 26,459 flops with the eight bank
+                             copies: pass
+============================ =================================================

@@ -17,21 +17,51 @@ SRAM macros.
 
 ![lsu_bank after routing](doc/images/lsu_bank_routed.png)
 
-*`lsu_bank` after routing (run R06): the seven SRAMs in a row along the south
+*`lsu_bank` after routing (run R11): the seven SRAMs in a row along the south
 edge, the queue and data pipeline between them and the pin edge at the top.*
+
+![lsu_cluster after routing](doc/images/lsu_cluster_routed.png)
+
+*`lsu_cluster` after routing (run R12): the eight banks in two rows, the top
+logic in the 55 um spine between them and in the strips along the north and
+south edges, the issue ports over the north-west banks.*
 
 ## Status
 
-Both levels have been taken from RTL to GDS once. The bank (run R06, flow
-of commit `b19364f`) passes every check of the sign-off command but one, the
-clock-pin slew at the typical corner (62.8 ps against 60 ps on four register
-pins), so its verdict is SIGNOFF OPEN. Setup and hold are met at every corner
-in both modes after extraction (+20.7 ps setup at SS, +12.7 ps hold at FF),
-DRC and LVS are clean, and the static drop is 0.62% against the bank's 1.0%.
-The top (run R10b, flow of commit `f1950e0`) routes without global-route
-overflow, but its clock tree clocks the registers behind its 27 clock gates
-up to 350 ps after the free ones, so it misses setup and hold by hundreds of
-picoseconds. Its detailed routing ends with no marker, but the timing group of the sign-off command finds setup missed by 432 ps at SS and hold by 197 ps at FF, and 1,316 pins over the slew limit, and the top has had no full sign-off run. The design is therefore **not signed off**.
+Both levels have been taken from RTL to GDS and through the whole sign-off
+command. The design is **not signed off**.
+
+The bank (run R11, flow of commit `fba9160`) passes 26 checks of the
+sign-off command, clock-pin slew included, and its verdict is SIGNOFF OPEN
+on one: the router left two end-of-line keepout markers (a LEF58 rule on
+M4) at the pins of one register file, which the sign-off DRC does not flag.
+Setup and hold are met at every corner in both modes after extraction
+(+12.8 ps setup at SS, +13.0 ps hold at FF), LVS is clean, and the static
+drop is 0.62% against the bank's 1.0%.
+
+The top (run R12, flow of commit `b96ce06`) was rebuilt on the views of the
+R11 bank with a new clock tree (doc/plan.rst, section 7): clock gates
+twinned by region and early leaves padded to one insertion, on placement
+wires and on a trial global route. On global-route wires its register clock
+arrivals at SS spread from 599 to 699 ps, against 414 to 766 ps in run
+R10b. Global routing ended without overflow and detailed routing with no
+marker; after extraction the route stage read setup at -29.2 ps at SS and
+hold at -4.3 ps at FF. The ECO stage that was to pad the clock leaves again
+and repair these stopped in detailed routing (DRT-1231 on a register that
+its legalization had moved), so the final stage follows the route stage and
+the misses stand.
+
+The whole sign-off command ran on the R12 top (`build/signoff/lsu_cluster`,
+figures in runs/signoff.csv). Against run R10b, setup at SS went from -431.9
+to -7.7 ps (2 endpoints), hold at FF from -197.0 to -4.3 ps (36 endpoints),
+the port-register skew at SS from 175 to 70 ps and the clock-pin slew at TT from
+630.6 ps to within its 60 ps. Bench, coverage, mutants, gate-level
+simulation, equivalence with the synthesized netlist, LVS, routing and the
+SDC checks pass.
+The run fails, besides the misses listed below, on three omissions of the
+configuration (unread inputs, the handshake crossings, the rewired bank scan
+inputs), which are now listed in `signoff/lsu_cluster.toml` and pass in runs
+of those checks alone (runs/r11_top_clock.rst, section 5).
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
@@ -43,50 +73,54 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels; top 99.5% lines, 99.4% branches, bank 100% and 100%; 26 of 30 and 19 of 20 mutants at each level | CI run of commit `7129952` |
-| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +20.7 ps; top -431.9 ps (88 endpoints) | sign-off R06; sign-off timing group on R10b |
-| Hold at FF | 10 ps uncertainty | bank +12.7 ps; top -197.0 ps (582 endpoints) | sign-off R06; sign-off timing group on R10b |
-| Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R06 |
-| Partition utilization | 52% | 52.8% | sign-off R06 |
+| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off R11 and R12; clean-clone run of `.ci/run` at commit `fba9160` |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +12.8 ps; top -7.7 ps (2 endpoints) | sign-off R11; sign-off R12 |
+| Hold at FF | 10 ps uncertainty | bank +13.0 ps; top -4.3 ps (36 endpoints) | sign-off R11; sign-off R12 |
+| Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R11 |
+| Partition utilization | 52% | 52.9% | sign-off R11 |
 | Channels between partitions | at most 12 um | 11.934 um | R10, `make check-floorplan` |
 | Top outline | plan estimate 2.5:1 | 594.162 x 258.900 um, 2.30:1 | R10 |
-| SLVT share of cells | at most 28% | bank 10.4%, top 10.5% | R06, R10b |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top not run by sign-off | sign-off R06 |
-| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | `make scan-shift` |
-| Bank clock pins against the top registers | within 15 ps | SS: -5.6 to +13.5 ps on all banks; FF: four banks 17.0 to 18.1 ps late | top after its tree (R10), `make clock-targets` |
-| Bank port budgets in all eight contexts | top part 0 to 875 ps | at most 583.7 ps; six pins under 0 ps at FF (down to -42.3 ps) | top after its tree (R10), `make budgets` |
-| Flat timing of both levels | no negative slack | not run on the routed top | `make flat-timing` |
+| SLVT share of cells | at most 28% | bank 10.4%, top 9.5% | R11, R12 |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 11.1% (VDD), 11.7% (VSS) | sign-off R11; sign-off R12 |
+| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | R11 and R12, `make scan-shift` |
+| Bank clock pins against the top registers | within 15 ps | u_bank4, u_bank6, u_bank7 late by 26.3 to 63.3 ps at SS and 27.6 to 63.6 ps at FF; the other five within | routed top R12, `make clock-targets` |
+| Bank port budgets in all eight contexts | top part 0 to 875 ps | up to 1,031.4 ps on `al_` inputs at SS; down to -18.1 ps on `rd_data0` at FF | routed top R12, `make budgets` |
+| Flat timing of both levels | no negative slack | func: setup -39.2 ps at SS (16 endpoints), hold -15.2 ps at FF (55 endpoints); shift: pass | routed top R12 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF OPEN (clock-pin slew at TT); top not run in full | sign-off R06 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF OPEN (router markers); top not signed off (slack, clocks, electrical, IR, and the bank level) | sign-off R11, R12 |
 
 ## Open items
 
-- Top clock tree: 60% of the top's flops sit behind one of 27 clock gates,
-  whose subtrees the tree builder balances only coarsely. After global
-  routing the registers' insertion spreads from 414 to 766 ps at SS, which
-  gives the top's setup and hold misses (issue inputs into lane 0, scan
-  paths between gated and free flops) and fails the sign-off check of
-  port-register skew (175 to 202 ps against 62.5 ps). The lane skid
-  registers' clock pins also see 630 ps of slew at TT, so the nets behind
-  the skid gates were left without a tree of their own. The next top run is to hang each gate's clock pin
-  higher in the tree, by the insertion of its subtree, or to clone the
-  gates per leaf region (run record R07 to R10).
-- The top had no repair at global routing and has no ECO stage yet,
-  because its misses come from the tree (R10b). Skipping that repair also
-  skipped its slew and capacitance repair, so 1,316 pins exceed the slew
-  limit, the worst at input port buffers 90 um below the north and south
-  pins.
-- Scan: in the top, the first flop of each core chain is taken near its
-  port, but the port's net still runs through the repeaters that
-  timing-driven placement put towards the bank, so four `scan_in` paths
-  miss setup in functional mode. The fix (remove those repeaters when the
-  chain is stitched) is not in the flow yet.
-- Bank: the clock-pin slew at TT reaches 62.8 ps against 60 ps on the four
-  registers that share a leaf with both clock pins of `u_payload0`; SRAM
-  clock pins are to get a leaf of their own in the next bank run.
-- Bank port budgets: after the top's tree (R10) every bus keeps its top
-  part within 875 ps, but six pins fall under the 0 ps minimum at FF
-  (doc/budgets.rst); the routed top has not been measured.
+- Top sign-off (run R12): setup misses by 7.7 ps at SS on two issue
+  inputs of lane 1 and hold by up to 4.3 ps at FF on 36 fill-data paths,
+  because the ECO stage that was to repair them stopped (DRT-1231 after its
+  legalization moved cells by up to 19.5 um); it stays out of the top's
+  chain until it keeps cells in place. Flat timing reads -39.2 ps of setup
+  at SS and -15.2 ps of hold at FF in functional mode.
+- Top supply: the static drop is 11.1% on VDD and 11.7% on VSS against the
+  top's 2.0%, worst at the banks: their supply reaches their M6 pins only
+  through the top's M7 straps, and the top grid over the banks has to be
+  reworked. Earlier figures (1.99%) came from the flow's own analysis fed
+  over every top strap, not from the sign-off supply points.
+- Top slew: 71 pins over the limit at SS, the worst (528 ps) at the test
+  enable pins of the clock gates' north twins, whose `scan_en` net has no
+  buffer towards them.
+- Bank budgets and latency targets on the routed top: `u_bank4`, `u_bank6`
+  and `u_bank7` are clocked 26 to 64 ps after the top's port registers, and
+  the top part of the `al_` inputs reaches 1,031.4 ps at SS against 875 ps
+  (doc/budgets.rst).
+- Top clock tree: padding only delays a leaf, so the leaves that come out
+  late on routed wires stay late. On the global-route wires of R12 the
+  skid and issue registers of lanes 1 and 2 in the north strip come 45 to
+  66 ps after the mean, and the clock pins of `u_bank4` and `u_bank6`, with
+  their banks' own insertion, 40 and 60 ps (runs/r11_top_clock.rst). The
+  tree's hold repair on placement wires put in 4,156 hold buffers, many for
+  skews that the global-route wires do not show.
+- Bank routing: the router left two end-of-line keepout markers (LEF58, M4)
+  between `payload_word1[24]`, `[25]` and `[26]` at the pins of
+  `u_payload1` after 64 rounds in the route and ECO stages of R11 (R06 had
+  none). Routing those nets afresh in a trial gave 10 markers. The sign-off
+  DRC passes; the sign-off routing check fails on them.
 - Locked limits that misstate the specification: the planned cells of
   `lsu_bank` (40,000 against about 20,000 a partition) and of `lsu_cluster`
   (24,000 against about 12,000; the top synthesizes to 23,931), listed in
@@ -128,7 +162,7 @@ and Python 3. `make model` also needs rumur from Debian.
 |---|---|
 | `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency and four-state checks, the bank through placement with its floorplan, Vt and scan shift checks, the bad-input runs of the own checks, early constraint checks of both levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks on both levels |
-| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6) |
+| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing on ten threads, and its ECO stage, `make eco-lsu_cluster`, out of its chain) |
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
 | `make check-floorplan check-vt` | own checks of the placed levels |
 | `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
