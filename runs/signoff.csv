@@ -17,3 +17,22 @@ lsu_bank,setup_slack_ns,0.012766
 lsu_bank,synth_cells,19662
 lsu_bank,timed_endpoints,12566
 lsu_bank,wire_length_um,248010
+lsu_cluster,bench_load_to_use_cycles,10
+lsu_cluster,bench_loads_per_cycle,3
+lsu_cluster,bench_wakeup_lead_max_cycles,2
+lsu_cluster,bench_wakeup_lead_min_cycles,2
+lsu_cluster,bench_workload_window_end_ns,6604.4
+lsu_cluster,bench_workload_window_start_ns,4104.4
+lsu_cluster,cell_area_um2,5160.02
+lsu_cluster,core_area_um2,153086
+lsu_cluster,die_area_um2,153829
+lsu_cluster,excepted_endpoints,1752
+lsu_cluster,exceptions,14
+lsu_cluster,hold_slack_ns,-0.004296
+lsu_cluster,max_delays_ns,1.25
+lsu_cluster,period_ns,1.25
+lsu_cluster,power_mw,332.366
+lsu_cluster,setup_slack_ns,-0.007677
+lsu_cluster,synth_cells,23931
+lsu_cluster,timed_endpoints,22678
+lsu_cluster,wire_length_um,938696
