@@ -168,6 +168,12 @@ Structure, crossings,    fail in the full run for the omissions above; pass
 equiv, rtl               with them listed (separate runs)
 ======================== =====================================================
 
+The run's verdict is SIGNOFF FAIL with 20 checks passed: failed are
+structure, crossings, equiv and rtl (the omissions above) and ir; open are
+slack, clocks, electrical and levels (the bank is SIGNOFF OPEN). DRC passed
+on the 312 of 1,560 windows that the command draws. The 19 figures are in
+runs/signoff.csv.
+
 Own checks on the routed top and the R11 bank:
 
 ============================ =================================================
@@ -182,4 +188,6 @@ Bank port budgets            top part up to 1,031.4 ps at SS (al_ of u_bank7)
                              (rd_data0 of u_bank4)
 Scan shift                   33 chains, 26,459 flops with the eight bank
                              copies: pass
+IR split                     VDD 0.62% + 11.12% = 11.74%, VSS 0.49% + 11.70%
+                             = 12.19%, against 3% in all
 ============================ =================================================

@@ -58,10 +58,13 @@ the port-register skew at SS from 175 to 70 ps and the clock-pin slew at TT from
 630.6 ps to within its 60 ps. Bench, coverage, mutants, gate-level
 simulation, equivalence with the synthesized netlist, LVS, routing and the
 SDC checks pass.
-The run fails, besides the misses listed below, on three omissions of the
-configuration (unread inputs, the handshake crossings, the rewired bank scan
-inputs), which are now listed in `signoff/lsu_cluster.toml` and pass in runs
-of those checks alone (runs/r11_top_clock.rst, section 5).
+That run ends SIGNOFF FAIL with 20 checks passed, DRC included (on the 312
+windows that the command draws). It failed on the static drop (11.1% on VDD
+against 2.0%) and on four checks for three omissions of the configuration
+(unread inputs, the handshake crossings, the rewired bank scan inputs),
+which are now listed in `signoff/lsu_cluster.toml` and pass in runs of those
+checks alone (runs/r11_top_clock.rst, section 5); slack, clocks, electrical
+and the bank level are open.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
