@@ -106,9 +106,10 @@ the testbench run (``+test=NAME``) or check that covers it.
        insertion delay less the bank's own. The top's tree builder takes the
        bank's own insertion from its Liberty view (189 ps at SS) and places
        the bank clock pins that much ahead of the registers.
-     - ``make clock-targets`` (within 15 ps at SS and FF): after the top's
-       tree (run R10) every bank is within 15 ps at SS, and four are 17 to
-       18 ps late at FF; ``make flat-timing`` has not run on the routed top
+     - ``make clock-targets`` (within 15 ps at SS and FF): on the routed top
+       of run R12 five banks are within 15 ps, and ``u_bank4``, ``u_bank6``
+       and ``u_bank7`` are 26 to 64 ps late at SS and FF, open; ``make
+       flat-timing`` on R12: func setup -39.2 ps at SS, hold -15.2 ps at FF
    * - R11
      - A bank of 137 x 92 um puts only the synthesized cells at 52%. With
        taps, scan, tree and hold cells the placed bank reaches about 56%.
