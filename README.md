@@ -105,9 +105,11 @@ measured.
   through the top's M7 straps, and the top grid over the banks has to be
   reworked. Earlier figures (1.99%) came from the flow's own analysis fed
   over every top strap, not from the sign-off supply points.
-- Top slew: 71 pins over the limit at SS, the worst (528 ps) at the test
-  enable pins of the clock gates' north twins, whose `scan_en` net has no
-  buffer towards them.
+- Top slew: 71 pins over the limit at SS. The worst (528 ps) are the test
+  enable pins of clock gates, among them the north twins: the flow's SDC
+  holds `scan_en` constant, so its repair does not see that net. The rest,
+  lane issue register inputs and output port buffers 20 to 100 ps over,
+  were left to the ECO stage.
 - Bank budgets and latency targets on the routed top: `u_bank4`, `u_bank6`
   and `u_bank7` are clocked 26 to 64 ps after the top's port registers, and
   the top part of the `al_` inputs reaches 1,031.4 ps at SS against 875 ps
