@@ -191,3 +191,13 @@ Scan shift                   33 chains, 26,459 flops with the eight bank
 IR split                     VDD 0.62% + 11.12% = 11.74%, VSS 0.49% + 11.70%
                              = 12.19%, against 3% in all
 ============================ =================================================
+
+6 Notes
+=======
+
+* R11 ran the bank's ECO stage before the ECO stage took a level's clock
+  step (``ECO_CLOCK_TCL``); the bank sets none, so the stage does for it
+  what it did in R11.
+* The trials of section 3 were run by scripts outside the repository, on
+  the placed top of R10b; their steps are those of
+  ``flow/lsu_cluster/clock.tcl``, ``clock_repair.tcl`` and ``balance.tcl``.

@@ -119,8 +119,9 @@ measured.
   skid and issue registers of lanes 1 and 2 in the north strip come 45 to
   66 ps after the mean, and the clock pins of `u_bank4` and `u_bank6`, with
   their banks' own insertion, 40 and 60 ps (runs/r11_top_clock.rst). The
-  tree's hold repair on placement wires put in 4,156 hold buffers, many for
-  skews that the global-route wires do not show.
+  tree's hold repair put in 4,156 hold buffers against placement estimates
+  of a tree that was padded for global-route wires; how many of them answer
+  skews that the routed wires do not have was not measured.
 - Bank routing: the router left two end-of-line keepout markers (LEF58, M4)
   between `payload_word1[24]`, `[25]` and `[26]` at the pins of
   `u_payload1` after 64 rounds in the route and ECO stages of R11 (R06 had
