@@ -126,3 +126,19 @@ budgets-bad:
 	grep -q '^FAIL u_bank[0-7] slow output top side .* under the minimum of 200 ps' $(CLOCK_BAD_DIR)/budgets.log \
 	  || { echo "budgets-bad: the early outputs were not reported"; exit 1; }
 	echo "budgets-bad: the short output budget was caught"
+
+# ----------------------------------------------------------------------------
+# Register clock arrivals by clock gate (a report)
+# ----------------------------------------------------------------------------
+
+# make clock-groups CLOCK_GROUPS_STAGE=5_1_grt CLOCK_GROUPS_WIRES=global_route
+CLOCK_GROUPS_STAGE ?= 4_cts
+CLOCK_GROUPS_WIRES ?= placement
+
+.PHONY: clock-groups
+clock-groups:
+	mkdir -p $(CLOCK_DIR)
+	$(call script,lsu_cluster,scripts/report_clock_groups.tcl, \
+	  CLOCK_GROUPS_ODB=$(CLOCK_GROUPS_STAGE).odb CLOCK_GROUPS_SDC=$(CLOCK_GROUPS_STAGE).sdc \
+	  CLOCK_GROUPS_WIRES=$(CLOCK_GROUPS_WIRES)) > $(CLOCK_DIR)/clock_groups.$(CLOCK_GROUPS_STAGE).log 2>&1
+	grep -E '^(GROUP|ALL|BANK)' $(CLOCK_DIR)/clock_groups.$(CLOCK_GROUPS_STAGE).log

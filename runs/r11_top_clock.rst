@@ -198,6 +198,10 @@ IR split                     VDD 0.62% + 11.12% = 11.74%, VSS 0.49% + 11.70%
 * R11 ran the bank's ECO stage before the ECO stage took a level's clock
   step (``ECO_CLOCK_TCL``); the bank sets none, so the stage does for it
   what it did in R11.
-* The trials of section 3 were run by scripts outside the repository, on
-  the placed top of R10b; their steps are those of
-  ``flow/lsu_cluster/clock.tcl``, ``clock_repair.tcl`` and ``balance.tcl``.
+* The trials of section 3 ran the steps of ``flow/lsu_cluster/clock.tcl``,
+  ``clock_repair.tcl`` and ``balance.tcl`` one after the other in sessions
+  of their own on the placed top of R10b; those driver sessions are not
+  kept. Their figures, and those of R12 in section 4, were read with
+  ``scripts/report_clock_groups.tcl`` (``make clock-groups
+  CLOCK_GROUPS_STAGE=5_1_grt CLOCK_GROUPS_WIRES=global_route`` gives the
+  599 to 699 ps of R12).

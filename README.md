@@ -172,6 +172,7 @@ and Python 3. `make model` also needs rumur from Debian.
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
 | `make check-floorplan check-vt` | own checks of the placed levels |
 | `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
+| `make clock-groups` | a report of the top registers' clock arrivals by clock gate on a stage's database (`CLOCK_GROUPS_STAGE`, `CLOCK_GROUPS_WIRES`) |
 | `make cases`, `make bench bench-run` | regenerate the test cases, build and run the bench |
 | `make check-bus-plan`, `make xcheck` | measured latencies against the bus plan, four-state reset simulation |
 | `make model` | the Murphi models (outside CI) |
