@@ -168,11 +168,14 @@ Structure, crossings,    fail in the full run for the omissions above; pass
 equiv, rtl               with them listed (separate runs)
 ======================== =====================================================
 
-The run's verdict is SIGNOFF FAIL with 20 checks passed: failed are
-structure, crossings, equiv and rtl (the omissions above) and ir; open are
-slack, clocks, electrical and levels (the bank is SIGNOFF OPEN). DRC passed
-on the 312 of 1,560 windows that the command draws. The 19 figures are in
-runs/signoff.csv.
+The first run's verdict was SIGNOFF FAIL with 20 checks passed: failed
+were structure, crossings, equiv and rtl (the omissions above) and ir; open
+were slack, clocks, electrical and levels (the bank is SIGNOFF OPEN). With
+the omissions listed and the drop in ``signoff/pending``, a second whole run
+on the same layout (``--record``, twelve jobs) ended SIGNOFF OPEN with 24
+checks passed and ir, slack, clocks, electrical and levels open. DRC passed
+in both on the 312 of 1,560 windows that the command draws. The 19 figures
+are in runs/signoff.csv, the same in both runs.
 
 Own checks on the routed top and the R11 bank:
 
