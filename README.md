@@ -152,7 +152,7 @@ Every miss stands in `signoff/pending` with its figure or reason.
 | `tb/`, `tests/` | self-checking testbench, its generated cases, the four-state reset bench and the bad inputs of the own checks |
 | `constraints/` | SDC of each level in modes `func` and `shift` |
 | `flow/` | flow library (`flow/lib`) and per-level settings, floorplan, pins, power grid, scan, placement, clock tree and final scripts; the ECO stage is `flow/lib/eco.tcl` |
-| `scripts/` | own checks: floorplan, Vt mix, bus plan, scan shift, flat timing, port-register clocks, bank budgets, IR split, bump feed points |
+| `scripts/` | own checks: floorplan, Vt mix, bus plan, scan shift, flat timing, port-register clocks, bank budgets, IR split, bump feed points; the report of register clock arrivals by clock gate |
 | `signoff/` | sign-off configuration and limits of each level, open items |
 | `runs/` | table of runs, records of the runs that decided something, and the recorded sign-off figures |
 
