@@ -199,8 +199,13 @@ IR split                     VDD 0.62% + 11.12% = 11.74%, VSS 0.49% + 11.70%
 =======
 
 * R11 ran the bank's ECO stage before the ECO stage took a level's clock
-  step (``ECO_CLOCK_TCL``); the bank sets none, so the stage does for it
-  what it did in R11.
+  step (``ECO_CLOCK_TCL``); the bank sets none. The bank's ECO, final and
+  view stages were run again at commit ``5a15a48``: the DEF, the netlist,
+  the four views and the extracted parasitics (but for their date line) are
+  the same as R11's, and the GDS differs only in the date fields of its
+  library and structure records.
+* A clean clone of commit ``5a15a48`` passed all 12 steps of ``.ci/run``
+  with an empty home folder, on six flow and eight sign-off threads.
 * The trials of section 3 ran the steps of ``flow/lsu_cluster/clock.tcl``,
   ``clock_repair.tcl`` and ``balance.tcl`` one after the other in sessions
   of their own on the placed top of R10b; those driver sessions are not
