@@ -215,7 +215,7 @@ IR split                     VDD 0.62% + 11.12% = 11.74%, VSS 0.49% + 11.70%
   599 to 699 ps of R12).
 * The top's static drop was not analysed further. Over ``u_bank3`` the VDD
   grid of R12 has 221 M6-M7 via arrays onto the bank's M6 straps, 39 M7-M8
-  and 18 M8-M9 arrays; the whole die has 11 M8 and 24 M9 VDD straps (1.6 um
+  and 18 M8-M9 arrays; the whole die has 11 M8 and 24 M9 VDD strap shapes (1.6 um
   wide, 25 um pitch) fed at the 60 M9 points of ``power.sources``. Where the
   77.8 mV at ``u_bank3`` builds up along that path is the first thing to
   read in the sign-off command's IR map before the grid is changed.
