@@ -64,12 +64,13 @@ lsu_bank_final        := flow/lsu_bank/config.mk
 
 lsu_cluster_synth     := $(top_rtl) flow/lsu_cluster/config.mk constraints/lsu_cluster.func.sdc \
                          flow/lib/orfs.mk $(bank_abstract)
-lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,plan.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) \
+lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) \
                          flow/lib/plan.tcl flow/lib/scan.tcl
-lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/io.tcl flow/lib/scan.tcl
+lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/spine.tcl flow/lsu_cluster/io.tcl \
+                         flow/lib/scan.tcl
 lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
 lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl \
-                         flow/lsu_cluster/balance.tcl
+                         flow/lsu_cluster/balance.tcl flow/lsu_cluster/bank_clock.tcl flow/lib/clock.tcl
 lsu_cluster_grt       := flow/lsu_cluster/config.mk
 lsu_cluster_route     := flow/lsu_cluster/config.mk
 lsu_cluster_eco       := flow/lib/eco.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl
@@ -88,7 +89,7 @@ lsu_bank_grt_args := SETUP_SLACK_MARGIN=80 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_bank_place_args    := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
-lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50
+lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
                           CLOCK_BALANCE_ECO_PERCENTILE=85

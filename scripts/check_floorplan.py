@@ -28,14 +28,8 @@ def result(name, ok, detail):
 
 
 def read_plan():
-    files = [f"{PROJECT}/flow/lib/plan.tcl"]
-    if TOP:
-        files.append(f"{PROJECT}/flow/lsu_cluster/plan.tcl")
-    plan = {}
-    for name in files:
-        text = open(name).read()
-        plan.update({key: float(value) for key, value in re.findall(r"set ::plan\((\w+)\)\s+(\S+)", text)})
-    return plan
+    text = open(f"{PROJECT}/flow/lib/plan.tcl").read()
+    return {key: float(value) for key, value in re.findall(r"set ::plan\((\w+)\)\s+(\S+)", text)}
 
 
 plan = read_plan()
@@ -74,10 +68,21 @@ cells = [inst for inst in instances if not inst.getMaster().isBlock()]
 used = sum(area(inst.getBBox()) for inst in instances
            if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
 utilization = used / area(core)
+# The specification's rectangle of about 2.5:1, within 0.05
+RATIO_TOLERANCE = 0.05
+
+die_area = area(die)
+goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+if not goals:
+    result("die area", False, f"no die_area_um2 goal in signoff/{DESIGN}.limits.toml")
+for goal in goals:
+    result("die area", die_area <= goal["max"], f"{die_area:,.0f} um2 (goal at most {goal['max']:,} um2)")
+
 if TOP:
     ratio = um(die.dx()) / um(die.dy())
-    result("outline", abs(ratio - plan["top_ratio"]) <= 0.1,
-           f"{um(die.dx()):.1f} x {um(die.dy()):.1f} um, ratio {ratio:.2f} (plan {plan['top_ratio']})")
+    low, high = plan["top_ratio"] - RATIO_TOLERANCE, plan["top_ratio"] + RATIO_TOLERANCE
+    result("outline", low - 1e-9 <= ratio <= high + 1e-9,
+           f"{um(die.dx()):.3f} x {um(die.dy()):.3f} um, ratio {ratio:.3f} (from {low:.2f} to {high:.2f})")
     print(f"INFO utilization: {100 * utilization:.1f}% of the core with the banks")
 else:
     result("utilization", utilization <= plan["utilization"] + 1e-9,

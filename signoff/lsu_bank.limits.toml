@@ -29,3 +29,11 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_128x64 = 1.2
 macro_mw.fakeregfile_32x46 = 0.8
+
+# Outline fixed at RTL freeze: the bank die that 52% partition utilization
+# gives for the frozen RTL at 26 queue entries is 12,366 um2; this bounds it
+# with 2% for track and site alignment. The aspect of the bank is free.
+
+[[goal]]
+figure = "die_area_um2"
+max = 12600

@@ -125,3 +125,13 @@ min = 2
 [[goal]]
 figure = "bench_max_wakeup_lead_max_cycles"
 max = 2
+
+# Outline fixed at RTL freeze: eight banks of the frozen outline (12,366 um2
+# each), three 12 um channels a row, the spine and the edge strips, at a
+# 2.5:1 rectangle, come to about 155,000 um2; this bounds it with about 1%
+# for track and site alignment. The 2.5:1 ratio itself is checked by the
+# floorplan check of the project.
+
+[[goal]]
+figure = "die_area_um2"
+max = 157000

@@ -5,9 +5,17 @@
 # Top level, in um
 set ::plan(top_ratio)       2.5
 set ::plan(channel)         12.0
-set ::plan(spine)           50.0
+set ::plan(spine)           55.08
 set ::plan(margin_x)        4.0
-set ::plan(margin_y)        4.05
+set ::plan(margin_y)        12.0
+
+# North and south pins reach the spine down M7 over the banks, and move
+# along the edge in the strips between the die edge and the banks, the only
+# place outside the spine with horizontal tracks. With strips of 4 um,
+# global routing of the placed top kept 139 to 297 overflows in them after
+# 30 rounds, with a 50 um spine and with a 70 um one alike, and hardly any
+# in the spine. The strips are therefore 12 um. The bank outline is derived
+# from these figures, so that the top comes out at top_ratio.
 
 # Bank sizing rule
 set ::plan(utilization)     0.52

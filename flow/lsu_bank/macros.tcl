@@ -91,6 +91,23 @@ proc on_track {row_y offset away} {
   return [expr {$::track_origin + $steps * $::track_pitch - $offset}]
 }
 
+# The pins are 24 nm wide at the macro edge, and with the macros on the
+# site grid no M5 track crossed them. In run R11 the router then reached
+# the pins of u_payload1 on M4 alone and left end-of-line keepout markers
+# between neighbouring pins. Each macro is therefore also moved east, by
+# less than one M5 pitch, until an M5 track runs over the middle of its pins.
+set columns [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]]
+set ::column_origin [lindex $columns 0]
+set ::column_pitch  [expr {[lindex $columns 1] - [lindex $columns 0]}]
+
+proc first_pin_centre {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -105,6 +122,12 @@ foreach {name orient space} $sequence {
     set row_y [on_track [expr {$y - $height}] [pin_offset [$inst getMaster]] -1]
   }
   place_macro -macro_name $name -location [list $x $row_y] -orientation $orient -exact
+
+  set centre [first_pin_centre $inst]
+  set shift  [expr {($::column_pitch - ($centre - $::column_origin) % $::column_pitch) % $::column_pitch}]
+  set x      [expr {$x + [ord::dbu_to_microns $shift]}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
   $inst setPlacementStatus FIRM
   set x [plan_snap [expr {$x + $width + $space}] $::plan(site_width)]
 }

@@ -2,7 +2,7 @@
 # floorplan.tcl: top outline from the bank outline
 # ============================================================================
 
-source $::env(BLOCK_DIR)/plan.tcl
+source $::env(FLOW_LIB)/plan.tcl
 
 # Two rows of four banks on either side of the spine, with channels between
 # the columns and margins for the port buffers:

@@ -2,7 +2,7 @@
 # macros.tcl: two rows of four banks about the spine
 # ============================================================================
 
-source $::env(BLOCK_DIR)/plan.tcl
+source $::env(FLOW_LIB)/plan.tcl
 
 # Column j holds u_bank(2j) in the north row, mirrored about x, and
 # u_bank(2j+1) in the south row, so that every bank faces the spine with

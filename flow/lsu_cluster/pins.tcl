@@ -2,7 +2,7 @@
 # pins.tcl: top pins by edge, above and below the columns they feed
 # ============================================================================
 
-source $::env(BLOCK_DIR)/plan.tcl
+source $::env(FLOW_LIB)/plan.tcl
 
 set block [ord::get_db_block]
 set bank  [[ord::get_db] findMaster lsu_bank]
