@@ -119,7 +119,7 @@ outputs, and a bank clocked early does the opposite. Both levels repair hold
 to 15 ps beyond the specification's 10 ps hold uncertainty, so D may take up
 to that 15 ps and leave the uncertainty whole. The tolerance is therefore
 15 ps at each corner. It holds while the bank's worst port slack covers it,
-which in run R03 is 28.0 ps of setup at SS and 17.4 ps of hold at FF. The
+which in run R11 is 77.5 ps of setup at SS and 14.0 ps of hold at FF. The
 check reads both from the bank's reports and fails if either drops below
 15 ps.
 
@@ -128,99 +128,122 @@ a clock tree insertion of 0 ps and, as pin capacitance, the placed bank's
 whole clock net of 1,535 fF. A top tree built against that view sees neither
 the bank's insertion nor the load of its root buffer.
 
-The placed top of run R02 has ideal clocks, so its registers and bank clock
-pins all read 0 ps. Every bank is then 190.8 ps late at SS and 113.8 ps late
-at FF, and the check fails, as it must until the top has its tree.
+On the routed top of run R12 with the routed bank of run R11, ``make
+clock-targets`` finds ``u_bank4``, ``u_bank6`` and ``u_bank7`` late by 48.6,
+63.3 and 26.3 ps at SS and by 45.2, 63.6 and 27.6 ps at FF. The other five
+banks are within 13.5 ps. The check also fails on the bank's worst port hold
+slack at FF, 14.0 ps against the 15 ps tolerance.
 
 5 Budgets in the placed contexts
 ================================
 
-The figures below were measured on the placed top of run R02 (``3_place.odb``
-of ``lsu_cluster``, wires estimated from placement, ideal clocks), with every
-bank read through the abstract written from the placed bank. The abstract has
-ideal clocks and estimated wires, so every figure is an estimate. Top sides
-count from the top registers' mean clock arrival, which is 0 ps here. Setup
-and hold slacks are the top's at the bank pins. Scan pins are left out,
-because scan data moves only in shift mode.
+5.1 Port groups
+---------------
 
-The figures at SS (slow corner, 5% OCV, 35 ps setup uncertainty) are listed
-below in ps.
+The bank was built with the budgets of its functional constraints, which
+give every port group the same split. They are listed below in ps. The top
+part counts from the mean clock arrival at the top's port registers, and the
+bank part from that at the bank's. Hold is met against a top part of 0 ps on
+both sides, with the specification's 10 ps hold uncertainty inside the
+level that captures.
 
-=========== ========= ========= ========= ========= ========== =========== ========== ===========
-Instance    Setup in  Setup out Hold in   Hold out  Top in max Top out max Top in min Top out min
-=========== ========= ========= ========= ========= ========== =========== ========== ===========
-``u_bank0`` 85.8      330.9     112.0     249.3     1,056.8    735.8       66.8       130.9
-``u_bank1`` 52.5      310.5     110.5     258.4     1,073.8    755.3       65.7       148.1
-``u_bank2`` 73.5      426.0     104.6     128.7     1,052.2    647.0       67.6       29.3
-``u_bank3`` 153.6     532.7     111.4     125.2     968.2      524.1       65.7       27.2
-``u_bank4`` 121.2     449.2     112.4     156.5     994.4      623.3       68.0       47.1
-``u_bank5`` 145.1     216.8     110.6     136.2     980.3      852.7       65.8       33.6
-``u_bank6`` 65.8      209.1     111.4     262.5     1,056.0    840.3       67.0       140.4
-``u_bank7`` 66.1      228.6     110.2     254.1     1,049.9    861.9       65.5       137.4
-=========== ========= ========= ========= ========= ========== =========== ========== ===========
+============================= ====================== ======= ======== ======== ========= ===========
+Ports                         Port group             Dir     Top part Top part Bank part Bank part
+                                                             setup    hold     setup     net of
+                                                             (max)    (min)              uncertainty
+============================= ====================== ======= ======== ======== ========= ===========
+``al_``, ``tw_``, ``gr_``     allocation, tag result in      875      0        375       340
+                              and grant
+``pk_``, ``rt_``, ``rd_``     pick status, result    out     875      0        375       340
+                              tags and result data
+``fl_``, ``st_``              fill and store slices  in      875      0        375       340
+``cf_``, ``rst_n``            configuration and      in      875      0        375       340
+                              reset
+``ev_``, ``el_``              events and error log   out     875      0        375       340
+``scan_in``, ``scan_out``     scan chains            in, out 875      0        375       340
+============================= ====================== ======= ======== ======== ========= ===========
 
-The figures at FF (fast corner, 5% OCV, 10 ps hold uncertainty) are listed
-below in ps.
+5.2 Routed top, run R12
+-----------------------
 
-=========== ========= ========= ========= ========= ========== =========== ========== ===========
-Instance    Setup in  Setup out Hold in   Hold out  Top in max Top out max Top in min Top out min
-=========== ========= ========= ========= ========= ========== =========== ========== ===========
-``u_bank0`` 591.8     710.3     48.7      139.6     579.7      432.8       34.3       83.6
-``u_bank1`` 579.8     700.2     48.0      141.1     579.9      442.6       33.8       89.7
-``u_bank2`` 593.9     783.4     48.6      58.6      566.4      362.2       34.8       12.4
-``u_bank3`` 632.4     860.0     48.4      56.9      526.3      275.2       33.8       11.1
-``u_bank4`` 586.1     818.3     48.8      75.3      573.0      326.8       34.9       25.2
-``u_bank5`` 617.2     633.0     48.0      63.4      545.8      510.1       33.9       15.4
-``u_bank6`` 557.3     671.3     48.3      145.5     602.5      467.0       34.5       91.4
-``u_bank7`` 564.3     677.9     47.9      143.6     595.6      473.7       33.8       89.5
-=========== ========= ========= ========= ========= ========== =========== ========== ===========
+The figures below come from ``make budgets`` on the routed top of run R12
+(``6_final.odb`` of ``lsu_cluster`` with its extracted parasitics and
+propagated clocks), with every bank read through the views of the routed
+bank of run R11. Each corner is timed in its own session, SS for the top
+maximum and FF for the top minimum, with 5% OCV. The top sides count from
+the top port registers' mean clock arrival, which is 561.3 ps at SS and
+352.3 ps at FF. Slacks are the top's at the bank pins, so they hold the
+bank's own timing from its views. Scan pins are left out, because scan data
+moves only in shift mode. The report gives the worst figure of each side of
+each bank, and the worst of each bus over the eight banks.
 
-At SS the allocation inputs miss the 875 ps budget in all eight contexts, by
-93 to 199 ps. The worst pin is ``u_bank1/al_payload1[20]`` at 1,073.8 ps, at
-the end of the steering path from a conflict buffer that run R02 reports at
-1,070 ps. Every other bus holds, the closest being ``el_valid`` of
-``u_bank7`` at 861.9 ps. At FF every pin holds, with at least 33.8 ps on the
-inputs and 11.1 ps on the outputs above the 0 ps minimum.
+The figures at SS are listed below in ps, each the worst over the pins of
+one side of one bank.
 
-The worst top side of each bus over the eight instances is listed below
-beside the bank's own worst slack on that bus, from the routed bank of run
-R03. The bank slack is what the bank side could give up before it misses.
+=========== ========= ========= ========= ========= ========= ========= ========= =========
+Instance    Top max   Top max   Top min   Top min   Setup     Setup     Hold      Hold
+            in        out       in        out       slack in  slack out slack in  slack out
+=========== ========= ========= ========= ========= ========= ========= ========= =========
+``u_bank0`` 975.0     799.1     53.7      103.5     89.7      237.5     160.6     197.3
+``u_bank1`` 967.2     790.2     45.4      128.9     74.4      251.0     173.8     209.1
+``u_bank2`` 899.6     649.4     55.1      -1.7      82.6      422.8     172.7     72.7
+``u_bank3`` 862.0     565.5     55.1      9.4       114.8     461.1     148.2     92.6
+``u_bank4`` 954.5     735.6     43.5      3.3       68.8      237.5     117.0     113.0
+``u_bank5`` 887.1     949.4     41.5      4.3       81.6      109.1     171.5     71.2
+``u_bank6`` 993.1     913.5     24.8      74.4      106.3     73.1      86.9      208.4
+``u_bank7`` 1,031.4   911.2     30.8      101.7     53.2      116.0     135.0     210.1
+=========== ========= ========= ========= ========= ========= ========= ========= =========
 
-========= ====== ============ ============ ============ ============
-Bus       Side   Top side max Bank setup   Top side min Bank hold
-                 at SS (ps)   slack at SS  at FF (ps)   slack at FF
-                              (ps)                      (ps)
-========= ====== ============ ============ ============ ============
-``al_``   input  1,073.8      92.1         50.1         17.8
-``tw_``   input  839.8        123.1        59.8         24.1
-``cf_``   input  746.6        101.0        65.5         22.7
-``st_``   input  725.7        28.0         52.7         20.7
-``fl_``   input  508.5        72.2         33.8         35.4
-``rst_n`` input  451.3        --           66.5         --
-``gr_``   input  410.5        118.8        59.0         17.4
-``el_``   output 861.9        200.7        56.1         40.9
-``ev_``   output 755.3        203.0        75.4         42.6
-``rt_``   output 669.3        169.8        37.5         42.9
-``rd_``   output 452.6        182.8        27.5         41.1
-``pk_``   output 330.1        206.1        11.1         43.9
-========= ====== ============ ============ ============ ============
+The figures at FF are listed below in ps in the same way.
 
-The bank keeps 92.1 ps on ``al_`` at SS, less than half of the 199 ps by
-which the top exceeds its part, and its worst ``al_`` path carries the
-147.1 ps delay cell of section 3. The bank's ``rst_n`` is a reset input and
-is not among its port paths.
+=========== ========= ========= ========= ========= ========= ========= ========= =========
+Instance    Top max   Top max   Top min   Top min   Setup     Setup     Hold      Hold
+            in        out       in        out       slack in  slack out slack in  slack out
+=========== ========= ========= ========= ========= ========= ========= ========= =========
+``u_bank0`` 542.6     457.4     27.8      66.1      582.4     661.4     64.9      105.3
+``u_bank1`` 548.7     462.2     24.3      85.7      570.2     664.3     77.8      117.9
+``u_bank2`` 501.5     372.9     19.3      1.2       604.9     771.4     78.0      24.3
+``u_bank3`` 467.1     309.9     23.9      -2.7      633.1     810.2     66.8      31.1
+``u_bank4`` 511.8     403.1     18.8      -18.1     642.1     660.6     15.4      53.5
+``u_bank5`` 492.3     591.6     14.2      -6.9      607.3     540.5     60.9      25.4
+``u_bank6`` 593.2     527.9     9.3       21.5      602.5     529.5     -4.3      116.2
+``u_bank7`` 590.8     530.7     17.3      51.6      574.6     564.4     45.2      113.2
+=========== ========= ========= ========= ========= ========= ========= ========= =========
 
-The routed top of run R12 (``6_final.odb`` with its extraction, views of
-the routed bank of run R11) gives the figures below for each bus over all
-eight instances, the top maximum at SS and the top minimum at FF
-(``make budgets``). The top part exceeds the 875 ps budget on the ``al_``
-inputs of every bank and on ``el_valid`` of ``u_bank5`` to ``u_bank7``, up
-to 1,031.4 ps at ``u_bank7/al_payload0[21]``; the bank's own setup slack on
-that pin is 53.2 ps. The minimum is missed at FF on ``rd_data0`` and
-``pk_pair`` outputs of ``u_bank3`` to ``u_bank5`` (down to -18.1 ps) and at
-SS on ``pk_free[0]`` of ``u_bank2`` (-1.7 ps). Three banks are clocked 26 to
-64 ps after the top's port registers on these wires (``make
-clock-targets``), which moves their budgets by as much.
+At SS the inputs exceed the 875 ps top part in seven of the eight contexts,
+all on the ``al_`` bus, up to 1,031.4 ps at ``u_bank7/al_payload0[21]``.
+Only ``u_bank3`` holds, 13.0 ps inside. The outputs exceed it on
+``el_valid`` of ``u_bank5`` to ``u_bank7``, up to 949.4 ps. Every one of
+those pins still has positive setup slack, at least 53.2 ps, because the
+bank side of those paths is shorter than its 375 ps part. The minimum of
+0 ps is missed at SS on ``pk_free[0]`` of ``u_bank2`` (-1.7 ps) and at FF on
+the outputs of ``u_bank3`` (``pk_pair``, -2.7 ps), ``u_bank4``
+(``rd_data0[55]``, -18.1 ps) and ``u_bank5`` (``rd_data0[5]``, -6.9 ps).
+The hold slack of every output pin stays positive, at least 24.3 ps at FF,
+because the bank's clock-to-output covers what the top part lacks. The
+bank clock pins of ``u_bank4``, ``u_bank6`` and ``u_bank7`` are 26 to 64 ps
+late against their target in run R12 (section 4), which the slacks include
+and the top parts do not.
+
+The contexts that come within 10 ps of a budget without missing it are
+listed below.
+
+=========== ====== ====== ============================ ===================
+Instance    Corner Side   Pin                          Top part (ps)
+=========== ====== ====== ============================ ===================
+``u_bank2`` FF     output ``pk_free[0]``               1.2 above 0
+``u_bank3`` SS     output ``pk_pair``                  9.4 above 0
+``u_bank4`` SS     output ``rd_data0[55]``             3.3 above 0
+``u_bank5`` SS     output ``pk_free[1]``               4.3 above 0
+``u_bank6`` FF     input  ``fl_data[38]``              9.3 above 0
+=========== ====== ====== ============================ ===================
+
+The hold slack of the ``u_bank6`` inputs at FF is negative (-4.3 ps on
+``fl_``) although their top part of 9.3 ps holds, because that bank is
+clocked 63.6 ps late, which moves its inputs toward hold by as much.
+
+The worst top parts of each bus over the eight banks are listed below, the
+maximum at SS and the minimum at FF, with their pins.
 
 ===== ====== ===== ========= ========================== ========= ==========================
 Bus   Side   Pins  Top max   Pin of the maximum         Top min   Pin of the minimum
@@ -240,10 +263,15 @@ rd    output 1056  612.4     u_bank1/rd_data0[48]       -18.1     u_bank4/rd_dat
 rt    output 336   704.0     u_bank1/rt_lane1[1]        12.8      u_bank4/rt_rob1[7]
 ===== ====== ===== ========= ========================== ========= ==========================
 
-With the top's tree of run R10 (``4_cts.odb``, placement estimates) the
-largest top part had been 583.7 ps and the lowest minimum -42.3 ps. The
-routed top's ``al_`` paths are longer than those estimates, and the misses
-are listed in ``signoff/pending`` (``bank_budgets``).
+By port group, the allocation, tag result and grant group misses its setup
+part on ``al_`` in seven contexts, the pick status, result tags and result
+data group misses its hold part on ``pk_`` and ``rd_`` in three, the events
+and error log group misses its setup part on ``el_valid`` in three, and the
+fill and store and the configuration and reset groups hold in every
+context, ``fl_`` by 9.3 ps at FF. The report does not split a side of one
+bank by port group, so a group's figure in a context is known only where it
+is the worst of its side. The misses are listed in ``signoff/pending``
+(``bank_budgets``).
 
 6 Checks
 ========
