@@ -22,6 +22,9 @@ foreach corner {slow fast} {
 }
 report_worst_slack -max
 report_worst_slack -min
+set setup_before [sta::worst_slack -max -scene slow]
+set hold_before  [sta::worst_slack -min -scene fast]
+set slew_before  [sta::max_slew_violation_count]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -44,8 +47,18 @@ proc eco_pins {} {
   return $pins
 }
 
-set before [eco_pins]
+# Master and origin of every instance
+proc eco_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
 remove_fillers
+set before       [eco_pins]
+set cells_before [eco_cells]
 global_route -start_incremental
 
 # A level may change its clock tree first (ECO_CLOCK_TCL), with the router
@@ -58,28 +71,93 @@ set bound {}
 if {[info exists ::env(ECO_MAX_ITERATIONS)]} {
   set bound [list -max_iterations $::env(ECO_MAX_ITERATIONS)]
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$bound
+
+# Setup is repaired by sizing alone first, which needs no new site, and
+# with buffers only where sizing leaves a violation.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$bound \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$bound
+}
 
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose {*}$bound
 set_dont_use $delay_cells
+set setup_repaired [sta::worst_slack -max -scene slow]
+set hold_repaired  [sta::worst_slack -min -scene fast]
 
-detailed_placement
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Every cell that the repair left alone or swapped for one of the same
+# width is locked, so that legalization moves only new and grown cells.
+# Moving the others took the wires off thousands of nets in run R12.
+set db [ord::get_db]
+set cells_repaired [eco_cells]
+set status {}
+dict for {name cell} $cells_repaired {
+  if {![dict exists $cells_before $name]} continue
+  set former [lindex [dict get $cells_before $name] 0]
+  set master [lindex $cell 0]
+  if {[[$db findMaster $former] getWidth] != [[$db findMaster $master] getWidth]} continue
+  set inst [$block findInst $name]
+  dict set status $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+
+# The strips between the bank rows and the die edge are packed. On the
+# R12 top four hold buffers found no free sites within 10 um and seven
+# rows, and one then moved 19.6 um, so the bound is 20 um along a row and
+# 10 um across rows.
+detailed_placement -max_displacement {20 10}
+dict for {name former} $status {
+  [$block findInst $name] setPlacementStatus $former
+}
+
+set cells_placed [eco_cells]
+set resized 0
+set added 0
+set removed 0
+set moved 0
+set largest 0.0
+dict for {name cell} $cells_placed {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+    incr resized
+  }
+  lassign [dict get $cells_repaired $name] master x y
+  lassign $cell master placed_x placed_y
+  if {$x == $placed_x && $y == $placed_y} continue
+  if {[dict exists $status $name]} {
+    utl::error FLW 955 "eco: locked cell $name moved"
+  }
+  incr moved
+  set distance [ord::dbu_to_microns [expr {abs($placed_x - $x) + abs($placed_y - $y)}]]
+  set largest [expr {max($largest, $distance)}]
+}
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_placed $name]} { incr removed }
+}
+utl::info FLW 956 [format "eco: %d cells resized, %d added, %d removed, %d moved by up to %.2f um" \
+  $resized $added $removed $moved $largest]
 check_placement -verbose
 
 # The wires of a net whose pins changed or moved are taken out, so that the
 # router routes it afresh from new guides.
-set after   [eco_pins]
-set touched 0
+set after    [eco_pins]
+set rerouted {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr touched
+  dict set rerouted $name 1
 }
+set touched [dict size $rerouted]
 utl::info FLW 951 "eco: $touched nets touched"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
@@ -88,9 +166,60 @@ global_connect
 # Route
 # ----------------------------------------------------------------------------
 
+# The router can stop with DRT-1231 on a pin of a net that kept its wires,
+# next to a changed cell. That net is taken out as well and the route
+# repeated, twice at most.
+set drc       $::env(REPORTS_DIR)/5_eco_drc.rpt
+set route_log $::env(LOG_DIR)/5_eco_route.log
+set rounds    0
+set markers   0
+set start     [clock seconds]
+while {$touched} {
+  set failed [catch {
+    tee -file $route_log [list detailed_route -output_drc $drc -verbose 1 -droute_end_iter 64]
+  } message]
+  if {!$failed} break
+
+  set channel [open $route_log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {![llength $pins]} {
+    error $message
+  }
+  incr rounds
+  if {$rounds > 2} {
+    utl::error FLW 952 "eco: pins without access point after $rounds routes"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 953 "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[dict exists $rerouted [$net getName]]} {
+      utl::error FLW 957 "eco: pin $pin has no access point on a net routed afresh"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted [$net getName] 1
+    utl::info FLW 958 "eco: net [$net getName] of pin $pin routed afresh"
+  }
+}
+set route_seconds [expr {[clock seconds] - $start}]
+
 if {$touched} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-    -droute_end_iter 64
+  if {![file exists $drc]} {
+    utl::error FLW 959 "eco: no detailed route report $drc"
+  }
+  set channel [open $drc]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+if {$markers} {
+  utl::error FLW 949 "eco: $markers router markers remain"
 }
 if {![design_is_routed]} {
   utl::error FLW 950 "eco: nets left unrouted"
@@ -100,3 +229,42 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+# The result is extracted only after it is written, with the route stage's
+# rules, so that the slack after the round compares with the slack before.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(REPORTS_DIR)/5_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(REPORTS_DIR)/5_eco.spef
+}
+
+set summary [open $::env(REPORTS_DIR)/eco_summary.txt w]
+puts $summary [format "%-28s %d" cells_resized $resized]
+puts $summary [format "%-28s %d" cells_added $added]
+puts $summary [format "%-28s %d" cells_removed $removed]
+puts $summary [format "%-28s %d" cells_moved $moved]
+puts $summary [format "%-28s %.2f" largest_displacement_um $largest]
+puts $summary [format "%-28s %d" nets_touched $touched]
+puts $summary [format "%-28s %d" nets_rerouted [dict size $rerouted]]
+puts $summary [format "%-28s %d" access_point_rounds $rounds]
+puts $summary [format "%-28s %d" route_markers $markers]
+puts $summary [format "%-28s %d" route_time_s $route_seconds]
+puts $summary [format "%-28s %.1f" setup_wns_slow_before_ps $setup_before]
+puts $summary [format "%-28s %.1f" setup_wns_slow_repaired_ps $setup_repaired]
+puts $summary [format "%-28s %.1f" setup_wns_slow_after_ps \
+  [sta::worst_slack -max -scene slow]]
+puts $summary [format "%-28s %.1f" hold_wns_fast_before_ps $hold_before]
+puts $summary [format "%-28s %.1f" hold_wns_fast_repaired_ps $hold_repaired]
+puts $summary [format "%-28s %.1f" hold_wns_fast_after_ps \
+  [sta::worst_slack -min -scene fast]]
+puts $summary [format "%-28s %d" slew_violations_before $slew_before]
+puts $summary [format "%-28s %d" slew_violations_after [sta::max_slew_violation_count]]
+close $summary
+
+puts [read [set channel [open $::env(REPORTS_DIR)/eco_summary.txt]]]
+close $channel
