@@ -67,6 +67,8 @@ set cells 0
 set flops 0
 set gates 0
 set buffers 0
+set hold_buffers 0
+set clock_buffers 0
 set taps 0
 set macros 0
 set cell_area 0.0
@@ -94,6 +96,15 @@ foreach inst [$block getInsts] {
   if {[string match ICG* $name]} { incr gates }
   if {[regexp {^(BUF|INV|HB)} $name]} { incr buffers }
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} { incr flavours($flavour) }
+
+  # Hold repair names its buffers hold*; a clock buffer drives a clock net
+  if {[string match hold* [$inst getName]]} { incr hold_buffers }
+  if {[regexp {^(BUF|INV)} $name]} {
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      incr clock_buffers
+    }
+  }
 }
 
 set core [$block getCoreArea]
@@ -233,6 +244,8 @@ puts $summary [format "%-24s %d" cells $cells]
 puts $summary [format "%-24s %d" flops $flops]
 puts $summary [format "%-24s %d" clock_gates $gates]
 puts $summary [format "%-24s %d" buffers_inverters $buffers]
+puts $summary [format "%-24s %d" hold_buffers $hold_buffers]
+puts $summary [format "%-24s %d" clock_buffers $clock_buffers]
 puts $summary [format "%-24s %d" taps $taps]
 puts $summary [format "%-24s %d" macros $macros]
 puts $summary [format "%-24s %.1f" cell_area_um2 $cell_area]

@@ -114,3 +114,10 @@ proc clock_clone_gates {} {
 clock_clone_gates
 detailed_placement
 global_connect
+
+# ----------------------------------------------------------------------------
+# Bank clock pins
+# ----------------------------------------------------------------------------
+
+source $::env(BLOCK_DIR)/bank_clock.tcl
+bank_clock_detach

@@ -8,6 +8,8 @@
 
 source $::env(BLOCK_DIR)/balance.tcl
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+bank_clock_attach $::env(CLOCK_BANK_MARGIN) $::env(CLOCK_BANK_REACH)
 clock_split_far_leaves $::env(CLOCK_SPLIT_RADIUS)
 estimate_parasitics -placement
 foreach pass {1 2 3} {
@@ -43,10 +45,20 @@ source $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The constraints hold scan_en at 0 on its port, which hides the whole scan
+# enable tree from the repair: in run R12 the test-enable pins of the twin
+# clock gates were left at 528 ps of slew. The constant moves to the
+# scan-enable pins of the cells, so that the net is repaired like any other
+# while the shift paths stay out of functional timing. The stage writes its
+# constraints with the constant there, so the later stages keep it.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_pins */SE]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
+repair_design_helper
 repair_timing_helper -setup
 
 # The HB delay cells are barred by the platform and freed for hold alone.

@@ -76,6 +76,7 @@ export IO_PLACER_V          = M7
 export IO_PLACER_H          = M6
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_RESIZE_TCL       = $(BLOCK_DIR)/resize.tcl
+export MAX_WIRE_LENGTH      = 120
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
 export TNS_END_PERCENT      = 100
 export SKIP_REPORT_METRICS  = 1
@@ -102,6 +103,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # each (flow/lsu_cluster/balance.tcl), in three passes.
 # Registers more than 30 um from their leaf buffer get a twin buffer first.
 export CLOCK_SPLIT_RADIUS       = 30
+
+# Each bank clock pin hangs on the latest register tree buffer within
+# 100 um that is 40 ps ahead of the pin's latency target, for the wire and
+# the pin's own buffer (flow/lsu_cluster/bank_clock.tcl).
+export CLOCK_BANK_MARGIN        = 40
+export CLOCK_BANK_REACH         = 100
 export CLOCK_BALANCE_PERCENTILE = 90
 export CLOCK_BALANCE_TOLERANCE  = 12
 export CLOCK_BALANCE_STEP       = 27

@@ -1,0 +1,107 @@
+# ============================================================================
+# bank_clock.tcl: bank clock pins hung on the register tree
+# ============================================================================
+
+# The tree builder put the bank clock pins on a macro tree of their own
+# that split from the register tree at the clock port (run R12). Every
+# top-to-bank path then had about 550 ps of clock path on each side that
+# the two did not share, and the 5% derate of the constraints took about
+# 55 ps of each such path at SS and its mirror from hold at FF. Here the
+# pins are taken off before the tree is built, and afterwards each is
+# driven from the latest register tree buffer near it that is still early
+# enough for the pin's latency target, through a buffer of its own beside
+# the pin. The clock paths of a bank and of the top registers around it
+# then share the tree down to that buffer. The balance passes that follow
+# pad each pin to its target.
+
+# Before the tree
+proc bank_clock_detach {} {
+  source $::env(FLOW_LIB)/clock.tcl
+  clock_detach_macros lsu_bank clk
+}
+
+# Late arrival of the clk register clock pins at a percentile, in ps. The
+# balance passes pad the early leaves up to the same percentile, so that is
+# where the registers end up and what a bank pin's target counts from.
+proc bank_clock_register_arrival {percentile} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![clock_is_register $inst]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[string match *hclk* [[$iterm getNet] getName]]} continue
+    set arrival [clock_pin_arrival "[$inst getName]/CLK"]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 970 "bank clock: no clocked register"
+  }
+  set arrivals [lsort -real $arrivals]
+  lindex $arrivals [expr {int($percentile / 100.0 * ([llength $arrivals] - 1))}]
+}
+
+# Buffers of the clk tree, as {instance arrival_ps x y}
+proc bank_clock_tree_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || [string match *hclk* [$net getName]]} continue
+    set arrival [clock_pin_arrival "[$inst getName]/Y"]
+    if {$arrival eq ""} continue
+    lassign [$output getAvgXY] ok x y
+    lappend found [list $inst $arrival $x $y]
+  }
+  return $found
+}
+
+# After the tree, with propagated clocks and placement parasitics
+proc bank_clock_attach {margin reach} {
+  set block [ord::get_db_block]
+  set target [expr {[bank_clock_register_arrival $::env(CLOCK_BALANCE_PERCENTILE)] \
+                     - [clock_bank_insertion] - $margin}]
+  set buffers [bank_clock_tree_buffers]
+  set limit [ord::microns_to_dbu $reach]
+  set master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+  foreach entry $::clock_macro_pins {
+    lassign $entry name pin
+    set bank  [$block findInst $name]
+    set iterm [$bank findITerm $pin]
+    lassign [$iterm getAvgXY] ok px py
+
+    # The latest buffer early enough within reach, else the nearest early one
+    set best {}
+    foreach candidate $buffers {
+      lassign $candidate inst arrival x y
+      if {$arrival > $target} continue
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      set score [expr {$distance <= $limit ? $arrival : -$distance}]
+      if {$best eq "" || $score > [lindex $best 0]} {
+        set best [list $score $inst $arrival $distance]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 971 "bank clock: no tree buffer before [format %.1f $target] ps for $name"
+    }
+    lassign $best score source arrival distance
+
+    # Own buffer beside the pin, outside the bank's halo
+    set box [$bank getBBox]
+    set y [expr {$py > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 2700 : [$box yMin] - 2700}]
+    regsub -all {[^A-Za-z0-9_]} $name _ tag
+    set buffer [odb::dbInst_create $block $master "clkbank_$tag"]
+    $buffer setLocation [expr {int($px)}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+    set net [odb::dbNet_create $block "clkbanknet_$tag"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    utl::info FLW 972 [format "bank clock: %s/%s from %s at %.1f ps, %.1f um away (target %.1f ps)" \
+      $name $pin [$source getName] $arrival [ord::dbu_to_microns $distance] $target]
+  }
+}
