@@ -317,8 +317,9 @@ Outline chosen, 142 x 96 um                 13,632
 The chosen outline gives 51.7% utilization. These figures were replaced
 by those of synthesis and are fixed at RTL freeze (section 6.4). From the
 synthesis of the frozen RTL at 26 entries (2,580 um2 of cells) the rule gives
-a core of 12,170 um2, and the floorplan script shapes the bank die as
-137.538 x 89.910 um (run R06).
+a core of 12,163 um2. The floorplan script shapes the bank die so that the
+top comes out at the specification's 2.5:1 with the spine and edge strips of
+section 6.2, which gives 144.882 x 85.320 um (run R13).
 
 The seven macros stand in one row along the long edge away from the spine,
 and take 87.4 um of the 142 um width. They are placed as three facing pairs
@@ -346,15 +347,21 @@ Column j holds ``u_bank(2j)`` in the north row, mirrored about the x axis,
 and ``u_bank(2j+1)`` in the south row, so that each bank's pin edge faces
 the spine. The outline follows from the bank: four banks, three channels of
 at most 12 um and margins of 4 um make the width, and two banks, the spine
-and margins of 4.05 um the height.
+and strips of 12 um along the north and south edges make the height.
 
-The spine is 70 um high. The first estimate of 50 um rested on the buses
-that cross it (listed below) and on 12,000 top cells, but the top carries
-about 31,000 cells after its clock tree and hold repair, and global routing
-of the placed top ended with 139 to 297 overflows after 30 rounds, all next
-to the north and south pins, while M2 to M4 were 40% used over the whole
-die. At 70 um the top outline is 594.162 x 258.120 um, a ratio of 2.30 and
-a die area of 153,365 um2.
+The spine is 55.08 um high and the strips 12 um. With strips of 4 um,
+global routing of the placed top kept 139 to 297 overflows next to the
+north and south pins after 30 rounds, with a 50 um spine and with a 70 um
+one alike, and hardly any in the spine, so the height went into the strips.
+At the bank outline of the first pass (137.538 x 89.910 um) that gave
+594.162 x 258.900 um, a ratio of 2.30 (run R12). The congestion map of R12
+shows global-route usage of 27% on M2, 29% on M4 and 24% on M6 with no
+overflow, so the spine's horizontal tracks had room for a longer spine but
+not for a lower one. The ratio is therefore reached by the bank: the same
+bank area in a wider and lower outline (144.882 x 85.320 um) lengthens the
+bank's pin edge and the spine by 5%, and gives a top of 623.538 x
+249.720 um, a ratio of 2.497 and 155,709 um2 (run R13), within the die-area
+goal of 157,000 um2. ``make check-floorplan`` fails outside 2.45 to 2.55.
 
 Each bank stands a whole number of M5 pitches and placement sites from the
 die origin (a step of 0.432 um), because the router found no access to bank
@@ -364,14 +371,14 @@ left corner of the placed outline), with channels of 11.934 um.
 ========= ================== ===========
 Instance  Origin (um)        Orientation
 ========= ================== ===========
-u_bank0   (4.320, 164.160)   MX
-u_bank1   (4.320, 4.050)     R0
-u_bank2   (153.792, 164.160) MX
-u_bank3   (153.792, 4.050)   R0
-u_bank4   (303.264, 164.160) MX
-u_bank5   (303.264, 4.050)   R0
-u_bank6   (452.736, 164.160) MX
-u_bank7   (452.736, 4.050)   R0
+u_bank0   (4.320, 152.400)   MX
+u_bank1   (4.320, 12.000)    R0
+u_bank2   (161.136, 152.400) MX
+u_bank3   (161.136, 12.000)  R0
+u_bank4   (317.952, 152.400) MX
+u_bank5   (317.952, 12.000)  R0
+u_bank6   (474.768, 152.400) MX
+u_bank7   (474.768, 12.000)  R0
 ========= ================== ===========
 
 The channels hold no logic. The middle one, between columns 1 and 2,
@@ -402,13 +409,12 @@ Fill control, ``cf_``, ``ev_``, ``el_``, reset and scan      111
 Total                                                       1,159
 =========================================================== =======
 
-A 50 um spine has 1,041 M4 tracks and 781 M6 tracks. Less the M6 power
-straps, about 1,710 horizontal tracks remain, so the buses take 68% of them.
-That left too little for the local wiring of the top's cells, which came to
-31,000 rather than 12,000, and the spine is 70 um high (section 6.2).
+A 55.08 um spine has 1,147 M4 tracks and 860 M6 tracks. Less the M6 power
+straps at a 5.4 um pitch, about 1,880 horizontal tracks remain, so the
+buses take 61% of them, and the top's local wiring uses M2 and the rest.
 
 The longest top-level buses run from the front end to the farthest bank's
-pin edge, about 550 um, and from the farthest column's results to the
+pin edge, about 580 um, and from the farthest column's results to the
 writeback registers, about 250 um. Each has one full cycle (section 10).
 
 6.3 Pins and layers
@@ -450,16 +456,17 @@ lsu_cluster   M1 to M7                  M7 straps between signal tracks, M8 and
 6.4 Outlines at RTL freeze
 --------------------------
 
-The RTL is frozen with the outlines listed below, measured from the first
-pass of both levels to GDS (runs R06 and R08). After the freeze an RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit.
+The RTL is frozen with the outlines listed below. The first pass of both
+levels to GDS (runs R06 and R08) measured them; the bank's aspect was then
+changed, at the same area, to give the top its 2.5:1 (run R13). After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 =========== ================= ============ ============ ===========
 Level       Die (um)          Die (um2)    Core (um2)   Utilization
 =========== ================= ============ ============ ===========
-lsu_bank    137.538 x 89.910  12,366       12,195       52.8%
-lsu_cluster 594.162 x 258.120 153,365      see 6.2      ratio 2.30
+lsu_bank    144.882 x 85.320  12,361       12,192       52.7%
+lsu_cluster 623.538 x 249.720 155,709      see 6.2      ratio 2.497
 =========== ================= ============ ============ ===========
 
 The bank's utilization counts its cells after routing, taps and macros
