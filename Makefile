@@ -93,11 +93,12 @@ lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN
                           NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
                           CLOCK_BALANCE_ECO_PERCENTILE=85
 
-# The top's ECO stage (make eco-lsu_cluster) is not in its chain: in run
-# R12 its legalization moved cells by up to 19.5 um, 4,895 nets were routed
-# afresh, and the router stopped in its third round with DRT-1231 (a moved
-# register's D pin without an access point). The final stage follows the
-# route stage until the ECO keeps cells in place.
+# The top's ECO stage (make eco-lsu_cluster) is not in its chain. In run
+# R12 its legalization moved cells by up to 19.5 um and the router stopped
+# with DRT-1231. The stage now keeps unchanged cells in place (203 nets
+# touched on the R12 top), but the router still passes over the whole die:
+# its first pass took 37 minutes on four threads, about as long as a
+# whole route, so the final stage follows the route stage.
 
 # The top's detailed routing took 82 minutes on six threads (run R10b), so
 # its routing stages run on ten, fixed here so that a rerun repeats.
