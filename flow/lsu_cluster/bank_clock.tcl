@@ -42,7 +42,27 @@ proc bank_clock_register_arrival {percentile} {
   lindex $arrivals [expr {int($percentile / 100.0 * ([llength $arrivals] - 1))}]
 }
 
-# Buffers of the clk tree, as {instance arrival_ps x y}
+# A buffer whose input reaches the clk port through buffers alone. A bank
+# pin must never hang below a clock gate, which would stop its clock.
+proc bank_clock_is_free {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { return 1 }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set inst $driver
+  }
+  return 0
+}
+
+# Ungated buffers of the clk tree, as {instance arrival_ps x y}
 proc bank_clock_tree_buffers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -51,6 +71,7 @@ proc bank_clock_tree_buffers {} {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
     if {[$net getSigType] ne "CLOCK" || [string match *hclk* [$net getName]]} continue
+    if {![bank_clock_is_free $inst]} continue
     set arrival [clock_pin_arrival "[$inst getName]/Y"]
     if {$arrival eq ""} continue
     lassign [$output getAvgXY] ok x y
