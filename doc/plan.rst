@@ -493,33 +493,42 @@ Most top registers sit behind one of 27 clock gates, and the tree builder
 balances the gated subtrees, the free registers and the bank pins only by
 its own delay model: in run R10 the top registers' clock arrivals spread
 from 414 to 766 ps at SS after global routing. The top tree is therefore
-built in five steps (``flow/lsu_cluster/clock.tcl``, ``clock_repair.tcl``
-and ``balance.tcl``):
+built in six steps (``flow/lsu_cluster/clock.tcl``, ``bank_clock.tcl``,
+``clock_repair.tcl`` and ``balance.tcl``):
 
 1. Before the tree, a clock gate whose registers lie both north of the
    north bank row and in the spine (the lane skid and issue registers at
    the issue pins) gets a twin gate in each further region, with the same
    clock, enable and test enable, so that no gated tree crosses a bank row.
-2. The tree builder places its own buffers on every branch longer than
-   60 um.
-3. A leaf whose registers lie more than 30 um from its buffer has them
+   The bank clock pins are taken off the clock net.
+2. The tree builder builds the register tree, with its own buffers on
+   every branch longer than 60 um.
+3. Each bank clock pin is driven, through a buffer of its own beside the
+   pin, from the latest ungated tree buffer within 100 um that is 40 ps
+   ahead of the pin's latency target, counted from the 90th percentile of
+   the register arrivals. Top and bank clock paths then share the tree down
+   to that buffer. In run R12 the tree builder had put the bank pins on a
+   macro tree that split from the register tree at the port, and the 5%
+   derate took about 55 ps of every top-to-bank path at SS.
+4. A leaf whose registers lie more than 30 um from its buffer has them
    moved to a twin buffer among them, and every leaf that is early against
    the 90th percentile of the leaf insertions (a bank clock pin counted with
    its bank's own insertion from the bank view) gets buffers of about
    27 ps each in front of its driver.
-4. A trial global route in the same session measures the leaves on its
+5. A trial global route in the same session measures the leaves on its
    wires, which cross the bank rows on M7 or go round them, and the early
    leaves are padded again, to the 80th percentile of those insertions.
-5. The ECO stage is to pad the early leaves once more on the wires
-   extracted after detailed routing, to the 85th percentile
-   (``flow/lsu_cluster/eco_clock.tcl``). In run R12 its legalization moved
-   cells by up to 19.5 um and the router then stopped with DRT-1231, so the
-   top's final stage follows its route stage until the ECO keeps cells in
-   place.
+6. The ECO stage can pad the early leaves once more on the wires extracted
+   after detailed routing, to the 85th percentile
+   (``flow/lsu_cluster/eco_clock.tcl``). It keeps every unchanged cell in
+   place, but its router still passes over the whole die, so the top's
+   final stage follows its route stage.
 
 Padding only delays a leaf, so a leaf or bank pin that comes out late on
 the routed wires stays late; the north-strip registers, reached round or
-over the bank rows, are the latest.
+over the bank rows, are the latest. Moving those registers into the spine
+after global placement left their logic behind and overflowed global
+routing over the north banks (runs/r13_closure.rst, section 2).
 
 ``hclk`` enters on the east edge and clocks only the AHB-Lite slave.
 Configuration, counters and the ECC log are in the ``clk`` domain. The
@@ -557,9 +566,33 @@ chain. Chains are shifted at 100 MHz.
 
 Each level has its own grid. Banks have M1 and M2 rails and M5 and M6 straps
 at a 5.4 um pitch, with supply pins on M6 and the macros' M4 supply pins
-joined to the M5 straps. The top adds M7 straps between its signal tracks,
-which join the banks' M6 pins, and M8 and M9 straps fed from a bump array at
-a 50 um pitch, modelled as points on M9.
+joined to the M5 straps. The top is fed from a bump array at a 50 um pitch
+for each rail, VSS offset by half a pitch, modelled as 1.6 um points on M9.
+Its grid is sized from the current it carries: each bank draws about
+57 mA a rail, and the eight banks are 317 of the 332 mW. The layers are
+listed below (``flow/lsu_cluster/pdn.tcl``).
+
+========= ========================== ========= =========
+Layer     Where                      Width     Pitch of
+                                     (um)      a net (um)
+========= ========================== ========= =========
+M9        whole die, vertical        2.0       7.143
+M8        whole die, horizontal      2.0       7.143
+M7        over each bank, on the     0.544     one VDD,
+          middle of its M6 pins                two VSS
+M7        over each bank             0.288     21.6
+M7        spine, channels, strips    0.544     10.8
+M5, M6    spine, channels, strips    0.12,     5.4
+                                     0.288
+M1, M2    rails                      0.018     0.54
+========= ========================== ========= =========
+
+Seven M8 and M9 straps of a net to a bump pitch put a strap crossing of
+the right net under every bump. Every crossing of an M7 strap with a bank
+pin of its net carries a via. Over a bank the grid takes 114 of the 2,149
+M7 tracks (5.3%). The top grid of run R12, with 1.6 um M8 and M9 straps at
+25 um and M7 straps at 10.8 um, dropped 11.1% on VDD, over half of it in
+M9 (runs/r13_top_grid.rst).
 
 The static drop limit of 3% per rail is shared between the levels, because
 the bank's drop adds to that of the top grid feeding its pins. The shares
