@@ -34,6 +34,9 @@ R11   lsu_bank    final        +12.8    0        +13.0    0        2     22,205 
 R12   lsu_cluster clock tree   +51.4    0        +14.8    --       --    34,054   4,831
 R12   lsu_cluster global route -2.3     -4       +13.2    0        --    36,125   5,160
 R12   lsu_cluster route        -29.2    -100     -4.3     0        0     36,125   5,160
+R13   lsu_bank    global route +80.4    0        +15.0    0        --    22,009   3,060
+R13   lsu_bank    final        +46.2    0        +12.0    0        0     22,009   3,060
+R13   lsu_cluster clock tree   +47.3    0        +4.2     --       --    35,345   4,976
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -44,7 +47,9 @@ markers, which the sign-off DRC does not flag.
 
 The records are R01 "Bank size against queue depth", R02 "Both levels
 through placement", R03 "Bank clock tree and routing", R04 to R06 "Bank
-closure and sign-off", R07 to R10 "Top clock tree and routing" and R11 and
-R12 "Bank clock leaves and the top tree".
+closure and sign-off", R07 to R10 "Top clock tree and routing", R11 and
+R12 "Bank clock leaves and the top tree", and R13 "Top power grid from its
+current" and "Outline at 2.5:1 and closure of R13". The R13 bank final row
+equals the sign-off command's figures.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.

@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. r13_closure.rst: outline at 2.5:1, bank pin access, top run R13
+.. ===========================================================================
+
+==========================================
+R13 Outline at 2.5:1 and closure of R13
+==========================================
+
+1 Bank outline and pin access
+=============================
+
+The top of run R12 measured 594.162 x 258.900 um, a ratio of 2.30 against
+the specification's rectangle of about 2.5:1. The bank outline had been
+derived from a plan with a 50 um spine and 4.05 um edge strips, while the
+top had gone to a 55.08 um spine and 12 um strips (design plan, section
+6.2). The shared plan figures now hold the top's spine and strips, so the
+bank's floorplan script derives a wider and lower bank of the same area.
+The R12 congestion map shows the spine's horizontal layers at 24 to 29%
+with no overflow, so a longer spine was affordable and a lower one was not.
+``make check-floorplan`` now fails outside 2.45 to 2.55 and above the
+die-area goal of the locked limits. On the R12 placement it fails as it
+should:
+
+.. code-block:: text
+
+   PASS die area: 153,829 um2 (goal at most 157,000 um2)
+   FAIL outline: 594.162 x 258.900 um, ratio 2.295 (from 2.45 to 2.55)
+
+In run R11 the router left two end-of-line keepout markers (a LEF58 rule on
+M4) between the pins of ``payload_word1[24]`` to ``[26]`` at ``u_payload1``.
+The SRAM pins are 24 nm squares at the macro's edge, every second M4 track.
+The macro row was on the placement-site grid, which put the pin centres of
+``u_payload1`` at x = 22.206 um, between the M5 tracks at 22.188 and
+22.236 um, so no M5 track crossed any of its pins and the router could only
+reach them on M4 from the channel, where neighbouring wire ends met. The
+macro row script now also moves each macro east, by less than one M5
+pitch, until an M5 track runs over the middle of its pins (all 1,060
+pins of the seven macros on both the M4 and the M5 grid).
+
+Bank run R13 (commit ``1f35760``) then routed without a marker, and the
+sign-off command ended **SIGNOFF PASS** with 28 checks passed, figures in
+runs/signoff.csv.
+
+================================ =============== ===============
+Figure                           R11             R13
+================================ =============== ===============
+Die (um)                         137.538 x       144.882 x
+                                 89.910          85.320
+Die area (um2)                   12,366          12,361
+Utilization                      52.9%           52.7%
+Router markers                   2               0
+Setup at SS, sign-off (ps)       +12.8           +46.2
+Hold at FF, sign-off (ps)        +13.0           +12.0
+Static drop, sign-off            0.62%           0.62%
+Power, sign-off (mW)             39.65           39.62
+Verdict                          SIGNOFF OPEN    SIGNOFF PASS
+================================ =============== ===============
+
+The sign-off command's release bars (``signoff run --release``) pass on the
+R13 bank too: SIGNOFF PASS with 29 checks.
+
+The ECO stage of R13 found nothing to repair (0 cells resized, 0 nets
+touched). The stage was rerun once with the committed ECO script, and the
+bank's LEF and Liberty views came out with the same content, so the top's
+synthesis, whose signature reads them, did not rerun.
+
+2 Registers in the spine, a trial that was undone
+=================================================
+
+At R12 the registers at the issue, writeback and wakeup pins sat in the
+strip north of the banks (618 registers), and the tree reached them last
+(port-register skew 70 ps against 62.5 ps). A trial on a placed bank view
+moved every register and clock gate outside the spine into it after global
+placement, 852 of them by up to 116 um, before legalization. The logic
+around them stayed where global placement had put it, so both the pin side
+and the logic side of those registers now crossed the north bank row.
+A global route of that placement (10 rounds) ended with 101,652 overflows,
+74,661 of them vertical on M3 and 22,172 on M5, mostly over ``u_bank2``
+in the north row, where the bank leaves no M3 or M5 track. The move was taken
+out before run R13. Moving the registers before global placement, so that
+their logic follows them, was not tried.
+
+The same trial gave the first figures of the bank clock pins on the
+register tree (section 3): with a target taken from the registers' mean
+arrival, no tree buffer within 100 um of four bank pins was early enough,
+and they were hung on buffers up to 276 um away. The target now counts from
+the percentile to which the balance passes pad the leaves.

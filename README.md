@@ -17,57 +17,58 @@ SRAM macros.
 
 ![lsu_bank after routing](doc/images/lsu_bank_routed.png)
 
-*`lsu_bank` after routing (run R11): the seven SRAMs in a row along the south
-edge, the queue and data pipeline between them and the pin edge at the top.*
+*`lsu_bank` after routing (run R13, 144.882 x 85.320 um): the seven SRAMs
+in a row along the south edge, the queue and data pipeline between them
+and the pin edge at the top.*
 
 ![lsu_cluster after routing](doc/images/lsu_cluster_routed.png)
 
-*`lsu_cluster` after routing (run R12): the eight banks in two rows, the top
-logic in the 55 um spine between them and in the strips along the north and
-south edges, the issue ports over the north-west banks.*
+*`lsu_cluster` after routing (run R12, on the earlier 594.162 x 258.900 um
+outline): the eight banks in two rows, the top logic in the 55 um spine
+between them and in the strips along the north and south edges, the issue
+ports over the north-west banks.*
 
 ## Status
 
-Both levels have been taken from RTL to GDS and through the whole sign-off
-command. The design is **not signed off**.
+The design is **not signed off**: the bank is, the top is not.
 
-The bank (run R11, flow of commit `fba9160`) passes 26 checks of the
-sign-off command, clock-pin slew included, and its verdict is SIGNOFF OPEN
-on one: the router left two end-of-line keepout markers (a LEF58 rule on
-M4) at the pins of one register file, which the sign-off DRC does not flag.
-Setup and hold are met at every corner in both modes after extraction
-(+12.8 ps setup at SS, +13.0 ps hold at FF), LVS is clean, and the static
-drop is 0.62% against the bank's 1.0%.
+The bank (run R13, commit `1f35760`) is **SIGNOFF PASS**, with 28 checks
+passed, and the sign-off command's release bars pass on it too (29 checks).
+Its outline is now 144.882 x 85.320 um, the same area in a wider and lower
+shape, so that the top comes out at the specification's 2.5:1, and its
+SRAMs stand with an M5 track over every pin, which removed the two router
+markers of run R11. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
+extraction in both modes at every corner, the static drop is 0.62% against
+the bank's 1.0%, LVS and DRC are clean (runs/r13_closure.rst).
 
-The top (run R12, flow of commit `b96ce06`) was rebuilt on the views of the
-R11 bank with a new clock tree (doc/plan.rst, section 7): clock gates
-twinned by region and early leaves padded to one insertion, on placement
-wires and on a trial global route. On global-route wires its register clock
-arrivals at SS spread from 599 to 699 ps, against 414 to 766 ps in run
-R10b. Global routing ended without overflow and detailed routing with no
-marker; after extraction the route stage read setup at -29.2 ps at SS and
-hold at -4.3 ps at FF. The ECO stage that was to pad the clock leaves again
-and repair these stopped in detailed routing (DRT-1231 on a register that
-its legalization had moved), so the final stage follows the route stage and
-the misses stand.
-
-The whole sign-off command ran on the R12 top (`build/signoff/lsu_cluster`,
-figures in runs/signoff.csv). Against run R10b, setup at SS went from -431.9
-to -7.7 ps (2 endpoints), hold at FF from -197.0 to -4.3 ps (36 endpoints),
-the port-register skew at SS from 175 to 70 ps and the clock-pin slew at TT from
-630.6 ps to within its 60 ps. Bench, coverage, mutants, gate-level
-simulation, equivalence with the synthesized netlist, LVS, routing and the
-SDC checks pass.
-The first run of it ended SIGNOFF FAIL with 20 checks passed: it failed on
-the static drop (11.1% on VDD against 2.0%) and on four checks for three
-omissions of the configuration (unread inputs, the handshake crossings, the
-rewired bank scan inputs). With those listed in `signoff/lsu_cluster.toml`
-and the drop in `signoff/pending`, the second run on the same layout ends
-**SIGNOFF OPEN** with 24 checks passed, DRC (on the 312 windows that the
-command draws) among them, and five open: ir, slack, clocks, electrical and
-the bank level (runs/r11_top_clock.rst, section 5).
+The top is being rebuilt as run R13 on the R13 bank: a 623.538 x
+249.720 um outline (2.497:1), a power grid sized from the current it
+carries (runs/r13_top_grid.rst: 1.74% on VDD and 1.84% on VSS in the
+project's own analysis of the R12 layout with the new grid, against 11.1%
+and 11.7% at sign-off of R12), bank clock pins on ungated buffers of the
+register tree, a scan enable tree that the repair sees, and long wires cut
+at 120 um. Until its figures are in, the top's figures below are those of
+run R12 (flow of commit `b96ce06`) on the old 594.162 x 258.900 um outline:
+SIGNOFF OPEN with 24 checks passed and ir, slack, clocks, electrical and
+the bank level open (runs/r11_top_clock.rst, section 5).
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
+
+Sizes against the specification's estimates are listed below. The top
+synthesizes to about twice the specification's 12,000 cells, because its
+front end, steering buffers, return crossbar and write station hold about
+4,200 registers with their muxes; the design plan's estimate was corrected
+to the first synthesis (about 23,400 cells). The cell figures of the
+locked limits are ceilings, twice each level's estimate.
+
+| Level | Synthesized | Placed | After routing | Estimate |
+|---|---|---|---|---|
+| `lsu_bank`, each | 19,662 | 20,294 | 22,009 | about 20,000 |
+| `lsu_cluster` top cells | 23,931 | 29,323 | see the top's run | about 12,000 |
+| Cluster, eight banks and top | 181,227 | 191,675 | | about 172,000 cells and 56 SRAMs |
+
+Cells exclude taps and fillers; the cluster holds 56 SRAMs (seven a bank).
+Bank figures are run R13, top figures run R13 up to placement.
 
 The targets of the specification are listed below against what has been
 measured.
@@ -77,40 +78,41 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off R11 and R12; clean-clone run of `.ci/run` at commit `fba9160` |
-| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +12.8 ps; top -7.7 ps (2 endpoints) | sign-off R11; sign-off R12 |
-| Hold at FF | 10 ps uncertainty | bank +13.0 ps; top -4.3 ps (36 endpoints) | sign-off R11; sign-off R12 |
-| Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R11 |
-| Partition utilization | 52% | 52.9% | sign-off R11 |
-| Channels between partitions | at most 12 um | 11.934 um | R10, `make check-floorplan` |
-| Top outline | plan estimate 2.5:1 | 594.162 x 258.900 um, 2.30:1 | R10 |
-| SLVT share of cells | at most 28% | bank 10.4%, top 9.5% | R11, R12 |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 11.1% (VDD), 11.7% (VSS) | sign-off R11; sign-off R12 |
+| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off R13 (bank) and R12 (top); clean-clone run of `.ci/run` at commit `a98dec7` |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top -7.7 ps (2 endpoints) | sign-off R13; sign-off R12 |
+| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top -4.3 ps (36 endpoints) | sign-off R13; sign-off R12 |
+| Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
+| Partition utilization | 52% | 52.7% | R13, final stage |
+| Channels between partitions | at most 12 um | 11.934 um | R13 floorplan |
+| Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 floorplan; R12 was 2.30:1 |
+| SLVT share of cells | at most 28% | bank 10.6%, top 9.5% | R13, R12 |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 11.1% (VDD), 11.7% (VSS) at R12, 1.74% and 1.84% with the R13 grid in the own analysis | sign-off R13; sign-off R12; `make ir-layers` |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | R11 and R12, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | u_bank4, u_bank6, u_bank7 late by 26.3 to 63.3 ps at SS and 27.6 to 63.6 ps at FF; the other five within | routed top R12, `make clock-targets` |
 | Bank port budgets in all eight contexts | top part 0 to 875 ps | up to 1,031.4 ps on `al_` inputs at SS; down to -18.1 ps on `rd_data0` at FF | routed top R12, `make budgets` |
 | Flat timing of both levels | no negative slack | func: setup -39.2 ps at SS (16 endpoints), hold -15.2 ps at FF (55 endpoints); shift: pass | routed top R12 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF OPEN (router markers); top SIGNOFF OPEN (IR, slack, clocks, electrical, bank level) | sign-off R11, R12 (second run) |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF OPEN (IR, slack, clocks, electrical) | sign-off R13; R12 (second run) |
 
 ## Open items
 
 - Top sign-off (run R12): setup misses by 7.7 ps at SS on two issue
-  inputs of lane 1 and hold by up to 4.3 ps at FF on 36 fill-data paths,
-  because the ECO stage that was to repair them stopped (DRT-1231 after its
-  legalization moved cells by up to 19.5 um); it stays out of the top's
-  chain until it keeps cells in place. Flat timing reads -39.2 ps of setup
-  at SS and -15.2 ps of hold at FF in functional mode.
-- Top supply: the static drop is 11.1% on VDD and 11.7% on VSS against the
-  top's 2.0%, worst at the banks: their supply reaches their M6 pins only
-  through the top's M7 straps, and the top grid over the banks has to be
-  reworked. Earlier figures (1.99%) came from the flow's own analysis fed
-  over every top strap, not from the sign-off supply points.
-- Top slew: 71 pins over the limit at SS. The worst (528 ps) are the test
-  enable pins of clock gates, among them the north twins: the flow's SDC
-  holds `scan_en` constant, so its repair does not see that net. The rest,
-  lane issue register inputs and output port buffers 20 to 100 ps over,
-  were left to the ECO stage.
+  inputs of lane 1 and hold by up to 4.3 ps at FF on 36 fill-data paths.
+  The top's ECO stage, which was to repair them, is out of its chain: it
+  now keeps unchanged cells in place (203 nets touched on the R12 top
+  against 4,895 before), but its router passes over the whole die, 37
+  minutes a pass on four threads. Flat timing reads -39.2 ps of setup at SS
+  and -15.2 ps of hold at FF in functional mode.
+- Top supply (run R12): the static drop is 11.1% on VDD and 11.7% on VSS
+  against the top's 2.0%, over half of it in the 1.6 um M9 straps. The R13
+  grid reads 1.74% and 1.84% on the same layout in the project's own
+  analysis (`make ir-layers`); sign-off has not yet judged it.
+- Top slew (run R12): 71 pins over the limit at SS. The worst (528 ps) are
+  the test enable pins of clock gates, whose `scan_en` nets the repair did
+  not see while the constraints held the port constant; R13 moves that
+  constant to the cells' SE pins after the tree. The rest, lane issue
+  register inputs and output port buffers 20 to 100 ps over, were left to
+  the ECO stage.
 - Bank budgets and latency targets on the routed top: `u_bank4`, `u_bank6`
   and `u_bank7` are clocked 26 to 64 ps after the top's port registers, and
   the top part of the `al_` inputs reaches 1,031.4 ps at SS against 875 ps
@@ -123,15 +125,6 @@ measured.
   tree's hold repair put in 4,156 hold buffers against placement estimates
   of a tree that was padded for global-route wires; how many of them answer
   skews that the routed wires do not have was not measured.
-- Bank routing: the router left two end-of-line keepout markers (LEF58, M4)
-  between `payload_word1[24]`, `[25]` and `[26]` at the pins of
-  `u_payload1` after 64 rounds in the route and ECO stages of R11 (R06 had
-  none). Routing those nets afresh in a trial gave 10 markers. The sign-off
-  DRC passes; the sign-off routing check fails on them.
-- Locked limits that misstate the specification: the planned cells of
-  `lsu_bank` (40,000 against about 20,000 a partition) and of `lsu_cluster`
-  (24,000 against about 12,000; the top synthesizes to 23,931), listed in
-  `signoff/pending`.
 - Three or four of the 30 drawn mutants stay uncaught at each level. Most
   change a bank output that the top never reads, the merge of a late pair,
   which the specification allows but does not require, or a mask-0 store,
@@ -145,14 +138,14 @@ Every miss stands in `signoff/pending` with its figure or reason.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | design plan, interface specification, bus plan, bank port budgets, design review table, layout pictures |
+| `doc/` | design plan, interface specification, bus plan, bank port budgets, hand-off notes, design review table, layout pictures |
 | `rtl/` | SystemVerilog: `rtl/top`, `rtl/bank`, SRAM wrappers in `rtl/mem`, clock gate and synchronizers in `rtl/common` |
 | `models/` | simulation models of the three SRAM macros (plain writes and bit masks) |
 | `model/` | Python reference model and case generator; Murphi models in `model/murphi` |
 | `tb/`, `tests/` | self-checking testbench, its generated cases, the four-state reset bench and the bad inputs of the own checks |
 | `constraints/` | SDC of each level in modes `func` and `shift` |
 | `flow/` | flow library (`flow/lib`) and per-level settings, floorplan, pins, power grid, scan, placement, clock tree and final scripts; the ECO stage is `flow/lib/eco.tcl` |
-| `scripts/` | own checks: floorplan, Vt mix, bus plan, scan shift, flat timing, port-register clocks, bank budgets, IR split, bump feed points; the report of register clock arrivals by clock gate |
+| `scripts/` | own checks: floorplan, Vt mix, bus plan, scan shift, flat timing, port-register clocks, bank budgets, IR split and drop by layer, bump feed points, bus routes, hand-off set; the report of register clock arrivals by clock gate |
 | `signoff/` | sign-off configuration and limits of each level, open items |
 | `runs/` | table of runs, records of the runs that decided something, and the recorded sign-off figures |
 
@@ -171,8 +164,11 @@ and Python 3. `make model` also needs rumur from Debian.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks on both levels |
 | `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing on ten threads, and its ECO stage, `make eco-lsu_cluster`, out of its chain) |
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
-| `make check-floorplan check-vt` | own checks of the placed levels |
+| `make check-floorplan check-vt` | own checks of the placed levels (outline ratio 2.45 to 2.55 and die-area goal included) |
 | `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
+| `make ir-layers` | the project's own static drop analysis of the top, with each layer's and via level's share (`IR_LAYERS_ODB`) |
+| `make bus-routes` | layers, M7 share over the banks, longest bit and flat slack of every bus on the routed top (tables of doc/bus_plan.rst, section 4) |
+| `make handoff` | the hand-off set of both levels with its manifest in `build/handoff` (doc/handoff.rst); `make handoff-bad` must fail |
 | `make clock-groups` | a report of the top registers' clock arrivals by clock gate on a stage's database (`CLOCK_GROUPS_STAGE`, `CLOCK_GROUPS_WIRES`) |
 | `make cases`, `make bench bench-run` | regenerate the test cases, build and run the bench |
 | `make check-bus-plan`, `make xcheck` | measured latencies against the bus plan, four-state reset simulation |
