@@ -85,3 +85,54 @@ register tree (section 3): with a target taken from the registers' mean
 arrival, no tree buffer within 100 um of four bank pins was early enough,
 and they were hung on buffers up to 276 um away. The target now counts from
 the percentile to which the balance passes pad the leaves.
+
+3 Top run R13
+=============
+
+The top was rebuilt on the R13 bank with the outline of section 1, the
+grid of runs/r13_top_grid.rst and three changes of the flow (commit
+``aa0de78``):
+
+- The bank clock pins leave the tree builder's macro tree. After the tree
+  each hangs, through a buffer beside the pin, on the latest ungated
+  register-tree buffer within 100 um that is 40 ps ahead of its latency
+  target. The first R13 tree stage hung three pins on the root buffer of
+  the fill clock gate's subtree, which would have stopped those banks'
+  clocks with the fill enable; it was stopped, and a candidate must now
+  reach the clock port through buffers alone.
+- The constant on ``scan_en`` moves from the port to the cells' SE pins
+  after the tree, so that the repair sees the scan enable nets.
+- Nets longer than 120 um are cut at placement (1,862 more buffers than
+  R12 at placement).
+
+The tree stage found an ungated buffer within 100 um of its target for
+five bank pins; the other three, at ``u_bank0``, ``u_bank6`` and
+``u_bank7``, hang on buffers 121 to 254 um away, since the buffers near
+the east and west ends of the spine are all later than the target.
+
+===================================== ============ ============
+Figure                                R12          R13
+===================================== ============ ============
+Top outline (um)                      594.162 x    623.538 x
+                                      258.900      249.720
+Cells after placement                 28,047       29,323
+Setup at SS after placement (ps)      +2.3         +14.9
+Leaf insertions, trial global route   599 to 699   558 to 807
+(ps, SS)
+Hold buffers after the tree stage     4,156        4,157
+Cells after global route              36,125       40,818
+Hold buffers after global route       5,116        8,259
+Slew repairs at global route          --           1,316 buffers
+                                                   on 762 nets
+Global-route overflow                 0            0
+Setup at SS after global route (ps)   -2.3         -40.5
+Hold at FF after global route (ps)    +13.2        +3.9
+===================================== ============ ============
+
+Global routing ended without overflow (M2 31%, M4 27%, M6 23% used). The
+repair at global route took 92 minutes: 19 for the slew repair and most of
+the rest for hold, whose worst endpoint (``u_slot_control.dst_history[117]``
+on its scan input, clocked at 690 ps against a mean near 600 ps) stood at
+-40.7 ps for about 500 rounds. The worst setup paths are the issue inputs
+``is0_base`` and ``is1_base`` into the lane issue registers, whose hold
+buffers, put in against the late clocks of those registers, cost setup.
