@@ -47,7 +47,9 @@ carries (runs/r13_top_grid.rst: 1.74% on VDD and 1.84% on VSS in the
 project's own analysis of the R12 layout with the new grid, against 11.1%
 and 11.7% at sign-off of R12), bank clock pins on ungated buffers of the
 register tree, a scan enable tree that the repair sees, and long wires cut
-at 120 um. Until its figures are in, the top's figures below are those of
+at 120 um. At global route R13 had no overflow, setup -40.5 ps at SS on
+issue inputs and 8,259 hold buffers (runs/r13_closure.rst, section 3).
+Until its sign-off figures are in, the top's figures below are those of
 run R12 (flow of commit `b96ce06`) on the old 594.162 x 258.900 um outline:
 SIGNOFF OPEN with 24 checks passed and ir, slack, clocks, electrical and
 the bank level open (runs/r11_top_clock.rst, section 5).
