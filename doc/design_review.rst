@@ -103,13 +103,15 @@ the testbench run (``+test=NAME``) or check that covers it.
        1,500 top-to-bank bits need hold buffers.
      - medium
      - Each bank clock pin gets a latency target equal to the top registers'
-       insertion delay less the bank's own. The top's tree builder takes the
-       bank's own insertion from its Liberty view (189 ps at SS) and places
-       the bank clock pins that much ahead of the registers.
+       insertion delay less the bank's own. The bank's own insertion comes
+       from its Liberty view (194 ps at SS in run R13), and each bank pin
+       hangs on the register tree at a buffer early enough for its target,
+       padded to it.
      - ``make clock-targets`` (within 15 ps at SS and FF): on the routed top
-       of run R12 five banks are within 15 ps, and ``u_bank4``, ``u_bank6``
-       and ``u_bank7`` are 26 to 64 ps late at SS and FF, open; ``make
-       flat-timing`` on R12: func setup -39.2 ps at SS, hold -15.2 ps at FF
+       of run R13, with the bank pins on the register tree, six banks are
+       within 15 ps, and ``u_bank4`` and ``u_bank6`` are 21 to 51 ps late at
+       SS and FF, open; ``make flat-timing`` on R13: func setup -87.5 ps at
+       SS, hold -4.8 ps at FF
    * - R11
      - A bank of 137 x 92 um puts only the synthesized cells at 52%. With
        taps, scan, tree and hold cells the placed bank reaches about 56%.

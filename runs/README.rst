@@ -38,6 +38,7 @@ R13   lsu_bank    global route +80.4    0        +15.0    0        --    22,009 
 R13   lsu_bank    final        +46.2    0        +12.0    0        0     22,009   3,060
 R13   lsu_cluster clock tree   +47.3    0        +4.2     --       --    35,345   4,976
 R13   lsu_cluster global route -40.5    -229     +3.9     0        --    40,818   5,562
+R13   lsu_cluster route        -65.6    -967     -5.8     0        0     40,818   5,562
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

@@ -23,14 +23,16 @@ and the pin edge at the top.*
 
 ![lsu_cluster after routing](doc/images/lsu_cluster_routed.png)
 
-*`lsu_cluster` after routing (run R12, on the earlier 594.162 x 258.900 um
-outline): the eight banks in two rows, the top logic in the 55 um spine
-between them and in the strips along the north and south edges, the issue
-ports over the north-west banks.*
+*`lsu_cluster` after routing (run R13, 623.538 x 249.720 um): the eight
+banks in two rows with their M6 supply pins, the top logic in the 55 um
+spine between them and in the strips along the north and south edges, the
+north-south wiring in the three channels.*
 
 ## Status
 
-The design is **not signed off**: the bank is, the top is not.
+The design is **not signed off**: the bank is, the top is not. The
+figures below come from runs R13 of both levels, at commit `aa0de78` for
+the flow; the records are runs/r13_closure.rst and runs/r13_top_grid.rst.
 
 The bank (run R13, commit `1f35760`) is **SIGNOFF PASS**, with 28 checks
 passed, and the sign-off command's release bars pass on it too (29 checks).
@@ -41,18 +43,24 @@ markers of run R11. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
 extraction in both modes at every corner, the static drop is 0.62% against
 the bank's 1.0%, LVS and DRC are clean (runs/r13_closure.rst).
 
-The top is being rebuilt as run R13 on the R13 bank: a 623.538 x
-249.720 um outline (2.497:1), a power grid sized from the current it
-carries (runs/r13_top_grid.rst: 1.74% on VDD and 1.84% on VSS in the
-project's own analysis of the R12 layout with the new grid, against 11.1%
-and 11.7% at sign-off of R12), bank clock pins on ungated buffers of the
-register tree, a scan enable tree that the repair sees, and long wires cut
-at 120 um. At global route R13 had no overflow, setup -40.5 ps at SS on
-issue inputs and 8,259 hold buffers (runs/r13_closure.rst, section 3).
-Until its sign-off figures are in, the top's figures below are those of
-run R12 (flow of commit `b96ce06`) on the old 594.162 x 258.900 um outline:
-SIGNOFF OPEN with 24 checks passed and ir, slack, clocks, electrical and
-the bank level open (runs/r11_top_clock.rst, section 5).
+The top (run R13, flow of commit `aa0de78`, on the R13 bank) is **not
+signed off**. It was rebuilt on a 623.538 x 249.720 um outline (2.497:1),
+with a power grid sized from the current it carries, bank clock pins on
+ungated buffers of the register tree, a scan enable tree that the repair
+sees and long wires cut at 120 um. Sign-off of R13 (figures in
+runs/signoff.csv and runs/r13_closure.rst, section 4): the static drop is
+0.70% on VDD and 0.52% on VSS against the top's 2.0% (11.1% and 11.7% at
+R12), and the bank level, LVS, routing, equivalence, crossings, gate-level
+simulation, bench, coverage and mutants pass. Setup misses by 90.6 ps at SS
+(60 endpoints, issue inputs into the lane issue registers), hold by 4.8 ps
+at FF (10 endpoints), the port-register skew is 74.4 ps against 62.5 ps and
+81 pins exceed the slew limit. The verdict is **SIGNOFF FAIL** with 23
+checks passed: beside those open items it failed on ir, only because the
+pending list still held the R12 drop, which now passes; on DRC, with 69
+markers of M6.AUX.3 (M6 may not bend) near the north edge that stock
+blocks do not have; and on the bank level, because the bank's GDS had been
+written again after the bank's own sign-off run. The ir row is gone from
+`signoff/pending`, and the other two are listed there.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
@@ -66,11 +74,12 @@ locked limits are ceilings, twice each level's estimate.
 | Level | Synthesized | Placed | After routing | Estimate |
 |---|---|---|---|---|
 | `lsu_bank`, each | 19,662 | 20,294 | 22,009 | about 20,000 |
-| `lsu_cluster` top cells | 23,931 | 29,323 | see the top's run | about 12,000 |
-| Cluster, eight banks and top | 181,227 | 191,675 | | about 172,000 cells and 56 SRAMs |
+| `lsu_cluster` top cells | 23,931 | 29,323 | 40,818 | about 12,000 |
+| Cluster, eight banks and top | 181,227 | 191,675 | 216,890 | about 172,000 cells and 56 SRAMs |
 
 Cells exclude taps and fillers; the cluster holds 56 SRAMs (seven a bank).
-Bank figures are run R13, top figures run R13 up to placement.
+Figures are runs R13 of both levels. The top's 8,259 hold buffers (run
+R13) are most of its growth after placement.
 
 The targets of the specification are listed below against what has been
 measured.
@@ -80,53 +89,54 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off R13 (bank) and R12 (top); clean-clone run of `.ci/run` at commit `a98dec7` |
-| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top -7.7 ps (2 endpoints) | sign-off R13; sign-off R12 |
-| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top -4.3 ps (36 endpoints) | sign-off R13; sign-off R12 |
+| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off R13 (both); clean-clone run of `.ci/run` at commit `a98dec7` |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top -90.6 ps (60 endpoints, all issue inputs into lane issue registers) | sign-off R13 (both) |
+| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top -4.8 ps (10 endpoints, lane skid scan inputs) | sign-off R13 (both) |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
 | Partition utilization | 52% | 52.7% | R13, final stage |
 | Channels between partitions | at most 12 um | 11.934 um | R13 floorplan |
 | Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 floorplan; R12 was 2.30:1 |
-| SLVT share of cells | at most 28% | bank 10.6%, top 9.5% | R13, R12 |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 11.1% (VDD), 11.7% (VSS) at R12, 1.74% and 1.84% with the R13 grid in the own analysis | sign-off R13; sign-off R12; `make ir-layers` |
-| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | R11 and R12, `make scan-shift` |
-| Bank clock pins against the top registers | within 15 ps | u_bank4, u_bank6, u_bank7 late by 26.3 to 63.3 ps at SS and 27.6 to 63.6 ps at FF; the other five within | routed top R12, `make clock-targets` |
-| Bank port budgets in all eight contexts | top part 0 to 875 ps | up to 1,031.4 ps on `al_` inputs at SS; down to -18.1 ps on `rd_data0` at FF | routed top R12, `make budgets` |
-| Flat timing of both levels | no negative slack | func: setup -39.2 ps at SS (16 endpoints), hold -15.2 ps at FF (55 endpoints); shift: pass | routed top R12 with each bank copy's SPEF, `make flat-timing` |
+| SLVT share of cells | at most 28% | bank 10.6%, top 8.7% | R13 |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 0.70% (VDD), 0.52% (VSS); 1.32% and 1.11% in all (R12: 11.1% and 11.7% at the top) | sign-off R13 (both), `make ir-split` |
+| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | R13, `make scan-shift` |
+| Bank clock pins against the top registers | within 15 ps | six banks within; `u_bank4` late by 21.8 ps (SS) and 20.5 ps (FF), `u_bank6` by 50.5 and 45.8 ps (R12: three banks, up to 63.6 ps) | routed top R13, `make clock-targets` |
+| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,075.8 ps at SS (`u_bank6`), `rt_` and `el_valid` outputs up to 947.6 ps; `pk_` and `rd_data0` minima down to -16.2 ps at FF | routed top R13, `make budgets` |
+| Flat timing of both levels | no negative slack | func: setup -87.5 ps at SS (97 endpoints), hold -4.8 ps at FF (10 endpoints); shift: pass | routed top R13 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF OPEN (IR, slack, clocks, electrical) | sign-off R13; R12 (second run) |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF FAIL, 23 passed (ir from a stale pending row, DRC M6.AUX.3, bank level; open slack, clocks, electrical) | sign-off R13 (both) |
 
 ## Open items
 
-- Top sign-off (run R12): setup misses by 7.7 ps at SS on two issue
-  inputs of lane 1 and hold by up to 4.3 ps at FF on 36 fill-data paths.
-  The top's ECO stage, which was to repair them, is out of its chain: it
-  now keeps unchanged cells in place (203 nets touched on the R12 top
-  against 4,895 before), but its router passes over the whole die, 37
-  minutes a pass on four threads. Flat timing reads -39.2 ps of setup at SS
-  and -15.2 ps of hold at FF in functional mode.
-- Top supply (run R12): the static drop is 11.1% on VDD and 11.7% on VSS
-  against the top's 2.0%, over half of it in the 1.6 um M9 straps. The R13
-  grid reads 1.74% and 1.84% on the same layout in the project's own
-  analysis (`make ir-layers`); sign-off has not yet judged it.
-- Top slew (run R12): 71 pins over the limit at SS. The worst (528 ps) are
-  the test enable pins of clock gates, whose `scan_en` nets the repair did
-  not see while the constraints held the port constant; R13 moves that
-  constant to the cells' SE pins after the tree. The rest, lane issue
-  register inputs and output port buffers 20 to 100 ps over, were left to
-  the ECO stage.
-- Bank budgets and latency targets on the routed top: `u_bank4`, `u_bank6`
-  and `u_bank7` are clocked 26 to 64 ps after the top's port registers, and
-  the top part of the `al_` inputs reaches 1,031.4 ps at SS against 875 ps
-  (doc/budgets.rst).
-- Top clock tree: padding only delays a leaf, so the leaves that come out
-  late on routed wires stay late. On the global-route wires of R12 the
-  skid and issue registers of lanes 1 and 2 in the north strip come 45 to
-  66 ps after the mean, and the clock pins of `u_bank4` and `u_bank6`, with
-  their banks' own insertion, 40 and 60 ps (runs/r11_top_clock.rst). The
-  tree's hold repair put in 4,156 hold buffers against placement estimates
-  of a tree that was padded for global-route wires; how many of them answer
-  skews that the routed wires do not have was not measured.
+- Top timing (run R13): setup misses by 90.6 ps at SS on 60 endpoints,
+  issue inputs into the lane issue registers, and hold by 4.8 ps at FF on
+  10 lane skid scan inputs. The hold repair at global route put 8,259 hold
+  buffers into a tree whose leaves spread from 558 to 807 ps on trial
+  global-route wires, and the issue inputs, timed against the registers'
+  mean clock arrival, pay for those that the late issue registers needed.
+  Flat timing reads -87.5 ps of setup at SS and -4.8 ps of hold at FF in
+  functional mode; shift passes. R12 had -7.7 ps and -4.3 ps at sign-off.
+- Top clock tree: padding only delays a leaf, so late leaves stay late.
+  The port-register skew is 74.4 ps against 62.5 ps (lane 1 issue
+  registers at 632 ps against a mean of 558 ps), and `u_bank4` and
+  `u_bank6` are 21.8 and 50.5 ps late against the top's port registers
+  (six banks within 15 ps; R12 had three late by up to 63.3 ps). No
+  ungated tree buffer near `u_bank6` was early enough, so its pin hangs on
+  one 254 um away. Moving the north-strip registers into the spine after
+  global placement overflowed global routing and was undone.
+- Top slew: 81 pins over the 320 ps limit at SS, worst 427 ps (R12: 71
+  pins, worst 528 ps at clock-gate test enables, now repaired).
+- Top ECO stage: it keeps unchanged cells in place (203 nets touched on the
+  R12 top against 4,895 before), but its router passes over the whole die,
+  37 minutes a pass on four threads, so it is out of the top's chain and
+  the misses above stand.
+- Bank port budgets on the routed top: the top part of the `al_` inputs
+  reaches 1,075.8 ps at SS against 875 ps, `rt_` and `el_valid` outputs
+  947.6 ps, and `pk_` and `rd_data0` minima fall to -16.2 ps at FF
+  (doc/budgets.rst holds the R12 figures by group).
+- Hand-off documents: doc/bus_plan.rst, doc/budgets.rst and doc/handoff.rst
+  carry the figures of runs R11 and R12, not yet R13; `make bus-routes`
+  and `make handoff` rebuild them from the final layouts. The release
+  section waits for a top that passes sign-off.
 - Three or four of the 30 drawn mutants stay uncaught at each level. Most
   change a bank output that the top never reads, the merge of a late pair,
   which the specification allows but does not require, or a mask-0 store,
