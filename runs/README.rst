@@ -39,6 +39,7 @@ R13   lsu_bank    final        +46.2    0        +12.0    0        0     22,009 
 R13   lsu_cluster clock tree   +47.3    0        +4.2     --       --    35,345   4,976
 R13   lsu_cluster global route -40.5    -229     +3.9     0        --    40,818   5,562
 R13   lsu_cluster route        -65.6    -967     -5.8     0        0     40,818   5,562
+R13   lsu_cluster final        -90.6    -2,235   -4.8     0        0     40,818   5,562
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -51,7 +52,7 @@ The records are R01 "Bank size against queue depth", R02 "Both levels
 through placement", R03 "Bank clock tree and routing", R04 to R06 "Bank
 closure and sign-off", R07 to R10 "Top clock tree and routing", R11 and
 R12 "Bank clock leaves and the top tree", and R13 "Top power grid from its
-current" and "Outline at 2.5:1 and closure of R13". The R13 bank final row
-equals the sign-off command's figures.
+current" and "Outline at 2.5:1 and closure of R13". The R13 final rows of
+both levels equal the sign-off command's figures.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.

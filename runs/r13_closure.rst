@@ -169,8 +169,11 @@ The verdict of R13 is SIGNOFF FAIL. The ir check failed only because
 signoff/pending still held the R12 drop, which now passes; the row is
 gone. DRC found 69 markers of M6.AUX.3 (M6 may not bend) near the north
 edge at y = 249.04 um, from x = 211 um, on the 315 windows that the deck
-drew, which stock blocks do not have; their cause was not traced in this
-session. The bank level failed because the bank's GDS had been written
+drew, which stock blocks do not have. They come in pairs 0.104 um apart
+every 5.4 um along x, the pitch of the R13 grid's M5 straps, at the north
+ends of those straps, which points at the M5-to-M6 vias on the topmost M6
+strap (R12's grid, at 10.8 um, had none); this was not traced further in
+this session. The bank level failed because the bank's GDS had been written
 again by a rerun of its ECO and final stages (same layout, new date
 records) after the bank's own sign-off run, so no bank run had judged that
 file; a bank run on it was started after the top's.
