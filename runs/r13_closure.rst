@@ -176,7 +176,10 @@ strap (R12's grid, at 10.8 um, had none); this was not traced further in
 this session. The bank level failed because the bank's GDS had been written
 again by a rerun of its ECO and final stages (same layout, new date
 records) after the bank's own sign-off run, so no bank run had judged that
-file; a bank run on it was started after the top's.
+file. A bank run on that file then ended SIGNOFF PASS again with 28 checks,
+and a run of the top's levels check alone (``--only levels``, so no
+verdict) passed it; the row left signoff/pending. The whole top run was not
+repeated in this session.
 
 The grid of runs/r13_top_grid.rst brings the top's drop under its 2.0% on
 both rails, and the bank's 0.62% on top of it gives 1.32% of the 3% in all.

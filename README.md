@@ -59,8 +59,10 @@ checks passed: beside those open items it failed on ir, only because the
 pending list still held the R12 drop, which now passes; on DRC, with 69
 markers of M6.AUX.3 (M6 may not bend) near the north edge that stock
 blocks do not have; and on the bank level, because the bank's GDS had been
-written again after the bank's own sign-off run. The ir row is gone from
-`signoff/pending`, and the other two are listed there.
+written again after the bank's own sign-off run. A bank run on that GDS
+then passed again, and the top's levels check alone passes; the ir and
+level rows are gone from `signoff/pending`, the DRC markers are listed
+there, and the whole top run was not repeated.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
