@@ -79,8 +79,8 @@ register is margin. That margin holds only while both levels clock their
 port registers together (section 4).
 
 Note that the bank repairs hold against 0 ps on inputs that the top launches
-at least 33.8 ps after its mean arrival at FF (section 5). The delay cells
-put on those short input paths cost setup at SS. In run R03 the worst
+at least 8.5 ps after its mean arrival at FF in run R13 (section 5.2). The
+delay cells put on those short input paths cost setup at SS. In run R03 the worst
 allocation and configuration input paths pass one HB4 delay cell each, of
 147.1 ps and 140.8 ps at SS.
 
@@ -95,8 +95,9 @@ are those that capture an input or launch an output through logic alone.
 The reset, scan and clock ports are left out, as are clock gate enables that
 an input reaches.
 
-The bank's figures are listed below, from the routed bank of run R03 with
-the flow's extracted parasitics and propagated clocks. Insertion is the
+The bank's figures are listed below, from the routed bank of run R13 with
+the flow's extracted parasitics and propagated clocks (``make
+port-clocks-lsu_bank``). Insertion is the
 midpoint of the early and late arrival at a register's clock pin, counted
 from the bank clock pin.
 
@@ -104,14 +105,14 @@ from the bank clock pin.
 Registers         Count   SS min   SS mean  SS max   SS       FF min   FF mean  FF max   FF
                                                      spread                              spread
 ================= ======= ======== ======== ======== ======== ======== ======== ======== ========
-Input port        217     182.2    190.8    220.7    38.5     107.8    113.6    130.9    23.1
-Output port       203     182.3    190.8    196.3    14.0     108.5    114.1    117.8    9.3
-All port          420     182.2    190.8    220.7    38.5     107.8    113.8    130.9    23.1
-All               2,781   176.9    189.6    220.7    43.8     104.0    113.1    130.9    26.8
+Input port        217     185.3    196.0    216.5    31.2     108.2    116.2    131.8    23.6
+Output port       203     184.9    192.6    220.1    35.1     106.9    113.5    132.3    25.5
+All port          420     184.9    194.4    220.1    35.1     106.9    114.9    132.3    25.5
+All               2,781   179.4    192.5    220.1    40.7     104.5    113.8    132.3    27.9
 ================= ======= ======== ======== ======== ======== ======== ======== ======== ========
 
 The latency target of the bank clock pins is therefore the top port
-registers' mean insertion less 190.8 ps at SS and less 113.8 ps at FF.
+registers' mean insertion less 194.4 ps at SS and less 114.9 ps at FF.
 
 A bank whose port registers are clocked D later than the top's moves every
 path across the boundary by D, toward hold on the inputs and setup on the
@@ -119,7 +120,7 @@ outputs, and a bank clocked early does the opposite. Both levels repair hold
 to 15 ps beyond the specification's 10 ps hold uncertainty, so D may take up
 to that 15 ps and leave the uncertainty whole. The tolerance is therefore
 15 ps at each corner. It holds while the bank's worst port slack covers it,
-which in run R11 is 77.5 ps of setup at SS and 14.0 ps of hold at FF. The
+which in run R13 is 78.1 ps of setup at SS and 17.5 ps of hold at FF. The
 check reads both from the bank's reports and fails if either drops below
 15 ps.
 
@@ -128,11 +129,12 @@ a clock tree insertion of 0 ps and, as pin capacitance, the placed bank's
 whole clock net of 1,535 fF. A top tree built against that view sees neither
 the bank's insertion nor the load of its root buffer.
 
-On the routed top of run R12 with the routed bank of run R11, ``make
-clock-targets`` finds ``u_bank4``, ``u_bank6`` and ``u_bank7`` late by 48.6,
-63.3 and 26.3 ps at SS and by 45.2, 63.6 and 27.6 ps at FF. The other five
-banks are within 13.5 ps. The check also fails on the bank's worst port hold
-slack at FF, 14.0 ps against the 15 ps tolerance.
+On the routed top of run R13 with the routed bank of run R13, the top's port
+registers have a mean insertion of 560.8 ps at SS and 357.9 ps at FF, so the
+targets are 366.4 ps and 243.0 ps. ``make clock-targets`` finds ``u_bank4``
+late by 21.8 ps at SS and 20.5 ps at FF, and ``u_bank6`` late by 50.5 ps and
+45.8 ps. The other six banks are within 13.9 ps. The bank's worst port
+slacks cover the tolerance.
 
 5 Budgets in the placed contexts
 ================================
@@ -163,115 +165,109 @@ Ports                         Port group             Dir     Top part Top part B
 ``scan_in``, ``scan_out``     scan chains            in, out 875      0        375       340
 ============================= ====================== ======= ======== ======== ========= ===========
 
-5.2 Routed top, run R12
+5.2 Routed top, run R13
 -----------------------
 
-The figures below come from ``make budgets`` on the routed top of run R12
+The figures below come from ``make budgets`` on the routed top of run R13
 (``6_final.odb`` of ``lsu_cluster`` with its extracted parasitics and
 propagated clocks), with every bank read through the views of the routed
-bank of run R11. Each corner is timed in its own session, SS for the top
-maximum and FF for the top minimum, with 5% OCV. The top sides count from
-the top port registers' mean clock arrival, which is 561.3 ps at SS and
-352.3 ps at FF. Slacks are the top's at the bank pins, so they hold the
-bank's own timing from its views. Scan pins are left out, because scan data
-moves only in shift mode. The report gives the worst figure of each side of
-each bank, and the worst of each bus over the eight banks.
+bank of run R13. Each corner is timed in its own session, with 5% OCV. The
+top parts count from the mean clock arrival at the top's registers, which
+is 557.6 ps at SS and 353.1 ps at FF in run R13. Scan pins are left out,
+because scan data moves only in shift mode. The report gives the worst
+figure of each side of each bank and of each bus. The split by port group
+below was taken from the same records in the same sessions.
 
-The figures at SS are listed below in ps, each the worst over the pins of
-one side of one bank.
+The worst top part of each port group in each context at SS is listed
+below in ps, as the maximum and the minimum over the group's pins. The
+budget is at most 875 ps and at least 0 ps.
 
-=========== ========= ========= ========= ========= ========= ========= ========= =========
-Instance    Top max   Top max   Top min   Top min   Setup     Setup     Hold      Hold
-            in        out       in        out       slack in  slack out slack in  slack out
-=========== ========= ========= ========= ========= ========= ========= ========= =========
-``u_bank0`` 975.0     799.1     53.7      103.5     89.7      237.5     160.6     197.3
-``u_bank1`` 967.2     790.2     45.4      128.9     74.4      251.0     173.8     209.1
-``u_bank2`` 899.6     649.4     55.1      -1.7      82.6      422.8     172.7     72.7
-``u_bank3`` 862.0     565.5     55.1      9.4       114.8     461.1     148.2     92.6
-``u_bank4`` 954.5     735.6     43.5      3.3       68.8      237.5     117.0     113.0
-``u_bank5`` 887.1     949.4     41.5      4.3       81.6      109.1     171.5     71.2
-``u_bank6`` 993.1     913.5     24.8      74.4      106.3     73.1      86.9      208.4
-``u_bank7`` 1,031.4   911.2     30.8      101.7     53.2      116.0     135.0     210.1
-=========== ========= ========= ========= ========= ========= ========= ========= =========
+=========== ================== ================== ================== ================== ==================
+Instance    ``al_``, ``tw_``,  ``pk_``, ``rt_``,  ``fl_``, ``st_``   ``cf_``, ``rst_n`` ``ev_``, ``el_``
+            ``gr_`` (in)       ``rd_`` (out)      (in)               (in)               (out)
+=========== ================== ================== ================== ================== ==================
+``u_bank0`` 950.8 / 32.1       884.7 / 74.1       550.4 / 30.2       715.1 / 255.6      878.9 / 90.4
+``u_bank1`` 965.8 / 48.0       924.9 / 96.2       562.0 / 26.7       718.8 / 258.3      787.4 / 168.8
+``u_bank2`` 922.5 / 83.1       766.2 / -12.4      457.4 / 32.7       605.7 / 177.2      687.4 / 82.4
+``u_bank3`` 923.3 / 89.6       808.2 / -10.7      395.0 / 32.1       563.0 / 108.8      512.7 / 125.2
+``u_bank4`` 987.5 / 96.7       616.9 / 4.6        566.3 / 32.4       389.7 / 141.6      740.5 / 84.6
+``u_bank5`` 943.5 / 65.5       624.6 / -4.9       503.4 / 36.1       388.0 / 138.4      947.6 / 112.4
+``u_bank6`` 1,075.8 / 171.0    811.5 / 120.1      636.5 / 72.2       501.7 / 113.5      883.5 / 163.5
+``u_bank7`` 997.9 / 147.0      779.4 / 95.1       640.4 / 39.5       505.2 / 114.0      855.3 / 120.2
+=========== ================== ================== ================== ================== ==================
 
-The figures at FF are listed below in ps in the same way.
+The same figures at FF are listed below.
 
-=========== ========= ========= ========= ========= ========= ========= ========= =========
-Instance    Top max   Top max   Top min   Top min   Setup     Setup     Hold      Hold
-            in        out       in        out       slack in  slack out slack in  slack out
-=========== ========= ========= ========= ========= ========= ========= ========= =========
-``u_bank0`` 542.6     457.4     27.8      66.1      582.4     661.4     64.9      105.3
-``u_bank1`` 548.7     462.2     24.3      85.7      570.2     664.3     77.8      117.9
-``u_bank2`` 501.5     372.9     19.3      1.2       604.9     771.4     78.0      24.3
-``u_bank3`` 467.1     309.9     23.9      -2.7      633.1     810.2     66.8      31.1
-``u_bank4`` 511.8     403.1     18.8      -18.1     642.1     660.6     15.4      53.5
-``u_bank5`` 492.3     591.6     14.2      -6.9      607.3     540.5     60.9      25.4
-``u_bank6`` 593.2     527.9     9.3       21.5      602.5     529.5     -4.3      116.2
-``u_bank7`` 590.8     530.7     17.3      51.6      574.6     564.4     45.2      113.2
-=========== ========= ========= ========= ========= ========= ========= ========= =========
+=========== ================== ================== ================== ================== ==================
+Instance    ``al_``, ``tw_``,  ``pk_``, ``rt_``,  ``fl_``, ``st_``   ``cf_``, ``rst_n`` ``ev_``, ``el_``
+            ``gr_`` (in)       ``rd_`` (out)      (in)               (in)               (out)
+=========== ================== ================== ================== ================== ==================
+``u_bank0`` 544.0 / 8.5        528.9 / 43.6       296.6 / 26.7       459.3 / 143.6      523.7 / 55.0
+``u_bank1`` 545.6 / 16.3       537.5 / 57.4       300.3 / 25.3       462.9 / 146.2      442.1 / 91.8
+``u_bank2`` 487.3 / 28.0       440.0 / -10.9      224.0 / 18.1       370.1 / 87.7       397.7 / 39.9
+``u_bank3`` 493.9 / 27.3       436.7 / -16.2      213.3 / 11.3       348.3 / 55.6       288.1 / 60.2
+``u_bank4`` 526.7 / 35.0       357.0 / -3.5       328.8 / 21.2       238.4 / 92.4       410.4 / 34.1
+``u_bank5`` 542.5 / 12.4       358.3 / -8.3       304.9 / 23.6       236.7 / 89.2       580.0 / 33.8
+``u_bank6`` 616.5 / 86.7       474.6 / 52.6       395.4 / 44.7       309.4 / 67.5       506.6 / 65.9
+``u_bank7`` 611.5 / 71.4       467.0 / 58.9       399.3 / 32.6       312.8 / 68.0       491.6 / 45.1
+=========== ================== ================== ================== ================== ==================
 
-At SS the inputs exceed the 875 ps top part in seven of the eight contexts,
-all on the ``al_`` bus, up to 1,031.4 ps at ``u_bank7/al_payload0[21]``.
-Only ``u_bank3`` holds, 13.0 ps inside. The outputs exceed it on
-``el_valid`` of ``u_bank5`` to ``u_bank7``, up to 949.4 ps. Every one of
-those pins still has positive setup slack, at least 53.2 ps, because the
-bank side of those paths is shorter than its 375 ps part. The minimum of
-0 ps is missed at SS on ``pk_free[0]`` of ``u_bank2`` (-1.7 ps) and at FF on
-the outputs of ``u_bank3`` (``pk_pair``, -2.7 ps), ``u_bank4``
-(``rd_data0[55]``, -18.1 ps) and ``u_bank5`` (``rd_data0[5]``, -6.9 ps).
-The hold slack of every output pin stays positive, at least 24.3 ps at FF,
-because the bank's clock-to-output covers what the top part lacks. The
-bank clock pins of ``u_bank4``, ``u_bank6`` and ``u_bank7`` are 26 to 64 ps
-late against their target in run R12 (section 4), which the slacks include
-and the top parts do not.
+At SS the allocation, tag result and grant group exceeds 875 ps in all
+eight contexts, each time on an ``al_`` pin, up to 1,075.8 ps at
+``u_bank6/al_payload0[0]``. The pick status, result tags and result data
+group exceeds it on ``rt_lane1`` of ``u_bank0`` (884.7 ps) and ``u_bank1``
+(924.9 ps), and the events and error log group on
+``u_bank0/ev_uncorrectable`` (878.9 ps) and on ``el_valid`` of ``u_bank5``
+(947.6 ps) and ``u_bank6`` (883.5 ps). The pick status, result tags and
+result data group falls under 0 ps in ``u_bank2``, ``u_bank3`` and
+``u_bank5`` at SS (down to -1  .4 ps on ``pk_fre  [1]`` of ``u_bank  ``) and in
+``u_bank2`` to ``u_bank5`` at  FF (down to -16.2  ps on ``pk_pair``  of
+``u_bank3`` and -3.5 ps on `   rd_data0[17]`` of  ``u_bank4``). The  fill and
+store and the configuration and reset groups hold in every context at both
+corners. Every top part at FF is under 875 ps, at most 616.5 ps.
 
-The contexts that come within 10 ps of a budget without missing it are
+The contexts that come within 10 ps of a budget without exceeding it are
 listed below.
 
-=========== ====== ====== ============================ ===================
-Instance    Corner Side   Pin                          Top part (ps)
-=========== ====== ====== ============================ ===================
-``u_bank2`` FF     output ``pk_free[0]``               1.2 above 0
-``u_bank3`` SS     output ``pk_pair``                  9.4 above 0
-``u_bank4`` SS     output ``rd_data0[55]``             3.3 above 0
-``u_bank5`` SS     output ``pk_free[1]``               4.3 above 0
-``u_bank6`` FF     input  ``fl_data[38]``              9.3 above 0
-=========== ====== ====== ============================ ===================
+=========== ====== ============================ ========================= ===============
+Instance    Corner Port group                   Pin                       Top part (ps)
+=========== ====== ============================ ========================= ===============
+``u_bank4`` SS     pick status, result tags     ``pk_free[1]``            4.6 above 0
+                   and result data
+``u_bank0`` FF     allocation, tag result and   ``al_payload0[24]``       8.5 above 0
+                   grant
+=========== ====== ============================ ========================= ===============
 
-The hold slack of the ``u_bank6`` inputs at FF is negative (-4.3 ps on
-``fl_``) although their top part of 9.3 ps holds, because that bank is
-clocked 63.6 ps late, which moves its inputs toward hold by as much.
+Every pin keeps positive slack in the top, at least 19.5 ps of setup at SS
+(``al_`` of ``u_bank6``) and 14.7 ps of hold at FF (``pk_`` of
+``u_bank2`` , because the ban  side of those pa   hs is shorter tha  its
+375 ps part and the bank's clock-to-output covers what the top part lacks.
+The bank clock pins of ``u_bank4`` and ``u_bank6`` are 20.5 to 50.5 ps late
+against their target in run R13 (section 4), which the slacks include and
+the top parts do not.
 
-The worst top parts of each bus over the eight banks are listed below, the
-maximum at SS and the minimum at FF, with their pins.
+The worst top parts of each bus over the eight banks in run R13 are listed
+below, the maximum at SS and the minimum at FF, with their pins.
 
 ===== ====== ===== ========= ========================== ========= ==========================
 Bus   Side   Pins  Top max   Pin of the maximum         Top min   Pin of the minimum
                    SS (ps)                              FF (ps)
 ===== ====== ===== ========= ========================== ========= ==========================
-al    input  800   1,031.4   u_bank7/al_payload0[21]    14.2      u_bank5/al_payload0[23]
-cf    input  128   628.2     u_bank1/cf_inject_bit1[0]  46.8      u_bank6/cf_inject_bit1[6]
-fl    input  600   576.9     u_bank6/fl_set[4]          9.3       u_bank6/fl_data[38]
-gr    input  48    371.0     u_bank6/gr_lane1[0]        28.4      u_bank3/gr_lane0[0]
-rst   input  8     394.9     u_bank7/rst_n              35.7      u_bank3/rst_n
-st    input  664   610.8     u_bank7/st_valid           19.3      u_bank2/st_data[15]
-tw    input  80    790.0     u_bank7/tw_hit[0]          27.8      u_bank0/tw_valid[0]
-el    output 168   949.4     u_bank5/el_valid           45.4      u_bank4/el_valid
-ev    output 24    799.1     u_bank0/ev_uncorrectable   21.5      u_bank6/ev_uncorrectable
-pk    output 40    384.3     u_bank1/pk_late[1]         -2.7      u_bank3/pk_pair
-rd    output 1056  612.4     u_bank1/rd_data0[48]       -18.1     u_bank4/rd_data0[55]
-rt    output 336   704.0     u_bank1/rt_lane1[1]        12.8      u_bank4/rt_rob1[7]
+al    input  800   1,075.8   u_bank6/al_payload0[0]     8.5       u_bank0/al_payload0[24]
+cf    input  128   718.8     u_bank1/cf_inject_bit0[1]  67.5      u_bank6/cf_inject_bit0[0]
+fl    input  600   640.4     u_bank7/fl_set[5]          21.2      u_bank4/fl_data[19]
+gr    input  48    401.1     u_bank6/gr_lane1[0]        45.1      u_bank3/gr_lane0[1]
+rst   input  8     505.2     u_bank7/rst_n              55.6      u_bank3/rst_n
+st    input  664   606.6     u_bank7/st_valid           11.3      u_bank3/st_data[37]
+tw    input  80    872.3     u_bank6/tw_hit[1]          22.3      u_bank5/tw_hit[0]
+el    output 168   947.6     u_bank5/el_valid           39.9      u_bank2/el_way[0]
+ev    output 24    878.9     u_bank0/ev_uncorrectable   33.8      u_bank5/ev_corrected
+pk    output 40    365.2     u_bank0/pk_late[0]         -16.2     u_bank3/pk_pair
+rd    output 1,056 686.1     u_bank1/rd_data0[19]       -5.4      u_bank2/rd_data1[0]
+rt    output 336   924.9     u_bank1/rt_lane1[0]        44.5      u_bank4/rt_replay[1]
 ===== ====== ===== ========= ========================== ========= ==========================
 
-By port group, the allocation, tag result and grant group misses its setup
-part on ``al_`` in seven contexts, the pick status, result tags and result
-data group misses its hold part on ``pk_`` and ``rd_`` in three, the events
-and error log group misses its setup part on ``el_valid`` in three, and the
-fill and store and the configuration and reset groups hold in every
-context, ``fl_`` by 9.3 ps at FF. The report does not split a side of one
-bank by port group, so a group's figure in a context is known only where it
-is the worst of its side. The misses are listed in ``signoff/pending``
-(``bank_budgets``).
+The misses are listed in ``signoff/pending`` (``bank_budgets``).
 
 6 Checks
 ========

@@ -11,17 +11,17 @@ Ambergris-LSU hand-off notes
 
 ``lsu_cluster`` is the load address-generation and L1 data-access cluster of
 one core, in ASAP7 at 800 MHz (1,250 ps at SS). It is one hard macro of
-594.162 x 258.900 um that holds eight placed copies of the hardened bank
-partition ``lsu_bank`` (137.538 x 89.910 um each), two rows of four on either
+623.538 x 249.720 um that holds eight placed copies of the hardened bank
+partition ``lsu_bank`` (144.882 x 85.320 um each), two rows of four on either
 side of a horizontal spine. The north row (``u_bank0``, ``u_bank2``,
 ``u_bank4``, ``u_bank6``) is mirrored about the x axis, so that every bank's
 pin edge faces the spine. The cluster routes signals on M1 to M7 and carries
 its supply on M8 and M9. Its function, ports and registers are specified in
 the Ambergris-LSU interface specification.
 
-The views are written from the routed databases of run R12 (top) and run
-R11 (bank). Neither level is signed off. The sign-off command ends SIGNOFF
-OPEN on both, and every miss is listed in section 9. A figure in these notes
+The views are written from the routed databases of run R13 (top) and run
+R13 (bank). The bank is signed off (SIGNOFF PASS, run R13). The top is not:
+its sign-off run ends SIGNOFF FAIL, and every miss is listed in section 9. A figure in these notes
 names the run that made it, and the tables are laid out so that a later run
 replaces rows and nothing else.
 
@@ -75,8 +75,8 @@ File                                  Contents and how it is made               
 
 The netlists and SPEF files of both levels are read by the project's flat
 timing (``make flat-timing``), which times the top through every bank copy
-with that copy's parasitics. Its result for runs R12 and R11 is in
-section 6.
+with that copy's parasitics. Its result for run R13 (top) and run R13
+(bank) is in section 6.
 
 Before the manifest is written, ``scripts/handoff_check.py`` checks the
 set. The port bits of each LEF and Liberty view must equal the ports of the
@@ -100,55 +100,59 @@ reads a copy in which the driving cell command names
 exactly once. The data inputs keep the BUFx4 driver of the constraints, and
 the setup and hold values are scalars taken at its transition.
 
-The views must be used with propagated clocks. A clock-to-output arc is
-then the sum of the clock pin's clock-tree-path arc and the output arc, and
-only that sum is meaningful. With ideal clocks the insertion is lost and
-every clock-to-output time reads about 430 ps early at SS. Setup and hold
-arcs already count the insertion. The clock-tree-path values of both
-levels' views are listed below as written (runs R11 and R12). At SS the
-top's minimum is above its maximum, and no row matches the measured
-insertion of section 4, so they must not be read as the clock insertion.
+The views must be used with propagated clocks. Setup, hold and
+clock-to-output arcs already count the insertion of the level's tree. In
+the session below, with propagated clocks, OpenSTA adds no clock network
+delay at the top's clock pin, and ``wb0_data[0]`` leaves 750.9 ps after the
+clock edge at SS, of which the output arc is 708 ps at 5 fF. The
+clock-tree-path values of both levels' views are listed below as written
+(run R13, top and bank). Whether another tool adds them to the output arcs
+was not checked. At FF the top's minimum for ``clk`` is above its maximum,
+and no row matches the measured insertion of section 4, so they must not
+be read as the clock insertion.
 
 ======== ======== ========================== ==========================
 Level    Corner   min clock tree path,       max clock tree path,
                   rise / fall (ps)           rise / fall (ps)
 ======== ======== ========================== ==========================
-lsu_bank SS       149.9 / 167.8              191.9 / 207.5
-lsu_bank TT       114.0 / 121.8              147.4 / 154.8
-lsu_bank FF       93.5 / 96.8                122.5 / 126.5
-top clk  SS       495.5 / 555.3              429.9 / 476.6
-top clk  FF       224.7 / 235.4              306.4 / 336.6
-top hclk SS       57.9 / 64.7                72.8 / 79.2
-top hclk FF       35.9 / 36.9                46.9 / 48.2
+lsu_bank SS       155.3 / 172.1              202.5 / 216.6
+lsu_bank TT       116.9 / 124.1              153.8 / 160.7
+lsu_bank FF       94.6 / 97.7                126.0 / 131.7
+top clk  SS       480.7 / 529.3              619.6 / 681.7
+top clk  FF       307.7 / 325.5              283.5 / 310.9
+top hclk SS       59.1 / 65.9                78.4 / 84.6
+top hclk FF       37.2 / 38.3                51.3 / 52.9
 ======== ======== ========================== ==========================
 
-The top's views of run R12 were loaded in ``sta`` through a wrapper that
-instantiates ``lsu_cluster`` once, with both clocks propagated and 0 ps
-external delays. That session is not kept in the repository. A few of its
-arcs are listed below in ps from the clock pin edge. A
-negative setup means that data may arrive after the clock edge at the pin,
-because the registers behind the pin are clocked later.
+The top's views of run R13 were loaded in ``sta`` through a wrapper that
+instantiates ``lsu_cluster`` once, with both clocks propagated, 0 ps
+external delays and 5 fF on the outputs, to which each output adds its
+own pin capacitance (16.6 fF on ``wb0_data[0]``). That session is not kept
+in the repository. A few of its arcs are listed below in ps from the clock pin
+edge. A negative setup means that data may arrive after the clock edge at
+the pin, because the registers behind the pin are clocked later.
 
 ============================ ====== ============ ============
 Pin                          Clock  SS           FF
 ============================ ====== ============ ============
-Setup ``is1_base[11]``       clk    30.7         -16.4
-Setup ``is0_valid``          clk    14.6         20.9
-Setup ``tg1_hit``            clk    -353.1       -253.1
-Setup ``fl_data[0]``         clk    -369.7       -246.6
-Hold ``fl_data[0]``          clk    420.4        275.4
-Hold ``st_data[0]``          clk    402.3        257.7
-Hold ``is1_base[11]``        clk    287.1        240.6
-Max to ``wb0_data[0]``       clk    820.8        512.4
-Max to ``wk0_valid``         clk    731.5        444.2
-Max to ``tg0_va[20]``        clk    843.7        509.1
-Max to ``is0_ready``         clk    849.1        542.4
-Max to ``ahb_rdata[3]``      hclk   180.2        100.0
-Min to ``wb0_data[0]``       clk    790.9        509.0
-Min to ``wk0_valid``         clk    719.6        443.2
+Setup ``is1_base[11]``       clk    98.4         17.0
+Setup ``is0_valid``          clk    -3.1         20.0
+Setup ``tg1_hit``            clk    -274.2       -227.8
+Setup ``fl_data[0]``         clk    -151.3       -168.1
+Hold ``fl_data[0]``          clk    211.7        195.0
+Hold ``st_data[0]``          clk    270.4        202.3
+Hold ``is1_base[11]``        clk    259.1        232.1
+Max to ``wb0_data[0]``       clk    750.9        485.7
+Max to ``wk0_valid``         clk    770.3        472.6
+Max to ``tg0_va[20]``        clk    840.7        501.0
+Max to ``is0_ready``         clk    861.6        532.7
+Max to ``ahb_rdata[3]``      hclk   197.2        109.8
+Min to ``wb0_data[0]``       clk    740.9        484.8
+Min to ``wk0_valid``         clk    768.5        470.8
 ============================ ====== ============ ============
 
-The arc counts of the views are listed below.
+The arc counts of the views are listed below (run R13, as
+``handoff_check.py`` counts them).
 
 ============== ========= ======= ======= ================
 View           Port bits Setup   Hold    Clock-to-output
@@ -177,7 +181,7 @@ are typical only, so every SRAM figure is an estimate.
 
 The final stage merges the bank's GDS into the top's by cell name. The
 standard cells and via cells that both levels use are then held twice in
-the top's GDS (190 cells in run R12), each shape drawn twice on itself. The
+the top's GDS (195 cells in run R13), each shape drawn twice on itself. The
 geometry is unchanged, and ``handoff_check.py`` compares geometry, not
 shape counts.
 
@@ -188,7 +192,7 @@ shape counts.
 -------
 
 Every signal pin of the top lies on the die edge. The pins are listed below
-by group, edge and layer, as measured on the routed database of run R12
+by group, edge and layer, as measured on the routed database of run R13
 (``scripts/handoff_pins.py``). Spans are die coordinates along the edge,
 x for north and south and y for west and east, from the lower left corner
 of the die. N is the lane, 0 to 2.
@@ -196,54 +200,54 @@ of the die. N is the lane, 0 to 2.
 ============ ===== ===== ==== ========================
 Group        Edge  Layer Pins Span along the edge (um)
 ============ ===== ===== ==== ========================
-``isN_``     north M7    294  179.408 to 222.288
-``wkN_``     north M7    54   222.416 to 335.696
-``rst_n``    north M7    1    293.200
-``wbN_``     north M7    252  293.456 to 353.104
-``clk``      north M7    1    298.064
-``tgN_``     west  M6    162  101.968 to 154.064
-``fl_``      south M7    524  83.792 to 574.544
-``st_``      south M7    87   274.256 to 289.232
-``scan_in``  east  M6    33   101.968 to 156.880
-``ahb_``     east  M6    86   104.016 to 137.808
-``scan_en``  east  M6    1    106.064
-``hresetn``  east  M6    1    128.592
-``scan_out`` east  M6    33   134.096 to 153.424
-``hclk``     east  M6    1    136.144
+``isN_``     north M7    294  188.112 to 233.168
+``wkN_``     north M7    54   235.984 to 362.960
+``rst_n``    north M7    1    307.792
+``clk``      north M7    1    312.656
+``wbN_``     north M7    252  317.776 to 363.088
+``tgN_``     west  M6    162  106.192 to 149.968
+``fl_``      south M7    524  87.120 to 604.624
+``st_``      south M7    87   298.192 to 318.544
+``scan_in``  east  M6    33   97.360 to 151.760
+``ahb_``     east  M6    86   100.176 to 139.216
+``scan_en``  east  M6    1    102.224
+``hresetn``  east  M6    1    127.952
+``scan_out`` east  M6    33   128.336 to 150.224
+``hclk``     east  M6    1    134.480
 ============ ===== ===== ==== ========================
 
 The pins come to 602 on the north edge, 611 on the south edge, 162 on the
-west edge and 155 on the east edge, 1,530 in all. The ``fl_data`` pins of
-each column lie under that column's south bank, and the fill control pins
-lie with the store pins at the middle of the south edge. West and east pins
-lie within the spine (y = 93.96 to 164.16 um).
+west edge and 155 on the east edge, 1,530 in all. The fill pins span the
+south edge, and the store pins lie at its middle, over the channel between
+columns 1 and 2 (x = 306.0 to 318.0 um). West and east pins lie within the
+spine (y = 97.32 to 152.40 um).
 
 3.2 Bank
 --------
 
 Every signal pin of the bank lies on its north edge, on M5, which faces the
 spine in both orientations. The groups are listed below in the bank's own
-coordinates, as measured on the routed database of run R11.
+coordinates, as measured on the routed database of run R13.
 
 ============ ===== ===== ==== ========================
 Group        Edge  Layer Pins Span along the edge (um)
 ============ ===== ===== ==== ========================
-``al_``      north M5    100  2.268 to 33.756
-``pk_``      north M5    5    4.380 to 32.028
-``gr_``      north M5    6    12.636 to 32.988
-``tw_``      north M5    10   22.620 to 33.948
-``rd_``      north M5    132  34.140 to 67.356
-``rt_``      north M5    42   40.476 to 64.476
-``clk``      north M5    1    69.084
-``st_``      north M5    83   80.412 to 120.924
-``fl_``      north M5    75   80.604 to 122.076
-``cf_``      north M5    16   122.268 to 130.716
-``el_``      north M5    21   123.036 to 128.988
-``ev_``      north M5    3    129.180 to 129.564
-``rst_n``    north M5    1    129.756
-``scan_out`` north M5    4    129.948 to 130.524
-``scan_en``  north M5    1    131.868
-``scan_in``  north M5    4    134.940 to 135.516
+``pk_``      north M5    5    3.420 to 33.948
+``al_``      north M5    100  5.148 to 35.676
+``gr_``      north M5    6    16.092 to 34.908
+``tw_``      north M5    10   24.540 to 35.868
+``rd_``      north M5    132  36.060 to 69.276
+``rt_``      north M5    42   46.236 to 66.396
+``clk``      north M5    1    72.924
+``st_``      north M5    83   84.636 to 128.796
+``fl_``      north M5    75   84.828 to 128.412
+``cf_``      north M5    16   128.988 to 137.244
+``el_``      north M5    21   129.372 to 138.012
+``ev_``      north M5    3    135.708 to 136.092
+``rst_n``    north M5    1    136.284
+``scan_out`` north M5    4    136.476 to 137.052
+``scan_en``  north M5    1    138.780
+``scan_in``  north M5    4    142.236 to 142.812
 ============ ===== ===== ==== ========================
 
 The bank has 504 signal pins. The bank is an internal partition of the
@@ -252,15 +256,15 @@ cluster, and its pins are reached only by the top's own routing.
 3.3 Supply pins
 ---------------
 
-The supply pins are listed below (runs R12 and R11).
+The supply pins are listed below (run R13, top and bank).
 
 =========== ===== ===== ======= =====================================
 Level       Net   Layer Shapes  Form
 =========== ===== ===== ======= =====================================
-lsu_cluster VDD   M9    24      1.6 um straps at a 25 um pitch
-lsu_cluster VSS   M9    24      1.6 um straps at a 25 um pitch
-lsu_bank    VDD   M6    17      0.288 um straps at a 5.4 um pitch
-lsu_bank    VSS   M6    17      0.288 um straps at a 5.4 um pitch
+lsu_cluster VDD   M9    87      2.0 um straps at a 7.143 um pitch
+lsu_cluster VSS   M9    86      2.0 um straps at a 7.143 um pitch
+lsu_bank    VDD   M6    16      0.288 um straps at a 5.4 um pitch
+lsu_bank    VSS   M6    16      0.288 um straps at a 5.4 um pitch
 =========== ===== ===== ======= =====================================
 
 4 Clocks
@@ -269,85 +273,92 @@ lsu_bank    VSS   M6    17      0.288 um straps at a 5.4 um pitch
 4.1 Core clock
 --------------
 
-``clk`` enters at x = 298.064 um on the north edge, over the middle channel,
+``clk`` enters at x = 312.656 um on the north edge, over the middle channel,
 and runs down the channel to the spine centre. From there one tree feeds the
-top's registers, the 32 clock gates of the top and the eight bank clock
-pins. Each bank builds its own tree from its clock pin, which sits at the
-middle of its pin edge. The top's tree is balanced against the bank's own
-insertion, so that bank and top port registers are clocked together
-(Ambergris-LSU design plan, section 7).
+top's registers and the 32 clock gates of the top. Each bank clock pin
+hangs, through a buffer beside the pin, on the latest ungated buffer of that
+tree within 100 um that is 40 ps ahead of the pin's latency target. In run
+R13 five pins found such a buffer, and the pins of ``u_bank0``, ``u_bank6``
+and ``u_bank7`` hang on buffers 121 to 254 um away, because the buffers near
+the east and west ends of the spine are all later than the target. Each bank
+builds its own tree from its clock pin, which sits at the middle of its pin
+edge. The top's tree is balanced against the bank's own insertion, so that
+bank and top port registers are clocked together (Ambergris-LSU design plan,
+section 7).
 
 The insertion from the ``clk`` pin to the port registers is listed below, at
 each corner, as the midpoint of the early and late arrival at a register's
 clock pin (``make port-clocks-lsu_cluster`` and ``port-clocks-lsu_bank``,
-runs R12 and R11). A bank's figures count from its own clock pin. This is
-the latency that a core tree must allow for at the cluster's clock pin.
+run R13, top and bank). A bank's figures count from its own clock pin. This
+is the latency that a core tree must allow for at the cluster's clock pin.
 
 =========== ======== ========= ======= ========= ========= ==========
 Level       Corner   Registers Count   Min (ps)  Mean (ps) Max (ps)
 =========== ======== ========= ======= ========= ========= ==========
-lsu_cluster SS       port      1,598   525.0     573.0     631.3
-lsu_cluster SS       all       4,126   522.9     561.3     631.3
-lsu_cluster FF       port      1,598   330.5     361.4     405.9
-lsu_cluster FF       all       4,126   330.5     352.3     405.9
-lsu_bank    SS       port      420     178.2     190.7     205.9
-lsu_bank    FF       port      420     105.5     113.8     123.8
+lsu_cluster SS       port      1,598   523.6     560.8     632.0
+lsu_cluster SS       all       4,126   509.5     557.6     632.0
+lsu_cluster FF       port      1,598   326.0     357.9     410.1
+lsu_cluster FF       all       4,126   320.3     353.1     410.1
+lsu_bank    SS       port      420     184.9     194.4     220.1
+lsu_bank    FF       port      420     106.9     114.9     132.3
 =========== ======== ========= ======= ========= ========= ==========
 
 Each bank clock pin has a latency target equal to the top port registers'
-mean insertion less the bank port registers' mean insertion, 382.3 ps at SS
-and 247.6 ps at FF, with a tolerance of 15 ps (Ambergris-LSU bank port
-budgets, section 4). The arrivals on the routed top of run R12 are listed
-below (``make clock-targets``). Three banks miss the tolerance (section 9).
+mean insertion less the bank port registers' mean insertion, 366.4 ps at SS
+and 243.0 ps at FF, with a tolerance of 15 ps (Ambergris-LSU bank port
+budgets, section 4). The arrivals on the routed top of run R13 are listed
+below (``make clock-targets``). Two banks miss the tolerance (section 9).
 
 ========= ============ ============ ============ ============
 Instance  Pin at SS    Error at SS  Pin at FF    Error at FF
           (ps)         (ps)         (ps)         (ps)
 ========= ============ ============ ============ ============
-u_bank0   394.6        +12.3        251.4        +3.8
-u_bank1   373.5        -8.8         239.4        -8.2
-u_bank2   380.7        -1.6         234.1        -13.5
-u_bank3   381.3        -1.0         236.1        -11.5
-u_bank4   430.9        +48.6        292.8        +45.2
-u_bank5   372.6        -9.7         237.9        -9.7
-u_bank6   445.6        +63.3        311.2        +63.6
-u_bank7   408.6        +26.3        275.2        +27.6
+u_bank0   374.9        +8.5         245.0        +2.0
+u_bank1   378.6        +12.2        248.3        +5.3
+u_bank2   375.8        +9.4         231.2        -11.8
+u_bank3   359.3        -7.1         229.1        -13.9
+u_bank4   388.2        +21.8        263.5        +20.5
+u_bank5   377.5        +11.1        238.9        -4.1
+u_bank6   416.9        +50.5        288.8        +45.8
+u_bank7   356.8        -9.6         247.6        +4.6
 ========= ============ ============ ============ ============
 
 The trees' cells and routed wire are listed below, counted from each clock
-port on the routed databases (``scripts/handoff_clock.py``, runs R12 and
-R11). Dummy loads are the tree builder's balancing cells without an output.
+port on the routed databases (``scripts/handoff_clock.py``, run R13, top
+and bank). Dummy loads are the tree builder's balancing cells without an
+output.
 
 =========== ====== ================================ ====== ====== ============ ======
 Level       Clock  Buffers                          Gates  Dummy  Sinks        Stages
                                                            loads
 =========== ====== ================================ ====== ====== ============ ======
-lsu_cluster clk    1,474 (1,462 BUFx12, 12 BUFx12f  32     343    4,126        20
-                   and BUFx16f)                     ICGx1         registers,
+lsu_cluster clk    1,486 (1,477 BUFx12, 9 BUFx12f,  32     342    4,126        20
+                   BUFx16f and BUFx6f)              ICGx1         registers,
                                                                   8 bank pins
 lsu_cluster hclk   9 BUFx12                         0      7      90 registers 3
-lsu_bank    clk    303 BUFx12                       0      208    2,781        6
+lsu_bank    clk    288 BUFx12                       0      212    2,781        6
                                                                   registers,
                                                                   10 SRAM pins
 =========== ====== ================================ ====== ====== ============ ======
 
 Most of the top's buffers pad early leaves to one insertion (Ambergris-LSU
-design plan, section 7). The routed clock wire by layer is listed below.
+design plan, section 7). The routed clock wire by layer is listed below
+(run R13).
 
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
 Level       Clock  M2 (um)   M3 (um)   M4 (um)   M5 (um)   M6 (um)   M7 (um) Total (um)
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
-lsu_cluster clk    4,387.7   3,477.8   6,517.2   3,034.5   766.2     42.8    18,226.2
-lsu_cluster hclk   78.8      46.6      82.4      11.1      44.9      0       263.8
-lsu_bank    clk    1,893.5   1,693.9   921.2     783.0     89.6      --      5,381.2
+lsu_cluster clk    4,831.3   3,296.3   6,374.6   2,851.2   859.3     22.3    18,235.1
+lsu_cluster hclk   85.8      46.4      119.2     13.8      37.9      0       303.1
+lsu_bank    clk    1,986.9   1,644.6   860.5     892.0     107.7     --      5,491.7
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
 
 4.2 Fabric clock
 ----------------
 
-``hclk`` enters on the east edge at y = 136.144 um and clocks only the
-AHB-Lite slave, 90 registers, with an insertion of 78.4 to 89.5 ps at SS
-and 44.4 to 53.4 ps at FF (run R12). It is asynchronous to ``clk``. Every
+``hclk`` enters on the east edge at y = 134.480 um and clocks only the
+AHB-Lite slave, 90 registers, with an insertion of 80.6 to 95.6 ps at SS
+and 46.1 to 58.0 ps at FF (run R13). It is asynchronous to ``clk``. Every
 path between the two clocks is a handshake into a two-flop synchronizer or
 data held stable across it, bounded to 1,250 ps without hold
 (Ambergris-LSU interface specification, section 5.3).
@@ -356,50 +367,61 @@ data held stable across it, bounded to 1,250 ps without hold
 ========
 
 Each level has its own grid. The straps of the routed databases are listed
-below (``scripts/handoff_pins.py``, runs R12 and R11). Widths and pitches
-are the same for VDD and VSS, which alternate.
+below (``scripts/handoff_pins.py``, run R13, top and bank). Widths and
+pitches are the same for VDD and VSS, which alternate. Both levels also
+hold short M3 pieces of 0.034 um at the rail pitch, 0.09 um long on average.
 
 =========== ===== ============ ============ ==========================================
 Level       Layer Width (um)   Pitch (um)   Use
 =========== ===== ============ ============ ==========================================
-lsu_cluster M1    0.018        0.54         standard-cell rails in the spine and strips
+lsu_cluster M1    0.018        0.54         standard-cell rails in the spine, channels
+                                            and strips
 lsu_cluster M2    0.018        0.54         rails, doubled
-lsu_cluster M5    0.12         10.8         spine and channels
-lsu_cluster M6    0.288        10.8         spine and channels
-lsu_cluster M7    0.544        10.8         over the whole die, joined to the banks'
-                                            M6 pins
-lsu_cluster M8    1.6          25.0         11 straps a net
-lsu_cluster M9    1.6          25.0         24 straps a net, the supply pins
+lsu_cluster M5    0.12         5.4          spine, channels and strips
+lsu_cluster M6    0.288        5.4          spine, channels and strips
+lsu_cluster M7    0.544        10.8         spine, channels and strips
+lsu_cluster M7    0.544        --           over each bank, VDD over the middle of its
+                                            M6 pins and VSS 0.8 um to each side
+lsu_cluster M7    0.288        21.6         over each bank, pairs at 10.8 um and more
+                                            from the middle, joined to the M6 pins
+lsu_cluster M8    2.0          7.143        35 VDD and 34 VSS straps
+lsu_cluster M9    2.0          7.143        87 VDD and 86 VSS straps, the supply pins
 lsu_bank    M1    0.018        0.54         rails
 lsu_bank    M2    0.018        0.54         rails, doubled
 lsu_bank    M5    0.12         5.4          core
 lsu_bank    M5    0.12         1.35         over the SRAMs, joined to their M4 pins
-lsu_bank    M6    0.288        5.4          17 straps a net, the supply pins
+lsu_bank    M6    0.288        5.4          16 straps a net, the supply pins
 =========== ===== ============ ============ ==========================================
 
 The static drop is analysed by the sign-off command at the typical corner
 (0.70 V) with the activity of the testbench's sustained workload. The top is
-fed at 60 points a net on M9, a 50 um bump array (``[power]`` table of
-``signoff/lsu_cluster.toml``), and the bank at its 17 M6 pin shapes a net.
-The 3% limit of the specification is shared as 1.0% for the bank and 2.0%
-for the top. The figures are listed below.
+fed on M9 at the points of a 50 um bump array, 65 for VDD and 60 for VSS
+(``[power]`` table of ``signoff/lsu_cluster.toml``), and the bank at its 16
+M6 pin shapes a net. The 3% limit of the specification is shared as 1.0%
+for the bank and 2.0% for the top. The figures of run R13 are listed below.
 
 =========== ===== ============ ========= ============================== =====
 Level       Net   Drop         Limit     Worst at                       Run
 =========== ===== ============ ========= ============================== =====
-lsu_bank    VDD   0.62%,       1.0%      ``u_payload1.u_macro``         R11
+lsu_bank    VDD   0.62%,       1.0%      ``u_payload0.u_macro``         R13
                   4.35 mV
-lsu_bank    VSS   0.49%,       1.0%      ``hold5615``                   R11
-                  3.45 mV
-lsu_cluster VDD   11.1%,       2.0%      ``u_bank3``                    R12
-                  77.8 mV
-lsu_cluster VSS   11.7%,       2.0%      ``u_bank1``                    R12
-                  81.9 mV
+lsu_bank    VSS   0.59%,       1.0%      ``clkbuf_leaf_230_clk``        R13
+                  4.13 mV
+lsu_cluster VDD   0.70%,       2.0%      ``wire25334``                  R13
+                  4.87 mV
+lsu_cluster VSS   0.52%,       2.0%      ``place16471``                 R13
+                  3.66 mV
 =========== ===== ============ ========= ============================== =====
 
-The power of the sustained workload at TT is 39.65 mW a bank (run R11) and
-332.4 mW for the cluster (run R12), with the SRAMs at the specification's
-2.0, 1.2 and 0.8 mW a macro. Both are estimates, because the SRAM views are
+The two levels add up to 1.32% on VDD and 1.11% on VSS against the 3%
+(``make ir-split``, run R13, top and bank). The worst pins of the top are
+cells in the north strip (x = 210 to 214 um, y = 239 um).
+
+The power of the sustained workload at TT is 39.62 mW a bank (run R13).
+The top's sign-off reads 16.49 mW (run R13) for its own cells, since the
+bank's views carry no power, so the cluster draws about 333.5 mW with
+eight banks. The SRAMs are counted at the specification's 2.0, 1.2 and
+0.8 mW a macro. Both figures are estimates, because the SRAM views are
 typical only and the activity comes from a simulation without cell delays.
 
 6 Timing at the boundary
@@ -431,7 +453,7 @@ from the mean clock arrival at the top's registers, which the constraints
 find on the layout as they are read (``at_mean_arrival``, a procedure that
 the constraints source from the sign-off command's installation). An
 integrator who times the cluster without that procedure must reference the
-same mean, 561.3 ps at SS and 352.3 ps at FF (run R12), or read the resolved
+same mean, 557.6 ps at SS and 353.1 ps at FF (run R13), or read the resolved
 ``lsu_cluster.final.sdc``. Every minimum delay is 0 ps.
 
 ============================================ ===== ======== ============ ============
@@ -467,40 +489,44 @@ are listed below.
 Figure                              Setup at SS    Hold at FF      Run
                                     (ps)           (ps)
 =================================== ============== =============== =====
-lsu_bank, sign-off, func            +12.8          +13.0           R11
-lsu_cluster, sign-off, func         -7.7           -4.3            R12
-                                    (2 endpoints)  (36 endpoints)
-lsu_cluster top ports, func         -7.7 on        -1.0 on ``fl_``  R12
-                                    ``is`` inputs  inputs at SS,
-                                                   -4.1 at FF
-Flat, func, through all banks       -39.2          -15.2           R12,
-                                    (16 endpoints) (55 endpoints)  R11
-Flat, shift                         +526.9         +5.6            R12,
-                                                                   R11
+lsu_bank, sign-off, func            +46.2          +12.0           R13
+lsu_cluster, sign-off, func         -90.6          -4.8            R13
+                                    (60 endpoints) (10 endpoints)
+lsu_cluster top ports, func         -90.6 on       +13.9 on        R13
+                                    ``is`` inputs  ``ahb`` inputs
+Flat, func, through all banks       -87.5          -4.8            R13,
+                                    (97 endpoints) (10 endpoints)  R13
+Flat, shift                         +515.4         +1.4            R13,
+                                                                   R13
 =================================== ============== =============== =====
 
-The worst slack of the paths from the inputs and to the outputs of each
-top bus at SS is listed below (``make port-clocks-lsu_cluster``, run R12).
+The flat rows time the top of run R13 through every copy of the bank of
+run R13 (``make flat-timing``). The hold misses of both the sign-off run
+and the flat timing are scan inputs of the lane skid registers, timed in
+functional mode. The worst slack of the paths from the inputs and to the
+outputs of each top bus at SS is listed below (``make
+port-clocks-lsu_cluster``, run R13).
 
 ===== ====== ===== ============ ============
 Bus   Side   Ports Setup (ps)   Hold (ps)
 ===== ====== ===== ============ ============
-is    input  291   -7.7         56.6
-tg    input  15    110.6        52.2
-fl    input  523   92.0         -1.0
-st    input  86    271.4        39.5
-ahb   input  52    872.0        49.7
-is    output 3     244.2        219.2
-tg    output 147   34.2         188.6
-wb    output 252   146.8        85.3
-wk    output 54    312.5        66.1
-fl    output 1     503.6        159.0
-st    output 1     496.7        167.6
-ahb   output 34    1,217.7      89.4
+is    input  291   -90.6        71.2
+tg    input  15    45.5         90.9
+fl    input  523   34.5         85.3
+st    input  86    168.5        100.7
+ahb   input  52    871.5        37.2
+is    output 3     179.0        242.3
+tg    output 147   65.6         174.9
+wb    output 252   201.5        63.4
+wk    output 54    326.2        68.9
+fl    output 1     507.5        162.7
+st    output 1     494.7        167.4
+ahb   output 34    1,214.7      92.0
 ===== ====== ===== ============ ============
 
-At FF the worst input setup slack is 240.5 ps and output 185.3 ps, and the
-worst hold slack is -4.1 ps on the inputs and 31.2 ps on the outputs.
+At FF the worst input setup slack is 228.5 ps and output 198.0 ps, and the
+worst hold slack is 13.9 ps on the inputs (``ahb``) and 37.9 ps on the
+outputs (``wb``), all in run R13.
 
 7 Scan
 ======
@@ -509,7 +535,8 @@ Scan uses muxed scan flops in shift mode, with ``scan_en`` high and both
 clocks at 10 ns. Each chain holds flops of one clock domain. The top has 33
 chains between ``scan_in[k]`` and ``scan_out[k]`` on the east edge. Chain
 4b+i passes chain i of ``u_bank<b>``, and chain 32 holds the ``hclk``
-flops. The chains are listed below (``make scan-shift``, runs R12 and R11).
+flops. The chains are listed below (``make scan-shift``, run R13, top and
+bank).
 Polarity inverted means that ``scan_out`` shows the complement of the bit
 shifted in.
 
@@ -526,14 +553,14 @@ The chains hold 26,459 flops in all, 22,248 of them in the banks. Chains
 0, 3, 7, 8, 11, 15, 16, 19, 23, 24, 27 and 31 are inverted, as are chains 0
 to 2 of the bank alone (each bank chain, 0 to 3, holds 695, 695, 695 and
 696 flops). A shift simulation through every chain of both levels passes
-(runs R12 and R11).
+(run R13, top and bank).
 
 8 Fixed latencies
 =================
 
 The cycle counts seen at the top's ports are listed below. They are
 measured in every testbench run and equal the Ambergris-LSU bus plan,
-section 4 (runs R11 and R12 sign-off, bench figures).
+section 5 (sign-off of run R13, top and bank, bench figures).
 
 =================================== =========================================
 Path                                Cycles
@@ -554,55 +581,62 @@ Throughput                          3 loads a cycle on a bank-spread stream
 9 Open items
 ============
 
-Neither level is signed off. The open items are listed below with their
+The top is not signed off. The open items are listed below with their
 figure, the run that measured it and the reason. The last three concern
 the views alone, and every other item is also listed in ``signoff/pending``
-or the README.
+or in the run record of run R13.
 
 ============================ ============================================ ===== ==========================================
 Item                         Figure                                       Run   Reason
 ============================ ============================================ ===== ==========================================
-Top setup and hold           setup -7.7 ps at SS (2 endpoints,            R12   the ECO stage that was to repair them
-                             ``is1_base`` into lane 1); hold -4.3 ps at         stopped with DRT-1231, so the final stage
-                             FF (36 endpoints, fill data)                       follows the route stage
-Flat timing                  func setup -39.2 ps at SS (16 endpoints),    R12,  as above, with the bank clock pins of
-                             hold -15.2 ps at FF (55 endpoints)           R11   section 4 off their targets
-Top static drop              11.1% VDD, 11.7% VSS against 2.0%            R12   the banks' supply reaches their M6 pins
-                                                                                only through the top's M7 straps, and
-                                                                                the grid over the banks must be reworked
-Port-register skew           70.0 ps against 62.5 ps at SS, 43 of 1,627   R12   padding delays leaves only, so leaves
-                             port registers (lane 2 skid registers)             that come out late on routed wires
-                                                                                stay late
-Top slew                     71 pins over 320 ps at SS, worst 528 ps at   R12   the flow's repair does not see
-                             clock-gate test enables                            ``scan_en``, which its constraints hold
-                                                                                constant, and the ECO stage is out of
-                                                                                the chain
-Bank clock pins              ``u_bank4``, ``u_bank6``, ``u_bank7`` late   R12   as for the skew
-                             by 26.3 to 63.6 ps against 15 ps
-Bank port budgets            top part up to 1,031.4 ps at SS on ``al_``   R12   longer ``al_`` paths after routing and
-                             against 875 ps; down to -18.1 ps at FF on          the late bank clock pins
-                             ``rd_data0``
-Bank routing                 2 end-of-line keepout markers (LEF58, M4)    R11   left by the router after 64 rounds; the
-                             at the pins of ``u_payload1``                      sign-off DRC passes
-Size limits                  locked planned cells 40,000 (bank) and       --    the locked limits misstate the
-                             24,000 (top) against 20,000 and 12,000             specification
-Tree hold buffers            4,156 inserted by the tree stage's hold      R12   repaired on placement estimates of a tree
-                             repair                                             padded for global-route wires; how many
-                                                                                answer skews that the routed wires lack
-                                                                                was not measured
-Mutants                      3 or 4 of the 30 drawn stay uncaught at      R11,  most change a bank output that the top
-                             each level                                   R12   never reads, a late-pair merge that is
-                                                                                allowed but not required, or a mask-0
-                                                                                store, which the bank ignores
-Lane priority test           an order check at the ports covers it        --    no bench traffic was found that starves a
-                                                                                lane on the earlier RTL
-Top clock-tree-path arcs     minimum above maximum at SS (section 2.2)    R12   written so by the timing model; the
-                                                                                clock-to-output sums are consistent
+Top setup and hold           setup -90.6 ps at SS (60 endpoints, worst    R13   the hold buffers put in at global route
+                             ``is0_base[26]`` into a lane 0 issue               against the late clocks of the issue
+                             register); hold -4.8 ps at FF (10                  registers cost the issue inputs their
+                             endpoints, scan inputs of the lane skid            setup, and the ECO stage that was to
+                             registers)                                         repair the rest is out of the top's
+                                                                                chain (its router passes over the whole
+                                                                                die)
+Flat timing                  func setup -87.5 ps at SS (97 endpoints),    R13,  as above
+                             hold -4.8 ps at FF (10 endpoints)            R13
+Port-register skew           74.4 ps against 62.5 ps at SS (63.8 ps at    R13   the padded tree cannot move a late leaf
+                             TT) on 40 of 1,626 port registers, the             earlier
+                             lane 1 issue registers at 632 ps against a
+                             mean of 558 ps
+Top slew                     81 pins over the 320 ps limit at SS, worst   R13   the repair after global route and the
+                             427 ps at ``place16272/A``                         ECO stage that was to repair them on
+                                                                                extracted wires are short of it
+Bank clock pins              ``u_bank4`` +21.8 ps at SS and +20.5 ps at   R13   ``u_bank6`` hangs on a register-tree
+                             FF, ``u_bank6`` +50.5 and +45.8 ps against         buffer 254 um away, since none nearer
+                             the 15 ps tolerance                                was early enough
+Bank port budgets            top part up to 1,075.8 ps at SS on ``al_``   R13   not traced beyond the report; every such
+                             against 875 ps, also over it on ``rt_``,           pin keeps positive slack in the top
+                             ``ev_`` and ``el_``; down to -16.2 ps at FF
+                             on ``pk_pair`` (Ambergris-LSU bank port
+                             budgets, section 5.2)
+Top DRC                      69 markers of M6.AUX.3 ('M6 may not bend')   R13   they come in pairs every 5.4 um along x,
+                             near the north edge at y = 249.04 um from          the pitch of the M5 straps, at the
+                             x = 211 um, on the 315 of 1,575 windows            M5-to-M6 vias of the topmost M6 strap,
+                             that the deck drew; stock blocks have none         which runs out of the core where the M5
+                                                                                straps end
+Hold buffers of the top      8,259 after global route, 4,157 of them      R13   the leaves of the padded tree spread
+                             from the tree stage                                from 558 to 807 ps on global-route
+                                                                                wires; a tree balanced on routed wires
+                                                                                is the next work
+Own drop analysis            1.92% VDD and 1.77% VSS on the global-route  R13   not traced; the sign-off figures of
+                             database, against sign-off's 0.70% and             section 5 are the ones that count
+                             0.52%
+Top clock-tree-path arcs     minimum above maximum for ``clk`` at FF      R13   written so by the timing model; not
+                             (section 2.2)                                      traced further
 SRAM layout                  empty cells in both GDS files                --    the kit's flow platform has no layout
                                                                                 for its SRAM abstracts
 Constraints                  source ``/opt/signoff/sdc.tcl``              --    external delays count from the measured
                                                                                 mean clock arrival (section 6.2)
 ============================ ============================================ ===== ==========================================
+
+The sign-off run of the R13 top also failed its levels check, because the
+bank's GDS had been written again after the bank's own sign-off run. A bank
+run on that file ended SIGNOFF PASS again and a run of the levels check
+alone passed, but the whole top run was not repeated.
 
 10 Rebuilding the views
 =======================
@@ -624,11 +658,26 @@ Target                            What it makes
 ``make handoff-bad``              the check and the manifest on a damaged copy of the set, which
                                   must fail on each damage
 ``make signoff``                  both levels and the sign-off command with the project's checks
-``make port-clocks-lsu_cluster``, the figures of sections 4 and 6
+``make port-clocks-lsu_cluster``, the figures of sections 4 to 7
+``port-clocks-lsu_bank``,
 ``clock-targets``, ``budgets``,
-``flat-timing``, ``scan-shift``
+``flat-timing``, ``ir-split``,
+``scan-shift``
 ================================= ==================================================================
 
 The tables of sections 3 to 5 are printed by ``scripts/handoff_pins.py``
 and ``scripts/handoff_clock.py``, run by ``openroad -python`` with
 ``HANDOFF_ODB`` naming a routed database.
+
+The views and figures of a finished run can be written again from a copy of
+its flow folders without rerunning a stage. ``FLOW_BUILD`` then names the
+folder that holds the copies of ``lsu_bank`` and ``lsu_cluster``, and
+``WORK_HOME`` that folder's copy of the level that the scripts run in,
+because each level's ``config.mk`` sets it to ``build/flow`` by default.
+Make must be told not to remake the stages, with ``-o`` for both levels'
+``final.done``. The flat timing and the bus routes take their netlists,
+parasitics and database from ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``,
+``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``BUS_ODB``. The top's
+``config.mk`` always reads the bank's views from
+``build/flow/lsu_bank/abstract``. The set that accompanies these notes was
+written so from the databases of run R13.
