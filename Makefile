@@ -87,7 +87,12 @@ lsu_bank_grt_args := SETUP_SLACK_MARGIN=80 SLEW_MARGIN=20 CAP_MARGIN=20
 # repaired with 20% to spare.
 lsu_bank_place_args    := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
-lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
+
+# At the top, sign-off read up to 33% more slew than the global-route
+# estimate on the spine's buffered nets of run R13 (427 ps against the
+# 320 ps limit, a BUFx3 with 15 loads over 90 um), so the repair at global
+# route keeps 35% in hand.
+lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=35 CAP_MARGIN=20
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \

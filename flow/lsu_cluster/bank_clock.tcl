@@ -114,15 +114,34 @@ proc bank_clock_attach {margin reach} {
     set box [$bank getBBox]
     set y [expr {$py > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 2700 : [$box yMin] - 2700}]
     regsub -all {[^A-Za-z0-9_]} $name _ tag
+
+    # A far source feeds the pin through repeaters at most REACH apart. In
+    # run R13 the pins of u_bank6 and u_bank7 hung on plain wires of 254
+    # and 241 um and came out 50 and 12 ps late.
+    set feed [[$source findITerm Y] getNet]
+    lassign [[$source findITerm Y] getAvgXY] ok sx sy
+    set hops [expr {int(ceil(double($distance) / $limit))}]
+    for {set hop 1} {$hop < $hops} {incr hop} {
+      set fraction [expr {double($hop) / $hops}]
+      set repeater [odb::dbInst_create $block $master "clkbank_${tag}_hop$hop"]
+      $repeater setLocation [expr {int($sx + ($px - $sx) * $fraction)}] \
+        [expr {int($sy + ($y - $sy) * $fraction)}]
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $feed
+      set feed [odb::dbNet_create $block "clkbanknet_${tag}_hop$hop"]
+      $feed setSigType CLOCK
+      [$repeater findITerm Y] connect $feed
+    }
+
     set buffer [odb::dbInst_create $block $master "clkbank_$tag"]
     $buffer setLocation [expr {int($px)}] $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+    [$buffer findITerm A] connect $feed
     set net [odb::dbNet_create $block "clkbanknet_$tag"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    utl::info FLW 972 [format "bank clock: %s/%s from %s at %.1f ps, %.1f um away (target %.1f ps)" \
-      $name $pin [$source getName] $arrival [ord::dbu_to_microns $distance] $target]
+    utl::info FLW 972 [format "bank clock: %s/%s from %s at %.1f ps, %.1f um away, %d repeaters (target %.1f ps)" \
+      $name $pin [$source getName] $arrival [ord::dbu_to_microns $distance] [expr {$hops - 1}] $target]
   }
 }

@@ -51,11 +51,20 @@ set bank_middle   [expr {($bank_left + $bank_right) / 2.0 / $units}]
 # grid below takes the place of the M7 straps. M5 and M6 keep the banks'
 # 5.4 um pitch: at 10.8 um the rails of the channel and north-strip cells
 # dropped up to 21 mV in run R13.
+#
+# The M6 offset keeps every M6 pair inside the core. At 0.513 um the
+# 47th VDD strap started at 249.039 um, under the core's top edge at
+# 249.210 um, so it ran out of the core, where the M5 straps end; the
+# M5-to-M6 vias on it then had three cut rows in 0.194 um of overlap,
+# and their M6 enclosure stood 0.027 um out of the strap's lower edge
+# (69 markers of M6.AUX.3, 'M6 may not bend', in run R13). Eight M6
+# tracks (0.512 um) further in, the first strap of that pair starts
+# past the core's edge and is not drawn.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.025
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing \
   -pitch $upper_pitch -offset $m8_offset -starts_with POWER
