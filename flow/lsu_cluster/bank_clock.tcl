@@ -83,10 +83,10 @@ proc bank_clock_tree_buffers {} {
 # After the tree, with propagated clocks and placement parasitics
 proc bank_clock_attach {margin reach} {
   set block [ord::get_db_block]
-  set target [expr {[bank_clock_register_arrival $::env(CLOCK_BALANCE_PERCENTILE)] \
-                     - [clock_bank_insertion] - $margin}]
+  set goal [expr {[bank_clock_register_arrival $::env(CLOCK_BALANCE_PERCENTILE)] \
+                   - [clock_bank_insertion]}]
+  set target [expr {$goal - $margin}]
   set buffers [bank_clock_tree_buffers]
-  set limit [ord::microns_to_dbu $reach]
   set master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
   foreach entry $::clock_macro_pins {
     lassign $entry name pin
@@ -94,34 +94,39 @@ proc bank_clock_attach {margin reach} {
     set iterm [$bank findITerm $pin]
     lassign [$iterm getAvgXY] ok px py
 
-    # The latest buffer early enough within reach, else the nearest early one
-    set best {}
-    foreach candidate $buffers {
-      lassign $candidate inst arrival x y
-      if {$arrival > $target} continue
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      set score [expr {$distance <= $limit ? $arrival : -$distance}]
-      if {$best eq "" || $score > [lindex $best 0]} {
-        set best [list $score $inst $arrival $distance]
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 971 "bank clock: no tree buffer before [format %.1f $target] ps for $name"
-    }
-    lassign $best score source arrival distance
-
     # Own buffer beside the pin, outside the bank's halo
     set box [$bank getBBox]
     set y [expr {$py > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 2700 : [$box yMin] - 2700}]
     regsub -all {[^A-Za-z0-9_]} $name _ tag
 
-    # A far source feeds the pin through repeaters at most REACH apart. In
-    # run R13 the pins of u_bank6 and u_bank7 hung on plain wires of 254
-    # and 241 um and came out 50 and 12 ps late.
+    # The pin is fed from a tap beside a tree buffer at least MARGIN ps
+    # ahead of the goal, through repeaters at most REACH um apart, so that
+    # the tree buffer sees one pin and none of the wire. In run R14's first
+    # tree stage four bank wires of 96 to 260 um on one buffer made its own
+    # leaves up to 100 ps late. Of those buffers, the one whose estimated
+    # arrival at the pin comes latest without passing the goal is taken,
+    # else the earliest estimate.
+    set best {}
+    foreach candidate $buffers {
+      lassign $candidate inst arrival x y0
+      if {$arrival > $target} continue
+      set distance [ord::dbu_to_microns [expr {abs($x - $px) + abs($y0 - $y)}]]
+      set hops [expr {max(1, int(ceil($distance / $reach)))}]
+      set estimate [expr {$arrival + ($hops + 1) * $::clock_tap_delay \
+                            + $hops * [clock_wire_delay [expr {$distance / $hops}]]}]
+      set score [expr {$estimate <= $goal ? $estimate : -$estimate}]
+      if {$best eq "" || $score > [lindex $best 0]} {
+        set best [list $score $inst $arrival $distance $hops $estimate]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 971 "bank clock: no tree buffer before [format %.1f $target] ps for $name"
+    }
+    lassign $best score source arrival distance hops estimate
+
     set feed [[$source findITerm Y] getNet]
     lassign [[$source findITerm Y] getAvgXY] ok sx sy
-    set hops [expr {int(ceil(double($distance) / $limit))}]
-    for {set hop 1} {$hop < $hops} {incr hop} {
+    for {set hop 0} {$hop < $hops} {incr hop} {
       set fraction [expr {double($hop) / $hops}]
       set repeater [odb::dbInst_create $block $master "clkbank_${tag}_hop$hop"]
       $repeater setLocation [expr {int($sx + ($px - $sx) * $fraction)}] \
@@ -141,7 +146,7 @@ proc bank_clock_attach {margin reach} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    utl::info FLW 972 [format "bank clock: %s/%s from %s at %.1f ps, %.1f um away, %d repeaters (target %.1f ps)" \
-      $name $pin [$source getName] $arrival [ord::dbu_to_microns $distance] [expr {$hops - 1}] $target]
+    utl::info FLW 972 [format "bank clock: %s/%s from %s at %.1f ps, %.1f um away, %d taps and repeaters, %.1f ps expected (goal %.1f ps)" \
+      $name $pin [$source getName] $arrival $distance $hops $estimate $goal]
   }
 }
