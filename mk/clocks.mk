@@ -142,3 +142,19 @@ clock-groups:
 	  CLOCK_GROUPS_ODB=$(CLOCK_GROUPS_STAGE).odb CLOCK_GROUPS_SDC=$(CLOCK_GROUPS_STAGE).sdc \
 	  CLOCK_GROUPS_WIRES=$(CLOCK_GROUPS_WIRES)) > $(CLOCK_DIR)/clock_groups.$(CLOCK_GROUPS_STAGE).log 2>&1
 	grep -E '^(GROUP|ALL|BANK)' $(CLOCK_DIR)/clock_groups.$(CLOCK_GROUPS_STAGE).log
+
+# ----------------------------------------------------------------------------
+# Clock leaves of the routed top by region (a report)
+# ----------------------------------------------------------------------------
+
+# The mean clock arrival of each clk leaf's registers at SS, with the
+# routed top's SPEF, and the spread in the north and south strips, the
+# bank rows and the spine.
+.PHONY: clock-leaves
+clock-leaves:
+	mkdir -p $(CLOCK_DIR)
+	$(call clock_session,lsu_cluster,scripts/report_clock_leaves.tcl,slow,$(CLOCK_DIR)) \
+	  > $(CLOCK_DIR)/clock_leaves.log 2>&1
+	grep '^LEAF' $(CLOCK_DIR)/clock_leaves.log | sort -k3 -n > $(CLOCK_DIR)/clock_leaves.txt
+	grep '^REGION' $(CLOCK_DIR)/clock_leaves.log
+
