@@ -310,37 +310,17 @@ proc clock_balance {pass} {
 }
 
 # ----------------------------------------------------------------------------
-# Late nodes
+# Clock wire estimate
 # ----------------------------------------------------------------------------
 
-# Padding only delays early leaves. On global-route wires of run R13 the
-# gated subtrees and register leaves in the strip north of the banks came
-# out 50 to 90 ps after the rest, behind the crossing of the north bank
-# row, and the hold buffers that their late clocks needed on the issue
-# inputs cost those inputs their setup. A late node (a clock gate whose
-# leaves are all late, or an ungated leaf buffer) is fed instead from an
-# earlier buffer of its own path, so that it is not later than the target,
-# and the balance pass pads it back if it comes out early. Only buffers are
-# passed by, so no register changes its gate.
+# Delay of a clock wire of L um from a strong buffer, about 0.0037 L^2 +
+# 0.05 L ps with the platform's clock RC, and of a tap buffer
+set ::clock_wire_quadratic 0.0037
+set ::clock_wire_linear    0.05
+set ::clock_tap_delay      25
 
-# Buffers from the driver of ITERM's net up to the clock port, as
-# {instance arrival_ps x y}, stopping at anything but a buffer
-proc clock_ancestors {iterm} {
-  set found {}
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set arrival [clock_pin_arrival "[$driver getName]/Y"]
-    if {$arrival eq ""} break
-    lassign [[$driver findITerm Y] getAvgXY] ok x y
-    lappend found [list $driver $arrival $x $y]
-    set net [[$driver findITerm A] getNet]
-  }
-  return $found
+proc clock_wire_delay {length} {
+  expr {$::clock_wire_quadratic * $length * $length + $::clock_wire_linear * $length}
 }
 
 # The clock gate above a leaf driver, or NULL for an ungated leaf
@@ -358,140 +338,4 @@ proc clock_leaf_gate {inst} {
     set inst $driver
   }
   return NULL
-}
-
-# Drive NODE's clock input from a new tap buffer beside an ancestor, the
-# one that brings it nearest to LATE ps earlier, within REACH um and at
-# most 80 ps beyond. The gain of an ancestor is the cell delay of the
-# buffers that the tap passes by, less the tap's own, less what one wire
-# from the ancestor costs over the wires of the present path. The tap adds
-# only its pin to the ancestor's net: hung on the ancestors themselves in
-# a trial, the new wires slowed their own subtrees by up to 60 ps.
-proc clock_advance_node {node late reach} {
-  set input [clock_driver_input $node]
-  if {$input eq "NULL"} { return 0 }
-  set arrival [clock_pin_arrival "[$node getName]/[[$input getMTerm] getName]"]
-  if {$arrival eq ""} { return 0 }
-  lassign [$input getAvgXY] ok nx ny
-  set wanted [expr {$arrival - $late}]
-
-  set best {}
-  set cells 0.0
-  set wires 0.0
-  set px $nx
-  set py $ny
-  foreach ancestor [clock_ancestors $input] {
-    lassign $ancestor inst out x y
-    set segment [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]
-    set wires [expr {$wires + [clock_wire_delay $segment]}]
-    set px $x
-    set py $y
-    set distance [ord::dbu_to_microns [expr {abs($x - $nx) + abs($y - $ny)}]]
-    if {$distance > $reach} break
-    if {$cells > 0} {
-      set expected [expr {$arrival - $cells + $::clock_tap_delay \
-                            + max(0.0, [clock_wire_delay $distance] - $wires)}]
-      if {$expected <= $wanted && $expected >= $wanted - 80 \
-            && ($best eq "" || $expected > [lindex $best 1])} {
-        set best [list $inst $expected $x $y]
-      }
-    }
-    set in [clock_pin_arrival "[$inst getName]/A"]
-    if {$in eq ""} break
-    set cells [expr {$cells + $out - $in}]
-  }
-  if {$best eq ""} {
-    utl::info FLW 966 [format "clock advance: no buffer %.1f ps ahead of %s within %d um" \
-      $late [$node getName] $reach]
-    return 0
-  }
-  lassign $best source expected x y
-
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
-  regsub -all {[^A-Za-z0-9_]} [$node getName] _ tag
-  set tap [odb::dbInst_create $block $master "clktap_$tag"]
-  $tap setLocation [expr {int($x)}] [expr {int($y)}]
-  $tap setPlacementStatus PLACED
-  [$tap findITerm A] connect [[$source findITerm Y] getNet]
-  set net [odb::dbNet_create $block "clktapnet_$tag"]
-  $net setSigType CLOCK
-  [$tap findITerm Y] connect $net
-  set old [$input getNet]
-  $input disconnect
-  $input connect $net
-  lappend ::clock_advance_moves [list $node $input $old $tap $net $arrival]
-  utl::info FLW 967 [format "clock advance: %s from a tap on %s, input %.1f ps, expected %.1f ps" \
-    [$node getName] [$source getName] $arrival $expected]
-  return 1
-}
-
-proc clock_wire_delay {length} {
-  expr {$::clock_wire_quadratic * $length * $length + $::clock_wire_linear * $length}
-}
-
-# Delay of a clock wire of L um from a strong buffer, about 0.0037 L^2 +
-# 0.05 L ps with the platform's clock RC, and of a tap buffer
-set ::clock_wire_quadratic 0.0037
-set ::clock_wire_linear    0.05
-set ::clock_tap_delay      25
-
-proc clock_advance {pass target reach} {
-  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
-  set ::clock_advance_moves {}
-
-  # Lateness of every register leaf, gathered by gate
-  set gated {}
-  set ungated {}
-  foreach leaf [clock_balance_leaves [clock_bank_insertion]] {
-    lassign $leaf kind object mean
-    if {$kind ne "leaf"} continue
-    set late [expr {$mean - $target}]
-    set gate [clock_leaf_gate $object]
-    if {$gate eq "NULL"} {
-      if {$late > $tolerance} { lappend ungated [list $object $late] }
-    } else {
-      dict lappend gated $gate $late
-    }
-  }
-
-  # A gate moves by the lateness of its earliest leaf
-  set moved 0
-  set nodes 0
-  dict for {gate lates} $gated {
-    set late [tcl::mathfunc::min {*}$lates]
-    if {$late <= $tolerance} continue
-    incr nodes
-    incr moved [clock_advance_node $gate $late $reach]
-  }
-  foreach entry $ungated {
-    lassign $entry driver late
-    incr nodes
-    incr moved [clock_advance_node $driver $late $reach]
-  }
-  utl::info FLW 968 "clock advance $pass: $moved of $nodes late nodes hung earlier (target [format %.1f $target] ps)"
-}
-
-# Once the new wires are routed, a node that did not come out at least 5 ps
-# earlier goes back to its old driver. In a trial, taps whose wires crossed
-# the north bank row came out later than the path they replaced.
-proc clock_advance_check {pass} {
-  set kept 0
-  set undone 0
-  foreach move $::clock_advance_moves {
-    lassign $move node input old tap net before
-    set after [clock_pin_arrival "[$node getName]/[[$input getMTerm] getName]"]
-    if {$after ne "" && $after < $before - 5} {
-      incr kept
-      continue
-    }
-    $input disconnect
-    $input connect $old
-    odb::dbInst_destroy $tap
-    odb::dbNet_destroy $net
-    incr undone
-    utl::info FLW 975 [format "clock advance: %s back on its old driver, %.1f ps against %.1f ps" \
-      [$node getName] [expr {$after eq "" ? -1 : $after}] $before]
-  }
-  utl::info FLW 976 "clock advance $pass: $kept moves kept, $undone undone"
 }

@@ -43,12 +43,11 @@ set_case_analysis 0 [get_pins */SE]
 
 # The nets from input ports to their input buffers are kept as they are.
 # A hold buffer between a port and its input buffer delays every load of
-# the port: in run R13 six of them
-# sat ahead of the input buffer of is0_base[26], put in for the lane skid
-# register beside the port, and cost the issue register beyond the north
-# bank row its setup. Hold buffers then go after the input buffer, on the
-# branch that needs them. The mark stays in the database for the later
-# stages.
+# the port: in run R13 six of them sat ahead of the input buffer of
+# is0_base[26], put in for the lane skid register beside the port, and
+# cost the issue register beyond the north bank row its setup. Hold
+# buffers then go after the input buffer, on the branch that needs them.
+# The mark stays in the database for the later stages.
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
@@ -64,10 +63,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 utl::info FLW 977 "repair: $kept input port nets kept as they are"
 
 # The repair times the tree as balanced on placement estimates, before the
-# trial route below hangs some leaves earlier: on those estimates such
-# leaves look early, and a hold repair after the move put in hold buffers
-# that their real wires do not need. The global-route stage repairs again
-# on its own wires.
+# trial route's padding below, and the global-route stage repairs again on
+# its own wires.
 repair_design_helper
 repair_timing_helper -setup
 
@@ -83,13 +80,16 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # Global-route wires cross the bank rows on M7 or go round them, which the
-# placement estimates do not see: in run R13 the gated subtrees and leaves
-# in the strip north of the banks came out 50 to 90 ps later than the rest
-# on them. A trial global route here measures the leaves on its wires. Late
-# nodes are hung on earlier buffers of their own paths, up to 150 um away
-# (the height of a bank row and its channel with room to spare), and early
-# leaves are padded, to a target of their own. The stage's database keeps
-# no route; the global-route stage routes afresh.
+# placement estimates do not see: in a trial the north-strip registers
+# came out 60 ps later than the rest on them. A trial global route here
+# measures the leaves on its wires, and the early ones are padded again,
+# to a target of their own. The stage's database keeps no route; the
+# global-route stage routes afresh.
+#
+# Run R14 also fed late gates and leaves from taps on earlier buffers of
+# their paths. On the routed wires the taps' long wires made neighbouring
+# north leaves 90 ps apart at FF (hold -23.7 ps), and the gates moved
+# earlier left their enables 63 to 73 ps short, so that was taken out.
 set_global_routing_layer_adjustment $::env(CLOCK_TRIAL_LAYERS) 0.25
 set_routing_layers -clock $::env(CLOCK_TRIAL_CLOCK_LAYERS)
 set_routing_layers -signal $::env(CLOCK_TRIAL_LAYERS)
@@ -97,16 +97,6 @@ global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 set ::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_GRT_PERCENTILE)
 unset ::clock_balance_target
-set target [clock_balance_target [clock_balance_leaves [clock_bank_insertion]]]
-
-global_route -start_incremental
-clock_advance grt $target 150
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
-clock_advance_check grt
-global_route -end_incremental
-estimate_parasitics -global_routing
 clock_balance grt
 
 # ----------------------------------------------------------------------------
