@@ -41,13 +41,23 @@ set_case_analysis 0 [get_pins */SE]
 # Repair
 # ----------------------------------------------------------------------------
 
+
+# The repair times the tree as balanced on placement estimates, before the
+# trial route's padding below, and the global-route stage repairs again on
+# its own wires.
+repair_design_helper
+
 # The nets from input ports to their input buffers are kept as they are.
 # A hold buffer between a port and its input buffer delays every load of
 # the port: in run R13 six of them sat ahead of the input buffer of
 # is0_base[26], put in for the lane skid register beside the port, and
 # cost the issue register beyond the north bank row its setup. Hold
 # buffers then go after the input buffer, on the branch that needs them.
-# The mark stays in the database for the later stages.
+# The mark stays in the database for the later stages. It comes after the
+# repair of slew, and only nets of at most 40 um are marked: in run R14,
+# marked before the repair and at any length, 209 pins were left over the
+# slew limit, up to 649 ps at the input buffer of is0_op[2], 100 um from
+# its port.
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
@@ -57,15 +67,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[llength $loads] != 1} continue
   set master [[[lindex $loads 0] getInst] getMaster]
   if {![string match BUF* [$master getName]]} continue
+  lassign [[lindex $loads 0] getAvgXY] ok lx ly
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {abs([$box xMin] - $lx) + abs([$box yMin] - $ly) > [ord::microns_to_dbu 40]} continue
   $net setDoNotTouch 1
   incr kept
 }
 utl::info FLW 977 "repair: $kept input port nets kept as they are"
 
-# The repair times the tree as balanced on placement estimates, before the
-# trial route's padding below, and the global-route stage repairs again on
-# its own wires.
-repair_design_helper
 repair_timing_helper -setup
 
 # The HB delay cells are barred by the platform and freed for hold alone.
