@@ -79,7 +79,7 @@ register is margin. That margin holds only while both levels clock their
 port registers together (section 4).
 
 Note that the bank repairs hold against 0 ps on inputs that the top launches
-at least 8.5 ps after its mean arrival at FF in run R13 (section 5.2). The
+at least 8.1 ps after its mean arrival at FF in run R14 (section 5.2). The
 delay cells put on those short input paths cost setup at SS. In run R03 the worst
 allocation and configuration input paths pass one HB4 delay cell each, of
 147.1 ps and 140.8 ps at SS.
@@ -129,12 +129,23 @@ a clock tree insertion of 0 ps and, as pin capacitance, the placed bank's
 whole clock net of 1,535 fF. A top tree built against that view sees neither
 the bank's insertion nor the load of its root buffer.
 
-On the routed top of run R13 with the routed bank of run R13, the top's port
-registers have a mean insertion of 560.8 ps at SS and 357.9 ps at FF, so the
-targets are 366.4 ps and 243.0 ps. ``make clock-targets`` finds ``u_bank4``
-late by 21.8 ps at SS and 20.5 ps at FF, and ``u_bank6`` late by 50.5 ps and
-45.8 ps. The other six banks are within 13.9 ps. The bank's worst port
+On the routed top of run R14 with the routed bank of run R13, the top's port
+registers have a mean insertion of 547.2 ps at SS and 351.6 ps at FF, so the
+targets are 352.8 ps and 236.7 ps. ``make clock-targets`` finds five banks
+off their target by more than the tolerance, as listed below. The other
+three banks are within 13.7 ps at both corners. The bank's worst port
 slacks cover the tolerance.
+
+=========== ============== ==============
+Instance    Error at SS    Error at FF
+            (ps)           (ps)
+=========== ============== ==============
+``u_bank0`` +47.0          +24.5
+``u_bank2`` +0.2           -19.5
+``u_bank3`` +4.1           -17.1
+``u_bank5`` +25.1          +9.1
+``u_bank7`` +16.4          +6.9
+=========== ============== ==============
 
 5 Budgets in the placed contexts
 ================================
@@ -165,18 +176,19 @@ Ports                         Port group             Dir     Top part Top part B
 ``scan_in``, ``scan_out``     scan chains            in, out 875      0        375       340
 ============================= ====================== ======= ======== ======== ========= ===========
 
-5.2 Routed top, run R13
+5.2 Routed top, run R14
 -----------------------
 
-The figures below come from ``make budgets`` on the routed top of run R13
+The figures below come from ``make budgets`` on the routed top of run R14
 (``6_final.odb`` of ``lsu_cluster`` with its extracted parasitics and
 propagated clocks), with every bank read through the views of the routed
 bank of run R13. Each corner is timed in its own session, with 5% OCV. The
 top parts count from the mean clock arrival at the top's registers, which
-is 557.6 ps at SS and 353.1 ps at FF in run R13. Scan pins are left out,
+is 543.7 ps at SS and 346.8 ps at FF in run R14. Scan pins are left out,
 because scan data moves only in shift mode. The report gives the worst
 figure of each side of each bank and of each bus. The split by port group
-below was taken from the same records in the same sessions.
+below comes from the same report, run again in sessions of its own with
+the records grouped by port.
 
 The worst top part of each port group in each context at SS is listed
 below in ps, as the maximum and the minimum over the group's pins. The
@@ -186,14 +198,14 @@ budget is at most 875 ps and at least 0 ps.
 Instance    ``al_``, ``tw_``,  ``pk_``, ``rt_``,  ``fl_``, ``st_``   ``cf_``, ``rst_n`` ``ev_``, ``el_``
             ``gr_`` (in)       ``rd_`` (out)      (in)               (in)               (out)
 =========== ================== ================== ================== ================== ==================
-``u_bank0`` 950.8 / 32.1       884.7 / 74.1       550.4 / 30.2       715.1 / 255.6      878.9 / 90.4
-``u_bank1`` 965.8 / 48.0       924.9 / 96.2       562.0 / 26.7       718.8 / 258.3      787.4 / 168.8
-``u_bank2`` 922.5 / 83.1       766.2 / -12.4      457.4 / 32.7       605.7 / 177.2      687.4 / 82.4
-``u_bank3`` 923.3 / 89.6       808.2 / -10.7      395.0 / 32.1       563.0 / 108.8      512.7 / 125.2
-``u_bank4`` 987.5 / 96.7       616.9 / 4.6        566.3 / 32.4       389.7 / 141.6      740.5 / 84.6
-``u_bank5`` 943.5 / 65.5       624.6 / -4.9       503.4 / 36.1       388.0 / 138.4      947.6 / 112.4
-``u_bank6`` 1,075.8 / 171.0    811.5 / 120.1      636.5 / 72.2       501.7 / 113.5      883.5 / 163.5
-``u_bank7`` 997.9 / 147.0      779.4 / 95.1       640.4 / 39.5       505.2 / 114.0      855.3 / 120.2
+``u_bank0`` 943.8 / 47.6       853.5 / 127.2      579.6 / 31.3       634.8 / 219.3      811.8 / 123.7
+``u_bank1`` 948.3 / 54.4       869.6 / 92.8       602.4 / 42.4       638.5 / 220.2      809.6 / 203.5
+``u_bank2`` 920.7 / 54.6       700.0 / 5.7        494.8 / 28.7       549.7 / 100.9      662.4 / 114.5
+``u_bank3`` 922.8 / 49.4       749.7 / 2.4        464.0 / 35.8       502.0 / 105.8      564.9 / 170.6
+``u_bank4`` 932.9 / 76.1       616.2 / 7.8        598.8 / 20.9       351.1 / 137.0      753.7 / 54.8
+``u_bank5`` 908.5 / 64.6       608.6 / -5.3       541.1 / 26.3       395.2 / 137.3      948.2 / 107.8
+``u_bank6`` 963.4 / 180.4      766.1 / 95.4       655.3 / 17.1       510.5 / 119.5      924.3 / 139.1
+``u_bank7`` 1,046.4 / 164.3    764.2 / 112.8      658.8 / 24.2       512.5 / 120.5      907.0 / 139.6
 =========== ================== ================== ================== ================== ==================
 
 The same figures at FF are listed below.
@@ -202,29 +214,26 @@ The same figures at FF are listed below.
 Instance    ``al_``, ``tw_``,  ``pk_``, ``rt_``,  ``fl_``, ``st_``   ``cf_``, ``rst_n`` ``ev_``, ``el_``
             ``gr_`` (in)       ``rd_`` (out)      (in)               (in)               (out)
 =========== ================== ================== ================== ================== ==================
-``u_bank0`` 544.0 / 8.5        528.9 / 43.6       296.6 / 26.7       459.3 / 143.6      523.7 / 55.0
-``u_bank1`` 545.6 / 16.3       537.5 / 57.4       300.3 / 25.3       462.9 / 146.2      442.1 / 91.8
-``u_bank2`` 487.3 / 28.0       440.0 / -10.9      224.0 / 18.1       370.1 / 87.7       397.7 / 39.9
-``u_bank3`` 493.9 / 27.3       436.7 / -16.2      213.3 / 11.3       348.3 / 55.6       288.1 / 60.2
-``u_bank4`` 526.7 / 35.0       357.0 / -3.5       328.8 / 21.2       238.4 / 92.4       410.4 / 34.1
-``u_bank5`` 542.5 / 12.4       358.3 / -8.3       304.9 / 23.6       236.7 / 89.2       580.0 / 33.8
-``u_bank6`` 616.5 / 86.7       474.6 / 52.6       395.4 / 44.7       309.4 / 67.5       506.6 / 65.9
-``u_bank7`` 611.5 / 71.4       467.0 / 58.9       399.3 / 32.6       312.8 / 68.0       491.6 / 45.1
+``u_bank0`` 534.6 / 15.2       538.6 / 66.7       318.7 / 19.9       414.6 / 102.1      459.1 / 80.0
+``u_bank1`` 522.0 / 10.7       513.3 / 49.8       321.7 / 29.9       418.1 / 103.0      464.8 / 115.3
+``u_bank2`` 482.1 / 8.1        429.0 / -5.8       229.9 / 10.1       346.2 / 39.6       382.7 / 61.3
+``u_bank3`` 489.7 / 12.6       431.8 / -5.9       247.0 / 19.2       325.2 / 44.2       327.2 / 91.7
+``u_bank4`` 496.5 / 24.6       341.4 / -26.1      304.6 / 9.9        199.3 / 73.3       420.3 / 24.7
+``u_bank5`` 490.3 / 18.8       338.8 / -22.0      291.7 / 13.1       225.2 / 75.1       580.7 / 39.5
+``u_bank6`` 566.1 / 83.8       447.3 / 17.2       384.2 / 12.2       300.7 / 62.4       525.2 / 62.7
+``u_bank7`` 598.7 / 79.7       437.5 / 45.1       393.7 / 17.3       302.7 / 63.6       516.9 / 69.2
 =========== ================== ================== ================== ================== ==================
 
 At SS the allocation, tag result and grant group exceeds 875 ps in all
-eight contexts, each time on an ``al_`` pin, up to 1,075.8 ps at
-``u_bank6/al_payload0[0]``. The pick status, result tags and result data
-group exceeds it on ``rt_lane1`` of ``u_bank0`` (884.7 ps) and ``u_bank1``
-(924.9 ps), and the events and error log group on
-``u_bank0/ev_uncorrectable`` (878.9 ps) and on ``el_valid`` of ``u_bank5``
-(947.6 ps) and ``u_bank6`` (883.5 ps). The pick status, result tags and
-result data group falls under 0 ps in ``u_bank2``, ``u_bank3`` and
-``u_bank5`` at SS (down to -1  .4 ps on ``pk_fre  [1]`` of ``u_bank  ``) and in
-``u_bank2`` to ``u_bank5`` at  FF (down to -16.2  ps on ``pk_pair``  of
-``u_bank3`` and -3.5 ps on `   rd_data0[17]`` of  ``u_bank4``). The  fill and
+eight contexts, each time on an ``al_`` pin, up to 1,046.4 ps at
+``u_bank7/al_line[29]``. The events and error log group exceeds it on
+``el_valid`` of ``u_bank5`` (948.2 ps), ``u_bank6`` (924.3 ps) and
+``u_bank7`` (907.0 ps). The pick status, result tags and result data group
+falls under 0 ps in ``u_bank5`` at SS (-5.3 ps on ``pk_free[1]``) and in
+``u_bank2`` to ``u_bank5`` at FF, down to -26.1 ps on ``rd_data0[54]`` of
+``u_bank4`` and -22.0 ps on ``rd_data0[42]`` of ``u_bank5``. The fill and
 store and the configuration and reset groups hold in every context at both
-corners. Every top part at FF is under 875 ps, at most 616.5 ps.
+corners. Every top part at FF is under 875 ps, at most 598.7 ps.
 
 The contexts that come within 10 ps of a budget without exceeding it are
 listed below.
@@ -232,39 +241,45 @@ listed below.
 =========== ====== ============================ ========================= ===============
 Instance    Corner Port group                   Pin                       Top part (ps)
 =========== ====== ============================ ========================= ===============
-``u_bank4`` SS     pick status, result tags     ``pk_free[1]``            4.6 above 0
+``u_bank1`` SS     pick status, result tags     ``rt_lane1[0]``           5.4 under 875
                    and result data
-``u_bank0`` FF     allocation, tag result and   ``al_payload0[24]``       8.5 above 0
+``u_bank2`` SS     pick status, result tags     ``pk_pair``               5.7 above 0
+                   and result data
+``u_bank3`` SS     pick status, result tags     ``pk_free[0]``            2.4 above 0
+                   and result data
+``u_bank4`` SS     pick status, result tags     ``pk_free[0]``            7.8 above 0
+                   and result data
+``u_bank2`` FF     allocation, tag result and   ``al_payload0[24]``       8.1 above 0
                    grant
+``u_bank4`` FF     fill and store               ``fl_data[6]``            9.9 above 0
 =========== ====== ============================ ========================= ===============
 
-Every pin keeps positive slack in the top, at least 19.5 ps of setup at SS
-(``al_`` of ``u_bank6``) and 14.7 ps of hold at FF (``pk_`` of
-``u_bank2`` , because the ban  side of those pa   hs is shorter tha  its
+Every pin keeps positive slack in the top, at least 28.9 ps of setup at SS
+(``al_`` of ``u_bank7``) and 10.4 ps of hold at FF (``rd_`` of
+``u_bank4``), because the bank side of those paths is shorter than its
 375 ps part and the bank's clock-to-output covers what the top part lacks.
-The bank clock pins of ``u_bank4`` and ``u_bank6`` are 20.5 to 50.5 ps late
-against their target in run R13 (section 4), which the slacks include and
-the top parts do not.
+Five bank clock pins are off their target by -19.5 to +47.0 ps in run R14
+(section 4), which the slacks include and the top parts do not.
 
-The worst top parts of each bus over the eight banks in run R13 are listed
+The worst top parts of each bus over the eight banks in run R14 are listed
 below, the maximum at SS and the minimum at FF, with their pins.
 
 ===== ====== ===== ========= ========================== ========= ==========================
 Bus   Side   Pins  Top max   Pin of the maximum         Top min   Pin of the minimum
                    SS (ps)                              FF (ps)
 ===== ====== ===== ========= ========================== ========= ==========================
-al    input  800   1,075.8   u_bank6/al_payload0[0]     8.5       u_bank0/al_payload0[24]
-cf    input  128   718.8     u_bank1/cf_inject_bit0[1]  67.5      u_bank6/cf_inject_bit0[0]
-fl    input  600   640.4     u_bank7/fl_set[5]          21.2      u_bank4/fl_data[19]
-gr    input  48    401.1     u_bank6/gr_lane1[0]        45.1      u_bank3/gr_lane0[1]
-rst   input  8     505.2     u_bank7/rst_n              55.6      u_bank3/rst_n
-st    input  664   606.6     u_bank7/st_valid           11.3      u_bank3/st_data[37]
-tw    input  80    872.3     u_bank6/tw_hit[1]          22.3      u_bank5/tw_hit[0]
-el    output 168   947.6     u_bank5/el_valid           39.9      u_bank2/el_way[0]
-ev    output 24    878.9     u_bank0/ev_uncorrectable   33.8      u_bank5/ev_corrected
-pk    output 40    365.2     u_bank0/pk_late[0]         -16.2     u_bank3/pk_pair
-rd    output 1,056 686.1     u_bank1/rd_data0[19]       -5.4      u_bank2/rd_data1[0]
-rt    output 336   924.9     u_bank1/rt_lane1[0]        44.5      u_bank4/rt_replay[1]
+al    input  800   1,046.4   u_bank7/al_line[29]        8.1       u_bank2/al_payload0[24]
+cf    input  128   638.5     u_bank1/cf_inject_bit1[1]  62.4      u_bank6/cf_inject_bit0[6]
+fl    input  600   658.8     u_bank7/fl_way[1]          9.9       u_bank4/fl_data[6]
+gr    input  48    428.4     u_bank6/gr_lane1[0]        19.6      u_bank3/gr_lane0[1]
+rst   input  8     512.5     u_bank7/rst_n              39.6      u_bank2/rst_n
+st    input  664   655.7     u_bank7/st_valid           21.9      u_bank3/st_data[37]
+tw    input  80    793.0     u_bank6/tw_hit[1]          29.1      u_bank5/tw_hit[0]
+el    output 168   948.2     u_bank5/el_valid           61.1      u_bank5/el_valid
+ev    output 24    811.8     u_bank0/ev_uncorrectable   24.7      u_bank4/ev_merged
+pk    output 40    393.5     u_bank6/pk_late[0]         -5.9      u_bank3/pk_pair
+rd    output 1,056 626.8     u_bank1/rd_data0[42]       -26.1     u_bank4/rd_data0[54]
+rt    output 336   869.6     u_bank1/rt_lane1[0]        -3.4      u_bank4/rt_valid[0]
 ===== ====== ===== ========= ========================== ========= ==========================
 
 The misses are listed in ``signoff/pending`` (``bank_budgets``).

@@ -104,7 +104,7 @@ Bank reset    ``rst_n`` 8     bank reset register (top, spine centre)  spine    
 ============= ========= ===== ======================================== ================ ================= ======
 
 The Layers and Partitions columns give the plan. In the Layers column,
-spine means M4 to M6 inside the spine. The routed top of run R13 takes no
+spine means M4 to M6 inside the spine. The routed top of run R14 takes no
 bus across a bank and uses M2 to M7 in the spine, in the channels between
 the banks and in the strips at the die edges (section 4). Cycles are
 ``clk`` cycles, except for the AHB row, which counts ``hclk`` cycles, and the
@@ -131,9 +131,9 @@ columns 0 and 1, is counted in the Ambergris-LSU design plan, section 6.2.
 
 The buses that were planned to cross banks on M7 are listed below. M7 has a
 64 nm pitch, so 2,264 tracks lie over the 144.882 um width of the bank
-outline of run R13. The M7 straps that the top grid of run R13 places over a
+outline of run R13. The M7 straps that the top grid of run R14 places over a
 bank take 102 of them (4.5%), which leaves 2,162. The free tracks of the
-fill control and store crossing were counted on the routed top of run R13.
+fill control and store crossing were counted on the routed top of run R14.
 
 ======================= ============================== ===== ======= ====
 Crossing                Partitions crossed             Bits  Free M7 Use
@@ -153,13 +153,13 @@ writeback and wakeup pins above columns 1 and 2, straight above the return
 crossbar at the centre of the spine. The 128 fill data bits of column j come
 in below ``u_bank(2j+1)``, the south bank of that column. The fill control
 and the store pins lie at the middle of the south edge, within 20 um of the
-channel between columns 1 and 2. The routed top of run R13 puts none of these
+channel between columns 1 and 2. The routed top of run R14 puts none of these
 buses over a bank, as section 4 shows.
 
 4 Routed top
 ============
 
-The routed top of run R13 (``6_final.odb`` of ``lsu_cluster``, built on the
+The routed top of run R14 (``6_final.odb`` of ``lsu_cluster``, built on the
 views of the routed bank of run R13) takes no bus across a bank. Every bus
 runs in the spine, in the 11.9 um channels between the banks of a row and
 at the west and east ends of the rows, or in the 12 um strips between the
@@ -179,94 +179,95 @@ bit is that tree.
 4.1 Layers
 ----------
 
-The routed wire of each bus in run R13 is listed below by layer. M1 carries
+The routed wire of each bus in run R14 is listed below by layer. M1 carries
 none of it.
 
 ============= ===== ====== ====== ====== ====== ====== ===== =======
 Bus           Nets  M2     M3     M4     M5     M6     M7    Total
                     (um)   (um)   (um)   (um)   (um)   (um)  (um)
 ============= ===== ====== ====== ====== ====== ====== ===== =======
-Issue         1,848 2,870  6,146  4,442  2,863  1,947  1,348 19,615
-Tag request   498   10,336 1,154  5,264  365    5,106  6     22,231
-Tag response  78    157    18     5      4      15     0     198
-Allocation    1,261 19,254 10,055 17,734 9,067  6,866  253   63,228
-Way           121   2,711  622    627    455    0      0     4,414
-Grant         92    2,213  383    1,757  689    1,356  41    6,440
-Pick status   74    1,519  439    2,077  414    1,244  1     5,694
-Result tags   743   19,842 5,836  19,602 4,272  10,892 86    60,529
-Result data   2,531 61,754 19,564 67,108 17,696 37,532 674   204,328
-Writeback     534   2,345  8,752  4,311  10,594 3,630  3,305 32,936
-Wakeup        108   486    204    136    209    27     283   1,345
-Fill          5,058 18,302 45,493 14,933 19,813 11,991 6,614 117,146
-Store         921   19,815 13,801 15,498 12,334 4,959  2,433 68,840
-AHB           178   388    115    241    15     49     0     808
-Configuration 149   3,176  1,770  3,726  2,223  2,123  55    13,073
-Events        65    2,192  442    1,153  417    1,196  28    5,428
-ECC log       247   2,604  1,561  3,365  2,661  1,787  4     11,984
-Scan          777   7,454  3,709  5,196  545    3,597  86    20,587
-Bank reset    10    194    132    278    122    1      0     728
+Issue         1,178 1,902  3,376  3,075  2,671  2,290  1,112 14,427
+Tag request   495   10,290 1,166  5,397  351    5,081  4     22,288
+Tag response  61    42     14     42     4      74     0     176
+Allocation    1,262 21,856 10,383 15,289 9,284  6,309  286   63,408
+Way           118   2,745  764    461    312    0      0     4,282
+Grant         92    2,166  381    2,176  709    970    1     6,402
+Pick status   73    1,772  352    1,740  390    1,496  56    5,807
+Result tags   733   20,806 5,993  18,710 4,465  10,793 112   60,879
+Result data   2,698 61,037 19,368 65,956 18,765 39,885 699   205,710
+Writeback     515   2,060  8,006  4,200  10,717 3,446  3,608 32,036
+Wakeup        110   318    152    112    269    43     282   1,175
+Fill          2,277 13,347 42,969 16,857 25,236 12,801 4,913 116,123
+Store         900   19,844 11,690 16,176 13,156 4,169  3,812 68,846
+AHB           180   208    100    280    20     62     1     671
+Configuration 149   2,342  1,438  4,574  2,518  2,022  7     12,901
+Events        74    2,109  507    1,387  466    1,000  23    5,492
+ECC log       248   3,018  1,466  3,516  2,638  1,212  11    11,862
+Scan          582   7,750  3,926  5,363  387    3,066  8     20,500
+Bank reset    9     201    85     204    185    65     0     740
 ============= ===== ====== ====== ====== ====== ====== ===== =======
 
 The issue, writeback and fill buses, which the plan took over the banks on
-M7, use M7 for 1,348 um, 3,305 um and 6,614 um in run R13, in the channels,
-the edge strips and the spine, and the store bus for 2,433 um. The buses
-between the spine and the banks use M7 for at most 674 um (result data).
+M7, use M7 for 1,112 um, 3,608 um and 4,913 um in run R14, in the channels,
+the edge strips and the spine, and the store bus for 3,812 um. The buses
+between the spine and the banks use M7 for at most 699 um (result data).
 
 4.2 Regions and longest bits
 ----------------------------
 
-The wire of each bus in run R13 is listed below by region, with the longest
+The wire of each bus in run R14 is listed below by region, with the longest
 bit. The bank outline column counts wire inside a bank's outline. No top
-signal wire of run R13 lies deeper than 0.522 um inside an outline, and the
-deepest pieces run along the west and east edges of ``u_bank3`` and
-``u_bank4``, so this wire runs along the bank edges or reaches the pins.
+signal wire of run R14 lies deeper than 0.562 um inside an outline, and the
+deepest pieces run along the west and east edges of ``u_bank2``,
+``u_bank4``, ``u_bank5`` and ``u_bank7``, so this wire runs along the bank
+edges or reaches the pins.
 
 ============= ======= ======== =========== ============= =========== =============================
 Bus           Spine   Channels Edge strips Bank outlines Longest bit Pin of the
               (um)    (um)     (um)        (um)          (um)        longest bit
 ============= ======= ======== =========== ============= =========== =============================
-Issue         3,672   3,187    12,651      106           602         ``is0_dst[7]``
-Tag request   22,231  0        0           0             429         ``tg1_va[2]``
-Tag response  198     0        0           0             34          ``tg1_way[1]``
-Allocation    63,206  11       0           11            295         ``u_bank6/al_valid[0]``
-Way           4,413   0        0           1             193         ``u_bank6/tw_hit[1]``
-Grant         6,411   26       0           3             720         ``u_bank0/gr_lane1[1]``
-Pick status   5,694   0        0           0             247         ``u_bank0/pk_late[0]``
-Result tags   60,524  0        0           4             388         ``u_bank1/rt_dst0[7]``
-Result data   204,172 134      0           21            406         ``u_bank1/rd_data1[27]``
-Writeback     10,180  14,288   7,864       603           322         ``wb2_data[34]``
-Wakeup        104     344      812         85            130         ``wk2_cancel``
-Fill          44,856  42,383   25,093      4,814         759         ``u_bank0/fl_set[5]``
-Store         59,948  7,501    1,136       255           742         ``u_bank0/st_data[42]``
-AHB           808     0        0           0             34          ``ahb_wdata[13]``
-Configuration 13,063  7        0           3             764         ``u_bank0/cf_inject_bit0[4]``
-Events        5,428   0        0           0             503         ``u_bank0/ev_uncorrectable``
-ECC log       11,981  0        0           2             389         ``u_bank0/el_valid``
-Scan          19,129  458      912         89            6,920       ``scan_en``
-Bank reset    727     0        0           0             728         ``u_bank0/rst_n``
+Issue         3,277   3,076    7,818       256           634         ``is0_dst[7]``
+Tag request   22,288  0        0           0             446         ``tg1_va[0]``
+Tag response  176     0        0           0             30          ``tg1_way[1]``
+Allocation    63,397  0        0           11            312         ``u_bank6/al_late``
+Way           4,280   0        0           1             187         ``u_bank6/tw_hit[1]``
+Grant         6,401   0        0           1             718         ``u_bank0/gr_lane1[0]``
+Pick status   5,806   0        0           0             266         ``u_bank6/pk_free[1]``
+Result tags   60,874  0        0           4             393         ``u_bank0/rt_dst0[3]``
+Result data   205,530 162      0           18            422         ``u_bank1/rd_data0[28]``
+Writeback     9,677   14,382   7,569       409           303         ``wb0_data[34]``
+Wakeup        109     352      629         86            131         ``wk1_valid``
+Fill          46,426  38,861   24,798      6,037         763         ``u_bank0/fl_valid``
+Store         60,027  7,244    1,135       440           742         ``u_bank0/st_data[1]``
+AHB           671     0        0           0             43          ``ahb_wdata[15]``
+Configuration 12,899  0        0           2             770         ``u_bank0/cf_inject_bit1[6]``
+Events        5,492   0        0           0             481         ``u_bank0/ev_uncorrectable``
+ECC log       11,860  0        0           2             373         ``u_bank0/el_valid``
+Scan          18,891  631      976         1             7,064       ``scan_en``
+Bank reset    740     0        0           0             740         ``u_bank0/rst_n``
 ============= ======= ======== =========== ============= =========== =============================
 
-In run R13 the issue pins lie at x = 188 to 233 um, above ``u_bank2``
+In run R14 the issue pins lie at x = 188 to 233 um, above ``u_bank2``
 rather than column 0, and the issue bus runs mostly in the north strip
-(12,651 of 19,615 um). The wakeup pins lie at x = 236 to 363 um, above
+(7,818 of 14,427 um). The wakeup pins lie at x = 236 to 363 um, above
 ``u_bank2`` and ``u_bank4``, and the writeback pins at x = 318 to 363 um,
 above the west end of ``u_bank4``. Both buses run in the north strip and
 the channels before they reach the spine. The fill bus runs along the south
-strip (25,093 um) and up the channels (42,383 um). The longest bits, of 720 to
-764 um, are those that one register drives to several banks: the
-configuration, the fill set, the store data, the bank reset and the grant.
+strip (24,798 um) and up the channels (38,861 um). The longest bits, of 718 to
+770 um, are those that one register drives to several banks: the
+configuration, the fill valid, the store data, the bank reset and the grant.
 The longest bit with a single pin is the issue bit ``is0_dst[7]``
-(602 um).
+(634 um).
 
 4.3 M7 over the banks
 ---------------------
 
-The M7 tracks over each bank that the buses take in run R13 are listed
+The M7 tracks over each bank that the buses take in run R14 are listed
 below, as a count and as a share of the 2,264 M7 tracks over the bank's
 144.882 um width. A track counts when an M7 signal wire of the bus lies on
-it within the bank's outline. Only the writeback, fill, store and scan
-buses take any, at most 6 tracks (0.3%) over one bank, and every other bus
-takes none. The supply straps take the tracks on which a minimum-width wire
+it within the bank's outline. Only the issue, writeback, wakeup, fill and
+store buses take any, at most 4 tracks (0.2%) over one bank, and every
+other bus takes none. The supply straps take the tracks on which a minimum-width wire
 would come closer than the minimum spacing to an M7 strap of ``VDD`` or
 ``VSS``. The row for all signal nets counts every top net.
 
@@ -274,64 +275,67 @@ would come closer than the minimum spacing to an M7 strap of ``VDD`` or
 Bus             ``u_bank0`` ``u_bank1`` ``u_bank2`` ``u_bank3`` ``u_bank4`` ``u_bank5`` ``u_bank6`` ``u_bank7``
                 tracks (%)  tracks (%)  tracks (%)  tracks (%)  tracks (%)  tracks (%)  tracks (%)  tracks (%)
 =============== =========== =========== =========== =========== =========== =========== =========== ===========
-Writeback       0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     6 (0.3)     0 (0.0)     0 (0.0)     0 (0.0)
-Fill            0 (0.0)     2 (0.1)     0 (0.0)     3 (0.1)     0 (0.0)     0 (0.0)     0 (0.0)     5 (0.2)
-Store           0 (0.0)     0 (0.0)     0 (0.0)     1 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)
-Scan            0 (0.0)     0 (0.0)     1 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)
-All signal nets 0 (0.0)     2 (0.1)     3 (0.1)     4 (0.2)     6 (0.3)     0 (0.0)     0 (0.0)     5 (0.2)
+Issue           0 (0.0)     0 (0.0)     1 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)
+Writeback       0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     3 (0.1)     0 (0.0)     0 (0.0)     0 (0.0)
+Wakeup          0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     1 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)
+Fill            0 (0.0)     2 (0.1)     0 (0.0)     4 (0.2)     0 (0.0)     1 (0.0)     0 (0.0)     4 (0.2)
+Store           0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     1 (0.0)     0 (0.0)     0 (0.0)
+All signal nets 0 (0.0)     2 (0.1)     2 (0.1)     4 (0.2)     5 (0.2)     2 (0.1)     0 (0.0)     4 (0.2)
 Supply straps   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)
 M7 tracks       2,264       2,264       2,264       2,264       2,264       2,264       2,264       2,264
 =============== =========== =========== =========== =========== =========== =========== =========== ===========
 
-Every M7 signal wire over a bank lies within 0.482 um of the bank's
+Every M7 signal wire over a bank lies within 0.562 um of the bank's
 edge. Apart from the straps, which take 102 tracks (4.5%) over every
-bank in run R13, the M7 over each bank is therefore free, 2,156 to 2,162
+bank in run R14, the M7 over each bank is therefore free, 2,157 to 2,162
 tracks.
 
 4.4 Flat slack
 --------------
 
 The worst slack of each bus in flat timing is listed below, from
-``scripts/flat_timing.tcl`` on the top of run R13 and the bank of run R13,
+``scripts/flat_timing.tcl`` on the top of run R14 and the bank of run R13,
 each copy of the bank with its own parasitics, 5% OCV and the
 specification's uncertainties. The slack of a bus is the worst over the
 paths that start at its input ports, end at its output ports or pass one of
 its bank pins. The scan bus is timed in shift mode, every other bus in
 functional mode.
 
-============= ===== ======== ============================================= ======= ============================================
-Bus           Mode  Setup at Worst setup                                   Hold at Worst hold
-                    SS (ps)  endpoint                                      FF (ps) endpoint
-============= ===== ======== ============================================= ======= ============================================
-Issue         func  -87.5    ``g_lane[0].u_lane.issue_load[58]$_DFF_P_/D`` 19.5    ``g_lane[0].u_lane.skid_load[16]$_DFF_P_/D``
-Tag request   func  62.5     ``tg1_va[47]``                                75.8    ``tg0_va[6]``
-Tag response  func  48.6     ``g_lane[0].u_lane.tag_miss_q$_DFF_P_/D``     33.1    ``g_lane[1].u_lane.tag_hit_q$_DFF_P_/D``
-Allocation    func  -55.1    ``u_bank6/al_payload0_q[24]$_DFF_P_/D``       48.2    ``u_bank0/al_line_q[39]$_DFF_P_/D``
-Way           func  87.9     ``u_bank7/tw_hit_q[1]$_DFF_P_/D``             56.5    ``u_bank5/tw_way0_q[2]$_DFF_P_/D``
-Grant         func  564.7    ``u_bank7/gr_valid_q[0]$_SDFF_PN0_/D``        79.3    ``u_bank3/gr_lane0_q[1]$_DFF_P_/D``
-Pick status   func  669.9    ``u_slot_control.available[12]$_SDFF_PN0_/D`` 3.5     ``u_steer.free_q[5]$_SDFF_PN0_/D``
-Result tags   func  121.3    ``u_return.wake_rob[24]$_DFF_P_/D``           79.7    ``u_return.wk_valid[0]$_SDFF_PN0_/D``
-Result data   func  376.6    ``u_return.wb_data[19]$_DFF_P_/D``            8.3     ``u_return.wb_data[116]$_DFF_P_/D``
-Writeback     func  198.5    ``wb0_data[34]``                              34.8    ``wb2_dst[7]``
-Wakeup        func  323.1    ``wk2_cancel``                                37.8    ``wk1_cancel_dst[3]``
-Fill          func  37.6     ``u_write_station.u_fill_gate.u_cell/ENA``    31.1    ``u_bank6/op_data_q[8]$_DFFE_PP_/D``
-Store         func  171.6    ``u_write_station.u_store_gate.u_cell/ENA``   50.4    ``u_write_station.store_event$_SDFF_PN0_/D``
-AHB           func  871.5    ``u_ahb_slave.ahb_rdata[0]$_SDFFE_PP0P_/D``   13.9    ``u_ahb_slave.held_wdata[16]$_DFFE_PP_/D``
-Configuration func  258.6    ``u_bank1/cf_inject_bit1_q[0]$_DFF_P_/D``     78.9    ``u_bank6/cf_inject_bit0_q[0]$_DFF_P_/D``
-Events        func  178.3    ``u_regs.increment_q[26]$_SDFF_PN0_/D``       52.3    ``u_regs.increment_q[20]$_SDFF_PN0_/D``
-ECC log       func  105.9    ``u_regs.error_q[2]$_SDFF_PN0_/D``            43.7    ``u_regs.error_q[10]$_SDFF_PN0_/D``
-Scan          shift 6,759.3  ``scan_out[32]``                              13.8    ``u_ahb_slave.held_wdata[0]$_DFFE_PP_/SI``
-Bank reset    func  442.1    ``u_bank7/reset$_DFF_P_/D``                   97.6    ``u_bank3/store_full_q$_SDFF_PN0_/D``
-============= ===== ======== ============================================= ======= ============================================
+============= ===== ======== ================================================== ======= ============================================
+Bus           Mode  Setup at Worst setup                                        Hold at Worst hold
+                    SS (ps)  endpoint                                           FF (ps) endpoint
+============= ===== ======== ================================================== ======= ============================================
+Issue         func  -88.8    ``g_lane[0].u_lane.u_issue_gate.u_cell_north/ENA`` -9.7    ``u_slot_control.dst_history[2]$_DFF_P_/D``
+Tag request   func  58.4     ``tg0_va[17]``                                     81.4    ``tg2_va[7]``
+Tag response  func  74.0     ``g_lane[2].u_lane.tag_way[1]$_DFF_P_/D``          25.7    ``g_lane[1].u_lane.tag_way[1]$_DFF_P_/D``
+Allocation    func  -41.4    ``u_bank6/al_payload0_q[12]$_DFF_P_/D``            21.0    ``u_bank0/al_payload0_q[23]$_DFF_P_/D``
+Way           func  129.9    ``u_bank6/tw_hit_q[1]$_DFF_P_/D``                  47.7    ``u_bank5/tw_way0_q[2]$_DFF_P_/D``
+Grant         func  532.3    ``u_bank6/gr_valid_q[0]$_SDFF_PN0_/D``             66.8    ``u_bank3/gr_lane0_q[1]$_DFF_P_/D``
+Pick status   func  667.8    ``u_slot_control.available[12]$_SDFF_PN0_/D``      2.6     ``u_steer.free_q[7]$_SDFF_PN0_/D``
+Result tags   func  141.7    ``u_return.wake_rob[9]$_DFF_P_/D``                 24.4    ``u_return.wake_select[41]$_SDFF_PN0_/D``
+Result data   func  389.9    ``u_return.wb_data[13]$_DFF_P_/D``                 -0.8    ``u_return.wb_data[118]$_DFF_P_/D``
+Writeback     func  114.0    ``wb2_data[34]``                                   47.9    ``wb0_rob[4]``
+Wakeup        func  345.4    ``wk0_dst[6]``                                     50.6    ``wk2_cancel_dst[4]``
+Fill          func  82.5     ``u_write_station.u_fill_gate.u_cell/ENA``         19.0    ``u_write_station.fill_data[16]$_DFF_P_/D``
+Store         func  265.7    ``u_write_station.u_store_gate.u_cell/ENA``        24.7    ``u_write_station.store_data[37]$_DFF_P_/D``
+AHB           func  951.8    ``u_ahb_slave.ahb_resp$_SDFF_PN0_/D``              12.5    ``u_ahb_slave.held_wdata[1]$_DFFE_PP_/D``
+Configuration func  334.6    ``u_bank1/cf_inject_bit1_q[1]$_DFF_P_/D``          111.4   ``u_bank7/cf_inject_bit0_q[1]$_DFF_P_/D``
+Events        func  206.9    ``u_regs.increment_q[26]$_SDFF_PN0_/D``            55.2    ``u_regs.increment_q[19]$_SDFF_PN0_/D``
+ECC log       func  90.4     ``u_regs.error_q[3]$_SDFF_PN0_/D``                 59.7    ``u_regs.error_q[8]$_SDFF_PN0_/D``
+Scan          shift 6,746.1  ``scan_out[32]``                                   24.1    ``u_ahb_slave.held_wdata[0]$_DFFE_PP_/SI``
+Bank reset    func  439.3    ``u_bank6/reset$_DFF_P_/D``                        95.8    ``u_bank2/store_full_q$_SDFF_PN0_/D``
+============= ===== ======== ================================================== ======= ============================================
 
-Two buses fail setup at SS in run R13. The issue bus (-87.5 ps into the
-issue register of lane 0) holds the worst setup path of the flat timing,
-and the allocation bus misses by 55.1 ps into ``u_bank6``, whose ``al_``
-inputs have the longest top part of the eight contexts (Ambergris-LSU bank
-port budgets, section 5.2). No bus fails hold at FF, and the worst is the
-pick status bus, 3.5 ps into ``u_steer.free_q[5]``. The 10 hold misses of
-the flat timing at FF (worst -4.8 ps) are scan inputs of the lane skid
-registers, which belong to no bus.
+Two buses fail setup at SS in run R14. The issue bus (-88.8 ps into the
+enable of the north issue clock gate of lane 0) holds the worst setup path
+of the flat timing, and the allocation bus misses by 41.4 ps into
+``u_bank6``, whose ``al_`` inputs have the longest top part of the eight
+contexts (Ambergris-LSU bank port budgets, section 5.2). Two buses fail
+hold at FF. The issue bus misses by 9.7 ps into
+``u_slot_control.dst_history[2]`` and the result data bus by 0.8 ps into
+``u_return.wb_data[118]``. Of the 27 hold misses of the flat timing at FF,
+the worst (-23.7 ps) runs between two ``dst_history`` registers of slot
+control and belongs to no bus.
 
 5 Fixed latencies
 =================

@@ -19,11 +19,12 @@ pin edge faces the spine. The cluster routes signals on M1 to M7 and carries
 its supply on M8 and M9. Its function, ports and registers are specified in
 the Ambergris-LSU interface specification.
 
-The views are written from the routed databases of run R13 (top) and run
+The views are written from the routed databases of run R14 (top) and run
 R13 (bank). The bank is signed off (SIGNOFF PASS, run R13). The top is not:
-its sign-off run ends SIGNOFF FAIL, and every miss is listed in section 9. A figure in these notes
-names the run that made it, and the tables are laid out so that a later run
-replaces rows and nothing else.
+its sign-off run, on the top of run R14, ended SIGNOFF FAIL with 25 checks
+passed, and every miss is listed in section 9. A figure in these notes
+names the run that made it, and the tables are laid out so that a later
+run replaces rows and nothing else.
 
 2 Views
 =======
@@ -75,7 +76,7 @@ File                                  Contents and how it is made               
 
 The netlists and SPEF files of both levels are read by the project's flat
 timing (``make flat-timing``), which times the top through every bank copy
-with that copy's parasitics. Its result for run R13 (top) and run R13
+with that copy's parasitics. Its result for run R14 (top) and run R13
 (bank) is in section 6.
 
 Before the manifest is written, ``scripts/handoff_check.py`` checks the
@@ -103,13 +104,14 @@ the setup and hold values are scalars taken at its transition.
 The views must be used with propagated clocks. Setup, hold and
 clock-to-output arcs already count the insertion of the level's tree. In
 the session below, with propagated clocks, OpenSTA adds no clock network
-delay at the top's clock pin, and ``wb0_data[0]`` leaves 750.9 ps after the
-clock edge at SS, of which the output arc is 708 ps at 5 fF. The
+delay at the top's clock pin, and ``wb0_data[0]`` leaves 762.5 ps after the
+clock edge at SS (run R14), all of it on the output arc. The
 clock-tree-path values of both levels' views are listed below as written
-(run R13, top and bank). Whether another tool adds them to the output arcs
-was not checked. At FF the top's minimum for ``clk`` is above its maximum,
-and no row matches the measured insertion of section 4, so they must not
-be read as the clock insertion.
+(run R14 for the top, run R13 for the bank). Whether another tool adds them
+to the output arcs was not checked. The top's minimums for ``clk`` lie 99
+to 188 ps under the measured insertion of section 4, and its maximum fall
+at SS is 649.5 ps against a rise of 383.1 ps, so they must not be read as
+the clock insertion.
 
 ======== ======== ========================== ==========================
 Level    Corner   min clock tree path,       max clock tree path,
@@ -118,13 +120,13 @@ Level    Corner   min clock tree path,       max clock tree path,
 lsu_bank SS       155.3 / 172.1              202.5 / 216.6
 lsu_bank TT       116.9 / 124.1              153.8 / 160.7
 lsu_bank FF       94.6 / 97.7                126.0 / 131.7
-top clk  SS       480.7 / 529.3              619.6 / 681.7
-top clk  FF       307.7 / 325.5              283.5 / 310.9
-top hclk SS       59.1 / 65.9                78.4 / 84.6
-top hclk FF       37.2 / 38.3                51.3 / 52.9
+top clk  SS       324.6 / 351.8              383.1 / 649.5
+top clk  FF       207.5 / 217.2              407.7 / 444.4
+top hclk SS       61.0 / 67.8                77.2 / 83.8
+top hclk FF       37.7 / 38.9                51.4 / 53.1
 ======== ======== ========================== ==========================
 
-The top's views of run R13 were loaded in ``sta`` through a wrapper that
+The top's views of run R14 were loaded in ``sta`` through a wrapper that
 instantiates ``lsu_cluster`` once, with both clocks propagated, 0 ps
 external delays and 5 fF on the outputs, to which each output adds its
 own pin capacitance (16.6 fF on ``wb0_data[0]``). That session is not kept
@@ -135,24 +137,24 @@ the pin, because the registers behind the pin are clocked later.
 ============================ ====== ============ ============
 Pin                          Clock  SS           FF
 ============================ ====== ============ ============
-Setup ``is1_base[11]``       clk    98.4         17.0
-Setup ``is0_valid``          clk    -3.1         20.0
-Setup ``tg1_hit``            clk    -274.2       -227.8
-Setup ``fl_data[0]``         clk    -151.3       -168.1
-Hold ``fl_data[0]``          clk    211.7        195.0
-Hold ``st_data[0]``          clk    270.4        202.3
-Hold ``is1_base[11]``        clk    259.1        232.1
-Max to ``wb0_data[0]``       clk    750.9        485.7
-Max to ``wk0_valid``         clk    770.3        472.6
-Max to ``tg0_va[20]``        clk    840.7        501.0
-Max to ``is0_ready``         clk    861.6        532.7
-Max to ``ahb_rdata[3]``      hclk   197.2        109.8
-Min to ``wb0_data[0]``       clk    740.9        484.8
-Min to ``wk0_valid``         clk    768.5        470.8
+Setup ``is1_base[11]``       clk    -271.9       -183.3
+Setup ``is0_valid``          clk    144.6        133.5
+Setup ``tg1_hit``            clk    -271.3       -222.3
+Setup ``fl_data[0]``         clk    -284.5       -173.2
+Hold ``fl_data[0]``          clk    326.5        208.6
+Hold ``st_data[0]``          clk    366.9        240.7
+Hold ``is1_base[11]``        clk    374.8        273.5
+Max to ``wb0_data[0]``       clk    762.5        502.7
+Max to ``wk0_valid``         clk    758.1        463.4
+Max to ``tg0_va[20]``        clk    841.5        506.0
+Max to ``is0_ready``         clk    848.5        554.9
+Max to ``ahb_rdata[3]``      hclk   195.1        110.0
+Min to ``wb0_data[0]``       clk    757.8        501.5
+Min to ``wk0_valid``         clk    757.2        461.0
 ============================ ====== ============ ============
 
-The arc counts of the views are listed below (run R13, as
-``handoff_check.py`` counts them).
+The arc counts of the views are listed below (run R14 for the top and run
+R13 for the bank, as ``handoff_check.py`` counts them).
 
 ============== ========= ======= ======= ================
 View           Port bits Setup   Hold    Clock-to-output
@@ -181,7 +183,7 @@ are typical only, so every SRAM figure is an estimate.
 
 The final stage merges the bank's GDS into the top's by cell name. The
 standard cells and via cells that both levels use are then held twice in
-the top's GDS (195 cells in run R13), each shape drawn twice on itself. The
+the top's GDS (194 cells in run R14), each shape drawn twice on itself. The
 geometry is unchanged, and ``handoff_check.py`` compares geometry, not
 shape counts.
 
@@ -192,7 +194,7 @@ shape counts.
 -------
 
 Every signal pin of the top lies on the die edge. The pins are listed below
-by group, edge and layer, as measured on the routed database of run R13
+by group, edge and layer, as measured on the routed database of run R14
 (``scripts/handoff_pins.py``). Spans are die coordinates along the edge,
 x for north and south and y for west and east, from the lower left corner
 of the die. N is the lane, 0 to 2.
@@ -208,7 +210,7 @@ Group        Edge  Layer Pins Span along the edge (um)
 ``tgN_``     west  M6    162  106.192 to 149.968
 ``fl_``      south M7    524  87.120 to 604.624
 ``st_``      south M7    87   298.192 to 318.544
-``scan_in``  east  M6    33   97.360 to 151.760
+``scan_in``  east  M6    33   97.360 to 152.272
 ``ahb_``     east  M6    86   100.176 to 139.216
 ``scan_en``  east  M6    1    102.224
 ``hresetn``  east  M6    1    127.952
@@ -256,7 +258,8 @@ cluster, and its pins are reached only by the top's own routing.
 3.3 Supply pins
 ---------------
 
-The supply pins are listed below (run R13, top and bank).
+The supply pins are listed below (run R14 for the top and run R13 for the
+bank).
 
 =========== ===== ===== ======= =====================================
 Level       Net   Layer Shapes  Form
@@ -275,12 +278,14 @@ lsu_bank    VSS   M6    16      0.288 um straps at a 5.4 um pitch
 
 ``clk`` enters at x = 312.656 um on the north edge, over the middle channel,
 and runs down the channel to the spine centre. From there one tree feeds the
-top's registers and the 32 clock gates of the top. Each bank clock pin
-hangs, through a buffer beside the pin, on the latest ungated buffer of that
-tree within 100 um that is 40 ps ahead of the pin's latency target. In run
-R13 five pins found such a buffer, and the pins of ``u_bank0``, ``u_bank6``
-and ``u_bank7`` hang on buffers 121 to 254 um away, because the buffers near
-the east and west ends of the spine are all later than the target. Each bank
+top's registers and the 32 clock gates of the top. Each bank clock pin is
+fed through a buffer beside the pin from a tap beside an ungated buffer of
+that tree, with repeaters at most 100 um apart on the way. The tree buffer
+must be at least 40 ps ahead of the pin's latency target, and of those the
+one whose estimated arrival at the pin comes latest without passing the
+target is taken. In run R14 these tree buffers lie 105.7 to 326.1 um from
+the pins, with two to four taps and repeaters a pin, the farthest for
+``u_bank6`` and ``u_bank7`` at the east end of the spine. Each bank
 builds its own tree from its clock pin, which sits at the middle of its pin
 edge. The top's tree is balanced against the bank's own insertion, so that
 bank and top port registers are clocked together (Ambergris-LSU design plan,
@@ -289,50 +294,50 @@ section 7).
 The insertion from the ``clk`` pin to the port registers is listed below, at
 each corner, as the midpoint of the early and late arrival at a register's
 clock pin (``make port-clocks-lsu_cluster`` and ``port-clocks-lsu_bank``,
-run R13, top and bank). A bank's figures count from its own clock pin. This
+run R14 for the top and run R13 for the bank). A bank's figures count from its own clock pin. This
 is the latency that a core tree must allow for at the cluster's clock pin.
 
 =========== ======== ========= ======= ========= ========= ==========
 Level       Corner   Registers Count   Min (ps)  Mean (ps) Max (ps)
 =========== ======== ========= ======= ========= ========= ==========
-lsu_cluster SS       port      1,598   523.6     560.8     632.0
-lsu_cluster SS       all       4,126   509.5     557.6     632.0
-lsu_cluster FF       port      1,598   326.0     357.9     410.1
-lsu_cluster FF       all       4,126   320.3     353.1     410.1
+lsu_cluster SS       port      1,598   523.9     547.2     597.6
+lsu_cluster SS       all       4,126   513.0     543.7     597.6
+lsu_cluster FF       port      1,598   316.2     351.6     405.5
+lsu_cluster FF       all       4,126   315.9     346.8     409.6
 lsu_bank    SS       port      420     184.9     194.4     220.1
 lsu_bank    FF       port      420     106.9     114.9     132.3
 =========== ======== ========= ======= ========= ========= ==========
 
 Each bank clock pin has a latency target equal to the top port registers'
-mean insertion less the bank port registers' mean insertion, 366.4 ps at SS
-and 243.0 ps at FF, with a tolerance of 15 ps (Ambergris-LSU bank port
-budgets, section 4). The arrivals on the routed top of run R13 are listed
-below (``make clock-targets``). Two banks miss the tolerance (section 9).
+mean insertion less the bank port registers' mean insertion, 352.8 ps at SS
+and 236.7 ps at FF, with a tolerance of 15 ps (Ambergris-LSU bank port
+budgets, section 4). The arrivals on the routed top of run R14 are listed
+below (``make clock-targets``). Five banks miss the tolerance (section 9).
 
 ========= ============ ============ ============ ============
 Instance  Pin at SS    Error at SS  Pin at FF    Error at FF
           (ps)         (ps)         (ps)         (ps)
 ========= ============ ============ ============ ============
-u_bank0   374.9        +8.5         245.0        +2.0
-u_bank1   378.6        +12.2        248.3        +5.3
-u_bank2   375.8        +9.4         231.2        -11.8
-u_bank3   359.3        -7.1         229.1        -13.9
-u_bank4   388.2        +21.8        263.5        +20.5
-u_bank5   377.5        +11.1        238.9        -4.1
-u_bank6   416.9        +50.5        288.8        +45.8
-u_bank7   356.8        -9.6         247.6        +4.6
+u_bank0   399.8        +47.0        261.2        +24.5
+u_bank1   362.8        +10.0        235.4        -1.3
+u_bank2   353.0        +0.2         217.2        -19.5
+u_bank3   356.9        +4.1         219.6        -17.1
+u_bank4   366.5        +13.7        237.2        +0.5
+u_bank5   377.9        +25.1        245.8        +9.1
+u_bank6   346.3        -6.5         231.9        -4.8
+u_bank7   369.2        +16.4        243.6        +6.9
 ========= ============ ============ ============ ============
 
 The trees' cells and routed wire are listed below, counted from each clock
-port on the routed databases (``scripts/handoff_clock.py``, run R13, top
-and bank). Dummy loads are the tree builder's balancing cells without an
+port on the routed databases (``scripts/handoff_clock.py``, run R14 for the
+top and run R13 for the bank). Dummy loads are the tree builder's balancing cells without an
 output.
 
 =========== ====== ================================ ====== ====== ============ ======
 Level       Clock  Buffers                          Gates  Dummy  Sinks        Stages
                                                            loads
 =========== ====== ================================ ====== ====== ============ ======
-lsu_cluster clk    1,486 (1,477 BUFx12, 9 BUFx12f,  32     342    4,126        20
+lsu_cluster clk    1,589 (1,577 BUFx12, 12 BUFx12f, 32     348    4,126        19
                    BUFx16f and BUFx6f)              ICGx1         registers,
                                                                   8 bank pins
 lsu_cluster hclk   9 BUFx12                         0      7      90 registers 3
@@ -343,13 +348,13 @@ lsu_bank    clk    288 BUFx12                       0      212    2,781        6
 
 Most of the top's buffers pad early leaves to one insertion (Ambergris-LSU
 design plan, section 7). The routed clock wire by layer is listed below
-(run R13).
+(run R14 for the top and run R13 for the bank).
 
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
 Level       Clock  M2 (um)   M3 (um)   M4 (um)   M5 (um)   M6 (um)   M7 (um) Total (um)
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
-lsu_cluster clk    4,831.3   3,296.3   6,374.6   2,851.2   859.3     22.3    18,235.1
-lsu_cluster hclk   85.8      46.4      119.2     13.8      37.9      0       303.1
+lsu_cluster clk    4,936.7   3,397.4   7,774.2   4,415.9   1,556.7   173.7   22,254.7
+lsu_cluster hclk   97.8      44.3      131.1     13.9      2.2       0       289.4
 lsu_bank    clk    1,986.9   1,644.6   860.5     892.0     107.7     --      5,491.7
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
 
@@ -357,8 +362,8 @@ lsu_bank    clk    1,986.9   1,644.6   860.5     892.0     107.7     --      5,4
 ----------------
 
 ``hclk`` enters on the east edge at y = 134.480 um and clocks only the
-AHB-Lite slave, 90 registers, with an insertion of 80.6 to 95.6 ps at SS
-and 46.1 to 58.0 ps at FF (run R13). It is asynchronous to ``clk``. Every
+AHB-Lite slave, 90 registers, with an insertion of 82.1 to 94.3 ps at SS
+and 46.3 to 57.7 ps at FF (run R14). It is asynchronous to ``clk``. Every
 path between the two clocks is a handshake into a two-flop synchronizer or
 data held stable across it, bounded to 1,250 ps without hold
 (Ambergris-LSU interface specification, section 5.3).
@@ -367,7 +372,8 @@ data held stable across it, bounded to 1,250 ps without hold
 ========
 
 Each level has its own grid. The straps of the routed databases are listed
-below (``scripts/handoff_pins.py``, run R13, top and bank). Widths and
+below (``scripts/handoff_pins.py``, run R14 for the top and run R13 for the
+bank). Widths and
 pitches are the same for VDD and VSS, which alternate. Both levels also
 hold short M3 pieces of 0.034 um at the rail pitch, 0.09 um long on average.
 
@@ -398,7 +404,8 @@ The static drop is analysed by the sign-off command at the typical corner
 fed on M9 at the points of a 50 um bump array, 65 for VDD and 60 for VSS
 (``[power]`` table of ``signoff/lsu_cluster.toml``), and the bank at its 16
 M6 pin shapes a net. The 3% limit of the specification is shared as 1.0%
-for the bank and 2.0% for the top. The figures of run R13 are listed below.
+for the bank and 2.0% for the top. The figures of the bank's run R13 and
+the top's run R14 are listed below.
 
 =========== ===== ============ ========= ============================== =====
 Level       Net   Drop         Limit     Worst at                       Run
@@ -407,20 +414,21 @@ lsu_bank    VDD   0.62%,       1.0%      ``u_payload0.u_macro``         R13
                   4.35 mV
 lsu_bank    VSS   0.59%,       1.0%      ``clkbuf_leaf_230_clk``        R13
                   4.13 mV
-lsu_cluster VDD   0.70%,       2.0%      ``wire25334``                  R13
-                  4.87 mV
-lsu_cluster VSS   0.52%,       2.0%      ``place16471``                 R13
-                  3.66 mV
+lsu_cluster VDD   1.93%,       2.0%      ``u_bank2`` supply pin at      R14
+                  13.5 mV                (233.6, 196.1) um
+lsu_cluster VSS   1.76%,       2.0%      ``u_bank1`` supply pin at      R14
+                  12.3 mV                (76.8, 53.3) um
 =========== ===== ============ ========= ============================== =====
 
-The two levels add up to 1.32% on VDD and 1.11% on VSS against the 3%
-(``make ir-split``, run R13, top and bank). The worst pins of the top are
-cells in the north strip (x = 210 to 214 um, y = 239 um).
+The top's sign-off of run R14 counts each bank with the power of the
+bank's own sign-off run, so its drop is worst at the bank supply pins. The
+two levels add up to 2.55% on VDD and 2.38% on VSS against the 3%, by sum
+of the two sign-off figures (``make ir-split`` was not run on R14; on R13,
+whose top sign-off counted no bank power, it read 1.32% and 1.11%).
 
 The power of the sustained workload at TT is 39.62 mW a bank (run R13).
-The top's sign-off reads 16.49 mW (run R13) for its own cells, since the
-bank's views carry no power, so the cluster draws about 333.5 mW with
-eight banks. The SRAMs are counted at the specification's 2.0, 1.2 and
+The top's sign-off reads 331.1 mW for the cluster (run R14), of which
+317.0 mW are the eight banks and 14.1 mW the top's own cells. The SRAMs are counted at the specification's 2.0, 1.2 and
 0.8 mW a macro. Both figures are estimates, because the SRAM views are
 typical only and the activity comes from a simulation without cell delays.
 
@@ -453,7 +461,7 @@ from the mean clock arrival at the top's registers, which the constraints
 find on the layout as they are read (``at_mean_arrival``, a procedure that
 the constraints source from the sign-off command's installation). An
 integrator who times the cluster without that procedure must reference the
-same mean, 557.6 ps at SS and 353.1 ps at FF (run R13), or read the resolved
+same mean, 543.7 ps at SS and 346.8 ps at FF (run R14), or read the resolved
 ``lsu_cluster.final.sdc``. Every minimum delay is 0 ps.
 
 ============================================ ===== ======== ============ ============
@@ -490,43 +498,51 @@ Figure                              Setup at SS    Hold at FF      Run
                                     (ps)           (ps)
 =================================== ============== =============== =====
 lsu_bank, sign-off, func            +46.2          +12.0           R13
-lsu_cluster, sign-off, func         -90.6          -4.8            R13
-                                    (60 endpoints) (10 endpoints)
-lsu_cluster top ports, func         -90.6 on       +13.9 on        R13
-                                    ``is`` inputs  ``ahb`` inputs
-Flat, func, through all banks       -87.5          -4.8            R13,
-                                    (97 endpoints) (10 endpoints)  R13
-Flat, shift                         +515.4         +1.4            R13,
-                                                                   R13
+lsu_cluster, sign-off, func         -91.3          -23.7           R14
+                                    (4 endpoints)  (21 endpoints)
+lsu_cluster top ports, func         -91.3 on       -6.8 on         R14
+                                    ``is`` inputs  ``is`` inputs
+Flat, func, through all banks       -88.8          -23.7           R14,
+                                    (14 endpoints) (27 endpoints)  R13
+Flat, shift                         +506.9         -23.7           R14,
+                                                   (13 endpoints)  R13
 =================================== ============== =============== =====
 
-The flat rows time the top of run R13 through every copy of the bank of
-run R13 (``make flat-timing``). The hold misses of both the sign-off run
-and the flat timing are scan inputs of the lane skid registers, timed in
-functional mode. The worst slack of the paths from the inputs and to the
+The top's sign-off row is that of the sign-off run on the top of run R14.
+The flat rows time the top of run R14
+through every copy of the bank of run R13 (``make flat-timing``). The
+worst flat setup path runs from ``is0_valid`` to the enable of the north
+issue clock gate of lane 0 (``g_lane[0].u_lane.u_issue_gate.u_cell_north``),
+whose clock pin sees a slew of 249.9 ps at SS. The worst flat hold path is
+the same in both modes, from ``u_slot_control.dst_history[112]`` to
+``dst_history[120]``. The capturing register's clock arrives through
+``clkbuf_leaf_4_clk_regs`` 91.3 ps after the launching register's at FF,
+late arrival against early. In run R13 the
+hold misses of both the sign-off run and the flat timing were scan inputs
+of the lane skid registers, timed in functional mode. The worst slack of the paths from the inputs and to the
 outputs of each top bus at SS is listed below (``make
-port-clocks-lsu_cluster``, run R13).
+port-clocks-lsu_cluster``, run R14).
 
 ===== ====== ===== ============ ============
 Bus   Side   Ports Setup (ps)   Hold (ps)
 ===== ====== ===== ============ ============
-is    input  291   -90.6        71.2
-tg    input  15    45.5         90.9
-fl    input  523   34.5         85.3
-st    input  86    168.5        100.7
-ahb   input  52    871.5        37.2
-is    output 3     179.0        242.3
-tg    output 147   65.6         174.9
-wb    output 252   201.5        63.4
-wk    output 54    326.2        68.9
-fl    output 1     507.5        162.7
-st    output 1     494.7        167.4
-ahb   output 34    1,214.7      92.0
+is    input  291   -91.3        37.0
+tg    input  15    71.5         83.9
+fl    input  523   80.0         39.0
+st    input  86    263.2        41.5
+ahb   input  52    951.8        34.8
+is    output 3     240.4        255.6
+tg    output 147   60.9         179.3
+wb    output 252   116.5        77.6
+wk    output 54    347.9        79.2
+fl    output 1     479.0        181.5
+st    output 1     421.7        222.9
+ahb   output 34    1,209.6      90.9
 ===== ====== ===== ============ ============
 
-At FF the worst input setup slack is 228.5 ps and output 198.0 ps, and the
-worst hold slack is 13.9 ps on the inputs (``ahb``) and 37.9 ps on the
-outputs (``wb``), all in run R13.
+At FF the worst input setup slack is 125.8 ps and output 204.1 ps, and the
+worst hold slack is -6.8 ps on the inputs (``is``) and 42.6 ps on the
+outputs (``ahb``), all in run R14.
 
 7 Scan
 ======
@@ -535,9 +551,8 @@ Scan uses muxed scan flops in shift mode, with ``scan_en`` high and both
 clocks at 10 ns. Each chain holds flops of one clock domain. The top has 33
 chains between ``scan_in[k]`` and ``scan_out[k]`` on the east edge. Chain
 4b+i passes chain i of ``u_bank<b>``, and chain 32 holds the ``hclk``
-flops. The chains are listed below (``make scan-shift``, run R13, top and
-bank).
-Polarity inverted means that ``scan_out`` shows the complement of the bit
+flops. The chains are listed below (``make scan-shift``, run R14 for the
+top and run R13 for the bank). Polarity inverted means that ``scan_out`` shows the complement of the bit
 shifted in.
 
 ============ ============== ================ ============ ============= ==========
@@ -553,7 +568,7 @@ The chains hold 26,459 flops in all, 22,248 of them in the banks. Chains
 0, 3, 7, 8, 11, 15, 16, 19, 23, 24, 27 and 31 are inverted, as are chains 0
 to 2 of the bank alone (each bank chain, 0 to 3, holds 695, 695, 695 and
 696 flops). A shift simulation through every chain of both levels passes
-(run R13, top and bank).
+(run R14 for the top and run R13 for the bank).
 
 8 Fixed latencies
 =================
@@ -584,59 +599,52 @@ Throughput                          3 loads a cycle on a bank-spread stream
 The top is not signed off. The open items are listed below with their
 figure, the run that measured it and the reason. The last three concern
 the views alone, and every other item is also listed in ``signoff/pending``
-or in the run record of run R13.
+or in the run records of runs R13 and R14.
 
 ============================ ============================================ ===== ==========================================
 Item                         Figure                                       Run   Reason
 ============================ ============================================ ===== ==========================================
-Top setup and hold           setup -90.6 ps at SS (60 endpoints, worst    R13   the hold buffers put in at global route
-                             ``is0_base[26]`` into a lane 0 issue               against the late clocks of the issue
-                             register); hold -4.8 ps at FF (10                  registers cost the issue inputs their
-                             endpoints, scan inputs of the lane skid            setup, and the ECO stage that was to
-                             registers)                                         repair the rest is out of the top's
-                                                                                chain (its router passes over the whole
-                                                                                die)
-Flat timing                  func setup -87.5 ps at SS (97 endpoints),    R13,  as above
-                             hold -4.8 ps at FF (10 endpoints)            R13
-Port-register skew           74.4 ps against 62.5 ps at SS (63.8 ps at    R13   the padded tree cannot move a late leaf
-                             TT) on 40 of 1,626 port registers, the             earlier
-                             lane 1 issue registers at 632 ps against a
-                             mean of 558 ps
-Top slew                     81 pins over the 320 ps limit at SS, worst   R13   the repair after global route and the
-                             427 ps at ``place16272/A``                         ECO stage that was to repair them on
-                                                                                extracted wires are short of it
-Bank clock pins              ``u_bank4`` +21.8 ps at SS and +20.5 ps at   R13   ``u_bank6`` hangs on a register-tree
-                             FF, ``u_bank6`` +50.5 and +45.8 ps against         buffer 254 um away, since none nearer
-                             the 15 ps tolerance                                was early enough
-Bank port budgets            top part up to 1,075.8 ps at SS on ``al_``   R13   not traced beyond the report; every such
-                             against 875 ps, also over it on ``rt_``,           pin keeps positive slack in the top
-                             ``ev_`` and ``el_``; down to -16.2 ps at FF
-                             on ``pk_pair`` (Ambergris-LSU bank port
+Top setup and hold           setup -91.3 ps at SS (4 endpoints, worst     R14   the tree stage fed late clock gates and
+                             ``is0_valid`` into the enable of the lane          leaves from taps on earlier buffers; a
+                             0 north issue gate); hold -23.7 ps at FF           gate fed earlier checks its enable
+                             (21 endpoints, two north register leaves           earlier, and the taps' wires did not
+                             91 ps apart)                                       land as estimated (run R15 takes the
+                                                                                taps out)
+Flat timing                  func setup -88.8 ps at SS (14 endpoints),    R14,  not traced beyond the worst paths of
+                             hold -23.7 ps at FF (27 endpoints), shift    R13   section 6.3
+                             hold -23.7 ps at FF (13 endpoints)
+Clock-pin slew               74.4 ps against 60 ps at TT on 4 of 4,216    R14   not traced; the port-register skew
+                             clock pins (``u_write_station.fill_set[1]``)       passes, 53.9 ps at SS against 62.5 ps
+Top slew                     209 pins over the 320 ps limit at SS, worst  R14   the nets from the ports to input buffers
+                             649 ps at ``input669/A``, the input buffer         up to 100 um away were marked to be left
+                             of ``is0_op[2]``                                   alone before the slew repair (run R15
+                                                                                marks only nets of at most 40 um)
+Bank clock pins              ``u_bank0`` +47.0 ps at SS and +24.5 ps at   R14   not traced; the tree stage expected
+                             FF, ``u_bank5`` +25.1 ps and ``u_bank7``           346.6 to 356.7 ps at the pins against a
+                             +16.4 ps at SS, ``u_bank2`` -19.5 ps and           goal of 357.2 ps at SS, and the routed
+                             ``u_bank3`` -17.1 ps at FF, against the            pins read 346.3 to 399.8 ps
+                             15 ps tolerance
+Bank port budgets            top part up to 1,046.4 ps at SS on ``al_``   R14   not traced beyond the report; every such
+                             against 875 ps, also over it on ``el_``;           pin keeps positive slack in the top
+                             down to -26.1 ps at FF on ``rd_data0[54]``
+                             of ``u_bank4`` (Ambergris-LSU bank port
                              budgets, section 5.2)
-Top DRC                      69 markers of M6.AUX.3 ('M6 may not bend')   R13   they come in pairs every 5.4 um along x,
-                             near the north edge at y = 249.04 um from          the pitch of the M5 straps, at the
-                             x = 211 um, on the 315 of 1,575 windows            M5-to-M6 vias of the topmost M6 strap,
-                             that the deck drew; stock blocks have none         which runs out of the core where the M5
-                                                                                straps end
-Hold buffers of the top      8,259 after global route, 4,157 of them      R13   the leaves of the padded tree spread
-                             from the tree stage                                from 558 to 807 ps on global-route
-                                                                                wires; a tree balanced on routed wires
-                                                                                is the next work
-Own drop analysis            1.92% VDD and 1.77% VSS on the global-route  R13   not traced; the sign-off figures of
-                             database, against sign-off's 0.70% and             section 5 are the ones that count
-                             0.52%
-Top clock-tree-path arcs     minimum above maximum for ``clk`` at FF      R13   written so by the timing model; not
-                             (section 2.2)                                      traced further
+Hold buffers of the top      5,190 after global route, 4,108 of them      R14   most of the top's growth after placement
+                             from the tree stage
+Own drop analysis            1.92% VDD and 1.77% VSS on the R13           R13   the sign-off figures of section 5 are
+                             global-route database (sign-off of R14,            the ones that count
+                             with the banks' power: 1.93% and 1.76%)
+Top clock-tree-path arcs     ``clk`` minimum 99 to 188 ps under the       R14   written so by the timing model; not
+                             measured insertion, maximum fall 649.5 ps          traced further
+                             against 383.1 ps rise at SS (section 2.2)
 SRAM layout                  empty cells in both GDS files                --    the kit's flow platform has no layout
                                                                                 for its SRAM abstracts
 Constraints                  source ``/opt/signoff/sdc.tcl``              --    external delays count from the measured
                                                                                 mean clock arrival (section 6.2)
 ============================ ============================================ ===== ==========================================
 
-The sign-off run of the R13 top also failed its levels check, because the
-bank's GDS had been written again after the bank's own sign-off run. A bank
-run on that file ended SIGNOFF PASS again and a run of the levels check
-alone passed, but the whole top run was not repeated.
+The sign-off run of the R14 top passed its levels check with the bank's
+GDS of run R13.
 
 10 Rebuilding the views
 =======================
@@ -680,4 +688,4 @@ parasitics and database from ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``,
 ``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``BUS_ODB``. The top's
 ``config.mk`` always reads the bank's views from
 ``build/flow/lsu_bank/abstract``. The set that accompanies these notes was
-written so from the databases of run R13.
+written so from the databases of run R14 (top) and run R13 (bank).

@@ -40,6 +40,9 @@ R13   lsu_cluster clock tree   +47.3    0        +4.2     --       --    35,345 
 R13   lsu_cluster global route -40.5    -229     +3.9     0        --    40,818   5,562
 R13   lsu_cluster route        -65.6    -967     -5.8     0        0     40,818   5,562
 R13   lsu_cluster final        -90.6    -2,235   -4.8     0        0     40,818   5,562
+R14   lsu_cluster clock tree   -11.1    -11      -4.5     --       --    35,353   4,984
+R14   lsu_cluster global route -60.6    -82      +13.1    0        --    37,409   5,280
+R14   lsu_cluster route        -73.0    -148     -23.7    0        0     37,409   5,280
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -51,8 +54,9 @@ markers, which the sign-off DRC does not flag.
 The records are R01 "Bank size against queue depth", R02 "Both levels
 through placement", R03 "Bank clock tree and routing", R04 to R06 "Bank
 closure and sign-off", R07 to R10 "Top clock tree and routing", R11 and
-R12 "Bank clock leaves and the top tree", and R13 "Top power grid from its
-current" and "Outline at 2.5:1 and closure of R13". The R13 final rows of
+R12 "Bank clock leaves and the top tree", R13 "Top power grid from its
+current" and "Outline at 2.5:1 and closure of R13", and R14 "Top grid edge
+and clock on routed wires". The R13 final rows of
 both levels equal the sign-off command's figures.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.

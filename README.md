@@ -23,46 +23,46 @@ and the pin edge at the top.*
 
 ![lsu_cluster after routing](doc/images/lsu_cluster_routed.png)
 
-*`lsu_cluster` after routing (run R13, 623.538 x 249.720 um): the eight
+*`lsu_cluster` after routing (run R14, 623.538 x 249.720 um): the eight
 banks in two rows with their M6 supply pins, the top logic in the 55 um
 spine between them and in the strips along the north and south edges, the
 north-south wiring in the three channels.*
 
 ## Status
 
-The design is **not signed off**: the bank is, the top is not. The
-figures below come from runs R13 of both levels, at commit `aa0de78` for
-the flow; the records are runs/r13_closure.rst and runs/r13_top_grid.rst.
+The design is **not signed off**: the bank is, the top is not. The bank's
+figures come from its run R13 (commit `1f35760`), the top's from its run
+R14 (flow of commit `56abc28`, on the R13 bank); the records are
+runs/r13_closure.rst, runs/r13_top_grid.rst and runs/r14_closure.rst.
+Run R15 of the top (flow of commit `9f5eb61`) is the flow at the head of
+the repository and had not finished when these figures were written.
 
-The bank (run R13, commit `1f35760`) is **SIGNOFF PASS**, with 28 checks
-passed, and the sign-off command's release bars pass on it too (29 checks).
-Its outline is now 144.882 x 85.320 um, the same area in a wider and lower
-shape, so that the top comes out at the specification's 2.5:1, and its
-SRAMs stand with an M5 track over every pin, which removed the two router
-markers of run R11. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
+The bank (run R13) is **SIGNOFF PASS**, with 28 checks passed, and the
+sign-off command's release bars pass on it too (29 checks). Its outline is
+144.882 x 85.320 um, the same area in a wider and lower shape, so that the
+top comes out at the specification's 2.5:1, and its SRAMs stand with an M5
+track over every pin. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
 extraction in both modes at every corner, the static drop is 0.62% against
 the bank's 1.0%, LVS and DRC are clean (runs/r13_closure.rst).
 
-The top (run R13, flow of commit `aa0de78`, on the R13 bank) is **not
-signed off**. It was rebuilt on a 623.538 x 249.720 um outline (2.497:1),
-with a power grid sized from the current it carries, bank clock pins on
-ungated buffers of the register tree, a scan enable tree that the repair
-sees and long wires cut at 120 um. Sign-off of R13 (figures in
-runs/signoff.csv and runs/r13_closure.rst, section 4): the static drop is
-0.70% on VDD and 0.52% on VSS against the top's 2.0% (11.1% and 11.7% at
-R12), and the bank level, LVS, routing, equivalence, crossings, gate-level
-simulation, bench, coverage and mutants pass. Setup misses by 90.6 ps at SS
-(60 endpoints, issue inputs into the lane issue registers), hold by 4.8 ps
-at FF (10 endpoints), the port-register skew is 74.4 ps against 62.5 ps and
-81 pins exceed the slew limit. The verdict is **SIGNOFF FAIL** with 23
-checks passed: beside those open items it failed on ir, only because the
-pending list still held the R12 drop, which now passes; on DRC, with 69
-markers of M6.AUX.3 (M6 may not bend) near the north edge that stock
-blocks do not have; and on the bank level, because the bank's GDS had been
-written again after the bank's own sign-off run. A bank run on that GDS
-then passed again, and the top's levels check alone passes; the ir and
-level rows are gone from `signoff/pending`, the DRC markers are listed
-there, and the whole top run was not repeated.
+The top (run R14) is **not signed off**: SIGNOFF FAIL with 25 checks
+passed (runs/r14_closure.rst, section 5). DRC is now clean: the 69 markers
+of M6.AUX.3 of R13 came from M5-to-M6 vias on an M6 strap that ran out past
+the core's edge, and the grid now keeps every M6 strap inside the core.
+The port-register skew passes (53.9 ps at SS against 62.5 ps; R13 74.4 ps),
+as do the static drop (1.93% on VDD, 1.76% on VSS against 2.0%, now with
+each bank's power), LVS, routing, equivalence, crossings, gate-level
+simulation, bench, coverage, mutants and the bank level. The issue inputs
+that made all of R13's 60 setup misses now pass, since the nets from the
+input ports to their input buffers are kept free of hold buffers. Open are
+setup of -91.3 ps at SS on 4 clock-gate enables and hold of -23.7 ps at FF
+on 21 endpoints, both from R14's feeding of late clock gates and leaves
+from taps (taken out for R15), 209 pins over the slew limit at input
+buffers that the placement put up to 100 um from their ports (R15 changes
+which port nets are kept), and a clock-pin slew of 74.4 ps against 60 ps on
+4 pins at TT. The verdict also failed on DRC, only through the stale R13
+row (removed), and on the record check, which the run's figures then
+renewed (`--record`).
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
@@ -76,12 +76,13 @@ locked limits are ceilings, twice each level's estimate.
 | Level | Synthesized | Placed | After routing | Estimate |
 |---|---|---|---|---|
 | `lsu_bank`, each | 19,662 | 20,294 | 22,009 | about 20,000 |
-| `lsu_cluster` top cells | 23,931 | 29,323 | 40,818 | about 12,000 |
-| Cluster, eight banks and top | 181,227 | 191,675 | 216,890 | about 172,000 cells and 56 SRAMs |
+| `lsu_cluster` top cells | 23,931 | 29,260 | 37,409 | about 12,000 |
+| Cluster, eight banks and top | 181,227 | 191,612 | 213,481 | about 172,000 cells and 56 SRAMs |
 
 Cells exclude taps and fillers; the cluster holds 56 SRAMs (seven a bank).
-Figures are runs R13 of both levels. The top's 8,259 hold buffers (run
-R13) are most of its growth after placement.
+Figures are run R13 of the bank and run R14 of the top. The top's 5,190
+hold buffers (run R14; R13 had 8,259) are most of its growth after
+placement.
 
 The targets of the specification are listed below against what has been
 measured.
@@ -91,54 +92,56 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off R13 (both); clean-clone run of `.ci/run` at commit `a98dec7` |
-| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top -90.6 ps (60 endpoints, all issue inputs into lane issue registers) | sign-off R13 (both) |
-| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top -4.8 ps (10 endpoints, lane skid scan inputs) | sign-off R13 (both) |
+| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13, top R14; clean-clone run of `.ci/run` at commit `56abc28` (12 of 12 steps) |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top -91.3 ps (4 endpoints, clock-gate enables of lanes 0 and 2; R13: -90.6 ps on 60 issue inputs) | sign-off, bank R13, top R14 |
+| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top -23.7 ps (21 endpoints, two north register leaves 91 ps apart; R13: -4.8 ps) | sign-off, bank R13, top R14 |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
 | Partition utilization | 52% | 52.7% | R13, final stage |
 | Channels between partitions | at most 12 um | 11.934 um | R13 floorplan |
-| Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 floorplan; R12 was 2.30:1 |
-| SLVT share of cells | at most 28% | bank 10.6%, top 8.7% | R13 |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 0.70% (VDD), 0.52% (VSS); 1.32% and 1.11% in all (R12: 11.1% and 11.7% at the top) | sign-off R13 (both), `make ir-split` |
-| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | R13, `make scan-shift` |
-| Bank clock pins against the top registers | within 15 ps | six banks within; `u_bank4` late by 21.8 ps (SS) and 20.5 ps (FF), `u_bank6` by 50.5 and 45.8 ps (R12: three banks, up to 63.6 ps) | routed top R13, `make clock-targets` |
-| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,075.8 ps at SS (`u_bank6`), `rt_` and `el_valid` outputs up to 947.6 ps; `pk_` and `rd_data0` minima down to -16.2 ps at FF | routed top R13, `make budgets` |
-| Flat timing of both levels | no negative slack | func: setup -87.5 ps at SS (97 endpoints), hold -4.8 ps at FF (10 endpoints); shift: pass | routed top R13 with each bank copy's SPEF, `make flat-timing` |
+| Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 and R14 floorplans, `make check-floorplan`; R12 was 2.30:1 |
+| SLVT share of cells | at most 28% | bank 10.6%, top 9.4% | bank R13, top R14 final stage |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.38% by sum, `make ir-split` not run on R14 (R13: 1.32% and 1.11%) | sign-off, bank R13, top R14 |
+| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R14, `make scan-shift` |
+| Bank clock pins against the top registers | within 15 ps | three banks within; `u_bank0` +47.0 ps (SS), `u_bank5` +25.1 ps, `u_bank7` +16.4 ps late, `u_bank2` and `u_bank3` 19.5 and 17.1 ps early at FF (R13: `u_bank4` and `u_bank6` late by up to 50.5 ps) | routed top R14, `make clock-targets` |
+| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,046.4 ps at SS (`u_bank7`); `pk_` and `rd_data0` minima down to -26.1 ps at FF (R13: 1,075.8 ps and -16.2 ps) | routed top R14, `make budgets` (doc/budgets.rst) |
+| Flat timing of both levels | no negative slack | func: setup -88.8 ps at SS (14 endpoints), hold -23.7 ps at FF (27 endpoints); shift: hold -23.7 ps at FF (13 endpoints) (R13: -87.5 ps, -4.8 ps, shift pass) | routed top R14 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF FAIL, 23 passed (ir from a stale pending row, DRC M6.AUX.3, bank level; open slack, clocks, electrical) | sign-off R13 (both) |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF FAIL, 25 passed (DRC and record only through a stale row and the moved figures; open slack, clocks, electrical) | sign-off, bank R13, top R14 |
 
 ## Open items
 
-- Top timing (run R13): setup misses by 90.6 ps at SS on 60 endpoints,
-  issue inputs into the lane issue registers, and hold by 4.8 ps at FF on
-  10 lane skid scan inputs. The hold repair at global route put 8,259 hold
-  buffers into a tree whose leaves spread from 558 to 807 ps on trial
-  global-route wires, and the issue inputs, timed against the registers'
-  mean clock arrival, pay for those that the late issue registers needed.
-  Flat timing reads -87.5 ps of setup at SS and -4.8 ps of hold at FF in
-  functional mode; shift passes. R12 had -7.7 ps and -4.3 ps at sign-off.
-- Top clock tree: padding only delays a leaf, so late leaves stay late.
-  The port-register skew is 74.4 ps against 62.5 ps (lane 1 issue
-  registers at 632 ps against a mean of 558 ps), and `u_bank4` and
-  `u_bank6` are 21.8 and 50.5 ps late against the top's port registers
-  (six banks within 15 ps; R12 had three late by up to 63.3 ps). No
-  ungated tree buffer near `u_bank6` was early enough, so its pin hangs on
-  one 254 um away. Moving the north-strip registers into the spine after
-  global placement overflowed global routing and was undone.
-- Top slew: 81 pins over the 320 ps limit at SS, worst 427 ps (R12: 71
-  pins, worst 528 ps at clock-gate test enables, now repaired).
-- Top ECO stage: it keeps unchanged cells in place (203 nets touched on the
-  R12 top against 4,895 before), but its router passes over the whole die,
-  37 minutes a pass on four threads, so it is out of the top's chain and
-  the misses above stand.
-- Bank port budgets on the routed top: the top part of the `al_` inputs
-  reaches 1,075.8 ps at SS against 875 ps, `rt_` and `el_valid` outputs
-  947.6 ps, and `pk_` and `rd_data0` minima fall to -16.2 ps at FF
-  (doc/budgets.rst holds the R12 figures by group).
-- Hand-off documents: doc/bus_plan.rst, doc/budgets.rst and doc/handoff.rst
-  carry the figures of runs R11 and R12, not yet R13; `make bus-routes`
-  and `make handoff` rebuild them from the final layouts. The release
-  section waits for a top that passes sign-off.
+- Top timing (run R14): setup misses by 91.3 ps at SS on 4 clock-gate
+  enables (`is0_valid` into the lane 0 north issue gate) and hold by
+  23.7 ps at FF on 21 endpoints (`u_slot_control.dst_history` between two
+  north register leaves 91 ps apart). Both come from R14's feeding of late
+  gates and leaves from taps on earlier tree buffers: a gate fed earlier
+  checks its enable earlier, and the taps' long wires did not land where
+  the trial route put them. R15 takes the taps out. R13's 60 issue-input
+  misses are gone. Flat timing reads -88.8 ps of setup at SS and -23.7 ps
+  of hold at FF in functional mode, and -23.7 ps of hold in shift mode.
+- Top clock tree: on routed wires the leaves spread from 548.4 to 633.4 ps
+  (R13: 544.8 to 671.4 ps, `make clock-leaves`), and the port-register
+  skew passes, but 4 clock pins see 74.4 ps of slew at TT against 60 ps.
+  The bank clock pins, fed through taps and repeaters from the buffer whose
+  estimated arrival came nearest their target, are off target in five
+  banks on routed wires (up to 47.0 ps late, `u_bank0`; R13: two banks).
+  Moving the north-strip registers into the spine after global placement
+  overflowed global routing and was undone (R13).
+- Top slew: 209 pins over the 320 ps limit at SS, worst 649 ps, at input
+  buffers that the placement put up to 100 um from their ports and whose
+  port nets R14 had marked to be left alone before the slew repair (R13:
+  81 pins, worst 427 ps). R15 marks only nets of at most 40 um, after it.
+- Top ECO stage: it keeps unchanged cells in place, but this OpenROAD build
+  has no incremental detailed routing. Every trial (single-step passes,
+  fixed wires, guides cleared on untouched nets) still tiled the whole die
+  at the pace of a full first pass, so the stage stays out of the top's
+  chain and the misses above stand.
+- Bank port budgets on the routed top (R14): the top part of the `al_`
+  inputs reaches 1,046.4 ps at SS against 875 ps, and `pk_` and `rd_data0`
+  minima fall to -26.1 ps at FF (doc/budgets.rst, by group and context).
+- Release 1.0 waits for a top that passes sign-off; the hand-off documents
+  (doc/bus_plan.rst, doc/budgets.rst, doc/handoff.rst) carry the routed R14
+  top's figures and the R13 sign-off figures of both levels.
 - Three or four of the 30 drawn mutants stay uncaught at each level. Most
   change a bank output that the top never reads, the merge of a late pair,
   which the specification allows but does not require, or a mask-0 store,
@@ -180,6 +183,7 @@ and Python 3. `make model` also needs rumur from Debian.
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
 | `make check-floorplan check-vt` | own checks of the placed levels (outline ratio 2.45 to 2.55 and die-area goal included) |
 | `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
+| `make clock-leaves` | a report of the routed top's clock leaves by region (north strip, bank rows, spine) at SS |
 | `make ir-layers` | the project's own static drop analysis of the top, with each layer's and via level's share (`IR_LAYERS_ODB`) |
 | `make bus-routes` | layers, M7 share over the banks, longest bit and flat slack of every bus on the routed top (tables of doc/bus_plan.rst, section 4) |
 | `make handoff` | the hand-off set of both levels with its manifest in `build/handoff` (doc/handoff.rst); `make handoff-bad` must fail |
