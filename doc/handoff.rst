@@ -422,9 +422,9 @@ lsu_cluster VSS   1.76%,       2.0%      ``u_bank1`` supply pin at      R14
 
 The top's sign-off of run R14 counts each bank with the power of the
 bank's own sign-off run, so its drop is worst at the bank supply pins. The
-two levels add up to 2.55% on VDD and 2.38% on VSS against the 3%, by sum
-of the two sign-off figures (``make ir-split`` was not run on R14; on R13,
-whose top sign-off counted no bank power, it read 1.32% and 1.11%).
+two levels add up to 2.55% on VDD and 2.35% on VSS against the 3%
+(``make ir-split``, top R14 and bank R13; on R13, whose top sign-off
+counted no bank power, it read 1.32% and 1.11%).
 
 The power of the sustained workload at TT is 39.62 mW a bank (run R13).
 The top's sign-off reads 331.1 mW for the cluster (run R14), of which

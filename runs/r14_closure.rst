@@ -226,6 +226,8 @@ with the R13 bank).
 Check                                  R14
 ====================================== ===================================
 ``make check-floorplan`` (top)         pass, 2.497:1, channels 11.9 um
+``make ir-split``                      pass, 2.55% on VDD and 2.35% on
+                                       VSS of 3%
 ``make scan-shift``                    pass, 33 chains, 26,459 flops
 ``make flat-timing``                   func: setup -88.8 ps at SS (14),
                                        hold -23.7 ps at FF (27); shift:

@@ -100,7 +100,7 @@ measured.
 | Channels between partitions | at most 12 um | 11.934 um | R13 floorplan |
 | Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 and R14 floorplans, `make check-floorplan`; R12 was 2.30:1 |
 | SLVT share of cells | at most 28% | bank 10.6%, top 9.4% | bank R13, top R14 final stage |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.38% by sum, `make ir-split` not run on R14 (R13: 1.32% and 1.11%) | sign-off, bank R13, top R14 |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% (R13: 1.32% and 1.11%) | sign-off, bank R13, top R14, `make ir-split` |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R14, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | three banks within; `u_bank0` +47.0 ps (SS), `u_bank5` +25.1 ps, `u_bank7` +16.4 ps late, `u_bank2` and `u_bank3` 19.5 and 17.1 ps early at FF (R13: `u_bank4` and `u_bank6` late by up to 50.5 ps) | routed top R14, `make clock-targets` |
 | Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,046.4 ps at SS (`u_bank7`); `pk_` and `rd_data0` minima down to -26.1 ps at FF (R13: 1,075.8 ps and -16.2 ps) | routed top R14, `make budgets` (doc/budgets.rst) |
