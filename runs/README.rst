@@ -43,6 +43,9 @@ R13   lsu_cluster final        -90.6    -2,235   -4.8     0        0     40,818 
 R14   lsu_cluster clock tree   -11.1    -11      -4.5     --       --    35,353   4,984
 R14   lsu_cluster global route -60.6    -82      +13.1    0        --    37,409   5,280
 R14   lsu_cluster route        -73.0    -148     -23.7    0        0     37,409   5,280
+R15   lsu_cluster clock tree   +23.8    0        +0.9     --       --    35,223   4,953
+R15   lsu_cluster global route +6.6     0        +3.5     0        --    38,993   5,447
+R15   lsu_cluster route        -1.4     -1       -6.9     0        0     38,993   5,447
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -56,7 +59,7 @@ through placement", R03 "Bank clock tree and routing", R04 to R06 "Bank
 closure and sign-off", R07 to R10 "Top clock tree and routing", R11 and
 R12 "Bank clock leaves and the top tree", R13 "Top power grid from its
 current" and "Outline at 2.5:1 and closure of R13", and R14 "Top grid edge
-and clock on routed wires". The R13 final rows of
+and clock on routed wires" (runs R14 and R15). The R13 final rows of
 both levels equal the sign-off command's figures.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.

@@ -253,7 +253,59 @@ and takes out the taps for late gates and leaves (commit ``4365c01``),
 since their misses outweigh the 38 ps that they took off the north strip.
 The input port nets are now marked after the slew repair, and only where
 the input buffer is within 40 um of its port (263 nets; commit
-``9f5eb61``).
+``9f5eb61``). The top was rebuilt from its tree stage.
+
+=============================================== ============= ============= =============
+Figure                                          R13           R14           R15
+=============================================== ============= ============= =============
+Setup at SS after the tree stage (ps)           +47.3         -11.1         +23.8
+Leaves on trial-route wires, before padding     558.0 to      391.6 to      556.8 to
+(ps)                                            806.9         755.1         674.4
+Setup at SS after global route (ps)             -40.5         -60.6         +6.6
+Hold at FF after global route (ps)              +3.9          +13.1         +3.5
+Cells after global route                        40,818        37,409        38,993
+Hold buffers, all                               8,259         5,190         6,176
+Router markers                                  0             0             0
+Setup at SS, extracted, flow (ps)               -65.6 (40)    -73.0 (3)     -1.4 (1)
+Hold at FF, extracted, flow (ps)                -5.8          -23.7         -6.9
+Leaves on routed wires, ``make clock-leaves``   544.8 to      548.4 to      530.1 to
+(ps)                                            671.4         633.4         653.2
+=============================================== ============= ============= =============
+
+The one setup miss of the flow's extraction is an allocation path from
+``u_steer.g_bank[4].u_buffer.occupied[0]`` to ``u_bank7/al_payload0[14]``,
+29 levels across the spine; the issue inputs and the gate enables pass.
+The north strip's leaves are again the latest (531.9 to 653.2 ps against
+the spine's 533.4 to 611.5 ps), since nothing moves them earlier now.
+
+The whole sign-off command ran on the R15 top with the R13 bank (figures
+in runs/signoff.csv, recorded with ``--record`` for the cell area and the
+power, which moved). The results are listed below.
+
+===================================== ================ ================
+Check                                 R14              R15
+===================================== ================ ================
+Setup at SS                           -91.3 ps (4)     -1.4 ps (1)
+Hold at FF                            -23.7 ps (21)    -2.6 ps (1)
+Port-register skew at SS              53.9 ps (pass)   78.6 ps (122)
+Clock-pin slew at TT                  74.4 ps, 4 pins  68.3 ps, 1 pin
+Pins over the slew limit at SS        209, worst       9, worst 380 ps
+                                      649 ps
+Verdict                               FAIL, 25 passed  not complete
+===================================== ================ ================
+
+The figures of slack, clocks and electrical come from a run of those
+checks alone (``--only``, verdict SIGNOFF PARTIAL). A whole run of the
+command on R15 was started alongside and had not finished its DRC when
+these records were written; its verdict is not stated here.
+
+``make flat-timing`` on R15 (bank R13) reads -80.7 ps of setup at SS on
+31 endpoints, worst the allocation path above into
+``u_bank7/al_payload0_q[14]``, and -2.6 ps of hold at FF on 2 endpoints;
+shift mode passes. Through the bank's view the same path reads -1.4 ps at
+the bank pin, and where the other 79 ps come from inside the bank copy was
+not traced. ``make clock-targets`` and ``make budgets`` were not run on
+R15.
 
 7 Routing of the ECO stage
 ==========================

@@ -23,7 +23,7 @@ and the pin edge at the top.*
 
 ![lsu_cluster after routing](doc/images/lsu_cluster_routed.png)
 
-*`lsu_cluster` after routing (run R14, 623.538 x 249.720 um): the eight
+*`lsu_cluster` after routing (run R15, 623.538 x 249.720 um): the eight
 banks in two rows with their M6 supply pins, the top logic in the 55 um
 spine between them and in the strips along the north and south edges, the
 north-south wiring in the three channels.*
@@ -32,10 +32,9 @@ north-south wiring in the three channels.*
 
 The design is **not signed off**: the bank is, the top is not. The bank's
 figures come from its run R13 (commit `1f35760`), the top's from its run
-R14 (flow of commit `56abc28`, on the R13 bank); the records are
-runs/r13_closure.rst, runs/r13_top_grid.rst and runs/r14_closure.rst.
-Run R15 of the top (flow of commit `9f5eb61`) is the flow at the head of
-the repository and had not finished when these figures were written.
+R15 (flow of commit `9f5eb61`, the flow at the head of the repository, on
+the R13 bank); the records are runs/r13_closure.rst, runs/r13_top_grid.rst
+and runs/r14_closure.rst (runs R14 and R15).
 
 The bank (run R13) is **SIGNOFF PASS**, with 28 checks passed, and the
 sign-off command's release bars pass on it too (29 checks). Its outline is
@@ -45,24 +44,23 @@ track over every pin. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
 extraction in both modes at every corner, the static drop is 0.62% against
 the bank's 1.0%, LVS and DRC are clean (runs/r13_closure.rst).
 
-The top (run R14) is **not signed off**: SIGNOFF FAIL with 25 checks
-passed (runs/r14_closure.rst, section 5). DRC is now clean: the 69 markers
-of M6.AUX.3 of R13 came from M5-to-M6 vias on an M6 strap that ran out past
-the core's edge, and the grid now keeps every M6 strap inside the core.
-The port-register skew passes (53.9 ps at SS against 62.5 ps; R13 74.4 ps),
-as do the static drop (1.93% on VDD, 1.76% on VSS against 2.0%, now with
-each bank's power), LVS, routing, equivalence, crossings, gate-level
-simulation, bench, coverage, mutants and the bank level. The issue inputs
-that made all of R13's 60 setup misses now pass, since the nets from the
-input ports to their input buffers are kept free of hold buffers. Open are
-setup of -91.3 ps at SS on 4 clock-gate enables and hold of -23.7 ps at FF
-on 21 endpoints, both from R14's feeding of late clock gates and leaves
-from taps (taken out for R15), 209 pins over the slew limit at input
-buffers that the placement put up to 100 um from their ports (R15 changes
-which port nets are kept), and a clock-pin slew of 74.4 ps against 60 ps on
-4 pins at TT. The verdict also failed on DRC, only through the stale R13
-row (removed), and on the record check, which the run's figures then
-renewed (`--record`).
+The top (run R15) is **not signed off**. The sign-off checks of slack, clocks and electrical have
+been run on it alone (SIGNOFF PARTIAL); a whole run had not finished when
+these figures were written, and R14's whole run ended SIGNOFF FAIL with 25
+checks passed. Its timing
+is near closure: setup misses by 1.4 ps at SS on one allocation path and
+hold by 2.6 ps at FF on one scan input, against -90.6 ps on 60 endpoints
+and -4.8 ps in run R13. The issue inputs, all of R13's setup misses, pass,
+because the nets from the input ports to their input buffers are kept free
+of hold buffers, and 9 pins remain over the slew limit (R13: 81). DRC is
+clean: the 69 markers of M6.AUX.3 of R13 came from M5-to-M6 vias on an M6
+strap that ran out past the core's edge, and the grid now keeps every M6
+strap inside the core. The port-register skew, 78.6 ps at SS against
+62.5 ps, is open: the north strip's registers sit behind the crossing of
+the north bank row. Run R14 fed those late clock gates and leaves from taps
+on earlier buffers and passed the skew at 53.9 ps, but the moved gates
+checked their enables up to 91 ps too late and the taps' wires put two
+neighbouring leaves 91 ps apart (hold -23.7 ps), so R15 took the taps out.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
@@ -76,13 +74,13 @@ locked limits are ceilings, twice each level's estimate.
 | Level | Synthesized | Placed | After routing | Estimate |
 |---|---|---|---|---|
 | `lsu_bank`, each | 19,662 | 20,294 | 22,009 | about 20,000 |
-| `lsu_cluster` top cells | 23,931 | 29,260 | 37,409 | about 12,000 |
-| Cluster, eight banks and top | 181,227 | 191,612 | 213,481 | about 172,000 cells and 56 SRAMs |
+| `lsu_cluster` top cells | 23,931 | 29,260 | 38,993 | about 12,000 |
+| Cluster, eight banks and top | 181,227 | 191,612 | 215,065 | about 172,000 cells and 56 SRAMs |
 
 Cells exclude taps and fillers; the cluster holds 56 SRAMs (seven a bank).
-Figures are run R13 of the bank and run R14 of the top. The top's 5,190
-hold buffers (run R14; R13 had 8,259) are most of its growth after
-placement.
+Figures are run R13 of the bank and runs R14 (placed) and R15 (routed) of
+the top; R15 places as R14 does. The top's 6,176 hold buffers (run R15;
+R13 had 8,259) are most of its growth after placement.
 
 The targets of the specification are listed below against what has been
 measured.
@@ -93,44 +91,48 @@ measured.
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
 | Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13, top R14; clean-clone run of `.ci/run` at commit `56abc28` (12 of 12 steps) |
-| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top -91.3 ps (4 endpoints, clock-gate enables of lanes 0 and 2; R13: -90.6 ps on 60 issue inputs) | sign-off, bank R13, top R14 |
-| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top -23.7 ps (21 endpoints, two north register leaves 91 ps apart; R13: -4.8 ps) | sign-off, bank R13, top R14 |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top -1.4 ps (1 endpoint, an allocation path into `u_bank7`; R14: -91.3 ps, R13: -90.6 ps on 60 issue inputs) | sign-off, bank R13, top R15 |
+| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top -2.6 ps (1 endpoint, a scan input; R14: -23.7 ps, R13: -4.8 ps) | sign-off, bank R13, top R15 |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
 | Partition utilization | 52% | 52.7% | R13, final stage |
 | Channels between partitions | at most 12 um | 11.934 um | R13 floorplan |
 | Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 and R14 floorplans, `make check-floorplan`; R12 was 2.30:1 |
-| SLVT share of cells | at most 28% | bank 10.6%, top 9.4% | bank R13, top R14 final stage |
+| SLVT share of cells | at most 28% | bank 10.6%, top 8.9% | bank R13, top R15 final stage |
 | Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% (R13: 1.32% and 1.11%) | sign-off, bank R13, top R14, `make ir-split` |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R14, `make scan-shift` |
-| Bank clock pins against the top registers | within 15 ps | three banks within; `u_bank0` +47.0 ps (SS), `u_bank5` +25.1 ps, `u_bank7` +16.4 ps late, `u_bank2` and `u_bank3` 19.5 and 17.1 ps early at FF (R13: `u_bank4` and `u_bank6` late by up to 50.5 ps) | routed top R14, `make clock-targets` |
+| Bank clock pins against the top registers | within 15 ps | on R14 (not yet run on R15, whose bank feeds are the same): three banks within; `u_bank0` +47.0 ps (SS), `u_bank5` +25.1 ps, `u_bank7` +16.4 ps late, `u_bank2` and `u_bank3` 19.5 and 17.1 ps early at FF (R13: `u_bank4` and `u_bank6` late by up to 50.5 ps) | routed top R14, `make clock-targets` |
 | Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,046.4 ps at SS (`u_bank7`); `pk_` and `rd_data0` minima down to -26.1 ps at FF (R13: 1,075.8 ps and -16.2 ps) | routed top R14, `make budgets` (doc/budgets.rst) |
-| Flat timing of both levels | no negative slack | func: setup -88.8 ps at SS (14 endpoints), hold -23.7 ps at FF (27 endpoints); shift: hold -23.7 ps at FF (13 endpoints) (R13: -87.5 ps, -4.8 ps, shift pass) | routed top R14 with each bank copy's SPEF, `make flat-timing` |
+| Flat timing of both levels | no negative slack | func: setup -80.7 ps at SS (31 endpoints, allocation paths into `u_bank7`), hold -2.6 ps at FF (2 endpoints); shift: pass (R14: -88.8 ps, -23.7 ps; R13: -87.5 ps, -4.8 ps) | routed top R15 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF FAIL, 25 passed (DRC and record only through a stale row and the moved figures; open slack, clocks, electrical) | sign-off, bank R13, top R14 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top R14 SIGNOFF FAIL, 25 passed (DRC and record only through a stale row and the moved figures; open slack, clocks, electrical); top R15: slack, clocks and electrical open (run alone) | sign-off, bank R13, top R14 and R15 |
 
 ## Open items
 
-- Top timing (run R14): setup misses by 91.3 ps at SS on 4 clock-gate
-  enables (`is0_valid` into the lane 0 north issue gate) and hold by
-  23.7 ps at FF on 21 endpoints (`u_slot_control.dst_history` between two
-  north register leaves 91 ps apart). Both come from R14's feeding of late
-  gates and leaves from taps on earlier tree buffers: a gate fed earlier
-  checks its enable earlier, and the taps' long wires did not land where
-  the trial route put them. R15 takes the taps out. R13's 60 issue-input
-  misses are gone. Flat timing reads -88.8 ps of setup at SS and -23.7 ps
-  of hold at FF in functional mode, and -23.7 ps of hold in shift mode.
-- Top clock tree: on routed wires the leaves spread from 548.4 to 633.4 ps
-  (R13: 544.8 to 671.4 ps, `make clock-leaves`), and the port-register
-  skew passes, but 4 clock pins see 74.4 ps of slew at TT against 60 ps.
-  The bank clock pins, fed through taps and repeaters from the buffer whose
-  estimated arrival came nearest their target, are off target in five
-  banks on routed wires (up to 47.0 ps late, `u_bank0`; R13: two banks).
+- Top timing (run R15): setup misses by 1.4 ps at SS on one allocation
+  path (`u_steer.g_bank[4].u_buffer.occupied[0]` into
+  `u_bank7/al_payload0[14]`, 29 levels) and hold by 2.6 ps at FF on one
+  scan input. These are the misses that the ECO stage on the routed
+  database is for, which stays out of the top's chain (below). R14, with
+  late gates and leaves fed from taps, missed by -91.3 ps and -23.7 ps.
+  Flat timing through every bank copy reads -80.7 ps of setup at SS on 31
+  endpoints, worst the same allocation path into a register of `u_bank7`,
+  and -2.6 ps of hold at FF; shift mode passes. Through the bank's view
+  the same path reads -1.4 ps at the bank pin; where the other 79 ps come
+  from inside the bank copy was not traced.
+- Top clock tree: the port-register skew is 78.6 ps against 62.5 ps at SS
+  (122 port registers over, the north-strip lane 0 skid registers at
+  613.8 ps against a mean of 535.1 ps), and one clock pin sees 68.3 ps of
+  slew at TT against 60 ps. The leaves of the north strip, behind the
+  crossing of the north bank row, reach 653.2 ps against 611.5 ps in the
+  spine (`make clock-leaves`). Padding cannot move them earlier, and R14's
+  taps, which did (skew 53.9 ps), cost gate enables and leaf hold. The bank
+  clock pins, fed through taps and repeaters from the buffer whose
+  estimated arrival came nearest their target, were off target in five
+  banks on R14's routed wires (up to 47.0 ps late, `u_bank0`; R13: two).
   Moving the north-strip registers into the spine after global placement
   overflowed global routing and was undone (R13).
-- Top slew: 209 pins over the 320 ps limit at SS, worst 649 ps, at input
-  buffers that the placement put up to 100 um from their ports and whose
-  port nets R14 had marked to be left alone before the slew repair (R13:
-  81 pins, worst 427 ps). R15 marks only nets of at most 40 um, after it.
+- Top slew: 9 pins over the 320 ps limit at SS, worst 380 ps (R14: 209
+  pins at input buffers far from their ports; R13: 81 pins).
 - Top ECO stage: it keeps unchanged cells in place, but this OpenROAD build
   has no incremental detailed routing. Every trial (single-step passes,
   fixed wires, guides cleared on untouched nets) still tiled the whole die
@@ -139,9 +141,10 @@ measured.
 - Bank port budgets on the routed top (R14): the top part of the `al_`
   inputs reaches 1,046.4 ps at SS against 875 ps, and `pk_` and `rd_data0`
   minima fall to -26.1 ps at FF (doc/budgets.rst, by group and context).
-- Release 1.0 waits for a top that passes sign-off; the hand-off documents
-  (doc/bus_plan.rst, doc/budgets.rst, doc/handoff.rst) carry the routed R14
-  top's figures and the R13 sign-off figures of both levels.
+  Not yet run on R15.
+- Release 1.0 waits for a top that passes sign-off. The hand-off documents
+  (doc/bus_plan.rst, doc/budgets.rst, doc/handoff.rst) carry the routed
+  R14 top's figures, not yet R15's.
 - Three or four of the 30 drawn mutants stay uncaught at each level. Most
   change a bank output that the top never reads, the merge of a late pair,
   which the specification allows but does not require, or a mask-0 store,
