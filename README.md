@@ -44,23 +44,24 @@ track over every pin. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
 extraction in both modes at every corner, the static drop is 0.62% against
 the bank's 1.0%, LVS and DRC are clean (runs/r13_closure.rst).
 
-The top (run R15) is **not signed off**. The sign-off checks of slack, clocks and electrical have
-been run on it alone (SIGNOFF PARTIAL); a whole run had not finished when
-these figures were written, and R14's whole run ended SIGNOFF FAIL with 25
-checks passed. Its timing
-is near closure: setup misses by 1.4 ps at SS on one allocation path and
-hold by 2.6 ps at FF on one scan input, against -90.6 ps on 60 endpoints
-and -4.8 ps in run R13. The issue inputs, all of R13's setup misses, pass,
+The top (run R15) is **not signed off**. The sign-off checks of slack,
+clocks and electrical have been run on it alone (SIGNOFF PARTIAL); a whole
+run had not finished when these figures were written. R14's whole run
+ended SIGNOFF FAIL with 25 checks passed. The top's timing is near
+closure: setup misses by 1.4 ps at SS on one allocation path and hold by
+2.6 ps at FF on one scan input, against -90.6 ps on 60 endpoints and
+-4.8 ps in run R13. The issue inputs, all of R13's setup misses, pass,
 because the nets from the input ports to their input buffers are kept free
-of hold buffers, and 9 pins remain over the slew limit (R13: 81). DRC is
-clean: the 69 markers of M6.AUX.3 of R13 came from M5-to-M6 vias on an M6
-strap that ran out past the core's edge, and the grid now keeps every M6
-strap inside the core. The port-register skew, 78.6 ps at SS against
-62.5 ps, is open: the north strip's registers sit behind the crossing of
-the north bank row. Run R14 fed those late clock gates and leaves from taps
-on earlier buffers and passed the skew at 53.9 ps, but the moved gates
-checked their enables up to 91 ps too late and the taps' wires put two
-neighbouring leaves 91 ps apart (hold -23.7 ps), so R15 took the taps out.
+of hold buffers, and 9 pins remain over the slew limit (R13: 81). DRC was
+clean in R14's whole run: the 69 markers of M6.AUX.3 of R13 came from
+M5-to-M6 vias on an M6 strap that ran out past the core's edge, and the
+grid now keeps every M6 strap inside the core. The port-register skew,
+78.6 ps at SS against 62.5 ps, is open: the north strip's registers sit
+behind the crossing of the north bank row. Run R14 fed those late clock
+gates and leaves from taps on earlier buffers and passed the skew at
+53.9 ps, but the moved gates checked their enables up to 91 ps too late and
+the taps' wires put two neighbouring leaves 91 ps apart (hold -23.7 ps), so
+R15 took the taps out.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
