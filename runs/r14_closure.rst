@@ -291,13 +291,16 @@ Port-register skew at SS              53.9 ps (pass)   78.6 ps (122)
 Clock-pin slew at TT                  74.4 ps, 4 pins  68.3 ps, 1 pin
 Pins over the slew limit at SS        209, worst       9, worst 380 ps
                                       649 ps
-Verdict                               FAIL, 25 passed  not complete
+DRC                                   pass             pass
+Verdict                               FAIL, 25 passed  FAIL, 26 passed
 ===================================== ================ ================
 
-The figures of slack, clocks and electrical come from a run of those
-checks alone (``--only``, verdict SIGNOFF PARTIAL). A whole run of the
-command on R15 was started alongside and had not finished its DRC when
-these records were written; its verdict is not stated here.
+The verdict is SIGNOFF FAIL with 26 checks passed. It failed only on the
+record check, since the setup slack moved from -90.6 to -1.4 ps, beyond
+the 25 ps that the check allows; the slack's figures were then renewed
+with ``--record``. Slack, clocks and electrical are open; DRC, LVS, the
+drop, equivalence, gate-level simulation, bench, coverage, mutants and
+the bank level pass.
 
 ``make flat-timing`` on R15 (bank R13) reads -80.7 ps of setup at SS on
 31 endpoints, worst the allocation path above into

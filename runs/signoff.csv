@@ -28,11 +28,11 @@ lsu_cluster,core_area_um2,154955
 lsu_cluster,die_area_um2,155710
 lsu_cluster,excepted_endpoints,1752
 lsu_cluster,exceptions,14
-lsu_cluster,hold_slack_ns,-0.004821
+lsu_cluster,hold_slack_ns,-0.002643
 lsu_cluster,max_delays_ns,1.25
 lsu_cluster,period_ns,1.25
 lsu_cluster,power_mw,332.753
-lsu_cluster,setup_slack_ns,-0.090593
+lsu_cluster,setup_slack_ns,-0.001386
 lsu_cluster,synth_cells,23931
 lsu_cluster,timed_endpoints,22678
 lsu_cluster,wire_length_um,974737

@@ -44,18 +44,20 @@ track over every pin. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
 extraction in both modes at every corner, the static drop is 0.62% against
 the bank's 1.0%, LVS and DRC are clean (runs/r13_closure.rst).
 
-The top (run R15) is **not signed off**. The sign-off checks of slack,
-clocks and electrical have been run on it alone (SIGNOFF PARTIAL); a whole
-run had not finished when these figures were written. R14's whole run
-ended SIGNOFF FAIL with 25 checks passed. The top's timing is near
+The top (run R15) is **not signed off**: the whole sign-off run ended
+SIGNOFF FAIL with 26 checks passed (R14: 25, R13: 23), failed only on the
+record check because the slack moved by more than its tolerance (renewed
+with `--record` after the run), and open on slack, clocks and electrical.
+DRC, LVS, the drop, equivalence, gate-level simulation, bench, coverage,
+mutants and the bank level pass. The top's timing is near
 closure: setup misses by 1.4 ps at SS on one allocation path and hold by
 2.6 ps at FF on one scan input, against -90.6 ps on 60 endpoints and
 -4.8 ps in run R13. The issue inputs, all of R13's setup misses, pass,
 because the nets from the input ports to their input buffers are kept free
-of hold buffers, and 9 pins remain over the slew limit (R13: 81). DRC was
-clean in R14's whole run: the 69 markers of M6.AUX.3 of R13 came from
-M5-to-M6 vias on an M6 strap that ran out past the core's edge, and the
-grid now keeps every M6 strap inside the core. The port-register skew,
+of hold buffers, and 9 pins remain over the slew limit (R13: 81). DRC is
+clean since R14: the 69 markers of M6.AUX.3 of R13 came from M5-to-M6 vias
+on an M6 strap that ran out past the core's edge, and the grid now keeps
+every M6 strap inside the core. The port-register skew,
 78.6 ps at SS against 62.5 ps, is open: the north strip's registers sit
 behind the crossing of the north bank row. Run R14 fed those late clock
 gates and leaves from taps on earlier buffers and passed the skew at
@@ -99,13 +101,13 @@ measured.
 | Channels between partitions | at most 12 um | 11.934 um | R13 floorplan |
 | Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 and R14 floorplans, `make check-floorplan`; R12 was 2.30:1 |
 | SLVT share of cells | at most 28% | bank 10.6%, top 8.9% | bank R13, top R15 final stage |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% (R13: 1.32% and 1.11%) | sign-off, bank R13, top R14, `make ir-split` |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% (R13: 1.32% and 1.11%) | sign-off, bank R13, top R14 and R15 (1.93% and 1.76% in both); `make ir-split` on R14 |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R14, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | on R14 (not yet run on R15, whose bank feeds are the same): three banks within; `u_bank0` +47.0 ps (SS), `u_bank5` +25.1 ps, `u_bank7` +16.4 ps late, `u_bank2` and `u_bank3` 19.5 and 17.1 ps early at FF (R13: `u_bank4` and `u_bank6` late by up to 50.5 ps) | routed top R14, `make clock-targets` |
 | Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,046.4 ps at SS (`u_bank7`); `pk_` and `rd_data0` minima down to -26.1 ps at FF (R13: 1,075.8 ps and -16.2 ps) | routed top R14, `make budgets` (doc/budgets.rst) |
 | Flat timing of both levels | no negative slack | func: setup -80.7 ps at SS (31 endpoints, allocation paths into `u_bank7`), hold -2.6 ps at FF (2 endpoints); shift: pass (R14: -88.8 ps, -23.7 ps; R13: -87.5 ps, -4.8 ps) | routed top R15 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top R14 SIGNOFF FAIL, 25 passed (DRC and record only through a stale row and the moved figures; open slack, clocks, electrical); top R15: slack, clocks and electrical open (run alone) | sign-off, bank R13, top R14 and R15 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF FAIL, 26 passed (record only, through the moved slack, since renewed; open slack, clocks, electrical) | sign-off, bank R13, top R15 |
 
 ## Open items
 
