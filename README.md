@@ -148,6 +148,11 @@ measured.
 - Release 1.0 waits for a top that passes sign-off. The hand-off documents
   (doc/bus_plan.rst, doc/budgets.rst, doc/handoff.rst) carry the routed
   R14 top's figures, not yet R15's.
+- The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk still
+  describes the bank-pin rule before R14; the value is now the repeater
+  spacing of the bank feeds (flow/lsu_cluster/bank_clock.tcl). The file is
+  an input of every top stage, so the comment changes with the next full
+  rebuild of the top.
 - Three or four of the 30 drawn mutants stay uncaught at each level. Most
   change a bank output that the top never reads, the merge of a late pair,
   which the specification allows but does not require, or a mask-0 store,
