@@ -93,7 +93,7 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13, top R14; clean-clone run of `.ci/run` at commit `56abc28` (12 of 12 steps) |
+| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13, top R14; clean-clone run of `.ci/run` at commit `9a93112` (12 of 12 steps) |
 | Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top -1.4 ps (1 endpoint, an allocation path into `u_bank7`; R14: -91.3 ps, R13: -90.6 ps on 60 issue inputs) | sign-off, bank R13, top R15 |
 | Hold at FF | 10 ps uncertainty | bank +12.0 ps; top -2.6 ps (1 endpoint, a scan input; R14: -23.7 ps, R13: -4.8 ps) | sign-off, bank R13, top R15 |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
