@@ -96,14 +96,17 @@ lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=35 CAP_MARGIN=20
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
-                          CLOCK_BALANCE_ECO_PERCENTILE=85
+                          CLOCK_BALANCE_ECO_PERCENTILE=85 CLOCK_BALANCE_ECO_STEP=22
 
-# The top's ECO stage (make eco-lsu_cluster) is not in its chain. In run
-# R12 its legalization moved cells by up to 19.5 um and the router stopped
-# with DRT-1231. The stage now keeps unchanged cells in place (203 nets
-# touched on the R12 top), but the router still passes over the whole die:
-# its first pass took 37 minutes on four threads, about as long as a
-# whole route, so the final stage follows the route stage.
+# The top's ECO stage is in its chain again. In run R12 its legalization
+# moved cells by up to 19.5 um and the router stopped with DRT-1231; the
+# stage now keeps unchanged cells in place. This OpenROAD build has no
+# incremental detailed route, so its router passes over the whole die
+# (37 minutes on four threads on the R13 top, about a whole route), which
+# the top pays for the last misses that only the extracted wires show:
+# leaves that the tree stage padded on estimates and that came out late
+# (eco_clock.tcl), hold and setup within a few ps, and pins over the slew
+# limit.
 
 # The top's detailed routing took 82 minutes on six threads (run R10b), so
 # its routing stages run on ten, fixed here so that a rerun repeats.
@@ -174,7 +177,7 @@ $(eval $(call stage,lsu_cluster,cts,place))
 $(eval $(call stage,lsu_cluster,grt,cts))
 $(eval $(call stage,lsu_cluster,route,grt))
 $(eval $(call stage,lsu_cluster,eco,route))
-$(eval $(call stage,lsu_cluster,final,route))
+$(eval $(call stage,lsu_cluster,final,eco))
 
 # The top reads the bank through its abstract.
 $(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)

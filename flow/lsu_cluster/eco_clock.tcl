@@ -1,16 +1,175 @@
 # ============================================================================
-# eco_clock.tcl: top clock leaves padded once more on extracted wires
+# eco_clock.tcl: top clock leaves balanced once more on extracted wires
 # ============================================================================
 
 # Sourced by the ECO stage (flow/lib/eco.tcl) with the route stage's
-# extraction loaded. Global routing of run R12 still left the top
-# registers' clock arrivals between 599 and 699 ps at SS, and two bank
-# clock pins 40 to 60 ps late with their banks' own insertion, because the
-# wires that cross or skirt the bank rows differ from the trial route of
-# the clock-tree stage. The early leaves are padded once more, to the
-# percentile CLOCK_BALANCE_ECO_PERCENTILE of the insertions on these
-# wires; the stage legalizes and routes the new buffers with its repair.
+# extraction loaded, ahead of its repair. The tree stage pads early leaves
+# on placement and trial-route estimates (balance.tcl), and some of them
+# come out late on routed wires: in run R15 the lane 0 skid registers in
+# the north strip were clocked at 613.8 ps at SS against a mean of 535.1 ps
+# over all registers (port-register skew 78.6 ps against 62.5 ps), behind
+# two padding buffers that the tree stage had put in front of their leaf
+# when its estimate read that leaf early. Here each leaf is measured on the
+# extracted wires against one target:
+#
+# - a late leaf loses padding buffers of its own chain (those that feed
+#   nothing else), one for each CLOCK_BALANCE_STEP ps that it is late;
+# - an early leaf gets padding buffers as in the tree stage;
+# - last, a leaf whose registers lie farther than CLOCK_SPLIT_RADIUS um
+#   from its buffer is split as in the tree stage (run R15: a 105 um leaf
+#   of the fill gate gave 68.3 ps of clock-pin slew at TT on
+#   u_write_station.fill_set[1] against 60 ps).
+#
+# The target is the percentile CLOCK_BALANCE_ECO_PERCENTILE of the leaf
+# insertions on these wires. A padding buffer counts CLOCK_BALANCE_ECO_STEP
+# ps: the BUFx12 padding buffers of run R15 took 21 to 22 ps each at SS in
+# sign-off's timing where they drive the next buffer beside them, against
+# the tree stage's 27 ps (which also covers the wire to a moved leaf). Leaves within CLOCK_BALANCE_TOLERANCE ps of it
+# are left alone. The stage legalizes and routes what changed with its
+# repair. With ECO_CLOCK_PLAN set, the plan is only reported.
 
 source $::env(BLOCK_DIR)/balance.tcl
+set ::env(CLOCK_BALANCE_STEP) $::env(CLOCK_BALANCE_ECO_STEP)
+
+# Padding buffers that feed only LEAF's registers, nearest first: the
+# leaf's own driver when it is one, then up its input while each net
+# joins one buffer to the next element alone.
+proc eco_clock_pad_chain {kind object} {
+  set chain {}
+  if {$kind eq "leaf"} {
+    if {[string match clkpad_* [$object getName]]} {
+      lappend chain $object
+    }
+    set iterm [clock_driver_input $object]
+  } elseif {$kind eq "bank"} {
+    set iterm $object
+  } else {
+    return {}
+  }
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "NULL" || ![string match clkpad_* [$driver getName]]} break
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return $chain
+}
+
+# A padding buffer taken out: its loads move to its input net.
+proc eco_clock_unpad {pad} {
+  set input  [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  odb::dbInst_destroy $pad
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc eco_clock_name {kind object} {
+  if {$kind eq "leaf"} { return [$object getName] }
+  if {$kind eq "bank"} { return [[$object getInst] getName] }
+  return [[lindex $object 0] getName]
+}
+
+# Actions {kind object mean change chain} with change > 0 for buffers
+# added and < 0 for buffers taken out
+proc eco_clock_plan {target} {
+  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  set step      $::env(CLOCK_BALANCE_STEP)
+  set plan {}
+  foreach leaf $::eco_clock_leaves {
+    lassign $leaf kind object mean
+    set gap [expr {$target - $mean}]
+    set chain [eco_clock_pad_chain $kind $object]
+    set change 0
+    if {$gap > $tolerance} {
+      set change [expr {int(round($gap / $step))}]
+    } elseif {$gap < -$tolerance} {
+      set change [expr {-min(int(round(-$gap / $step)), [llength $chain])}]
+    }
+    lappend plan [list $kind $object $mean $change $chain]
+  }
+  return $plan
+}
+
+proc eco_clock_report {plan target} {
+  set step $::env(CLOCK_BALANCE_STEP)
+  set added 0
+  set removed 0
+  set before {}
+  set after {}
+  foreach action $plan {
+    lassign $action kind object mean change chain
+    lappend before $mean
+    lappend after [expr {$mean + $change * $step}]
+    if {$change > 0} { incr added $change }
+    if {$change < 0} { incr removed [expr {-$change}] }
+    if {$change != 0 || $mean > $target + $::env(CLOCK_BALANCE_TOLERANCE)} {
+      utl::info FLW 990 [format "eco clock: %-5s %s at %.1f ps, %d padding buffers of its own, change %+d" \
+        $kind [eco_clock_name $kind $object] $mean [llength $chain] $change]
+    }
+  }
+  set before [lsort -real $before]
+  set after  [lsort -real $after]
+  utl::info FLW 991 [format "eco clock: target %.1f ps, %d buffers added, %d taken out; leaves %.1f to %.1f ps, expected %.1f to %.1f ps" \
+    $target $added $removed [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]
+}
+
+set ::eco_clock_leaves [clock_balance_leaves [clock_bank_insertion]]
+if {[llength $::eco_clock_leaves] < 10} {
+  utl::error FLW 992 "eco clock: only [llength $::eco_clock_leaves] clock leaves found"
+}
 set ::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_ECO_PERCENTILE)
-clock_balance eco
+catch {unset ::clock_balance_target}
+set eco_clock_target [clock_balance_target $::eco_clock_leaves]
+set eco_clock_actions [eco_clock_plan $eco_clock_target]
+eco_clock_report $eco_clock_actions $eco_clock_target
+
+if {![info exists ::env(ECO_CLOCK_PLAN)]} {
+  set step $::env(CLOCK_BALANCE_STEP)
+  foreach action $eco_clock_actions {
+    lassign $action kind object mean change chain
+    if {$change < 0} {
+      foreach pad [lrange $chain 0 [expr {-$change - 1}]] {
+        eco_clock_unpad $pad
+      }
+    }
+  }
+  # Padding as in the tree stage, on the leaves found early
+  foreach action $eco_clock_actions {
+    lassign $action kind object mean change chain
+    if {$change <= 0} continue
+    if {$kind eq "split"} {
+      lassign $object net names
+      regsub -all {[^A-Za-z0-9_]} [$net getName] _ tag
+      clock_pad_split $net $names $change "eco_$tag"
+      continue
+    }
+    if {$kind eq "leaf"} {
+      set iterm [clock_driver_input $object]
+      set box [$object getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    } else {
+      set iterm $object
+      lassign [$iterm getAvgXY] found px py
+      set box [[$iterm getInst] getBBox]
+      set x $px
+      set y [expr {$py > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 2700 : [$box yMin] - 2700}]
+    }
+    regsub -all {[^A-Za-z0-9_]} [eco_clock_name $kind $object] _ tag
+    clock_pad $iterm $change $x $y "eco_$tag"
+  }
+  clock_split_far_leaves $::env(CLOCK_SPLIT_RADIUS)
+}
