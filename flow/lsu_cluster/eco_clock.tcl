@@ -60,6 +60,79 @@ proc eco_clock_pad_chain {kind object} {
   return $chain
 }
 
+# The tree stage's split of far registers (balance.tcl), with names of
+# its own, since a leaf that the tree stage split already has a twin of
+# that name.
+proc eco_clock_split_far_leaves {radius} {
+  set block  [ord::get_db_block]
+  set limit  [ord::microns_to_dbu $radius]
+  set split  0
+  set moved  0
+  foreach net [$block getNets] {
+    set driver NULL
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[clock_is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $registers] < 2} continue
+    if {[string match *hclk* [$net getName]]} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set input [$buffer findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set sx 0
+    set sy 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far $iterm
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {![llength $far]} continue
+    # All registers far: the leaf buffer itself moves among them, and the
+    # tree builder's dummy loads by its old place go.
+    if {[llength $far] == [llength $registers]} {
+      $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[clock_is_dummy $inst]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      incr split
+      incr moved [llength $far]
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$net getName] _ tag
+    set twin [odb::dbInst_create $block [$buffer getMaster] "clkecotwin_$tag"]
+    if {$twin eq "NULL"} {
+      utl::error FLW 994 "eco clock split: instance clkecotwin_$tag exists"
+    }
+    $twin setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [$input getNet]
+    set twin_net [odb::dbNet_create $block "clkecotwinnet_$tag"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    incr split
+    incr moved [llength $far]
+  }
+  utl::info FLW 993 "eco clock split: $split leaves, $moved registers moved to twin or moved buffers"
+}
+
 # A padding buffer taken out: its loads move to its input net.
 proc eco_clock_unpad {pad} {
   set input  [[$pad findITerm A] getNet]
@@ -171,5 +244,5 @@ if {![info exists ::env(ECO_CLOCK_PLAN)]} {
     regsub -all {[^A-Za-z0-9_]} [eco_clock_name $kind $object] _ tag
     clock_pad $iterm $change $x $y "eco_$tag"
   }
-  clock_split_far_leaves $::env(CLOCK_SPLIT_RADIUS)
+  eco_clock_split_far_leaves $::env(CLOCK_SPLIT_RADIUS)
 }
