@@ -15,9 +15,9 @@
 # - a late leaf loses padding buffers of its own chain (those that feed
 #   nothing else), one for each CLOCK_BALANCE_STEP ps that it is late;
 # - an early leaf gets padding buffers as in the tree stage;
-# - last, a leaf whose registers lie farther than CLOCK_SPLIT_RADIUS um
-#   from its buffer is split as in the tree stage (run R15: a 105 um leaf
-#   of the fill gate gave 68.3 ps of clock-pin slew at TT on
+# - last, the registers of a leaf that lie farther than CLOCK_SPLIT_RADIUS
+#   um from its buffer get twins of that buffer among them (run R15: a
+#   106 um leaf of the fill gate gave 68.3 ps of clock-pin slew at TT on
 #   u_write_station.fill_set[1] against 60 ps).
 #
 # The target is the percentile CLOCK_BALANCE_ECO_PERCENTILE of the leaf
@@ -60,13 +60,20 @@ proc eco_clock_pad_chain {kind object} {
   return $chain
 }
 
-# The tree stage's split of far registers (balance.tcl), with names of
-# its own, since a leaf that the tree stage split already has a twin of
-# that name.
+# Registers farther than RADIUS um from their leaf buffer are grouped,
+# each group around its first register, and each group gets a twin of the
+# leaf buffer among its registers, driven from the leaf buffer's input.
+# Unlike the tree stage's split (balance.tcl), no buffer moves, since the
+# stage keeps every cell that it does not change in place, and a leaf
+# with registers on both sides of its buffer gets a twin on each side: on
+# the R15 top the 106 um leaf of u_write_station.fill_set[1] had all of
+# its three registers far, 70 um to the west and 36 um to the east.
+# When every register is far, the group nearest the buffer stays on it.
 proc eco_clock_split_far_leaves {radius} {
   set block  [ord::get_db_block]
   set limit  [ord::microns_to_dbu $radius]
   set split  0
+  set twins  0
   set moved  0
   foreach net [$block getNets] {
     set driver NULL
@@ -86,51 +93,76 @@ proc eco_clock_split_far_leaves {radius} {
     set input [$buffer findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
     lassign [$driver getAvgXY] found dx dy
-    set far {}
-    set sx 0
-    set sy 0
+    set near 0
+    set groups {}
     foreach iterm $registers {
       lassign [$iterm getAvgXY] found x y
-      if {abs($x - $dx) + abs($y - $dy) > $limit} {
-        lappend far $iterm
+      if {abs($x - $dx) + abs($y - $dy) <= $limit} {
+        incr near
+        continue
+      }
+      set joined 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy members
+        if {abs($x - $gx) + abs($y - $gy) <= $limit} {
+          lappend members $iterm
+          lset groups $i [list $gx $gy $members]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    if {![llength $groups]} continue
+    if {!$near} {
+      set nearest 0
+      set best {}
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy members
+        set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $i
+        }
+      }
+      set groups [lreplace $groups $nearest $nearest]
+      if {![llength $groups]} continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$net getName] _ tag
+    set k 0
+    foreach group $groups {
+      lassign $group gx gy members
+      set sx 0
+      set sy 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
       }
-    }
-    if {![llength $far]} continue
-    # All registers far: the leaf buffer itself moves among them, and the
-    # tree builder's dummy loads by its old place go.
-    if {[llength $far] == [llength $registers]} {
-      $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[clock_is_dummy $inst]} {
-          odb::dbInst_destroy $inst
-        }
+      set name "clkecotwin_${tag}_$k"
+      set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+      if {$twin eq "NULL"} {
+        utl::error FLW 994 "eco clock split: instance $name exists"
       }
-      incr split
-      incr moved [llength $far]
-      continue
-    }
-    regsub -all {[^A-Za-z0-9_]} [$net getName] _ tag
-    set twin [odb::dbInst_create $block [$buffer getMaster] "clkecotwin_$tag"]
-    if {$twin eq "NULL"} {
-      utl::error FLW 994 "eco clock split: instance clkecotwin_$tag exists"
-    }
-    $twin setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect [$input getNet]
-    set twin_net [odb::dbNet_create $block "clkecotwinnet_$tag"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm Y] connect $twin_net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $twin_net
+      $twin setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+      $twin setPlacementStatus PLACED
+      [$twin findITerm A] connect [$input getNet]
+      set twin_net [odb::dbNet_create $block "clkecotwinnet_${tag}_$k"]
+      $twin_net setSigType CLOCK
+      [$twin findITerm Y] connect $twin_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      incr k
+      incr twins
+      incr moved [llength $members]
     }
     incr split
-    incr moved [llength $far]
   }
-  utl::info FLW 993 "eco clock split: $split leaves, $moved registers moved to twin or moved buffers"
+  utl::info FLW 993 "eco clock split: $split leaves, $twins twins, $moved registers moved to twins"
 }
 
 # A padding buffer taken out: its loads move to its input net.
