@@ -177,7 +177,41 @@ $(eval $(call stage,lsu_cluster,cts,place))
 $(eval $(call stage,lsu_cluster,grt,cts))
 $(eval $(call stage,lsu_cluster,route,grt))
 $(eval $(call stage,lsu_cluster,eco,route))
-$(eval $(call stage,lsu_cluster,final,eco))
+$(eval $(call stage,lsu_cluster,final,eco2))
+
+# Second ECO round of the top: the repair alone, with strong drivers on
+# the nets over the slew limit (eco_slew.tcl), on the first round's routed
+# database and its extraction (the first round's own report), run by
+# flow/lib/eco.tcl as it is, in a work folder of its own. Its result
+# becomes the top's routed database. In run R16 the first round's repair
+# read the wires of the nets that its clock step had changed from no
+# extraction at all, and its router then left -16.1 ps of hold at FF.
+eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
+eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
+lsu_cluster_eco2      := flow/lib/eco.tcl flow/lsu_cluster/eco_slew.tcl
+lsu_cluster_eco2_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_MAX_ITERATIONS=400 \
+                         NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
+                         ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
+
+$(FLOW_BUILD)/lsu_cluster/eco2.sig: FORCE
+	@flow/lib/signature.sh $@ '$(SETTINGS) $(lsu_cluster_eco2_args)' $(lsu_cluster_eco2)
+
+# The first round's result, copied once after each first round
+$(eco2_results)/5_3_fillcell.odb: $(FLOW_BUILD)/lsu_cluster/eco.done
+	mkdir -p $(eco2_results) $(eco2_home)/reports
+	cp $(call results,lsu_cluster)/5_route.sdc $(eco2_results)/5_route.sdc
+	cp $(FLOW_BUILD)/lsu_cluster/reports/eco.spef $(eco2_home)/reports/route.spef
+	cp $(call results,lsu_cluster)/5_route.odb $@.tmp
+	mv $@.tmp $@
+
+$(FLOW_BUILD)/lsu_cluster/eco2.done: $(FLOW_BUILD)/lsu_cluster/eco2.sig $(eco2_results)/5_3_fillcell.odb
+	$(call orfs,lsu_cluster,$(eco_steps) $(lsu_cluster_eco2_args) WORK_HOME=$(CURDIR)/$(eco2_home))
+	$(call script,lsu_cluster,flow/lib/report.tcl,STAGE=eco WORK_HOME=$(CURDIR)/$(eco2_home))
+	cp $(eco2_results)/5_route.odb $(call results,lsu_cluster)/5_route.odb
+	touch $@
+
+.PHONY: eco2-lsu_cluster
+eco2-lsu_cluster: $(FLOW_BUILD)/lsu_cluster/eco2.done
 
 # The top reads the bank through its abstract.
 $(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)

@@ -187,12 +187,66 @@ proc eco_clock_name {kind object} {
   return [[lindex $object 0] getName]
 }
 
+# The cells that a leaf clocks: the registers (and clock gates) on its
+# driver's output net, or the bank
+proc eco_clock_sinks {kind object} {
+  if {$kind eq "bank"} {
+    return [list [$object getInst]]
+  }
+  if {$kind eq "split"} {
+    set block [ord::get_db_block]
+    return [lmap name [lindex $object 1] {$block findInst [lindex [split $name /] 0]}]
+  }
+  set sinks {}
+  foreach output [$object getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Worst setup slack in ps of the paths that SINKS launch (at their
+# outputs) and capture (at their data inputs)
+proc eco_clock_setup_slacks {sinks} {
+  set launch 1e9
+  set capture 1e9
+  foreach inst $sinks {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set pin [get_pins -quiet "[$inst getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"]
+      if {$pin eq ""} continue
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e6} continue
+      if {[$iterm isOutputSignal]} {
+        set launch [expr {min($launch, $slack)}]
+      } elseif {[$iterm isInputSignal]} {
+        set capture [expr {min($capture, $slack)}]
+      }
+    }
+  }
+  list $launch $capture
+}
+
 # Actions {kind object mean change chain} with change > 0 for buffers
-# added and < 0 for buffers taken out
+# added and < 0 for buffers taken out. A leaf that is padded launches its
+# paths later, and one that loses padding captures earlier, which costs
+# their setup slack one for one: the change stops where the slack on the
+# extracted wires would fall under ECO_SETUP_MARGIN. (In run R16 without
+# that bound, a padded leaf launched the 30-level allocation paths into
+# u_bank6, which then missed setup by 16.3 ps.) Hold is not bounded here,
+# because the repair that follows can pad a data path, which it cannot do
+# for setup.
 proc eco_clock_plan {target} {
   set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
   set step      $::env(CLOCK_BALANCE_STEP)
+  set margin    $::env(ECO_SETUP_MARGIN)
   set plan {}
+  set ::eco_clock_bounded 0
   foreach leaf $::eco_clock_leaves {
     lassign $leaf kind object mean
     set gap [expr {$target - $mean}]
@@ -202,6 +256,18 @@ proc eco_clock_plan {target} {
       set change [expr {int(round($gap / $step))}]
     } elseif {$gap < -$tolerance} {
       set change [expr {-min(int(round(-$gap / $step)), [llength $chain])}]
+    }
+    if {$change != 0} {
+      lassign [eco_clock_setup_slacks [eco_clock_sinks $kind $object]] launch capture
+      set room [expr {$change > 0 ? $launch - $margin : $capture - $margin}]
+      set most [expr {max(0, int(floor($room / $step)))}]
+      if {abs($change) > $most} {
+        utl::info FLW 995 [format "eco clock: %s %s change %+d bounded to %+d by setup slack %.1f ps" \
+          $kind [eco_clock_name $kind $object] $change [expr {$change > 0 ? $most : -$most}] \
+          [expr {$change > 0 ? $launch : $capture}]]
+        set change [expr {$change > 0 ? $most : -$most}]
+        incr ::eco_clock_bounded
+      }
     }
     lappend plan [list $kind $object $mean $change $chain]
   }
@@ -227,8 +293,8 @@ proc eco_clock_report {plan target} {
   }
   set before [lsort -real $before]
   set after  [lsort -real $after]
-  utl::info FLW 991 [format "eco clock: target %.1f ps, %d buffers added, %d taken out; leaves %.1f to %.1f ps, expected %.1f to %.1f ps" \
-    $target $added $removed [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]
+  utl::info FLW 991 [format "eco clock: target %.1f ps, %d buffers added, %d taken out, %d changes bounded by setup; leaves %.1f to %.1f ps, expected %.1f to %.1f ps" \
+    $target $added $removed $::eco_clock_bounded [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]
 }
 
 set ::eco_clock_leaves [clock_balance_leaves [clock_bank_insertion]]
