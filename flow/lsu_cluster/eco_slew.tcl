@@ -36,7 +36,7 @@ foreach line [split $eco_slew_text "\n"] {
   dict set eco_slew_nets [get_full_name $net] $net
 }
 
-set eco_slew_master [get_lib_cells $::env(ECO_SLEW_BUFFER)]
+set eco_slew_master [lindex [get_lib_cells $::env(ECO_SLEW_BUFFER)] 0]
 if {$eco_slew_master eq ""} {
   utl::error FLW 986 "eco slew: no cell $::env(ECO_SLEW_BUFFER)"
 }
