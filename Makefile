@@ -198,9 +198,11 @@ $(FLOW_BUILD)/lsu_cluster/eco2.sig: FORCE
 
 # The first round's result, copied once after each first round
 $(eco2_results)/5_3_fillcell.odb: $(FLOW_BUILD)/lsu_cluster/eco.done
-	mkdir -p $(eco2_results) $(eco2_home)/reports
+	mkdir -p $(eco2_results) $(eco2_home)/reports/asap7/lsu_cluster/base
 	cp $(call results,lsu_cluster)/5_route.sdc $(eco2_results)/5_route.sdc
 	cp $(FLOW_BUILD)/lsu_cluster/reports/eco.spef $(eco2_home)/reports/route.spef
+	cp $(FLOW_BUILD)/lsu_cluster/reports/asap7/lsu_cluster/base/5_route_drc.rpt \
+	   $(eco2_home)/reports/asap7/lsu_cluster/base/5_route_drc.rpt
 	cp $(call results,lsu_cluster)/5_route.odb $@.tmp
 	mv $@.tmp $@
 
