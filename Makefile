@@ -182,14 +182,17 @@ $(eval $(call stage,lsu_cluster,final,eco2))
 # Second ECO round of the top: the repair alone, with strong drivers on
 # the nets over the slew limit (eco_slew.tcl), on the first round's routed
 # database and its extraction (the first round's own report), run by
-# flow/lib/eco.tcl as it is, in a work folder of its own. Its result
+# flow/lib/eco.tcl as it is, in a work folder of its own. Its slew repair
+# keeps no margin: with 10%, repair_design put one buffer on a long net
+# that it read without wire, and sign-off found that buffer at 566 ps and
+# 23.4 fF (limits 320 ps and 23.0 fF) and its load at 600 ps. Its result
 # becomes the top's routed database. In run R16 the first round's repair
 # read the wires of the nets that its clock step had changed from no
 # extraction at all, and its router then left -16.1 ps of hold at FF.
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco2      := flow/lib/eco.tcl flow/lsu_cluster/eco_slew.tcl
-lsu_cluster_eco2_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco2_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
 
