@@ -177,7 +177,7 @@ $(eval $(call stage,lsu_cluster,cts,place))
 $(eval $(call stage,lsu_cluster,grt,cts))
 $(eval $(call stage,lsu_cluster,route,grt))
 $(eval $(call stage,lsu_cluster,eco,route))
-$(eval $(call stage,lsu_cluster,final,eco2))
+$(eval $(call stage,lsu_cluster,final,eco3))
 
 # Second ECO round of the top: the repair alone, with strong drivers on
 # the nets over the slew limit (eco_slew.tcl), on the first round's routed
@@ -217,6 +217,41 @@ $(FLOW_BUILD)/lsu_cluster/eco2.done: $(FLOW_BUILD)/lsu_cluster/eco2.sig $(eco2_r
 
 .PHONY: eco2-lsu_cluster
 eco2-lsu_cluster: $(FLOW_BUILD)/lsu_cluster/eco2.done
+
+# Third ECO round of the top: the slew step and the repair once more, on
+# the second round's routed database and extraction, with no hold margin.
+# The second round's hold buffers were also read without wire, and two of
+# them drove long nets at up to 480 ps after routing (run R16); here they
+# get strong drivers, and hold, at +6.6 ps after the second round, gets
+# buffers only where it misses.
+eco3_home    := $(FLOW_BUILD)/lsu_cluster/eco3
+eco3_results := $(eco3_home)/results/asap7/lsu_cluster/base
+lsu_cluster_eco3      := flow/lib/eco.tcl flow/lsu_cluster/eco_slew.tcl
+lsu_cluster_eco3_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+                         NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
+                         ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
+
+$(FLOW_BUILD)/lsu_cluster/eco3.sig: FORCE
+	@flow/lib/signature.sh $@ '$(SETTINGS) $(lsu_cluster_eco3_args)' $(lsu_cluster_eco3)
+
+# The second round's result, copied once after each second round
+$(eco3_results)/5_3_fillcell.odb: $(FLOW_BUILD)/lsu_cluster/eco2.done
+	mkdir -p $(eco3_results) $(eco3_home)/reports/asap7/lsu_cluster/base
+	cp $(eco2_results)/5_route.sdc $(eco3_results)/5_route.sdc
+	cp $(eco2_home)/reports/eco.spef $(eco3_home)/reports/route.spef
+	cp $(FLOW_BUILD)/lsu_cluster/reports/asap7/lsu_cluster/base/5_route_drc.rpt \
+	   $(eco3_home)/reports/asap7/lsu_cluster/base/5_route_drc.rpt
+	cp $(eco2_results)/5_route.odb $@.tmp
+	mv $@.tmp $@
+
+$(FLOW_BUILD)/lsu_cluster/eco3.done: $(FLOW_BUILD)/lsu_cluster/eco3.sig $(eco3_results)/5_3_fillcell.odb
+	$(call orfs,lsu_cluster,$(eco_steps) $(lsu_cluster_eco3_args) WORK_HOME=$(CURDIR)/$(eco3_home))
+	$(call script,lsu_cluster,flow/lib/report.tcl,STAGE=eco WORK_HOME=$(CURDIR)/$(eco3_home))
+	cp $(eco3_results)/5_route.odb $(call results,lsu_cluster)/5_route.odb
+	touch $@
+
+.PHONY: eco3-lsu_cluster
+eco3-lsu_cluster: $(FLOW_BUILD)/lsu_cluster/eco3.done
 
 # The top reads the bank through its abstract.
 $(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)
