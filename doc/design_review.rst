@@ -108,12 +108,12 @@ the testbench run (``+test=NAME``) or check that covers it.
        hangs on the register tree at a buffer early enough for its target,
        padded to it.
      - ``make clock-targets`` (within 15 ps at SS and FF): on the routed top
-       of run R14, with each bank pin fed through a tap and repeaters from
-       the register tree, three banks are within 15 ps, ``u_bank0``,
-       ``u_bank5`` and ``u_bank7`` are 16 to 47 ps late and ``u_bank2``
-       and ``u_bank3`` 17 to 20 ps early at FF, open (R13: two banks late,
-       up to 51 ps); ``make flat-timing`` on R14: func setup -88.8 ps at
-       SS, hold -23.7 ps at FF
+       of run R16 (R15's tree and its ECO stage, which pads early bank
+       pins on extracted wires), five banks are within 15 ps at both
+       corners, ``u_bank6`` is 24.1 ps late at SS and 20.8 ps at FF, and
+       ``u_bank2`` and ``u_bank3`` are 23.3 and 25.8 ps early at FF, open
+       (R14: five banks off, up to 47 ps late); ``make flat-timing`` on
+       R16: func setup -61.6 ps at SS, hold -4.0 ps at FF
    * - R11
      - A bank of 137 x 92 um puts only the synthesized cells at 52%. With
        taps, scan, tree and hold cells the placed bank reaches about 56%.

@@ -46,6 +46,10 @@ R14   lsu_cluster route        -73.0    -148     -23.7    0        0     37,409 
 R15   lsu_cluster clock tree   +23.8    0        +0.9     --       --    35,223   4,953
 R15   lsu_cluster global route +6.6     0        +3.5     0        --    38,993   5,447
 R15   lsu_cluster route        -1.4     -1       -6.9     0        0     38,993   5,447
+R16   lsu_cluster ECO round 1  +16.1    0        -16.1    --       0     39,388   5,526
+R16   lsu_cluster ECO round 2  +16.1    0        +6.6     --       0     39,469   5,535
+R16   lsu_cluster ECO round 3  +16.1    0        +6.6     --       0     39,472   5,536
+R16   lsu_cluster final        +17.6    0        +6.6     --       0     39,472   5,536
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -59,7 +63,9 @@ through placement", R03 "Bank clock tree and routing", R04 to R06 "Bank
 closure and sign-off", R07 to R10 "Top clock tree and routing", R11 and
 R12 "Bank clock leaves and the top tree", R13 "Top power grid from its
 current" and "Outline at 2.5:1 and closure of R13", and R14 "Top grid edge
-and clock on routed wires" (runs R14 and R15). The R13 final rows of
-both levels equal the sign-off command's figures.
+and clock on routed wires" (runs R14 and R15), and R16 "Top ECO stage on
+extracted wires, the bank view". The R13 final rows of both levels and
+the R16 final row equal the sign-off command's figures; R16 starts from
+R15's routed database.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.

@@ -121,7 +121,98 @@ The clock check passes. Three things did not work:
 3 Run R16
 =========
 
-(results to follow)
+Run R16 is R15's routed top through three ECO rounds and the final
+stage (flow of commit ``2ac9182``). Each round reads the previous
+round's routed database with its extraction (the route stage's, then
+each round's own report in a session of its own), repairs, legalizes only
+new and resized cells, and routes the nets whose pins changed on a pass
+over the whole die (about 30 minutes on ten threads).
+
+=============================== ============ ============ ============
+Figure                          Round 1      Round 2      Round 3
+=============================== ============ ============ ============
+Clock step                      342 padding  --           --
+                                buffers in,
+                                46 out, 5
+                                twins, 8
+                                changes
+                                bounded by
+                                setup
+Slew step (eco_slew.tcl)        --           4 nets (3    3 nets (3
+                                             drivers      buffers
+                                             resized, 1   beside hold
+                                             buffer)      buffers)
+Hold buffers of the repair      94           80           0 (no miss)
+Cells added / resized           441 / 0      81 / 3       3 / 2
+Largest move (um)               7.67         3.76         0.42
+Nets routed afresh              806          166          8
+Router markers                  0            0            0
+Setup at SS, extracted (ps)     +16.1        +16.1        +16.1
+Hold at FF, extracted (ps)      -16.1        +6.6         +6.6
+=============================== ============ ============ ============
+
+Round 1 moved setup from -1.4 to +16.1 ps: the leaves that lost padding
+capture earlier where they had slack, and the bounded step padded no
+leaf that launches a critical path. Its repair, reading the changed nets
+without wire, left hold at -16.1 ps, which round 2 took to +6.6 ps on
+the extraction.
+
+Round 2 was first run with 10% of slew margin. Sign-off of that result
+passed slack in both modes at every corner, but found 9 pins over the
+slew limit, new ones: its ``repair_design`` had buffered one long net
+that it read without wire (``wire28901``, 566 ps and 23.4 fF against
+320 ps and 23.0 fF, its load at 600 ps). Run again without margin, round
+2 left 6 pins over, at two of its own hold buffers that drive long nets
+(``hold28914`` at 480 ps, ``hold28946`` at 364 ps), which the same
+missing wire hid from it. Round 3 (no hold margin) gives those nets strong
+drivers on round 2's extraction.
+
+The whole sign-off command ran on R16 with the R13 bank and ended
+**SIGNOFF PASS** with 30 checks passed (figures in runs/signoff.csv,
+renewed with ``--record`` for slack, power and placement afterwards):
+
+===================================== ================ ================
+Check                                 R15              R16
+===================================== ================ ================
+Setup at SS                           -1.4 ps (1)      +17.6 ps
+Hold at FF                            -2.6 ps (1)      +6.6 ps
+Port-register skew at SS / TT / FF    78.6 / 65.4 /    34.4 / 46.2 /
+(ps, at most 62.5)                    56.4             54.1
+Clock-pin slew at TT (ps, at most 60) 68.3             33.4
+Pins over the slew limit at SS        9, worst 380 ps  0
+Static drop, VDD / VSS                1.93% / 1.76%    1.93% / 1.76%
+Cell area (um2)                       5,446.5          5,536.0
+Verdict                               FAIL, 26 passed  PASS, 30 passed
+===================================== ================ ================
+
+The own checks on the routed R16 top (``make`` targets, R13 bank):
+
+====================================== ===================================
+Check                                  R16
+====================================== ===================================
+``make clock-leaves``                  428 leaves, 556.6 to 623.6 ps at
+                                       SS (R15: 530.1 to 653.2 ps); north
+                                       576.3 to 623.6, spine 556.6 to
+                                       623.6, bank rows 578.0 to 603.1
+``make ir-split``                      pass, 2.55% on VDD and 2.35% on
+                                       VSS of 3%
+``make scan-shift``                    pass, 33 chains, 26,459 flops
+``make flat-timing``                   func: setup -61.6 ps at SS (18),
+                                       hold -4.0 ps at FF (6); shift:
+                                       hold -4.0 ps at FF (6)
+``make clock-targets``                 five banks within 15 ps; u_bank6
+                                       +24.1 ps (SS) and +20.8 ps (FF),
+                                       u_bank2 -23.3 ps and u_bank3
+                                       -25.8 ps at FF
+``make budgets``                       ``al_`` top part up to 1,018.5 ps
+                                       at SS, ``el_valid`` 971.3 ps,
+                                       ``rt_lane0`` 906.7 ps; minima down
+                                       to -24.6 ps at FF
+====================================== ===================================
+
+The flat setup misses are the allocation paths of section 4, the flat
+hold misses bank outputs into the return registers (``u_bank4`` into
+``u_return.wb_data``), which sign-off through the view reads at +6.6 ps.
 
 4 Flat timing against the bank's view
 =====================================

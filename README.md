@@ -23,18 +23,19 @@ and the pin edge at the top.*
 
 ![lsu_cluster after routing](doc/images/lsu_cluster_routed.png)
 
-*`lsu_cluster` after routing (run R15, 623.538 x 249.720 um): the eight
+*`lsu_cluster` after routing and its ECO rounds (run R16, 623.538 x 249.720 um): the eight
 banks in two rows with their M6 supply pins, the top logic in the 55 um
 spine between them and in the strips along the north and south edges, the
 north-south wiring in the three channels.*
 
 ## Status
 
-The design is **not signed off**: the bank is, the top is not. The bank's
-figures come from its run R13 (commit `1f35760`), the top's from its run
-R15 (flow of commit `9f5eb61`, the flow at the head of the repository, on
-the R13 bank); the records are runs/r13_closure.rst, runs/r13_top_grid.rst
-and runs/r14_closure.rst (runs R14 and R15).
+The bank's figures come from its run R13 (commit `1f35760`), the top's
+from its run R16 (flow of commit `2ac9182`, the flow at the head of the
+repository, on the R13 bank): R15's routed top through the three rounds
+of the ECO stage. The records are runs/r13_closure.rst,
+runs/r13_top_grid.rst, runs/r14_closure.rst (runs R14 and R15) and
+runs/r16_eco.rst (run R16).
 
 The bank (run R13) is **SIGNOFF PASS**, with 28 checks passed, and the
 sign-off command's release bars pass on it too (29 checks). Its outline is
@@ -44,26 +45,35 @@ track over every pin. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
 extraction in both modes at every corner, the static drop is 0.62% against
 the bank's 1.0%, LVS and DRC are clean (runs/r13_closure.rst).
 
-The top (run R15) is **not signed off**: the whole sign-off run ended
-SIGNOFF FAIL with 26 checks passed (R14: 25, R13: 23), failed only on the
-record check because the slack moved by more than its tolerance (renewed
-with `--record` after the run), and open on slack, clocks and electrical.
-DRC, LVS, the drop, equivalence, gate-level simulation, bench, coverage,
-mutants and the bank level pass. The top's timing is near
-closure: setup misses by 1.4 ps at SS on one allocation path and hold by
-2.6 ps at FF on one scan input, against -90.6 ps on 60 endpoints and
--4.8 ps in run R13. The issue inputs, all of R13's setup misses, pass,
-because the nets from the input ports to their input buffers are kept free
-of hold buffers, and 9 pins remain over the slew limit (R13: 81). DRC is
-clean since R14: the 69 markers of M6.AUX.3 of R13 came from M5-to-M6 vias
-on an M6 strap that ran out past the core's edge, and the grid now keeps
-every M6 strap inside the core. The port-register skew,
-78.6 ps at SS against 62.5 ps, is open: the north strip's registers sit
-behind the crossing of the north bank row. Run R14 fed those late clock
-gates and leaves from taps on earlier buffers and passed the skew at
-53.9 ps, but the moved gates checked their enables up to 91 ps too late and
-the taps' wires put two neighbouring leaves 91 ps apart (hold -23.7 ps), so
-R15 took the taps out.
+The top (run R16) is **SIGNOFF PASS**, with 30 checks passed (R15: 26,
+R14: 25, R13: 23). Setup is +17.6 ps at SS and hold +6.6 ps at FF in both
+modes at every corner, no pin is over the slew limit, the port-register
+skew is 34.4 ps at SS, 46.2 ps at TT and 54.1 ps at FF against 62.5 ps,
+the worst clock-pin slew 33.4 ps at TT against 60 ps, and the static drop
+1.93% on VDD and 1.76% on VSS against 2.0%, counting each bank's power.
+DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants
+and the bank level pass. R15 ended at -1.4 ps of setup, -2.6 ps of hold,
+78.6 ps of port-register skew and 9 slew pins; the ECO stage, back in the
+top's chain, took them on the extracted wires in three rounds. Its first
+round takes out padding buffers that the tree stage had put in on
+estimates in front of leaves that came out late on routed wires (the
+north-strip lane skid and issue leaves, 630 to 653 ps, behind one or two
+such buffers), pads the early leaves, with each change bounded by the
+setup slack of the paths that it moves, and gives far registers twin leaf
+buffers; the second and third rounds repair on the previous round's
+extraction and give nets over the slew limit strong drivers
+(runs/r16_eco.rst). The routed leaves now span 556.6 to 623.6 ps at SS
+(R15: 530.1 to 653.2 ps, `make clock-leaves`).
+
+Both levels pass the sign-off command, which times the top through the
+bank's Liberty views. Flat timing through every bank copy does not pass
+(-61.6 ps of setup at SS, -4.0 ps of hold at FF), and the cause of most
+of it is known: the views give each bank input one setup and hold value,
+taken with a BUFx4 driving the pin, while the top's long hauls arrive at
+the bank pins with up to 480 ps of slew, and the bank's first cell at the
+worst pin is a hold buffer whose delay doubles at that slew
+(runs/r16_eco.rst, section 4). Neither sign-off nor the top's repair sees
+those slews, because the views carry no slew limit on their inputs.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
@@ -77,12 +87,12 @@ locked limits are ceilings, twice each level's estimate.
 | Level | Synthesized | Placed | After routing | Estimate |
 |---|---|---|---|---|
 | `lsu_bank`, each | 19,662 | 20,294 | 22,009 | about 20,000 |
-| `lsu_cluster` top cells | 23,931 | 29,260 | 38,993 | about 12,000 |
-| Cluster, eight banks and top | 181,227 | 191,612 | 215,065 | about 172,000 cells and 56 SRAMs |
+| `lsu_cluster` top cells | 23,931 | 29,260 | 39,472 | about 12,000 |
+| Cluster, eight banks and top | 181,227 | 191,612 | 215,544 | about 172,000 cells and 56 SRAMs |
 
 Cells exclude taps and fillers; the cluster holds 56 SRAMs (seven a bank).
-Figures are run R13 of the bank and runs R14 (placed) and R15 (routed) of
-the top; R15 places as R14 does. The top's 6,176 hold buffers (run R15;
+Figures are run R13 of the bank and runs R14 (placed) and R16 (routed) of
+the top; R15 and R16 place as R14 does. The top's 6,350 hold buffers (run R16; R15 had 6,176;
 R13 had 8,259) are most of its growth after placement.
 
 The targets of the specification are listed below against what has been
@@ -93,61 +103,58 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13, top R14; clean-clone run of `.ci/run` at commit `9a93112` (12 of 12 steps) |
-| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top -1.4 ps (1 endpoint, an allocation path into `u_bank7`; R14: -91.3 ps, R13: -90.6 ps on 60 issue inputs) | sign-off, bank R13, top R15 |
-| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top -2.6 ps (1 endpoint, a scan input; R14: -23.7 ps, R13: -4.8 ps) | sign-off, bank R13, top R15 |
+| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13, top R16; clean-clone run of `.ci/run` at commit `9a93112` (12 of 12 steps) |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top +17.6 ps (R15: -1.4 ps, R14: -91.3 ps, R13: -90.6 ps) | sign-off, bank R13, top R16 |
+| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top +6.6 ps (R15: -2.6 ps, R14: -23.7 ps, R13: -4.8 ps) | sign-off, bank R13, top R16 |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
 | Partition utilization | 52% | 52.7% | R13, final stage |
 | Channels between partitions | at most 12 um | 11.934 um | R13 floorplan |
 | Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 and R14 floorplans, `make check-floorplan`; R12 was 2.30:1 |
-| SLVT share of cells | at most 28% | bank 10.6%, top 8.9% | bank R13, top R15 final stage |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% (R13: 1.32% and 1.11%) | sign-off, bank R13, top R14 and R15 (1.93% and 1.76% in both); `make ir-split` on R14 |
-| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R14, `make scan-shift` |
-| Bank clock pins against the top registers | within 15 ps | on R14 (not yet run on R15, whose bank feeds are the same): three banks within; `u_bank0` +47.0 ps (SS), `u_bank5` +25.1 ps, `u_bank7` +16.4 ps late, `u_bank2` and `u_bank3` 19.5 and 17.1 ps early at FF (R13: `u_bank4` and `u_bank6` late by up to 50.5 ps) | routed top R14, `make clock-targets` |
-| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,046.4 ps at SS (`u_bank7`); `pk_` and `rd_data0` minima down to -26.1 ps at FF (R13: 1,075.8 ps and -16.2 ps) | routed top R14, `make budgets` (doc/budgets.rst) |
-| Flat timing of both levels | no negative slack | func: setup -80.7 ps at SS (31 endpoints, allocation paths into `u_bank7`), hold -2.6 ps at FF (2 endpoints); shift: pass (R14: -88.8 ps, -23.7 ps; R13: -87.5 ps, -4.8 ps) | routed top R15 with each bank copy's SPEF, `make flat-timing` |
+| SLVT share of cells | at most 28% | bank 10.6%, top 8.8% | bank R13, top R16 final stage |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, bank R13, top R16 (R14 and R15 the same); `make ir-split` on R16 |
+| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R16, `make scan-shift` |
+| Bank clock pins against the top registers | within 15 ps | five banks within at both corners; `u_bank6` +24.1 ps late at SS and +20.8 ps at FF, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF (R14: five banks off, up to +47.0 ps) | routed top R16, `make clock-targets` |
+| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,018.5 ps at SS (`u_bank6`; R14: 1,046.4 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -24.6 ps at FF (R14: -26.1 ps) | routed top R16, `make budgets` (doc/budgets.rst carries R14's by group) |
+| Flat timing of both levels | no negative slack | func: setup -61.6 ps at SS (18 endpoints, allocation paths into `u_bank6` and `u_bank7`), hold -4.0 ps at FF (6 endpoints, bank outputs into the return registers); shift: setup passes, hold -4.0 ps at FF (R15: -80.7 ps and -2.6 ps) | routed top R16 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF FAIL, 26 passed (record only, through the moved slack, since renewed; open slack, clocks, electrical) | sign-off, bank R13, top R15 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF PASS, 30 checks passed | sign-off, bank R13, top R16 |
 
 ## Open items
 
-- Top timing (run R15): setup misses by 1.4 ps at SS on one allocation
-  path (`u_steer.g_bank[4].u_buffer.occupied[0]` into
-  `u_bank7/al_payload0[14]`, 29 levels) and hold by 2.6 ps at FF on one
-  scan input. These are the misses that the ECO stage on the routed
-  database is for, which stays out of the top's chain (below). R14, with
-  late gates and leaves fed from taps, missed by -91.3 ps and -23.7 ps.
-  Flat timing through every bank copy reads -80.7 ps of setup at SS on 31
-  endpoints, worst the same allocation path into a register of `u_bank7`,
-  and -2.6 ps of hold at FF; shift mode passes. Through the bank's view
-  the same path reads -1.4 ps at the bank pin; where the other 79 ps come
-  from inside the bank copy was not traced.
-- Top clock tree: the port-register skew is 78.6 ps against 62.5 ps at SS
-  (122 port registers over, the north-strip lane 0 skid registers at
-  613.8 ps against a mean of 535.1 ps), and one clock pin sees 68.3 ps of
-  slew at TT against 60 ps. The leaves of the north strip, behind the
-  crossing of the north bank row, reach 653.2 ps against 611.5 ps in the
-  spine (`make clock-leaves`). Padding cannot move them earlier, and R14's
-  taps, which did (skew 53.9 ps), cost gate enables and leaf hold. The bank
-  clock pins, fed through taps and repeaters from the buffer whose
-  estimated arrival came nearest their target, were off target in five
-  banks on R14's routed wires (up to 47.0 ps late, `u_bank0`; R13: two).
-  Moving the north-strip registers into the spine after global placement
-  overflowed global routing and was undone (R13).
-- Top slew: 9 pins over the 320 ps limit at SS, worst 380 ps (R14: 209
-  pins at input buffers far from their ports; R13: 81 pins).
-- Top ECO stage: it keeps unchanged cells in place, but this OpenROAD build
-  has no incremental detailed routing. Every trial (single-step passes,
-  fixed wires, guides cleared on untouched nets) still tiled the whole die
-  at the pace of a full first pass, so the stage stays out of the top's
-  chain and the misses above stand.
-- Bank port budgets on the routed top (R14): the top part of the `al_`
-  inputs reaches 1,046.4 ps at SS against 875 ps, and `pk_` and `rd_data0`
-  minima fall to -26.1 ps at FF (doc/budgets.rst, by group and context).
-  Not yet run on R15.
-- Release 1.0 waits for a top that passes sign-off. The hand-off documents
-  (doc/bus_plan.rst, doc/budgets.rst, doc/handoff.rst) carry the routed
-  R14 top's figures, not yet R15's.
+- Flat timing (run R16): -61.6 ps of setup at SS on 18 endpoints, the
+  allocation paths from `u_steer.g_bank[4].u_buffer.occupied[0]` into
+  `al_payload` registers of `u_bank6` and `u_bank7`, which sign-off
+  through the bank's view reads at +17.6 ps; and -4.0 ps of hold at FF on
+  6 endpoints, bank outputs into the return registers, which sign-off
+  reads at +6.6 ps. The setup gap is the bank view's: one scalar setup
+  and hold value for each input, taken at a BUFx4's drive, against up to
+  480 ps of slew from the top at the bank pins, where the bank's first
+  cell is a hold buffer (HB4xp67) whose delay doubles at that slew
+  (runs/r16_eco.rst, section 4; on R15, 1,806 of the 2,368 bank data
+  inputs were over 40 ps at SS). The fix reruns both levels: the bank keeps hold
+  buffers off the net from each input pin to its input buffer, as the top
+  does for its own ports, and the bank's view gives its inputs the slew
+  limit at which its constraints hold, so that the top's repair buffers
+  its long hauls into the banks and sign-off checks them.
+- Bank port budgets on the routed top (R16): the top part of the `al_`
+  inputs reaches 1,018.5 ps at SS against 875 ps (`u_bank6`), `el_valid`
+  971.3 ps and `rt_lane0` 906.7 ps, and the `rd_data` and `pk_pair`
+  minima fall to -24.6 ps at FF. doc/budgets.rst gives R14's figures by
+  group and context, not yet R16's.
+- Bank clock pins (R16): five banks within 15 ps of the top's port
+  registers at both corners; `u_bank6` is 24.1 ps late at SS (20.8 ps at
+  FF), and `u_bank2` and `u_bank3` are 23.3 and 25.8 ps early at FF. The
+  ECO stage's clock step pads an early bank pin but cannot make a late
+  one earlier (`u_bank6` has no padding buffer of its own).
+- The ECO stage passes its router over the whole die in each of its three
+  rounds (about 30 minutes a round on ten threads), since this OpenROAD
+  build has no incremental detailed routing, and each round's repair reads
+  the nets that it changes without wire, which is why the second and
+  third rounds exist (runs/r16_eco.rst, section 3).
+- Release 1.0 is not yet made: the hand-off documents (doc/bus_plan.rst,
+  doc/budgets.rst, doc/handoff.rst) carry the routed R14 top's figures,
+  not R16's, and the release run of the sign-off command on the top and a
+  clean-checkout rebuild of both levels have not been done on R16.
 - The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk still
   describes the bank-pin rule before R14; the value is now the repeater
   spacing of the bank feeds (flow/lsu_cluster/bank_clock.tcl). The file is
@@ -190,7 +197,7 @@ and Python 3. `make model` also needs rumur from Debian.
 |---|---|
 | `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency and four-state checks, the bank through placement with its floorplan, Vt and scan shift checks, the bad-input runs of the own checks, early constraint checks of both levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks on both levels |
-| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing on ten threads, and its ECO stage, `make eco-lsu_cluster`, out of its chain) |
+| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing and its three ECO rounds, `eco`, `eco2` and `eco3`, on ten threads) |
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
 | `make check-floorplan check-vt` | own checks of the placed levels (outline ratio 2.45 to 2.55 and die-area goal included) |
 | `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
