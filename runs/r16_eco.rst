@@ -185,6 +185,9 @@ Cell area (um2)                       5,446.5          5,536.0
 Verdict                               FAIL, 26 passed  PASS, 30 passed
 ===================================== ================ ================
 
+A second whole run with the command's release bars (``--release``) also
+ended SIGNOFF PASS with 30 checks passed.
+
 The own checks on the routed R16 top (``make`` targets, R13 bank):
 
 ====================================== ===================================

@@ -52,7 +52,8 @@ skew is 34.4 ps at SS, 46.2 ps at TT and 54.1 ps at FF against 62.5 ps,
 the worst clock-pin slew 33.4 ps at TT against 60 ps, and the static drop
 1.93% on VDD and 1.76% on VSS against 2.0%, counting each bank's power.
 DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants
-and the bank level pass. R15 ended at -1.4 ps of setup, -2.6 ps of hold,
+and the bank level pass, and a second run with the command's release bars
+(`--release`) also ended SIGNOFF PASS with 30 checks. R15 ended at -1.4 ps of setup, -2.6 ps of hold,
 78.6 ps of port-register skew and 9 slew pins; the ECO stage, back in the
 top's chain, took them on the extracted wires in three rounds. Its first
 round takes out padding buffers that the tree stage had put in on
@@ -70,7 +71,7 @@ bank's Liberty views. Flat timing through every bank copy does not pass
 (-61.6 ps of setup at SS, -4.0 ps of hold at FF), and the cause of most
 of it is known: the views give each bank input one setup and hold value,
 taken with a BUFx4 driving the pin, while the top's long hauls arrive at
-the bank pins with up to 480 ps of slew, and the bank's first cell at the
+the bank pins with up to 480 ps of slew (read on R15), and the bank's first cell at the
 worst pin is a hold buffer whose delay doubles at that slew
 (runs/r16_eco.rst, section 4). Neither sign-off nor the top's repair sees
 those slews, because the views carry no slew limit on their inputs.
@@ -103,7 +104,7 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13, top R16; clean-clone run of `.ci/run` at commit `9a93112` (12 of 12 steps) |
+| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13, top R16; clean-clone run of `.ci/run` at commit `9128140` (12 of 12 steps, 18 minutes) |
 | Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top +17.6 ps (R15: -1.4 ps, R14: -91.3 ps, R13: -90.6 ps) | sign-off, bank R13, top R16 |
 | Hold at FF | 10 ps uncertainty | bank +12.0 ps; top +6.6 ps (R15: -2.6 ps, R14: -23.7 ps, R13: -4.8 ps) | sign-off, bank R13, top R16 |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
@@ -128,7 +129,7 @@ measured.
   6 endpoints, bank outputs into the return registers, which sign-off
   reads at +6.6 ps. The setup gap is the bank view's: one scalar setup
   and hold value for each input, taken at a BUFx4's drive, against up to
-  480 ps of slew from the top at the bank pins, where the bank's first
+  480 ps of slew from the top at the bank pins (read on R15), where the bank's first
   cell is a hold buffer (HB4xp67) whose delay doubles at that slew
   (runs/r16_eco.rst, section 4; on R15, 1,806 of the 2,368 bank data
   inputs were over 40 ps at SS). The fix reruns both levels: the bank keeps hold
@@ -153,8 +154,10 @@ measured.
   third rounds exist (runs/r16_eco.rst, section 3).
 - Release 1.0 is not yet made: the hand-off documents (doc/bus_plan.rst,
   doc/budgets.rst, doc/handoff.rst) carry the routed R14 top's figures,
-  not R16's, and the release run of the sign-off command on the top and a
-  clean-checkout rebuild of both levels have not been done on R16.
+  not R16's, and no clean-checkout rebuild of both levels has been run on
+  R16's flow. The sign-off command's release run passes on both levels
+  (bank R13, top R16), but flat timing, the bank budgets and the bank
+  clock targets above are open.
 - The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk still
   describes the bank-pin rule before R14; the value is now the repeater
   spacing of the bank feeds (flow/lsu_cluster/bank_clock.tcl). The file is
