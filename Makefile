@@ -177,7 +177,7 @@ $(eval $(call stage,lsu_cluster,cts,place))
 $(eval $(call stage,lsu_cluster,grt,cts))
 $(eval $(call stage,lsu_cluster,route,grt))
 $(eval $(call stage,lsu_cluster,eco,route))
-$(eval $(call stage,lsu_cluster,final,eco3))
+$(eval $(call stage,lsu_cluster,final,eco5))
 
 # Second ECO round of the top: the repair alone, with strong drivers on
 # the nets over the slew limit (eco_slew.tcl), on the first round's routed
@@ -218,40 +218,63 @@ $(FLOW_BUILD)/lsu_cluster/eco2.done: $(FLOW_BUILD)/lsu_cluster/eco2.sig $(eco2_r
 .PHONY: eco2-lsu_cluster
 eco2-lsu_cluster: $(FLOW_BUILD)/lsu_cluster/eco2.done
 
-# Third ECO round of the top: the slew step and the repair once more, on
-# the second round's routed database and extraction, with no hold margin.
+# Later ECO rounds of the top, each on the routed database and extraction
+# of the round before it, in a work folder of its own
+# $(call eco_round,ROUND,PREVIOUS)
+define eco_round
+$(1)_home    := $(FLOW_BUILD)/lsu_cluster/$(1)
+$(1)_results := $$($(1)_home)/results/asap7/lsu_cluster/base
+
+$(FLOW_BUILD)/lsu_cluster/$(1).sig: FORCE
+	@flow/lib/signature.sh $$@ '$$(SETTINGS) $$(lsu_cluster_$(1)_args)' $$(lsu_cluster_$(1))
+
+$$($(1)_results)/5_3_fillcell.odb: $(FLOW_BUILD)/lsu_cluster/$(2).done
+	mkdir -p $$($(1)_results) $$($(1)_home)/reports/asap7/lsu_cluster/base
+	cp $$($(2)_results)/5_route.sdc $$($(1)_results)/5_route.sdc
+	cp $$($(2)_home)/reports/eco.spef $$($(1)_home)/reports/route.spef
+	cp $(FLOW_BUILD)/lsu_cluster/reports/asap7/lsu_cluster/base/5_route_drc.rpt \
+	   $$($(1)_home)/reports/asap7/lsu_cluster/base/5_route_drc.rpt
+	cp $$($(2)_results)/5_route.odb $$@.tmp
+	mv $$@.tmp $$@
+
+$(FLOW_BUILD)/lsu_cluster/$(1).done: $(FLOW_BUILD)/lsu_cluster/$(1).sig $$($(1)_results)/5_3_fillcell.odb
+	$$(call orfs,lsu_cluster,$$(eco_steps) $$(lsu_cluster_$(1)_args) WORK_HOME=$$(CURDIR)/$$($(1)_home))
+	$$(call script,lsu_cluster,flow/lib/report.tcl,STAGE=eco WORK_HOME=$$(CURDIR)/$$($(1)_home))
+	cp $$($(1)_results)/5_route.odb $$(call results,lsu_cluster)/5_route.odb
+	touch $$@
+
+.PHONY: $(1)-lsu_cluster
+$(1)-lsu_cluster: $(FLOW_BUILD)/lsu_cluster/$(1).done
+endef
+
+# Third round: the slew step and the repair once more, with no hold margin.
 # The second round's hold buffers were also read without wire, and two of
 # them drove long nets at up to 480 ps after routing (run R16); here they
 # get strong drivers, and hold, at +6.6 ps after the second round, gets
 # buffers only where it misses.
-eco3_home    := $(FLOW_BUILD)/lsu_cluster/eco3
-eco3_results := $(eco3_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco3      := flow/lib/eco.tcl flow/lsu_cluster/eco_slew.tcl
 lsu_cluster_eco3_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
+$(eval $(call eco_round,eco3,eco2))
 
-$(FLOW_BUILD)/lsu_cluster/eco3.sig: FORCE
-	@flow/lib/signature.sh $@ '$(SETTINGS) $(lsu_cluster_eco3_args)' $(lsu_cluster_eco3)
-
-# The second round's result, copied once after each second round
-$(eco3_results)/5_3_fillcell.odb: $(FLOW_BUILD)/lsu_cluster/eco2.done
-	mkdir -p $(eco3_results) $(eco3_home)/reports/asap7/lsu_cluster/base
-	cp $(eco2_results)/5_route.sdc $(eco3_results)/5_route.sdc
-	cp $(eco2_home)/reports/eco.spef $(eco3_home)/reports/route.spef
-	cp $(FLOW_BUILD)/lsu_cluster/reports/asap7/lsu_cluster/base/5_route_drc.rpt \
-	   $(eco3_home)/reports/asap7/lsu_cluster/base/5_route_drc.rpt
-	cp $(eco2_results)/5_route.odb $@.tmp
-	mv $@.tmp $@
-
-$(FLOW_BUILD)/lsu_cluster/eco3.done: $(FLOW_BUILD)/lsu_cluster/eco3.sig $(eco3_results)/5_3_fillcell.odb
-	$(call orfs,lsu_cluster,$(eco_steps) $(lsu_cluster_eco3_args) WORK_HOME=$(CURDIR)/$(eco3_home))
-	$(call script,lsu_cluster,flow/lib/report.tcl,STAGE=eco WORK_HOME=$(CURDIR)/$(eco3_home))
-	cp $(eco3_results)/5_route.odb $(call results,lsu_cluster)/5_route.odb
-	touch $@
-
-.PHONY: eco3-lsu_cluster
-eco3-lsu_cluster: $(FLOW_BUILD)/lsu_cluster/eco3.done
+# Fourth and fifth rounds: the repair with the terms by which flat timing
+# of run R16 differed from the top's at the bank edge (eco_flat.tcl), the
+# bank views' early arcs and their setup at u_bank6 and u_bank7, where
+# flat timing read up to 79 ps less slack than the top. The fifth round
+# mends what the fourth round's new wires show once extracted. Hold keeps
+# 5 ps, the part of the R16 miss that the derate alone left.
+lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl
+lsu_cluster_eco_flat_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+                             NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
+                             ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R ECO_BANK_EARLY_DERATE=0.905 \
+                             ECO_BANK_SETUP_UNCERTAINTY=u_bank6:105,u_bank7:105
+lsu_cluster_eco4      := $(lsu_cluster_eco_flat)
+lsu_cluster_eco4_args := $(lsu_cluster_eco_flat_args)
+lsu_cluster_eco5      := $(lsu_cluster_eco_flat)
+lsu_cluster_eco5_args := $(lsu_cluster_eco_flat_args)
+$(eval $(call eco_round,eco4,eco3))
+$(eval $(call eco_round,eco5,eco4))
 
 # The top reads the bank through its abstract.
 $(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)

@@ -33,8 +33,8 @@ capturing top register, that register's setup included.
 ============
 
 The bank side of a port path is one register, a pin buffer and at most the
-height of the bank in wire. The bank is 90.2 um high (run R02), so that wire
-is about 100 um at most. The bank side is given 30% of the cycle, 375 ps,
+height of the bank in wire. The bank is 85.320 um high (run R13), so that
+wire is under 100 um. The bank side is given 30% of the cycle, 375 ps,
 of which the setup uncertainty of the specification takes 35 ps. The top gets
 the other 70%, 875 ps, for its own register, the spine wire and its logic.
 
@@ -78,11 +78,17 @@ delay of its own on either side, and the clock-to-output of the launching
 register is margin. That margin holds only while both levels clock their
 port registers together (section 4).
 
-Note that the bank repairs hold against 0 ps on inputs that the top launches
-at least 8.1 ps after its mean arrival at FF in run R14 (section 5.2). The
-delay cells put on those short input paths cost setup at SS. In run R03 the worst
-allocation and configuration input paths pass one HB4 delay cell each, of
-147.1 ps and 140.8 ps at SS.
+Note that the bank repairs hold against 0 ps on inputs that the top
+launches at least 11.2 ps after its mean arrival at FF in run R16 (section
+5.2). The delay cells put on those short input paths cost setup at SS, and
+their delay depends on the slew that the top delivers. In the routed bank of
+run R13 the input ``al_payload0[14]`` passes a hold buffer (HB4xp67) between
+its pin and its input buffer, which takes 77.8 ps at SS from the pin behind
+the BUFx4 of the bank's constraints. Behind the 204.6 ps slew that the top of
+run R15 delivered to that pin it took 146.3 ps (R16 Top ECO stage on
+extracted wires, the bank view, section 4). The bank's view gives each input
+one setup and hold value, taken at the BUFx4's slew, so the top's timing
+through the view does not see that difference.
 
 4 Clock alignment
 =================
@@ -129,22 +135,20 @@ a clock tree insertion of 0 ps and, as pin capacitance, the placed bank's
 whole clock net of 1,535 fF. A top tree built against that view sees neither
 the bank's insertion nor the load of its root buffer.
 
-On the routed top of run R14 with the routed bank of run R13, the top's port
-registers have a mean insertion of 547.2 ps at SS and 351.6 ps at FF, so the
-targets are 352.8 ps and 236.7 ps. ``make clock-targets`` finds five banks
-off their target by more than the tolerance, as listed below. The other
-three banks are within 13.7 ps at both corners. The bank's worst port
-slacks cover the tolerance.
+On the routed top of run R16 with the routed bank of run R13, the top's port
+registers have a mean insertion of 552.8 ps at SS and 355.7 ps at FF, so the
+targets are 358.4 ps and 240.8 ps. ``make clock-targets`` finds three banks
+off their target by more than the tolerance, as listed below, and fails on
+them. The other five banks are within 13.7 ps at both corners. The bank's
+worst port slacks cover the tolerance.
 
 =========== ============== ==============
 Instance    Error at SS    Error at FF
             (ps)           (ps)
 =========== ============== ==============
-``u_bank0`` +47.0          +24.5
-``u_bank2`` +0.2           -19.5
-``u_bank3`` +4.1           -17.1
-``u_bank5`` +25.1          +9.1
-``u_bank7`` +16.4          +6.9
+``u_bank2`` -6.2           -23.3
+``u_bank3`` -9.1           -25.8
+``u_bank6`` +24.1          +20.8
 =========== ============== ==============
 
 5 Budgets in the placed contexts
@@ -176,36 +180,43 @@ Ports                         Port group             Dir     Top part Top part B
 ``scan_in``, ``scan_out``     scan chains            in, out 875      0        375       340
 ============================= ====================== ======= ======== ======== ========= ===========
 
-5.2 Routed top, run R14
+5.2 Routed top, run R16
 -----------------------
 
-The figures below come from ``make budgets`` on the routed top of run R14
-(``6_final.odb`` of ``lsu_cluster`` with its extracted parasitics and
-propagated clocks), with every bank read through the views of the routed
-bank of run R13. Each corner is timed in its own session, with 5% OCV. The
-top parts count from the mean clock arrival at the top's registers, which
-is 543.7 ps at SS and 346.8 ps at FF in run R14. Scan pins are left out,
-because scan data moves only in shift mode. The report gives the worst
-figure of each side of each bank and of each bus. The split by port group
-below comes from the same report, run again in sessions of its own with
-the records grouped by port.
+The figures below come from ``make budgets`` on the routed top of run R16
+(``6_final.odb`` of ``lsu_cluster``, flow of commit ``2ac9182``, with its
+extracted parasitics and propagated clocks), with every bank read through
+the views of the routed bank of run R13. Each corner is timed in its own
+session, with 5% OCV. The top parts count from the mean clock arrival at
+the top's registers, which is 551.4 ps at SS and 351.9 ps at FF in run R16
+(552.8 ps and 355.7 ps at the port registers alone). Scan pins are left
+out, because scan data moves only in shift mode, and no other bank pin is
+left untimed. The report gives the worst top part of each side (inputs and
+outputs) of each bank, and of each bus over all eight banks, each with its
+pin.
 
-The worst top part of each port group in each context at SS is listed
-below in ps, as the maximum and the minimum over the group's pins. The
-budget is at most 875 ps and at least 0 ps.
+The worst top part of each port group in each context is listed below in ps,
+as the maximum and the minimum over the group's pins, first at SS. The
+budget is at most 875 ps and at least 0 ps. A figure without parentheses is
+measured, because the pin that sets the worst figure of that side of that
+bank belongs to the group. A figure in parentheses is a bound, because the
+worst pin of that side belongs to another group. It is the nearer of that
+side's worst figure and the group's worst figure over all eight banks, and
+the group's own figure lies at or inside it. The split of each side by group
+was not measured on run R16.
 
 =========== ================== ================== ================== ================== ==================
 Instance    ``al_``, ``tw_``,  ``pk_``, ``rt_``,  ``fl_``, ``st_``   ``cf_``, ``rst_n`` ``ev_``, ``el_``
             ``gr_`` (in)       ``rd_`` (out)      (in)               (in)               (out)
 =========== ================== ================== ================== ================== ==================
-``u_bank0`` 943.8 / 47.6       853.5 / 127.2      579.6 / 31.3       634.8 / 219.3      811.8 / 123.7
-``u_bank1`` 948.3 / 54.4       869.6 / 92.8       602.4 / 42.4       638.5 / 220.2      809.6 / 203.5
-``u_bank2`` 920.7 / 54.6       700.0 / 5.7        494.8 / 28.7       549.7 / 100.9      662.4 / 114.5
-``u_bank3`` 922.8 / 49.4       749.7 / 2.4        464.0 / 35.8       502.0 / 105.8      564.9 / 170.6
-``u_bank4`` 932.9 / 76.1       616.2 / 7.8        598.8 / 20.9       351.1 / 137.0      753.7 / 54.8
-``u_bank5`` 908.5 / 64.6       608.6 / -5.3       541.1 / 26.3       395.2 / 137.3      948.2 / 107.8
-``u_bank6`` 963.4 / 180.4      766.1 / 95.4       655.3 / 17.1       510.5 / 119.5      924.3 / 139.1
-``u_bank7`` 1,046.4 / 164.3    764.2 / 112.8      658.8 / 24.2       512.5 / 120.5      907.0 / 139.6
+``u_bank0`` 905.5 / (53.1)     906.7 / (135.2)    (704.3) / 30.5     (666.5) / (89.5)   (906.7) / 135.2
+``u_bank1`` 913.5 / (53.1)     857.9 / 131.1      (704.3) / 34.0     (666.5) / (89.5)   (857.9) / (131.1)
+``u_bank2`` 911.3 / (53.1)     675.3 / 22.8       (704.3) / 25.7     (666.5) / (89.5)   (675.3) / (28.8)
+``u_bank3`` 905.9 / (53.1)     773.1 / 6.2        (704.3) / 21.0     (666.5) / (89.5)   (773.1) / (28.8)
+``u_bank4`` 931.4 / (53.1)     (746.8) / 14.3     (704.3) / 26.7     (666.5) / (89.5)   746.8 / (28.8)
+``u_bank5`` 930.5 / (53.1)     (906.7) / 7.0      (704.3) / 23.2     (666.5) / (89.5)   971.3 / (28.8)
+``u_bank6`` 1,018.5 / (53.1)   (906.7) / 101.6    (704.3) / 20.0     (666.5) / (89.5)   950.0 / (101.6)
+``u_bank7`` 1,014.2 / (53.1)   (906.7) / 128.2    (704.3) / 31.7     (666.5) / (89.5)   932.7 / (128.2)
 =========== ================== ================== ================== ================== ==================
 
 The same figures at FF are listed below.
@@ -214,73 +225,105 @@ The same figures at FF are listed below.
 Instance    ``al_``, ``tw_``,  ``pk_``, ``rt_``,  ``fl_``, ``st_``   ``cf_``, ``rst_n`` ``ev_``, ``el_``
             ``gr_`` (in)       ``rd_`` (out)      (in)               (in)               (out)
 =========== ================== ================== ================== ================== ==================
-``u_bank0`` 534.6 / 15.2       538.6 / 66.7       318.7 / 19.9       414.6 / 102.1      459.1 / 80.0
-``u_bank1`` 522.0 / 10.7       513.3 / 49.8       321.7 / 29.9       418.1 / 103.0      464.8 / 115.3
-``u_bank2`` 482.1 / 8.1        429.0 / -5.8       229.9 / 10.1       346.2 / 39.6       382.7 / 61.3
-``u_bank3`` 489.7 / 12.6       431.8 / -5.9       247.0 / 19.2       325.2 / 44.2       327.2 / 91.7
-``u_bank4`` 496.5 / 24.6       341.4 / -26.1      304.6 / 9.9        199.3 / 73.3       420.3 / 24.7
-``u_bank5`` 490.3 / 18.8       338.8 / -22.0      291.7 / 13.1       225.2 / 75.1       580.7 / 39.5
-``u_bank6`` 566.1 / 83.8       447.3 / 17.2       384.2 / 12.2       300.7 / 62.4       525.2 / 62.7
-``u_bank7`` 598.7 / 79.7       437.5 / 45.1       393.7 / 17.3       302.7 / 63.6       516.9 / 69.2
+``u_bank0`` 508.3 / (21.4)     586.4 / 71.3       (409.7) / 21.4     (438.3) / (33.4)   (586.4) / (71.3)
+``u_bank1`` 505.9 / (22.4)     531.1 / 61.7       (409.7) / 22.4     (438.3) / (33.4)   (531.1) / (61.7)
+``u_bank2`` 473.0 / (11.4)     433.0 / -2.4       (409.7) / 11.2     (438.3) / (33.4)   (433.0) / (11.4)
+``u_bank3`` 468.8 / (14.0)     464.5 / -1.5       (409.7) / 14.0     (438.3) / (33.4)   (464.5) / (11.4)
+``u_bank4`` 501.4 / (11.6)     413.7 / -20.1      (409.7) / 11.6     (438.3) / (33.4)   (413.7) / (11.4)
+``u_bank5`` 506.6 / (12.7)     (586.4) / -24.6    (409.7) / 12.7     (438.3) / (33.4)   590.9 / (11.4)
+``u_bank6`` 575.0 / (11.7)     (537.8) / 31.4     (409.7) / 11.7     (438.3) / (33.4)   537.8 / (31.4)
+``u_bank7`` 577.9 / (20.2)     (529.4) / 57.9     (409.7) / 20.2     (438.3) / (33.4)   529.4 / (57.9)
 =========== ================== ================== ================== ================== ==================
 
-At SS the allocation, tag result and grant group exceeds 875 ps in all
-eight contexts, each time on an ``al_`` pin, up to 1,046.4 ps at
-``u_bank7/al_line[29]``. The events and error log group exceeds it on
-``el_valid`` of ``u_bank5`` (948.2 ps), ``u_bank6`` (924.3 ps) and
-``u_bank7`` (907.0 ps). The pick status, result tags and result data group
-falls under 0 ps in ``u_bank5`` at SS (-5.3 ps on ``pk_free[1]``) and in
-``u_bank2`` to ``u_bank5`` at FF, down to -26.1 ps on ``rd_data0[54]`` of
-``u_bank4`` and -22.0 ps on ``rd_data0[42]`` of ``u_bank5``. The fill and
-store and the configuration and reset groups hold in every context at both
-corners. Every top part at FF is under 875 ps, at most 598.7 ps.
+The worst top parts of each bus over the eight banks in run R16 are listed
+below, with the pins of the maximum at SS and of the minimum at FF. The
+bounds of the two tables above come from these figures.
 
-The contexts that come within 10 ps of a budget without exceeding it are
-listed below.
+===== ====== ===== ======= ======= ======= ======= ============================== ==============================
+Bus   Side   Pins  SS max  SS min  FF max  FF min  Pin of the SS maximum          Pin of the FF minimum
+                   (ps)    (ps)    (ps)    (ps)
+===== ====== ===== ======= ======= ======= ======= ============================== ==============================
+al    input  800   1,018.5 57.3    577.9   11.4    ``u_bank6/al_payload0[13]``     ``u_bank2/al_payload0[24]``
+tw    input  80    808.1   101.4   509.3   43.7    ``u_bank6/tw_hit[1]``           ``u_bank1/tw_way1[0]``
+gr    input  48    412.5   53.1    267.0   19.2    ``u_bank6/gr_lane1[0]``         ``u_bank3/gr_lane0[1]``
+fl    input  600   704.3   20.0    409.7   11.2    ``u_bank7/fl_way[1]``           ``u_bank2/fl_data[42]``
+st    input  664   680.3   63.6    363.9   14.1    ``u_bank7/st_valid``            ``u_bank3/st_data[24]``
+cf    input  128   666.5   128.0   438.3   67.9    ``u_bank1/cf_inject_bit1[4]``   ``u_bank6/cf_inject_en``
+rst   input  8     516.4   89.5    311.9   33.4    ``u_bank7/rst_n``               ``u_bank2/rst_n``
+pk    output 40    396.4   6.2     255.6   -1.5    ``u_bank1/pk_late[1]``          ``u_bank3/pk_pair``
+rt    output 336   906.7   106.7   586.4   18.9    ``u_bank0/rt_lane0[1]``         ``u_bank4/rt_valid[0]``
+rd    output 1,056 657.6   20.9    385.8   -24.6   ``u_bank1/rd_data1[24]``        ``u_bank5/rd_data0[15]``
+ev    output 24    796.7   28.8    455.8   11.4    ``u_bank0/ev_uncorrectable``    ``u_bank4/ev_merged``
+el    output 168   971.3   102.3   590.9   48.8    ``u_bank5/el_valid``            ``u_bank4/el_valid``
+===== ====== ===== ======= ======= ======= ======= ============================== ==============================
+
+5.3 Misses and margins
+----------------------
+
+The contexts of run R16 that miss a budget are listed below. The allocation,
+tag result and grant group exceeds 875 ps at SS in all eight contexts, each
+time on an ``al_`` pin. The events and error log group exceeds it on
+``el_valid`` in ``u_bank5``, ``u_bank6`` and ``u_bank7``, and the pick
+status, result tags and result data group on ``rt_lane0[1]`` in
+``u_bank0``. At FF the pick status, result tags and result data group falls
+under 0 ps in ``u_bank2`` to ``u_bank5``.
 
 =========== ====== ============================ ========================= ===============
 Instance    Corner Port group                   Pin                       Top part (ps)
 =========== ====== ============================ ========================= ===============
-``u_bank1`` SS     pick status, result tags     ``rt_lane1[0]``           5.4 under 875
-                   and result data
-``u_bank2`` SS     pick status, result tags     ``pk_pair``               5.7 above 0
-                   and result data
-``u_bank3`` SS     pick status, result tags     ``pk_free[0]``            2.4 above 0
-                   and result data
-``u_bank4`` SS     pick status, result tags     ``pk_free[0]``            7.8 above 0
-                   and result data
-``u_bank2`` FF     allocation, tag result and   ``al_payload0[24]``       8.1 above 0
+``u_bank0`` SS     allocation, tag result and   ``al_payload1[17]``       905.5
                    grant
-``u_bank4`` FF     fill and store               ``fl_data[6]``            9.9 above 0
+``u_bank1`` SS     allocation, tag result and   ``al_line[8]``            913.5
+                   grant
+``u_bank2`` SS     allocation, tag result and   ``al_payload1[22]``       911.3
+                   grant
+``u_bank3`` SS     allocation, tag result and   ``al_payload0[6]``        905.9
+                   grant
+``u_bank4`` SS     allocation, tag result and   ``al_payload0[24]``       931.4
+                   grant
+``u_bank5`` SS     allocation, tag result and   ``al_payload0[19]``       930.5
+                   grant
+``u_bank6`` SS     allocation, tag result and   ``al_payload0[13]``       1,018.5
+                   grant
+``u_bank7`` SS     allocation, tag result and   ``al_payload0[14]``       1,014.2
+                   grant
+``u_bank0`` SS     pick status, result tags     ``rt_lane0[1]``           906.7
+                   and result data
+``u_bank5`` SS     events and error log         ``el_valid``              971.3
+``u_bank6`` SS     events and error log         ``el_valid``              950.0
+``u_bank7`` SS     events and error log         ``el_valid``              932.7
+``u_bank2`` FF     pick status, result tags     ``rd_data1[4]``           -2.4
+                   and result data
+``u_bank3`` FF     pick status, result tags     ``pk_pair``               -1.5
+                   and result data
+``u_bank4`` FF     pick status, result tags     ``rd_data1[5]``           -20.1
+                   and result data
+``u_bank5`` FF     pick status, result tags     ``rd_data0[15]``          -24.6
+                   and result data
 =========== ====== ============================ ========================= ===============
 
-Every pin keeps positive slack in the top, at least 28.9 ps of setup at SS
-(``al_`` of ``u_bank7``) and 10.4 ps of hold at FF (``rd_`` of
-``u_bank4``), because the bank side of those paths is shorter than its
-375 ps part and the bank's clock-to-output covers what the top part lacks.
-Five bank clock pins are off their target by -19.5 to +47.0 ps in run R14
-(section 4), which the slacks include and the top parts do not.
+Two contexts come within 10 ps of a budget without missing it, both at SS
+in the pick status, result tags and result data group: ``u_bank3``, 6.2 ps
+above 0 on ``pk_pair``, and ``u_bank5``, 7.0 ps above 0 on ``pk_free[0]``.
+No other measured figure or bound lies within 10 ps of a budget. Two cases
+are not resolved by the report, because a bound lies over 875 ps: the pick
+status, result tags and result data group in ``u_bank5``, ``u_bank6`` and
+``u_bank7`` at SS, and the events and error log group in ``u_bank0`` at SS.
+Each of them is at most 906.7 ps, and whether it misses or comes within
+10 ps of the budget was not measured. The fill and store and the
+configuration and reset groups hold in every context at both corners, at
+most 704.3 ps and at least 11.2 ps. Every top part at FF is under 875 ps, at
+most 590.9 ps.
 
-The worst top parts of each bus over the eight banks in run R14 are listed
-below, the maximum at SS and the minimum at FF, with their pins.
-
-===== ====== ===== ========= ========================== ========= ==========================
-Bus   Side   Pins  Top max   Pin of the maximum         Top min   Pin of the minimum
-                   SS (ps)                              FF (ps)
-===== ====== ===== ========= ========================== ========= ==========================
-al    input  800   1,046.4   u_bank7/al_line[29]        8.1       u_bank2/al_payload0[24]
-cf    input  128   638.5     u_bank1/cf_inject_bit1[1]  62.4      u_bank6/cf_inject_bit0[6]
-fl    input  600   658.8     u_bank7/fl_way[1]          9.9       u_bank4/fl_data[6]
-gr    input  48    428.4     u_bank6/gr_lane1[0]        19.6      u_bank3/gr_lane0[1]
-rst   input  8     512.5     u_bank7/rst_n              39.6      u_bank2/rst_n
-st    input  664   655.7     u_bank7/st_valid           21.9      u_bank3/st_data[37]
-tw    input  80    793.0     u_bank6/tw_hit[1]          29.1      u_bank5/tw_hit[0]
-el    output 168   948.2     u_bank5/el_valid           61.1      u_bank5/el_valid
-ev    output 24    811.8     u_bank0/ev_uncorrectable   24.7      u_bank4/ev_merged
-pk    output 40    393.5     u_bank6/pk_late[0]         -5.9      u_bank3/pk_pair
-rd    output 1,056 626.8     u_bank1/rd_data0[42]       -26.1     u_bank4/rd_data0[54]
-rt    output 336   869.6     u_bank1/rt_lane1[0]        -3.4      u_bank4/rt_valid[0]
-===== ====== ===== ========= ========================== ========= ==========================
+Every pin keeps positive slack in the top's own timing through the bank's
+view, at least 17.6 ps of setup at SS (inputs of ``u_bank7``) and 6.6 ps of
+hold at FF (outputs of ``u_bank4``), because the bank side of those paths is
+shorter than its 375 ps part in the view and the bank's clock-to-output
+covers what the top part lacks. Flat timing through every bank copy does
+not agree on the allocation inputs, where it reads -61.6 ps of setup at SS
+into ``u_bank7/al_payload0_q[14]`` (section 3). Three bank clock pins are
+off their target by -25.8 to +24.1 ps in run R16 (section 4), which the
+slacks include and the top parts do not.
 
 The misses are listed in ``signoff/pending`` (``bank_budgets``).
 
@@ -315,3 +358,7 @@ Target                       Reads                                          Fail
 
 The shift budget is not checked in the top, because the bank abstract is
 written with ``scan_en`` at 0 and does not time the scan paths of shift mode.
+
+On the routed top of run R16 ``make budgets`` fails on 12 sides of the
+eight banks at SS and 4 at FF (section 5.3), and ``make clock-targets``
+fails on four figures, those of the three banks of section 4.

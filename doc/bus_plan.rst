@@ -24,95 +24,96 @@ Ambergris-LSU design plan, section 6.2: the front end at the west end, slot
 control, the return crossbar and the writeback and wakeup registers at the
 centre, the fill register slice and the crossbar merge stage of each column
 in the spine section of that column, and the AHB slave and the registers at
-the east end.
+the east end. Every bus is routed by the top in the spine, in the channels
+between the banks and in the strips between the bank rows and the die
+edges, so no bus crosses a bank and no bank carries a feedthrough.
 
 2 Buses
 =======
 
 Each bus is listed below with its width, its register stations by level and
-unit, its layers, the partitions that it crosses or feeds, and the number of
-cycles from its source register to its destination register. Bits counts the
-port bits of the top for a bus with top ports, and the pins of all eight
-banks for a bus between the spine and the banks. N is the lane, 0 to 2.
+unit, the layers that carry it, the partitions that it feeds or is fed by,
+and the number of cycles from its source register to its destination
+register. Bits counts the port bits of the top for a bus with top ports, and
+the pins of all eight banks for a bus between the spine and the banks. N is
+the lane, 0 to 2.
 
 ============= ========= ===== ======================================== ================ ================= ======
 Bus           Prefix    Bits  Register stations                        Layers           Partitions        Cycles
 ============= ========= ===== ======================================== ================ ================= ======
-Issue         ``isN_``  294   scheduler to the issue or skid register  M7 over u_bank0, crosses u_bank0   1
-                              of the lane (top, front end),            then spine
+Issue         ``isN_``  294   scheduler to the issue or skid register  M2 to M7         none              1
+                              of the lane (top, front end),
                               ``isN_ready`` from the lane's ready
                               register
-Tag request   ``tgN_``  147   VA register of the lane (top, front end) spine            none              1
+Tag request   ``tgN_``  147   VA register of the lane (top, front end) M2 to M6         none              1
                               to the tag and DTLB block
-Tag response  ``tgN_``  15    tag and DTLB block to the tag register   spine            none              1
+Tag response  ``tgN_``  15    tag and DTLB block to the tag register   M2 to M6         none              1
                               of the lane (top, front end)
-Allocation    ``al_``   800   VA registers and conflict buffers (top,  spine            feeds all eight   1
+Allocation    ``al_``   800   VA registers and conflict buffers (top,  M2 to M7         feeds all eight   1
                               front end), through steering, to the
                               ``al_`` input register (bank)
-Way           ``tw_``   80    tag register and slot select register    spine            feeds all eight   1
+Way           ``tw_``   80    tag register and slot select register    M2 to M6         feeds all eight   1
                               (top, front end) to the ``tw_`` input
                               register (bank)
-Grant         ``gr_``   48    grant register (top, slot control) to    spine            feeds all eight   1
+Grant         ``gr_``   48    grant register (top, slot control) to    M2 to M6         feeds all eight   1
                               the ``gr_`` input register (bank)
-Pick status   ``pk_``   40    pick status register (bank, queue) to    spine            fed by all eight  1
+Pick status   ``pk_``   40    pick status register (bank, queue) to    M2 to M7         fed by all eight  1
                               the credit register (top, front end) and
                               the late count register (top, slot
                               control)
-Result tags   ``rt_``   336   ``rt_`` output register (bank, data      spine            fed by all eight  1
+Result tags   ``rt_``   336   ``rt_`` output register (bank, data      M2 to M7         fed by all eight  1
                               pipeline), through the tag stage, to the
                               wakeup register (top, return crossbar)
                               and the cancel register (top, slot
                               control)
-Result data   ``rd_``   1,056 ``rd_`` output register (bank, data      spine            fed by all eight  1
+Result data   ``rd_``   1,056 ``rd_`` output register (bank, data      M2 to M7         fed by all eight  1
                               pipeline), through the column merge and
                               the data stage, to the writeback
                               register (top, return crossbar)
-Writeback     ``wbN_``  252   writeback register (top, return          spine, then M7   crosses u_bank2   1
-                              crossbar) to the core                    over u_bank2 and and u_bank4
-                                                                       u_bank4
-Wakeup        ``wkN_``  54    wakeup register (top, return crossbar)   spine, then M7   crosses u_bank2   1
-                              and cancel register (top, slot control)  over u_bank2 and and u_bank4
-                              to the scheduler                         u_bank4
-Fill          ``fl_``   524   L2 to the fill register (top, fill and   M7 over the      crosses u_bank1,  2
-                              store station), then to the operation    south banks,     u_bank3, u_bank5,
-                              register (bank, write path),             then spine       u_bank7, feeds
-                              ``fl_ready`` from the fill ready                          all eight
+Writeback     ``wbN_``  252   writeback register (top, return          M2 to M7         none              1
+                              crossbar) to the core
+Wakeup        ``wkN_``  54    wakeup register (top, return crossbar)   M2 to M7         none              1
+                              and cancel register (top, slot control)
+                              to the scheduler
+Fill          ``fl_``   524   L2 to the fill register (top, fill and   M2 to M7         feeds all eight   2
+                              store station), then to the operation
+                              register (bank, write path),
+                              ``fl_ready`` from the fill ready
                               register (top, fill and store station)
-Store         ``st_``   87    L2 to the store register (top, fill and  M7 at the middle crosses u_bank3   2
-                              store station), then to the operation    of the south     and u_bank5,
-                              register (bank, write path),             edge, then spine feeds all eight
+Store         ``st_``   87    L2 to the store register (top, fill and  M2 to M7         feeds all eight   2
+                              store station), then to the operation
+                              register (bank, write path),
                               ``st_ready`` from the store ready
                               register (top, fill and store station)
-AHB           ``ahb_``  86    AHB-Lite master to the state and address spine            none              1
+AHB           ``ahb_``  86    AHB-Lite master to the state and address M2 to M6         none              1
                               registers (top, AHB slave, ``hclk``),
                               with the response driven from registers
-Configuration ``cf_``   128   configuration registers (top, registers) spine            feeds all eight   1
+Configuration ``cf_``   128   configuration registers (top, registers) M2 to M7         feeds all eight   1
                               to the ``cf_`` input register (bank)
-Events        ``ev_``   24    event registers (bank, data pipeline) to spine            fed by all eight  1
+Events        ``ev_``   24    event registers (bank, data pipeline) to M2 to M7         fed by all eight  1
                               the counter increment register (top,
                               registers)
-ECC log       ``el_``   168   ``el_`` output register (bank, data      spine            fed by all eight  1
+ECC log       ``el_``   168   ``el_`` output register (bank, data      M2 to M7         fed by all eight  1
                               pipeline) to the error register (top,
                               registers)
-Scan          ``scan_`` 67    ``scan_in`` to the first flop and the    spine            feeds all eight   1
+Scan          ``scan_`` 67    ``scan_in`` to the first flop and the    M2 to M7         feeds all eight   1
                               last flop to ``scan_out`` of each chain,
                               both placed by the flow (top or bank),
                               with the bank chains in and out at the
                               bank pin edge
-Bank reset    ``rst_n`` 8     bank reset register (top, spine centre)  spine            feeds all eight   1
+Bank reset    ``rst_n`` 8     bank reset register (top, spine centre)  M2 to M6         feeds all eight   1
                               to the reset input register (bank)
 ============= ========= ===== ======================================== ================ ================= ======
 
-The Layers and Partitions columns give the plan. In the Layers column,
-spine means M4 to M6 inside the spine. The routed top of run R14 takes no
-bus across a bank and uses M2 to M7 in the spine, in the channels between
-the banks and in the strips at the die edges (section 4). Cycles are
-``clk`` cycles, except for the AHB row, which counts ``hclk`` cycles, and the
-scan row, which counts 10 ns shift cycles. A fill or store takes one cycle
-to its register at the top and one more to the bank. ``fl_ready`` and
-``st_ready`` are never high in one cycle, so a fill and a store are not
-accepted together and neither waits in its register (Ambergris-LSU
-interface specification, section 4.1).
+The Layers column lists every layer that carries at least 1 um of the bus in
+the routed top of run R16 (section 4.1). A bus that feeds or is fed by the
+banks ends at their pins, and no bus crosses a bank in run R16 (section
+4.2). Cycles are ``clk`` cycles, except for the AHB row, which counts
+``hclk`` cycles, and the scan row, which counts 10 ns shift cycles. A fill
+or store takes one cycle to its register at the top and one more to the
+bank. ``fl_ready`` and ``st_ready`` are never high in one cycle, so a fill
+and a store are not accepted together and neither waits in its register
+(Ambergris-LSU interface specification, section 4.1).
 
 The AHB slave reaches the registers in the ``clk`` domain through a request
 and acknowledge handshake. Each side passes a two-flop synchronizer, and the
@@ -120,53 +121,44 @@ address, write data and read data are held while they are sampled, so the
 handshake has no fixed cycle count. Both ends lie at the east end of the
 spine.
 
-3 Layers and partitions
-=======================
+3 Routing regions
+=================
 
-The plan routes the top-level buses inside the spine on M4 to M6 and lets
-them cross a bank only on M7, over it. The banks route M1 to M6 and have
-their signal pins on M5 at the spine-facing edge, so no bank carries a
-feedthrough. A bus that feeds a bank ends at that bank's pins. The spine cut with the most wires, between
-columns 0 and 1, is counted in the Ambergris-LSU design plan, section 6.2.
+The top routes signals on M1 to M7 and carries its supply on M8 and M9. The
+banks route M1 to M6 and have their signal pins on M5 at the spine-facing
+edge, so a bus that feeds a bank ends at that bank's pins and no bank
+carries a feedthrough. The top's wire runs in the 55 um spine, in the 11.9
+um channels between the banks of a row, in the margins of 4.3 um and 3.9 um
+at the west and east ends of the rows, and in the 12 um strips between the
+bank rows and the north and south edges of the die. The spine cut with the
+most wires, between columns 0 and 1, is counted in the Ambergris-LSU design
+plan, section 6.2.
 
-The buses that were planned to cross banks on M7 are listed below. M7 has a
-64 nm pitch, so 2,264 tracks lie over the 144.882 um width of the bank
-outline of run R13. The M7 straps that the top grid of run R14 places over a
-bank take 102 of them (4.5%), which leaves 2,162. The free tracks of the
-fill control and store crossing were counted on the routed top of run R14.
+The pins on the north and south edges sit above and below the bank rows, so
+the buses that reach them run along the edge strips and down the channels
+to the spine. In run R16 the issue pins lie at x = 188.112 to 233.168 um,
+above ``u_bank2``, the wakeup pins at x = 235.984 to 362.960 um, above
+``u_bank2`` and ``u_bank4``, and the writeback pins at x = 317.776 to
+363.088 um, above the west end of ``u_bank4``. The fill pins span the south
+edge from x = 87.120 to 604.624 um, and the store pins lie at x = 298.192
+to 318.544 um, around the channel between columns 1 and 2 (x = 306.018 to
+317.952 um). The pins are listed in the Ambergris-LSU hand-off notes,
+section 3.1.
 
-======================= ============================== ===== ======= ====
-Crossing                Partitions crossed             Bits  Free M7 Use
-                                                             tracks
-======================= ============================== ===== ======= ====
-Issue                   u_bank0                        294   2,162   14%
-Writeback and wakeup    u_bank2 and u_bank4            306   4,324   7%
-Fill data of one column u_bank1, u_bank3, u_bank5 or   128   2,162   6%
-                        u_bank7
-Fill control and store  inner 20 um of u_bank3 and     98    768     13%
-                        u_bank5, middle channel
-======================= ============================== ===== ======= ====
-
-The plan put the issue pins above column 0, with the issue bus running down
-over ``u_bank0`` to the lanes at the west end of the spine, and the
-writeback and wakeup pins above columns 1 and 2, straight above the return
-crossbar at the centre of the spine. The 128 fill data bits of column j come
-in below ``u_bank(2j+1)``, the south bank of that column. The fill control
-and the store pins lie at the middle of the south edge, within 20 um of the
-channel between columns 1 and 2. The routed top of run R14 puts none of these
-buses over a bank, as section 4 shows.
+M7 has a 64 nm pitch, so 2,264 tracks lie over the 144.882 um width of the
+bank outline of run R13. The M7 straps that the top grid places over a bank
+take 102 of them (4.5%) in run R16, which leaves 2,162 tracks over each
+bank for signals. The buses take at most 7 of them (section 4.3).
 
 4 Routed top
 ============
 
-The routed top of run R14 (``6_final.odb`` of ``lsu_cluster``, built on the
-views of the routed bank of run R13) takes no bus across a bank. Every bus
-runs in the spine, in the 11.9 um channels between the banks of a row and
-at the west and east ends of the rows, or in the 12 um strips between the
-bank rows and the north and south edges of the die. The tables of this
-section are generated by ``make bus-routes`` (``scripts/bus_routes.tcl``),
-which writes them to ``bus_routes.rst`` in its build folder, to be pasted
-here after each run of the top.
+The figures of this section come from the routed top of run R16
+(``6_final.odb`` of ``lsu_cluster``, flow of commit ``2ac9182``, built on
+the views of the routed bank of run R13). They are generated by ``make
+bus-routes`` (``scripts/bus_routes.tcl``), which writes them to
+``bus_routes.rst`` in its build folder, to be pasted here after each run of
+the top.
 
 The nets of a bus are those at its top ports and at its bank pins, followed
 through the repeaters and hold buffers that the flow inserted, back to the
@@ -179,163 +171,169 @@ bit is that tree.
 4.1 Layers
 ----------
 
-The routed wire of each bus in run R14 is listed below by layer. M1 carries
+The routed wire of each bus in run R16 is listed below by layer. M1 carries
 none of it.
 
 ============= ===== ====== ====== ====== ====== ====== ===== =======
 Bus           Nets  M2     M3     M4     M5     M6     M7    Total
                     (um)   (um)   (um)   (um)   (um)   (um)  (um)
 ============= ===== ====== ====== ====== ====== ====== ===== =======
-Issue         1,178 1,902  3,376  3,075  2,671  2,290  1,112 14,427
-Tag request   495   10,290 1,166  5,397  351    5,081  4     22,288
-Tag response  61    42     14     42     4      74     0     176
-Allocation    1,262 21,856 10,383 15,289 9,284  6,309  286   63,408
-Way           118   2,745  764    461    312    0      0     4,282
-Grant         92    2,166  381    2,176  709    970    1     6,402
-Pick status   73    1,772  352    1,740  390    1,496  56    5,807
-Result tags   733   20,806 5,993  18,710 4,465  10,793 112   60,879
-Result data   2,698 61,037 19,368 65,956 18,765 39,885 699   205,710
-Writeback     515   2,060  8,006  4,200  10,717 3,446  3,608 32,036
-Wakeup        110   318    152    112    269    43     282   1,175
-Fill          2,277 13,347 42,969 16,857 25,236 12,801 4,913 116,123
-Store         900   19,844 11,690 16,176 13,156 4,169  3,812 68,846
-AHB           180   208    100    280    20     62     1     671
-Configuration 149   2,342  1,438  4,574  2,518  2,022  7     12,901
-Events        74    2,109  507    1,387  466    1,000  23    5,492
-ECC log       248   3,018  1,466  3,516  2,638  1,212  11    11,862
-Scan          582   7,750  3,926  5,363  387    3,066  8     20,500
-Bank reset    9     201    85     204    185    65     0     740
+Issue         1,684 3,116  6,199  4,241  2,583  2,310  1,201 19,650
+Tag request   495   10,146 1,150  5,221  304    5,401  0     22,221
+Tag response  72    44     18     41     4      74     0     181
+Allocation    1,259 22,046 10,322 16,173 9,503  5,223  154   63,421
+Way           118   2,736  688    465    392    5      0     4,286
+Grant         92    2,173  365    1,898  717    1,240  1     6,394
+Pick status   73    1,762  401    1,776  378    1,468  41    5,827
+Result tags   737   20,580 5,901  18,017 4,347  11,701 171   60,717
+Result data   2,765 58,677 19,510 66,590 18,941 42,305 1,382 207,406
+Writeback     513   1,915  8,364  4,328  10,298 3,495  3,472 31,871
+Wakeup        109   345    180    74     203    56     324   1,182
+Fill          3,187 17,729 43,071 13,832 22,496 12,495 6,560 116,183
+Store         906   20,481 14,141 16,178 12,007 3,580  2,584 68,972
+AHB           180   210    103    279    20     61     1     673
+Configuration 151   2,533  1,529  4,363  2,473  2,046  24    12,968
+Events        73    2,052  414    1,403  433    1,043  28    5,373
+ECC log       248   2,780  1,360  3,370  2,721  1,596  18    11,845
+Scan          582   7,919  3,702  5,038  578    3,238  177   20,652
+Bank reset    9     285    73     108    193    78     0     737
 ============= ===== ====== ====== ====== ====== ====== ===== =======
 
-The issue, writeback and fill buses, which the plan took over the banks on
-M7, use M7 for 1,112 um, 3,608 um and 4,913 um in run R14, in the channels,
-the edge strips and the spine, and the store bus for 3,812 um. The buses
-between the spine and the banks use M7 for at most 699 um (result data).
+The M7 figures of the tag request (0.3 um), grant (0.8 um) and AHB
+(0.6 um) buses round to the values shown and fall under the 1 um of the
+Layers column of section 2. The writeback, fill, store and issue buses,
+which reach pins on the north and south edges, carry most of the M7 wire
+(3,472 um, 6,560 um, 2,584 um and 1,201 um). Of the buses between the
+spine and the banks alone, result data uses M7 the most, for 1,382 um.
 
 4.2 Regions and longest bits
 ----------------------------
 
-The wire of each bus in run R14 is listed below by region, with the longest
-bit. The bank outline column counts wire inside a bank's outline. No top
-signal wire of run R14 lies deeper than 0.562 um inside an outline, and the
-deepest pieces run along the west and east edges of ``u_bank2``,
-``u_bank4``, ``u_bank5`` and ``u_bank7``, so this wire runs along the bank
-edges or reaches the pins.
+The wire of each bus in run R16 is listed below by region, with the longest
+bit. The bank outline column counts wire inside a bank's outline.
 
 ============= ======= ======== =========== ============= =========== =============================
 Bus           Spine   Channels Edge strips Bank outlines Longest bit Pin of the
               (um)    (um)     (um)        (um)          (um)        longest bit
 ============= ======= ======== =========== ============= =========== =============================
-Issue         3,277   3,076    7,818       256           634         ``is0_dst[7]``
-Tag request   22,288  0        0           0             446         ``tg1_va[0]``
-Tag response  176     0        0           0             30          ``tg1_way[1]``
-Allocation    63,397  0        0           11            312         ``u_bank6/al_late``
-Way           4,280   0        0           1             187         ``u_bank6/tw_hit[1]``
-Grant         6,401   0        0           1             718         ``u_bank0/gr_lane1[0]``
-Pick status   5,806   0        0           0             266         ``u_bank6/pk_free[1]``
-Result tags   60,874  0        0           4             393         ``u_bank0/rt_dst0[3]``
-Result data   205,530 162      0           18            422         ``u_bank1/rd_data0[28]``
-Writeback     9,677   14,382   7,569       409           303         ``wb0_data[34]``
-Wakeup        109     352      629         86            131         ``wk1_valid``
-Fill          46,426  38,861   24,798      6,037         763         ``u_bank0/fl_valid``
-Store         60,027  7,244    1,135       440           742         ``u_bank0/st_data[1]``
-AHB           671     0        0           0             43          ``ahb_wdata[15]``
-Configuration 12,899  0        0           2             770         ``u_bank0/cf_inject_bit1[6]``
-Events        5,492   0        0           0             481         ``u_bank0/ev_uncorrectable``
-ECC log       11,860  0        0           2             373         ``u_bank0/el_valid``
-Scan          18,891  631      976         1             7,064       ``scan_en``
-Bank reset    740     0        0           0             740         ``u_bank0/rst_n``
+Issue         3,726   3,357    12,528      38            604         ``is0_dst[7]``
+Tag request   22,221  0        0           0             409         ``tg2_va[2]``
+Tag response  181     0        0           0             31          ``tg1_way[1]``
+Allocation    63,410  0        0           11            296         ``u_bank6/al_valid[0]``
+Way           4,284   0        0           1             187         ``u_bank6/tw_way1[2]``
+Grant         6,370   24       0           1             722         ``u_bank0/gr_lane1[1]``
+Pick status   5,827   0        0           0             253         ``u_bank6/pk_pair``
+Result tags   60,713  0        0           4             392         ``u_bank1/rt_dst0[4]``
+Result data   207,249 141      0           15            401         ``u_bank1/rd_data0[38]``
+Writeback     9,460   14,486   7,612       314           308         ``wb1_data[38]``
+Wakeup        111     354      631         86            133         ``wk1_valid``
+Fill          45,296  41,286   24,770      4,832         786         ``u_bank0/fl_valid``
+Store         60,138  7,530    1,135       169           748         ``u_bank0/st_set[2]``
+AHB           673     0        0           0             43          ``ahb_wdata[15]``
+Configuration 12,966  0        0           2             772         ``u_bank0/cf_inject_bit1[6]``
+Events        5,372   0        0           0             442         ``u_bank1/ev_uncorrectable``
+ECC log       11,843  0        0           2             361         ``u_bank1/el_valid``
+Scan          19,030  623      988         11            7,120       ``scan_en``
+Bank reset    737     0        0           0             737         ``u_bank0/rst_n``
 ============= ======= ======== =========== ============= =========== =============================
 
-In run R14 the issue pins lie at x = 188 to 233 um, above ``u_bank2``
-rather than column 0, and the issue bus runs mostly in the north strip
-(7,818 of 14,427 um). The wakeup pins lie at x = 236 to 363 um, above
-``u_bank2`` and ``u_bank4``, and the writeback pins at x = 318 to 363 um,
-above the west end of ``u_bank4``. Both buses run in the north strip and
-the channels before they reach the spine. The fill bus runs along the south
-strip (24,798 um) and up the channels (38,861 um). The longest bits, of 718 to
-770 um, are those that one register drives to several banks: the
-configuration, the fill valid, the store data, the bank reset and the grant.
-The longest bit with a single pin is the issue bit ``is0_dst[7]``
-(634 um).
+The wire inside the bank outlines lies along the bank edges. No top signal
+wire of run R16 lies deeper than 0.522 um inside an outline, and the
+deepest pieces are on M3 in ``u_bank4``, ``u_bank5`` and ``u_bank7``. The
+depth was read from the DEF that the sign-off run of R16 exported from the
+routed database. The fill bus, which climbs
+the channels beside every bank, has the most of it (4,832 um).
+
+The issue bus runs mostly in the north strip (12,528 of 19,650 um), from
+its pins above ``u_bank2`` to the lanes at the west end of the spine. The
+writeback and wakeup buses run in the north strip and the middle channels
+before they reach the return crossbar at the spine centre. The fill bus
+runs along the south strip (24,770 um) and up the channels (41,286 um).
+The longest bits, of 722 to 786 um, are those that one register drives to
+several banks: the fill valid, the configuration, the store set, the bank
+reset and the grant. The longest bit with a single pin is the issue bit
+``is0_dst[7]`` (604 um).
 
 4.3 M7 over the banks
 ---------------------
 
-The M7 tracks over each bank that the buses take in run R14 are listed
+The M7 tracks over each bank that the buses take in run R16 are listed
 below, as a count and as a share of the 2,264 M7 tracks over the bank's
 144.882 um width. A track counts when an M7 signal wire of the bus lies on
-it within the bank's outline. Only the issue, writeback, wakeup, fill and
-store buses take any, at most 4 tracks (0.2%) over one bank, and every
-other bus takes none. The supply straps take the tracks on which a minimum-width wire
-would come closer than the minimum spacing to an M7 strap of ``VDD`` or
-``VSS``. The row for all signal nets counts every top net.
+it within the bank's outline. Only the writeback, wakeup and fill buses
+take any, at most 7 tracks (0.3%) over one bank, and every other bus takes
+none. The supply straps take the tracks on which a minimum-width wire would
+come closer than the minimum spacing to an M7 strap of ``VDD`` or ``VSS``.
+The row for all signal nets counts every top net.
 
 =============== =========== =========== =========== =========== =========== =========== =========== ===========
 Bus             ``u_bank0`` ``u_bank1`` ``u_bank2`` ``u_bank3`` ``u_bank4`` ``u_bank5`` ``u_bank6`` ``u_bank7``
                 tracks (%)  tracks (%)  tracks (%)  tracks (%)  tracks (%)  tracks (%)  tracks (%)  tracks (%)
 =============== =========== =========== =========== =========== =========== =========== =========== ===========
-Issue           0 (0.0)     0 (0.0)     1 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)
-Writeback       0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     3 (0.1)     0 (0.0)     0 (0.0)     0 (0.0)
+Writeback       0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     1 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)
 Wakeup          0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     1 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)
-Fill            0 (0.0)     2 (0.1)     0 (0.0)     4 (0.2)     0 (0.0)     1 (0.0)     0 (0.0)     4 (0.2)
-Store           0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     0 (0.0)     1 (0.0)     0 (0.0)     0 (0.0)
-All signal nets 0 (0.0)     2 (0.1)     2 (0.1)     4 (0.2)     5 (0.2)     2 (0.1)     0 (0.0)     4 (0.2)
+Fill            0 (0.0)     2 (0.1)     0 (0.0)     5 (0.2)     0 (0.0)     0 (0.0)     0 (0.0)     7 (0.3)
+All signal nets 0 (0.0)     2 (0.1)     1 (0.0)     5 (0.2)     3 (0.1)     0 (0.0)     0 (0.0)     7 (0.3)
 Supply straps   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)   102 (4.5)
 M7 tracks       2,264       2,264       2,264       2,264       2,264       2,264       2,264       2,264
 =============== =========== =========== =========== =========== =========== =========== =========== ===========
 
-Every M7 signal wire over a bank lies within 0.562 um of the bank's
-edge. Apart from the straps, which take 102 tracks (4.5%) over every
-bank in run R14, the M7 over each bank is therefore free, 2,157 to 2,162
-tracks.
+Every M7 signal wire over a bank lies within 0.450 um of the bank's edge in
+run R16 (read from the same DEF), so these tracks are touched only at the
+outline. Apart from the straps, the M7 over each bank is free, 2,155 to
+2,162 tracks.
 
 4.4 Flat slack
 --------------
 
 The worst slack of each bus in flat timing is listed below, from
-``scripts/flat_timing.tcl`` on the top of run R14 and the bank of run R13,
+``scripts/flat_timing.tcl`` on the top of run R16 and the bank of run R13,
 each copy of the bank with its own parasitics, 5% OCV and the
 specification's uncertainties. The slack of a bus is the worst over the
 paths that start at its input ports, end at its output ports or pass one of
 its bank pins. The scan bus is timed in shift mode, every other bus in
 functional mode.
 
-============= ===== ======== ================================================== ======= ============================================
-Bus           Mode  Setup at Worst setup                                        Hold at Worst hold
-                    SS (ps)  endpoint                                           FF (ps) endpoint
-============= ===== ======== ================================================== ======= ============================================
-Issue         func  -88.8    ``g_lane[0].u_lane.u_issue_gate.u_cell_north/ENA`` -9.7    ``u_slot_control.dst_history[2]$_DFF_P_/D``
-Tag request   func  58.4     ``tg0_va[17]``                                     81.4    ``tg2_va[7]``
-Tag response  func  74.0     ``g_lane[2].u_lane.tag_way[1]$_DFF_P_/D``          25.7    ``g_lane[1].u_lane.tag_way[1]$_DFF_P_/D``
-Allocation    func  -41.4    ``u_bank6/al_payload0_q[12]$_DFF_P_/D``            21.0    ``u_bank0/al_payload0_q[23]$_DFF_P_/D``
-Way           func  129.9    ``u_bank6/tw_hit_q[1]$_DFF_P_/D``                  47.7    ``u_bank5/tw_way0_q[2]$_DFF_P_/D``
-Grant         func  532.3    ``u_bank6/gr_valid_q[0]$_SDFF_PN0_/D``             66.8    ``u_bank3/gr_lane0_q[1]$_DFF_P_/D``
-Pick status   func  667.8    ``u_slot_control.available[12]$_SDFF_PN0_/D``      2.6     ``u_steer.free_q[7]$_SDFF_PN0_/D``
-Result tags   func  141.7    ``u_return.wake_rob[9]$_DFF_P_/D``                 24.4    ``u_return.wake_select[41]$_SDFF_PN0_/D``
-Result data   func  389.9    ``u_return.wb_data[13]$_DFF_P_/D``                 -0.8    ``u_return.wb_data[118]$_DFF_P_/D``
-Writeback     func  114.0    ``wb2_data[34]``                                   47.9    ``wb0_rob[4]``
-Wakeup        func  345.4    ``wk0_dst[6]``                                     50.6    ``wk2_cancel_dst[4]``
-Fill          func  82.5     ``u_write_station.u_fill_gate.u_cell/ENA``         19.0    ``u_write_station.fill_data[16]$_DFF_P_/D``
-Store         func  265.7    ``u_write_station.u_store_gate.u_cell/ENA``        24.7    ``u_write_station.store_data[37]$_DFF_P_/D``
-AHB           func  951.8    ``u_ahb_slave.ahb_resp$_SDFF_PN0_/D``              12.5    ``u_ahb_slave.held_wdata[1]$_DFFE_PP_/D``
-Configuration func  334.6    ``u_bank1/cf_inject_bit1_q[1]$_DFF_P_/D``          111.4   ``u_bank7/cf_inject_bit0_q[1]$_DFF_P_/D``
-Events        func  206.9    ``u_regs.increment_q[26]$_SDFF_PN0_/D``            55.2    ``u_regs.increment_q[19]$_SDFF_PN0_/D``
-ECC log       func  90.4     ``u_regs.error_q[3]$_SDFF_PN0_/D``                 59.7    ``u_regs.error_q[8]$_SDFF_PN0_/D``
-Scan          shift 6,746.1  ``scan_out[32]``                                   24.1    ``u_ahb_slave.held_wdata[0]$_DFFE_PP_/SI``
-Bank reset    func  439.3    ``u_bank6/reset$_DFF_P_/D``                        95.8    ``u_bank2/store_full_q$_SDFF_PN0_/D``
-============= ===== ======== ================================================== ======= ============================================
+============= ===== ======== ============================================= ======= ============================================
+Bus           Mode  Setup at Worst setup                                   Hold at Worst hold
+                    SS (ps)  endpoint                                      FF (ps) endpoint
+============= ===== ======== ============================================= ======= ============================================
+Issue         func  32.4     ``g_lane[2].u_lane.u_issue_gate.u_cell/ENA``  27.4    ``g_lane[0].u_lane.skid_load[77]$_DFF_P_/D``
+Tag request   func  30.6     ``tg2_va[43]``                                86.8    ``tg2_va[6]``
+Tag response  func  52.6     ``g_lane[1].u_lane.tag_way[1]$_DFF_P_/D``     19.0    ``g_lane[0].u_lane.tag_miss_q$_DFF_P_/D``
+Allocation    func  -61.6    ``u_bank7/al_payload0_q[14]$_DFF_P_/D``       63.5    ``u_bank0/al_line_q[25]$_DFF_P_/D``
+Way           func  141.0    ``u_bank6/tw_hit_q[1]$_DFF_P_/D``             70.6    ``u_bank1/tw_way1_q[0]$_DFF_P_/D``
+Grant         func  578.5    ``u_bank6/gr_valid_q[0]$_SDFF_PN0_/D``        76.3    ``u_bank3/gr_lane0_q[1]$_DFF_P_/D``
+Pick status   func  666.6    ``u_slot_control.available[12]$_SDFF_PN0_/D`` 10.4    ``u_steer.free_q[7]$_SDFF_PN0_/D``
+Result tags   func  149.8    ``u_return.wk_dst[6]$_DFF_P_/D``              27.0    ``u_return.wake_select[9]$_SDFF_PN0_/D``
+Result data   func  415.5    ``u_return.wb_data[24]$_DFF_P_/D``            -4.0    ``u_return.wb_data[78]$_DFF_P_/D``
+Writeback     func  147.4    ``wb0_data[40]``                              54.4    ``wb0_dst[5]``
+Wakeup        func  317.8    ``wk1_dst[0]``                                54.9    ``wk0_cancel_dst[4]``
+Fill          func  63.3     ``u_write_station.u_fill_gate.u_cell/ENA``    7.8     ``u_write_station.fill_data[193]$_DFF_P_/D``
+Store         func  244.5    ``u_write_station.u_store_gate.u_cell/ENA``   10.7    ``u_write_station.store_data[36]$_DFF_P_/D``
+AHB           func  953.4    ``u_ahb_slave.ahb_resp$_SDFF_PN0_/D``         12.8    ``u_ahb_slave.held_wdata[1]$_DFFE_PP_/D``
+Configuration func  306.1    ``u_bank1/cf_inject_bit1_q[4]$_DFF_P_/D``     101.7   ``u_bank6/cf_inject_bit0_q[1]$_DFF_P_/D``
+Events        func  265.7    ``u_regs.increment_q[26]$_SDFF_PN0_/D``       28.2    ``u_regs.increment_q[19]$_SDFF_PN0_/D``
+ECC log       func  87.8     ``u_regs.error_q[16]$_SDFF_PN0_/D``           60.8    ``u_regs.error_q[22]$_SDFF_PP0_/D``
+Scan          shift 6,744.2  ``scan_out[32]``                              23.1    ``u_ahb_slave.held_wdata[0]$_DFFE_PP_/SI``
+Bank reset    func  446.2    ``u_bank7/reset$_DFF_P_/D``                   94.7    ``u_bank2/store_full_q$_SDFF_PN0_/D``
+============= ===== ======== ============================================= ======= ============================================
 
-Two buses fail setup at SS in run R14. The issue bus (-88.8 ps into the
-enable of the north issue clock gate of lane 0) holds the worst setup path
-of the flat timing, and the allocation bus misses by 41.4 ps into
-``u_bank6``, whose ``al_`` inputs have the longest top part of the eight
-contexts (Ambergris-LSU bank port budgets, section 5.2). Two buses fail
-hold at FF. The issue bus misses by 9.7 ps into
-``u_slot_control.dst_history[2]`` and the result data bus by 0.8 ps into
-``u_return.wb_data[118]``. Of the 27 hold misses of the flat timing at FF,
-the worst (-23.7 ps) runs between two ``dst_history`` registers of slot
-control and belongs to no bus.
+One bus fails setup at SS in run R16. The allocation bus misses by 61.6 ps
+on the path from ``u_steer.g_bank[4].u_buffer.occupied[0]`` into
+``u_bank7/al_payload0_q[14]``, the worst of the 18 setup misses of the flat
+timing. Sign-off, which times the banks through their Liberty view, reads
+the same path at +17.6 ps. On this path of run R15 the gap was traced to
+the bank's first cell, a hold buffer whose delay doubles at the slew that
+the top delivers to the pin, which the view's scalar input constraints do
+not see (R16 Top ECO stage on extracted wires, the bank view, section 4).
+One bus fails hold at FF. The result data bus misses by 4.0 ps from
+``u_bank4`` into ``u_return.wb_data[78]``, the worst of the 6 hold misses
+of the flat timing. Every other bus meets setup and hold in run R16. The
+flat timing report does not list the remaining misses by endpoint, so
+whether each of them belongs to a bus was not read. The allocation bus
+also has the longest top part of the bank contexts (Ambergris-LSU bank
+port budgets, section 5.2).
 
 5 Fixed latencies
 =================

@@ -19,12 +19,21 @@ pin edge faces the spine. The cluster routes signals on M1 to M7 and carries
 its supply on M8 and M9. Its function, ports and registers are specified in
 the Ambergris-LSU interface specification.
 
-The views are written from the routed databases of run R14 (top) and run
-R13 (bank). The bank is signed off (SIGNOFF PASS, run R13). The top is not:
-its sign-off run, on the top of run R14, ended SIGNOFF FAIL with 25 checks
-passed, and every miss is listed in section 9. A figure in these notes
-names the run that made it, and the tables are laid out so that a later
-run replaces rows and nothing else.
+Both levels pass the sign-off command. The bank's run R13 ended SIGNOFF
+PASS with 28 checks passed. The top's run R16 (flow of commit ``2ac9182``,
+the routed top of run R15 taken through three ECO rounds, on the bank of run
+R13) ended SIGNOFF PASS with 30 checks passed, and a second run with the
+command's release bars ended SIGNOFF PASS too. The design is not signed off,
+because the project's own checks of flat timing, bank port budgets and bank
+clock targets fail on R16, and no rebuild of both levels from a clean
+checkout has been run on R16's flow (section 9). A figure in these notes
+names the run that made it, and the tables are laid out so that a later run
+replaces rows and nothing else.
+
+The hand-off set of section 2 has not yet been written from run R16, so
+the figures of the top's LEF and Liberty views were not measured on R16. The
+top's GDS, netlist, SPEF and resolved constraints of R16 are those of its
+final stage, which the sign-off runs of R16 judged.
 
 2 Views
 =======
@@ -76,7 +85,7 @@ File                                  Contents and how it is made               
 
 The netlists and SPEF files of both levels are read by the project's flat
 timing (``make flat-timing``), which times the top through every bank copy
-with that copy's parasitics. Its result for run R14 (top) and run R13
+with that copy's parasitics. Its result for run R16 (top) and run R13
 (bank) is in section 6.
 
 Before the manifest is written, ``scripts/handoff_check.py`` checks the
@@ -99,19 +108,21 @@ top's functional constraints drive every input, so ``handoff_views.tcl``
 reads a copy in which the driving cell command names
 ``[all_inputs -no_clocks]``, and it stops if that command is not found
 exactly once. The data inputs keep the BUFx4 driver of the constraints, and
-the setup and hold values are scalars taken at its transition.
+the setup and hold values are scalars taken at its transition. A view
+therefore does not follow the slew that its user delivers to an input. On
+run R15 this was traced as the cause of the gap between sign-off and flat
+timing (section 6.3).
 
 The views must be used with propagated clocks. Setup, hold and
-clock-to-output arcs already count the insertion of the level's tree. In
-the session below, with propagated clocks, OpenSTA adds no clock network
-delay at the top's clock pin, and ``wb0_data[0]`` leaves 762.5 ps after the
-clock edge at SS (run R14), all of it on the output arc. The
-clock-tree-path values of both levels' views are listed below as written
-(run R14 for the top, run R13 for the bank). Whether another tool adds them
-to the output arcs was not checked. The top's minimums for ``clk`` lie 99
-to 188 ps under the measured insertion of section 4, and its maximum fall
-at SS is 649.5 ps against a rise of 383.1 ps, so they must not be read as
-the clock insertion.
+clock-to-output arcs already count the insertion of the level's tree, so a
+setup value can be negative, which means that data may arrive after the
+clock edge at the pin because the registers behind the pin are clocked
+later. The
+clock-tree-path values that the timing model writes are not the clock
+insertion, and an integrator should take the insertion from section 4.1.
+The bank's values are listed below as written (run R13). The top's views
+have not been written from run R16, so their values and arcs were not
+measured on R16.
 
 ======== ======== ========================== ==========================
 Level    Corner   min clock tree path,       max clock tree path,
@@ -120,57 +131,18 @@ Level    Corner   min clock tree path,       max clock tree path,
 lsu_bank SS       155.3 / 172.1              202.5 / 216.6
 lsu_bank TT       116.9 / 124.1              153.8 / 160.7
 lsu_bank FF       94.6 / 97.7                126.0 / 131.7
-top clk  SS       324.6 / 351.8              383.1 / 649.5
-top clk  FF       207.5 / 217.2              407.7 / 444.4
-top hclk SS       61.0 / 67.8                77.2 / 83.8
-top hclk FF       37.7 / 38.9                51.4 / 53.1
 ======== ======== ========================== ==========================
 
-The top's views of run R14 were loaded in ``sta`` through a wrapper that
-instantiates ``lsu_cluster`` once, with both clocks propagated, 0 ps
-external delays and 5 fF on the outputs, to which each output adds its
-own pin capacitance (16.6 fF on ``wb0_data[0]``). That session is not kept
-in the repository. A few of its arcs are listed below in ps from the clock pin
-edge. A negative setup means that data may arrive after the clock edge at
-the pin, because the registers behind the pin are clocked later.
-
-============================ ====== ============ ============
-Pin                          Clock  SS           FF
-============================ ====== ============ ============
-Setup ``is1_base[11]``       clk    -271.9       -183.3
-Setup ``is0_valid``          clk    144.6        133.5
-Setup ``tg1_hit``            clk    -271.3       -222.3
-Setup ``fl_data[0]``         clk    -284.5       -173.2
-Hold ``fl_data[0]``          clk    326.5        208.6
-Hold ``st_data[0]``          clk    366.9        240.7
-Hold ``is1_base[11]``        clk    374.8        273.5
-Max to ``wb0_data[0]``       clk    762.5        502.7
-Max to ``wk0_valid``         clk    758.1        463.4
-Max to ``tg0_va[20]``        clk    841.5        506.0
-Max to ``is0_ready``         clk    848.5        554.9
-Max to ``ahb_rdata[3]``      hclk   195.1        110.0
-Min to ``wb0_data[0]``       clk    757.8        501.5
-Min to ``wk0_valid``         clk    757.2        461.0
-============================ ====== ============ ============
-
-The arc counts of the views are listed below (run R14 for the top and run
-R13 for the bank, as ``handoff_check.py`` counts them).
-
-============== ========= ======= ======= ================
-View           Port bits Setup   Hold    Clock-to-output
-============== ========= ======= ======= ================
-lsu_bank, each 504       295     295     207
-lsu_cluster,   1,530     938     936     525
-each
-============== ========= ======= ======= ================
-
-Every output has clock-to-output arcs. The inputs without arcs are the
-clocks, ``scan_en``, which is held at 0 when the views are written, and on
-the top the 64 inputs that the cluster never reads (HADDR[1:0], HTRANS[0],
-HWDATA[31:19] and bits 63:48 of each issue base). ``rst_n`` and ``hresetn``
-have setup arcs only, from their 1,250 ps maximum delay. The scan inputs are
-timed at the functional clock, and shift mode is not modelled by either
-level's views.
+The bank's views (run R13) have 504 port bits, 295 setup and 295 hold arcs
+and 207 clock-to-output arcs, as ``handoff_check.py`` counts them. Every
+output has clock-to-output arcs. The inputs without arcs are the clock and
+``scan_en``, which is held at 0 when the views are written. The top has
+1,530 port bits. It never reads 64 of its inputs (``ahb_addr[1:0]``,
+``ahb_trans[0]``, ``ahb_wdata[31:19]`` and ``isN_base[63:48]``), so a view
+of the top has no arcs on them. ``rst_n`` and ``hresetn`` are constrained
+by a 1,250 ps maximum delay alone, so they get setup arcs only. The scan
+inputs are timed at the functional clock, and shift mode is not modelled by
+either level's views.
 
 2.3 Layout
 ----------
@@ -183,9 +155,10 @@ are typical only, so every SRAM figure is an estimate.
 
 The final stage merges the bank's GDS into the top's by cell name. The
 standard cells and via cells that both levels use are then held twice in
-the top's GDS (194 cells in run R14), each shape drawn twice on itself. The
-geometry is unchanged, and ``handoff_check.py`` compares geometry, not
-shape counts.
+the top's GDS, each shape drawn twice on itself. The geometry is unchanged,
+and ``handoff_check.py`` compares geometry, not shape counts. The number of
+such cells was not counted on run R16. The sign-off run of R16 found no cell
+that differs between the top's GDS and its database.
 
 3 Pins
 ======
@@ -194,10 +167,10 @@ shape counts.
 -------
 
 Every signal pin of the top lies on the die edge. The pins are listed below
-by group, edge and layer, as measured on the routed database of run R14
-(``scripts/handoff_pins.py``). Spans are die coordinates along the edge,
-x for north and south and y for west and east, from the lower left corner
-of the die. N is the lane, 0 to 2.
+by group, edge and layer, as measured on the routed database of run R16
+(section 10). Spans are die coordinates along the edge, x for north and
+south and y for west and east, from the lower left corner of the die. N is
+the lane, 0 to 2.
 
 ============ ===== ===== ==== ========================
 Group        Edge  Layer Pins Span along the edge (um)
@@ -220,9 +193,9 @@ Group        Edge  Layer Pins Span along the edge (um)
 
 The pins come to 602 on the north edge, 611 on the south edge, 162 on the
 west edge and 155 on the east edge, 1,530 in all. The fill pins span the
-south edge, and the store pins lie at its middle, over the channel between
-columns 1 and 2 (x = 306.0 to 318.0 um). West and east pins lie within the
-spine (y = 97.32 to 152.40 um).
+south edge, and the store pins lie at its middle, around the channel
+between columns 1 and 2 (x = 306.018 to 317.952 um). West and east pins lie
+within the spine (y = 97.320 to 152.400 um).
 
 3.2 Bank
 --------
@@ -258,7 +231,7 @@ cluster, and its pins are reached only by the top's own routing.
 3.3 Supply pins
 ---------------
 
-The supply pins are listed below (run R14 for the top and run R13 for the
+The supply pins are listed below (run R16 for the top and run R13 for the
 bank).
 
 =========== ===== ===== ======= =====================================
@@ -283,62 +256,75 @@ fed through a buffer beside the pin from a tap beside an ungated buffer of
 that tree, with repeaters at most 100 um apart on the way. The tree buffer
 must be at least 40 ps ahead of the pin's latency target, and of those the
 one whose estimated arrival at the pin comes latest without passing the
-target is taken. In run R14 these tree buffers lie 105.7 to 326.1 um from
-the pins, with two to four taps and repeaters a pin, the farthest for
-``u_bank6`` and ``u_bank7`` at the east end of the spine. Each bank
-builds its own tree from its clock pin, which sits at the middle of its pin
-edge. The top's tree is balanced against the bank's own insertion, so that
-bank and top port registers are clocked together (Ambergris-LSU design plan,
-section 7).
+target is taken. The tree stage of run R15, which R16 keeps, placed these
+tree buffers 105.7 to 326.1 um from the pins, with two to four taps and
+repeaters a pin, the farthest for ``u_bank6`` and ``u_bank7`` at the east
+end of the spine. In run R16 one or two padding buffers lie between the
+buffer beside the pin and the pin of every bank except ``u_bank4`` and
+``u_bank6``. The second of them in front of ``u_bank5`` and ``u_bank7`` was
+added by the ECO clock step of R16. Each bank builds its own tree from its
+clock pin, which sits at the middle of its pin edge. The top's tree is
+balanced against the bank's own insertion, so that bank and top port
+registers are clocked together (Ambergris-LSU design plan, section 7).
+
+The ECO stage of run R16, working on the routed wires of run R15, took 46
+padding buffers out of the top's tree, added 342 and gave far registers 5
+twin leaf buffers (R16 Top ECO stage on extracted wires, the bank view,
+section 3). The 428 routed leaves of R16 have an insertion of 556.6 to 623.6
+ps at SS (``make clock-leaves``). Sign-off of R16 reads a port-register skew
+of 34.4 ps at SS, 46.2 ps at TT and 54.1 ps at FF against 62.5 ps, and a
+worst clock-pin slew of 33.4 ps at TT against 60 ps.
 
 The insertion from the ``clk`` pin to the port registers is listed below, at
 each corner, as the midpoint of the early and late arrival at a register's
 clock pin (``make port-clocks-lsu_cluster`` and ``port-clocks-lsu_bank``,
-run R14 for the top and run R13 for the bank). A bank's figures count from its own clock pin. This
-is the latency that a core tree must allow for at the cluster's clock pin.
+run R16 for the top and run R13 for the bank). A bank's figures count from
+its own clock pin. This is the latency that a core tree must allow for at
+the cluster's clock pin.
 
 =========== ======== ========= ======= ========= ========= ==========
 Level       Corner   Registers Count   Min (ps)  Mean (ps) Max (ps)
 =========== ======== ========= ======= ========= ========= ==========
-lsu_cluster SS       port      1,598   523.9     547.2     597.6
-lsu_cluster SS       all       4,126   513.0     543.7     597.6
-lsu_cluster FF       port      1,598   316.2     351.6     405.5
-lsu_cluster FF       all       4,126   315.9     346.8     409.6
+lsu_cluster SS       port      1,598   535.7     552.8     585.7
+lsu_cluster SS       all       4,126   523.5     551.4     585.7
+lsu_cluster FF       port      1,598   327.8     355.7     406.0
+lsu_cluster FF       all       4,126   326.6     351.9     406.0
 lsu_bank    SS       port      420     184.9     194.4     220.1
 lsu_bank    FF       port      420     106.9     114.9     132.3
 =========== ======== ========= ======= ========= ========= ==========
 
 Each bank clock pin has a latency target equal to the top port registers'
-mean insertion less the bank port registers' mean insertion, 352.8 ps at SS
-and 236.7 ps at FF, with a tolerance of 15 ps (Ambergris-LSU bank port
-budgets, section 4). The arrivals on the routed top of run R14 are listed
-below (``make clock-targets``). Five banks miss the tolerance (section 9).
+mean insertion less the bank port registers' mean insertion, 358.4 ps at SS
+and 240.8 ps at FF in run R16, with a tolerance of 15 ps (Ambergris-LSU bank
+port budgets, section 4). The arrivals on the routed top of run R16 are
+listed below (``make clock-targets``). Three banks miss the tolerance
+(section 9).
 
 ========= ============ ============ ============ ============
 Instance  Pin at SS    Error at SS  Pin at FF    Error at FF
           (ps)         (ps)         (ps)         (ps)
 ========= ============ ============ ============ ============
-u_bank0   399.8        +47.0        261.2        +24.5
-u_bank1   362.8        +10.0        235.4        -1.3
-u_bank2   353.0        +0.2         217.2        -19.5
-u_bank3   356.9        +4.1         219.6        -17.1
-u_bank4   366.5        +13.7        237.2        +0.5
-u_bank5   377.9        +25.1        245.8        +9.1
-u_bank6   346.3        -6.5         231.9        -4.8
-u_bank7   369.2        +16.4        243.6        +6.9
+u_bank0   368.6        +10.2        239.6        -1.2
+u_bank1   367.8        +9.4         240.2        -0.6
+u_bank2   352.2        -6.2         217.5        -23.3
+u_bank3   349.3        -9.1         215.0        -25.8
+u_bank4   347.8        -10.6        227.1        -13.7
+u_bank5   365.5        +7.1         234.9        -5.9
+u_bank6   382.5        +24.1        261.6        +20.8
+u_bank7   362.8        +4.4         233.9        -6.9
 ========= ============ ============ ============ ============
 
-The trees' cells and routed wire are listed below, counted from each clock
-port on the routed databases (``scripts/handoff_clock.py``, run R14 for the
-top and run R13 for the bank). Dummy loads are the tree builder's balancing cells without an
-output.
+The trees' cells are listed below, counted from each clock port on the
+routed databases (run R16 for the top and run R13 for the bank, section
+10). Dummy loads are the tree builder's balancing cells without an output.
+Stages counts the nets from the clock port to the deepest sink.
 
 =========== ====== ================================ ====== ====== ============ ======
 Level       Clock  Buffers                          Gates  Dummy  Sinks        Stages
                                                            loads
 =========== ====== ================================ ====== ====== ============ ======
-lsu_cluster clk    1,589 (1,577 BUFx12, 12 BUFx12f, 32     348    4,126        19
-                   BUFx16f and BUFx6f)              ICGx1         registers,
+lsu_cluster clk    1,759 (1,747 BUFx12, 2 BUFx12f,  32     348    4,126        20
+                   9 BUFx16f, 1 BUFx6f)             ICGx1         registers,
                                                                   8 bank pins
 lsu_cluster hclk   9 BUFx12                         0      7      90 registers 3
 lsu_bank    clk    288 BUFx12                       0      212    2,781        6
@@ -346,15 +332,15 @@ lsu_bank    clk    288 BUFx12                       0      212    2,781        6
                                                                   10 SRAM pins
 =========== ====== ================================ ====== ====== ============ ======
 
-Most of the top's buffers pad early leaves to one insertion (Ambergris-LSU
-design plan, section 7). The routed clock wire by layer is listed below
-(run R14 for the top and run R13 for the bank).
+Most of the top's buffers, 1,174 in run R16, pad early leaves to one
+insertion (Ambergris-LSU design plan, section 7). The routed clock wire by
+layer is listed below (run R16 for the top and run R13 for the bank).
 
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
 Level       Clock  M2 (um)   M3 (um)   M4 (um)   M5 (um)   M6 (um)   M7 (um) Total (um)
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
-lsu_cluster clk    4,936.7   3,397.4   7,774.2   4,415.9   1,556.7   173.7   22,254.7
-lsu_cluster hclk   97.8      44.3      131.1     13.9      2.2       0       289.4
+lsu_cluster clk    4,982.5   3,595.8   7,634.3   3,719.0   1,106.5   156.5   21,194.6
+lsu_cluster hclk   97.5      44.9      131.7     13.9      2.2       0       290.3
 lsu_bank    clk    1,986.9   1,644.6   860.5     892.0     107.7     --      5,491.7
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
 
@@ -362,8 +348,8 @@ lsu_bank    clk    1,986.9   1,644.6   860.5     892.0     107.7     --      5,4
 ----------------
 
 ``hclk`` enters on the east edge at y = 134.480 um and clocks only the
-AHB-Lite slave, 90 registers, with an insertion of 82.1 to 94.3 ps at SS
-and 46.3 to 57.7 ps at FF (run R14). It is asynchronous to ``clk``. Every
+AHB-Lite slave, 90 registers, with an insertion of 82.2 to 94.2 ps at SS
+and 46.3 to 57.7 ps at FF (run R16). It is asynchronous to ``clk``. Every
 path between the two clocks is a handshake into a two-flop synchronizer or
 data held stable across it, bounded to 1,250 ps without hold
 (Ambergris-LSU interface specification, section 5.3).
@@ -372,8 +358,7 @@ data held stable across it, bounded to 1,250 ps without hold
 ========
 
 Each level has its own grid. The straps of the routed databases are listed
-below (``scripts/handoff_pins.py``, run R14 for the top and run R13 for the
-bank). Widths and
+below (run R16 for the top and run R13 for the bank, section 10). Widths and
 pitches are the same for VDD and VSS, which alternate. Both levels also
 hold short M3 pieces of 0.034 um at the rail pitch, 0.09 um long on average.
 
@@ -405,7 +390,7 @@ fed on M9 at the points of a 50 um bump array, 65 for VDD and 60 for VSS
 (``[power]`` table of ``signoff/lsu_cluster.toml``), and the bank at its 16
 M6 pin shapes a net. The 3% limit of the specification is shared as 1.0%
 for the bank and 2.0% for the top. The figures of the bank's run R13 and
-the top's run R14 are listed below.
+the top's run R16 are listed below.
 
 =========== ===== ============ ========= ============================== =====
 Level       Net   Drop         Limit     Worst at                       Run
@@ -414,23 +399,24 @@ lsu_bank    VDD   0.62%,       1.0%      ``u_payload0.u_macro``         R13
                   4.35 mV
 lsu_bank    VSS   0.59%,       1.0%      ``clkbuf_leaf_230_clk``        R13
                   4.13 mV
-lsu_cluster VDD   1.93%,       2.0%      ``u_bank2`` supply pin at      R14
+lsu_cluster VDD   1.93%,       2.0%      ``u_bank2`` supply pin at      R16
                   13.5 mV                (233.6, 196.1) um
-lsu_cluster VSS   1.76%,       2.0%      ``u_bank1`` supply pin at      R14
+lsu_cluster VSS   1.76%,       2.0%      ``u_bank1`` supply pin at      R16
                   12.3 mV                (76.8, 53.3) um
 =========== ===== ============ ========= ============================== =====
 
-The top's sign-off of run R14 counts each bank with the power of the
+The top's sign-off of run R16 counts each bank with the power of the
 bank's own sign-off run, so its drop is worst at the bank supply pins. The
 two levels add up to 2.55% on VDD and 2.35% on VSS against the 3%
-(``make ir-split``, top R14 and bank R13; on R13, whose top sign-off
-counted no bank power, it read 1.32% and 1.11%).
+(``scripts/ir_split.py`` on the sign-off reports of top R16 and bank R13,
+as ``make ir-split`` runs it).
 
 The power of the sustained workload at TT is 39.62 mW a bank (run R13).
-The top's sign-off reads 331.1 mW for the cluster (run R14), of which
-317.0 mW are the eight banks and 14.1 mW the top's own cells. The SRAMs are counted at the specification's 2.0, 1.2 and
-0.8 mW a macro. Both figures are estimates, because the SRAM views are
-typical only and the activity comes from a simulation without cell delays.
+The top's sign-off reads 333.5 mW for the cluster (run R16), of which
+317.0 mW are the eight banks and 16.6 mW the top's own cells. The SRAMs are
+counted at the specification's 2.0, 1.2 and 0.8 mW a macro. Both figures
+are estimates, because the SRAM views are typical only and the activity
+comes from a simulation without cell delays.
 
 6 Timing at the boundary
 ========================
@@ -438,10 +424,11 @@ typical only and the activity comes from a simulation without cell delays.
 6.1 Corners and modes
 ---------------------
 
-Both levels are signed off in two modes at three corners, each with 5% OCV
-on cells and wires, 35 ps of setup and 10 ps of hold uncertainty. One
-extraction serves all three corners, because the kit has one set of RC
-rules, so each level has one SPEF. The corners and modes are listed below.
+Both levels are timed by the sign-off command in two modes at three
+corners, each with 5% OCV on cells and wires, 35 ps of setup and 10 ps of
+hold uncertainty. One extraction serves all three corners, because the kit
+has one set of RC rules, so each level has one SPEF. The corners and modes
+are listed below.
 
 ====== ===================== ========================== =========================
 Corner Library conditions    Functional mode            Scan shift mode
@@ -461,7 +448,7 @@ from the mean clock arrival at the top's registers, which the constraints
 find on the layout as they are read (``at_mean_arrival``, a procedure that
 the constraints source from the sign-off command's installation). An
 integrator who times the cluster without that procedure must reference the
-same mean, 543.7 ps at SS and 346.8 ps at FF (run R14), or read the resolved
+same mean, 551.4 ps at SS and 351.9 ps at FF (run R16), or read the resolved
 ``lsu_cluster.final.sdc``. Every minimum delay is 0 ps.
 
 ============================================ ===== ======== ============ ============
@@ -498,51 +485,55 @@ Figure                              Setup at SS    Hold at FF      Run
                                     (ps)           (ps)
 =================================== ============== =============== =====
 lsu_bank, sign-off, func            +46.2          +12.0           R13
-lsu_cluster, sign-off, func         -91.3          -23.7           R14
-                                    (4 endpoints)  (21 endpoints)
-lsu_cluster top ports, func         -91.3 on       -6.8 on         R14
-                                    ``is`` inputs  ``is`` inputs
-Flat, func, through all banks       -88.8          -23.7           R14,
-                                    (14 endpoints) (27 endpoints)  R13
-Flat, shift                         +506.9         -23.7           R14,
-                                                   (13 endpoints)  R13
+lsu_cluster, sign-off, func         +17.6          +6.6            R16
+lsu_cluster top ports, func         +18.6 on       +12.8 on        R16
+                                    ``is`` inputs  ``ahb`` inputs
+Flat, func, through all banks       -61.6          -4.0            R16,
+                                    (18 endpoints) (6 endpoints)   R13
+Flat, shift                         +476.3         -4.0            R16,
+                                                   (6 endpoints)   R13
 =================================== ============== =============== =====
 
-The top's sign-off row is that of the sign-off run on the top of run R14.
-The flat rows time the top of run R14
-through every copy of the bank of run R13 (``make flat-timing``). The
-worst flat setup path runs from ``is0_valid`` to the enable of the north
-issue clock gate of lane 0 (``g_lane[0].u_lane.u_issue_gate.u_cell_north``),
-whose clock pin sees a slew of 249.9 ps at SS. The worst flat hold path is
-the same in both modes, from ``u_slot_control.dst_history[112]`` to
-``dst_history[120]``. The capturing register's clock arrives through
-``clkbuf_leaf_4_clk_regs`` 91.3 ps after the launching register's at FF,
-late arrival against early. In run R13 the
-hold misses of both the sign-off run and the flat timing were scan inputs
-of the lane skid registers, timed in functional mode. The worst slack of the paths from the inputs and to the
-outputs of each top bus at SS is listed below (``make
-port-clocks-lsu_cluster``, run R14).
+The sign-off rows time the top through the bank's Liberty views. The top's
+worst setup path in sign-off runs from
+``u_steer.g_bank[4].u_buffer.occupied[0]`` to the pin
+``u_bank7/al_payload0[14]``, and its worst hold path at FF from the pin
+``u_bank4/rd_data0[14]`` to ``u_return.wb_data[78]``, in both modes. The
+flat rows time the top of run R16 through every copy of the bank of run
+R13 (``make flat-timing``) and find the same two paths worst, at -61.6 ps
+into ``u_bank7/al_payload0_q[14]`` and at -4.0 ps into
+``u_return.wb_data[78]``. The flat hold miss is the same in both modes. Its
+capturing register is clocked through a padding buffer of the ECO clock
+step (``clkpad_eco_clkbuf_leaf_87_clk_regs_0``) at 415.8 ps at FF, and the
+data arrives at 413.9 ps. The setup gap between sign-off and flat timing
+was traced on the same path of run R15 to the bank's first cell, a hold
+buffer whose delay doubles at the slew that the top delivers to the pin,
+which the bank's view does not follow (section 2.2, and R16 Top ECO stage on
+extracted wires, the bank view, section 4).
+
+The worst slack of the paths from the inputs and to the outputs of each top
+bus at SS is listed below (``make port-clocks-lsu_cluster``, run R16).
 
 ===== ====== ===== ============ ============
 Bus   Side   Ports Setup (ps)   Hold (ps)
 ===== ====== ===== ============ ============
-is    input  291   -91.3        37.0
-tg    input  15    71.5         83.9
-fl    input  523   80.0         39.0
-st    input  86    263.2        41.5
-ahb   input  52    951.8        34.8
-is    output 3     240.4        255.6
-tg    output 147   60.9         179.3
-wb    output 252   116.5        77.6
-wk    output 54    347.9        79.2
-fl    output 1     479.0        181.5
-st    output 1     421.7        222.9
-ahb   output 34    1,209.6      90.9
+is    input  291   18.6         70.4
+tg    input  15    38.9         75.7
+fl    input  523   49.5         53.1
+st    input  86    230.8        33.2
+ahb   input  52    953.4        35.1
+is    output 3     255.8        247.4
+tg    output 147   44.3         173.7
+wb    output 252   161.1        86.4
+wk    output 54    331.5        91.0
+fl    output 1     505.1        161.3
+st    output 1     438.2        209.0
+ahb   output 34    1,210.4      90.5
 ===== ====== ===== ============ ============
 
-At FF the worst input setup slack is 125.8 ps and output 204.1 ps, and the
-worst hold slack is -6.8 ps on the inputs (``is``) and 42.6 ps on the
-outputs (``ahb``), all in run R14.
+At FF the worst input setup slack is 223.4 ps and the worst output setup
+slack 186.3 ps (both ``tg``), and the worst hold slack is 12.8 ps on the
+inputs and 42.4 ps on the outputs (both ``ahb``), all in run R16.
 
 7 Scan
 ======
@@ -551,9 +542,9 @@ Scan uses muxed scan flops in shift mode, with ``scan_en`` high and both
 clocks at 10 ns. Each chain holds flops of one clock domain. The top has 33
 chains between ``scan_in[k]`` and ``scan_out[k]`` on the east edge. Chain
 4b+i passes chain i of ``u_bank<b>``, and chain 32 holds the ``hclk``
-flops. The chains are listed below (``make scan-shift``, run R14 for the
-top and run R13 for the bank). Polarity inverted means that ``scan_out`` shows the complement of the bit
-shifted in.
+flops. The chains are listed below (``make scan-shift``, run R16 for the
+top and run R13 for the bank). Polarity inverted means that ``scan_out``
+shows the complement of the bit shifted in.
 
 ============ ============== ================ ============ ============= ==========
 Chains       Clock          Flops a chain    Top flops    Bank chain    Polarity
@@ -568,14 +559,14 @@ The chains hold 26,459 flops in all, 22,248 of them in the banks. Chains
 0, 3, 7, 8, 11, 15, 16, 19, 23, 24, 27 and 31 are inverted, as are chains 0
 to 2 of the bank alone (each bank chain, 0 to 3, holds 695, 695, 695 and
 696 flops). A shift simulation through every chain of both levels passes
-(run R14 for the top and run R13 for the bank).
+(run R16 for the top and run R13 for the bank).
 
 8 Fixed latencies
 =================
 
 The cycle counts seen at the top's ports are listed below. They are
 measured in every testbench run and equal the Ambergris-LSU bus plan,
-section 5 (sign-off of run R13, top and bank, bench figures).
+section 5 (bench figures of the sign-off run of top R16).
 
 =================================== =========================================
 Path                                Cycles
@@ -596,55 +587,57 @@ Throughput                          3 loads a cycle on a bank-spread stream
 9 Open items
 ============
 
-The top is not signed off. The open items are listed below with their
-figure, the run that measured it and the reason. The last three concern
-the views alone, and every other item is also listed in ``signoff/pending``
-or in the run records of runs R13 and R14.
+Both levels pass the sign-off command, and the items listed below remain
+open, each with its figure, the run that measured it and the reason. The
+design is not signed off until the first four are closed. The first three
+are also listed in ``signoff/pending`` and in the record of run R16.
 
 ============================ ============================================ ===== ==========================================
 Item                         Figure                                       Run   Reason
 ============================ ============================================ ===== ==========================================
-Top setup and hold           setup -91.3 ps at SS (4 endpoints, worst     R14   the tree stage fed late clock gates and
-                             ``is0_valid`` into the enable of the lane          leaves from taps on earlier buffers; a
-                             0 north issue gate); hold -23.7 ps at FF           gate fed earlier checks its enable
-                             (21 endpoints, two north register leaves           earlier, and the taps' wires did not
-                             91 ps apart)                                       land as estimated (run R15 takes the
-                                                                                taps out)
-Flat timing                  func setup -88.8 ps at SS (14 endpoints),    R14,  not traced beyond the worst paths of
-                             hold -23.7 ps at FF (27 endpoints), shift    R13   section 6.3
-                             hold -23.7 ps at FF (13 endpoints)
-Clock-pin slew               74.4 ps against 60 ps at TT on 4 of 4,216    R14   not traced; the port-register skew
-                             clock pins (``u_write_station.fill_set[1]``)       passes, 53.9 ps at SS against 62.5 ps
-Top slew                     209 pins over the 320 ps limit at SS, worst  R14   the nets from the ports to input buffers
-                             649 ps at ``input669/A``, the input buffer         up to 100 um away were marked to be left
-                             of ``is0_op[2]``                                   alone before the slew repair (run R15
-                                                                                marks only nets of at most 40 um)
-Bank clock pins              ``u_bank0`` +47.0 ps at SS and +24.5 ps at   R14   not traced; the tree stage expected
-                             FF, ``u_bank5`` +25.1 ps and ``u_bank7``           346.6 to 356.7 ps at the pins against a
-                             +16.4 ps at SS, ``u_bank2`` -19.5 ps and           goal of 357.2 ps at SS, and the routed
-                             ``u_bank3`` -17.1 ps at FF, against the            pins read 346.3 to 399.8 ps
-                             15 ps tolerance
-Bank port budgets            top part up to 1,046.4 ps at SS on ``al_``   R14   not traced beyond the report; every such
-                             against 875 ps, also over it on ``el_``;           pin keeps positive slack in the top
-                             down to -26.1 ps at FF on ``rd_data0[54]``
-                             of ``u_bank4`` (Ambergris-LSU bank port
-                             budgets, section 5.2)
-Hold buffers of the top      5,190 after global route, 4,108 of them      R14   most of the top's growth after placement
-                             from the tree stage
-Own drop analysis            1.92% VDD and 1.77% VSS on the R13           R13   the sign-off figures of section 5 are
-                             global-route database (sign-off of R14,            the ones that count
-                             with the banks' power: 1.93% and 1.76%)
-Top clock-tree-path arcs     ``clk`` minimum 99 to 188 ps under the       R14   written so by the timing model; not
-                             measured insertion, maximum fall 649.5 ps          traced further
-                             against 383.1 ps rise at SS (section 2.2)
+Flat timing                  func setup -61.6 ps at SS (18 endpoints,     R16,  the bank's view gives each input one
+                             worst from                                   R13   setup and hold value at a BUFx4's slew,
+                             ``u_steer.g_bank[4].u_buffer.occupied[0]``         and the top delivers up to 480 ps of
+                             into ``u_bank7/al_payload0_q[14]``), hold          slew at the bank pins (read on R15),
+                             -4.0 ps at FF (6 endpoints, worst from             where the bank's first cell is a hold
+                             ``u_bank4`` into ``u_return.wb_data[78]``),        buffer. The fix reruns both levels.
+                             shift hold -4.0 ps at FF (6 endpoints)
+Bank clock pins              ``u_bank6`` +24.1 ps at SS and +20.8 ps at   R16   the ECO clock step pads an early bank
+                             FF, ``u_bank2`` -23.3 ps and ``u_bank3``           pin but cannot make a late one earlier,
+                             -25.8 ps at FF, against the 15 ps                  and ``u_bank6`` has no padding buffer
+                             tolerance                                          of its own
+Bank port budgets            top part over 875 ps at SS on ``al_`` in     R16   not traced beyond the report; every
+                             all eight contexts (up to 1,018.5 ps at            such pin keeps positive slack in the
+                             ``u_bank6/al_payload0[13]``), on                   top's timing through the bank's view
+                             ``el_valid`` (971.3 ps) and on
+                             ``rt_lane0[1]`` (906.7 ps); under 0 ps at
+                             FF down to -24.6 ps at
+                             ``u_bank5/rd_data0[15]`` (Ambergris-LSU
+                             bank port budgets, section 5.3)
+Hand-off set                 not written from R16: the top's LEF and      R16   ``make handoff`` has not been run on
+                             Liberty views, the set and its manifest            R16, and no rebuild of both levels
+                                                                                from a clean checkout has been run on
+                                                                                R16's flow
+Uncaught mutants             26 of 30 mutants caught at the top, one      R16   most survivors change a bank output that
+                             more proved equivalent                             the top never reads, the merge of a late
+                                                                                pair, which the specification allows
+                                                                                but does not require, or a mask-0 store,
+                                                                                which the bank ignores
+Lane priority order          design review item P2, checked by the order  --    no testbench traffic was found that
+                             rule at the ports, not by a stream that            starves a lane on the RTL before the
+                             starves a lane                                     fix
 SRAM layout                  empty cells in both GDS files                --    the kit's flow platform has no layout
                                                                                 for its SRAM abstracts
 Constraints                  source ``/opt/signoff/sdc.tcl``              --    external delays count from the measured
                                                                                 mean clock arrival (section 6.2)
 ============================ ============================================ ===== ==========================================
 
-The sign-off run of the R14 top passed its levels check with the bank's
-GDS of run R13.
+The top's 6,350 hold buffers (run R16) are most of its growth after
+placement. The sign-off run of the R16 top passed its levels check with the
+bank's sign-off report of run R13. Two open items of the flow itself, the
+router time of the ECO rounds and a comment in the top's settings that
+still describes the bank-pin rule before run R14, change no view and are
+not listed here.
 
 10 Rebuilding the views
 =======================
@@ -660,7 +653,8 @@ Target                            What it makes
                                   (``build/flow/lsu_bank/results/asap7/lsu_bank/base``)
 ``make abstract-lsu_bank``        bank LEF and Liberty at SS, TT and FF
                                   (``build/flow/lsu_bank/abstract``)
-``make final-lsu_cluster``        routed top on the bank's views, with the bank's GDS merged
+``make final-lsu_cluster``        routed top on the bank's views through its three ECO rounds
+                                  (``eco``, ``eco2``, ``eco3``), with the bank's GDS merged
 ``make handoff``                  the top's LEF and Liberty at SS and FF (``build/handoff_views``),
                                   then the set in ``build/handoff`` with its check and manifest
 ``make handoff-bad``              the check and the manifest on a damaged copy of the set, which
@@ -670,12 +664,17 @@ Target                            What it makes
 ``port-clocks-lsu_bank``,
 ``clock-targets``, ``budgets``,
 ``flat-timing``, ``ir-split``,
-``scan-shift``
+``scan-shift``, ``clock-leaves``
+``make bus-routes``               the tables of the Ambergris-LSU bus plan, section 4
 ================================= ==================================================================
 
 The tables of sections 3 to 5 are printed by ``scripts/handoff_pins.py``
 and ``scripts/handoff_clock.py``, run by ``openroad -python`` with
-``HANDOFF_ODB`` naming a routed database.
+``HANDOFF_ODB`` naming a routed database. For run R16 these scripts were not
+run. The R16 figures of those tables were read from the DEF that the
+sign-off run of R16 exported from the routed database, counted as the
+scripts count them. The same reading of the bank's DEF of run R13 gives the
+bank's figures of those tables exactly.
 
 The views and figures of a finished run can be written again from a copy of
 its flow folders without rerunning a stage. ``FLOW_BUILD`` then names the
@@ -687,5 +686,5 @@ Make must be told not to remake the stages, with ``-o`` for both levels'
 parasitics and database from ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``,
 ``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``BUS_ODB``. The top's
 ``config.mk`` always reads the bank's views from
-``build/flow/lsu_bank/abstract``. The set that accompanies these notes was
-written so from the databases of run R14 (top) and run R13 (bank).
+``build/flow/lsu_bank/abstract``. No set has been written so from run R16
+yet (section 9).

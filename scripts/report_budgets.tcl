@@ -175,6 +175,18 @@ foreach direction {input output} {
   }
 }
 
+# Each bus of each instance
+set group_lines {}
+foreach bank $banks {
+  set own [lsearch -all -inline -index 0 $records $bank]
+  foreach bus [lsort -unique [lmap record $own {lindex $record 2}]] {
+    lassign [summary [lsearch -all -inline -index 2 $own $bus]] count setup hold top_max max_pin top_min min_pin
+    lappend group_lines [format "%-8s %-6s %5d %9s %9s %9s %9s  %-26s %-26s" $bank $bus $count \
+      [cell $setup] [cell $hold] [cell $top_max] [cell $top_min] \
+      [lindex [split $max_pin /] 1] [lindex [split $min_pin /] 1]]
+  }
+}
+
 set report [file join $::env(CLOCK_DIR) budgets.$clock_corner.txt]
 set channel [open $report w]
 write_header $channel "Bank port budgets in the top, written by scripts/report_budgets.tcl"
@@ -200,6 +212,14 @@ puts $channel ""
 puts $channel [format "%-6s %-6s %5s %9s %9s %9s %9s  %-26s %-26s" \
   bus side pins setup_ps hold_ps top_max top_min max_pin min_pin]
 foreach line $bus_lines {
+  puts $channel $line
+}
+puts $channel ""
+puts $channel "The same figures for each bus of each instance:"
+puts $channel ""
+puts $channel [format "%-8s %-6s %5s %9s %9s %9s %9s  %-26s %-26s" \
+  instance bus pins setup_ps hold_ps top_max top_min max_pin min_pin]
+foreach line $group_lines {
   puts $channel $line
 }
 puts $channel ""

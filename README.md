@@ -115,7 +115,7 @@ measured.
 | Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, bank R13, top R16 (R14 and R15 the same); `make ir-split` on R16 |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R16, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | five banks within at both corners; `u_bank6` +24.1 ps late at SS and +20.8 ps at FF, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF (R14: five banks off, up to +47.0 ps) | routed top R16, `make clock-targets` |
-| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,018.5 ps at SS (`u_bank6`; R14: 1,046.4 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -24.6 ps at FF (R14: -26.1 ps) | routed top R16, `make budgets` (doc/budgets.rst carries R14's by group) |
+| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,018.5 ps at SS (`u_bank6`; R14: 1,046.4 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -24.6 ps at FF (R14: -26.1 ps) | routed top R16, `make budgets` (doc/budgets.rst) |
 | Flat timing of both levels | no negative slack | func: setup -61.6 ps at SS (18 endpoints, allocation paths into `u_bank6` and `u_bank7`), hold -4.0 ps at FF (6 endpoints, bank outputs into the return registers); shift: setup passes, hold -4.0 ps at FF (R15: -80.7 ps and -2.6 ps) | routed top R16 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF PASS, 30 checks passed | sign-off, bank R13, top R16 |
@@ -140,8 +140,7 @@ measured.
 - Bank port budgets on the routed top (R16): the top part of the `al_`
   inputs reaches 1,018.5 ps at SS against 875 ps (`u_bank6`), `el_valid`
   971.3 ps and `rt_lane0` 906.7 ps, and the `rd_data` and `pk_pair`
-  minima fall to -24.6 ps at FF. doc/budgets.rst gives R14's figures by
-  group and context, not yet R16's.
+  minima fall to -24.6 ps at FF (doc/budgets.rst, section 5).
 - Bank clock pins (R16): five banks within 15 ps of the top's port
   registers at both corners; `u_bank6` is 24.1 ps late at SS (20.8 ps at
   FF), and `u_bank2` and `u_bank3` are 23.3 and 25.8 ps early at FF. The
@@ -152,10 +151,10 @@ measured.
   build has no incremental detailed routing, and each round's repair reads
   the nets that it changes without wire, which is why the second and
   third rounds exist (runs/r16_eco.rst, section 3).
-- Release 1.0 is not yet made: the hand-off documents (doc/bus_plan.rst,
-  doc/budgets.rst, doc/handoff.rst) carry the routed R14 top's figures,
-  not R16's, and no clean-checkout rebuild of both levels has been run on
-  R16's flow. The sign-off command's release run passes on both levels
+- Release 1.0 is not yet made: no clean-checkout rebuild of both levels
+  has been run on R16's flow, and the hand-off set (`make handoff`) has
+  not been written from R16, so the top's own LEF and Liberty views are
+  not described at R16 in doc/handoff.rst. The sign-off command's release run passes on both levels
   (bank R13, top R16), but flat timing, the bank budgets and the bank
   clock targets above are open.
 - The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk still
