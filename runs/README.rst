@@ -50,6 +50,11 @@ R16   lsu_cluster ECO round 1  +16.1    0        -16.1    --       0     39,388 
 R16   lsu_cluster ECO round 2  +16.1    0        +6.6     --       0     39,469   5,535
 R16   lsu_cluster ECO round 3  +16.1    0        +6.6     --       0     39,472   5,536
 R16   lsu_cluster final        +17.6    0        +6.6     --       0     39,472   5,536
+R18   lsu_bank    final        +46.2    0        +12.0    0        0     22,009   3,060
+R18   lsu_cluster clock tree   +23.8    0        +0.9     --       --    35,223   4,953
+R18   lsu_cluster global route +6.6     0        +3.5     0        --    38,993   5,447
+R18   lsu_cluster route        -1.4     -1       -6.9     0        0     38,993   5,447
+R18   lsu_cluster ECO round 1  +16.1    0        -16.1    --       0     39,388   5,526
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -63,8 +68,12 @@ through placement", R03 "Bank clock tree and routing", R04 to R06 "Bank
 closure and sign-off", R07 to R10 "Top clock tree and routing", R11 and
 R12 "Bank clock leaves and the top tree", R13 "Top power grid from its
 current" and "Outline at 2.5:1 and closure of R13", and R14 "Top grid edge
-and clock on routed wires" (runs R14 and R15), and R16 "Top ECO stage on
-extracted wires, the bank view". The R13 final rows of both levels and
+and clock on routed wires" (runs R14 and R15), R16 "Top ECO stage on
+extracted wires, the bank view", and R17 "Flat timing's bank-edge terms
+in the top's ECO" (runs R17 and R18). R17's databases and logs were lost
+with its machine, so it has no row; its record gives the figures that it
+printed. R18 rebuilds both levels from an empty build folder, and each of
+its rows so far equals the R13 bank's or the R15 and R16 top's. The R13 final rows of both levels and
 the R16 final row equal the sign-off command's figures; R16 starts from
 R15's routed database.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each

@@ -1,0 +1,103 @@
+.. ===========================================================================
+.. r17_flat_eco.rst: flat timing's bank-edge terms in the top's ECO
+.. ===========================================================================
+
+=================================================
+R17 Flat timing's bank-edge terms in the top's ECO
+=================================================
+
+Run R17 takes R16's routed top (R13 bank) through two more ECO rounds
+that repair with the bank-edge terms of flat timing, flow of commit
+``1cd5e6e``. Sign-off through the bank's Liberty views read R16 at
++17.6 ps of setup and +6.6 ps of hold, while flat timing with each bank
+copy's SPEF (``make flat-timing``) read -61.6 ps and -4.0 ps. The gap
+lies at the bank pins, in what the views leave out.
+
+1 Bank outputs, hold
+====================
+
+The six hold misses of flat timing are bank outputs into the return
+registers. At the worst, ``u_bank4/rd_data0[14]``, the fast view gives a
+clock-to-output of 173.3 ps, which the top derates early to 164.6 ps,
+while flat timing reads 153.7 ps through the bank's own cells. The view
+is written from the bank's SDC, and its late derate (1.05) is in every
+arc of every view, the fast one included. The top then derates the arc
+early (0.95) once more, so it reads the bank's outputs 10.9 ps late at
+FF, and the hold that it repairs to is optimistic by as much.
+
+The fourth and fifth rounds derate the bank instances' arcs early by
+0.905 (0.95 / 1.05) in their own session. On R16 that moves the view's
+hold at ``u_bank4/rd_data0[14]`` from +6.6 to -1.2 ps, within 2.8 ps
+of flat timing, so the repair buffers these paths.
+
+2 Bank inputs, setup
+====================
+
+At the 155 bank input pins where the view reads less than 120 ps of
+setup slack, flat timing reads 16 to 89 ps less. The difference follows
+the slew at the pin, about 21 ps plus 0.205 times the slew, because the
+view gives each input one setup value taken at a BUFx4's edge, and the
+bank's first cell at most of these pins is a hold buffer (HB4xp67) whose
+delay grows steeply with its input slew. The worst pins are the
+``al_payload`` inputs of ``u_bank6`` and ``u_bank7``, at 80 to 270 ps of
+slew; flat timing's worst endpoint is ``u_bank7/al_payload0_q[14]``,
+launched at ``u_steer.g_bank[4].u_buffer.occupied[0]``. At the other six
+banks flat timing's worst setup slack is +34 ps or more.
+
+The fourth and fifth rounds give the clock pins of ``u_bank6`` and
+``u_bank7`` 105 ps of setup uncertainty (70 ps over the clock's 35 ps),
+enough for the largest difference at 270 ps of slew, so that the repair
+sizes and buffers these hauls. OpenROAD takes a pin's uncertainty in
+place of the clock's, for paths captured at that pin. Two other ways
+were read and left. ``set_annotated_check`` is not in this OpenROAD, and
+a net repair with a tighter slew limit (``rsz::repair_net_cmd``) chained
+weak BUFx2 repeaters and then read the new nets without wire.
+
+3 Cells not to use
+==================
+
+flow/lib/eco.tcl loads the routed database without the flow's list of
+cells not to use, so the repair of R16's three rounds could pick any cell
+of the library. R16's final netlist holds 73 scan flops at drive x2 to
+x4 (``SDFH``), which the list bars from synthesis and from every other
+repair. Sign-off passes with them, and their views are the kit's, but it
+is a departure from the flow's cell set and is listed as a weakness. The
+fourth and fifth rounds set the list themselves
+(flow/lsu_cluster/eco_flat.tcl). flow/lib/eco.tcl also serves the bank,
+so it changes with the next rebuild of both levels.
+
+4 Run R17
+=========
+
+The machine running R17 was shut down during the routing of the fifth
+round, and R17's databases, reports and logs were lost with it. The
+figures of its fourth round below are those that the round printed in
+its log, as read during the run. Its repair, with the bank terms, moved
+setup from -52.4 to +11.1 ps with 15 cells resized (13 of them to a
+faster Vt, 2 to a larger drive) and 9 hold buffers, and its router
+routed 61 nets afresh and left no marker. The table compares its own
+report on its extraction with R16's last round.
+
+======================================== ============ ==================
+Figure                                   R16 round 3  R17 round 4
+======================================== ============ ==================
+Setup at SS with the bank terms (ps)     -52.4        +4.5
+Hold at FF with the bank terms (ps)      not read     +4.6
+Setup at SS, plain (ps)                  +16.1        +16.1
+Hold at FF, plain (ps)                   +6.6         +9.5
+Pins over the slew limit                 0            3
+======================================== ============ ==================
+
+The three slew pins were at the hold buffer ``hold28925`` (HB4xp67)
+driving ``net28924``, which the fifth round's slew step had taken in
+(one net) before the shut-down. Neither sign-off nor flat timing ran on
+R17.
+
+5 Rebuild, run R18
+==================
+
+Run R18 rebuilds both levels from an empty build folder at commit
+``1cd5e6e`` on a new machine. The bank's final stage equals R13's
+(22,009 cells, +46.2 ps of setup at SS, +12.0 ps of hold at FF), and the
+top's chain repeats R15's stages and R16's three rounds before the
+fourth and fifth. Its figures are in the run table as each stage ends.

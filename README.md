@@ -31,11 +31,23 @@ north-south wiring in the three channels.*
 ## Status
 
 The bank's figures come from its run R13 (commit `1f35760`), the top's
-from its run R16 (flow of commit `2ac9182`, the flow at the head of the
-repository, on the R13 bank): R15's routed top through the three rounds
-of the ECO stage. The records are runs/r13_closure.rst,
-runs/r13_top_grid.rst, runs/r14_closure.rst (runs R14 and R15) and
-runs/r16_eco.rst (run R16).
+from its run R16 (flow of commit `2ac9182`, on the R13 bank): R15's
+routed top through the three rounds of the ECO stage. The records are
+runs/r13_closure.rst, runs/r13_top_grid.rst, runs/r14_closure.rst (runs
+R14 and R15) and runs/r16_eco.rst (run R16).
+
+The flow at the head of the repository (commit `1cd5e6e`) adds a fourth
+and a fifth ECO round to the top's chain, which repair with the bank-edge
+terms of flat timing (runs/r17_flat_eco.rst). Their first run, R17 on
+R16's database, was cut off in its fifth round when its machine was shut
+down, and its databases were lost with the machine. Its fourth round had
+reached +4.5 ps of setup and +4.6 ps of hold with those terms (R16:
+-52.4 ps of setup). No sign-off or flat timing has run on that flow yet.
+Run R18, a rebuild of both levels from an empty build folder at
+`1cd5e6e`, is under way. Its bank equals R13 (22,009 cells, +46.2 ps,
++12.0 ps), and the sign-off command ended SIGNOFF PASS on it with 29
+checks, with and without the release bars. Its top has so far repeated
+R15's stages and R16's first round figure for figure.
 
 The bank (run R13) is **SIGNOFF PASS**, with 28 checks passed, and the
 sign-off command's release bars pass on it too (29 checks). Its outline is
@@ -104,7 +116,7 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13, top R16; clean-clone run of `.ci/run` at commit `9128140` (12 of 12 steps, 18 minutes) |
+| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13 and R18, top R16; clean-clone run of `.ci/run` at commit `1cd5e6e` (12 of 12 steps, 19 minutes) |
 | Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top +17.6 ps (R15: -1.4 ps, R14: -91.3 ps, R13: -90.6 ps) | sign-off, bank R13, top R16 |
 | Hold at FF | 10 ps uncertainty | bank +12.0 ps; top +6.6 ps (R15: -2.6 ps, R14: -23.7 ps, R13: -4.8 ps) | sign-off, bank R13, top R16 |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
@@ -118,7 +130,7 @@ measured.
 | Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,018.5 ps at SS (`u_bank6`; R14: 1,046.4 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -24.6 ps at FF (R14: -26.1 ps) | routed top R16, `make budgets` (doc/budgets.rst) |
 | Flat timing of both levels | no negative slack | func: setup -61.6 ps at SS (18 endpoints, allocation paths into `u_bank6` and `u_bank7`), hold -4.0 ps at FF (6 endpoints, bank outputs into the return registers); shift: setup passes, hold -4.0 ps at FF (R15: -80.7 ps and -2.6 ps) | routed top R16 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass); top SIGNOFF PASS, 30 checks passed | sign-off, bank R13, top R16 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass), again on the rebuild R18; top SIGNOFF PASS, 30 checks passed | sign-off, bank R13 and R18, top R16 |
 
 ## Open items
 
@@ -151,8 +163,8 @@ measured.
   build has no incremental detailed routing, and each round's repair reads
   the nets that it changes without wire, which is why the second and
   third rounds exist (runs/r16_eco.rst, section 3).
-- Release 1.0 is not yet made: no clean-checkout rebuild of both levels
-  has been run on R16's flow, and the hand-off set (`make handoff`) has
+- Release 1.0 is not yet made: the clean-checkout rebuild of both levels
+  (R18) has not yet reached the top's final stage, and the hand-off set (`make handoff`) has
   not been written from R16, so the top's own LEF and Liberty views are
   not described at R16 in doc/handoff.rst. The sign-off command's release run passes on both levels
   (bank R13, top R16), but flat timing, the bank budgets and the bank
@@ -162,10 +174,21 @@ measured.
   spacing of the bank feeds (flow/lsu_cluster/bank_clock.tcl). The file is
   an input of every top stage, so the comment changes with the next full
   rebuild of the top.
-- Three or four of the 30 drawn mutants stay uncaught at each level. Most
-  change a bank output that the top never reads, the merge of a late pair,
-  which the specification allows but does not require, or a mask-0 store,
-  which the bank ignores.
+- Mutants left uncaught (sign-off's mutant check, commit `1cd5e6e`),
+  within the bars but each still owed a better test: at the bank 4 of 30
+  (`align_replay_q[0]` stuck at 0, `st_valid` stuck at 1 as the enable
+  of `op_mask_q`, one bit of the age matrix inverted in the oldest pick,
+  one `same_q` merge bit stuck at 0) and 1 of 20 in control logic (the
+  way compare of a store's read stuck at 1); at the top 4 of 30 (queue
+  slot bits of `u_bank6` and `u_bank1`, one bit of the partner pick of
+  `u_bank2`, one bit of the oldest mask of `u_bank5`) and 1 of 20 (a
+  store with an all-zero mask taken as valid by the write station).
+- flow/lib/eco.tcl loads the routed database without the flow's list of
+  cells not to use, so R16's three ECO rounds could take any cell; R16's
+  netlist holds 73 scan flops at drive x2 to x4, which the list bars
+  elsewhere. Sign-off passes with them. The fourth and fifth rounds set
+  the list (runs/r17_flat_eco.rst, section 3); eco.tcl also serves the
+  bank, so it changes with the next rebuild of both levels.
 - P2 (lane priority order) is covered by an order check at the ports; no
   bench traffic was found that starves a lane on the old RTL.
 
@@ -199,7 +222,7 @@ and Python 3. `make model` also needs rumur from Debian.
 |---|---|
 | `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency and four-state checks, the bank through placement with its floorplan, Vt and scan shift checks, the bad-input runs of the own checks, early constraint checks of both levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks on both levels |
-| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing and its three ECO rounds, `eco`, `eco2` and `eco3`, on ten threads) |
+| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing and its five ECO rounds, `eco` and `eco2` to `eco5`, on ten threads) |
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
 | `make check-floorplan check-vt` | own checks of the placed levels (outline ratio 2.45 to 2.55 and die-area goal included) |
 | `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
