@@ -55,6 +55,8 @@ R18   lsu_cluster clock tree   +23.8    0        +0.9     --       --    35,223 
 R18   lsu_cluster global route +6.6     0        +3.5     0        --    38,993   5,447
 R18   lsu_cluster route        -1.4     -1       -6.9     0        0     38,993   5,447
 R18   lsu_cluster ECO round 1  +16.1    0        -16.1    --       0     39,388   5,526
+R18   lsu_cluster ECO round 2  +16.1    0        +6.6     --       0     39,469   5,535
+R18   lsu_cluster ECO round 3  +16.1    0        +6.6     --       0     39,472   5,536
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -73,7 +75,7 @@ extracted wires, the bank view", and R17 "Flat timing's bank-edge terms
 in the top's ECO" (runs R17 and R18). R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
-its rows so far equals the R13 bank's or the R15 and R16 top's. The R13 final rows of both levels and
+its rows so far equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included). The R13 final rows of both levels and
 the R16 final row equal the sign-off command's figures; R16 starts from
 R15's routed database.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each

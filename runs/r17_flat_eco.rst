@@ -82,7 +82,7 @@ report on its extraction with R16's last round.
 Figure                                   R16 round 3  R17 round 4
 ======================================== ============ ==================
 Setup at SS with the bank terms (ps)     -52.4        +4.5
-Hold at FF with the bank terms (ps)      not read     +4.6
+Hold at FF with the bank terms (ps)      -1.2         +4.6
 Setup at SS, plain (ps)                  +16.1        +16.1
 Hold at FF, plain (ps)                   +6.6         +9.5
 Pins over the slew limit                 0            3
@@ -101,3 +101,10 @@ Run R18 rebuilds both levels from an empty build folder at commit
 (22,009 cells, +46.2 ps of setup at SS, +12.0 ps of hold at FF), and the
 top's chain repeats R15's stages and R16's three rounds before the
 fourth and fifth. Its figures are in the run table as each stage ends.
+Its rounds 1 to 3 equal R16's, and its fourth round opens with the same
+reading of R16's database as R17's did::
+
+  [INFO FLW-0992] eco flat: setup -52.4 ps, hold -1.2 ps with the bank terms
+
+The R16 column of the table above takes its hold with the bank terms
+from this line.
