@@ -107,4 +107,11 @@ reading of R16's database as R17's did::
   [INFO FLW-0992] eco flat: setup -52.4 ps, hold -1.2 ps with the bank terms
 
 The R16 column of the table above takes its hold with the bank terms
-from this line.
+from this line. R18's fourth round ends as R17's did, on the round's
+extraction::
+
+  [INFO FLW-0992] eco flat: setup 4.5 ps, hold 4.6 ps with the bank terms
+
+and its own report gives +16.1 ps of setup at SS, +9.5 ps of hold at FF
+and +30.8 ps at SS, with 39,481 cells and 6,359 hold buffers, so the
+table's R17 column is also R18's.
