@@ -47,7 +47,9 @@ Run R18, a rebuild of both levels from an empty build folder at
 `1cd5e6e`, is under way. Its bank equals R13 (22,009 cells, +46.2 ps,
 +12.0 ps), and the sign-off command ended SIGNOFF PASS on it with 29
 checks, with and without the release bars. Its top has so far repeated
-R15's stages and R16's three ECO rounds figure for figure.
+R15's stages and R16's three ECO rounds figure for figure, and its
+fourth round ended at R17's figures (+4.5 ps and +4.6 ps with the bank
+terms, +16.1 ps and +9.5 ps without them).
 
 The bank (run R13) is **SIGNOFF PASS**, with 28 checks passed, and the
 sign-off command's release bars pass on it too (29 checks). Its outline is
