@@ -115,3 +115,12 @@ extraction::
 and its own report gives +16.1 ps of setup at SS, +9.5 ps of hold at FF
 and +30.8 ps at SS, with 39,481 cells and 6,359 hold buffers, so the
 table's R17 column is also R18's.
+
+R18's fifth round gave the three slew pins a strong driver
+(``ecoslew_0`` beside ``hold28925``), resized one cell and added one
+hold buffer, moving two cells by up to 0.17 um and touching 7 nets. Its
+repair read +10.6 ps of setup and +5.3 ps of hold with the bank terms,
+and its own report on its extraction +16.1 ps of setup at SS and +9.6 ps
+of hold at FF plain, with no pin over the slew limit and no router
+marker. The final stage of R18 holds 39,483 cells and 6,360 hold
+buffers.
