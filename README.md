@@ -49,7 +49,9 @@ Run R18, a rebuild of both levels from an empty build folder at
 checks, with and without the release bars. Its top has so far repeated
 R15's stages and R16's three ECO rounds figure for figure, and its
 fourth round ended at R17's figures (+4.5 ps and +4.6 ps with the bank
-terms, +16.1 ps and +9.5 ps without them).
+terms, +16.1 ps and +9.5 ps without them). Its fifth round and final
+stage are done (+16.1 ps and +9.6 ps on the round's extraction, 39,483
+cells), and its sign-off and own checks have not yet reported.
 
 The bank (run R13) is **SIGNOFF PASS**, with 28 checks passed, and the
 sign-off command's release bars pass on it too (29 checks). Its outline is
