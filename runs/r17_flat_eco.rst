@@ -124,3 +124,19 @@ and its own report on its extraction +16.1 ps of setup at SS and +9.6 ps
 of hold at FF plain, with no pin over the slew limit and no router
 marker. The final stage of R18 holds 39,483 cells and 6,360 hold
 buffers.
+
+Flat timing of R18 (``make flat-timing``, every bank copy's SPEF) passes
+in both modes at both corners, against R16's -61.6 ps and -4.0 ps:
+
+====== ====== ============== ============= ========
+Mode   Corner Setup WNS (ps) Hold WNS (ps) Result
+====== ====== ============== ============= ========
+func   SS     +11.2          +24.2         PASS
+func   FF     +174.8         +2.9          PASS
+shift  SS     +476.3         +34.6         PASS
+shift  FF     +842.8         +2.9          PASS
+====== ====== ============== ============= ========
+
+``make clock-targets`` on R18 gives the same four bank pins outside
+15 ps as on R16 (``u_bank6`` +24.3 ps at SS and +20.9 ps at FF,
+``u_bank2`` -23.3 ps and ``u_bank3`` -25.8 ps at FF).

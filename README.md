@@ -83,14 +83,15 @@ extraction and give nets over the slew limit strong drivers
 (R15: 530.1 to 653.2 ps, `make clock-leaves`).
 
 Both levels pass the sign-off command, which times the top through the
-bank's Liberty views. Flat timing through every bank copy does not pass
-(-61.6 ps of setup at SS, -4.0 ps of hold at FF), and the cause of most
-of it is known: the views give each bank input one setup and hold value,
-taken with a BUFx4 driving the pin, while the top's long hauls arrive at
-the bank pins with up to 480 ps of slew (read on R15), and the bank's first cell at the
-worst pin is a hold buffer whose delay doubles at that slew
-(runs/r16_eco.rst, section 4). Neither sign-off nor the top's repair sees
-those slews, because the views carry no slew limit on their inputs.
+bank's Liberty views. Flat timing through every bank copy did not pass
+on R16 (-61.6 ps of setup at SS, -4.0 ps of hold at FF), because the
+views carry the bank's late derate in the fast clock-to-output and give
+each bank input one setup value against up to 270 ps of slew at the bank
+pins. The fourth and fifth ECO rounds repair with those terms, and flat
+timing of R18 passes in both modes at both corners: func setup +11.2 ps
+at SS and hold +2.9 ps at FF, shift hold +2.9 ps at FF
+(runs/r17_flat_eco.rst). The views themselves are unchanged, so
+sign-off of the top still reads the bank edge through them.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
@@ -132,27 +133,20 @@ measured.
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R16, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | five banks within at both corners; `u_bank6` +24.1 ps late at SS and +20.8 ps at FF, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF (R14: five banks off, up to +47.0 ps) | routed top R16, `make clock-targets` |
 | Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,018.5 ps at SS (`u_bank6`; R14: 1,046.4 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -24.6 ps at FF (R14: -26.1 ps) | routed top R16, `make budgets` (doc/budgets.rst) |
-| Flat timing of both levels | no negative slack | func: setup -61.6 ps at SS (18 endpoints, allocation paths into `u_bank6` and `u_bank7`), hold -4.0 ps at FF (6 endpoints, bank outputs into the return registers); shift: setup passes, hold -4.0 ps at FF (R15: -80.7 ps and -2.6 ps) | routed top R16 with each bank copy's SPEF, `make flat-timing` |
+| Flat timing of both levels | no negative slack | pass: func setup +11.2 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R16: -61.6 ps and -4.0 ps) | routed top R18 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass), again on the rebuild R18; top SIGNOFF PASS, 30 checks passed | sign-off, bank R13 and R18, top R16 |
 
 ## Open items
 
-- Flat timing (run R16): -61.6 ps of setup at SS on 18 endpoints, the
-  allocation paths from `u_steer.g_bank[4].u_buffer.occupied[0]` into
-  `al_payload` registers of `u_bank6` and `u_bank7`, which sign-off
-  through the bank's view reads at +17.6 ps; and -4.0 ps of hold at FF on
-  6 endpoints, bank outputs into the return registers, which sign-off
-  reads at +6.6 ps. The setup gap is the bank view's: one scalar setup
-  and hold value for each input, taken at a BUFx4's drive, against up to
-  480 ps of slew from the top at the bank pins (read on R15), where the bank's first
-  cell is a hold buffer (HB4xp67) whose delay doubles at that slew
-  (runs/r16_eco.rst, section 4; on R15, 1,806 of the 2,368 bank data
-  inputs were over 40 ps at SS). The fix reruns both levels: the bank keeps hold
-  buffers off the net from each input pin to its input buffer, as the top
-  does for its own ports, and the bank's view gives its inputs the slew
-  limit at which its constraints hold, so that the top's repair buffers
-  its long hauls into the banks and sign-off checks them.
+- The bank's timing views still carry the bank's late derate in every
+  arc and one setup value for each input, so sign-off of the top reads
+  the bank edge optimistically (R16: +17.6 ps through the views against
+  -61.6 ps flat). Flat timing passes on R18 because the top's last two
+  ECO rounds repair with the flat terms, not because the views are
+  right. Views written so that the top derates once, a slew limit on the
+  bank inputs and hold buffers after the bank's input buffers need a
+  rebuild of both levels.
 - Bank port budgets on the routed top (R16): the top part of the `al_`
   inputs reaches 1,018.5 ps at SS against 875 ps (`u_bank6`), `el_valid`
   971.3 ps and `rt_lane0` 906.7 ps, and the `rd_data` and `pk_pair`
