@@ -132,7 +132,7 @@ measured.
 | Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, bank R13, top R16 (R14 and R15 the same); `make ir-split` on R16 |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R16, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | five banks within at both corners; `u_bank6` +24.1 ps late at SS and +20.8 ps at FF, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF (R14: five banks off, up to +47.0 ps) | routed top R16, `make clock-targets` |
-| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 1,018.5 ps at SS (`u_bank6`; R14: 1,046.4 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -24.6 ps at FF (R14: -26.1 ps) | routed top R16, `make budgets` (doc/budgets.rst) |
+| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 976.2 ps at SS (`u_bank7`; R16: 1,018.5 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -21.0 ps at FF (R16: -24.6 ps) | routed top R18, `make budgets` (doc/budgets.rst holds R16's tables) |
 | Flat timing of both levels | no negative slack | pass: func setup +11.2 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R16: -61.6 ps and -4.0 ps) | routed top R18 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass), again on the rebuild R18; top SIGNOFF PASS, 30 checks passed | sign-off, bank R13 and R18, top R16 |
