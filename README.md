@@ -147,11 +147,12 @@ measured.
   right. Views written so that the top derates once, a slew limit on the
   bank inputs and hold buffers after the bank's input buffers need a
   rebuild of both levels.
-- Bank port budgets on the routed top (R16): the top part of the `al_`
-  inputs reaches 1,018.5 ps at SS against 875 ps (`u_bank6`), `el_valid`
+- Bank port budgets on the routed top (R18): the top part of the `al_`
+  inputs reaches 976.2 ps at SS against 875 ps (`u_bank7`), `el_valid`
   971.3 ps and `rt_lane0` 906.7 ps, and the `rd_data` and `pk_pair`
-  minima fall to -24.6 ps at FF (doc/budgets.rst, section 5).
-- Bank clock pins (R16): five banks within 15 ps of the top's port
+  minima fall to -21.0 ps at FF. doc/budgets.rst still holds R16's
+  tables (section 5).
+- Bank clock pins (R16, and R18 within 0.2 ps): five banks within 15 ps of the top's port
   registers at both corners; `u_bank6` is 24.1 ps late at SS (20.8 ps at
   FF), and `u_bank2` and `u_bank3` are 23.3 and 25.8 ps early at FF. The
   ECO stage's clock step pads an early bank pin but cannot make a late
