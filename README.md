@@ -51,7 +51,10 @@ R15's stages and R16's three ECO rounds figure for figure, and its
 fourth round ended at R17's figures (+4.5 ps and +4.6 ps with the bank
 terms, +16.1 ps and +9.5 ps without them). Its fifth round and final
 stage are done (+16.1 ps and +9.6 ps on the round's extraction, 39,483
-cells), and its sign-off and own checks have not yet reported.
+cells), and flat timing passes on it (below). Its run of the sign-off command
+had passed 28 checks, slack, clocks, electrical, IR, LVS, gatesim and
+mutants among them, with DRC and the last checks still running when
+this was written, so R18's top has no verdict yet.
 
 The bank (run R13) is **SIGNOFF PASS**, with 28 checks passed, and the
 sign-off command's release bars pass on it too (29 checks). Its outline is
