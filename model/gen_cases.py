@@ -1134,18 +1134,18 @@ class QueueRun:
         self.busy_banks = [others[0:2], others[2:5], others[5:7]]
         self.arrays = []
 
-    def step(self, loads=(), array=None, fill=True):
+    def step(self, loads=(), array=None, fill=True, ontime=False, idle=False):
         case = self.case
         if array is None:
             array = case.rng.randrange(4)
         self.arrays.append(array)
         used = set()
         for lane, va, op, order in loads:
-            case.load(lane, va, op, order=order)
+            case.load(lane, va, op, ontime=ontime, order=order)
             used.add(lane)
         keys = [key for key in self.busy_keys if key[1] // 2 != array]
         for lane in range(3):
-            if lane not in used:
+            if lane not in used and not idle:
                 bank = case.rng.choice(self.busy_banks[lane])
                 random_load(case, lane, self.lines, bank=bank, ontime=None, keys=keys)
         if fill and len(self.arrays) > 3:
@@ -1277,7 +1277,150 @@ def deep_queue(case, lines):
                 run.step()
         run.finish()
         run.release(2)
+
+    for bank in range(8):
+        case.phase(f"on-time at depth, bank {bank}")
+        ontime_at_depth(case, QueueRun(case, lines, bank, busy_keys), array0, upper)
+    for bank in range(8):
+        case.phase(f"tail behind blocked, bank {bank}")
+        tail_behind_blocked(case, QueueRun(case, lines, bank, busy_keys), array0, upper,
+                            tail_line)
+    for bank in range(8):
+        case.phase(f"reused partner entry, bank {bank}")
+        partner_in_reused_entry(case, QueueRun(case, lines, bank, busy_keys), array0, upper)
+    for bank, (oldest, middle) in enumerate(AGE_ENTRIES):
+        case.phase(f"partner by age, bank {bank}")
+        partner_by_age(case, QueueRun(case, lines, bank, busy_keys), array0, upper,
+                       oldest, middle)
     case.check_counters()
+
+
+# Late entries fill one bank's queue one at a time while every slot is taken,
+# and an on-time single and an on-time pair follow each of them, so that
+# both halves of a pair and single loads are picked on time at every entry
+# number up to DEPTH_ENTRIES + 2.
+DEPTH_ENTRIES = 18
+
+
+def ontime_at_depth(case, run, array0, upper):
+    bank = run.bank
+    pool = case.rng.sample(array0, DEPTH_ENTRIES)
+    for depth in range(DEPTH_ENTRIES + 1):
+        single, pair = case.rng.sample(upper, 2)
+        if depth > 0:
+            run.step([run.late(pool.pop(), True)], 0)
+        size = case.rng.randrange(4)
+        va = address(run.lines[single], bank, case.random_offset(size))
+        run.step([(0, va, size | case.rng.getrandbits(1) << 2, False)], 0, ontime=True)
+        line = run.lines[pair]
+        run.step([(0, address(line, bank, 0), 2, False),
+                  (1, address(line, bank, 4), 2, False)], 0, ontime=True)
+        run.step(array=0)
+        run.step(array=0)
+    run.finish(0)
+    case.drain()
+
+
+# The oldest late entry waits behind fills to its data array, with the tail
+# of a pair and a single to the tail's line younger than it. The tail holds
+# its payload in copy 1 alone. A miss frees the entry that the pair's head
+# then takes, and the older entries ahead of all three leave through grants
+# one cycle in six, so that the tail becomes the oldest ready entry while
+# the entry ahead of it is still held.
+BEHIND_ENTRIES = 15
+BEHIND_GRANTS = 18
+
+
+def tail_behind_blocked(case, run, array0, upper, tail_line):
+    bank = run.bank
+    key = case.rng.choice(upper)
+    blocked = key[1] // 2
+    for ahead in case.rng.sample(array0, BEHIND_ENTRIES):
+        run.step([run.late(ahead)], 0)
+    run.step([(0, run.miss(), 3, False)], 0)
+    run.step([run.late(key)], blocked)
+    run.step(array=0)
+    run.step([(0, address(tail_line, bank, 0), 3, False),
+              (1, address(tail_line, bank, 0), 2, False)], 0)
+    run.step([(2, address(tail_line, bank, 4), 2, False)], 0)
+    run.finish(0)
+    for _ in range(BEHIND_GRANTS):
+        for _ in range(5):
+            run.step(array=blocked)
+        run.step(array=blocked, idle=True)
+    run.finish(blocked)
+    case.drain()
+
+
+# Three late loads of one word, the youngest in the entry that a grant has
+# just freed, so that the partner of the oldest is chosen between an older
+# entry with a higher number and a younger one with a lower number. Fills to
+# the word's data array hold it back while that grant takes a load of
+# another word, and the next cycle with two free slots comes once the
+# youngest is late. The three return in age order.
+REUSE_FILLERS = 17
+
+
+def partner_in_reused_entry(case, run, array0, upper):
+    key = case.rng.choice(upper)
+    blocked = key[1] // 2
+    other = case.rng.choice([k for k in upper if k[1] // 2 == blocked and k != key])
+    run.step([run.late(key, True)], blocked)
+    run.step([run.late(other)], blocked)
+    for filler in case.rng.sample(array0, REUSE_FILLERS):
+        run.step([run.late(filler)], 0)
+    run.step([run.late(key, True)], blocked)
+    run.finish(0)
+    for _ in range(5):
+        run.step(array=blocked)
+    run.step(array=blocked, idle=True)
+    for _ in range(3):
+        run.step(array=blocked)
+    run.step([run.late(key, True)], blocked)
+    for _ in range(3):
+        run.step(array=blocked)
+    run.step(array=0, idle=True)
+    run.finish(0)
+    case.drain()
+
+
+# Three late loads of one word return in age order, although the middle one
+# takes a lower entry number than the oldest. Each bank has its own pair of
+# entry numbers (oldest, middle).
+AGE_ENTRIES = [(24, 13), (25, 6), (21, 20), (18, 0), (25, 17), (16, 9), (23, 2), (19, 14)]
+
+
+def partner_by_age(case, run, array0, upper, oldest, middle):
+    key = case.rng.choice(upper)
+    blocked = key[1] // 2
+    fillers = case.rng.sample(array0, oldest + middle)
+
+    # Oldest behind fillers
+    for filler in fillers[:oldest]:
+        run.step([run.late(filler)], 0)
+    run.step([run.late(key, True)], blocked)
+
+    # Fillers leave while the oldest is held. The lanes stay busy until the
+    # fills block its data array in every cycle, since an earlier grant would
+    # pick it.
+    for _ in range(3):
+        run.step(array=blocked)
+    for _ in range(2 * oldest):
+        run.step(array=blocked, idle=True)
+
+    # Middle and youngest above younger fillers
+    for filler in fillers[oldest:]:
+        run.step([run.late(filler)], 0)
+    run.step([run.late(key, True)], blocked)
+    run.step([run.late(key, True)], blocked)
+
+    # The idle cycle for two grants comes once the youngest is late too, so
+    # that a partner chosen against age would also get its second grant.
+    run.finish(0)
+    run.finish(0)
+    case.wait(1)
+    run.finish(0)
+    case.drain()
 
 
 # ============================================================================

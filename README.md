@@ -176,15 +176,37 @@ measured.
   spacing of the bank feeds (flow/lsu_cluster/bank_clock.tcl). The file is
   an input of every top stage, so the comment changes with the next full
   rebuild of the top.
-- Mutants left uncaught (sign-off's mutant check, commit `1cd5e6e`),
-  within the bars but each still owed a better test: at the bank 4 of 30
-  (`align_replay_q[0]` stuck at 0, `st_valid` stuck at 1 as the enable
-  of `op_mask_q`, one bit of the age matrix inverted in the oldest pick,
-  one `same_q` merge bit stuck at 0) and 1 of 20 in control logic (the
-  way compare of a store's read stuck at 1); at the top 4 of 30 (queue
-  slot bits of `u_bank6` and `u_bank1`, one bit of the partner pick of
-  `u_bank2`, one bit of the oldest mask of `u_bank5`) and 1 of 20 (a
-  store with an all-zero mask taken as valid by the write station).
+- Mutants left uncaught by sign-off's mutant check (default draw). At
+  commit `1cd5e6e` the bank left 4 of 30 and 1 of 20 in control logic,
+  the top 4 of 30 and 1 of 20. Four new phases of the throttle case
+  (on-time picks at every queue depth, a pair's tail behind a blocked
+  entry, a partner in a reused entry, partners chosen by age rather than
+  entry number) catch four of them: the inverted age-matrix bit of the
+  bank's oldest pick, the bank's `same_q` merge bit, the `u_bank6` queue
+  slot bit and the `u_bank2` partner grant bit. Six still survive, each
+  with the reason found by reading the RTL and by hand-made copies run
+  through the bench (not proved):
+  - bank, `align_replay_q[0]` stuck at 0: the top drops a replay's data
+    and takes replay status from its own tag stage (the tool proves the
+    matching top mutant equivalent);
+  - bank, `st_valid` stuck at 1 as the enable of `op_mask_q`: the shared
+    store mask changes only when a store is accepted, and none is
+    accepted before a partial store's write, so the merge reads it right;
+  - bank control, the way compare of a store's read stuck at 1: the extra
+    array read is used only after a fresh read, by replays whose data is
+    dropped, or on error-log outputs that the top reads only when valid;
+  - top control, a store with an all-zero mask taken as valid by the
+    write station: it sets no store flag in the bank and only reloads
+    operation registers that the next fill or store reloads before use;
+  - `u_bank5` oldest-mask bit 5 stuck at 0 in the `ahead` term: that term
+    counts only with two grants after an older on-time entry missed its
+    pick, which needs a grant in the three cycles before and so blocks the
+    pair grant;
+  - `u_bank1` queue slot bit 5 inverted: the slot is read only in the
+    entry's on-time pick two cycles after allocation, and the mutant
+    gives the right value there; it looks equivalent.
+  The first three show only at the bank's own ports, so a bank-level
+  bench would be needed to catch them; the cluster bench has none.
 - flow/lib/eco.tcl loads the routed database without the flow's list of
   cells not to use, so R16's three ECO rounds could take any cell; R16's
   netlist holds 73 scan flops at drive x2 to x4, which the list bars
