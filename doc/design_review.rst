@@ -112,8 +112,10 @@ the testbench run (``+test=NAME``) or check that covers it.
        pins on extracted wires), five banks are within 15 ps at both
        corners, ``u_bank6`` is 24.1 ps late at SS and 20.8 ps at FF, and
        ``u_bank2`` and ``u_bank3`` are 23.3 and 25.8 ps early at FF, open
-       (R14: five banks off, up to 47 ps late); ``make flat-timing`` on
-       R16: func setup -61.6 ps at SS, hold -4.0 ps at FF
+       (R14: five banks off, up to 47 ps late), and the same four figures
+       within 0.2 ps on run R18; ``make flat-timing`` on R18 passes (func
+       setup +11.2 ps at SS, hold +2.9 ps at FF; R16: -61.6 ps and
+       -4.0 ps)
    * - R11
      - A bank of 137 x 92 um puts only the synthesized cells at 52%. With
        taps, scan, tree and hold cells the placed bank reaches about 56%.

@@ -60,6 +60,9 @@ R18   lsu_cluster ECO round 3  +16.1    0        +6.6     --       0     39,472 
 R18   lsu_cluster ECO round 4  +16.1    0        +9.5     --       0     39,481   5,537
 R18   lsu_cluster ECO round 5  +16.1    0        +9.6     --       0     39,483   5,537
 R18   lsu_cluster final        +16.1    0        +9.6     --       0     39,483   5,537
+R19   lsu_bank    final        +46.2    0        +12.0    0        0     22,009   3,060
+R19   lsu_cluster clock tree   +23.8    0        +0.9     --       --    35,223   4,953
+R19   lsu_cluster global route +6.6     0        +3.5     0        --    38,993   5,447
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -78,7 +81,10 @@ extracted wires, the bank view", and R17 "Flat timing's bank-edge terms
 in the top's ECO" (runs R17 and R18). R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
-its rows so far equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included). The R13 final rows of both levels and
+its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
+R18 was lost with its machine after its final stage. R19 rebuilds both
+levels from an empty build folder again (same flow files), and each of
+its rows equals R18's. The R13 final rows of both levels and
 the R16 final row equal the sign-off command's figures; R16 starts from
 R15's routed database.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each

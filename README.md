@@ -36,28 +36,30 @@ routed top through the three rounds of the ECO stage. The records are
 runs/r13_closure.rst, runs/r13_top_grid.rst, runs/r14_closure.rst (runs
 R14 and R15) and runs/r16_eco.rst (run R16).
 
-The flow at the head of the repository (commit `1cd5e6e`) adds a fourth
-and a fifth ECO round to the top's chain, which repair with the bank-edge
-terms of flat timing (runs/r17_flat_eco.rst). Their first run, R17 on
-R16's database, was cut off in its fifth round when its machine was shut
-down, and its databases were lost with the machine. Its fourth round had
-reached +4.5 ps of setup and +4.6 ps of hold with those terms (R16:
--52.4 ps of setup). No sign-off or flat timing has run on that flow yet.
-Run R18, a rebuild of both levels from an empty build folder at
-`1cd5e6e`, is under way. Its bank equals R13 (22,009 cells, +46.2 ps,
-+12.0 ps), and the sign-off command ended SIGNOFF PASS on it with 29
-checks, with and without the release bars. Its top has so far repeated
-R15's stages and R16's three ECO rounds figure for figure, and its
-fourth round ended at R17's figures (+4.5 ps and +4.6 ps with the bank
-terms, +16.1 ps and +9.5 ps without them). Its fifth round and final
-stage are done (+16.1 ps and +9.6 ps on the round's extraction, 39,483
-cells), and flat timing passes on it (below). Its run of the sign-off command
-had passed 28 checks, slack, clocks, electrical, IR, LVS, gatesim and
-mutants among them, with DRC and the last checks still running when
-this was written, so R18's top has no verdict yet.
+The flow at the head of the repository (its files unchanged since commit
+`1cd5e6e`) adds a fourth and a fifth ECO round to the top's chain, which
+repair with the bank-edge terms of flat timing (runs/r17_flat_eco.rst).
+Two runs of that flow were lost with their machines before the top had a
+verdict. R17, on R16's database, was cut off in its fifth round. R18, a
+rebuild of both levels from an empty build folder, reached the top's
+final stage (+16.1 ps of setup at SS and +9.6 ps of hold at FF on its
+extraction, 39,483 cells), and flat timing passed on it (below), but
+its run of the sign-off command had passed 28 checks, with DRC and the
+last checks still running, when the machine went.
 
-The bank (run R13) is **SIGNOFF PASS**, with 28 checks passed, and the
-sign-off command's release bars pass on it too (29 checks). Its outline is
+Run R19 rebuilds both levels from an empty build folder once more, at
+commit `f41d0f5`, and every stage so far repeats R18's figure for
+figure. Its bank equals R13 (22,009 cells, +46.2 ps, +12.0 ps), and the
+sign-off command with the release bars ended SIGNOFF PASS on it with 29
+checks (`signoff run signoff/lsu_bank.toml --release`, commit
+`f41d0f5`). Its top had passed global routing when this was written
+(+6.6 ps of setup, +3.5 ps of hold, 38,993 cells, as R15 and R18), and
+its sign-off, flat timing, budgets, clock targets and scan shift are to
+follow the final stage.
+
+The bank (run R13, and its rebuilds R18 and R19) is **SIGNOFF PASS**, with
+28 checks passed, and the sign-off command's release bars pass on it too
+(29 checks). Its outline is
 144.882 x 85.320 um, the same area in a wider and lower shape, so that the
 top comes out at the specification's 2.5:1, and its SRAMs stand with an M5
 track over every pin. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
@@ -124,7 +126,7 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels | sign-off, bank R13 and R18, top R16; clean-clone run of `.ci/run` at commit `1cd5e6e` (12 of 12 steps, 19 minutes) |
+| Bench, coverage, mutants | sign-off bars | pass at both levels; mutants caught 28 of 30 and 19 of 20 in control logic at each level | sign-off, bank R13, R18 and R19, top R16; clean-clone run of `.ci/run` at commit `f41d0f5` (12 of 12 steps, 26 minutes beside the top's routing) |
 | Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top +17.6 ps (R15: -1.4 ps, R14: -91.3 ps, R13: -90.6 ps) | sign-off, bank R13, top R16 |
 | Hold at FF | 10 ps uncertainty | bank +12.0 ps; top +6.6 ps (R15: -2.6 ps, R14: -23.7 ps, R13: -4.8 ps) | sign-off, bank R13, top R16 |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
@@ -138,7 +140,7 @@ measured.
 | Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 976.2 ps at SS (`u_bank7`; R16: 1,018.5 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -21.0 ps at FF (R16: -24.6 ps) | routed top R18, `make budgets` (doc/budgets.rst holds R16's tables) |
 | Flat timing of both levels | no negative slack | pass: func setup +11.2 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R16: -61.6 ps and -4.0 ps) | routed top R18 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass), again on the rebuild R18; top SIGNOFF PASS, 30 checks passed | sign-off, bank R13 and R18, top R16 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass), again on the rebuilds R18 and R19; top SIGNOFF PASS, 30 checks passed (R16); no verdict yet on the head flow's top (R18 lost, R19 under way) | sign-off, bank R13, R18 and R19, top R16 |
 
 ## Open items
 
@@ -154,23 +156,30 @@ measured.
   inputs reaches 976.2 ps at SS against 875 ps (`u_bank7`), `el_valid`
   971.3 ps and `rt_lane0` 906.7 ps, and the `rd_data` and `pk_pair`
   minima fall to -21.0 ps at FF. doc/budgets.rst still holds R16's
-  tables (section 5).
+  tables (section 5). Every group has the same split of the cycle, 875 ps
+  for the top and 375 ps for the bank, although the allocation and tag
+  buses carry the longest haul (about 550 um) and the bank side of every
+  input is a buffer and a register behind the pin. A split by group, with
+  a larger top part for those buses, would change the bank's constraints
+  and rebuild both levels; it has not been tried.
 - Bank clock pins (R16, and R18 within 0.2 ps): five banks within 15 ps of the top's port
   registers at both corners; `u_bank6` is 24.1 ps late at SS (20.8 ps at
   FF), and `u_bank2` and `u_bank3` are 23.3 and 25.8 ps early at FF. The
   ECO stage's clock step pads an early bank pin but cannot make a late
   one earlier (`u_bank6` has no padding buffer of its own).
-- The ECO stage passes its router over the whole die in each of its three
+- The ECO stage passes its router over the whole die in each of its five
   rounds (about 30 minutes a round on ten threads), since this OpenROAD
   build has no incremental detailed routing, and each round's repair reads
   the nets that it changes without wire, which is why the second and
   third rounds exist (runs/r16_eco.rst, section 3).
-- Release 1.0 is not yet made: the clean-checkout rebuild of both levels
-  (R18) has not yet reached the top's final stage, and the hand-off set (`make handoff`) has
-  not been written from R16, so the top's own LEF and Liberty views are
-  not described at R16 in doc/handoff.rst. The sign-off command's release run passes on both levels
-  (bank R13, top R16), but flat timing, the bank budgets and the bank
-  clock targets above are open.
+- Release 1.0 is not yet made. It waits for the top's sign-off on the
+  clean-checkout rebuild R19 of the head flow, the hand-off set written
+  from R19 (`make handoff`) and the hand-off notes, bus plan and budgets
+  brought to R19's figures (doc/handoff.rst, doc/bus_plan.rst and
+  doc/budgets.rst hold R16's). The bank budgets and bank clock targets
+  above stay open at the release with their best figures, so the design
+  will not be signed off in full: the sign-off command passes, two of the
+  project's own checks do not.
 - The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk still
   describes the bank-pin rule before R14; the value is now the repeater
   spacing of the bank feeds (flow/lsu_cluster/bank_clock.tcl). The file is
