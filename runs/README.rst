@@ -63,6 +63,8 @@ R18   lsu_cluster final        +16.1    0        +9.6     --       0     39,483 
 R19   lsu_bank    final        +46.2    0        +12.0    0        0     22,009   3,060
 R19   lsu_cluster clock tree   +23.8    0        +0.9     --       --    35,223   4,953
 R19   lsu_cluster global route +6.6     0        +3.5     0        --    38,993   5,447
+R19   lsu_cluster route        -1.4     -1       -6.9     0        0     38,993   5,447
+R19   lsu_cluster ECO round 1  +16.1    0        -16.1    --       0     39,388   5,526
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

@@ -140,3 +140,22 @@ shift  FF     +842.8         +2.9          PASS
 ``make clock-targets`` on R18 gives the same four bank pins outside
 15 ps as on R16 (``u_bank6`` +24.3 ps at SS and +20.9 ps at FF,
 ``u_bank2`` -23.3 ps and ``u_bank3`` -25.8 ps at FF).
+
+6 Rebuild, run R19
+==================
+
+R18's machine was replaced after its final stage, and its databases went
+with it before the top's sign-off run had ended (28 checks passed, DRC
+and the last checks unfinished). Run R19 rebuilds both levels from an
+empty build folder once more, with the same flow files, at commit
+``f41d0f5``. Every stage so far gives R18's figures (run table), the
+bank's final stage R13's. The bank took 47 minutes from synthesis to its
+final stage with its views, the top 16 minutes to placement, 12 to the
+tree, 58 to global routing with its repair, 82 to detailed routing and
+54 to the first ECO round, on six threads and on ten for routing and
+ECO.
+
+The sign-off command with the release bars ended SIGNOFF PASS on the R19
+bank with 29 checks at ``f41d0f5``::
+
+  SIGNOFF PASS lsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

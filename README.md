@@ -52,10 +52,14 @@ commit `f41d0f5`, and every stage so far repeats R18's figure for
 figure. Its bank equals R13 (22,009 cells, +46.2 ps, +12.0 ps), and the
 sign-off command with the release bars ended SIGNOFF PASS on it with 29
 checks (`signoff run signoff/lsu_bank.toml --release`, commit
-`f41d0f5`). Its top had passed global routing when this was written
-(+6.6 ps of setup, +3.5 ps of hold, 38,993 cells, as R15 and R18), and
-its sign-off, flat timing, budgets, clock targets and scan shift are to
-follow the final stage.
+`f41d0f5`). Its top had passed detailed routing and the first of its
+five ECO rounds when this was written (+16.1 ps of setup at SS and
+-16.1 ps of hold at FF after round 1, 39,388 cells, as R16 and R18),
+and its sign-off, flat timing, budgets, clock targets and scan shift
+are to follow the final stage. The top takes about six hours from an
+empty build folder and its sign-off about one more, so R19's top will
+have no verdict before a later session (runs/r17_flat_eco.rst,
+section 6).
 
 The bank (run R13, and its rebuilds R18 and R19) is **SIGNOFF PASS**, with
 28 checks passed, and the sign-off command's release bars pass on it too
