@@ -28,6 +28,13 @@ model = ["models/fakeregfile_128x64.v"]
 name  = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+# Bank bench at the bank's own ports, beside the cluster bench
+[[extra_bench]]
+top       = "lsu_bank_tb"
+files     = ["tb/lsu_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=loads", "+test=stores", "+test=ecc", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=reset"]
+
 # Port budgets of the bank: every input is captured and every output driven
 # by a register at the bank edge, so the top's wire and logic get the rest of
 # the cycle (constraints/lsu_bank.func.sdc gives the derivation)

@@ -214,8 +214,14 @@ measured.
   - `u_bank1` queue slot bit 5 inverted: the slot is read only in the
     entry's on-time pick two cycles after allocation, and the mutant
     gives the right value there; it looks equivalent.
-  The first three show only at the bank's own ports, so a bank-level
-  bench would be needed to catch them; the cluster bench has none.
+  The first three show only at the bank's own ports. The bank bench
+  (tb/lsu_bank_tb.sv, an extra bench of signoff/lsu_bank.toml) drives
+  those ports directly and catches the first two, which leaves the bank
+  0 of 30 and 1 of 20 in control logic. It counts for mutants and
+  coverage but not at a release, where the cluster bench alone gives the
+  bank's 28 of 30. The store-read way compare still survives, because it
+  changes only `el_syndrome` and `el_uncorrectable` in cycles with
+  `el_valid` low, which the interface specification leaves undefined.
 - flow/lib/eco.tcl loads the routed database without the flow's list of
   cells not to use, so R16's three ECO rounds could take any cell; R16's
   netlist holds 73 scan flops at drive x2 to x4, which the list bars
