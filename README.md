@@ -220,12 +220,18 @@ measured.
     gives the right value there; it looks equivalent.
   The first three show only at the bank's own ports. The bank bench
   (tb/lsu_bank_tb.sv, an extra bench of signoff/lsu_bank.toml) drives
-  those ports directly and catches the first two, which leaves the bank
-  0 of 30 and 1 of 20 in control logic. It counts for mutants and
+  those ports directly and catches the first two, so the bank's mutants
+  are caught 30 of 30 and 19 of 20 in control logic. It counts for mutants and
   coverage but not at a release, where the cluster bench alone gives the
   bank's 28 of 30. The store-read way compare still survives, because it
   changes only `el_syndrome` and `el_uncorrectable` in cycles with
   `el_valid` low, which the interface specification leaves undefined.
+  Writing the bank bench found two points where the interface
+  specification is unclear: a pair whose two loads get different tag
+  results is picked together in its section on the pick, but as single
+  entries in its table of cases (the bench follows the pick section),
+  and the cycle of `ev_merged` is given one cycle later than the RTL
+  raises it (the bench checks only its count).
 - flow/lib/eco.tcl loads the routed database without the flow's list of
   cells not to use, so R16's three ECO rounds could take any cell; R16's
   netlist holds 73 scan flops at drive x2 to x4, which the list bars
