@@ -156,6 +156,10 @@ tree, 58 to global routing with its repair, 82 to detailed routing and
 ECO.
 
 The sign-off command with the release bars ended SIGNOFF PASS on the R19
-bank with 29 checks at ``f41d0f5``::
+bank with 29 checks at ``f41d0f5``, and again at ``a1157ec``, which adds
+the bank bench as an extra bench, both with and without the release
+bars::
 
   SIGNOFF PASS lsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  mutants      2 of 2 items passed, 1464 s
+        note: all: 93.3% by the design's own bench alone, which is what binds at a release

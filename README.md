@@ -50,11 +50,12 @@ last checks still running, when the machine went.
 Run R19 rebuilds both levels from an empty build folder once more, at
 commit `f41d0f5`, and every stage so far repeats R18's figure for
 figure. Its bank equals R13 (22,009 cells, +46.2 ps, +12.0 ps), and the
-sign-off command with the release bars ended SIGNOFF PASS on it with 29
-checks (`signoff run signoff/lsu_bank.toml --release`, commit
-`f41d0f5`). Its top had passed detailed routing and the first of its
+sign-off command ended SIGNOFF PASS on it with 29 checks, with and
+without the release bars, at commit `a1157ec`, which adds the bank bench
+(`signoff run signoff/lsu_bank.toml`, also at `f41d0f5` with the release
+bars). Its top had passed detailed routing and the first three of its
 five ECO rounds when this was written (+16.1 ps of setup at SS and
--16.1 ps of hold at FF after round 1, 39,388 cells, as R16 and R18),
++6.6 ps of hold at FF after round 3, 39,472 cells, as R16 and R18),
 and its sign-off, flat timing, budgets, clock targets and scan shift
 are to follow the final stage. The top takes about six hours from an
 empty build folder and its sign-off about one more, so R19's top will
