@@ -68,6 +68,7 @@ R19   lsu_cluster ECO round 1  +16.1    0        -16.1    --       0     39,388 
 R19   lsu_cluster ECO round 2  +16.1    0        +6.6     --       0     39,469   5,535
 R19   lsu_cluster ECO round 3  +16.1    0        +6.6     --       0     39,472   5,536
 R19   lsu_cluster ECO round 4  +16.1    0        +9.5     --       0     39,481   5,537
+R19   lsu_cluster ECO round 5  +16.1    0        +9.6     --       0     39,483   5,537
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

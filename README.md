@@ -53,9 +53,9 @@ figure. Its bank equals R13 (22,009 cells, +46.2 ps, +12.0 ps), and the
 sign-off command ended SIGNOFF PASS on it with 29 checks, with and
 without the release bars, at commit `a1157ec`, which adds the bank bench
 (`signoff run signoff/lsu_bank.toml`, also at `f41d0f5` with the release
-bars). Its top had passed detailed routing and the first four of its
-five ECO rounds when this was written (+16.1 ps of setup at SS and
-+9.5 ps of hold at FF after round 4, 39,481 cells, as R18),
+bars). Its top had passed detailed routing and all five ECO rounds
+when this was written (+16.1 ps of setup at SS and +9.6 ps of hold at
+FF after round 5, 39,483 cells, as R18), with its final stage running,
 and its sign-off, flat timing, budgets, clock targets and scan shift
 are to follow the final stage. The top takes about six hours from an
 empty build folder and its sign-off about one more, so R19's top will
