@@ -69,6 +69,7 @@ R19   lsu_cluster ECO round 2  +16.1    0        +6.6     --       0     39,469 
 R19   lsu_cluster ECO round 3  +16.1    0        +6.6     --       0     39,472   5,536
 R19   lsu_cluster ECO round 4  +16.1    0        +9.5     --       0     39,481   5,537
 R19   lsu_cluster ECO round 5  +16.1    0        +9.6     --       0     39,483   5,537
+R19   lsu_cluster final        +16.1    0        +9.6     --       0     39,483   5,537
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -90,7 +91,7 @@ printed. R18 rebuilds both levels from an empty build folder, and each of
 its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
 R18 was lost with its machine after its final stage. R19 rebuilds both
 levels from an empty build folder again (same flow files), and each of
-its rows equals R18's. The R13 final rows of both levels and
+its rows equals R18's, the final row included. The R13 final rows of both levels and
 the R16 final row equal the sign-off command's figures; R16 starts from
 R15's routed database.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each

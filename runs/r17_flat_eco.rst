@@ -163,3 +163,37 @@ bars::
   SIGNOFF PASS lsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   PASS  mutants      2 of 2 items passed, 1464 s
         note: all: 93.3% by the design's own bench alone, which is what binds at a release
+
+The top's final stage of R19 gives R18's figures (+16.1 ps of setup at
+SS, +9.6 ps of hold at FF on the flow's extraction, 39,483 cells, 6,360
+hold buffers). Its final stage was cut off once with the machine while
+writing its report and was run again from the fifth round's database.
+The sign-off command with the release bars then ended SIGNOFF PASS on the
+R19 top with 30 checks at ``7530d44`` in 33 minutes on nine threads::
+
+  PASS  slack        30 of 30 items passed, 112 s
+  PASS  clocks       16 of 16 items passed, 771 s
+  PASS  mutants      2 of 2 items passed, 1137 s
+  PASS  drc          3 of 3 items passed, 1977 s
+  SIGNOFF PASS lsu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +19.8 ps at SS and hold +9.6 ps at FF through the bank's views,
+the port-register skew 34.4 ps at SS and 54.1 ps at FF, the static drop
+1.93% on VDD and 1.76% on VSS. The project's own checks on R19 give R18's
+figures:
+
+============================== =========================================== ======
+Check                          R19                                         Result
+============================== =========================================== ======
+``make flat-timing``           func setup +11.2 ps at SS, hold +2.9 ps at  pass
+                               FF; shift setup +476.3 ps, hold +2.9 ps
+``make scan-shift``            33 chains, 26,459 flops; bank 4 chains,     pass
+                               2,781 flops
+``make ir-split``              2.55% on VDD and 2.35% on VSS of 3%         pass
+``make clock-targets``         ``u_bank6`` +24.3 ps at SS, +20.9 ps at FF; fail
+                               ``u_bank2`` -23.3 ps, ``u_bank3`` -25.8 ps
+                               at FF
+``make budgets``               ``al_`` top part up to 976.2 ps at SS,      fail
+                               minima down to -21.0 ps at FF
+``make handoff``               22 files, the set's check passes            pass
+============================== =========================================== ======

@@ -23,85 +23,56 @@ and the pin edge at the top.*
 
 ![lsu_cluster after routing](doc/images/lsu_cluster_routed.png)
 
-*`lsu_cluster` after routing and its ECO rounds (run R16, 623.538 x 249.720 um): the eight
+*`lsu_cluster` after routing and its five ECO rounds (run R19, 623.538 x 249.720 um): the eight
 banks in two rows with their M6 supply pins, the top logic in the 55 um
 spine between them and in the strips along the north and south edges, the
 north-south wiring in the three channels.*
 
 ## Status
 
-The bank's figures come from its run R13 (commit `1f35760`), the top's
-from its run R16 (flow of commit `2ac9182`, on the R13 bank): R15's
-routed top through the three rounds of the ECO stage. The records are
-runs/r13_closure.rst, runs/r13_top_grid.rst, runs/r14_closure.rst (runs
-R14 and R15) and runs/r16_eco.rst (run R16).
+The figures of this README come from run R19, a rebuild of both levels
+from an empty build folder with the flow files of commit `1cd5e6e`, made
+at commit `f41d0f5`. The bank's sign-off ran at commit `a1157ec` and the
+top's at commit `7530d44`, both with the command's release bars, and no
+design input changed between those commits and release 1.0 (below).
+R19's bank repeats run R13 figure for figure and its top repeats run R18
+(runs/README.rst). The records are runs/r13_closure.rst,
+runs/r13_top_grid.rst, runs/r14_closure.rst (runs R14 and R15),
+runs/r16_eco.rst (run R16) and runs/r17_flat_eco.rst (runs R17 to R19).
 
-The flow at the head of the repository (its files unchanged since commit
-`1cd5e6e`) adds a fourth and a fifth ECO round to the top's chain, which
-repair with the bank-edge terms of flat timing (runs/r17_flat_eco.rst).
-Two runs of that flow were lost with their machines before the top had a
-verdict. R17, on R16's database, was cut off in its fifth round. R18, a
-rebuild of both levels from an empty build folder, reached the top's
-final stage (+16.1 ps of setup at SS and +9.6 ps of hold at FF on its
-extraction, 39,483 cells), and flat timing passed on it (below), but
-its run of the sign-off command had passed 28 checks, with DRC and the
-last checks still running, when the machine went.
+Both levels are **SIGNOFF PASS** with the release bars. The bank passes
+29 checks: setup +46.2 ps at SS and hold +12.0 ps at FF after extraction
+in both modes at every corner, a static drop of 0.62% against the bank's
+1.0%, clean DRC and LVS. Its outline is 144.882 x 85.320 um, so that the
+top comes out at the specification's 2.5:1, and its SRAMs stand with an
+M5 track over every pin (runs/r13_closure.rst). The top passes 30 checks:
+setup +19.8 ps at SS and hold +9.6 ps at FF in both modes at every corner,
+no pin over the slew limit, a port-register skew of 34.4 ps at SS, 46.2 ps
+at TT and 54.1 ps at FF against 62.5 ps, a worst clock-pin slew of 33.4 ps
+at TT against 60 ps, and a static drop of 1.93% on VDD and 1.76% on VSS
+against 2.0%, counting each bank's power. DRC, LVS, equivalence,
+gate-level simulation, bench, coverage, mutants and the bank level pass
+at both levels.
 
-Run R19 rebuilds both levels from an empty build folder once more, at
-commit `f41d0f5`, and every stage so far repeats R18's figure for
-figure. Its bank equals R13 (22,009 cells, +46.2 ps, +12.0 ps), and the
-sign-off command ended SIGNOFF PASS on it with 29 checks, with and
-without the release bars, at commit `a1157ec`, which adds the bank bench
-(`signoff run signoff/lsu_bank.toml`, also at `f41d0f5` with the release
-bars). Its top had passed detailed routing and all five ECO rounds
-when this was written (+16.1 ps of setup at SS and +9.6 ps of hold at
-FF after round 5, 39,483 cells, as R18), with its final stage running,
-and its sign-off, flat timing, budgets, clock targets and scan shift
-are to follow the final stage. The top takes about six hours from an
-empty build folder and its sign-off about one more, so R19's top will
-have no verdict before a later session (runs/r17_flat_eco.rst,
-section 6).
+The top's five ECO rounds work on the routed database. The first takes
+out padding buffers that the tree stage put in on estimates in front of
+leaves that came out late on routed wires, pads the early leaves and
+gives far registers twin leaf buffers. The second and third repair on the
+previous round's extraction and give nets over the slew limit strong
+drivers (runs/r16_eco.rst). The fourth and fifth repair with the terms
+that flat timing adds at the bank edge: the bank views carry the bank's
+late derate in every arc and give each bank input one setup value, so
+they read the bank edge optimistically (runs/r17_flat_eco.rst). Flat
+timing through every bank copy's SPEF passes on R19 in both modes: func
+setup +11.2 ps at SS and hold +2.9 ps at FF, shift setup +476.3 ps and
+hold +2.9 ps (R16, before rounds 4 and 5: -61.6 ps and -4.0 ps).
 
-The bank (run R13, and its rebuilds R18 and R19) is **SIGNOFF PASS**, with
-28 checks passed, and the sign-off command's release bars pass on it too
-(29 checks). Its outline is
-144.882 x 85.320 um, the same area in a wider and lower shape, so that the
-top comes out at the specification's 2.5:1, and its SRAMs stand with an M5
-track over every pin. Setup is +46.2 ps at SS and hold +12.0 ps at FF after
-extraction in both modes at every corner, the static drop is 0.62% against
-the bank's 1.0%, LVS and DRC are clean (runs/r13_closure.rst).
-
-The top (run R16) is **SIGNOFF PASS**, with 30 checks passed (R15: 26,
-R14: 25, R13: 23). Setup is +17.6 ps at SS and hold +6.6 ps at FF in both
-modes at every corner, no pin is over the slew limit, the port-register
-skew is 34.4 ps at SS, 46.2 ps at TT and 54.1 ps at FF against 62.5 ps,
-the worst clock-pin slew 33.4 ps at TT against 60 ps, and the static drop
-1.93% on VDD and 1.76% on VSS against 2.0%, counting each bank's power.
-DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants
-and the bank level pass, and a second run with the command's release bars
-(`--release`) also ended SIGNOFF PASS with 30 checks. R15 ended at -1.4 ps of setup, -2.6 ps of hold,
-78.6 ps of port-register skew and 9 slew pins; the ECO stage, back in the
-top's chain, took them on the extracted wires in three rounds. Its first
-round takes out padding buffers that the tree stage had put in on
-estimates in front of leaves that came out late on routed wires (the
-north-strip lane skid and issue leaves, 630 to 653 ps, behind one or two
-such buffers), pads the early leaves, with each change bounded by the
-setup slack of the paths that it moves, and gives far registers twin leaf
-buffers; the second and third rounds repair on the previous round's
-extraction and give nets over the slew limit strong drivers
-(runs/r16_eco.rst). The routed leaves now span 556.6 to 623.6 ps at SS
-(R15: 530.1 to 653.2 ps, `make clock-leaves`).
-
-Both levels pass the sign-off command, which times the top through the
-bank's Liberty views. Flat timing through every bank copy did not pass
-on R16 (-61.6 ps of setup at SS, -4.0 ps of hold at FF), because the
-views carry the bank's late derate in the fast clock-to-output and give
-each bank input one setup value against up to 270 ps of slew at the bank
-pins. The fourth and fifth ECO rounds repair with those terms, and flat
-timing of R18 passes in both modes at both corners: func setup +11.2 ps
-at SS and hold +2.9 ps at FF, shift hold +2.9 ps at FF
-(runs/r17_flat_eco.rst). The views themselves are unchanged, so
-sign-off of the top still reads the bank edge through them.
+The design is not signed off in full, because two of the project's own
+checks fail on R19: the bank port budgets (the `al_` inputs take up to
+976.2 ps of the top part against 875 ps, and four bank outputs fall
+under 0 ps at FF) and the bank clock targets (three banks up to 25.8 ps
+off against 15 ps). Both are listed under open items with what limits
+them.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
@@ -115,13 +86,13 @@ locked limits are ceilings, twice each level's estimate.
 | Level | Synthesized | Placed | After routing | Estimate |
 |---|---|---|---|---|
 | `lsu_bank`, each | 19,662 | 20,294 | 22,009 | about 20,000 |
-| `lsu_cluster` top cells | 23,931 | 29,260 | 39,472 | about 12,000 |
-| Cluster, eight banks and top | 181,227 | 191,612 | 215,544 | about 172,000 cells and 56 SRAMs |
+| `lsu_cluster` top cells | 23,931 | 29,260 | 39,483 | about 12,000 |
+| Cluster, eight banks and top | 181,227 | 191,612 | 215,555 | about 172,000 cells and 56 SRAMs |
 
 Cells exclude taps and fillers; the cluster holds 56 SRAMs (seven a bank).
-Figures are run R13 of the bank and runs R14 (placed) and R16 (routed) of
-the top; R15 and R16 place as R14 does. The top's 6,350 hold buffers (run R16; R15 had 6,176;
-R13 had 8,259) are most of its growth after placement.
+Figures are run R19 of both levels (the bank's equal R13's). The top's
+6,360 hold buffers (run R19; R16 had 6,350, R13 had 8,259) are most of its
+growth after placement.
 
 The targets of the specification are listed below against what has been
 measured.
@@ -131,60 +102,79 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels; mutants caught: bank 30 of 30 and 19 of 20 in control logic with the bank bench (28 of 30 by the cluster bench alone, which binds at a release), top 28 of 30 and 19 of 20; bank coverage 100% of lines and branches | sign-off, bank R19 at `a1157ec`, top R16; clean-clone run of `.ci/run` at commit `e056b22` (12 of 12 steps, 27 minutes beside the top's ECO rounds) |
-| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top +17.6 ps (R15: -1.4 ps, R14: -91.3 ps, R13: -90.6 ps) | sign-off, bank R13, top R16 |
-| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top +6.6 ps (R15: -2.6 ps, R14: -23.7 ps, R13: -4.8 ps) | sign-off, bank R13, top R16 |
-| Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13 |
-| Partition utilization | 52% | 52.7% | R13, final stage |
+| Bench, coverage, mutants | sign-off bars | pass at both levels; mutants caught: bank 30 of 30 and 19 of 20 in control logic with the bank bench (28 of 30 by the cluster bench alone, which binds at a release), top 28 of 30 and 19 of 20; bank coverage 100% of lines and branches | sign-off, bank R19 at `a1157ec`, top R19 at `7530d44`; clean-clone run of `.ci/run` at commit `e056b22` (12 of 12 steps, 27 minutes beside the top's ECO rounds) |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top +19.8 ps (R16: +17.6 ps, R15: -1.4 ps, R13: -90.6 ps) | sign-off, R19 |
+| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top +9.6 ps (R16: +6.6 ps, R15: -2.6 ps, R13: -4.8 ps) | sign-off, R19 |
+| Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13, R19 |
+| Partition utilization | 52% | 52.7% | R19 (as R13), final stage |
 | Channels between partitions | at most 12 um | 11.934 um | R13 floorplan |
 | Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 and R14 floorplans, `make check-floorplan`; R12 was 2.30:1 |
-| SLVT share of cells | at most 28% | bank 10.6%, top 8.8% | bank R13, top R16 final stage |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, bank R13, top R16 (R14 and R15 the same); `make ir-split` on R16 |
-| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R13, top R16, `make scan-shift` |
-| Bank clock pins against the top registers | within 15 ps | five banks within at both corners; `u_bank6` +24.1 ps late at SS and +20.8 ps at FF, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF (R14: five banks off, up to +47.0 ps) | routed top R16, `make clock-targets` |
-| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 976.2 ps at SS (`u_bank7`; R16: 1,018.5 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -21.0 ps at FF (R16: -24.6 ps) | routed top R18, `make budgets` (doc/budgets.rst holds R16's tables) |
-| Flat timing of both levels | no negative slack | pass: func setup +11.2 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R16: -61.6 ps and -4.0 ps) | routed top R18 with each bank copy's SPEF, `make flat-timing` |
+| SLVT share of cells | at most 28% | bank 10.6%, top 8.9% | R19 final stages |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, R19 (R16 the same); `make ir-split` on R19 |
+| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | R19, `make scan-shift` |
+| Bank clock pins against the top registers | within 15 ps | five banks within at both corners; `u_bank6` +24.3 ps late at SS and +20.9 ps at FF, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF (R14: five banks off, up to +47.0 ps) | routed top R19, `make clock-targets` |
+| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 976.2 ps at SS (`u_bank7`; R16: 1,018.5 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -21.0 ps at FF (R16: -24.6 ps) | routed top R19, `make budgets` (doc/budgets.rst, section 5) |
+| Flat timing of both levels | no negative slack | pass: func setup +11.2 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R16: -61.6 ps and -4.0 ps) | routed top R19 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PASS (release bars pass), again on the rebuilds R18 and R19; top SIGNOFF PASS, 30 checks passed (R16); no verdict yet on the head flow's top (R18 lost, R19 under way) | sign-off, bank R13, R18 and R19, top R16 |
+| Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off, R19 (bank at `a1157ec`, top at `7530d44`) |
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It hands over the R19 layouts of both
+levels as `make handoff` writes them into `build/handoff` from the final
+databases, with a manifest of every file's size, SHA-256 and commit, and
+a check of the set that passes (doc/handoff.rst, section 2):
+
+| Level | Views |
+|---|---|
+| `lsu_bank` | GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF, SDC of both modes and the resolved functional SDC |
+| `lsu_cluster` | GDS with the eight banks merged, LEF abstract, Liberty at SS and FF, final netlist, SPEF, SDC of both modes and the resolved functional SDC |
+| Documents | bus plan (doc/bus_plan.rst), bank port budgets (doc/budgets.rst), hand-off notes (doc/handoff.rst) |
+
+Closed at the release: SIGNOFF PASS with the release bars at both levels,
+flat timing in both modes, static drop within 1.0%, 2.0% and 3%, the
+outline at 2.497:1 within its die-area goal, channels, utilization and
+SLVT share, scan shift through every chain, the four-state reset check,
+and load-to-use and wakeup lead equal to the bus plan. Open at the
+release: the bank port budgets and the bank clock targets (below), so
+the design is not signed off in full. The GDS files carry the SRAMs as
+empty cells, because the kit's SRAM abstracts have no layout.
 
 ## Open items
 
-- The bank's timing views still carry the bank's late derate in every
-  arc and one setup value for each input, so sign-off of the top reads
-  the bank edge optimistically (R16: +17.6 ps through the views against
-  -61.6 ps flat). Flat timing passes on R18 because the top's last two
-  ECO rounds repair with the flat terms, not because the views are
-  right. Views written so that the top derates once, a slew limit on the
-  bank inputs and hold buffers after the bank's input buffers need a
-  rebuild of both levels.
-- Bank port budgets on the routed top (R18): the top part of the `al_`
-  inputs reaches 976.2 ps at SS against 875 ps (`u_bank7`), `el_valid`
-  971.3 ps and `rt_lane0` 906.7 ps, and the `rd_data` and `pk_pair`
-  minima fall to -21.0 ps at FF. doc/budgets.rst still holds R16's
-  tables (section 5). Every group has the same split of the cycle, 875 ps
-  for the top and 375 ps for the bank, although the allocation and tag
-  buses carry the longest haul (about 550 um) and the bank side of every
-  input is a buffer and a register behind the pin. A split by group, with
-  a larger top part for those buses, would change the bank's constraints
-  and rebuild both levels; it has not been tried.
-- Bank clock pins (R16, and R18 within 0.2 ps): five banks within 15 ps of the top's port
-  registers at both corners; `u_bank6` is 24.1 ps late at SS (20.8 ps at
-  FF), and `u_bank2` and `u_bank3` are 23.3 and 25.8 ps early at FF. The
-  ECO stage's clock step pads an early bank pin but cannot make a late
-  one earlier (`u_bank6` has no padding buffer of its own).
+- Bank port budgets on the routed top (R19, equal to R18): the top part
+  of the `al_` inputs reaches 976.2 ps at SS against 875 ps (`u_bank7`),
+  `el_valid` 971.3 ps and `rt_lane0` 906.7 ps, and the `rd_data` and
+  `pk_pair` minima fall to -21.0 ps at FF (doc/budgets.rst, section 5).
+  Every group has the same split of the cycle, 875 ps for the top and
+  375 ps for the bank. A split by group does not close the allocation bus
+  on the present bank: its worst `al_` input keeps 98.2 ps of setup slack
+  inside the bank, so one `al_` top part could be at most about 973 ps,
+  and 138.8 ps of that input's bank side is the hold buffer at the pin
+  (doc/budgets.rst, section 5.4). A bank rebuilt to a larger top part
+  for those buses would have to spend less on hold repair at its pins.
+  Flat timing, which times each pin's own path through both levels,
+  passes on every one of these pins.
+- Bank clock pins (R19, equal to R16 within 0.2 ps): five banks within
+  15 ps of the top's port registers at both corners; `u_bank6` is
+  24.3 ps late at SS (20.9 ps at FF), and `u_bank2` and `u_bank3` are
+  23.3 and 25.8 ps early at FF. The ECO stage's clock step pads an early
+  bank pin but cannot make a late one earlier (`u_bank6` has no padding
+  buffer of its own), and the early pins of `u_bank2` and `u_bank3` are
+  early only at FF.
+- The bank's timing views carry the bank's late derate in every arc and
+  one setup value for each input, so sign-off of the top reads the bank
+  edge optimistically (R16: +17.6 ps through the views against -61.6 ps
+  flat). Flat timing passes on R19 because the top's last two ECO rounds
+  repair with the flat terms, not because the views are right. Views
+  written so that the top derates once, a slew limit on the bank inputs
+  and hold buffers after the bank's input buffers need a rebuild of both
+  levels.
 - The ECO stage passes its router over the whole die in each of its five
   rounds (about 30 minutes a round on ten threads), since this OpenROAD
   build has no incremental detailed routing, and each round's repair reads
   the nets that it changes without wire, which is why the second and
   third rounds exist (runs/r16_eco.rst, section 3).
-- Release 1.0 is not yet made. It waits for the top's sign-off on the
-  clean-checkout rebuild R19 of the head flow, the hand-off set written
-  from R19 (`make handoff`) and the hand-off notes, bus plan and budgets
-  brought to R19's figures (doc/handoff.rst, doc/bus_plan.rst and
-  doc/budgets.rst hold R16's). The bank budgets and bank clock targets
-  above stay open at the release with their best figures, so the design
-  will not be signed off in full: the sign-off command passes, two of the
-  project's own checks do not.
 - The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk still
   describes the bank-pin rule before R14; the value is now the repeater
   spacing of the bank feeds (flow/lsu_cluster/bank_clock.tcl). The file is
@@ -234,9 +224,9 @@ measured.
   and the cycle of `ev_merged` is given one cycle later than the RTL
   raises it (the bench checks only its count).
 - flow/lib/eco.tcl loads the routed database without the flow's list of
-  cells not to use, so R16's three ECO rounds could take any cell; R16's
-  netlist holds 73 scan flops at drive x2 to x4, which the list bars
-  elsewhere. Sign-off passes with them. The fourth and fifth rounds set
+  cells not to use, so the first three ECO rounds can take any cell; the
+  netlist of R19 (as R16's) holds 73 scan flops at drive x2 to x4, which
+  the list bars elsewhere. Sign-off passes with them. The fourth and fifth rounds set
   the list (runs/r17_flat_eco.rst, section 3); eco.tcl also serves the
   bank, so it changes with the next rebuild of both levels.
 - P2 (lane priority order) is covered by an order check at the ports; no
