@@ -19,21 +19,23 @@ pin edge faces the spine. The cluster routes signals on M1 to M7 and carries
 its supply on M8 and M9. Its function, ports and registers are specified in
 the Ambergris-LSU interface specification.
 
-Both levels pass the sign-off command. The bank's run R13 ended SIGNOFF
-PASS with 28 checks passed. The top's run R16 (flow of commit ``2ac9182``,
-the routed top of run R15 taken through three ECO rounds, on the bank of run
-R13) ended SIGNOFF PASS with 30 checks passed, and a second run with the
-command's release bars ended SIGNOFF PASS too. The design is not signed off,
-because the project's own checks of flat timing, bank port budgets and bank
-clock targets fail on R16, and no rebuild of both levels from a clean
-checkout has been run on R16's flow (section 9). A figure in these notes
-names the run that made it, and the tables are laid out so that a later run
-replaces rows and nothing else.
+Both levels pass the sign-off command. Run R19 rebuilt both levels from an
+empty build folder at commit ``f41d0f5``, with the flow files of commit
+``1cd5e6e``. Its bank equals that of run R13 figure for figure, and the
+bank's sign-off run of R19 ended SIGNOFF PASS with 29 checks passed at
+commit ``a1157ec``, both with and without the command's release bars. The
+top of R19 is the routed top taken through five ECO rounds on that bank, and
+its sign-off run with the release bars ended SIGNOFF PASS with 30 checks
+passed at commit ``7530d44``. Flat timing passes on R19. The design is not
+signed off, because the project's own checks of bank port budgets and bank
+clock targets fail on R19 (section 9). A figure in these notes names the run
+that made it, and the tables are laid out so that a later run replaces rows
+and nothing else. Where a bank figure of run R13 was measured again on R19,
+the two are equal, and the text says so.
 
-The hand-off set of section 2 has not yet been written from run R16, so
-the figures of the top's LEF and Liberty views were not measured on R16. The
-top's GDS, netlist, SPEF and resolved constraints of R16 are those of its
-final stage, which the sign-off runs of R16 judged.
+The hand-off set of section 2 was written from run R19 at commit
+``7530d44`` with a clean working tree. It holds 22 files, and its check
+passed.
 
 2 Views
 =======
@@ -85,8 +87,7 @@ File                                  Contents and how it is made               
 
 The netlists and SPEF files of both levels are read by the project's flat
 timing (``make flat-timing``), which times the top through every bank copy
-with that copy's parasitics. Its result for run R16 (top) and run R13
-(bank) is in section 6.
+with that copy's parasitics. Its result for run R19 is in section 6.3.
 
 Before the manifest is written, ``scripts/handoff_check.py`` checks the
 set. The port bits of each LEF and Liberty view must equal the ports of the
@@ -109,37 +110,53 @@ reads a copy in which the driving cell command names
 ``[all_inputs -no_clocks]``, and it stops if that command is not found
 exactly once. The data inputs keep the BUFx4 driver of the constraints, and
 the setup and hold values are scalars taken at its transition. A view
-therefore does not follow the slew that its user delivers to an input. On
-run R15 this was traced as the cause of the gap between sign-off and flat
-timing (section 6.3).
+therefore does not follow the slew that its user delivers to an input.
+
+The bank's views are also written from the bank's own constraints, so the
+bank's late derate (1.05) is in every arc of every view, the fast one
+included. A top timed through them derates the arcs once more, and at FF it
+reads the bank's outputs late, by 10.9 ps at ``u_bank4/rd_data0[14]`` on run
+R16. These two terms made the gap between sign-off and flat timing on run
+R16 (R17 Flat timing's bank-edge terms in the top's ECO, sections 1 and 2).
+The fourth and fifth ECO rounds of the top repair with them, and flat timing
+passes on run R19 for that reason (section 6.3). The top's views are written
+with the bank's views for the bank instances, so their arcs through a bank
+pin rest on the same terms.
 
 The views must be used with propagated clocks. Setup, hold and
 clock-to-output arcs already count the insertion of the level's tree, so a
 setup value can be negative, which means that data may arrive after the
 clock edge at the pin because the registers behind the pin are clocked
-later. The
-clock-tree-path values that the timing model writes are not the clock
-insertion, and an integrator should take the insertion from section 4.1.
-The bank's values are listed below as written (run R13). The top's views
-have not been written from run R16, so their values and arcs were not
-measured on R16.
+later. The clock-tree-path values that the timing model writes are not the
+clock insertion, and an integrator should take the insertion from section
+4.1. The values for ``clk`` are listed below as written, run R13 for the
+bank (R19's bank views give the same values) and run R19 for the top.
 
-======== ======== ========================== ==========================
-Level    Corner   min clock tree path,       max clock tree path,
-                  rise / fall (ps)           rise / fall (ps)
-======== ======== ========================== ==========================
-lsu_bank SS       155.3 / 172.1              202.5 / 216.6
-lsu_bank TT       116.9 / 124.1              153.8 / 160.7
-lsu_bank FF       94.6 / 97.7                126.0 / 131.7
-======== ======== ========================== ==========================
+=========== ======== ========================== ==========================
+Level       Corner   min clock tree path,       max clock tree path,
+                     rise / fall (ps)           rise / fall (ps)
+=========== ======== ========================== ==========================
+lsu_bank    SS       155.3 / 172.1              202.5 / 216.6
+lsu_bank    TT       116.9 / 124.1              153.8 / 160.7
+lsu_bank    FF       94.6 / 97.7                126.0 / 131.7
+lsu_cluster SS       325.5 / 361.5              575.2 / 641.0
+lsu_cluster FF       205.4 / 214.8              404.7 / 440.6
+=========== ======== ========================== ==========================
 
-The bank's views (run R13) have 504 port bits, 295 setup and 295 hold arcs
-and 207 clock-to-output arcs, as ``handoff_check.py`` counts them. Every
-output has clock-to-output arcs. The inputs without arcs are the clock and
-``scan_en``, which is held at 0 when the views are written. The top has
-1,530 port bits. It never reads 64 of its inputs (``ahb_addr[1:0]``,
-``ahb_trans[0]``, ``ahb_wdata[31:19]`` and ``isN_base[63:48]``), so a view
-of the top has no arcs on them. ``rst_n`` and ``hresetn`` are constrained
+For ``hclk`` the top's views of run R19 give a minimum clock tree path of
+61.2 / 67.9 ps (rise / fall) and a maximum of 77.1 / 83.8 ps at SS, and
+37.8 / 39.0 ps and 51.4 / 53.1 ps at FF.
+
+The bank's views (run R13, and R19's the same) have 504 port bits, 295
+setup and 295 hold arcs and 207 clock-to-output arcs, as
+``handoff_check.py`` counts them. Every output has clock-to-output arcs.
+The inputs without arcs are the clock and ``scan_en``, which is held at 0
+when the views are written. The top's views (run R19) have 1,530 port
+bits, 938 setup and 936 hold arcs and 525 clock-to-output arcs, and every
+output has clock-to-output arcs. The top never reads 64 of its inputs
+(``ahb_addr[1:0]``, ``ahb_trans[0]``, ``ahb_wdata[31:19]`` and
+``isN_base[63:48]``), so a view of the top has no arcs on them, nor on
+``scan_en`` and the two clocks. ``rst_n`` and ``hresetn`` are constrained
 by a 1,250 ps maximum delay alone, so they get setup arcs only. The scan
 inputs are timed at the functional clock, and shift mode is not modelled by
 either level's views.
@@ -156,9 +173,11 @@ are typical only, so every SRAM figure is an estimate.
 The final stage merges the bank's GDS into the top's by cell name. The
 standard cells and via cells that both levels use are then held twice in
 the top's GDS, each shape drawn twice on itself. The geometry is unchanged,
-and ``handoff_check.py`` compares geometry, not shape counts. The number of
-such cells was not counted on run R16. The sign-off run of R16 found no cell
-that differs between the top's GDS and its database.
+and ``handoff_check.py`` compares geometry, not shape counts. It counts 194
+such cells in the top's GDS of run R19, and it finds that none of the 207
+cells of ``lsu_bank`` in that GDS differs in geometry from the bank's own
+GDS. The sign-off run of R19 found no cell that differs between the top's
+GDS and its database.
 
 3 Pins
 ======
@@ -167,7 +186,7 @@ that differs between the top's GDS and its database.
 -------
 
 Every signal pin of the top lies on the die edge. The pins are listed below
-by group, edge and layer, as measured on the routed database of run R16
+by group, edge and layer, as measured on the routed database of run R19
 (section 10). Spans are die coordinates along the edge, x for north and
 south and y for west and east, from the lower left corner of the die. N is
 the lane, 0 to 2.
@@ -202,7 +221,8 @@ within the spine (y = 97.320 to 152.400 um).
 
 Every signal pin of the bank lies on its north edge, on M5, which faces the
 spine in both orientations. The groups are listed below in the bank's own
-coordinates, as measured on the routed database of run R13.
+coordinates, as measured on the routed database of run R13. The routed
+database of run R19 gives the same table.
 
 ============ ===== ===== ==== ========================
 Group        Edge  Layer Pins Span along the edge (um)
@@ -231,8 +251,8 @@ cluster, and its pins are reached only by the top's own routing.
 3.3 Supply pins
 ---------------
 
-The supply pins are listed below (run R16 for the top and run R13 for the
-bank).
+The supply pins are listed below (run R19 for the top and run R13 for the
+bank, whose R19 database gives the same pins).
 
 =========== ===== ===== ======= =====================================
 Level       Net   Layer Shapes  Form
@@ -256,38 +276,43 @@ fed through a buffer beside the pin from a tap beside an ungated buffer of
 that tree, with repeaters at most 100 um apart on the way. The tree buffer
 must be at least 40 ps ahead of the pin's latency target, and of those the
 one whose estimated arrival at the pin comes latest without passing the
-target is taken. The tree stage of run R15, which R16 keeps, placed these
-tree buffers 105.7 to 326.1 um from the pins, with two to four taps and
-repeaters a pin, the farthest for ``u_bank6`` and ``u_bank7`` at the east
-end of the spine. In run R16 one or two padding buffers lie between the
-buffer beside the pin and the pin of every bank except ``u_bank4`` and
-``u_bank6``. The second of them in front of ``u_bank5`` and ``u_bank7`` was
-added by the ECO clock step of R16. Each bank builds its own tree from its
-clock pin, which sits at the middle of its pin edge. The top's tree is
-balanced against the bank's own insertion, so that bank and top port
-registers are clocked together (Ambergris-LSU design plan, section 7).
+target is taken. The tree stage of run R15 placed these tree buffers 105.7
+to 326.1 um from the pins, the farthest for ``u_bank6`` and ``u_bank7`` at
+the east end of the spine. R19's tree stage gives R15's figures in the run
+table, but these distances were not measured again on R19. In the final netlist of run R19
+each pin has two to four taps and repeaters, and one or two padding buffers
+lie between the buffer beside the pin and the pin of every bank except
+``u_bank4`` and ``u_bank6``. The second of them in front of ``u_bank5`` and
+``u_bank7`` was added by the clock step of the first ECO round. Each bank
+builds its own tree from its clock pin, which sits at the middle of its pin
+edge. The top's tree is balanced against the bank's own insertion, so that
+bank and top port registers are clocked together (Ambergris-LSU design plan,
+section 7).
 
-The ECO stage of run R16, working on the routed wires of run R15, took 46
-padding buffers out of the top's tree, added 342 and gave far registers 5
-twin leaf buffers (R16 Top ECO stage on extracted wires, the bank view,
-section 3). The 428 routed leaves of R16 have an insertion of 556.6 to 623.6
-ps at SS (``make clock-leaves``). Sign-off of R16 reads a port-register skew
-of 34.4 ps at SS, 46.2 ps at TT and 54.1 ps at FF against 62.5 ps, and a
-worst clock-pin slew of 33.4 ps at TT against 60 ps.
+On run R16 the clock step of the first ECO round, working on the routed
+wires of run R15, took 46 padding buffers out of the top's tree, added 342
+and gave far registers 5 twin leaf buffers (R16 Top ECO stage on extracted
+wires, the bank view, section 3). The final netlist of run R19 holds the
+342 padding buffers of that step too. The 428 routed leaves of R16 have an
+insertion of 556.6 to 623.6 ps at SS (``make clock-leaves``). That target
+was not run on R19, so the leaf figures were not measured again. Sign-off
+of R19 reads a port-register skew of 34.4 ps at SS, 46.2 ps at TT and 54.1
+ps at FF against 62.5 ps, and a worst clock-pin slew of 33.4 ps at TT
+against 60 ps.
 
 The insertion from the ``clk`` pin to the port registers is listed below, at
 each corner, as the midpoint of the early and late arrival at a register's
 clock pin (``make port-clocks-lsu_cluster`` and ``port-clocks-lsu_bank``,
-run R16 for the top and run R13 for the bank). A bank's figures count from
-its own clock pin. This is the latency that a core tree must allow for at
-the cluster's clock pin.
+run R19 for the top and run R13 for the bank, equal on R19). A bank's
+figures count from its own clock pin. This is the latency that a core tree
+must allow for at the cluster's clock pin.
 
 =========== ======== ========= ======= ========= ========= ==========
 Level       Corner   Registers Count   Min (ps)  Mean (ps) Max (ps)
 =========== ======== ========= ======= ========= ========= ==========
-lsu_cluster SS       port      1,598   535.7     552.8     585.7
-lsu_cluster SS       all       4,126   523.5     551.4     585.7
-lsu_cluster FF       port      1,598   327.8     355.7     406.0
+lsu_cluster SS       port      1,598   535.7     552.8     585.8
+lsu_cluster SS       all       4,126   523.5     551.4     585.8
+lsu_cluster FF       port      1,598   328.6     355.7     406.0
 lsu_cluster FF       all       4,126   326.6     351.9     406.0
 lsu_bank    SS       port      420     184.9     194.4     220.1
 lsu_bank    FF       port      420     106.9     114.9     132.3
@@ -295,8 +320,8 @@ lsu_bank    FF       port      420     106.9     114.9     132.3
 
 Each bank clock pin has a latency target equal to the top port registers'
 mean insertion less the bank port registers' mean insertion, 358.4 ps at SS
-and 240.8 ps at FF in run R16, with a tolerance of 15 ps (Ambergris-LSU bank
-port budgets, section 4). The arrivals on the routed top of run R16 are
+and 240.8 ps at FF in run R19, with a tolerance of 15 ps (Ambergris-LSU bank
+port budgets, section 4). The arrivals on the routed top of run R19 are
 listed below (``make clock-targets``). Three banks miss the tolerance
 (section 9).
 
@@ -307,17 +332,18 @@ Instance  Pin at SS    Error at SS  Pin at FF    Error at FF
 u_bank0   368.6        +10.2        239.6        -1.2
 u_bank1   367.8        +9.4         240.2        -0.6
 u_bank2   352.2        -6.2         217.5        -23.3
-u_bank3   349.3        -9.1         215.0        -25.8
+u_bank3   349.2        -9.2         215.0        -25.8
 u_bank4   347.8        -10.6        227.1        -13.7
-u_bank5   365.5        +7.1         234.9        -5.9
-u_bank6   382.5        +24.1        261.6        +20.8
-u_bank7   362.8        +4.4         233.9        -6.9
+u_bank5   365.7        +7.3         235.1        -5.7
+u_bank6   382.7        +24.3        261.7        +20.9
+u_bank7   362.7        +4.3         233.9        -6.9
 ========= ============ ============ ============ ============
 
 The trees' cells are listed below, counted from each clock port on the
-routed databases (run R16 for the top and run R13 for the bank, section
-10). Dummy loads are the tree builder's balancing cells without an output.
-Stages counts the nets from the clock port to the deepest sink.
+routed databases (run R19 for the top and run R13 for the bank, whose R19
+database gives the same counts, section 10). Dummy loads are the tree
+builder's balancing cells without an output. Stages counts the nets from the
+clock port to the deepest sink.
 
 =========== ====== ================================ ====== ====== ============ ======
 Level       Clock  Buffers                          Gates  Dummy  Sinks        Stages
@@ -332,14 +358,15 @@ lsu_bank    clk    288 BUFx12                       0      212    2,781        6
                                                                   10 SRAM pins
 =========== ====== ================================ ====== ====== ============ ======
 
-Most of the top's buffers, 1,174 in run R16, pad early leaves to one
+Most of the top's buffers, 1,174 in run R19, pad early leaves to one
 insertion (Ambergris-LSU design plan, section 7). The routed clock wire by
-layer is listed below (run R16 for the top and run R13 for the bank).
+layer is listed below (run R19 for the top and run R13 for the bank, equal
+on R19).
 
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
 Level       Clock  M2 (um)   M3 (um)   M4 (um)   M5 (um)   M6 (um)   M7 (um) Total (um)
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
-lsu_cluster clk    4,982.5   3,595.8   7,634.3   3,719.0   1,106.5   156.5   21,194.6
+lsu_cluster clk    4,985.8   3,598.6   7,633.8   3,717.8   1,106.2   156.5   21,198.6
 lsu_cluster hclk   97.5      44.9      131.7     13.9      2.2       0       290.3
 lsu_bank    clk    1,986.9   1,644.6   860.5     892.0     107.7     --      5,491.7
 =========== ====== ========= ========= ========= ========= ========= ======= ==========
@@ -349,7 +376,7 @@ lsu_bank    clk    1,986.9   1,644.6   860.5     892.0     107.7     --      5,4
 
 ``hclk`` enters on the east edge at y = 134.480 um and clocks only the
 AHB-Lite slave, 90 registers, with an insertion of 82.2 to 94.2 ps at SS
-and 46.3 to 57.7 ps at FF (run R16). It is asynchronous to ``clk``. Every
+and 46.3 to 57.7 ps at FF (run R19). It is asynchronous to ``clk``. Every
 path between the two clocks is a handshake into a two-flop synchronizer or
 data held stable across it, bounded to 1,250 ps without hold
 (Ambergris-LSU interface specification, section 5.3).
@@ -358,8 +385,12 @@ data held stable across it, bounded to 1,250 ps without hold
 ========
 
 Each level has its own grid. The straps of the routed databases are listed
-below (run R16 for the top and run R13 for the bank, section 10). Widths and
-pitches are the same for VDD and VSS, which alternate. Both levels also
+below (run R19 for the top and run R13 for the bank, section 10). The
+script's output on the R19 databases of both levels agrees with every
+count, width and pitch of the table that it prints. The split of the top's
+M7 straps over the banks (run R16) and of the bank's M5 straps between core
+and SRAMs (run R13) was not measured again on R19. Widths and pitches are
+the same for VDD and VSS, which alternate. Both levels also
 hold short M3 pieces of 0.034 um at the rail pitch, 0.09 um long on average.
 
 =========== ===== ============ ============ ==========================================
@@ -390,7 +421,8 @@ fed on M9 at the points of a 50 um bump array, 65 for VDD and 60 for VSS
 (``[power]`` table of ``signoff/lsu_cluster.toml``), and the bank at its 16
 M6 pin shapes a net. The 3% limit of the specification is shared as 1.0%
 for the bank and 2.0% for the top. The figures of the bank's run R13 and
-the top's run R16 are listed below.
+the top's run R19 are listed below. The bank's sign-off of run R19 gives the
+same drops at the same cells.
 
 =========== ===== ============ ========= ============================== =====
 Level       Net   Drop         Limit     Worst at                       Run
@@ -399,21 +431,21 @@ lsu_bank    VDD   0.62%,       1.0%      ``u_payload0.u_macro``         R13
                   4.35 mV
 lsu_bank    VSS   0.59%,       1.0%      ``clkbuf_leaf_230_clk``        R13
                   4.13 mV
-lsu_cluster VDD   1.93%,       2.0%      ``u_bank2`` supply pin at      R16
+lsu_cluster VDD   1.93%,       2.0%      ``u_bank2`` supply pin at      R19
                   13.5 mV                (233.6, 196.1) um
-lsu_cluster VSS   1.76%,       2.0%      ``u_bank1`` supply pin at      R16
+lsu_cluster VSS   1.76%,       2.0%      ``u_bank1`` supply pin at      R19
                   12.3 mV                (76.8, 53.3) um
 =========== ===== ============ ========= ============================== =====
 
-The top's sign-off of run R16 counts each bank with the power of the
+The top's sign-off of run R19 counts each bank with the power of the
 bank's own sign-off run, so its drop is worst at the bank supply pins. The
 two levels add up to 2.55% on VDD and 2.35% on VSS against the 3%
-(``scripts/ir_split.py`` on the sign-off reports of top R16 and bank R13,
-as ``make ir-split`` runs it).
+(``make ir-split`` on the sign-off reports of both levels of run R19).
 
-The power of the sustained workload at TT is 39.62 mW a bank (run R13).
-The top's sign-off reads 333.5 mW for the cluster (run R16), of which
-317.0 mW are the eight banks and 16.6 mW the top's own cells. The SRAMs are
+The power of the sustained workload at TT is 39.62 mW a bank (run R13,
+and the same on R19). The top's sign-off reads 333.6 mW for the cluster
+(run R19), of which 317.0 mW are the eight banks and 16.6 mW the top's own
+cells. The SRAMs are
 counted at the specification's 2.0, 1.2 and 0.8 mW a macro. Both figures
 are estimates, because the SRAM views are typical only and the activity
 comes from a simulation without cell delays.
@@ -448,7 +480,7 @@ from the mean clock arrival at the top's registers, which the constraints
 find on the layout as they are read (``at_mean_arrival``, a procedure that
 the constraints source from the sign-off command's installation). An
 integrator who times the cluster without that procedure must reference the
-same mean, 551.4 ps at SS and 351.9 ps at FF (run R16), or read the resolved
+same mean, 551.4 ps at SS and 351.9 ps at FF (run R19), or read the resolved
 ``lsu_cluster.final.sdc``. Every minimum delay is 0 ps.
 
 ============================================ ===== ======== ============ ============
@@ -484,56 +516,56 @@ are listed below.
 Figure                              Setup at SS    Hold at FF      Run
                                     (ps)           (ps)
 =================================== ============== =============== =====
-lsu_bank, sign-off, func            +46.2          +12.0           R13
-lsu_cluster, sign-off, func         +17.6          +6.6            R16
-lsu_cluster top ports, func         +18.6 on       +12.8 on        R16
+lsu_bank, sign-off, func            +46.2          +12.0           R13,
+                                                                   R19
+lsu_cluster, sign-off, func         +19.8          +9.6            R19
+lsu_cluster top ports, func         +19.8 on       +12.8 on        R19
                                     ``is`` inputs  ``ahb`` inputs
-Flat, func, through all banks       -61.6          -4.0            R16,
-                                    (18 endpoints) (6 endpoints)   R13
-Flat, shift                         +476.3         -4.0            R16,
-                                                   (6 endpoints)   R13
+Flat, func, through all banks       +11.2          +2.9            R19
+Flat, shift                         +476.3         +2.9            R19
 =================================== ============== =============== =====
 
 The sign-off rows time the top through the bank's Liberty views. The top's
-worst setup path in sign-off runs from
-``u_steer.g_bank[4].u_buffer.occupied[0]`` to the pin
-``u_bank7/al_payload0[14]``, and its worst hold path at FF from the pin
-``u_bank4/rd_data0[14]`` to ``u_return.wb_data[78]``, in both modes. The
-flat rows time the top of run R16 through every copy of the bank of run
-R13 (``make flat-timing``) and find the same two paths worst, at -61.6 ps
-into ``u_bank7/al_payload0_q[14]`` and at -4.0 ps into
-``u_return.wb_data[78]``. The flat hold miss is the same in both modes. Its
-capturing register is clocked through a padding buffer of the ECO clock
-step (``clkpad_eco_clkbuf_leaf_87_clk_regs_0``) at 415.8 ps at FF, and the
-data arrives at 413.9 ps. The setup gap between sign-off and flat timing
-was traced on the same path of run R15 to the bank's first cell, a hold
-buffer whose delay doubles at the slew that the top delivers to the pin,
-which the bank's view does not follow (section 2.2, and R16 Top ECO stage on
-extracted wires, the bank view, section 4).
+worst setup path in sign-off runs from the input ``is2_valid`` to the enable
+of lane 2's issue clock gate (``g_lane[2].u_lane.u_issue_gate.u_cell/ENA``).
+Its worst hold path at FF runs from ``g_lane[1].u_lane.tg_va[4]`` to
+``u_steer.same_bank[7]``, in both modes. The final stage's own report, on
+the flow's extraction, reads +16.1 ps of setup at SS and +9.6 ps of hold at
+FF (run R19). The flat rows time the top of run R19 through every copy of
+its bank (``make flat-timing``), and every session passes. The worst flat
+setup path runs from ``u_steer.g_bank[2].u_buffer.occupied[1]`` into
+``u_bank6/al_valid_q[1]``, and the worst flat hold path from
+``u_bank4/u_result.rd_data0[51]`` into ``u_return.wb_data[179]``, the same
+in both modes. Flat timing reads less slack than sign-off at the bank pins
+because the bank's views leave out the slew at an input and derate the
+bank's outputs late at FF (section 2.2). The fourth and fifth ECO rounds
+repair with those terms, so flat timing passes on R19, where run R16 read
+-61.6 ps of setup and -4.0 ps of hold (R17 Flat timing's bank-edge terms in
+the top's ECO, section 5).
 
 The worst slack of the paths from the inputs and to the outputs of each top
-bus at SS is listed below (``make port-clocks-lsu_cluster``, run R16).
+bus at SS is listed below (``make port-clocks-lsu_cluster``, run R19).
 
 ===== ====== ===== ============ ============
 Bus   Side   Ports Setup (ps)   Hold (ps)
 ===== ====== ===== ============ ============
-is    input  291   18.6         70.4
-tg    input  15    38.9         75.7
-fl    input  523   49.5         53.1
-st    input  86    230.8        33.2
+is    input  291   19.8         71.7
+tg    input  15    40.1         76.9
+fl    input  523   50.7         54.3
+st    input  86    231.9        34.4
 ahb   input  52    953.4        35.1
-is    output 3     255.8        247.4
-tg    output 147   44.3         173.7
-wb    output 252   161.1        86.4
-wk    output 54    331.5        91.0
-fl    output 1     505.1        161.3
-st    output 1     438.2        209.0
+is    output 3     254.5        246.2
+tg    output 147   43.0         173.5
+wb    output 252   160.0        85.2
+wk    output 54    330.3        89.8
+fl    output 1     503.9        160.1
+st    output 1     436.9        207.8
 ahb   output 34    1,210.4      90.5
 ===== ====== ===== ============ ============
 
-At FF the worst input setup slack is 223.4 ps and the worst output setup
-slack 186.3 ps (both ``tg``), and the worst hold slack is 12.8 ps on the
-inputs and 42.4 ps on the outputs (both ``ahb``), all in run R16.
+At FF the worst input setup slack is 224.2 ps and the worst output setup
+slack 185.4 ps (both ``tg``), and the worst hold slack is 12.8 ps on the
+inputs and 42.4 ps on the outputs (both ``ahb``), all in run R19.
 
 7 Scan
 ======
@@ -541,10 +573,10 @@ inputs and 42.4 ps on the outputs (both ``ahb``), all in run R16.
 Scan uses muxed scan flops in shift mode, with ``scan_en`` high and both
 clocks at 10 ns. Each chain holds flops of one clock domain. The top has 33
 chains between ``scan_in[k]`` and ``scan_out[k]`` on the east edge. Chain
-4b+i passes chain i of ``u_bank<b>``, and chain 32 holds the ``hclk``
-flops. The chains are listed below (``make scan-shift``, run R16 for the
-top and run R13 for the bank). Polarity inverted means that ``scan_out``
-shows the complement of the bit shifted in.
+4b+i passes chain i of ``u_bank<b>``, and chain 32 holds the ``hclk`` flops.
+The chains are listed below (``make scan-shift``, run R19 for both levels,
+whose bank chains equal those of run R13). Polarity inverted means that
+``scan_out`` shows the complement of the bit shifted in.
 
 ============ ============== ================ ============ ============= ==========
 Chains       Clock          Flops a chain    Top flops    Bank chain    Polarity
@@ -559,14 +591,14 @@ The chains hold 26,459 flops in all, 22,248 of them in the banks. Chains
 0, 3, 7, 8, 11, 15, 16, 19, 23, 24, 27 and 31 are inverted, as are chains 0
 to 2 of the bank alone (each bank chain, 0 to 3, holds 695, 695, 695 and
 696 flops). A shift simulation through every chain of both levels passes
-(run R16 for the top and run R13 for the bank).
+(run R19).
 
 8 Fixed latencies
 =================
 
 The cycle counts seen at the top's ports are listed below. They are
 measured in every testbench run and equal the Ambergris-LSU bus plan,
-section 5 (bench figures of the sign-off run of top R16).
+section 5 (bench figures of the sign-off run of top R19).
 
 =================================== =========================================
 Path                                Cycles
@@ -589,52 +621,60 @@ Throughput                          3 loads a cycle on a bank-spread stream
 
 Both levels pass the sign-off command, and the items listed below remain
 open, each with its figure, the run that measured it and the reason. The
-design is not signed off until the first four are closed. The first three
-are also listed in ``signoff/pending`` and in the record of run R16.
+design is not signed off until the first two are closed. Both are also
+listed in ``signoff/pending`` and in R17 Flat timing's bank-edge terms in
+the top's ECO, section 6.
 
 ============================ ============================================ ===== ==========================================
 Item                         Figure                                       Run   Reason
 ============================ ============================================ ===== ==========================================
-Flat timing                  func setup -61.6 ps at SS (18 endpoints,     R16,  the bank's view gives each input one
-                             worst from                                   R13   setup and hold value at a BUFx4's slew,
-                             ``u_steer.g_bank[4].u_buffer.occupied[0]``         and the top delivers up to 480 ps of
-                             into ``u_bank7/al_payload0_q[14]``), hold          slew at the bank pins (read on R15),
-                             -4.0 ps at FF (6 endpoints, worst from             where the bank's first cell is a hold
-                             ``u_bank4`` into ``u_return.wb_data[78]``),        buffer. The fix reruns both levels.
-                             shift hold -4.0 ps at FF (6 endpoints)
-Bank clock pins              ``u_bank6`` +24.1 ps at SS and +20.8 ps at   R16   the ECO clock step pads an early bank
-                             FF, ``u_bank2`` -23.3 ps and ``u_bank3``           pin but cannot make a late one earlier,
-                             -25.8 ps at FF, against the 15 ps                  and ``u_bank6`` has no padding buffer
-                             tolerance                                          of its own
-Bank port budgets            top part over 875 ps at SS on ``al_`` in     R16   not traced beyond the report; every
-                             all eight contexts (up to 1,018.5 ps at            such pin keeps positive slack in the
-                             ``u_bank6/al_payload0[13]``), on                   top's timing through the bank's view
-                             ``el_valid`` (971.3 ps) and on
-                             ``rt_lane0[1]`` (906.7 ps); under 0 ps at
-                             FF down to -24.6 ps at
-                             ``u_bank5/rd_data0[15]`` (Ambergris-LSU
-                             bank port budgets, section 5.3)
-Hand-off set                 not written from R16: the top's LEF and      R16   ``make handoff`` has not been run on
-                             Liberty views, the set and its manifest            R16, and no rebuild of both levels
-                                                                                from a clean checkout has been run on
-                                                                                R16's flow
-Uncaught mutants             26 of 30 mutants caught at the top, one      R16   most survivors change a bank output that
-                             more proved equivalent                             the top never reads, the merge of a late
-                                                                                pair, which the specification allows
-                                                                                but does not require, or a mask-0 store,
-                                                                                which the bank ignores
+Bank port budgets            top part over 875 ps at SS on ``al_`` in all R19   the present bank leaves one ``al_`` top
+                             eight contexts (up to 976.2 ps at                  part of about 973 ps at most, since its
+                             ``u_bank7/al_line[11]``), on ``el_valid``          worst ``al_`` input keeps 98.2 ps behind
+                             (971.3 ps at ``u_bank5``) and on                   a 138.8 ps hold buffer (bank port
+                             ``rt_lane0[1]`` (906.7 ps at ``u_bank0``),         budgets, section 5.4). Every such pin
+                             and under 0 ps at FF in four contexts, down        keeps positive slack through the bank's
+                             to -21.0 ps at ``u_bank5/rd_data1[5]``             view, and flat timing passes
+                             (Ambergris-LSU bank port budgets, section
+                             5.3)
+Bank clock pins              ``u_bank6`` +24.3 ps at SS and +20.9 ps at   R19   the ECO clock step pads an early bank pin
+                             FF, ``u_bank2`` -23.3 ps and ``u_bank3``           but cannot make a late one earlier, and
+                             -25.8 ps at FF, against the 15 ps tolerance        ``u_bank6`` has no padding buffer of its
+                                                                                own
+Bank views                   the bank's late derate in every arc, the     R16   the views are timing models written from
+                             fast view included, and one setup and hold         the bank's constraints, with one value for
+                             value for each input, taken at a BUFx4's           each check. Flat timing passes on R19 only
+                             slew. At FF the top reads                          because the top's fourth and fifth ECO
+                             ``u_bank4/rd_data0[14]`` 10.9 ps late. At          rounds repair with the flat terms
+                             the 155 inputs with less than 120 ps of
+                             setup slack in the view, flat timing reads
+                             16 to 89 ps less (section 2.2)
+Uncaught mutants             at the top 28 of 30 caught, one more proved  R19   read from the RTL and not proved. 25 needs
+                             equivalent, and 19 of 20 in control logic          two grants after a missed on-time pick,
+                             (survivors 25 and 30 in the queues of              which the pair grant rules out, and 30
+                             ``u_bank5`` and ``u_bank1``, 92 in the write       gives the right slot value where the slot
+                             station). At the bank 30 of 30 and 19 of 20        is read. 92 takes a store with an all-zero
+                             in control logic with the bank bench               mask as valid, which sets no store flag in
+                             (survivor 97), and 28 of 30 by the cluster         the bank. 97 changes the error log only
+                             bench alone                                        while ``el_valid`` is low, which the
+                                                                                interface specification leaves undefined
+Cells not to use in the ECO  73 scan flops at drive x2 to x4 (``SDFHx2``  R19   ``flow/lib/eco.tcl`` loads the routed
+                             to ``SDFHx4``) in the top's final netlist,         database without that list, so the first
+                             which the flow's list of cells not to use          three ECO rounds can pick any cell.
+                             bars                                               Sign-off passes with them, and rounds 4
+                                                                                and 5 set the list themselves
 Lane priority order          design review item P2, checked by the order  --    no testbench traffic was found that
-                             rule at the ports, not by a stream that            starves a lane on the RTL before the
-                             starves a lane                                     fix
-SRAM layout                  empty cells in both GDS files                --    the kit's flow platform has no layout
-                                                                                for its SRAM abstracts
+                             rule at the ports, not by a stream that            starves a lane on the RTL before the fix
+                             starves a lane
+SRAM layout                  empty cells in both GDS files                --    the kit's flow platform has no layout for
+                                                                                its SRAM abstracts
 Constraints                  source ``/opt/signoff/sdc.tcl``              --    external delays count from the measured
                                                                                 mean clock arrival (section 6.2)
 ============================ ============================================ ===== ==========================================
 
-The top's 6,350 hold buffers (run R16) are most of its growth after
-placement. The sign-off run of the R16 top passed its levels check with the
-bank's sign-off report of run R13. Two open items of the flow itself, the
+The top's 6,360 hold buffers (run R19) are most of its growth after
+placement. The sign-off run of the R19 top passed its levels check with the
+bank's sign-off report of run R19. Two open items of the flow itself, the
 router time of the ECO rounds and a comment in the top's settings that
 still describes the bank-pin rule before run R14, change no view and are
 not listed here.
@@ -653,8 +693,8 @@ Target                            What it makes
                                   (``build/flow/lsu_bank/results/asap7/lsu_bank/base``)
 ``make abstract-lsu_bank``        bank LEF and Liberty at SS, TT and FF
                                   (``build/flow/lsu_bank/abstract``)
-``make final-lsu_cluster``        routed top on the bank's views through its three ECO rounds
-                                  (``eco``, ``eco2``, ``eco3``), with the bank's GDS merged
+``make final-lsu_cluster``        routed top on the bank's views through its five ECO rounds
+                                  (``eco`` to ``eco5``), with the bank's GDS merged
 ``make handoff``                  the top's LEF and Liberty at SS and FF (``build/handoff_views``),
                                   then the set in ``build/handoff`` with its check and manifest
 ``make handoff-bad``              the check and the manifest on a damaged copy of the set, which
@@ -670,11 +710,10 @@ Target                            What it makes
 
 The tables of sections 3 to 5 are printed by ``scripts/handoff_pins.py``
 and ``scripts/handoff_clock.py``, run by ``openroad -python`` with
-``HANDOFF_ODB`` naming a routed database. For run R16 these scripts were not
-run. The R16 figures of those tables were read from the DEF that the
-sign-off run of R16 exported from the routed database, counted as the
-scripts count them. The same reading of the bank's DEF of run R13 gives the
-bank's figures of those tables exactly.
+``HANDOFF_ODB`` naming a routed database, and ``HANDOFF_CLOCK`` naming the
+clock port of ``handoff_clock.py`` (``clk`` by default). For run R19 they
+were run on each level's ``6_final.odb``, and on the bank their output
+repeats every figure of run R13 that they print.
 
 The views and figures of a finished run can be written again from a copy of
 its flow folders without rerunning a stage. ``FLOW_BUILD`` then names the
@@ -686,5 +725,5 @@ Make must be told not to remake the stages, with ``-o`` for both levels'
 parasitics and database from ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``,
 ``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``BUS_ODB``. The top's
 ``config.mk`` always reads the bank's views from
-``build/flow/lsu_bank/abstract``. No set has been written so from run R16
-yet (section 9).
+``build/flow/lsu_bank/abstract``. The set of run R19 was written in R19's
+own build folder, without copies.

@@ -91,7 +91,8 @@ printed. R18 rebuilds both levels from an empty build folder, and each of
 its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
 R18 was lost with its machine after its final stage. R19 rebuilds both
 levels from an empty build folder again (same flow files), and each of
-its rows equals R18's, the final row included. The R13 final rows of both levels and
+its rows equals R18's, the final row included; the sign-off command reads
+R19's top at +19.8 ps of setup and +9.6 ps of hold. The R13 final rows of both levels and
 the R16 final row equal the sign-off command's figures; R16 starts from
 R15's routed database.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
