@@ -177,7 +177,7 @@ $(eval $(call stage,lsu_cluster,cts,place))
 $(eval $(call stage,lsu_cluster,grt,cts))
 $(eval $(call stage,lsu_cluster,route,grt))
 $(eval $(call stage,lsu_cluster,eco,route))
-$(eval $(call stage,lsu_cluster,final,eco5))
+$(eval $(call stage,lsu_cluster,final,eco6))
 
 # Second ECO round of the top: the repair alone, with strong drivers on
 # the nets over the slew limit (eco_slew.tcl), on the first round's routed
@@ -275,6 +275,25 @@ lsu_cluster_eco5      := $(lsu_cluster_eco_flat)
 lsu_cluster_eco5_args := $(lsu_cluster_eco_flat_args)
 $(eval $(call eco_round,eco4,eco3))
 $(eval $(call eco_round,eco5,eco4))
+
+# Sixth round: the bank clock pins brought to their latency targets at SS
+# and FF (eco_bank_pins.tcl), from make clock-targets on the fifth round's
+# routed database, then the repair of the fourth and fifth rounds. The
+# first round pads early bank pins at SS alone, and on run R19 two banks
+# that it left within 15 ps at SS were 23.3 and 25.8 ps early at FF.
+eco6_clocks := $(FLOW_BUILD)/lsu_cluster/eco6/clocks
+lsu_cluster_eco6      := $(lsu_cluster_eco_flat) flow/lsu_cluster/eco_bank_pins.tcl \
+                         scripts/report_port_clocks_targets.py
+lsu_cluster_eco6_args := $(subst eco_flat.tcl,eco_bank_pins.tcl,$(lsu_cluster_eco_flat_args)) \
+                         ECO_BANK_CLOCKS=$(CURDIR)/$(eco6_clocks) CLOCK_TOLERANCE_PS=$(CLOCK_TOLERANCE_PS) ECO_BANK_PIN_GUARD=3
+$(eval $(call eco_round,eco6,eco5))
+
+$(eco6_clocks)/lsu_cluster.fast.txt: $(FLOW_BUILD)/lsu_cluster/eco5.done $(FLOW_BUILD)/lsu_bank/final.done \
+                                     scripts/report_port_clocks.tcl scripts/report_port_clocks_session.tcl
+	$(MAKE) --no-print-directory port-clocks-lsu_cluster port-clocks-lsu_bank CLOCK_DIR=$(eco6_clocks) \
+	  TOP_CLOCK_ODB=$(eco5_results)/5_route.odb TOP_CLOCK_SPEF=$(eco5_home)/reports/eco.spef
+
+$(FLOW_BUILD)/lsu_cluster/eco6.done: $(eco6_clocks)/lsu_cluster.fast.txt
 
 # The top reads the bank through its abstract.
 $(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)
