@@ -28,26 +28,29 @@ set eco_pins_late_derate  1.05
 set eco_pins_early_derate 0.95
 
 # Errors of every bank pin at SS and FF, from the targets script
-set eco_pins_script $::env(PROJECT_DIR)/scripts/report_port_clocks_targets.py
-set eco_pins_clocks $::env(ECO_BANK_CLOCKS)
-catch {exec python3 $eco_pins_script --tolerance-ps $::env(CLOCK_TOLERANCE_PS) \
-  --bank $eco_pins_clocks/lsu_bank --top $eco_pins_clocks/lsu_cluster} eco_pins_text
-set eco_pins_errors [dict create]
-foreach line [split $eco_pins_text "\n"] {
-  if {[regexp {^(u_bank\d+)\s+(slow|fast)\s+\S+\s+\S+\s+\S+\s+\S+\s+([-+][0-9.]+)\s+(ok|off)$} \
-         $line -> bank corner error verdict]} {
-    dict set eco_pins_errors $bank $corner $error
+proc eco_pins_read {clocks} {
+  set script $::env(PROJECT_DIR)/scripts/report_port_clocks_targets.py
+  catch {exec python3 $script --tolerance-ps $::env(CLOCK_TOLERANCE_PS) \
+    --bank $clocks/lsu_bank --top $clocks/lsu_cluster} text
+  set errors [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(u_bank\d+)\s+(slow|fast)\s+\S+\s+\S+\s+\S+\s+\S+\s+([-+][0-9.]+)\s+(ok|off)$} \
+           $line -> bank corner error verdict]} {
+      dict set errors $bank $corner $error
+    }
   }
+  if {[dict size $errors] != 8} {
+    utl::error FLW 1001 "eco bank pins: [dict size $errors] banks read from $clocks\n$text"
+  }
+  dict for {bank corners} $errors {
+    if {[dict size $corners] != 2} {
+      utl::error FLW 1002 "eco bank pins: $bank lacks a corner in $clocks"
+    }
+  }
+  return $errors
 }
+set eco_pins_errors [eco_pins_read $::env(ECO_BANK_CLOCKS)]
 set eco_pins_banks [lsort -dictionary [dict keys $eco_pins_errors]]
-if {[llength $eco_pins_banks] != 8} {
-  utl::error FLW 1001 "eco bank pins: [llength $eco_pins_banks] banks read from $eco_pins_clocks\n$eco_pins_text"
-}
-foreach bank $eco_pins_banks {
-  if {[dict size [dict get $eco_pins_errors $bank]] != 2} {
-    utl::error FLW 1002 "eco bank pins: $bank lacks a corner in $eco_pins_clocks"
-  }
-}
 
 # SS late and FF early arrival at a bank clock pin, in ps
 proc eco_pins_arrivals {bank} {
@@ -134,71 +137,77 @@ proc eco_pins_better {moved best} {
 }
 
 set eco_pins_masters {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set eco_pins_padded 0
-set eco_pins_resized 0
-foreach eco_pins_bank $eco_pins_banks {
-  set errors [list [dict get $eco_pins_errors $eco_pins_bank slow] [dict get $eco_pins_errors $eco_pins_bank fast]]
-  set start $errors
-  if {[eco_pins_worst $errors] <= $::env(CLOCK_TOLERANCE_PS)} continue
 
-  # Early pin: padding buffers beside it, of the size that brings both
-  # corners nearest their target, while each brings them nearer
-  if {[tcl::mathfunc::min {*}$errors] < -$eco_pins_tolerance} {
-    set iterm [[[ord::get_db_block] findInst $eco_pins_bank] findITerm clk]
-    lassign [$iterm getAvgXY] found px py
-    set box [[$iterm getInst] getBBox]
-    set x [expr {int($px)}]
-    set y [expr {$py > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 2700 : [$box yMin] - 2700}]
-    for {set count 0} {$count < 3 && ![eco_pins_within $errors]} {incr count} {
-      set name "clkpad_pins_${eco_pins_bank}_$count"
-      set best {}
-      foreach master $eco_pins_masters {
-        set before [eco_pins_arrivals $eco_pins_bank]
-        set pad [eco_pins_pad $iterm $master $x $y $name]
-        set moved [eco_pins_moved $errors $before]
-        eco_pins_unpad $pad
-        if {[eco_pins_better $moved $best]} {
-          set best [list $master $moved]
+# Every variable of the step is local, because eco.tcl sources this file
+# at its own level and keeps its net snapshot in globals such as "before".
+proc eco_pins_apply {} {
+  set padded 0
+  set resized 0
+  foreach ::eco_pins_bank $::eco_pins_banks {
+    set errors [list [dict get $::eco_pins_errors $::eco_pins_bank slow] [dict get $::eco_pins_errors $::eco_pins_bank fast]]
+    set start $errors
+    if {[eco_pins_worst $errors] <= $::env(CLOCK_TOLERANCE_PS)} continue
+
+    # Early pin: padding buffers beside it, of the size that brings both
+    # corners nearest their target, while each brings them nearer
+    if {[tcl::mathfunc::min {*}$errors] < -$::eco_pins_tolerance} {
+      set iterm [[[ord::get_db_block] findInst $::eco_pins_bank] findITerm clk]
+      lassign [$iterm getAvgXY] found px py
+      set box [[$iterm getInst] getBBox]
+      set x [expr {int($px)}]
+      set y [expr {$py > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 2700 : [$box yMin] - 2700}]
+      for {set count 0} {$count < 3 && ![eco_pins_within $errors]} {incr count} {
+        set name "clkpad_pins_${::eco_pins_bank}_$count"
+        set best {}
+        foreach master $::eco_pins_masters {
+          set before [eco_pins_arrivals $::eco_pins_bank]
+          set pad [eco_pins_pad $iterm $master $x $y $name]
+          set moved [eco_pins_moved $errors $before]
+          eco_pins_unpad $pad
+          if {[eco_pins_better $moved $best]} {
+            set best [list $master $moved]
+          }
         }
+        lassign $best master moved
+        if {[eco_pins_worst $moved] >= [eco_pins_worst $errors]} break
+        eco_pins_pad $iterm $master $x $y $name
+        set errors $moved
+        incr padded
+        utl::info FLW 1003 [format "eco bank pins: %s padding buffer %s, %s" $::eco_pins_bank $name $master]
       }
-      lassign $best master moved
-      if {[eco_pins_worst $moved] >= [eco_pins_worst $errors]} break
-      eco_pins_pad $iterm $master $x $y $name
-      set errors $moved
-      incr eco_pins_padded
-      utl::info FLW 1003 [format "eco bank pins: %s padding buffer %s, %s" $eco_pins_bank $name $master]
     }
-  }
 
-  # Late pin: feed buffers upsized one at a time, each time the one that
-  # brings both corners nearest their target
-  if {[tcl::mathfunc::max {*}$errors] > $eco_pins_tolerance} {
-    set feed [eco_pins_feed $eco_pins_bank]
-    while {![eco_pins_within $errors]} {
-      set best {}
-      foreach buffer $feed {
-        set master [[$buffer getMaster] getName]
-        set index [lsearch $eco_pins_masters $master]
-        if {$index < 0 || $index == [llength $eco_pins_masters] - 1} continue
-        set larger [lindex $eco_pins_masters [expr {$index + 1}]]
-        set before [eco_pins_arrivals $eco_pins_bank]
+    # Late pin: feed buffers upsized one at a time, each time the one that
+    # brings both corners nearest their target
+    if {[tcl::mathfunc::max {*}$errors] > $::eco_pins_tolerance} {
+      set feed [eco_pins_feed $::eco_pins_bank]
+      while {![eco_pins_within $errors]} {
+        set best {}
+        foreach buffer $feed {
+          set master [[$buffer getMaster] getName]
+          set index [lsearch $::eco_pins_masters $master]
+          if {$index < 0 || $index == [llength $::eco_pins_masters] - 1} continue
+          set larger [lindex $::eco_pins_masters [expr {$index + 1}]]
+          set before [eco_pins_arrivals $::eco_pins_bank]
+          replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells $larger] 0]
+          set moved [eco_pins_moved $errors $before]
+          replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells $master] 0]
+          if {[eco_pins_better $moved $best]} {
+            set best [list $buffer $larger $moved]
+          }
+        }
+        if {$best eq ""} break
+        lassign $best buffer larger moved
+        if {[eco_pins_worst $moved] >= [eco_pins_worst $errors]} break
         replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells $larger] 0]
-        set moved [eco_pins_moved $errors $before]
-        replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells $master] 0]
-        if {[eco_pins_better $moved $best]} {
-          set best [list $buffer $larger $moved]
-        }
+        set errors $moved
+        incr resized
+        utl::info FLW 1003 [format "eco bank pins: %s feed buffer %s now %s" $::eco_pins_bank [$buffer getName] $larger]
       }
-      if {$best eq ""} break
-      lassign $best buffer larger moved
-      if {[eco_pins_worst $moved] >= [eco_pins_worst $errors]} break
-      replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells $larger] 0]
-      set errors $moved
-      incr eco_pins_resized
-      utl::info FLW 1003 [format "eco bank pins: %s feed buffer %s now %s" $eco_pins_bank [$buffer getName] $larger]
     }
+    utl::info FLW 1004 [format "eco bank pins: %s from %+.1f / %+.1f ps to %+.1f / %+.1f ps at SS / FF expected" \
+      $::eco_pins_bank {*}$start {*}$errors]
   }
-  utl::info FLW 1004 [format "eco bank pins: %s from %+.1f / %+.1f ps to %+.1f / %+.1f ps at SS / FF expected" \
-    $eco_pins_bank {*}$start {*}$errors]
+  utl::info FLW 1005 "eco bank pins: $padded padding buffers, $resized feed buffers upsized"
 }
-utl::info FLW 1005 "eco bank pins: $eco_pins_padded padding buffers, $eco_pins_resized feed buffers upsized"
+eco_pins_apply
