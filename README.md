@@ -120,7 +120,10 @@ measured.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. It hands over the R19 layouts of both
+Release 1.0 is tagged `v1.0` (commit `bb3b290`). The sign-off command
+with the release bars ended SIGNOFF PASS on both levels at the tag, with
+29 checks on the bank and 30 on the top, and the test command of CI
+passed 12 of 12 steps in 23 minutes in a clean clone of the tag. It hands over the R19 layouts of both
 levels as `make handoff` writes them into `build/handoff` from the final
 databases, with a manifest of every file's size, SHA-256 and commit, and
 a check of the set that passes (doc/handoff.rst, section 2):
