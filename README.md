@@ -118,6 +118,12 @@ measured.
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off, R19 (bank at `a1157ec`, top at `7530d44`) |
 
+The flow at the head of the repository, after the release, adds a sixth
+ECO round to the top's chain (flow/lsu_cluster/eco_bank_pins.tcl), which
+brings the bank clock pins to their latency targets at SS and FF on the
+fifth round's routed wires. Its run R20 starts from R19's fifth round and
+had no verdict when this was written; the figures above are R19's.
+
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0` (commit `bb3b290`). The sign-off command
