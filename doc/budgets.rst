@@ -79,7 +79,7 @@ register is margin. That margin holds only while both levels clock their
 port registers together (section 4).
 
 Note that the bank repairs hold against 0 ps on inputs that the top
-launches at least 11.2 ps after its mean arrival at FF in run R19 (section
+launches at least 11.5 ps after its mean arrival at FF in run R20 (section
 5.2). The delay cells put on those short input paths cost setup at SS, and
 their delay depends on the slew that the top delivers. In the routed bank of
 run R13 the input ``al_payload0[14]`` passes a hold buffer (HB4xp67) between
@@ -138,21 +138,33 @@ a clock tree insertion of 0 ps and, as pin capacitance, the placed bank's
 whole clock net of 1,535 fF. A top tree built against that view sees neither
 the bank's insertion nor the load of its root buffer.
 
-On the routed top and the routed bank of run R19, the top's port registers
-have a mean insertion of 552.8 ps at SS and 355.7 ps at FF, so the targets
-are 358.4 ps and 240.8 ps. ``make clock-targets`` finds three banks
-off their target by more than the tolerance, as listed below, and fails on
-them. The other five banks are within 13.7 ps at both corners. The bank's
-worst port slacks cover the tolerance.
+On the routed top of run R20 and the routed bank of run R19, the top's port
+registers have a mean insertion of 552.9 ps at SS and 355.8 ps at FF, so the
+targets are 358.5 ps and 240.9 ps. ``make clock-targets`` passes, with every
+bank clock pin within 15 ps of its target at both corners and the bank's
+worst port slacks covering the tolerance. The largest error is 13.8 ps, at
+``u_bank3`` at SS and at ``u_bank4`` at FF.
 
-=========== ============== ==============
-Instance    Error at SS    Error at FF
-            (ps)           (ps)
-=========== ============== ==============
-``u_bank2`` -6.2           -23.3
-``u_bank3`` -9.2           -25.8
-``u_bank6`` +24.3          +20.9
-=========== ============== ==============
+In run R19 three banks were off their target by more than the tolerance.
+The sixth ECO round of run R20 padded the clock pins of ``u_bank2`` and
+``u_bank3`` and upsized three feed buffers of ``u_bank6`` (R20 Bank clock
+pins at both corners, ECO round 6, section 3). The errors of those three
+banks before and after the round are listed below. The errors of the other
+five banks moved by at most 0.2 ps.
+
+=========== ======================= ========== ========== ========== ==========
+Instance    Change in the sixth     R19 at SS  R19 at FF  R20 at SS  R20 at FF
+            ECO round               (ps)       (ps)       (ps)       (ps)
+=========== ======================= ========== ========== ========== ==========
+``u_bank2`` padding buffer BUFx16f  -6.2       -23.3      +12.2      -11.8
+``u_bank3`` padding buffer BUFx24   -9.2       -25.8      +13.8      -11.3
+``u_bank6`` three feed buffers      +24.3      +20.9      +3.0       +12.5
+            upsized to BUFx16f
+=========== ======================= ========== ========== ========== ==========
+
+Note that ``u_bank3`` is 1.2 ps inside the tolerance at SS and ``u_bank4``
+1.2 ps inside it at FF, so a later change to the top's clock tree can put
+them off target again.
 
 5 Budgets in the placed contexts
 ================================
@@ -183,21 +195,21 @@ Ports                         Port group             Dir     Top part Top part B
 ``scan_in``, ``scan_out``     scan chains            in, out 875      0        375       340
 ============================= ====================== ======= ======== ======== ========= ===========
 
-5.2 Routed top, run R19
+5.2 Routed top, run R20
 -----------------------
 
-The figures below come from ``make budgets`` on the routed top of run R19
-(``6_final.odb`` of ``lsu_cluster``, flow of commit ``1cd5e6e``, run at
-commit ``f41d0f5``, with its extracted parasitics and propagated clocks),
-with every bank read through the views of the routed bank of run R19. Each
-corner is timed in its own session, with 5% OCV. The top parts count from
-the mean clock arrival at the top's registers, which is 551.4 ps at SS and
-351.9 ps at FF in run R19 (552.8 ps and 355.7 ps at the port registers
-alone). Scan pins are left out, because scan data moves only in shift mode,
-and no other bank pin is left untimed. The report gives the worst top part
-of each side (inputs and outputs) of each bank, of each bus over all eight
-banks and of each bus of each bank, each with its pin. The worst figures
-recorded for run R18, 976.2 ps at SS and -21.0 ps at FF, are the same.
+The figures below come from ``make budgets`` on the routed top of run R20
+(``6_final.odb`` of ``lsu_cluster``, flow of commit ``3743a72``, with its
+extracted parasitics and propagated clocks), with every bank read through
+the views of the routed bank of run R19. Each corner is timed in its own
+session, with 5% OCV. The top parts count from the mean clock arrival at
+the top's registers, which is 551.3 ps at SS and 351.9 ps at FF in run R20
+(552.9 ps and 355.8 ps at the port registers alone). Scan pins are left
+out, because scan data moves only in shift mode, and no other bank pin is
+left untimed. The report gives the worst top part of each side (inputs and
+outputs) of each bank, of each bus over all eight banks and of each bus of
+each bank, each with its pin. The worst figures were 976.2 ps at SS and
+-21.0 ps at FF in run R19, and they are 970.1 ps and -20.9 ps in run R20.
 
 The worst top part of each port group in each context is listed below in ps,
 as the maximum and the minimum over the group's pins, first at SS. The
@@ -208,14 +220,14 @@ worst of the group's buses in that bank.
 Instance    ``al_``, ``tw_``,  ``pk_``, ``rt_``,  ``fl_``, ``st_``   ``cf_``, ``rst_n`` ``ev_``, ``el_``
             ``gr_`` (in)       ``rd_`` (out)      (in)               (in)               (out)
 =========== ================== ================== ================== ================== ==================
-``u_bank0`` 905.8 / 69.1       906.7 / 139.8      636.7 / 30.4       659.2 / 208.2      796.4 / 135.2
-``u_bank1`` 913.5 / 70.8       858.2 / 131.1      645.9 / 33.9       666.9 / 209.1      759.8 / 202.7
-``u_bank2`` 904.3 / 57.4       675.6 / 22.8       540.7 / 25.6       572.4 / 89.6       640.1 / 124.5
-``u_bank3`` 899.0 / 53.1       772.6 / 6.2        471.7 / 20.9       526.2 / 94.1       522.8 / 179.5
-``u_bank4`` 919.2 / 87.8       666.0 / 14.3       650.4 / 26.7       348.4 / 140.6      746.8 / 28.4
-``u_bank5`` 918.7 / 73.2       638.6 / 7.0        589.1 / 23.1       392.1 / 137.6      971.3 / 80.6
-``u_bank6`` 967.8 / 182.8      762.6 / 102.2      700.6 / 20.0       514.3 / 127.9      950.0 / 114.1
-``u_bank7`` 976.2 / 177.9      742.2 / 128.2      704.2 / 31.6       516.5 / 128.5      932.6 / 137.4
+``u_bank0`` 905.9 / 69.1       906.8 / 139.9      636.7 / 31.0       659.1 / 208.1      796.5 / 135.6
+``u_bank1`` 913.9 / 70.4       858.4 / 131.2      645.9 / 34.5       666.8 / 209.0      759.8 / 202.8
+``u_bank2`` 891.7 / 57.5       675.7 / 22.7       540.7 / 26.2       572.4 / 89.4       640.1 / 124.6
+``u_bank3`` 894.8 / 53.0       772.8 / 6.3        471.8 / 21.4       526.1 / 94.0       522.9 / 179.6
+``u_bank4`` 899.7 / 87.0       666.1 / 14.4       650.5 / 26.7       348.3 / 140.5      746.9 / 28.5
+``u_bank5`` 899.7 / 73.4       638.7 / 7.1        589.6 / 23.2       391.9 / 137.5      971.4 / 80.7
+``u_bank6`` 931.5 / 182.4      762.7 / 102.3      701.2 / 20.1       514.2 / 127.8      950.1 / 114.2
+``u_bank7`` 970.1 / 177.9      742.3 / 128.3      704.8 / 31.7       516.4 / 128.4      932.7 / 137.5
 =========== ================== ================== ================== ================== ==================
 
 The same figures at FF are listed below.
@@ -224,100 +236,102 @@ The same figures at FF are listed below.
 Instance    ``al_``, ``tw_``,  ``pk_``, ``rt_``,  ``fl_``, ``st_``   ``cf_``, ``rst_n`` ``ev_``, ``el_``
             ``gr_`` (in)       ``rd_`` (out)      (in)               (in)               (out)
 =========== ================== ================== ================== ================== ==================
-``u_bank0`` 508.4 / 31.1       586.4 / 71.4       320.4 / 21.4       431.4 / 94.5       455.5 / 90.2
-``u_bank1`` 506.0 / 24.2       531.0 / 61.8       323.4 / 22.4       438.6 / 95.4       435.5 / 114.8
-``u_bank2`` 472.2 / 11.4       433.0 / -2.4       250.8 / 11.2       356.8 / 33.4       366.5 / 67.9
-``u_bank3`` 468.0 / 19.2       464.3 / -1.5       244.1 / 13.9       336.8 / 37.7       297.1 / 98.5
-``u_bank4`` 490.3 / 30.6       413.8 / -20.1      337.3 / 11.5       206.7 / 74.6       407.1 / 11.1
-``u_bank5`` 504.8 / 22.8       382.0 / -21.0      324.4 / 12.7       228.2 / 83.9       590.9 / 27.5
-``u_bank6`` 552.6 / 84.0       467.2 / 34.8       400.5 / 11.6       309.8 / 68.1       537.8 / 49.3
-``u_bank7`` 579.9 / 88.7       461.5 / 59.7       409.6 / 20.2       311.9 / 74.7       529.4 / 68.1
+``u_bank0`` 505.2 / 31.1       586.4 / 67.4       321.0 / 21.9       431.4 / 94.4       455.5 / 88.6
+``u_bank1`` 502.8 / 23.9       531.0 / 61.8       324.0 / 22.9       438.6 / 95.3       435.5 / 114.9
+``u_bank2`` 461.4 / 11.5       433.0 / -2.3       250.8 / 11.8       356.8 / 33.3       366.5 / 68.0
+``u_bank3`` 465.2 / 19.1       464.4 / -1.5       244.7 / 14.1       336.7 / 37.6       297.1 / 98.6
+``u_bank4`` 482.7 / 30.7       413.9 / -20.0      337.9 / 11.5       206.7 / 74.6       407.2 / 11.1
+``u_bank5`` 497.4 / 22.9       382.1 / -20.9      325.0 / 12.7       228.1 / 83.9       591.0 / 27.5
+``u_bank6`` 545.2 / 83.6       467.2 / 22.0       401.1 / 11.6       309.7 / 68.1       537.9 / 49.3
+``u_bank7`` 572.5 / 88.7       461.5 / 59.7       410.2 / 20.2       311.8 / 74.6       529.5 / 68.2
 =========== ================== ================== ================== ================== ==================
 
-The worst top parts of each bus over the eight banks in run R19 are listed
+The worst top parts of each bus over the eight banks in run R20 are listed
 below, with the pins of the maximum at SS and of the minimum at FF.
 
 ===== ====== ===== ======= ======= ======= ======= ============================== ==============================
 Bus   Side   Pins  SS max  SS min  FF max  FF min  Pin of the SS maximum          Pin of the FF minimum
                    (ps)    (ps)    (ps)    (ps)
 ===== ====== ===== ======= ======= ======= ======= ============================== ==============================
-al    input  800   976.2   57.4    579.9   11.4    ``u_bank7/al_line[11]``        ``u_bank2/al_payload0[24]``
-tw    input  80    808.1   101.2   509.3   43.7    ``u_bank6/tw_hit[1]``          ``u_bank1/tw_way1[0]``
-gr    input  48    412.1   53.1    266.7   19.2    ``u_bank6/gr_lane1[0]``        ``u_bank3/gr_lane0[1]``
-fl    input  600   704.2   20.0    409.6   11.2    ``u_bank7/fl_way[1]``          ``u_bank2/fl_data[42]``
+al    input  800   970.1   57.5    572.5   11.5    ``u_bank7/al_line[11]``        ``u_bank2/al_payload0[24]``
+tw    input  80    808.0   101.1   509.2   43.7    ``u_bank6/tw_hit[1]``          ``u_bank1/tw_way1[0]``
+gr    input  48    412.0   53.0    266.7   19.1    ``u_bank6/gr_lane1[0]``        ``u_bank3/gr_lane0[1]``
+fl    input  600   704.8   20.1    410.2   11.5    ``u_bank7/fl_way[1]``          ``u_bank4/fl_data[40]``
 st    input  664   680.3   63.6    363.9   14.1    ``u_bank7/st_valid``           ``u_bank3/st_data[24]``
-cf    input  128   666.9   127.9   438.6   68.1    ``u_bank1/cf_inject_bit1[4]``  ``u_bank6/cf_inject_en``
-rst   input  8     516.5   89.6    311.9   33.4    ``u_bank7/rst_n``              ``u_bank2/rst_n``
-pk    output 40    396.4   6.2     255.6   -1.5    ``u_bank1/pk_late[1]``         ``u_bank3/pk_pair``
-rt    output 336   906.7   106.6   586.4   19.1    ``u_bank0/rt_lane0[1]``        ``u_bank4/rt_valid[0]``
-rd    output 1,056 657.8   29.3    385.6   -21.0   ``u_bank1/rd_data1[24]``       ``u_bank5/rd_data1[5]``
-ev    output 24    796.4   28.4    455.5   11.1    ``u_bank0/ev_uncorrectable``   ``u_bank4/ev_merged``
-el    output 168   971.3   102.0   590.9   48.5    ``u_bank5/el_valid``           ``u_bank4/el_valid``
+cf    input  128   666.8   127.8   438.6   68.1    ``u_bank1/cf_inject_bit1[4]``  ``u_bank6/cf_inject_en``
+rst   input  8     516.4   89.4    311.8   33.3    ``u_bank7/rst_n``              ``u_bank2/rst_n``
+pk    output 40    396.5   6.3     255.6   -1.5    ``u_bank1/pk_late[1]``         ``u_bank3/pk_pair``
+rt    output 336   906.8   106.7   586.4   19.2    ``u_bank0/rt_lane0[1]``        ``u_bank4/rt_valid[0]``
+rd    output 1,056 657.7   29.5    385.7   -20.9   ``u_bank1/rd_data1[24]``       ``u_bank5/rd_data1[5]``
+ev    output 24    796.5   28.5    455.5   11.1    ``u_bank0/ev_uncorrectable``   ``u_bank4/ev_merged``
+el    output 168   971.4   102.0   591.0   48.5    ``u_bank5/el_valid``           ``u_bank4/el_valid``
 ===== ====== ===== ======= ======= ======= ======= ============================== ==============================
 
 5.3 Misses and margins
 ----------------------
 
-The contexts of run R19 that miss a budget are listed below. The allocation,
-tag result and grant group exceeds 875 ps at SS in all eight contexts, each
-time on an ``al_`` pin. The events and error log group exceeds it on
-``el_valid`` in ``u_bank5``, ``u_bank6`` and ``u_bank7``, and the pick
-status, result tags and result data group on ``rt_lane0[1]`` in
-``u_bank0``. At FF the pick status, result tags and result data group falls
-under 0 ps in ``u_bank2`` to ``u_bank5``.
+The contexts of run R20 that miss a budget are listed below. They are the
+same sides as in run R19. The allocation, tag result and grant group
+exceeds 875 ps at SS in all eight contexts, each time on an ``al_`` pin.
+The events and error log group exceeds it on ``el_valid`` in ``u_bank5``,
+``u_bank6`` and ``u_bank7``, and the pick status, result tags and result
+data group on ``rt_lane0[1]`` in ``u_bank0``. At FF the pick status, result
+tags and result data group falls under 0 ps in ``u_bank2`` to ``u_bank5``.
 
 =========== ====== ============================ ========================= ===============
 Instance    Corner Port group                   Pin                       Top part (ps)
 =========== ====== ============================ ========================= ===============
-``u_bank0`` SS     allocation, tag result and   ``al_payload1[17]``       905.8
+``u_bank0`` SS     allocation, tag result and   ``al_payload1[17]``       905.9
                    grant
-``u_bank1`` SS     allocation, tag result and   ``al_line[8]``            913.5
+``u_bank1`` SS     allocation, tag result and   ``al_line[8]``            913.9
                    grant
-``u_bank2`` SS     allocation, tag result and   ``al_payload1[22]``       904.3
+``u_bank2`` SS     allocation, tag result and   ``al_payload1[22]``       891.7
                    grant
-``u_bank3`` SS     allocation, tag result and   ``al_payload0[6]``        899.0
+``u_bank3`` SS     allocation, tag result and   ``al_payload0[6]``        894.8
                    grant
-``u_bank4`` SS     allocation, tag result and   ``al_payload0[24]``       919.2
+``u_bank4`` SS     allocation, tag result and   ``al_payload0[24]``       899.7
                    grant
-``u_bank5`` SS     allocation, tag result and   ``al_payload0[19]``       918.7
+``u_bank5`` SS     allocation, tag result and   ``al_payload0[19]``       899.7
                    grant
-``u_bank6`` SS     allocation, tag result and   ``al_payload0[13]``       967.8
+``u_bank6`` SS     allocation, tag result and   ``al_payload1[7]``        931.5
                    grant
-``u_bank7`` SS     allocation, tag result and   ``al_line[11]``           976.2
+``u_bank7`` SS     allocation, tag result and   ``al_line[11]``           970.1
                    grant
-``u_bank0`` SS     pick status, result tags     ``rt_lane0[1]``           906.7
+``u_bank0`` SS     pick status, result tags     ``rt_lane0[1]``           906.8
                    and result data
-``u_bank5`` SS     events and error log         ``el_valid``              971.3
-``u_bank6`` SS     events and error log         ``el_valid``              950.0
-``u_bank7`` SS     events and error log         ``el_valid``              932.6
-``u_bank2`` FF     pick status, result tags     ``rd_data1[4]``           -2.4
+``u_bank5`` SS     events and error log         ``el_valid``              971.4
+``u_bank6`` SS     events and error log         ``el_valid``              950.1
+``u_bank7`` SS     events and error log         ``el_valid``              932.7
+``u_bank2`` FF     pick status, result tags     ``rd_data1[4]``           -2.3
                    and result data
 ``u_bank3`` FF     pick status, result tags     ``pk_pair``               -1.5
                    and result data
-``u_bank4`` FF     pick status, result tags     ``rd_data1[5]``           -20.1
+``u_bank4`` FF     pick status, result tags     ``rd_data1[5]``           -20.0
                    and result data
-``u_bank5`` FF     pick status, result tags     ``rd_data1[5]``           -21.0
+``u_bank5`` FF     pick status, result tags     ``rd_data1[5]``           -20.9
                    and result data
 =========== ====== ============================ ========================= ===============
 
 Two contexts come within 10 ps of a budget without missing it, both at SS
-in the pick status, result tags and result data group: ``u_bank3``, 6.2 ps
-above 0 on ``pk_pair``, and ``u_bank5``, 7.0 ps above 0 on ``pk_free[0]``.
-The same pin of ``u_bank5`` is at 5.9 ps at FF, where its group misses on
+in the pick status, result tags and result data group: ``u_bank3``, 6.3 ps
+above 0 on ``pk_pair``, and ``u_bank5``, 7.1 ps above 0 on ``pk_free[0]``.
+The same pin of ``u_bank5`` is at 6.0 ps at FF, where its group misses on
 ``rd_data1[5]``. No other figure lies within 10 ps of a budget. The fill and
 store and the configuration and reset groups hold in every context at both
-corners, at most 704.2 ps and at least 11.2 ps. Every top part at FF is
-under 875 ps, at most 590.9 ps.
+corners, at most 704.8 ps and at least 11.5 ps. Every top part at FF is
+under 875 ps, at most 591.0 ps.
 
 Every pin keeps positive slack in the top's own timing through the bank's
-view, at least 77.0 ps of setup at SS (inputs of ``u_bank6``) and 13.3 ps of
-hold at FF (outputs of ``u_bank4``), because the bank side of those paths is
-shorter than its 375 ps part in the view and the bank's clock-to-output
-covers what the top part lacks. Flat timing through every bank copy reads
-the allocation inputs tighter, at +11.2 ps of setup at SS into
-``u_bank6/al_valid_q[1]`` in run R19 (Ambergris-LSU bus plan, section 4.4).
-Three bank clock pins are off their target by -25.8 to +24.3 ps in run R19
-(section 4), which the slacks include and the top parts do not.
+view, at least 79.6 ps of setup at SS (outputs of ``u_bank5``) and 13.4 ps
+of hold at FF (outputs of ``u_bank4``), because the bank side of those paths
+is shorter than its 375 ps part in the view and the bank's clock-to-output
+covers what the top part lacks. The inputs of ``u_bank6`` keep 85.0 ps of
+setup in that view. Flat timing through every bank copy reads the
+allocation inputs tighter, at +14.5 ps of setup at SS into
+``u_bank6/al_valid_q[1]`` in run R20, and its worst hold is +2.9 ps at FF
+(Ambergris-LSU bus plan, section 4.4). Every bank clock pin is within
+13.8 ps of its target in run R20 (section 4), an error that the slacks
+include and the top parts do not.
 
 The misses are listed in ``signoff/pending`` (``bank_budgets``).
 
@@ -377,12 +391,21 @@ register is clocked at 179.0 ps, 29.2 ps before the reference register at
 208.2 ps, which takes another 29.2 ps from the bank part.
 
 At zero slack the present bank can therefore take one ``al_`` top part of
-about 973 ps (875 ps plus the 98.2 ps of slack) on all its ``al_`` pins. That
-is below the 976.2 ps measured at ``u_bank7/al_line[11]`` in run R19
-(section 5.2), so a split of the cycle by group does not close the
-allocation bus on the present bank. A bank rebuilt to a smaller part would
-have to spend less on its hold repair at the pins. Flat timing, which times
-each pin's own path through both levels, passes on those pins (section 5.3).
+about 973 ps (875 ps plus the 98.2 ps of slack) on all its ``al_`` pins. The
+largest ``al_`` top part of run R20 is 970.1 ps, at ``u_bank7/al_line[11]``
+(section 5.2), so the worst figure of the top would fit under the worst
+figure of the bank by about 3 ps. That is not a split that closes the
+group. The two figures belong to different pins (``al_line[11]`` in the
+top, ``al_line[23]`` in the bank), so the 3 ps is not the slack of any one
+path. A split at 973 ps leaves the bank's worst ``al_`` pin at zero slack,
+with no margin for the top's own pin drive, which the bank's figure does not
+see (section 3). It also leaves ``tw_hit[1]``, of the same group, about
+6.5 ps short on the bank side (91.7 ps less 98.2 ps). The other groups that
+miss stay over 875 ps as well, on ``el_valid`` (971.4 ps) and
+``rt_lane0[1]`` (906.8 ps) in run R20 (section 5.3). A bank rebuilt to a
+smaller part would have to spend less on its hold repair at the pins. Flat
+timing, which times each pin's own path through both levels, passes on
+those pins (section 5.3).
 
 6 Checks
 ========
@@ -416,6 +439,6 @@ Target                       Reads                                          Fail
 The shift budget is not checked in the top, because the bank abstract is
 written with ``scan_en`` at 0 and does not time the scan paths of shift mode.
 
-On the routed top of run R19 ``make budgets`` fails on 12 sides of the
+On the routed top of run R20 ``make budgets`` fails on 12 sides of the
 eight banks at SS and 4 at FF (section 5.3), and ``make clock-targets``
-fails on four figures, those of the three banks of section 4.
+passes (section 4).

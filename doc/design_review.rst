@@ -107,13 +107,13 @@ the testbench run (``+test=NAME``) or check that covers it.
        from its Liberty view (194 ps at SS in run R13), and each bank pin
        hangs on the register tree at a buffer early enough for its target,
        padded to it.
-     - ``make clock-targets`` (within 15 ps at SS and FF): on the routed top
-       of run R19 (the tree of R15 and the ECO stage, which pads early bank
-       pins on extracted wires), five banks are within 15 ps at both
-       corners, ``u_bank6`` is 24.3 ps late at SS and 20.9 ps at FF, and
-       ``u_bank2`` and ``u_bank3`` are 23.3 and 25.8 ps early at FF, open
-       (R16 the same within 0.2 ps, R14: five banks off, up to 47 ps late);
-       ``make flat-timing`` on R19 passes (func setup +11.2 ps at SS, hold
+     - ``make clock-targets`` (within 15 ps at SS and FF): passes on the
+       routed top of run R20, whose sixth ECO round brings the bank pins
+       to their targets at both corners (largest errors ``u_bank3``
+       +13.8 ps at SS and ``u_bank4`` -13.8 ps at FF; R19: ``u_bank6``
+       24.3 ps late at SS, ``u_bank2`` and ``u_bank3`` 23.3 and 25.8 ps
+       early at FF; R14: five banks off, up to 47 ps late);
+       ``make flat-timing`` on R20 passes (func setup +14.5 ps at SS, hold
        +2.9 ps at FF; R16: -61.6 ps and -4.0 ps)
    * - R11
      - A bank of 137 x 92 um puts only the synthesized cells at 52%. With

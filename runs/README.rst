@@ -70,6 +70,8 @@ R19   lsu_cluster ECO round 3  +16.1    0        +6.6     --       0     39,472 
 R19   lsu_cluster ECO round 4  +16.1    0        +9.5     --       0     39,481   5,537
 R19   lsu_cluster ECO round 5  +16.1    0        +9.6     --       0     39,483   5,537
 R19   lsu_cluster final        +16.1    0        +9.6     --       0     39,483   5,537
+R20   lsu_cluster ECO round 6  +16.1    0        +9.4     --       0     39,485   5,538
+R20   lsu_cluster final        +16.1    0        +9.4     --       0     39,485   5,538
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -85,7 +87,8 @@ R12 "Bank clock leaves and the top tree", R13 "Top power grid from its
 current" and "Outline at 2.5:1 and closure of R13", and R14 "Top grid edge
 and clock on routed wires" (runs R14 and R15), R16 "Top ECO stage on
 extracted wires, the bank view", and R17 "Flat timing's bank-edge terms
-in the top's ECO" (runs R17 and R18). R17's databases and logs were lost
+in the top's ECO" (runs R17 to R19) and R20 "Bank clock pins at both
+corners, ECO round 6". R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
 its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
@@ -94,6 +97,8 @@ levels from an empty build folder again (same flow files), and each of
 its rows equals R18's, the final row included; the sign-off command reads
 R19's top at +19.8 ps of setup and +9.6 ps of hold. The R13 final rows of both levels and
 the R16 final row equal the sign-off command's figures; R16 starts from
-R15's routed database.
+R15's routed database. R20 starts from R19's fifth ECO round and takes
+R19's bank; the sign-off command reads its top at +20.1 ps of setup and
++9.4 ps of hold.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.

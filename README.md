@@ -23,22 +23,23 @@ and the pin edge at the top.*
 
 ![lsu_cluster after routing](doc/images/lsu_cluster_routed.png)
 
-*`lsu_cluster` after routing and its five ECO rounds (run R19, 623.538 x 249.720 um): the eight
+*`lsu_cluster` after routing and its six ECO rounds (run R20, 623.538 x 249.720 um): the eight
 banks in two rows with their M6 supply pins, the top logic in the 55 um
 spine between them and in the strips along the north and south edges, the
 north-south wiring in the three channels.*
 
 ## Status
 
-The figures of this README come from run R19, a rebuild of both levels
-from an empty build folder with the flow files of commit `1cd5e6e`, made
-at commit `f41d0f5`. The bank's sign-off ran at commit `a1157ec` and the
-top's at commit `7530d44`, both with the command's release bars, and no
-design input changed between those commits and release 1.0 (below).
-R19's bank repeats run R13 figure for figure and its top repeats run R18
-(runs/README.rst). The records are runs/r13_closure.rst,
+The bank's figures come from run R19, a rebuild of both levels from an
+empty build folder with the flow files of commit `1cd5e6e`, and the top's
+from run R20, which takes R19's top after its fifth ECO round through a
+sixth (flow of commit `3743a72`). R19's bank repeats run R13 figure for
+figure. The bank's sign-off with the release bars ran at the tag `v1.0`,
+the top's at commit `37574f7`, and no design input changed between that
+commit and release 1.1 (below). The records are runs/r13_closure.rst,
 runs/r13_top_grid.rst, runs/r14_closure.rst (runs R14 and R15),
-runs/r16_eco.rst (run R16) and runs/r17_flat_eco.rst (runs R17 to R19).
+runs/r16_eco.rst (run R16), runs/r17_flat_eco.rst (runs R17 to R19) and
+runs/r20_bank_pins.rst (run R20).
 
 Both levels are **SIGNOFF PASS** with the release bars. The bank passes
 29 checks: setup +46.2 ps at SS and hold +12.0 ps at FF after extraction
@@ -46,15 +47,15 @@ in both modes at every corner, a static drop of 0.62% against the bank's
 1.0%, clean DRC and LVS. Its outline is 144.882 x 85.320 um, so that the
 top comes out at the specification's 2.5:1, and its SRAMs stand with an
 M5 track over every pin (runs/r13_closure.rst). The top passes 30 checks:
-setup +19.8 ps at SS and hold +9.6 ps at FF in both modes at every corner,
-no pin over the slew limit, a port-register skew of 34.4 ps at SS, 46.2 ps
-at TT and 54.1 ps at FF against 62.5 ps, a worst clock-pin slew of 33.4 ps
+setup +20.1 ps at SS and hold +9.4 ps at FF in both modes at every corner,
+no pin over the slew limit, a port-register skew of 34.5 ps at SS, 46.1 ps
+at TT and 54.0 ps at FF against 62.5 ps, a worst clock-pin slew of 33.4 ps
 at TT against 60 ps, and a static drop of 1.93% on VDD and 1.76% on VSS
 against 2.0%, counting each bank's power. DRC, LVS, equivalence,
 gate-level simulation, bench, coverage, mutants and the bank level pass
 at both levels.
 
-The top's five ECO rounds work on the routed database. The first takes
+The top's six ECO rounds work on the routed database. The first takes
 out padding buffers that the tree stage put in on estimates in front of
 leaves that came out late on routed wires, pads the early leaves and
 gives far registers twin leaf buffers. The second and third repair on the
@@ -62,17 +63,22 @@ previous round's extraction and give nets over the slew limit strong
 drivers (runs/r16_eco.rst). The fourth and fifth repair with the terms
 that flat timing adds at the bank edge: the bank views carry the bank's
 late derate in every arc and give each bank input one setup value, so
-they read the bank edge optimistically (runs/r17_flat_eco.rst). Flat
-timing through every bank copy's SPEF passes on R19 in both modes: func
-setup +11.2 ps at SS and hold +2.9 ps at FF, shift setup +476.3 ps and
-hold +2.9 ps (R16, before rounds 4 and 5: -61.6 ps and -4.0 ps).
+they read the bank edge optimistically (runs/r17_flat_eco.rst). The sixth
+brings the bank clock pins to their latency targets at SS and FF, from
+`make clock-targets` on the fifth round's routed wires: it pads the pins
+of `u_bank2` and `u_bank3`, which the first round had left 23.3 and
+25.8 ps early at FF, and upsizes three feed buffers of `u_bank6`, which
+was 24.3 ps late (runs/r20_bank_pins.rst). Every bank clock pin is now
+within 15 ps of its target at both corners, and flat timing through every
+bank copy's SPEF passes in both modes: func setup +14.5 ps at SS and hold
++2.9 ps at FF, shift setup +476.3 ps and hold +2.9 ps (R16, before rounds
+4 to 6: -61.6 ps and -4.0 ps).
 
-The design is not signed off in full, because two of the project's own
-checks fail on R19: the bank port budgets (the `al_` inputs take up to
-976.2 ps of the top part against 875 ps, and four bank outputs fall
-under 0 ps at FF) and the bank clock targets (three banks up to 25.8 ps
-off against 15 ps). Both are listed under open items with what limits
-them.
+The design is not signed off in full, because one of the project's own
+checks fails on R20: the bank port budgets. The `al_` inputs take up to
+970.1 ps of the top part against 875 ps, `el_valid` 971.4 ps, and four
+bank outputs fall under 0 ps at FF. It is listed under open items with
+what limits it.
 
 The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
 
@@ -86,13 +92,14 @@ locked limits are ceilings, twice each level's estimate.
 | Level | Synthesized | Placed | After routing | Estimate |
 |---|---|---|---|---|
 | `lsu_bank`, each | 19,662 | 20,294 | 22,009 | about 20,000 |
-| `lsu_cluster` top cells | 23,931 | 29,260 | 39,483 | about 12,000 |
-| Cluster, eight banks and top | 181,227 | 191,612 | 215,555 | about 172,000 cells and 56 SRAMs |
+| `lsu_cluster` top cells | 23,931 | 29,260 | 39,485 | about 12,000 |
+| Cluster, eight banks and top | 181,227 | 191,612 | 215,557 | about 172,000 cells and 56 SRAMs |
 
 Cells exclude taps and fillers; the cluster holds 56 SRAMs (seven a bank).
-Figures are run R19 of both levels (the bank's equal R13's). The top's
-6,360 hold buffers (run R19; R16 had 6,350, R13 had 8,259) are most of its
-growth after placement.
+Figures are run R19 of the bank (equal to R13's) and of the top through
+placement, and run R20 of the routed top. The top's 6,360 hold buffers
+(runs R19 and R20; R16 had 6,350, R13 had 8,259) are most of its growth
+after placement.
 
 The targets of the specification are listed below against what has been
 measured.
@@ -102,35 +109,26 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels; mutants caught: bank 30 of 30 and 19 of 20 in control logic with the bank bench (28 of 30 by the cluster bench alone, which binds at a release), top 28 of 30 and 19 of 20; bank coverage 100% of lines and branches | sign-off, bank R19 at `a1157ec`, top R19 at `7530d44`; clean-clone run of `.ci/run` at commit `e056b22` (12 of 12 steps, 27 minutes beside the top's ECO rounds) |
-| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top +19.8 ps (R16: +17.6 ps, R15: -1.4 ps, R13: -90.6 ps) | sign-off, R19 |
-| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top +9.6 ps (R16: +6.6 ps, R15: -2.6 ps, R13: -4.8 ps) | sign-off, R19 |
+| Bench, coverage, mutants | sign-off bars | pass at both levels; mutants caught: bank 30 of 30 and 19 of 20 in control logic with the bank bench (28 of 30 by the cluster bench alone, which binds at a release), top 28 of 30 and 19 of 20; bank coverage 100% of lines and branches | sign-off, bank R19 at `a1157ec`, top R20 at `37574f7`; clean-clone run of `.ci/run` at the tag `v1.0` (12 of 12 steps, 23 minutes) |
+| Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top +20.1 ps (R19: +19.8 ps, R16: +17.6 ps, R13: -90.6 ps) | sign-off, bank R19, top R20 |
+| Hold at FF | 10 ps uncertainty | bank +12.0 ps; top +9.4 ps (R19: +9.6 ps, R16: +6.6 ps, R13: -4.8 ps) | sign-off, bank R19, top R20 |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13, R19 |
 | Partition utilization | 52% | 52.7% | R19 (as R13), final stage |
 | Channels between partitions | at most 12 um | 11.934 um | R13 floorplan |
 | Top outline | about 2.5:1, 2.45 to 2.55 | 623.538 x 249.720 um, 2.497:1, 155,709 um2 (goal at most 157,000) | R13 and R14 floorplans, `make check-floorplan`; R12 was 2.30:1 |
-| SLVT share of cells | at most 28% | bank 10.6%, top 8.9% | R19 final stages |
-| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, R19 (R16 the same); `make ir-split` on R19 |
-| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | R19, `make scan-shift` |
-| Bank clock pins against the top registers | within 15 ps | five banks within at both corners; `u_bank6` +24.3 ps late at SS and +20.9 ps at FF, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF (R14: five banks off, up to +47.0 ps) | routed top R19, `make clock-targets` |
-| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 976.2 ps at SS (`u_bank7`; R16: 1,018.5 ps), `el_valid` up to 971.3 ps, `rt_` up to 906.7 ps; `rd_data` and `pk_pair` minima down to -21.0 ps at FF (R16: -24.6 ps) | routed top R19, `make budgets` (doc/budgets.rst, section 5) |
-| Flat timing of both levels | no negative slack | pass: func setup +11.2 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R16: -61.6 ps and -4.0 ps) | routed top R19 with each bank copy's SPEF, `make flat-timing` |
+| SLVT share of cells | at most 28% | bank 10.6%, top 8.9% | final stages, bank R19, top R20 |
+| Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, bank R19, top R20 (R16 and R19 the same); `make ir-split` on R20 |
+| Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R19, top R20, `make scan-shift` |
+| Bank clock pins against the top registers | within 15 ps | pass: every bank within at both corners, the largest errors `u_bank3` +13.8 ps at SS and `u_bank4` -13.8 ps at FF (R19: `u_bank6` +24.3 ps late at SS, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF) | routed top R20, `make clock-targets` |
+| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 970.1 ps at SS (`u_bank7`; R19: 976.2 ps, R16: 1,018.5 ps), `el_valid` up to 971.4 ps, `rt_` up to 906.8 ps; `rd_data` and `pk_pair` minima down to -20.9 ps at FF (R19: -21.0 ps) | routed top R20, `make budgets` (doc/budgets.rst, section 5) |
+| Flat timing of both levels | no negative slack | pass: func setup +14.5 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R19: +11.2 ps and +2.9 ps; R16: -61.6 ps and -4.0 ps) | routed top R20 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off, R19 (bank at `a1157ec`, top at `7530d44`) |
+| Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off, bank R19 at `v1.0`, top R20 at `37574f7` |
 
-The flow at the head of the repository, after the release, adds a sixth
-ECO round to the top's chain (flow/lsu_cluster/eco_bank_pins.tcl), which
-brings the bank clock pins to their latency targets at SS and FF on the
-fifth round's routed wires. Its run R20 starts from R19's fifth round and
-had no verdict when this was written; the figures above are R19's.
+## Releases
 
-## Release 1.0
-
-Release 1.0 is tagged `v1.0` (commit `bb3b290`). The sign-off command
-with the release bars ended SIGNOFF PASS on both levels at the tag, with
-29 checks on the bank and 30 on the top, and the test command of CI
-passed 12 of 12 steps in 23 minutes in a clean clone of the tag. It hands over the R19 layouts of both
-levels as `make handoff` writes them into `build/handoff` from the final
+Release 1.1 is tagged `v1.1`. It hands over the R19 bank and the R20 top
+as `make handoff` writes them into `build/handoff` from the final
 databases, with a manifest of every file's size, SHA-256 and commit, and
 a check of the set that passes (doc/handoff.rst, section 2):
 
@@ -140,46 +138,52 @@ a check of the set that passes (doc/handoff.rst, section 2):
 | `lsu_cluster` | GDS with the eight banks merged, LEF abstract, Liberty at SS and FF, final netlist, SPEF, SDC of both modes and the resolved functional SDC |
 | Documents | bus plan (doc/bus_plan.rst), bank port budgets (doc/budgets.rst), hand-off notes (doc/handoff.rst) |
 
-Closed at the release: SIGNOFF PASS with the release bars at both levels,
-flat timing in both modes, static drop within 1.0%, 2.0% and 3%, the
+Closed at release 1.1: SIGNOFF PASS with the release bars at both levels,
+flat timing in both modes, the bank clock pins within 15 ps of their
+targets at both corners, static drop within 1.0%, 2.0% and 3%, the
 outline at 2.497:1 within its die-area goal, channels, utilization and
 SLVT share, scan shift through every chain, the four-state reset check,
-and load-to-use and wakeup lead equal to the bus plan. Open at the
-release: the bank port budgets and the bank clock targets (below), so
-the design is not signed off in full. The GDS files carry the SRAMs as
-empty cells, because the kit's SRAM abstracts have no layout.
+and load-to-use and wakeup lead equal to the bus plan. Open: the bank
+port budgets (below), so the design is not signed off in full. The GDS
+files carry the SRAMs as empty cells, because the kit's SRAM abstracts
+have no layout.
+
+Release 1.0, tagged `v1.0` (commit `bb3b290`), handed over the R19 top
+after five ECO rounds, with the bank clock targets still open (three
+banks up to 25.8 ps off). The sign-off command with the release bars
+ended SIGNOFF PASS on both levels at that tag, with 29 checks on the bank
+and 30 on the top, and the test command of CI passed 12 of 12 steps in
+23 minutes in a clean clone of it.
 
 ## Open items
 
-- Bank port budgets on the routed top (R19, equal to R18): the top part
-  of the `al_` inputs reaches 976.2 ps at SS against 875 ps (`u_bank7`),
-  `el_valid` 971.3 ps and `rt_lane0` 906.7 ps, and the `rd_data` and
-  `pk_pair` minima fall to -21.0 ps at FF (doc/budgets.rst, section 5).
-  Every group has the same split of the cycle, 875 ps for the top and
-  375 ps for the bank. A split by group does not close the allocation bus
-  on the present bank: its worst `al_` input keeps 98.2 ps of setup slack
-  inside the bank, so one `al_` top part could be at most about 973 ps,
-  and 138.8 ps of that input's bank side is the hold buffer at the pin
-  (doc/budgets.rst, section 5.4). A bank rebuilt to a larger top part
-  for those buses would have to spend less on hold repair at its pins.
-  Flat timing, which times each pin's own path through both levels,
-  passes on every one of these pins.
-- Bank clock pins (R19, equal to R16 within 0.2 ps): five banks within
-  15 ps of the top's port registers at both corners; `u_bank6` is
-  24.3 ps late at SS (20.9 ps at FF), and `u_bank2` and `u_bank3` are
-  23.3 and 25.8 ps early at FF. The ECO stage's clock step pads an early
-  bank pin but cannot make a late one earlier (`u_bank6` has no padding
-  buffer of its own), and the early pins of `u_bank2` and `u_bank3` are
-  early only at FF.
+- Bank port budgets on the routed top (R20): the top part of the `al_`
+  inputs reaches 970.1 ps at SS against 875 ps (`u_bank7`), `el_valid`
+  971.4 ps and `rt_lane0` 906.8 ps, and the `rd_data` and `pk_pair`
+  minima fall to -20.9 ps at FF (doc/budgets.rst, section 5). Every group
+  has the same split of the cycle, 875 ps for the top and 375 ps for the
+  bank. A split by group does not close the allocation bus on the present
+  bank: its worst `al_` input keeps 98.2 ps of setup slack inside the
+  bank, so one `al_` top part could be at most about 973 ps, which leaves
+  that pin at zero slack, and 138.8 ps of that input's bank side is the
+  hold buffer at the pin (doc/budgets.rst, section 5.4). A bank rebuilt
+  to a larger top part for those buses would have to spend less on hold
+  repair at its pins. Flat timing, which times each pin's own path
+  through both levels, passes on every one of these pins.
+- Bank clock pins (R20): every bank is within 15 ps of its target at both
+  corners, but `u_bank3` only by 1.2 ps at SS and `u_bank4` by 1.2 ps at
+  FF. A padding buffer adds about 1.8 times as much delay at SS as at FF,
+  so the window in which both corners of an early-at-FF bank fit is a few
+  ps wide (runs/r20_bank_pins.rst, section 3).
 - The bank's timing views carry the bank's late derate in every arc and
   one setup value for each input, so sign-off of the top reads the bank
   edge optimistically (R16: +17.6 ps through the views against -61.6 ps
-  flat). Flat timing passes on R19 because the top's last two ECO rounds
-  repair with the flat terms, not because the views are right. Views
+  flat). Flat timing passes on R20 because the top's fourth to sixth ECO
+  rounds repair with the flat terms, not because the views are right. Views
   written so that the top derates once, a slew limit on the bank inputs
   and hold buffers after the bank's input buffers need a rebuild of both
   levels.
-- The ECO stage passes its router over the whole die in each of its five
+- The ECO stage passes its router over the whole die in each of its six
   rounds (about 30 minutes a round on ten threads), since this OpenROAD
   build has no incremental detailed routing, and each round's repair reads
   the nets that it changes without wire, which is why the second and
@@ -234,8 +238,8 @@ empty cells, because the kit's SRAM abstracts have no layout.
   raises it (the bench checks only its count).
 - flow/lib/eco.tcl loads the routed database without the flow's list of
   cells not to use, so the first three ECO rounds can take any cell; the
-  netlist of R19 (as R16's) holds 73 scan flops at drive x2 to x4, which
-  the list bars elsewhere. Sign-off passes with them. The fourth and fifth rounds set
+  netlist of R20 (as R16's and R19's) holds 73 scan flops at drive x2 to x4, which
+  the list bars elsewhere. Sign-off passes with them. The fourth to sixth rounds set
   the list (runs/r17_flat_eco.rst, section 3); eco.tcl also serves the
   bank, so it changes with the next rebuild of both levels.
 - P2 (lane priority order) is covered by an order check at the ports; no
@@ -271,7 +275,7 @@ and Python 3. `make model` also needs rumur from Debian.
 |---|---|
 | `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency and four-state checks, the bank through placement with its floorplan, Vt and scan shift checks, the bad-input runs of the own checks, early constraint checks of both levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks on both levels |
-| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing and its five ECO rounds, `eco` and `eco2` to `eco5`, on ten threads) |
+| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing and its six ECO rounds, `eco` and `eco2` to `eco6`, on ten threads) |
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
 | `make check-floorplan check-vt` | own checks of the placed levels (outline ratio 2.45 to 2.55 and die-area goal included) |
 | `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
