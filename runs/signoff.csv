@@ -23,16 +23,16 @@ lsu_cluster,bench_wakeup_lead_max_cycles,2
 lsu_cluster,bench_wakeup_lead_min_cycles,2
 lsu_cluster,bench_workload_window_end_ns,6604.4
 lsu_cluster,bench_workload_window_start_ns,4104.4
-lsu_cluster,cell_area_um2,5537.4
+lsu_cluster,cell_area_um2,5538.43
 lsu_cluster,core_area_um2,154955
 lsu_cluster,die_area_um2,155710
 lsu_cluster,excepted_endpoints,1752
 lsu_cluster,exceptions,14
-lsu_cluster,hold_slack_ns,0.009613
+lsu_cluster,hold_slack_ns,0.009405
 lsu_cluster,max_delays_ns,1.25
 lsu_cluster,period_ns,1.25
-lsu_cluster,power_mw,333.551
-lsu_cluster,setup_slack_ns,0.019804
+lsu_cluster,power_mw,333.575
+lsu_cluster,setup_slack_ns,0.020057
 lsu_cluster,synth_cells,23931
 lsu_cluster,timed_endpoints,22678
 lsu_cluster,wire_length_um,974737
