@@ -148,6 +148,14 @@ port budgets (below), so the design is not signed off in full. The GDS
 files carry the SRAMs as empty cells, because the kit's SRAM abstracts
 have no layout.
 
+`make signoff` rebuilds both levels from a clean checkout and then runs
+the sign-off command and the own checks. Run R19 was such a rebuild from
+an empty build folder with the flow files of release 1.0, and it repeated
+every stage of R18 figure for figure. Release 1.1's flow adds the sixth
+ECO round, which ran on R19's fifth round, so release 1.1 has not been
+rebuilt from a clean checkout in one pass; that takes about seven hours
+for both levels and one more for their sign-off.
+
 Release 1.0, tagged `v1.0` (commit `bb3b290`), handed over the R19 top
 after five ECO rounds, with the bank clock targets still open (three
 banks up to 25.8 ps off). The sign-off command with the release bars
