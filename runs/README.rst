@@ -102,3 +102,16 @@ R19's bank; the sign-off command reads its top at +20.1 ps of setup and
 +9.4 ps of hold.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
+
+The release runs are listed below: the sign-off command with the release
+bars on a checkout at each release tag, and the test command of CI in a
+clean clone of it.
+
+======= =========== ========================= ========================== ===============
+Release Commit      ``lsu_bank``              ``lsu_cluster``            CI
+======= =========== ========================= ========================== ===============
+1.0     ``bb3b290`` SIGNOFF PASS, 29 checks,  SIGNOFF PASS, 30 checks,   12 of 12 steps,
+                    R19 bank                  R19 top (+19.8 / +9.6 ps)  23 minutes
+1.1     ``f1988c4`` SIGNOFF PASS, 29 checks,  SIGNOFF PASS, 30 checks,   12 of 12 steps,
+                    R19 bank                  R20 top (+20.1 / +9.4 ps)  17 minutes
+======= =========== ========================= ========================== ===============

@@ -34,9 +34,8 @@ The bank's figures come from run R19, a rebuild of both levels from an
 empty build folder with the flow files of commit `1cd5e6e`, and the top's
 from run R20, which takes R19's top after its fifth ECO round through a
 sixth (flow of commit `3743a72`). R19's bank repeats run R13 figure for
-figure. The bank's sign-off with the release bars ran at the tag `v1.0`,
-the top's at commit `37574f7`, and no design input changed between that
-commit and release 1.1 (below). The records are runs/r13_closure.rst,
+figure. Both levels' sign-off with the release bars ran again at the tag `v1.1`
+(below). The records are runs/r13_closure.rst,
 runs/r13_top_grid.rst, runs/r14_closure.rst (runs R14 and R15),
 runs/r16_eco.rst (run R16), runs/r17_flat_eco.rst (runs R17 to R19) and
 runs/r20_bank_pins.rst (run R20).
@@ -109,7 +108,7 @@ measured.
 | Throughput, bank-spread stream | 3 loads a cycle | 3.000 | bench run `workload` |
 | Load-to-use without bank conflict | at most 10 cycles | 10 | every bench run, equal to the bus plan |
 | Second wakeup lead | exactly 2 cycles | 2 to 2 | every bench run, equal to the bus plan |
-| Bench, coverage, mutants | sign-off bars | pass at both levels; mutants caught: bank 30 of 30 and 19 of 20 in control logic with the bank bench (28 of 30 by the cluster bench alone, which binds at a release), top 28 of 30 and 19 of 20; bank coverage 100% of lines and branches | sign-off, bank R19 at `a1157ec`, top R20 at `37574f7`; clean-clone run of `.ci/run` at the tag `v1.0` (12 of 12 steps, 23 minutes) |
+| Bench, coverage, mutants | sign-off bars | pass at both levels; mutants caught: bank 30 of 30 and 19 of 20 in control logic with the bank bench (28 of 30 by the cluster bench alone, which binds at a release), top 28 of 30 and 19 of 20; bank coverage 100% of lines and branches | sign-off, bank R19 at `a1157ec`, top R20 at `37574f7`; clean-clone run of `.ci/run` at the tag `v1.1` (12 of 12 steps, 17 minutes) |
 | Core clock, setup at SS | 1.25 ns, 35 ps uncertainty, 5% OCV | bank +46.2 ps; top +20.1 ps (R19: +19.8 ps, R16: +17.6 ps, R13: -90.6 ps) | sign-off, bank R19, top R20 |
 | Hold at FF | 10 ps uncertainty | bank +12.0 ps; top +9.4 ps (R19: +9.6 ps, R16: +6.6 ps, R13: -4.8 ps) | sign-off, bank R19, top R20 |
 | Queue entries | 16 to 32 | 26, giving 19,662 synthesized cells a bank | R13, R19 |
@@ -123,11 +122,15 @@ measured.
 | Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 970.1 ps at SS (`u_bank7`; R19: 976.2 ps, R16: 1,018.5 ps), `el_valid` up to 971.4 ps, `rt_` up to 906.8 ps; `rd_data` and `pk_pair` minima down to -20.9 ps at FF (R19: -21.0 ps) | routed top R20, `make budgets` (doc/budgets.rst, section 5) |
 | Flat timing of both levels | no negative slack | pass: func setup +14.5 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R19: +11.2 ps and +2.9 ps; R16: -61.6 ps and -4.0 ps) | routed top R20 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off, bank R19 at `v1.0`, top R20 at `37574f7` |
+| Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off at the tag `v1.1`, bank R19, top R20 |
 
 ## Releases
 
-Release 1.1 is tagged `v1.1`. It hands over the R19 bank and the R20 top
+Release 1.1 is tagged `v1.1` (commit `f1988c4`). The sign-off command
+with the release bars ended SIGNOFF PASS on both levels at the tag, with
+29 checks on the bank and 30 on the top, and the test command of CI
+passed 12 of 12 steps in 17 minutes in a clean clone of the tag
+(runs/README.rst). It hands over the R19 bank and the R20 top
 as `make handoff` writes them into `build/handoff` from the final
 databases, with a manifest of every file's size, SHA-256 and commit, and
 a check of the set that passes (doc/handoff.rst, section 2):
