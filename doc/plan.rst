@@ -493,8 +493,8 @@ Most top registers sit behind one of 27 clock gates, and the tree builder
 balances the gated subtrees, the free registers and the bank pins only by
 its own delay model: in run R10 the top registers' clock arrivals spread
 from 414 to 766 ps at SS after global routing. The top tree is therefore
-built in six steps (``flow/lsu_cluster/clock.tcl``, ``bank_clock.tcl``,
-``clock_repair.tcl`` and ``balance.tcl``):
+built in seven steps (``flow/lsu_cluster/clock.tcl``, ``bank_clock.tcl``,
+``clock_repair.tcl``, ``balance.tcl`` and the ECO stage's clock steps):
 
 1. Before the tree, a clock gate whose registers lie both north of the
    north bank row and in the spine (the lane skid and issue registers at
@@ -518,14 +518,21 @@ built in six steps (``flow/lsu_cluster/clock.tcl``, ``bank_clock.tcl``,
 5. A trial global route in the same session measures the leaves on its
    wires, which cross the bank rows on M7 or go round them, and the early
    leaves are padded again, to the 80th percentile of those insertions.
-6. The ECO stage can pad the early leaves once more on the wires extracted
-   after detailed routing, to the 85th percentile
-   (``flow/lsu_cluster/eco_clock.tcl``). It keeps every unchanged cell in
-   place, but its router still passes over the whole die, so the top's
-   final stage follows its route stage.
+6. The first ECO round pads the early leaves once more on the wires
+   extracted after detailed routing, to the 85th percentile, and takes
+   padding out of leaves that came out late
+   (``flow/lsu_cluster/eco_clock.tcl``).
+7. The sixth ECO round brings each bank clock pin that is more than 15 ps
+   off its latency target at SS or FF back to it on the extracted wires,
+   with a padding buffer beside an early pin or larger feed buffers for a
+   late one, each change timed at both corners before it is kept
+   (``flow/lsu_cluster/eco_bank_pins.tcl``). The earlier steps balance at
+   SS alone, and a bank feed slows by less from FF to SS than the register
+   tree does.
 
-Padding only delays a leaf, so a leaf or bank pin that comes out late on
-the routed wires stays late; the north-strip registers, reached round or
+Padding only delays a leaf, so a leaf that comes out late on the routed
+wires stays late, and only a bank pin's feed can be made faster; the
+north-strip registers, reached round or
 over the bank rows, are the latest. Moving those registers into the spine
 after global placement left their logic behind and overflowed global
 routing over the north banks (runs/r13_closure.rst, section 2).
