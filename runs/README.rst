@@ -99,7 +99,10 @@ R19's top at +19.8 ps of setup and +9.6 ps of hold. The R13 final rows of both l
 the R16 final row equal the sign-off command's figures; R16 starts from
 R15's routed database. R20 starts from R19's fifth ECO round and takes
 R19's bank; the sign-off command reads its top at +20.1 ps of setup and
-+9.4 ps of hold.
++9.4 ps of hold. R21 rebuilds release 1.1 from a clean checkout of its
+tag in an empty build folder of its own; its bank stages equal R19's
+(the final netlist and views byte for byte), and so do its top stages so
+far, so they have no rows of their own.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

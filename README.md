@@ -157,7 +157,12 @@ an empty build folder with the flow files of release 1.0, and it repeated
 every stage of R18 figure for figure. Release 1.1's flow adds the sixth
 ECO round, which ran on R19's fifth round, so release 1.1 has not been
 rebuilt from a clean checkout in one pass; that takes about seven hours
-for both levels and one more for their sign-off.
+for both levels and one more for their sign-off. Run R21, that rebuild
+from a checkout of the tag `v1.1` in an empty build folder of its own,
+was started: its bank repeats R19's exactly (every stage report, the
+final netlist and the LEF and Liberty views byte for byte), and its top
+repeats R19's stage reports through global placement; it had not gone
+further when this was written (runs/README.rst).
 
 Release 1.0, tagged `v1.0` (commit `bb3b290`), handed over the R19 top
 after five ECO rounds, with the bank clock targets still open (three
