@@ -102,7 +102,7 @@ R19's bank; the sign-off command reads its top at +20.1 ps of setup and
 +9.4 ps of hold. R21 rebuilds release 1.1 from a clean checkout of its
 tag in an empty build folder of its own; its bank stages equal R19's
 (the final netlist and views byte for byte), and so do its top stages so
-far (through the clock tree), so they have no rows of their own.
+far (through global routing), so they have no rows of their own.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

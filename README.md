@@ -161,7 +161,7 @@ for both levels and one more for their sign-off. Run R21, that rebuild
 from a checkout of the tag `v1.1` in an empty build folder of its own,
 was started: its bank repeats R19's exactly (every stage report, the
 final netlist and the LEF and Liberty views byte for byte), and its top
-repeats R19's stage reports through the clock tree stage; it had not gone
+repeats R19's stage reports through global routing; it had not gone
 further when this was written (runs/README.rst).
 
 Release 1.0, tagged `v1.0` (commit `bb3b290`), handed over the R19 top
