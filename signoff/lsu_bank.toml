@@ -47,6 +47,40 @@ output_ns = [0.0, 0.875]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
+# The buses whose top side the eight placed contexts showed longer get a
+# larger top part, and every output changes no earlier than 30 ps after the
+# bank's mean arrival (Ambergris-LSU bank port budgets, section 2)
+
+[[timing.port]]
+name      = "al_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+
+[[timing.port]]
+name      = "el_*"
+modes     = ["func"]
+output_ns = [-0.030, 1.0]
+
+[[timing.port]]
+name      = "rt_*"
+modes     = ["func"]
+output_ns = [-0.030, 0.925]
+
+[[timing.port]]
+name      = "pk_*"
+modes     = ["func"]
+output_ns = [-0.030, 0.875]
+
+[[timing.port]]
+name      = "rd_*"
+modes     = ["func"]
+output_ns = [-0.030, 0.875]
+
+[[timing.port]]
+name      = "ev_*"
+modes     = ["func"]
+output_ns = [-0.030, 0.875]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

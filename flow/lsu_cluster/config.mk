@@ -104,9 +104,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # Registers more than 30 um from their leaf buffer get a twin buffer first.
 export CLOCK_SPLIT_RADIUS       = 30
 
-# Each bank clock pin hangs on the latest register tree buffer within
-# 100 um that is 40 ps ahead of the pin's latency target, for the wire and
-# the pin's own buffer (flow/lsu_cluster/bank_clock.tcl).
+# Each bank clock pin is fed from the register tree buffer whose estimated
+# arrival at the pin comes latest without passing the pin's latency target,
+# among the buffers at least 40 ps ahead of it, through repeaters at most
+# 100 um apart and the pin's own buffer (flow/lsu_cluster/bank_clock.tcl).
 export CLOCK_BANK_MARGIN        = 40
 export CLOCK_BANK_REACH         = 100
 export CLOCK_BALANCE_PERCENTILE = 90
