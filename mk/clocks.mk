@@ -83,49 +83,66 @@ clock-targets-bad:
 # Bank port budgets in the top
 # ----------------------------------------------------------------------------
 
-# The bank's func port budgets in ps, as signoff/lsu_bank.toml states them.
-# The bank abstract is written with scan_en at 0, so the shift budget can't
-# be judged in the top.
+# The bank's func port budgets in ps, as signoff/lsu_bank.toml states them:
+# the entry "*" and the named entries that tighten it for some buses
+# (scripts/budget_table.py). The bank abstract is written with scan_en at
+# 0, so the shift budget can't be judged in the top.
 BUDGET_TOML ?= signoff/lsu_bank.toml
-budget_ps = $(shell $(CLOCK_PYTHON) -c 'import tomllib; \
-  ports = [port for port in tomllib.load(open("$(1)", "rb"))["timing"]["port"] \
-           if port["name"] == "*" and "func" in port.get("modes", ["func"])]; \
-  print(*(round(1000 * value) for value in ports[0]["input_ns"] + ports[0]["output_ns"]))')
-
-# $(call budget_vars,TOML)
-budget_vars = $(if $(word 4,$(call budget_ps,$(1))),,$(error budgets: no func port budget in $(1))) \
-  $(join BUDGET_INPUT_MIN_PS= BUDGET_INPUT_MAX_PS= BUDGET_OUTPUT_MIN_PS= BUDGET_OUTPUT_MAX_PS=, \
-         $(call budget_ps,$(1)))
+BUDGET_TABLE = $(CLOCK_PYTHON) scripts/budget_table.py
 
 budgets:
 	mkdir -p $(CLOCK_DIR)
+	$(BUDGET_TABLE) $(BUDGET_TOML) > $(CLOCK_DIR)/budget_table.txt
 	status=0; \
 	$(foreach corner,$(CLOCK_CORNERS),\
 	  $(call clock_session,lsu_cluster,scripts/report_budgets.tcl,$(corner),$(CLOCK_DIR)) \
-	    $(call budget_vars,$(BUDGET_TOML)) \
+	    BUDGET_TABLE=$(abspath $(CLOCK_DIR))/budget_table.txt \
 	    > $(CLOCK_DIR)/budgets.$(corner).log 2>&1 || status=1; \
-	  sed -n '/^# Bank port budgets/,$$p' $(CLOCK_DIR)/budgets.$(corner).log; \
-	  grep -q '^\(PASS\|FAIL\) ' $(CLOCK_DIR)/budgets.$(corner).log \
+	  sed -n '/^# Bank port budgets/,$$p' $(CLOCK_DIR)/budgets.$(corner).txt; \
+	  grep -q '^\(PASS\|FAIL\) ' $(CLOCK_DIR)/budgets.$(corner).txt \
 	    || { tail -n 20 $(CLOCK_DIR)/budgets.$(corner).log; status=1; };) \
 	exit $$status
 
-# The same report against a made-up func budget that gives the top 500 ps
-# after each bank output and asks at least 200 ps of it for hold must fail
-# on both, which the real budget does not.
+# The same report against made-up func budgets must fail where they are
+# short, which the real budgets are not. The first gives the top 500 ps
+# after each bank output and asks at least 200 ps of it for hold; the
+# second gives the top 600 ps before each bank input under "*" and 1,200 ps
+# before an al_ input under a named entry, so inputs of other buses must
+# miss and no al_ pin may.
 budgets-bad:
 	mkdir -p $(CLOCK_BAD_DIR)
+	$(BUDGET_TABLE) tests/cases/port_clocks_budget_short.toml > $(CLOCK_BAD_DIR)/budget_short.txt
 	if $(call clock_session,lsu_cluster,scripts/report_budgets.tcl,slow,$(CLOCK_BAD_DIR)) \
-	     $(call budget_vars,tests/cases/port_clocks_budget_short.toml) \
+	     BUDGET_TABLE=$(abspath $(CLOCK_BAD_DIR))/budget_short.txt \
 	     > $(CLOCK_BAD_DIR)/budgets.log 2>&1; then \
-	  sed -n '/^# Bank port budgets/,$$p' $(CLOCK_BAD_DIR)/budgets.log; \
+	  sed -n '/^# Bank port budgets/,$$p' $(CLOCK_BAD_DIR)/budgets.slow.txt; \
 	  echo "budgets-bad: the short output budget passed"; exit 1; \
 	fi
-	sed -n '/^# Bank port budgets/,$$p' $(CLOCK_BAD_DIR)/budgets.log
-	grep -q '^FAIL u_bank[0-7] slow output top side .* over the budget of 500 ps' $(CLOCK_BAD_DIR)/budgets.log \
+	sed -n '/^# Bank port budgets/,$$p' $(CLOCK_BAD_DIR)/budgets.slow.txt
+	grep -q '^FAIL u_bank[0-7] slow output top side .* over the budget of 500.0 ps' $(CLOCK_BAD_DIR)/budgets.slow.txt \
 	  || { echo "budgets-bad: the late outputs were not reported"; exit 1; }
-	grep -q '^FAIL u_bank[0-7] slow output top side .* under the minimum of 200 ps' $(CLOCK_BAD_DIR)/budgets.log \
+	grep -q '^FAIL u_bank[0-7] slow output top side .* under the minimum of 200.0 ps' $(CLOCK_BAD_DIR)/budgets.slow.txt \
 	  || { echo "budgets-bad: the early outputs were not reported"; exit 1; }
-	echo "budgets-bad: the short output budget was caught"
+	$(BUDGET_TABLE) tests/cases/port_clocks_budget_named.toml > $(CLOCK_BAD_DIR)/budget_named.txt
+	mkdir -p $(CLOCK_BAD_DIR)/named
+	if $(call clock_session,lsu_cluster,scripts/report_budgets.tcl,slow,$(CLOCK_BAD_DIR)/named) \
+	     BUDGET_TABLE=$(abspath $(CLOCK_BAD_DIR))/budget_named.txt \
+	     > $(CLOCK_BAD_DIR)/named/budgets.log 2>&1; then \
+	  echo "budgets-bad: the named budgets passed"; exit 1; \
+	fi
+	grep '^FAIL' $(CLOCK_BAD_DIR)/named/budgets.slow.txt
+	grep -q '^FAIL u_bank[0-7] slow input top side .* over the budget of 600.0 ps at u_bank[0-7]/' \
+	  $(CLOCK_BAD_DIR)/named/budgets.slow.txt \
+	  || { echo "budgets-bad: the short input budget was not reported"; exit 1; }
+	if grep '^FAIL' $(CLOCK_BAD_DIR)/named/budgets.slow.txt | grep ' at u_bank[0-7]/al_\| output '; then \
+	  echo "budgets-bad: an al_ pin or an output failed despite its named budget"; exit 1; \
+	fi
+	if $(BUDGET_TABLE) tests/cases/port_clocks_budget_loose.toml > $(CLOCK_BAD_DIR)/budget_loose.txt 2>&1; then \
+	  echo "budgets-bad: a named entry that loosens '*' was taken"; exit 1; \
+	fi
+	grep -q "al_\*: loosens the '\*' entry" $(CLOCK_BAD_DIR)/budget_loose.txt \
+	  || { echo "budgets-bad: the loose entry failed for another reason"; exit 1; }
+	echo "budgets-bad: the short output budget, the short input budget beside a named one and a loose entry were caught"
 
 # ----------------------------------------------------------------------------
 # Register clock arrivals by clock gate (a report)

@@ -4,15 +4,54 @@
 
 source [file join [file dirname [info script]] report_port_clocks_session.tcl]
 
-foreach name {BUDGET_INPUT_MIN_PS BUDGET_INPUT_MAX_PS BUDGET_OUTPUT_MIN_PS BUDGET_OUTPUT_MAX_PS} {
-  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
-    utl::error FLW 960 "budgets: $name is not set to a number"
-  }
+# Budget table: one line an entry of the bank's sign-off configuration,
+# PATTERN INPUT_MIN INPUT_MAX OUTPUT_MIN OUTPUT_MAX in ps, the entry "*"
+# first (scripts/budget_table.py).
+if {![info exists ::env(BUDGET_TABLE)] || ![file exists $::env(BUDGET_TABLE)]} {
+  utl::error FLW 960 "budgets: BUDGET_TABLE is not set to a file"
 }
-set input_min  $::env(BUDGET_INPUT_MIN_PS)
-set input_max  $::env(BUDGET_INPUT_MAX_PS)
-set output_min $::env(BUDGET_OUTPUT_MIN_PS)
-set output_max $::env(BUDGET_OUTPUT_MAX_PS)
+set budgets {}
+set channel [open $::env(BUDGET_TABLE)]
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[llength $line] != 5} {
+    utl::error FLW 962 "budgets: unparsed budget line '$line'"
+  }
+  foreach value [lrange $line 1 end] {
+    if {![string is double -strict $value]} {
+      utl::error FLW 962 "budgets: unparsed budget line '$line'"
+    }
+  }
+  lappend budgets $line
+}
+close $channel
+if {![llength $budgets] || [lindex $budgets 0 0] ne "*"} {
+  utl::error FLW 963 "budgets: the table $::env(BUDGET_TABLE) does not start with the entry '*'"
+}
+
+# Budget of one pin: the entries that match its name, the tightest figure of
+# each. The low and high ends of the input or output pair, and the entries
+# that set them.
+proc pin_budget {name direction} {
+  set offset [expr {$direction eq "input" ? 1 : 3}]
+  set low ""
+  set high ""
+  foreach entry $::budgets {
+    set pattern [lindex $entry 0]
+    if {![string match $pattern $name]} continue
+    set entry_low  [lindex $entry $offset]
+    set entry_high [lindex $entry [expr {$offset + 1}]]
+    if {$low eq "" || $entry_low < $low} {
+      set low $entry_low
+      set low_from $pattern
+    }
+    if {$high eq "" || $entry_high > $high} {
+      set high $entry_high
+      set high_from $pattern
+    }
+  }
+  list $low $high $low_from $high_from
+}
 
 # The top side counts from the top registers' mean clock arrival. The bank
 # counts its budgets from its own mean, which the bank clock pin's latency
@@ -101,19 +140,24 @@ foreach bank $banks {
       continue
     }
     regexp {^([a-z]+)} $name -> bus
+    lassign [pin_budget $name $direction] low high low_from high_from
     lappend records [list $bank $direction $bus $name $top_max $top_min \
-      [worst $pin slack_max min] [worst $pin slack_min min]]
+      [worst $pin slack_max min] [worst $pin slack_min min] $low $high $low_from $high_from]
   }
 }
 
-# Worst figures of a group of records, with the pins of the extremes
+# Worst figures of a group of records, with the pins of the extremes, and
+# the least margin of the group's top sides to their own budgets (negative
+# for a miss), with its pin
 proc summary {records} {
   set top_max ""
   set top_min ""
   set setup ""
   set hold ""
+  set max_margin ""
+  set min_margin ""
   foreach record $records {
-    lassign $record bank direction bus name late early setup_slack hold_slack
+    lassign $record bank direction bus name late early setup_slack hold_slack low high
     if {$top_max eq "" || $late > $top_max} {
       set top_max $late
       set max_pin $bank/$name
@@ -122,10 +166,21 @@ proc summary {records} {
       set top_min $early
       set min_pin $bank/$name
     }
+    if {$max_margin eq "" || $high - $late < $max_margin} {
+      set max_margin [expr {$high - $late}]
+      set max_margin_pin $bank/$name
+      set max_budget $high
+    }
+    if {$min_margin eq "" || $early - $low < $min_margin} {
+      set min_margin [expr {$early - $low}]
+      set min_margin_pin $bank/$name
+      set min_budget $low
+    }
     if {$setup_slack ne "" && ($setup eq "" || $setup_slack < $setup)} { set setup $setup_slack }
     if {$hold_slack ne "" && ($hold eq "" || $hold_slack < $hold)} { set hold $hold_slack }
   }
-  list [llength $records] $setup $hold $top_max $max_pin $top_min $min_pin
+  list [llength $records] $setup $hold $top_max $max_pin $top_min $min_pin \
+    $max_margin $max_margin_pin $max_budget $min_margin $min_margin_pin $min_budget
 }
 
 proc cell {value} {
@@ -140,6 +195,7 @@ set failures {}
 foreach pin $untimed {
   lappend failures "$pin $clock_corner: no timed path"
 }
+set row_format "%-8s %-6s %5s %9s %9s %9s %9s %9s %9s  %-26s %-26s"
 set lines {}
 foreach bank $banks {
   foreach direction {input output} {
@@ -148,20 +204,10 @@ foreach bank $banks {
       lappend failures "$bank $clock_corner $direction: no timed pin"
       continue
     }
-    lassign [summary $group] count setup hold top_max max_pin top_min min_pin
-    lappend lines [format "%-8s %-6s %5d %9s %9s %9s %9s  %-26s %-26s" $bank $direction $count \
-      [cell $setup] [cell $hold] [cell $top_max] [cell $top_min] \
+    lassign [summary $group] count setup hold top_max max_pin top_min min_pin max_margin - - min_margin
+    lappend lines [format $row_format $bank $direction $count \
+      [cell $setup] [cell $hold] [cell $top_max] [cell $top_min] [cell $max_margin] [cell $min_margin] \
       [lindex [split $max_pin /] 1] [lindex [split $min_pin /] 1]]
-    set low  [expr {$direction eq "input" ? $input_min : $output_min}]
-    set high [expr {$direction eq "input" ? $input_max : $output_max}]
-    if {$top_max > $high} {
-      lappend failures [format "%s %s %s top side %.1f ps over the budget of %s ps at %s" \
-        $bank $clock_corner $direction $top_max $high $max_pin]
-    }
-    if {$top_min < $low} {
-      lappend failures [format "%s %s %s top side %.1f ps under the minimum of %s ps at %s" \
-        $bank $clock_corner $direction $top_min $low $min_pin]
-    }
   }
 }
 
@@ -169,21 +215,35 @@ set bus_lines {}
 foreach direction {input output} {
   set group [lsearch -all -inline -index 1 $records $direction]
   foreach bus [lsort -unique [lmap record $group {lindex $record 2}]] {
-    lassign [summary [lsearch -all -inline -index 2 $group $bus]] count setup hold top_max max_pin top_min min_pin
-    lappend bus_lines [format "%-6s %-6s %5d %9s %9s %9s %9s  %-26s %-26s" $bus $direction $count \
-      [cell $setup] [cell $hold] [cell $top_max] [cell $top_min] $max_pin $min_pin]
+    lassign [summary [lsearch -all -inline -exact -index 2 $group $bus]] \
+      count setup hold top_max max_pin top_min min_pin max_margin - - min_margin
+    lappend bus_lines [format $row_format $bus $direction $count \
+      [cell $setup] [cell $hold] [cell $top_max] [cell $top_min] [cell $max_margin] [cell $min_margin] \
+      $max_pin $min_pin]
   }
 }
 
-# Each bus of each instance
+# Each bus of each instance, and a failure for each bus of an instance
+# that misses its budget, at its worst pin
 set group_lines {}
 foreach bank $banks {
-  set own [lsearch -all -inline -index 0 $records $bank]
+  set own [lsearch -all -inline -exact -index 0 $records $bank]
   foreach bus [lsort -unique [lmap record $own {lindex $record 2}]] {
-    lassign [summary [lsearch -all -inline -index 2 $own $bus]] count setup hold top_max max_pin top_min min_pin
-    lappend group_lines [format "%-8s %-6s %5d %9s %9s %9s %9s  %-26s %-26s" $bank $bus $count \
-      [cell $setup] [cell $hold] [cell $top_max] [cell $top_min] \
+    set group [lsearch -all -inline -exact -index 2 $own $bus]
+    lassign [summary $group] count setup hold top_max max_pin top_min min_pin \
+      max_margin max_margin_pin max_budget min_margin min_margin_pin min_budget
+    lappend group_lines [format $row_format $bank $bus $count \
+      [cell $setup] [cell $hold] [cell $top_max] [cell $top_min] [cell $max_margin] [cell $min_margin] \
       [lindex [split $max_pin /] 1] [lindex [split $min_pin /] 1]]
+    set direction [lindex $group 0 1]
+    if {$max_margin < 0} {
+      lappend failures [format "%s %s %s top side %.1f ps over the budget of %s ps at %s" \
+        $bank $clock_corner $direction [expr {$max_budget - $max_margin}] $max_budget $max_margin_pin]
+    }
+    if {$min_margin < 0} {
+      lappend failures [format "%s %s %s top side %.1f ps under the minimum of %s ps at %s" \
+        $bank $clock_corner $direction [expr {$min_budget + $min_margin}] $min_budget $min_margin_pin]
+    }
   }
 }
 
@@ -191,34 +251,34 @@ set report [file join $::env(CLOCK_DIR) budgets.$clock_corner.txt]
 set channel [open $report w]
 write_header $channel "Bank port budgets in the top, written by scripts/report_budgets.tcl"
 puts $channel [format "%-16s %.1f" reference_ps $reference]
-puts $channel [format "%-16s %s %s" input_ps $input_min $input_max]
-puts $channel [format "%-16s %s %s" output_ps $output_min $output_max]
+foreach entry $budgets {
+  puts $channel [format "%-16s %-8s in %s %s out %s %s" budget_ps {*}$entry]
+}
 puts $channel [format "%-16s %d" scan_pins_left $excluded]
 puts $channel [format "%-16s %d %s" untimed [llength $untimed] [lrange $untimed 0 15]]
 puts $channel ""
 puts $channel "Slacks are the top's, at the bank pins. The top side of an input is its"
 puts $channel "late or early arrival at the pin, and that of an output the time from the"
 puts $channel "pin to the capturing register's setup or hold, both in ps from the"
-puts $channel "reference."
+puts $channel "reference. Each pin has the tightest budget of the entries whose pattern"
+puts $channel "matches its name; max_mgn is the least budget maximum less top_max and"
+puts $channel "min_mgn the least top_min less budget minimum, negative for a miss."
 puts $channel ""
-puts $channel [format "%-8s %-6s %5s %9s %9s %9s %9s  %-26s %-26s" \
-  instance side pins setup_ps hold_ps top_max top_min max_pin min_pin]
+puts $channel [format $row_format instance side pins setup_ps hold_ps top_max top_min max_mgn min_mgn max_pin min_pin]
 foreach line $lines {
   puts $channel $line
 }
 puts $channel ""
 puts $channel "The same figures for each bus over all instances:"
 puts $channel ""
-puts $channel [format "%-6s %-6s %5s %9s %9s %9s %9s  %-26s %-26s" \
-  bus side pins setup_ps hold_ps top_max top_min max_pin min_pin]
+puts $channel [format $row_format bus side pins setup_ps hold_ps top_max top_min max_mgn min_mgn max_pin min_pin]
 foreach line $bus_lines {
   puts $channel $line
 }
 puts $channel ""
 puts $channel "The same figures for each bus of each instance:"
 puts $channel ""
-puts $channel [format "%-8s %-6s %5s %9s %9s %9s %9s  %-26s %-26s" \
-  instance bus pins setup_ps hold_ps top_max top_min max_pin min_pin]
+puts $channel [format $row_format instance bus pins setup_ps hold_ps top_max top_min max_mgn min_mgn max_pin min_pin]
 foreach line $group_lines {
   puts $channel $line
 }
@@ -227,8 +287,8 @@ foreach failure $failures {
   puts $channel "FAIL $failure"
 }
 if {![llength $failures]} {
-  puts $channel [format "PASS %s: every bank pin within %s to %s ps in, %s to %s ps out" \
-    $clock_corner $input_min $input_max $output_min $output_max]
+  puts $channel [format "PASS %s: every bank pin of %d within its budget (%d entries)" \
+    $clock_corner [llength $records] [llength $budgets]]
 }
 close $channel
 
