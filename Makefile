@@ -124,7 +124,7 @@ lsu_cluster_final_args := ADDITIONAL_GDS=$(CURDIR)/$(call results,lsu_bank)/6_fi
 
 # The repair on the routed database keeps 10 ps of setup and hold, the
 # hold figure because flat timing reads block hold a few ps worse.
-lsu_bank_eco_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0
+lsu_bank_eco_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_HOLD_MEND=1
 
 # ORFS steps of each stage
 synth_steps     := do-yosys-canonicalize do-yosys do-1_synth

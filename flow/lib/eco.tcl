@@ -56,6 +56,14 @@ proc eco_cells {} {
   return $cells
 }
 
+# Delay cells from the least delay to the most, by their names' number
+# (HB1xp67 to HB4xp67)
+proc eco_cell_order {a b} {
+  regexp {^HB(\d+)} $a -> x
+  regexp {^HB(\d+)} $b -> y
+  expr {$x - $y}
+}
+
 remove_fillers
 set before       [eco_pins]
 set cells_before [eco_cells]
@@ -83,6 +91,82 @@ if {[sta::worst_slack -max] < 0} {
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose {*}$bound
+
+# Endpoints that the hold repair leaves under its margin get a delay cell
+# in front of their own pin, where a level asks for it (ECO_HOLD_MEND). In
+# run R22 the repair left the bank's allocation inputs up to 10.4 ps short
+# at FF and inserted nothing there, although the same paths kept 110 ps of
+# setup at SS. Each endpoint takes the smallest delay cell of
+# HOLD_DELAY_CELLS that covers the hold margin, or a larger one if that does
+# not, as long as its setup keeps the setup margin, and at most two cells.
+set mended 0
+set mend_left 0
+proc eco_hold_mend {cells hold_margin setup_margin} {
+  set mended 0
+  set left 0
+  # Paths are read before the netlist changes, since an edit leaves them
+  # stale.
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set name [get_full_name [get_property $path endpoint]]
+    # Output ports are the top's to hold.
+    if {[string first / $name] >= 0} {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      utl::error FLW 946 "eco: no instance for the endpoint $name"
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < 2} {incr count} {
+      set hold [get_property $pin slack_min]
+      if {$hold >= $hold_margin} break
+      set tag eco_hold_[incr ::eco_mend_serial]
+      set kept ""
+      set buffer ""
+      foreach cell $cells {
+        # The instance and net names get a number appended.
+        if {$buffer eq ""} {
+          set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $tag \
+            -net_name ${tag}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+          if {$buffer eq ""} {
+            utl::error FLW 945 "eco: no delay cell inserted before $name"
+          }
+        } else {
+          replace_cell $buffer $cell
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_margin} break
+        set kept $cell
+        if {[get_property $pin slack_min] >= $hold_margin} break
+      }
+      if {$kept eq ""} {
+        # Even the smallest cell takes the setup margin: it is taken out.
+        remove_buffers $buffer
+        break
+      }
+      replace_cell $buffer $kept
+      incr mended
+      utl::info FLW 947 [format "eco: %s before %s, hold %.1f ps, setup %.1f ps" \
+        $kept $name [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+    if {[get_property $pin slack_min] < $hold_margin} {
+      incr left
+    }
+  }
+  list $mended $left
+}
+set ::eco_mend_serial 0
+if {[info exists ::env(ECO_HOLD_MEND)] && $::env(ECO_HOLD_MEND)} {
+  lassign [eco_hold_mend [lsort -command eco_cell_order $::env(HOLD_DELAY_CELLS)] \
+             $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)] mended mend_left
+  utl::info FLW 948 "eco: $mended delay cells put before endpoints, $mend_left endpoints left under the hold margin"
+}
 set_dont_use $delay_cells
 set setup_repaired [sta::worst_slack -max -scene slow]
 set hold_repaired  [sta::worst_slack -min -scene fast]
@@ -260,6 +344,8 @@ puts $summary [format "%-28s %.1f" setup_wns_slow_after_ps \
   [sta::worst_slack -max -scene slow]]
 puts $summary [format "%-28s %.1f" hold_wns_fast_before_ps $hold_before]
 puts $summary [format "%-28s %.1f" hold_wns_fast_repaired_ps $hold_repaired]
+puts $summary [format "%-28s %d" hold_cells_mended $mended]
+puts $summary [format "%-28s %d" hold_endpoints_left $mend_left]
 puts $summary [format "%-28s %.1f" hold_wns_fast_after_ps \
   [sta::worst_slack -min -scene fast]]
 puts $summary [format "%-28s %d" slew_violations_before $slew_before]
