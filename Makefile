@@ -122,14 +122,17 @@ lsu_cluster_final_args := ADDITIONAL_GDS=$(CURDIR)/$(call results,lsu_bank)/6_fi
 # again, slew and capacitance included, and on the routed database with a
 # bound on the iterations.
 
-# The repair on the routed database keeps 10 ps of setup and 20 ps of hold
-# in the bank. The bank clock pins may sit 15 ps off their latency targets,
-# which the bank's port hold slack must cover (make clock-targets), and the
-# extraction after the round read the allocation inputs 3.4 ps worse than
-# the round did in run R22 (11.5 ps against 8.1 ps at FF). Since the
+# The repair on the routed database keeps 10 ps of setup and hold, the
+# hold figure because flat timing reads block hold a few ps worse. Since the
 # allocation inputs take a 1,000 ps top part, the round's hold repair
-# leaves them short and ECO_HOLD_MEND puts delay cells in front of them.
-lsu_bank_eco_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 ECO_SLEW_MARGIN=0 ECO_HOLD_MEND=1
+# leaves them short, and ECO_HOLD_MEND puts delay cells in front of them.
+# Paths from and to the bank's ports keep 20 ps of hold: the bank clock
+# pins may sit 15 ps off their latency targets, which the bank's port hold
+# slack must cover (make clock-targets), and the extraction after the round
+# read the allocation inputs 3.4 ps worse than the round did in run R22
+# (11.5 ps against 8.1 ps at FF).
+lsu_bank_eco_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_HOLD_MEND=1 \
+                     ECO_HOLD_PORT_MARGIN=20
 
 # ORFS steps of each stage
 synth_steps     := do-yosys-canonicalize do-yosys do-1_synth

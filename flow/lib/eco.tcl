@@ -97,35 +97,53 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose {*}$bound
 # run R22 the repair left the bank's allocation inputs up to 10.4 ps short
 # at FF and inserted nothing there, although the same paths kept 110 ps of
 # setup at SS. Each endpoint takes the smallest delay cell of
-# HOLD_DELAY_CELLS that covers the hold margin, or a larger one if that does
+# HOLD_DELAY_CELLS that covers its margin, or a larger one if that does
 # not, as long as its setup keeps the setup margin, and at most two cells.
+# Paths from an input port and to an output port are held to a margin of
+# their own (ECO_HOLD_PORT_MARGIN), since the bank's port slack must also
+# cover the bank clock pin's distance from its latency target.
 set mended 0
 set mend_left 0
-proc eco_hold_mend {cells hold_margin setup_margin} {
+proc eco_hold_mend {cells hold_margin port_margin setup_margin} {
+  set block [ord::get_db_block]
   set mended 0
   set left 0
   # Paths are read before the netlist changes, since an edit leaves them
   # stale.
-  set names {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                  -slack_max $hold_margin] {
-    set name [get_full_name [get_property $path endpoint]]
-    # Output ports are the top's to hold.
-    if {[string first / $name] >= 0} {
-      lappend names $name
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max [expr {max($hold_margin, $port_margin)}]] {
+    set end [get_full_name [get_property $path endpoint]]
+    set start [get_full_name [get_property $path startpoint]]
+    set end_port [expr {[string first / $end] < 0}]
+    set start_port [expr {[string first / $start] < 0}]
+    set margin [expr {$end_port || $start_port ? $port_margin : $hold_margin}]
+    if {[get_property $path slack] < $margin} {
+      lappend ends [list $end $end_port $margin]
     }
   }
-  foreach name $names {
-    set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      utl::error FLW 946 "eco: no instance for the endpoint $name"
+  foreach entry $ends {
+    lassign $entry name end_port margin
+    if {$end_port} {
+      set pin [get_ports $name]
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 946 "eco: no port $name"
+      }
+      set box [$bterm getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    } else {
+      set pin [get_pins $name]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        utl::error FLW 946 "eco: no instance for the endpoint $name"
+      }
+      lassign [[$iterm getInst] getLocation] x y
     }
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
     for {set count 0} {$count < 2} {incr count} {
       set hold [get_property $pin slack_min]
-      if {$hold >= $hold_margin} break
+      if {$hold >= $margin} break
       set tag eco_hold_[incr ::eco_mend_serial]
       set kept ""
       set buffer ""
@@ -143,7 +161,7 @@ proc eco_hold_mend {cells hold_margin setup_margin} {
         set setup [get_property $pin slack_max]
         if {$setup < $setup_margin} break
         set kept $cell
-        if {[get_property $pin slack_min] >= $hold_margin} break
+        if {[get_property $pin slack_min] >= $margin} break
       }
       if {$kept eq ""} {
         # Even the smallest cell takes the setup margin: it is taken out.
@@ -155,7 +173,7 @@ proc eco_hold_mend {cells hold_margin setup_margin} {
       utl::info FLW 947 [format "eco: %s before %s, hold %.1f ps, setup %.1f ps" \
         $kept $name [get_property $pin slack_min] [get_property $pin slack_max]]
     }
-    if {[get_property $pin slack_min] < $hold_margin} {
+    if {[get_property $pin slack_min] < $margin} {
       incr left
     }
   }
@@ -163,9 +181,13 @@ proc eco_hold_mend {cells hold_margin setup_margin} {
 }
 set ::eco_mend_serial 0
 if {[info exists ::env(ECO_HOLD_MEND)] && $::env(ECO_HOLD_MEND)} {
+  set port_margin $::env(ECO_HOLD_MARGIN)
+  if {[info exists ::env(ECO_HOLD_PORT_MARGIN)]} {
+    set port_margin $::env(ECO_HOLD_PORT_MARGIN)
+  }
   lassign [eco_hold_mend [lsort -command eco_cell_order $::env(HOLD_DELAY_CELLS)] \
-             $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)] mended mend_left
-  utl::info FLW 948 "eco: $mended delay cells put before endpoints, $mend_left endpoints left under the hold margin"
+             $::env(ECO_HOLD_MARGIN) $port_margin $::env(ECO_SETUP_MARGIN)] mended mend_left
+  utl::info FLW 948 "eco: $mended delay cells put before endpoints, $mend_left endpoints left under their hold margin"
 }
 set_dont_use $delay_cells
 set setup_repaired [sta::worst_slack -max -scene slow]
