@@ -15,28 +15,49 @@ register and a bank register. That cycle is split between the two levels.
 Both parts count from the mean clock arrival at the registers of their own
 level, and the latency target of section 4 puts the two means at one time.
 The budgets of every bank port except ``clk`` are listed below, as the
-bank's sign-off configuration and functional constraints state them.
+bank's sign-off configuration and functional constraints state them. The
+top part is the external delay of the bank's constraints, the largest for
+its maximum and the smallest for its minimum.
 
-===== =========== ========= ========= =========== ======================
-Mode  Period (ps) Top part  Top part  Bank part   Bank part net of setup
-                  max (ps)  min (ps)  (ps)        uncertainty (ps)
-===== =========== ========= ========= =========== ======================
-func  1,250       875       0         375         340
-shift 10,000      7,000     0         3,000       2,965
-===== =========== ========= ========= =========== ======================
+====================== ====== ========= ========= =========== ======================
+Ports                  Dir    Top part  Top part  Bank part   Bank part net of setup
+                              max (ps)  min (ps)  (ps)        uncertainty (ps)
+====================== ====== ========= ========= =========== ======================
+``al_``                in     1,000     0         250         215
+``tw_``, ``gr_``,      in     875       0         375         340
+``fl_``, ``st_``,
+``cf_``, ``rst_n``
+``el_``                out    1,000     -30       250         215
+``rt_``                out    925       -30       325         290
+``pk_``, ``rd_``,      out    875       -30       375         340
+``ev_``
+``scan_in``,           in,    875       0         375         340
+``scan_out``           out
+====================== ====== ========= ========= =========== ======================
 
-The top part is the external delay of the bank's constraints. For an input
-it ends at the bank pin, and for an output it runs from the pin to the
-capturing top register, that register's setup included.
+The period is 1,250 ps in the functional mode. In the shift mode every port
+keeps the first split of section 2, 7,000 ps of the 10,000 ps shift cycle
+for the top and 0 ps at least.
+
+For an input the top part ends at the bank pin, and for an output it runs
+from the pin to the capturing top register, that register's setup included.
+A minimum of -30 ps on an output means that the bank's output changes no
+earlier than 30 ps after the bank's mean clock arrival, so a top path from
+that pin may come up to 30 ps short of the capturing register's hold.
 
 2 Derivation
 ============
 
+2.1 First split
+---------------
+
 The bank side of a port path is one register, a pin buffer and at most the
 height of the bank in wire. The bank is 85.320 um high (run R19), so that
-wire is under 100 um. The bank side is given 30% of the cycle, 375 ps,
-of which the setup uncertainty of the specification takes 35 ps. The top gets
-the other 70%, 875 ps, for its own register, the spine wire and its logic.
+wire is under 100 um. The first split gave the bank side 30% of the cycle,
+375 ps, of which the setup uncertainty of the specification takes 35 ps,
+and the top the other 70%, 875 ps, for its own register, the spine wire and
+its logic, with 0 ps at least on both sides. The bank was built to that
+split up to run R19.
 
 The longest top parts follow from the floorplan of the Ambergris-LSU design
 plan, section 6.2. Columns lie at x = 0, 154, 308 and 462 um, each 142 um
@@ -65,18 +86,57 @@ Bus                      Top end                          Farthest     Wire (um)
 ======================== ================================ ============ =============
 
 The allocation and tag result buses are the longest, with steering and
-credit logic ahead of 550 um of wire, and they set the top part. The shift
-budget keeps the same split of the 10 ns shift cycle.
+credit logic ahead of 550 um of wire, and they set the top part.
+
+2.2 Split by bus from the placed contexts
+-----------------------------------------
+
+The Ambergris-LSU design plan, section 9, derives the bank port budgets from
+the worst of the eight placed contexts. The routed top of run R20 gave the
+top parts of section 5.3 under the first split: up to 970.1 ps on
+``al_``, 971.4 ps on ``el_valid`` and 906.8 ps on ``rt_lane0``, and at FF
+down to -20.9 ps on ``rd_data1`` and -1.5 ps on ``pk_pair``, while every
+other bus kept at least 67 ps under 875 ps at SS and every input at least
+11.5 ps above 0 ps at FF. Each of the three long buses crosses
+the die from one end of the spine (section 2.1), where no floorplan of the
+frozen outline shortens the wire, and the bank side of each is one
+register and a pin buffer, which needs far less than 375 ps. The split is
+therefore moved for those buses alone, with about 30 ps of margin over the
+R20 figure on each:
+
+=================== ============ ============ ============== ==============
+Bus                 R20 top part New top part Margin to R20  Bank side of
+                    (ps)         (ps)         (ps)           run R19 (ps)
+=================== ============ ============ ============== ==============
+``al_`` max, SS     970.1        1,000        29.9           -25.1
+``el_`` max, SS     971.4        1,000        28.6           +82.5
+``rt_`` max, SS     906.8        925          18.2           +28.1
+outputs min, FF     -20.9        -30          9.1            +10.4
+=================== ============ ============ ============== ==============
+
+The last column is the bank's worst slack of that bus under the new
+constraints, timed on the routed bank of run R19 with its extracted
+parasitics, before the bank was rebuilt. Every output of that bank changes
+at least 50.4 ps after its mean arrival at FF, so a minimum of -30 ps leaves
+it 10.4 ps of hold slack. The allocation inputs of that bank miss the new
+split by 25.1 ps, because a hold buffer (HB4xp67) at each of their pins
+takes up to 138.8 ps at SS (section 5.4), while the same paths keep up to
+49.6 ps of hold slack at FF. The bank is therefore rebuilt with the new
+constraints (run R22), so that its hold repair on those pins sees the
+smaller setup side.
+
+The rest of the ports keep the first split. The shift mode keeps it too,
+since a shift path has 10,000 ps.
 
 3 Hold
 ======
 
-Both minimum delays are 0 ps. The bank closes hold on its inputs as if the
-top's data changed right at the mean clock arrival, and it promises only
-that its outputs change no earlier than that time. The top therefore owes no
-delay of its own on either side, and the clock-to-output of the launching
-register is margin. That margin holds only while both levels clock their
-port registers together (section 4).
+The minimum delay of every input is 0 ps. The bank closes hold on its
+inputs as if the top's data changed right at the mean clock arrival. On its
+outputs it promises that they change no earlier than 30 ps after that time.
+The top therefore owes no delay of its own on an input, and may come up to
+30 ps short of hold on an output. Both promises hold only while both levels
+clock their port registers together (section 4).
 
 Note that the bank repairs hold against 0 ps on inputs that the top
 launches at least 11.5 ps after its mean arrival at FF in run R20 (section
@@ -90,8 +150,8 @@ extracted wires, the bank view, section 4). The bank's view gives each input
 one setup and hold value, taken at the BUFx4's slew, so the top's timing
 through the view does not see that difference. The worst allocation input
 of the routed bank of run R19, ``al_line[23]``, passes a hold buffer that
-takes 138.8 ps at SS behind the same BUFx4, and that path limits the
-``al_`` top part (section 5.4).
+takes 138.8 ps at SS behind the same BUFx4, and that path limited the
+``al_`` top part under the first split (section 5.4).
 
 4 Clock alignment
 =================
@@ -172,28 +232,27 @@ them off target again.
 5.1 Port groups
 ---------------
 
-The bank was built with the budgets of its functional constraints, which
-give every port group the same split. They are listed below in ps. The top
-part counts from the mean clock arrival at the top's port registers, and the
-bank part from that at the bank's. Hold is met against a top part of 0 ps on
-both sides, with the specification's 10 ps hold uncertainty inside the
-level that captures.
+Up to run R21 the bank was built with the first split (section 2.1), which
+gives every port group the same budget: a top part of at most 875 ps and at
+least 0 ps, and a bank part of 375 ps, 340 ps net of the setup uncertainty.
+Sections 5.2 to 5.4 judge run R20 against it. From run R22 the bank is built
+with the split by bus of section 1, and ``make budgets`` judges each pin
+against the entries of the bank's sign-off configuration that match its name.
+The port groups are listed below with the report's names for them.
 
-============================= ====================== ======= ======== ======== ========= ===========
-Ports                         Port group             Dir     Top part Top part Bank part Bank part
-                                                             setup    hold     setup     net of
-                                                             (max)    (min)              uncertainty
-============================= ====================== ======= ======== ======== ========= ===========
-``al_``, ``tw_``, ``gr_``     allocation, tag result in      875      0        375       340
+============================= ====================== =======
+Ports                         Port group             Dir
+============================= ====================== =======
+``al_``, ``tw_``, ``gr_``     allocation, tag result in
                               and grant
-``pk_``, ``rt_``, ``rd_``     pick status, result    out     875      0        375       340
+``pk_``, ``rt_``, ``rd_``     pick status, result    out
                               tags and result data
-``fl_``, ``st_``              fill and store slices  in      875      0        375       340
-``cf_``, ``rst_n``            configuration and      in      875      0        375       340
+``fl_``, ``st_``              fill and store slices  in
+``cf_``, ``rst_n``            configuration and      in
                               reset
-``ev_``, ``el_``              events and error log   out     875      0        375       340
-``scan_in``, ``scan_out``     scan chains            in, out 875      0        375       340
-============================= ====================== ======= ======== ======== ========= ===========
+``ev_``, ``el_``              events and error log   out
+``scan_in``, ``scan_out``     scan chains            in, out
+============================= ====================== =======
 
 5.2 Routed top, run R20
 -----------------------
@@ -270,7 +329,8 @@ el    output 168   971.4   102.0   591.0   48.5    ``u_bank5/el_valid``         
 5.3 Misses and margins
 ----------------------
 
-The contexts of run R20 that miss a budget are listed below. They are the
+The contexts of run R20 that miss a budget of the first split are listed
+below. They are the
 same sides as in run R19. The allocation, tag result and grant group
 exceeds 875 ps at SS in all eight contexts, each time on an ``al_`` pin.
 The events and error log group exceeds it on ``el_valid`` in ``u_bank5``,
@@ -333,7 +393,7 @@ allocation inputs tighter, at +14.5 ps of setup at SS into
 13.8 ps of its target in run R20 (section 4), an error that the slacks
 include and the top parts do not.
 
-The misses are listed in ``signoff/pending`` (``bank_budgets``).
+These misses under the first split led to the split by bus of section 2.2.
 
 5.4 Bank side of the ports
 --------------------------
@@ -407,6 +467,44 @@ smaller part would have to spend less on its hold repair at the pins. Flat
 timing, which times each pin's own path through both levels, passes on
 those pins (section 5.3).
 
+5.5 Bank side under the split by bus, run R22
+---------------------------------------------
+
+The bank was rebuilt with the split by bus of section 1 in run R22 (R22
+Bank port budgets by bus and the rebuilt bank). Its hold repair put nothing
+on the allocation inputs in the tree and ECO stages, because those paths
+now have little setup to give; the ECO round puts a delay cell of the
+needed size in front of each endpoint that the repair leaves short, and
+holds the port paths to 20 ps. The worst slack of each bus in the routed
+bank of run R22, with its extracted parasitics and the new constraints
+(``make port-clocks-lsu_bank``), is listed below in ps.
+
+=========== ====== ============= ============ =====================
+Bus         Dir    Setup at SS   Hold at FF   Top part max / min
+                                              (ps)
+=========== ====== ============= ============ =====================
+``al_``     in     27.8          16.7         1,000 / 0
+``tw_``     in     123.0         18.9         875 / 0
+``gr_``     in     128.1         18.6         875 / 0
+``fl_``     in     88.0          32.2         875 / 0
+``st_``     in     88.9          17.5         875 / 0
+``cf_``     in     103.8         30.4         875 / 0
+``el_``     out    32.3          31.2         1,000 / -30
+``ev_``     out    104.2         43.6         875 / -30
+``pk_``     out    145.3         23.4         875 / -30
+``rd_``     out    86.7          23.4         875 / -30
+``rt_``     out    80.1          23.3         925 / -30
+=========== ====== ============= ============ =====================
+
+Every bus keeps at least 15 ps at both corners, the tolerance of the bank
+clock pins (section 4). On the routed top of run R20 the top sides meet the
+new split on every pin, with 29.9 ps to spare on ``al_``, 28.6 ps on
+``el_`` and 18.2 ps on ``rt_`` at SS, and 9.1 ps on ``rd_data1[5]`` of
+``u_bank5`` at FF (``make budgets`` with the configuration of commit
+``4e8dd7f``). The top of run R20 was built on the bank of run R19, so the
+split is closed on both sides only when a top built on the R22 bank meets
+it as well.
+
 6 Checks
 ========
 
@@ -429,16 +527,20 @@ Target                       Reads                                          Fail
                                                                             slack below 15 ps
 ``clock-targets-bad``        a made-up top with ``u_bank5`` 24 ps late at   the late pin passing, or the
                              FF, and a bank report cut after its header     cut report passing
-``budgets``                  routed top with the bank abstract,             a top side over 875 ps or under
-                             ``TOP_CLOCK_ODB``, ``TOP_CLOCK_SPEF`` and the  0 ps, or a bank pin without a
-                             budgets of the bank's sign-off configuration   timed path
-``budgets-bad``              the top of ``budgets`` against made-up         either miss passing
-                             output budgets of 500 ps and at least 200 ps
+``budgets``                  routed top with the bank abstract,             a top side over its pin's budget
+                             ``TOP_CLOCK_ODB``, ``TOP_CLOCK_SPEF`` and      or under its minimum, a bank pin
+                             every budget entry of the bank's sign-off      without a timed path, or a
+                             configuration (``scripts/budget_table.py``)    budget table it cannot read
+``budgets-bad``              the top of ``budgets`` against made-up         either miss passing, no input
+                             output budgets of 500 ps and at least 200 ps,  over 600 ps reported, an ``al_``
+                             inputs at 600 ps beside ``al_`` at 1,200 ps,   pin or an output failing, or the
+                             and a named entry that loosens ``"*"``         loose entry taken
 ============================ ============================================== ================================
 
 The shift budget is not checked in the top, because the bank abstract is
 written with ``scan_en`` at 0 and does not time the scan paths of shift mode.
 
-On the routed top of run R20 ``make budgets`` fails on 12 sides of the
-eight banks at SS and 4 at FF (section 5.3), and ``make clock-targets``
-passes (section 4).
+On the routed top of run R20 ``make budgets`` failed under the first split
+on 12 sides of the eight banks at SS and 4 at FF (section 5.3), and passes
+under the split by bus (section 5.5). ``make clock-targets`` passes on it
+with the bank of run R19 (section 4).

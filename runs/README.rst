@@ -72,6 +72,10 @@ R19   lsu_cluster ECO round 5  +16.1    0        +9.6     --       0     39,483 
 R19   lsu_cluster final        +16.1    0        +9.6     --       0     39,483   5,537
 R20   lsu_cluster ECO round 6  +16.1    0        +9.4     --       0     39,485   5,538
 R20   lsu_cluster final        +16.1    0        +9.4     --       0     39,485   5,538
+R22   lsu_bank    clock tree   +81.4    0        -23.8    --       --    21,671   3,023
+R22   lsu_bank    global route -32.8    -319     -10.9    0        --    22,107   3,065
+R22   lsu_bank    route        -52.8    -507     -10.4    0        0     22,107   3,065
+R22   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -88,7 +92,8 @@ current" and "Outline at 2.5:1 and closure of R13", and R14 "Top grid edge
 and clock on routed wires" (runs R14 and R15), R16 "Top ECO stage on
 extracted wires, the bank view", and R17 "Flat timing's bank-edge terms
 in the top's ECO" (runs R17 to R19) and R20 "Bank clock pins at both
-corners, ECO round 6". R17's databases and logs were lost
+corners, ECO round 6" and R22 "Bank port budgets by bus and the rebuilt
+bank". R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
 its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
@@ -102,7 +107,12 @@ R19's bank; the sign-off command reads its top at +20.1 ps of setup and
 +9.4 ps of hold. R21 rebuilds release 1.1 from a clean checkout of its
 tag in an empty build folder of its own; its bank stages equal R19's
 (the final netlist and views byte for byte), and so do its top stages so
-far (through global routing), so they have no rows of their own.
+far (every stage report through the fourth ECO round, but for run time and
+memory), so they have no rows of their own. R22 rebuilds both levels from a
+clean checkout with the bank port budgets split by bus, in a build folder
+of its own (record "R22 Bank port budgets by bus and the rebuilt bank");
+its bank rows are those of the flow of commit ``5bbebf7``, whose ECO round
+puts delay cells before the allocation registers and the bank outputs.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

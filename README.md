@@ -30,6 +30,37 @@ north-south wiring in the three channels.*
 
 ## Status
 
+### Since release 1.1: bank port budgets by bus (run R22)
+
+The bank port budgets of release 1.1 gave every bus the same split of the
+cycle, 875 ps for the top and 375 ps for the bank, and the routed top of
+run R20 missed it on the three buses that cross the die from one end of
+the spine. The split is now derived from the placed contexts of run R20, as
+the design plan asks: 1,000 ps for `al_` and `el_`, 925 ps for `rt_`,
+875 ps for the rest, and every bank output changes no earlier than 30 ps
+after the bank's mean clock arrival (doc/budgets.rst, sections 1 and 2.2).
+Run R22 rebuilds both levels from a clean checkout with it, in a build
+folder of its own (runs/r22_bank_budgets.rst):
+
+- The bank of run R22 (flow of commit `5bbebf7`) meets its side of the new
+  split with at least 15 ps on every bus at both corners (`al_` +27.8 ps
+  of setup at SS and +16.7 ps of hold at FF), after its ECO round put 217
+  delay cells in front of the allocation registers and the outputs, which
+  the hold repair left short. The sign-off command ended SIGNOFF PASS on it
+  with 28 checks (the lock comparison not applicable in a checkout outside
+  the project's folder; release bars not asked): setup +13.0 ps at SS, hold
+  +9.5 ps at FF, 22,325 cells, 52.9% utilization, 39.6 mW.
+- The routed top of run R20 meets the new split on every pin (`make
+  budgets`, least margin 9.1 ps at FF on `u_bank5/rd_data1[5]`), but it was
+  built on the R19 bank. The top of run R22, built on the R22 bank, was
+  still in its stages when this was written (through the clock tree stage,
+  +26.4 ps of setup at SS on estimates), so the bank port budgets stay open
+  until it has run and been checked. The views that the top of release 1.1
+  was built on are those of the R19 bank, so the R22 bank is not handed
+  over until a top built on it has signed off.
+
+The rest of this section gives the figures of release 1.1.
+
 The bank's figures come from run R19, a rebuild of both levels from an
 empty build folder with the flow files of commit `1cd5e6e`, and the top's
 from run R20, which takes R19's top after its fifth ECO round through a
@@ -119,7 +150,7 @@ measured.
 | Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, bank R19, top R20 (R16 and R19 the same); `make ir-split` on R20 |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R19, top R20, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | pass: every bank within at both corners, the largest errors `u_bank3` +13.8 ps at SS and `u_bank4` -13.8 ps at FF (R19: `u_bank6` +24.3 ps late at SS, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF) | routed top R20, `make clock-targets` |
-| Bank port budgets in all eight contexts | top part 0 to 875 ps | `al_` inputs up to 970.1 ps at SS (`u_bank7`; R19: 976.2 ps, R16: 1,018.5 ps), `el_valid` up to 971.4 ps, `rt_` up to 906.8 ps; `rd_data` and `pk_pair` minima down to -20.9 ps at FF (R19: -21.0 ps) | routed top R20, `make budgets` (doc/budgets.rst, section 5) |
+| Bank port budgets in all eight contexts | split by bus since R22: top part up to 1,000 ps on `al_` and `el_`, 925 ps on `rt_`, 875 ps on the rest, at least 0 ps on inputs and -30 ps on outputs (first split: 875 ps and 0 ps) | R20 top against the split by bus: pass, least margins `al_` 29.9 ps, `el_` 28.6 ps, `rt_` 18.2 ps at SS, `rd_data1[5]` 9.1 ps at FF; R22 bank side: every bus at least 15 ps; against the first split R20 took `al_` up to 970.1 ps and -20.9 ps at FF; no top built on the R22 bank checked yet | routed top R20 and bank R22, `make budgets` and `make port-clocks-lsu_bank` (doc/budgets.rst, sections 5.3 and 5.5) |
 | Flat timing of both levels | no negative slack | pass: func setup +14.5 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R19: +11.2 ps and +2.9 ps; R16: -61.6 ps and -4.0 ps) | routed top R20 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off at the tag `v1.1`, bank R19, top R20 |
@@ -173,19 +204,21 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
 
 ## Open items
 
-- Bank port budgets on the routed top (R20): the top part of the `al_`
-  inputs reaches 970.1 ps at SS against 875 ps (`u_bank7`), `el_valid`
-  971.4 ps and `rt_lane0` 906.8 ps, and the `rd_data` and `pk_pair`
-  minima fall to -20.9 ps at FF (doc/budgets.rst, section 5). Every group
-  has the same split of the cycle, 875 ps for the top and 375 ps for the
-  bank. A split by group does not close the allocation bus on the present
-  bank: its worst `al_` input keeps 98.2 ps of setup slack inside the
-  bank, so one `al_` top part could be at most about 973 ps, which leaves
-  that pin at zero slack, and 138.8 ps of that input's bank side is the
-  hold buffer at the pin (doc/budgets.rst, section 5.4). A bank rebuilt
-  to a larger top part for those buses would have to spend less on hold
-  repair at its pins. Flat timing, which times each pin's own path
-  through both levels, passes on every one of these pins.
+- Bank port budgets: split by bus since run R22 (doc/budgets.rst,
+  section 2.2). The routed top of run R20 meets the new split on every pin,
+  and the rebuilt bank of run R22 meets its side with at least 15 ps on
+  every bus, but R20's top was built on the R19 bank; the top of run R22,
+  built on the R22 bank, has not finished, so no top and bank of one build
+  have met the split yet. Its thinnest margins on R20 are 9.1 ps at FF on
+  `rd_data1` and 18.2 ps on `rt_` at SS. Under the first split (875 ps
+  and 0 ps on every bus) R20 took up to 970.1 ps on `al_`, 971.4 ps on
+  `el_valid`, 906.8 ps on `rt_lane0` and -20.9 ps at FF on `rd_data1`.
+- The R22 bank's global-route stage ends with -32.8 ps of setup on the
+  payload register files' read address (R19: +80.4 ps) after its hold pass
+  on the allocation inputs stops short, and the ECO round mends it by
+  sizing ten cells; the cause inside the stage was not found. The bank's
+  sign-off setup margin falls from +46.2 ps to +13.0 ps
+  (runs/r22_bank_budgets.rst, section 4).
 - Bank clock pins (R20): every bank is within 15 ps of its target at both
   corners, but `u_bank3` only by 1.2 ps at SS and `u_bank4` by 1.2 ps at
   FF. A padding buffer adds about 1.8 times as much delay at SS as at FF,
@@ -204,11 +237,11 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   build has no incremental detailed routing, and each round's repair reads
   the nets that it changes without wire, which is why the second and
   third rounds exist (runs/r16_eco.rst, section 3).
-- The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk still
-  describes the bank-pin rule before R14; the value is now the repeater
-  spacing of the bank feeds (flow/lsu_cluster/bank_clock.tcl). The file is
-  an input of every top stage, so the comment changes with the next full
-  rebuild of the top.
+- The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk, which
+  described the bank-pin rule before R14, states the rule of
+  flow/lsu_cluster/bank_clock.tcl since commit `46a0013`. The file is an
+  input of every top stage, so the tops of release 1.1 were built with the
+  old comment, and the top of run R22 is the first with the new one.
 - Mutants left uncaught by sign-off's mutant check (default draw). At
   commit `1cd5e6e` the bank left 4 of 30 and 1 of 20 in control logic,
   the top 4 of 30 and 1 of 20. Four new phases of the throttle case
