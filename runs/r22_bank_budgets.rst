@@ -154,6 +154,12 @@ with the rebuild: its port registers' mean insertion is 209.0 ps at SS and
 12.9 ps (R19: 35.1 ps and 25.5 ps), so the top's latency targets for the
 bank clock pins move by 14.6 ps and 9.8 ps.
 
+.. image:: ../doc/images/lsu_bank_routed_r22.png
+
+*The bank of run R22 after routing and its ECO round, written by
+flow/lib/image.tcl as ``make images-final`` runs it: the same floorplan as
+run R19, the SRAMs along the south edge and the pin edge at the top.*
+
 4 Weaknesses
 ============
 
