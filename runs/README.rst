@@ -106,9 +106,12 @@ R15's routed database. R20 starts from R19's fifth ECO round and takes
 R19's bank; the sign-off command reads its top at +20.1 ps of setup and
 +9.4 ps of hold. R21 rebuilds release 1.1 from a clean checkout of its
 tag in an empty build folder of its own; its bank stages equal R19's
-(the final netlist and views byte for byte), and so do its top stages so
-far (every stage report through the fourth ECO round, but for run time and
-memory), so they have no rows of their own. R22 rebuilds both levels from a
+(the final netlist and views byte for byte), and its top stages R19's and
+R20's (every stage report through the sixth ECO round and the final stage,
+but for run time and memory, and the final netlist, DEF and SDC byte for
+byte), so they have no rows of their own. The sign-off command with the
+release bars ended SIGNOFF PASS on R21's bank (28 checks; the lock
+comparison is not applicable outside the project's folder). R22 rebuilds both levels from a
 clean checkout with the bank port budgets split by bus, in a build folder
 of its own (record "R22 Bank port budgets by bus and the rebuilt bank");
 its bank rows are those of the flow of commit ``5bbebf7``, whose ECO round

@@ -50,6 +50,8 @@ folder of its own (runs/r22_bank_budgets.rst):
   with 28 checks (the lock comparison not applicable in a checkout outside
   the project's folder; release bars not asked): setup +13.0 ps at SS, hold
   +9.5 ps at FF, 22,325 cells, 52.9% utilization, 39.6 mW.
+- The test command of CI passed 12 of 12 steps in a clean clone of commit
+  `5d420a6`.
 - The routed top of run R20 meets the new split on every pin (`make
   budgets`, least margin 9.1 ps at FF on `u_bank5/rd_data1[5]`), but it was
   built on the R19 bank. The top of run R22, built on the R22 bank, was
@@ -190,10 +192,14 @@ ECO round, which ran on R19's fifth round, so release 1.1 has not been
 rebuilt from a clean checkout in one pass; that takes about seven hours
 for both levels and one more for their sign-off. Run R21, that rebuild
 from a checkout of the tag `v1.1` in an empty build folder of its own,
-was started: its bank repeats R19's exactly (every stage report, the
-final netlist and the LEF and Liberty views byte for byte), and its top
-repeats R19's stage reports through global routing; it had not gone
-further when this was written (runs/README.rst).
+repeats R19's bank and R20's top: every stage report of both levels but
+for run time and memory, the final netlists, DEF and SDC, and the bank's
+LEF and Liberty views are equal byte for byte (the top's GDS differs only
+as a written file; its layout was not compared apart). The sign-off
+command with the release bars ended SIGNOFF PASS on R21's bank, with 28
+checks (the lock comparison is not applicable in a checkout outside the
+project's folder); its run on R21's top had passed every check it had
+reached when this was written (runs/README.rst).
 
 Release 1.0, tagged `v1.0` (commit `bb3b290`), handed over the R19 top
 after five ECO rounds, with the bank clock targets still open (three
