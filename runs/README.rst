@@ -110,8 +110,9 @@ tag in an empty build folder of its own; its bank stages equal R19's
 R20's (every stage report through the sixth ECO round and the final stage,
 but for run time and memory, and the final netlist, DEF and SDC byte for
 byte), so they have no rows of their own. The sign-off command with the
-release bars ended SIGNOFF PASS on R21's bank (28 checks; the lock
-comparison is not applicable outside the project's folder). R22 rebuilds both levels from a
+release bars ended SIGNOFF PASS on R21's bank (28 checks) and on R21's
+top (29 checks); the lock comparison is not applicable outside the
+project's folder. R22 rebuilds both levels from a
 clean checkout with the bank port budgets split by bus, in a build folder
 of its own (record "R22 Bank port budgets by bus and the rebuilt bank");
 its bank rows are those of the flow of commit ``5bbebf7``, whose ECO round

@@ -198,8 +198,9 @@ LEF and Liberty views are equal byte for byte (the top's GDS differs only
 as a written file; its layout was not compared apart). The sign-off
 command with the release bars ended SIGNOFF PASS on R21's bank, with 28
 checks (the lock comparison is not applicable in a checkout outside the
-project's folder); its run on R21's top had passed every check it had
-reached when this was written (runs/README.rst).
+project's folder), and on R21's top, with 29 checks and the same
+exception, so release 1.1 is reproduced from a clean checkout in one pass
+and signed off there (runs/README.rst).
 
 Release 1.0, tagged `v1.0` (commit `bb3b290`), handed over the R19 top
 after five ECO rounds, with the bank clock targets still open (three
