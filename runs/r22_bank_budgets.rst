@@ -160,7 +160,38 @@ bank clock pins move by 14.6 ps and 9.8 ps.
 flow/lib/image.tcl as ``make images-final`` runs it: the same floorplan as
 run R19, the SRAMs along the south edge and the pin edge at the top.*
 
-4 Weaknesses
+4 The top of run R22 so far
+===========================
+
+The top of run R22 (same checkout, flow of commit ``5bbebf7``) was built on
+the R22 bank's views up to its first ECO round in this session. It came out
+far from R19's top, from each stage's own report:
+
+============ ======== ======== ======== ======== ========= =========
+Stage        Cells    Cells    Setup    Setup    Hold      Hold
+             R19      R22      R19 (ps) R22 (ps) R19 (ps)  R22 (ps)
+============ ======== ======== ======== ======== ========= =========
+clock tree   35,223   35,826   +23.8    +26.4    +0.9      -5.2
+global route 38,993   39,560   +6.6     -618.0   +3.5      -33.2
+route        38,993   39,560   -1.4     -496.3   -6.9      -47.8
+============ ======== ======== ======== ======== ========= =========
+
+The global-route stage's hold pass differs. In R19 it found 914 endpoints,
+could not repair them within its margin and kept 9 hold buffers; in R22 it
+found 789 and inserted 1,825, reaching +15.0 ps of hold on its estimates.
+Some of them stand at top input ports ahead of long wires: on the worst
+path, from ``is0_op[0]`` into ``g_lane[0].u_lane.issue_load[0]``, the hold
+buffer ``hold28199`` (BUFx2) drives 79.9 fF at 362.8 ps of slew, and the
+wire buffer after it takes 867.0 ps. The tree stage's bank-pin goal moved
+from 357.2 ps to 337.7 ps at SS with the rebuilt bank's larger insertion,
+and the first ECO round's leaf target from 583.4 ps to 633.9 ps, with 1,092
+padding buffers (R19: 342). The first ECO round was running when the
+session ended, and whether the ECO rounds recover this top is not known.
+If they do not, the top's global-route repair is to be made setup-only,
+which is what R19's stage did in effect, and the top restarted from that
+stage.
+
+5 Weaknesses
 ============
 
 - The global-route stage of the bank now ends with -32.8 ps of setup on

@@ -216,7 +216,11 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   and the rebuilt bank of run R22 meets its side with at least 15 ps on
   every bus, but R20's top was built on the R19 bank; the top of run R22,
   built on the R22 bank, has not finished, so no top and bank of one build
-  have met the split yet. Its thinnest margins on R20 are 9.1 ps at FF on
+  have met the split yet. That top came out of routing at -496.3 ps of
+  setup and -47.8 ps of hold (R19: -1.4 ps and -6.9 ps), after its
+  global-route stage's hold pass inserted 1,825 buffers where R19's kept 9,
+  some at top input ports ahead of long wires (runs/r22_bank_budgets.rst,
+  section 4); its first ECO round was running at the end of the session. Its thinnest margins on R20 are 9.1 ps at FF on
   `rd_data1` and 18.2 ps on `rt_` at SS. Under the first split (875 ps
   and 0 ps on every bus) R20 took up to 970.1 ps on `al_`, 971.4 ps on
   `el_valid`, 906.8 ps on `rt_lane0` and -20.9 ps at FF on `rd_data1`.
