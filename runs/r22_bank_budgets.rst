@@ -187,9 +187,18 @@ from 357.2 ps to 337.7 ps at SS with the rebuilt bank's larger insertion,
 and the first ECO round's leaf target from 583.4 ps to 633.9 ps, with 1,092
 padding buffers (R19: 342). The first ECO round was running when the
 session ended, and whether the ECO rounds recover this top is not known.
-If they do not, the top's global-route repair is to be made setup-only,
-which is what R19's stage did in effect, and the top restarted from that
-stage.
+
+An experiment outside the flow ran the same global-route stage on the R22
+top's tree-stage database with its repair made setup-only (a hook that adds
+``-setup`` to the stage's repair call, four threads, in a folder of its
+own): setup +10.1 ps at SS, no overflow, and hold -118.2 ps at SS and
+-129.2 ps at FF, on the top's own input-port paths (worst from
+``is2_dst[0]`` into ``u_slot_control.dst_history[112]``). So the hold that
+the stock pass repaired is real on global-route wires; the pass repairs it
+with buffers at the input ports, ahead of the long wires, which costs the
+setup. The next step is to repair those paths in front of the capturing
+registers instead, as the bank's ECO round now does, and to restart the
+top from its global-route stage.
 
 5 Weaknesses
 ============
