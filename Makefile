@@ -59,7 +59,7 @@ lsu_bank_place        := flow/lib/supplies.tcl
 lsu_bank_cts          := flow/lsu_bank/clock.tcl flow/lsu_bank/clock_repair.tcl flow/lib/clock.tcl
 lsu_bank_grt          := flow/lsu_bank/config.mk
 lsu_bank_route        := flow/lsu_bank/config.mk
-lsu_bank_eco          := flow/lib/eco.tcl
+lsu_bank_eco          := flow/lib/eco.tcl flow/lib/hold_mend.tcl
 lsu_bank_final        := flow/lsu_bank/config.mk
 
 lsu_cluster_synth     := $(top_rtl) flow/lsu_cluster/config.mk constraints/lsu_cluster.func.sdc \
@@ -72,7 +72,7 @@ lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repai
                          flow/lsu_cluster/balance.tcl flow/lsu_cluster/bank_clock.tcl flow/lib/clock.tcl
 lsu_cluster_grt       := flow/lsu_cluster/config.mk
 lsu_cluster_route     := flow/lsu_cluster/config.mk
-lsu_cluster_eco       := flow/lib/eco.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl
+lsu_cluster_eco       := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
 
 # Settings of one stage alone, which count in its signature. The repair
@@ -199,7 +199,7 @@ $(eval $(call stage,lsu_cluster,final,eco6))
 # extraction at all, and its router then left -16.1 ps of hold at FF.
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
-lsu_cluster_eco2      := flow/lib/eco.tcl flow/lsu_cluster/eco_slew.tcl
+lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
 lsu_cluster_eco2_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
@@ -260,7 +260,7 @@ endef
 # them drove long nets at up to 480 ps after routing (run R16); here they
 # get strong drivers, and hold, at +6.6 ps after the second round, gets
 # buffers only where it misses.
-lsu_cluster_eco3      := flow/lib/eco.tcl flow/lsu_cluster/eco_slew.tcl
+lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
 lsu_cluster_eco3_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
@@ -272,7 +272,7 @@ $(eval $(call eco_round,eco3,eco2))
 # flat timing read up to 79 ps less slack than the top. The fifth round
 # mends what the fourth round's new wires show once extracted. Hold keeps
 # 5 ps, the part of the R16 miss that the derate alone left.
-lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl
+lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl
 lsu_cluster_eco_flat_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R ECO_BANK_EARLY_DERATE=0.905 \

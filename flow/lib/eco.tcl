@@ -6,7 +6,12 @@
 # the same result, and writes 5_route.odb for the final stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FLOW_LIB)/hold_mend.tcl
 set_propagated_clock [all_clocks]
+
+# load_design leaves the platform's barred cells free, and the sizing below
+# chose barred scan flops (SDFHx2 to SDFHx4) in the top of run R20.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -56,14 +61,6 @@ proc eco_cells {} {
   return $cells
 }
 
-# Delay cells from the least delay to the most, by their names' number
-# (HB1xp67 to HB4xp67)
-proc eco_cell_order {a b} {
-  regexp {^HB(\d+)} $a -> x
-  regexp {^HB(\d+)} $b -> y
-  expr {$x - $y}
-}
-
 remove_fillers
 set before       [eco_pins]
 set cells_before [eco_cells]
@@ -96,97 +93,17 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose {*}$bound
 # in front of their own pin, where a level asks for it (ECO_HOLD_MEND). In
 # run R22 the repair left the bank's allocation inputs up to 10.4 ps short
 # at FF and inserted nothing there, although the same paths kept 110 ps of
-# setup at SS. Each endpoint takes the smallest delay cell of
-# HOLD_DELAY_CELLS that covers its margin, or a larger one if that does
-# not, as long as its setup keeps the setup margin, and at most two cells.
-# Paths from an input port and to an output port are held to a margin of
-# their own (ECO_HOLD_PORT_MARGIN), since the bank's port slack must also
-# cover the bank clock pin's distance from its latency target.
+# setup at SS. Port paths keep ECO_HOLD_PORT_MARGIN, since the bank's port
+# slack must also cover the bank clock pin's distance from its latency
+# target.
 set mended 0
 set mend_left 0
-proc eco_hold_mend {cells hold_margin port_margin setup_margin} {
-  set block [ord::get_db_block]
-  set mended 0
-  set left 0
-  # Paths are read before the netlist changes, since an edit leaves them
-  # stale.
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max [expr {max($hold_margin, $port_margin)}]] {
-    set end [get_full_name [get_property $path endpoint]]
-    set start [get_full_name [get_property $path startpoint]]
-    set end_port [expr {[string first / $end] < 0}]
-    set start_port [expr {[string first / $start] < 0}]
-    set margin [expr {$end_port || $start_port ? $port_margin : $hold_margin}]
-    if {[get_property $path slack] < $margin} {
-      lappend ends [list $end $end_port $margin]
-    }
-  }
-  foreach entry $ends {
-    lassign $entry name end_port margin
-    if {$end_port} {
-      set pin [get_ports $name]
-      set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL"} {
-        utl::error FLW 946 "eco: no port $name"
-      }
-      set box [$bterm getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
-    } else {
-      set pin [get_pins $name]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        utl::error FLW 946 "eco: no instance for the endpoint $name"
-      }
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    for {set count 0} {$count < 2} {incr count} {
-      set hold [get_property $pin slack_min]
-      if {$hold >= $margin} break
-      set tag eco_hold_[incr ::eco_mend_serial]
-      set kept ""
-      set buffer ""
-      foreach cell $cells {
-        # The instance and net names get a number appended.
-        if {$buffer eq ""} {
-          set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $tag \
-            -net_name ${tag}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-          if {$buffer eq ""} {
-            utl::error FLW 945 "eco: no delay cell inserted before $name"
-          }
-        } else {
-          replace_cell $buffer $cell
-        }
-        set setup [get_property $pin slack_max]
-        if {$setup < $setup_margin} break
-        set kept $cell
-        if {[get_property $pin slack_min] >= $margin} break
-      }
-      if {$kept eq ""} {
-        # Even the smallest cell takes the setup margin: it is taken out.
-        remove_buffers $buffer
-        break
-      }
-      replace_cell $buffer $kept
-      incr mended
-      utl::info FLW 947 [format "eco: %s before %s, hold %.1f ps, setup %.1f ps" \
-        $kept $name [get_property $pin slack_min] [get_property $pin slack_max]]
-    }
-    if {[get_property $pin slack_min] < $margin} {
-      incr left
-    }
-  }
-  list $mended $left
-}
-set ::eco_mend_serial 0
 if {[info exists ::env(ECO_HOLD_MEND)] && $::env(ECO_HOLD_MEND)} {
   set port_margin $::env(ECO_HOLD_MARGIN)
   if {[info exists ::env(ECO_HOLD_PORT_MARGIN)]} {
     set port_margin $::env(ECO_HOLD_PORT_MARGIN)
   }
-  lassign [eco_hold_mend [lsort -command eco_cell_order $::env(HOLD_DELAY_CELLS)] \
-             $::env(ECO_HOLD_MARGIN) $port_margin $::env(ECO_SETUP_MARGIN)] mended mend_left
+  lassign [hold_mend eco_hold $::env(ECO_HOLD_MARGIN) $port_margin $::env(ECO_SETUP_MARGIN)] mended mend_left
   utl::info FLW 948 "eco: $mended delay cells put before endpoints, $mend_left endpoints left under their hold margin"
 }
 set_dont_use $delay_cells
