@@ -70,7 +70,7 @@ lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/io.tcl flow
 lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
 lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl \
                          flow/lsu_cluster/balance.tcl flow/lsu_cluster/bank_clock.tcl flow/lib/clock.tcl
-lsu_cluster_grt       := flow/lsu_cluster/config.mk
+lsu_cluster_grt       := flow/lsu_cluster/config.mk flow/lsu_cluster/grt_repair.tcl flow/lib/hold_mend.tcl
 lsu_cluster_route     := flow/lsu_cluster/config.mk
 lsu_cluster_eco       := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
@@ -91,8 +91,12 @@ lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 # At the top, sign-off read up to 33% more slew than the global-route
 # estimate on the spine's buffered nets of run R13 (427 ps against the
 # 320 ps limit, a BUFx3 with 15 loads over 90 um), so the repair at global
-# route keeps 35% in hand.
-lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=35 CAP_MARGIN=20
+# route keeps 35% in hand. Its timing repair fixes setup alone and then
+# puts a delay cell in front of each endpoint short of hold, within the
+# stage's setup margin (flow/lsu_cluster/grt_repair.tcl).
+lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=35 CAP_MARGIN=20 \
+                          PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_repair.tcl \
+                          GRT_HOLD_MARGIN=15 GRT_HOLD_SETUP_MARGIN=50
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
