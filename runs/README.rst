@@ -76,6 +76,9 @@ R22   lsu_bank    clock tree   +81.4    0        -23.8    --       --    21,671 
 R22   lsu_bank    global route -32.8    -319     -10.9    0        --    22,107   3,065
 R22   lsu_bank    route        -52.8    -507     -10.4    0        0     22,107   3,065
 R22   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
+R23   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
+R23   lsu_cluster clock tree   +33.1    0        -13.4    --       --    35,928   5,024
+R23   lsu_cluster global route +39.7    0        +11.1    0        --    38,479   5,414
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -92,8 +95,9 @@ current" and "Outline at 2.5:1 and closure of R13", and R14 "Top grid edge
 and clock on routed wires" (runs R14 and R15), R16 "Top ECO stage on
 extracted wires, the bank view", and R17 "Flat timing's bank-edge terms
 in the top's ECO" (runs R17 to R19) and R20 "Bank clock pins at both
-corners, ECO round 6" and R22 "Bank port budgets by bus and the rebuilt
-bank". R17's databases and logs were lost
+corners, ECO round 6", R22 "Bank port budgets by bus and the rebuilt
+bank" and R23 "Rebuild of both levels and the top's hold repair at global
+route". R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
 its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
@@ -117,6 +121,12 @@ clean checkout with the bank port budgets split by bus, in a build folder
 of its own (record "R22 Bank port budgets by bus and the rebuilt bank");
 its bank rows are those of the flow of commit ``5bbebf7``, whose ECO round
 puts delay cells before the allocation registers and the bank outputs.
+R23 rebuilds both levels from an empty build folder on a new machine
+(record "R23 Rebuild of both levels and the top's hold repair at global
+route"). Its bank stages through routing equal R22's, so only its final
+row is listed; its ECO round sets the list of barred cells but leaves the
+scan flops free for sizing. Its top repairs hold at global route with
+delay cells in front of the endpoints.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

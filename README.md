@@ -30,7 +30,7 @@ north-south wiring in the three channels.*
 
 ## Status
 
-### Since release 1.1: bank port budgets by bus (run R22)
+### Since release 1.1: bank port budgets by bus (runs R22 and R23)
 
 The bank port budgets of release 1.1 gave every bus the same split of the
 cycle, 875 ps for the top and 375 ps for the bank, and the routed top of
@@ -39,27 +39,38 @@ the spine. The split is now derived from the placed contexts of run R20, as
 the design plan asks: 1,000 ps for `al_` and `el_`, 925 ps for `rt_`,
 875 ps for the rest, and every bank output changes no earlier than 30 ps
 after the bank's mean clock arrival (doc/budgets.rst, sections 1 and 2.2).
-Run R22 rebuilds both levels from a clean checkout with it, in a build
-folder of its own (runs/r22_bank_budgets.rst):
+Run R22 rebuilt the bank with it and took the top through routing
+(runs/r22_bank_budgets.rst), and run
+R23 rebuilds them again from an empty build folder on a new machine, where
+R22's databases were not available (runs/r23_rebuild.rst):
 
-- The bank of run R22 (flow of commit `5bbebf7`) meets its side of the new
-  split with at least 15 ps on every bus at both corners (`al_` +27.8 ps
-  of setup at SS and +16.7 ps of hold at FF), after its ECO round put 217
-  delay cells in front of the allocation registers and the outputs, which
-  the hold repair left short. The sign-off command ended SIGNOFF PASS on it
-  with 28 checks (the lock comparison not applicable in a checkout outside
-  the project's folder; release bars not asked): setup +13.0 ps at SS, hold
-  +9.5 ps at FF, 22,325 cells, 52.9% utilization, 39.6 mW.
+- The bank of run R23 (flow of commit `5462133`) repeats R22's bank in
+  every stage report and meets its side of the new split with at least
+  15 ps on every bus at both corners (R22: `al_` +27.8 ps of setup at SS
+  and +16.7 ps of hold at FF), after its ECO round put 217 delay cells in
+  front of the allocation registers and the outputs. The sign-off command
+  ended SIGNOFF PASS on it with 29 checks (release bars not asked): setup
+  +13.0 ps at SS, hold +9.5 ps at FF, 22,325 cells, 52.9% utilization.
+- The ECO round now sets the flow's list of barred cells, with the scan
+  flops left free for sizing; with those barred too, the R23 bank's round
+  ended at -2.9 ps behind an SDFHx1 of the queue.
+- The top of run R22 came out of its global-route stage at -618.0 ps of
+  setup, after the stage's hold pass put 1,825 buffers at input ports ahead
+  of long wires. The hold it repaired is real: the north-strip leaves of
+  the top's tree are fed across the north bank row on M4 and M5 through a
+  channel, and come out up to 100 ps late at FF on global-route wires. The
+  top's global-route stage now repairs setup alone and then puts a delay
+  cell in front of each endpoint short of hold (commit `ab15ba1`). The R23
+  top's global-route stage ends at +39.7 ps of setup at SS and +11.1 ps
+  of hold at FF with 749 delay cells and no overflow (R22: -618.0 ps and
+  -33.2 ps). Its routing and ECO rounds were running when this was
+  written; the top of R23 has not been signed off.
 - The test command of CI passed 12 of 12 steps in a clean clone of commit
-  `5d420a6`.
-- The routed top of run R20 meets the new split on every pin (`make
-  budgets`, least margin 9.1 ps at FF on `u_bank5/rd_data1[5]`), but it was
-  built on the R19 bank. The top of run R22, built on the R22 bank, was
-  still in its stages when this was written (through the clock tree stage,
-  +26.4 ps of setup at SS on estimates), so the bank port budgets stay open
-  until it has run and been checked. The views that the top of release 1.1
-  was built on are those of the R19 bank, so the R22 bank is not handed
-  over until a top built on it has signed off.
+  `c5da16a` on the new machine.
+
+Until a top built on the new bank has signed off, the views handed over
+are those of release 1.1 (the R19 bank), and the bank port budgets stay
+open.
 
 The rest of this section gives the figures of release 1.1.
 
@@ -152,7 +163,7 @@ measured.
 | Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, bank R19, top R20 (R16 and R19 the same); `make ir-split` on R20 |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R19, top R20, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | pass: every bank within at both corners, the largest errors `u_bank3` +13.8 ps at SS and `u_bank4` -13.8 ps at FF (R19: `u_bank6` +24.3 ps late at SS, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF) | routed top R20, `make clock-targets` |
-| Bank port budgets in all eight contexts | split by bus since R22: top part up to 1,000 ps on `al_` and `el_`, 925 ps on `rt_`, 875 ps on the rest, at least 0 ps on inputs and -30 ps on outputs (first split: 875 ps and 0 ps) | R20 top against the split by bus: pass, least margins `al_` 29.9 ps, `el_` 28.6 ps, `rt_` 18.2 ps at SS, `rd_data1[5]` 9.1 ps at FF; R22 bank side: every bus at least 15 ps; against the first split R20 took `al_` up to 970.1 ps and -20.9 ps at FF; no top built on the R22 bank checked yet | routed top R20 and bank R22, `make budgets` and `make port-clocks-lsu_bank` (doc/budgets.rst, sections 5.3 and 5.5) |
+| Bank port budgets in all eight contexts | split by bus since R22: top part up to 1,000 ps on `al_` and `el_`, 925 ps on `rt_`, 875 ps on the rest, at least 0 ps on inputs and -30 ps on outputs (first split: 875 ps and 0 ps) | R20 top against the split by bus: pass, least margins `al_` 29.9 ps, `el_` 28.6 ps, `rt_` 18.2 ps at SS, `rd_data1[5]` 9.1 ps at FF; R22 bank side: every bus at least 15 ps; against the first split R20 took `al_` up to 970.1 ps and -20.9 ps at FF; no top built on the R22 or R23 bank checked yet | routed top R20 and bank R22, `make budgets` and `make port-clocks-lsu_bank` (doc/budgets.rst, sections 5.3 and 5.5) |
 | Flat timing of both levels | no negative slack | pass: func setup +14.5 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R19: +11.2 ps and +2.9 ps; R16: -61.6 ps and -4.0 ps) | routed top R20 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off at the tag `v1.1`, bank R19, top R20 |
@@ -213,23 +224,31 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
 
 - Bank port budgets: split by bus since run R22 (doc/budgets.rst,
   section 2.2). The routed top of run R20 meets the new split on every pin,
-  and the rebuilt bank of run R22 meets its side with at least 15 ps on
-  every bus, but R20's top was built on the R19 bank; the top of run R22,
-  built on the R22 bank, has not finished, so no top and bank of one build
-  have met the split yet. That top came out of routing at -496.3 ps of
-  setup and -47.8 ps of hold (R19: -1.4 ps and -6.9 ps), after its
-  global-route stage's hold pass inserted 1,825 buffers where R19's kept 9,
-  some at top input ports ahead of long wires (runs/r22_bank_budgets.rst,
-  section 4); its first ECO round was running at the end of the session. Its thinnest margins on R20 are 9.1 ps at FF on
-  `rd_data1` and 18.2 ps on `rt_` at SS. Under the first split (875 ps
-  and 0 ps on every bus) R20 took up to 970.1 ps on `al_`, 971.4 ps on
-  `el_valid`, 906.8 ps on `rt_lane0` and -20.9 ps at FF on `rd_data1`.
-- The R22 bank's global-route stage ends with -32.8 ps of setup on the
-  payload register files' read address (R19: +80.4 ps) after its hold pass
-  on the allocation inputs stops short, and the ECO round mends it by
-  sizing ten cells; the cause inside the stage was not found. The bank's
+  and the rebuilt banks of runs R22 and R23 meet their side with at least
+  15 ps on every bus, but R20's top was built on the R19 bank. The top of
+  run R23, built on the R23 bank, had passed its global-route stage
+  (+39.7 ps and +11.1 ps) and was in routing at the end of this session,
+  so no top and bank of one build have met the split yet. Its thinnest
+  margins on R20 are 9.1 ps at FF on `rd_data1` and 18.2 ps on `rt_` at
+  SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
+  970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
+  -20.9 ps at FF on `rd_data1`.
+- The top's north-strip clock leaves are fed from the spine across the
+  north bank row, and global routing takes those feeds through a channel
+  on M4 and M5 (about 206 um for a 95 um offset in the probe of run R23),
+  so the leaves come out up to 100 ps late at FF, which padding cannot
+  mend. The global-route stage covers the resulting hold with about 750
+  delay cells in front of lane, slot-history and fill registers
+  (runs/r23_rebuild.rst, section 2). A feed on the upper layers or from
+  the channel would take them out again.
+- The bank's global-route stage (R22 and R23) ends with -32.8 ps of setup
+  on the payload register files' read address (R19: +80.4 ps) after its
+  hold pass on the allocation inputs stops short, and the ECO round mends
+  it by sizing; the cause inside the stage was not found. The bank's
   sign-off setup margin falls from +46.2 ps to +13.0 ps
-  (runs/r22_bank_budgets.rst, section 4).
+  (runs/r22_bank_budgets.rst, section 4). The stages before the ECO round
+  bar the scan flops from sizing, which leaves a queue register at SDFHx1
+  driving 25 fF (runs/r23_rebuild.rst, section 1).
 - Bank clock pins (R20): every bank is within 15 ps of its target at both
   corners, but `u_bank3` only by 1.2 ps at SS and `u_bank4` by 1.2 ps at
   FF. A padding buffer adds about 1.8 times as much delay at SS as at FF,
@@ -296,12 +315,11 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   entries in its table of cases (the bench follows the pick section),
   and the cycle of `ev_merged` is given one cycle later than the RTL
   raises it (the bench checks only its count).
-- flow/lib/eco.tcl loads the routed database without the flow's list of
-  cells not to use, so the first three ECO rounds can take any cell; the
-  netlist of R20 (as R16's and R19's) holds 73 scan flops at drive x2 to x4, which
-  the list bars elsewhere. Sign-off passes with them. The fourth to sixth rounds set
-  the list (runs/r17_flat_eco.rst, section 3); eco.tcl also serves the
-  bank, so it changes with the next rebuild of both levels.
+- The netlist of release 1.1 (R20, as R16's and R19's) holds 73 scan
+  flops at drive x2 to x4, taken by the first three ECO rounds, which
+  loaded the routed database without the flow's list of barred cells.
+  Sign-off passes with them. Since commit `7c4007f` the ECO round sets the
+  list and leaves only the scan flops free for sizing (runs from R23 on).
 - P2 (lane priority order) is covered by an order check at the ports; no
   bench traffic was found that starves a lane on the old RTL.
 
