@@ -89,8 +89,19 @@ the north bank row. Its global route runs east on M4 to the channel at x = 306 u
 on M5 through the channel and back west on M4, about 206 um of the two
 lower clock layers for a 95 um offset. The tree stage's trial route
 already read these leaves late (up to 715.6 ps at SS against a target of
-600.3 ps), and padding only delays early leaves, so they stay late. The
-hold that the global-route stage repairs is therefore real skew between
+600.3 ps), and padding only delays early leaves, so they stay late.
+
+The R23 top's own tree-stage database, routed and timed the same way,
+shows a smaller tail (at FF median 355.3 ps, 90th percentile 381.3 ps,
+latest 408.1 ps) and 182 endpoints under 0 ps, worst -37.5 ps from
+``is1_op[1]`` into ``g_lane[1].u_lane.skid_load[1]`` behind a 102.9 ps
+stage into ``clkbuf_leaf_1_clk``. The global route of its stage takes three
+clock nets across the north bank row, all on M5 in the channels (at
+x = 157.9, 305.5 and 315.2 um). A probe with every clock net held to M6 and
+M7 did not converge: the router was still removing overflow after 20
+minutes, with the wider rule of one clock net dropped, and was stopped.
+
+The hold that the global-route stage repairs is therefore real skew between
 the north strip and the reference register. The stock hold pass put its
 buffers at the driver of each net, which for a lane input is the port or
 the input buffer ahead of a wire to every lane, and cost the R22 top its
