@@ -126,7 +126,9 @@ R23 rebuilds both levels from an empty build folder on a new machine
 route"). Its bank stages through routing equal R22's, so only its final
 row is listed; its ECO round sets the list of barred cells but leaves the
 scan flops free for sizing. Its top repairs hold at global route with
-delay cells in front of the endpoints.
+delay cells in front of the endpoints; its routing was stopped for run
+R24, which takes the R23 bank and rebuilds the top from the tree stage
+with resistance-aware global routing (same record, section 4).
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

@@ -136,12 +136,44 @@ under 15 ps, and the global route has no overflow. The probe top went the
 same way with its own tree (setup +32.3 ps, hold -22.7 ps at FF, 700 delay
 cells, nine slot-history endpoints left short after two cells each).
 
-4 Not done in this run
-======================
+The R23 top's routing was stopped in its detailed route for the change
+of section 4, so it has no routed figures.
 
-- The clock structure that makes the north strip late is unchanged. Its
-  feed across the north bank row on M4 and M5 should be fixed in the tree
-  (a branch on the upper layers, or a feed point in the channel ahead of
-  the strip), which would take the hold delay cells out again.
-- The routed top of run R23 and its ECO rounds are recorded in
-  runs/README.rst as they finish; sign-off of the top has not run on R23.
+4 Clock feeds on M7: resistance-aware global routing (run R24)
+==============================================================
+
+The global router has a resistance-aware mode, which the stock settings
+leave off.
+The same tree-stage database of the R23 top was routed and timed as in
+section 2 with the mode on. The three clock nets across the north bank row
+then cross on M7 over the banks, at the same places, and the router still
+ends without overflow:
+
+============================== ============== ================
+Before any repair, R23 tree    Stock route    Resistance-aware
+============================== ============== ================
+Setup at SS (ps)               -315.0         -33.8
+Hold at FF (ps)                -37.5          -5.8
+Endpoints under 0 ps of hold   182            19
+FF arrival, 10th percentile    343.0          312.0
+FF arrival, median             355.3          322.7
+FF arrival, latest             408.1          340.8
+Crossings of the north row     3 on M5        3 on M7
+Nets across a bank row         522            565
+of them on M7                  94             174
+============================== ============== ================
+
+Setup before repair gains as well. The top therefore routes resistance-aware
+at global route and in the tree stage's trial route, so that the trial's
+padding sees the wires that the stage will route (commit ``058888a``).
+Run R24 takes the R23 bank and rebuilds the top from its tree stage.
+
+5 Not done in these runs
+========================
+
+- The routed top of run R24 and its ECO rounds are recorded in
+  runs/README.rst as they finish; sign-off of the top has not run on R23
+  or R24.
+- The ECO round's incremental routes are not resistance-aware, since the
+  round is shared with the bank and a change there rebuilds the bank's
+  views and the whole top.

@@ -56,15 +56,20 @@ R22's databases were not available (runs/r23_rebuild.rst):
   ended at -2.9 ps behind an SDFHx1 of the queue.
 - The top of run R22 came out of its global-route stage at -618.0 ps of
   setup, after the stage's hold pass put 1,825 buffers at input ports ahead
-  of long wires. The hold it repaired is real: the north-strip leaves of
-  the top's tree are fed across the north bank row on M4 and M5 through a
-  channel, and come out up to 100 ps late at FF on global-route wires. The
-  top's global-route stage now repairs setup alone and then puts a delay
-  cell in front of each endpoint short of hold (commit `ab15ba1`). The R23
-  top's global-route stage ends at +39.7 ps of setup at SS and +11.1 ps
-  of hold at FF with 749 delay cells and no overflow (R22: -618.0 ps and
-  -33.2 ps). Its routing and ECO rounds were running when this was
-  written; the top of R23 has not been signed off.
+  of long wires. The hold it repaired is real: the global router took the
+  clock feeds of the north strip across the north bank row through the
+  channels on M4 and M5, and the strip's leaves came out up to 100 ps late
+  at FF. The top's global-route stage now repairs setup alone and then puts
+  a delay cell in front of each endpoint short of hold (commit `ab15ba1`),
+  which brought the R23 top's stage to +39.7 ps of setup at SS and
+  +11.1 ps of hold at FF with 749 delay cells (R22: -618.0 ps and
+  -33.2 ps). The top also routes resistance-aware now, at global route and
+  in the tree stage's trial route (commit `058888a`), which takes those
+  clock feeds onto M7 over the banks: on the R23 tree the spread of clock
+  arrivals at FF falls from 65 to 29 ps and hold before repair from
+  -37.5 to -5.8 ps. Run R24 rebuilds the top with it from the tree stage on
+  the R23 bank; it was in its stages when this was written, and the top of
+  neither run has been signed off.
 - The test command of CI passed 12 of 12 steps in a clean clone of commit
   `c5da16a` on the new machine.
 
@@ -226,21 +231,18 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   section 2.2). The routed top of run R20 meets the new split on every pin,
   and the rebuilt banks of runs R22 and R23 meet their side with at least
   15 ps on every bus, but R20's top was built on the R19 bank. The top of
-  run R23, built on the R23 bank, had passed its global-route stage
-  (+39.7 ps and +11.1 ps) and was in routing at the end of this session,
-  so no top and bank of one build have met the split yet. Its thinnest
+  run R24, built on the R23 bank, was in its stages at the end of this
+  session, so no top and bank of one build have met the split yet. Its thinnest
   margins on R20 are 9.1 ps at FF on `rd_data1` and 18.2 ps on `rt_` at
   SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
   970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
   -20.9 ps at FF on `rd_data1`.
 - The top's north-strip clock leaves are fed from the spine across the
-  north bank row, and global routing takes those feeds through a channel
-  on M4 and M5 (about 206 um for a 95 um offset in the probe of run R23),
-  so the leaves come out up to 100 ps late at FF, which padding cannot
-  mend. The global-route stage covers the resulting hold with about 750
-  delay cells in front of lane, slot-history and fill registers
-  (runs/r23_rebuild.rst, section 2). A feed on the upper layers or from
-  the channel would take them out again.
+  north bank row. Resistance-aware global routing takes those feeds onto
+  M7 over the banks (runs/r23_rebuild.rst, section 4), and the stage's
+  endpoint hold repair covers what skew is left, but the tree itself has
+  no planned branch for the strip, and the ECO round's incremental routes
+  are not resistance-aware.
 - The bank's global-route stage (R22 and R23) ends with -32.8 ps of setup
   on the payload register files' read address (R19: +80.4 ps) after its
   hold pass on the allocation inputs stops short, and the ECO round mends
