@@ -70,8 +70,8 @@ R22's databases were not available (runs/r23_rebuild.rst):
   -37.5 to -5.8 ps. Run R24 rebuilds the top with it from the tree stage on
   the R23 bank; it was in its stages when this was written, and the top of
   neither run has been signed off.
-- The test command of CI passed 12 of 12 steps in a clean clone of commit
-  `c5da16a` on the new machine.
+- The test command of CI passed 12 of 12 steps on the new machine in clean
+  clones of commits `c5da16a` and `058888a` (about 22 minutes of steps).
 
 Until a top built on the new bank has signed off, the views handed over
 are those of release 1.1 (the R19 bank), and the bank port budgets stay
