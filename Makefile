@@ -102,10 +102,11 @@ lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 # late at FF, which padding cannot mend. With it those feeds cross on M7
 # over the banks: on the R23 tree the spread of register clock arrivals at
 # FF fell from 65 to 29 ps and hold before repair from -37.5 to -5.8 ps,
-# with no overflow.
+# with no overflow. The global-route stage takes the mode for its first
+# route alone (GRT_RESISTANCE_AWARE, flow/lsu_cluster/grt_repair.tcl).
 lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=35 CAP_MARGIN=20 \
                           PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_repair.tcl \
-                          GRT_HOLD_MARGIN=15 GRT_HOLD_SETUP_MARGIN=50 ENABLE_RESISTANCE_AWARE=1
+                          GRT_HOLD_MARGIN=15 GRT_HOLD_SETUP_MARGIN=50 GRT_RESISTANCE_AWARE=1
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20 ENABLE_RESISTANCE_AWARE=1
 lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
