@@ -94,20 +94,10 @@ lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 # route keeps 35% in hand. Its timing repair fixes setup alone and then
 # puts a delay cell in front of each endpoint short of hold, within the
 # stage's setup margin (flow/lsu_cluster/grt_repair.tcl).
-#
-# The top routes resistance-aware at global route and in the tree stage's
-# trial route. Without it the router took the clock feeds of the north
-# strip across the north bank row through the channels on M4 and M5 (about
-# 206 um for a 95 um offset), and the strip's leaves came out up to 100 ps
-# late at FF, which padding cannot mend. With it those feeds cross on M7
-# over the banks: on the R23 tree the spread of register clock arrivals at
-# FF fell from 65 to 29 ps and hold before repair from -37.5 to -5.8 ps,
-# with no overflow. The global-route stage takes the mode for its first
-# route alone (GRT_RESISTANCE_AWARE, flow/lsu_cluster/grt_repair.tcl).
 lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=35 CAP_MARGIN=20 \
                           PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_repair.tcl \
-                          GRT_HOLD_MARGIN=15 GRT_HOLD_SETUP_MARGIN=50 GRT_RESISTANCE_AWARE=1
-lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20 ENABLE_RESISTANCE_AWARE=1
+                          GRT_HOLD_MARGIN=15 GRT_HOLD_SETUP_MARGIN=50
+lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
                           CLOCK_BALANCE_ECO_PERCENTILE=85 CLOCK_BALANCE_ECO_STEP=22

@@ -93,8 +93,7 @@ detailed_placement
 # came out 60 ps later than the rest on them. A trial global route here
 # measures the leaves on its wires, and the early ones are padded again,
 # to a target of their own. The stage's database keeps no route; the
-# global-route stage routes afresh, and the trial routes as that stage
-# does, resistance-aware where the level asks for it.
+# global-route stage routes afresh.
 #
 # Run R14 also fed late gates and leaves from taps on earlier buffers of
 # their paths. On the routed wires the taps' long wires made neighbouring
@@ -103,11 +102,7 @@ detailed_placement
 set_global_routing_layer_adjustment $::env(CLOCK_TRIAL_LAYERS) 0.25
 set_routing_layers -clock $::env(CLOCK_TRIAL_CLOCK_LAYERS)
 set_routing_layers -signal $::env(CLOCK_TRIAL_LAYERS)
-set trial_args {}
-if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
-  lappend trial_args -resistance_aware
-}
-global_route -congestion_iterations 30 {*}$trial_args
+global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 set ::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_GRT_PERCENTILE)
 unset ::clock_balance_target

@@ -11,22 +11,6 @@
 # other sinks of a net keep their arrival.
 source $::env(FLOW_LIB)/hold_mend.tcl
 
-# The stage's first route is resistance-aware where the level asks for it
-# (GRT_RESISTANCE_AWARE), so that long clock feeds take the upper layers.
-# The incremental routes of the repairs are not: in run R24 the repair's
-# reroute in that mode stopped with GRT-0183 (heap underflow during 3D
-# maze routing).
-rename global_route global_route_stock
-
-proc global_route {args} {
-  set first [expr {[lsearch $args -start_incremental] < 0 && [lsearch $args -end_incremental] < 0}]
-  if {$first && [info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
-    lappend args -resistance_aware
-  }
-  global_route_stock {*}$args
-  grt::set_resistance_aware 0
-}
-
 rename repair_timing_helper repair_timing_stock
 
 proc repair_timing_helper {args} {
