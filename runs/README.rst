@@ -79,6 +79,7 @@ R22   lsu_bank    final        +13.0    0        +9.5     0        0     22,325 
 R23   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
 R23   lsu_cluster clock tree   +33.1    0        -13.4    --       --    35,928   5,024
 R23   lsu_cluster global route +39.7    0        +11.1    0        --    38,479   5,414
+R24   lsu_cluster clock tree   +32.7    0        +0.8     --       --    35,791   4,992
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -126,9 +127,11 @@ R23 rebuilds both levels from an empty build folder on a new machine
 route"). Its bank stages through routing equal R22's, so only its final
 row is listed; its ECO round sets the list of barred cells but leaves the
 scan flops free for sizing. Its top repairs hold at global route with
-delay cells in front of the endpoints; its routing was stopped for run
-R24, which takes the R23 bank and rebuilds the top from the tree stage
-with resistance-aware global routing (same record, section 4).
+delay cells in front of the endpoints. R24 takes the R23 bank and
+rebuilds the top from the tree stage with resistance-aware global routing;
+its global-route stage stopped twice with a router fault (GRT-0183), and
+the top was then rebuilt from its tree stage with R23's flow (same record,
+section 4).
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

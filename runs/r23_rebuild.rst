@@ -143,8 +143,7 @@ of section 4, so it has no routed figures.
 ==============================================================
 
 The global router has a resistance-aware mode, which the stock settings
-leave off.
-The same tree-stage database of the R23 top was routed and timed as in
+leave off. The same tree-stage database of the R23 top was routed and timed as in
 section 2 with the mode on. The three clock nets across the north bank row
 then cross on M7 over the banks, at the same places, and the router still
 ends without overflow:
@@ -163,17 +162,42 @@ Nets across a bank row         522            565
 of them on M7                  94             174
 ============================== ============== ================
 
-Setup before repair gains as well. The top therefore routes resistance-aware
-at global route and in the tree stage's trial route, so that the trial's
-padding sees the wires that the stage will route (commit ``058888a``).
-Run R24 takes the R23 bank and rebuilds the top from its tree stage.
+Setup before repair gains as well. The top therefore routed
+resistance-aware at global route and in the tree stage's trial route, so
+that the trial's padding saw the wires that the stage would route (commit
+``058888a``), in run R24, which takes the R23 bank and rebuilds the top
+from its tree stage.
+
+The tree stage's trial route, now resistance-aware, read the leaves from
+522.7 to 586.8 ps at SS and padded 132 of them to 559.2 ps (R23: 559.2 to
+692.8 ps, 252 leaves to 608.9 ps). The stage ended at +32.7 ps of setup at
+SS and +0.8 ps of hold at FF on estimates (R23: +33.1 ps and -13.4 ps).
+
+The global-route stage of R24 routed without overflow, but its net repair
+stopped inside the incremental reroute that follows each change:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net net19175: heap underflow during 3D maze routing.
+   Error: global_route.tcl, 121 GRT-0183
+
+The stage had passed the mode to every incremental route. A second try
+took the mode for the first route alone and turned it off after it (commit
+``ebbc33b``), and stopped with the same message on the same net at the
+same point of the repair. The fault lies in the router's incremental
+reroute of a resistance-aware route, which the project cannot change, so
+the mode was taken out again (commit ``41d443e``) and the top returns to
+the flow of run R23. The late north-strip leaves stay, covered by the
+global-route stage's delay cells and the ECO rounds' padding.
 
 5 Not done in these runs
 ========================
 
-- The routed top of run R24 and its ECO rounds are recorded in
-  runs/README.rst as they finish; sign-off of the top has not run on R23
-  or R24.
-- The ECO round's incremental routes are not resistance-aware, since the
-  round is shared with the bank and a change there rebuilds the bank's
-  views and the whole top.
+- The top was rebuilt from its tree stage with the flow of run R23 after
+  R24 stopped; its routing and ECO rounds had not finished at the end of
+  this session, and sign-off of the top has not run on R23 or R24.
+- Resistance-aware global routing for the top needs an OpenROAD build
+  whose incremental reroute does not stop with GRT-0183, or a repair that
+  routes its changes afresh. The README lists it among the open items.
+- A planned clock branch for the north strip (on the upper layers, or fed
+  from a channel) was not tried.

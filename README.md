@@ -63,13 +63,14 @@ R22's databases were not available (runs/r23_rebuild.rst):
   a delay cell in front of each endpoint short of hold (commit `ab15ba1`),
   which brought the R23 top's stage to +39.7 ps of setup at SS and
   +11.1 ps of hold at FF with 749 delay cells (R22: -618.0 ps and
-  -33.2 ps). The top also routes resistance-aware now, at global route and
-  in the tree stage's trial route (commit `058888a`), which takes those
-  clock feeds onto M7 over the banks: on the R23 tree the spread of clock
-  arrivals at FF falls from 65 to 29 ps and hold before repair from
-  -37.5 to -5.8 ps. Run R24 rebuilds the top with it from the tree stage on
-  the R23 bank; it was in its stages when this was written, and the top of
-  neither run has been signed off.
+  -33.2 ps). Resistance-aware global routing takes those clock feeds onto
+  M7 over the banks (on the R23 tree the spread of clock arrivals at FF
+  falls from 65 to 29 ps and hold before repair from -37.5 to -5.8 ps),
+  but the global-route stage of run R24 built with it stopped twice with
+  an OpenROAD fault in the repair's incremental reroute (GRT-0183), so the
+  flow keeps the router's stock mode. The top was rebuilt from its tree
+  stage with the flow of R23 and was in its stages when this was written;
+  it has not been signed off.
 - The test command of CI passed 12 of 12 steps on the new machine in clean
   clones of commits `c5da16a` and `058888a` (about 22 minutes of steps).
 
@@ -230,19 +231,21 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
 - Bank port budgets: split by bus since run R22 (doc/budgets.rst,
   section 2.2). The routed top of run R20 meets the new split on every pin,
   and the rebuilt banks of runs R22 and R23 meet their side with at least
-  15 ps on every bus, but R20's top was built on the R19 bank. The top of
-  run R24, built on the R23 bank, was in its stages at the end of this
-  session, so no top and bank of one build have met the split yet. Its thinnest
+  15 ps on every bus, but R20's top was built on the R19 bank. The top
+  built on the R23 bank was in its stages at the end of this session, so
+  no top and bank of one build have met the split yet. Its thinnest
   margins on R20 are 9.1 ps at FF on `rd_data1` and 18.2 ps on `rt_` at
   SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
   970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
   -20.9 ps at FF on `rd_data1`.
 - The top's north-strip clock leaves are fed from the spine across the
-  north bank row. Resistance-aware global routing takes those feeds onto
-  M7 over the banks (runs/r23_rebuild.rst, section 4), and the stage's
-  endpoint hold repair covers what skew is left, but the tree itself has
-  no planned branch for the strip, and the ECO round's incremental routes
-  are not resistance-aware.
+  north bank row, and the global router takes those feeds through the
+  channels on M4 and M5, so the leaves come out up to 100 ps late at FF,
+  which padding cannot mend. The global-route stage covers the resulting
+  hold with about 750 delay cells in front of lane, slot-history and fill
+  registers (runs/r23_rebuild.rst, section 2). Resistance-aware global
+  routing puts the feeds on M7 but stops in OpenROAD's incremental reroute
+  with GRT-0183 (section 4); a planned branch for the strip was not tried.
 - The bank's global-route stage (R22 and R23) ends with -32.8 ps of setup
   on the payload register files' read address (R19: +80.4 ps) after its
   hold pass on the allocation inputs stops short, and the ECO round mends
