@@ -45,6 +45,10 @@ therefore frees the scan flops for sizing after setting the list (commit
 estimate and +13.0 ps after extraction, hold +9.5 ps at FF, 217 delay
 cells in front of the allocation registers and outputs.
 
+``make port-clocks-lsu_bank`` on the final bank gives every bus the same
+worst slack as in run R22 at both corners (``al_`` +27.8 ps of setup at SS
+and +16.7 ps of hold at FF, every bus at least 15 ps).
+
 The sign-off command ended **SIGNOFF PASS** on the R23 bank with 29
 checks (release bars not asked), among them lock, slack, clocks, IR, DRC,
 LVS and mutants.

@@ -46,8 +46,9 @@ R22's databases were not available (runs/r23_rebuild.rst):
 
 - The bank of run R23 (flow of commit `5462133`) repeats R22's bank in
   every stage report and meets its side of the new split with at least
-  15 ps on every bus at both corners (R22: `al_` +27.8 ps of setup at SS
-  and +16.7 ps of hold at FF), after its ECO round put 217 delay cells in
+  15 ps on every bus at both corners (`make port-clocks-lsu_bank` on R23:
+  `al_` +27.8 ps of setup at SS and +16.7 ps of hold at FF, every bus as
+  in R22), after its ECO round put 217 delay cells in
   front of the allocation registers and the outputs. The sign-off command
   ended SIGNOFF PASS on it with 29 checks (release bars not asked): setup
   +13.0 ps at SS, hold +9.5 ps at FF, 22,325 cells, 52.9% utilization.
