@@ -73,7 +73,8 @@ R22's databases were not available (runs/r23_rebuild.rst):
   stage with the flow of R23 and was in its stages when this was written;
   it has not been signed off.
 - The test command of CI passed 12 of 12 steps on the new machine in clean
-  clones of commits `c5da16a` and `058888a` (about 22 minutes of steps).
+  clones of commits `c5da16a`, `058888a` and `79cf0b4` (about 22 minutes
+  of steps).
 
 Until a top built on the new bank has signed off, the views handed over
 are those of release 1.1 (the R19 bank), and the bank port budgets stay
