@@ -198,8 +198,10 @@ global-route stage's delay cells and the ECO rounds' padding.
 ========================
 
 - The top was rebuilt from its tree stage with the flow of run R23 after
-  R24 stopped; its routing and ECO rounds had not finished at the end of
-  this session, and sign-off of the top has not run on R23 or R24.
+  R24 stopped. Its tree and global-route stage reports equal R23's (the
+  flow repeats at six threads); its routing and ECO rounds had not
+  finished at the end of this session, and sign-off of the top has not
+  run on R23 or R24.
 - Resistance-aware global routing for the top needs an OpenROAD build
   whose incremental reroute does not stop with GRT-0183, or a repair that
   routes its changes afresh. The README lists it among the open items.

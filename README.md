@@ -70,8 +70,9 @@ R22's databases were not available (runs/r23_rebuild.rst):
   but the global-route stage of run R24 built with it stopped twice with
   an OpenROAD fault in the repair's incremental reroute (GRT-0183), so the
   flow keeps the router's stock mode. The top was rebuilt from its tree
-  stage with the flow of R23 and was in its stages when this was written;
-  it has not been signed off.
+  stage with the flow of R23, repeated R23's tree and global-route stage
+  reports exactly, and was in detailed routing when this was written; it
+  has not been signed off.
 - The test command of CI passed 12 of 12 steps on the new machine in clean
   clones of commits `c5da16a`, `058888a` and `79cf0b4` (about 22 minutes
   of steps).
