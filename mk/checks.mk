@@ -87,3 +87,77 @@ xcheck-bad:
 	grep -q '^XCHECK unknown tg_valid' $(XCHECK_BAD)/idle_zero.log \
 	  || { echo "xcheck-bad: tg_valid was not reported"; exit 1; }
 	echo "xcheck-bad: the lost reset was caught"
+
+# ----------------------------------------------------------------------------
+# Register accesses against the order and timing of the resets
+# ----------------------------------------------------------------------------
+
+# tests/ahb_reset/lsu_ahb_reset_tb.sv in three cases (Interface
+# specification, sections 5.2 to 5.4): hclk started only after the core
+# reset at every power-up value of the handshake flops without reset, with
+# the clk and hresetn offsets varied; hresetn falling in the first data-phase
+# cycle of a write, early, midway and 200 ps before the edge that ends it,
+# held for four and eight edges; and falling in the second data-phase cycle.
+AHB_RESET_TB  := tests/ahb_reset/lsu_ahb_reset_tb.sv
+AHB_RESET_BAD := $(CHECK_DIR)/ahb_reset_bad
+
+# $(call ahb_reset_build,DIRECTORY,RTL FILES)
+ahb_reset_build = mkdir -p $(1) && \
+  iverilog -g2012 -o $(1)/ahb_reset.vvp -s lsu_ahb_reset_tb $(2) $(XCHECK_MODELS) $(AHB_RESET_TB) \
+    > $(1)/build.log 2>&1 || { grep -v 'sorry: constant selects' $(1)/build.log; exit 1; }
+
+# $(call ahb_reset_runs,DIRECTORY): every run, one log each, and a summary
+# line per run in DIRECTORY/summary.txt; fails if any run fails
+ahb_reset_runs = status=0; : > $(1)/summary.txt; \
+  for p in $$(seq 0 31); do \
+    args="+case=late_hclk +powerup=$$p +clk_after=$$((20 + 13 * (p % 4))) +hreset_len=$$((8 + (p / 4) % 4))"; \
+    $(call ahb_reset_one,$(1),late_hclk_$$p); \
+  done; \
+  for fall in 100 1000 2300; do for hold in 4 8; do \
+    args="+case=cut_write +fall_ps=$$fall +hold=$$hold"; \
+    $(call ahb_reset_one,$(1),cut_write_$${fall}_$$hold); \
+  done; done; \
+  for fall in 100 1000 2300; do \
+    args="+case=late_fall +fall_ps=$$fall +hold=4"; \
+    $(call ahb_reset_one,$(1),late_fall_$$fall); \
+  done; \
+  echo "ahb-reset: $$(grep -c ' PASS$$' $(1)/summary.txt) of $$(wc -l < $(1)/summary.txt) runs passed"; \
+  [ $$status -eq 0 ]
+
+# A run passes when its last line ahead of $$finish is AHBRESET PASS
+ahb_reset_one = timeout 300 vvp -n $(1)/ahb_reset.vvp $$args > $(1)/$(2).log 2>&1; \
+  if grep -v '\$$finish' $(1)/$(2).log | tail -n 1 | grep -qx 'AHBRESET PASS'; then \
+    echo "$(2) PASS" >> $(1)/summary.txt; \
+  else \
+    echo "$(2) FAIL" >> $(1)/summary.txt; status=1; \
+    grep '^AHBRESET miss' $(1)/$(2).log | head -3 | sed "s/^/  $(2): /"; \
+  fi
+
+.PHONY: ahb-reset ahb-reset-bad
+ahb-reset:
+	$(call ahb_reset_build,$(CHECK_DIR)/ahb_reset,$(XCHECK_PACKAGES) $(XCHECK_UNITS))
+	$(call ahb_reset_runs,$(CHECK_DIR)/ahb_reset)
+
+# The same runs on a copy with the two faults that they exist for: the
+# core-reset status dropped at once after the reset, and the request raised
+# one edge after the capture, before a reset at the capture edge has passed
+# the synchronizer. The late-hclk and the cut-write runs must both fail.
+ahb-reset-bad:
+	rm -rf $(AHB_RESET_BAD)
+	mkdir -p $(AHB_RESET_BAD)
+	cp -r rtl $(AHB_RESET_BAD)/rtl
+	sed -i "s/pending <= request_sync & !seen_low;/pending <= 1'b0;/" $(AHB_RESET_BAD)/rtl/top/lsu_regs.sv
+	sed -i "s/state_next = CAPTURED;/state_next = CHECKED;/" $(AHB_RESET_BAD)/rtl/top/lsu_ahb_slave.sv
+	if cmp -s rtl/top/lsu_regs.sv $(AHB_RESET_BAD)/rtl/top/lsu_regs.sv \
+	   || cmp -s rtl/top/lsu_ahb_slave.sv $(AHB_RESET_BAD)/rtl/top/lsu_ahb_slave.sv; then \
+	  echo "ahb-reset-bad: a line to damage was not found"; exit 1; \
+	fi
+	$(call ahb_reset_build,$(AHB_RESET_BAD),$(addprefix $(AHB_RESET_BAD)/,$(XCHECK_PACKAGES) $(XCHECK_UNITS)))
+	if ( $(call ahb_reset_runs,$(AHB_RESET_BAD)) ); then \
+	  echo "ahb-reset-bad: the damaged copy passed"; exit 1; \
+	fi
+	grep -q '^late_hclk_.* FAIL' $(AHB_RESET_BAD)/summary.txt \
+	  || { echo "ahb-reset-bad: the hang after a late hclk was not caught"; exit 1; }
+	grep -q '^cut_write_.* FAIL' $(AHB_RESET_BAD)/summary.txt \
+	  || { echo "ahb-reset-bad: the cut write was not caught"; exit 1; }
+	echo "ahb-reset-bad: both faults were caught"

@@ -40,7 +40,9 @@ module lsu_ahb_slave (
     WAIT,
     REQUEST,
     ERROR_FIRST,
-    ERROR_SECOND
+    ERROR_SECOND,
+    CAPTURED,
+    CHECKED
   } state_t;
 
   state_t      state;
@@ -51,6 +53,7 @@ module lsu_ahb_slave (
   logic [9:0]  word;
   logic        word_size;
   logic        core_register;
+  logic        capture;
   logic        raise;
   logic [9:0]  access_addr;
   logic        access_write;
@@ -85,9 +88,13 @@ module lsu_ahb_slave (
   // Transfer state
   // ==========================================================================
 
-  // A new request needs the acknowledge low and the previous request down,
-  // which may still be up from before a fabric reset
-  assign raise = (state == WAIT) & !pending_sync & !request & !acknowledge_sync;
+  // The access is captured once the acknowledge is low and the previous
+  // request down, which may still be up from before a fabric reset. The
+  // request rises two edges after the capture, when a fabric reset that
+  // began before the capture edge has passed the synchronizer, so that
+  // write data that the master no longer drove at that edge is never sent.
+  assign capture = (state == WAIT) & !pending_sync & !request & !acknowledge_sync;
+  assign raise   = (state == CHECKED) & !pending_sync;
 
   always_comb begin
     state_next = state;
@@ -107,7 +114,21 @@ module lsu_ahb_slave (
       WAIT: begin
         if (pending_sync) begin
           state_next = ERROR_FIRST;
-        end else if (raise) begin
+        end else if (capture) begin
+          state_next = CAPTURED;
+        end
+      end
+      CAPTURED: begin
+        if (pending_sync) begin
+          state_next = ERROR_FIRST;
+        end else begin
+          state_next = CHECKED;
+        end
+      end
+      CHECKED: begin
+        if (pending_sync) begin
+          state_next = ERROR_FIRST;
+        end else begin
           state_next = REQUEST;
         end
       end
@@ -171,7 +192,7 @@ module lsu_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    if (raise & !rst) begin
+    if (capture & !rst) begin
       held_addr  <= access_addr;
       held_write <= access_write;
       held_wdata <= ahb_wdata[18:0];

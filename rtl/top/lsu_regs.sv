@@ -100,14 +100,16 @@ module lsu_regs
 
   // The reset state goes to the fabric side, which answers a waiting access
   // with ERROR and lowers its request. After the reset a request is served
-  // only once it has been seen low.
+  // only once it has been seen low, and the reset state stays up until then,
+  // so that a request left high by power-up, scan or a reset that the fabric
+  // side did not see is always taken down.
   always_ff @(posedge clk) begin
     if (rst) begin
       pending     <= 1'b1;
       seen_low    <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      pending <= 1'b0;
+      pending <= request_sync & !seen_low;
       if (!request_sync) begin
         seen_low <= 1'b1;
       end
