@@ -116,7 +116,9 @@ tgN_way         in    3      response: way of the hit
 
 A response with ``hit`` high and ``miss`` low is a hit in ``way``. Every other
 response to a request (both high, or both low) is taken as a miss. Response
-bits in a cycle that follows no request are ignored.
+bits in a cycle that follows no request are ignored. Hits for one line name
+one way until a fill replaces that line, and responses that give one line two
+different ways are not allowed.
 
 2.5 Fill and store (south edge)
 -------------------------------
@@ -246,8 +248,10 @@ lane, whatever the bank's credit. The stalled load stays in the VA register
 and repeats its lookup on ``tgN_`` in every cycle. Behind it the lane holds
 at most two loads, in its issue register and a one-load skid register, and
 ``isN_ready`` is low in every cycle that follows one in which the skid
-register is left holding a load. The load uses the response to the lookup of
-the cycle in which it leaves the VA register.
+register is left holding a load. ``isN_ready`` is high in every other cycle
+outside reset, except the held cycle t of a throttle (section 3.5). The load
+uses the response to the lookup of the cycle in which it leaves the VA
+register.
 
 A conflict buffer entry is allocated in its bank in a cycle in which no lane
 allocates that bank, once its tag result is known and the bank has a free
@@ -277,10 +281,12 @@ cycle t and, in cycle t+2, sends every load for that bank to its conflict
 buffer (or stalls it) instead of allocating it. In cycle t+2 the held lane's
 VA register also waits, as in a stall, whatever the bank of its load, so
 that a load held back in its issue or skid register cannot reach steering
-in t+2. The held lane therefore allocates nothing in t+2, and slot t+10 on
-it is free. The bank has no on-time pick in the pick cycle of that slot,
-and the grant is made. Which lane is held is not specified. Buffered loads
-do not count toward the throttle, because they are bounded by the rule of
+in t+2. The VA register keeps its contents, or stays empty, at the end of
+t+2, and the loads behind it move one cycle later. The held lane therefore
+allocates nothing in t+2, and slot t+10 on it is free. The bank has no
+on-time pick in the pick cycle of that slot, and the grant is made. Which
+lane is held is not specified. Buffered loads do not count toward the
+throttle, because they are bounded by the rule of
 section 3.4. With LATE_LIMIT at 0 the throttle is off, and a late entry in
 the bank queue can then wait without bound while every lane allocates in
 every cycle.
@@ -488,13 +494,18 @@ first address phase accepted is in the cycle that follows edge G.
 An access in progress when ``hresetn`` falls loses its response. A write
 whose request has been raised takes effect in the ``clk`` domain exactly
 once, because ``hresetn`` clears neither a raised request nor the held
-address and data. The request is raised at the end of the write's first
-data-phase cycle, or later if the previous access's handshake has not yet
-finished, which takes at most eight ``hclk`` cycles after that access's
-response. A write whose first data-phase cycle ended before ``hresetn`` fell
-and whose address phase came at least eight ``hclk`` cycles after the
-previous response therefore takes effect. Any other write cut off by the
-reset takes effect at most once. A read has no effect.
+address and data. The address and write data are captured at the end of the
+write's first data-phase cycle, or later if the previous access's handshake
+has not yet finished, which takes at most eight ``hclk`` cycles after that
+access's response. The request is raised two ``hclk`` edges after the
+capture, unless the first flop of the ``hresetn`` synchronizer sampled
+``hresetn`` low at the capture edge. A write whose first data-phase cycle
+ended before ``hresetn`` fell and whose address phase came at least eight
+``hclk`` cycles after the previous response therefore takes effect, and one
+whose first data-phase cycle sees ``hresetn`` fall earlier than that flop's
+setup time before the edge that ends it has no effect. Any other write cut
+off by the reset takes effect at most once, with the ``HWDATA`` sampled at
+its capture edge. A read has no effect.
 
 5.3 Register handshake
 ----------------------
@@ -518,7 +529,10 @@ finished.
 
 A core reset lowers the acknowledge and clears the ``clk`` side. The
 ``hclk`` side sees the core reset through a synchronizer, answers a waiting
-access with ERROR and lowers its request.
+access with ERROR and lowers its request. The ``clk`` side keeps showing the
+core reset after edge H until it has seen the request low, so a request left
+high by power-up, scan or a core reset that the ``hclk`` side did not see,
+with ``hclk`` stopped, is always lowered.
 
 5.4 First transfers after a reset
 ---------------------------------
@@ -572,6 +586,8 @@ W1C  read, and writing 1 to a bit clears it
 RC   counter, reads return the count and a write of any value clears it
 ==== ==========================================================================
 
+Bits outside a register's fields read as zero and ignore writes.
+
 The registers are listed below.
 
 =========== ============== ==== ==============================================
@@ -590,7 +606,9 @@ Address     Name           Type Fields
 0x024       CNT_RESULTS    RC   results with status data or uncorrectable
 0x028       CNT_REPLAYS    RC   results with status replay
 0x02C       CNT_CANCELS    RC   cancels
-0x030       CNT_MERGED     RC   merged reads
+0x030       CNT_MERGED     RC   merged reads, each one data read that
+                                serves two results with status data or
+                                uncorrectable
 0x034       CNT_CORRECTED  RC   single-bit errors corrected, loads and stores
 0x038       CNT_UNCORRECT  RC   double-bit errors found, loads and stores
 0x03C       CNT_STALLS     RC   lane cycles with ``isN_ready`` low outside
@@ -602,9 +620,15 @@ Address     Name           Type Fields
 ECC_STATUS, ECC_ADDR and every counter reset to zero. RC counters wrap at
 2^32 and count every event of a cycle, so a counter can advance by up to
 three in one cycle for lane events and up to eight for bank events. An event
-in the cycle in which a write clears its counter may be counted or not. A write takes effect in the ``clk`` domain before its OKAY
-response, and its order against the load, fill and store traffic of the
-same cycles is not specified.
+that the ports show in cycle e is in the count after a write that clears its
+counter at the end of cycle w when w is e-4 or earlier, and is not when w is
+e+6 or later. For w from e-3 to e+5 either outcome is allowed. Cycle e is the
+acceptance for a load, fill or store and for the errors found by a partial
+store's read, the cycle in which the results are on ``wbN_`` for a merged
+read and for the errors found by a load, and the cycle of the output itself
+for a result, replay, cancel or stall. A write takes effect in the ``clk``
+domain before its OKAY response, and its order against the load, fill and
+store traffic of the same cycles is not specified.
 
 While INJECT.ENABLE is set, every fill or store written in bank INJECT.BANK
 stores its 72-bit codeword (data bits 0 to 63, check bits 64 to 71) with bit
@@ -612,11 +636,13 @@ BIT0 inverted, and also bit BIT1 when DOUBLE is set. A bit number above 71
 inverts nothing, and BIT1 equal to BIT0 inverts that bit once.
 
 ECC_STATUS and ECC_ADDR hold the first error found. Logging an error sets
-VALID and writes UNCORRECTABLE, STORE and ECC_ADDR for it. Of several banks
-that find errors in one cycle, the lowest bank is logged. An error that is
-not logged sets OVERFLOW, whether it comes while VALID is set or from
-another bank in the cycle of the logged one. An error found in the cycle in
-which a write clears VALID is logged, and VALID stays set.
+VALID and writes UNCORRECTABLE, STORE and ECC_ADDR for it. Errors found in
+one cycle are those of the loads picked in one cycle and of the partial
+stores whose read cycle R is that same cycle. Of several banks that find
+errors in one cycle, the lowest bank is logged. An error that is not logged
+sets OVERFLOW, whether it comes while VALID is set or from another bank in
+the cycle of the logged one. An error found in the cycle in which a write
+clears VALID is logged, and VALID stays set.
 
 7 Bank partition ports
 ======================
@@ -626,11 +652,12 @@ captured in a register inside the bank, and every output is driven from a
 register, except ``clk``, ``scan_en`` and ``scan_in``. The bank reset
 ``rst_n`` is synchronous and comes from a register at the top. Like the
 other inputs it is captured in a register, so the bank takes its reset state
-at the second rising edge of ``clk`` at which its ``rst_n`` is low, and acts
-on its inputs from the second cycle in which ``rst_n`` is high. In reset every output holds its reset
-value, with every valid bit low. The banks therefore enter and leave reset
-two cycles after the top logic, which the top ports do not show. The ports
-are listed below.
+at the second rising edge of ``clk`` at which its ``rst_n`` is low. Because
+``rst_n`` itself clears the input valid registers, the bank takes a transfer
+on its ports from the first cycle in which ``rst_n`` is high. In reset every
+output holds its reset value, with every valid bit low. The banks therefore
+enter and leave reset two cycles after the top logic, which the top ports do
+not show. The ports are listed below.
 
 ======================= === ===== ============================================
 Port                    Dir Width Description
@@ -655,7 +682,8 @@ tw_way1                 in  3     way of slot 1
 gr_valid                in  2     grants for the pick of the next cycle
 gr_lane0                in  2     lane of the first grant
 gr_lane1                in  2     lane of the second grant
-pk_free                 out 2     entries freed in the previous cycle
+pk_free                 out 2     number of entries picked, and so freed,
+                                  in the previous cycle (0 to 2)
 pk_late                 out 2     late entries with a known tag result,
                                   saturating at 3
 pk_pair                 out 1     two such late entries can be merged
@@ -679,7 +707,8 @@ cf_inject_en            in  1     inject errors into writes of this bank
 cf_inject_bit0          in  7     first codeword bit
 cf_inject_bit1          in  7     second codeword bit
 cf_inject_double        in  1     invert the second bit too
-ev_merged               out 1     a merged read in the previous cycle
+ev_merged               out 1     a merged read (CNT_MERGED, section 6) in
+                                  this cycle, the cycle after its pick
 ev_corrected            out 1     a single-bit error corrected
 ev_uncorrectable        out 1     a double-bit error found
 el_valid                out 1     an error was found (log entry)
@@ -716,6 +745,16 @@ pick                        c+3 on time, or the cycle after ``gr_``
                             after it is on the port, and a partial store
                             three cycles after its read, which is in the
                             cycle after it is on the port
+``ev_corrected``            pick + 3 for a load, and R + 3 for a partial store
+                            whose read is in cycle R
+``ev_uncorrectable``        as ``ev_corrected``
+``el_``                     as ``ev_corrected``
+``pk_late``                 counts the late entries of the previous cycle's
+                            queue, those picked in it included, so a late load
+                            counts from c+3, and an on-time load that misses
+                            its pick from c+5, up to the cycle after its pick
+``pk_pair`` in cycle x      high for a partner among the late entries of cycle
+                            x-1 to the oldest late entry of cycle x-2
 =========================== ===================================================
 
 The top drives ``rd_`` from the result of each lane onto ``wbN_`` in the next
@@ -741,8 +780,9 @@ Two lanes, one word, one cycle  allocated as a pair, both on time, one merged   
                                 read when their tag results are equal           3.6
 Three lanes, one word, one      the winner and the next lane in priority order  3.4
 cycle                           form the pair, the third load is buffered
-Pair with different tag         picked as single entries, at least one late     3.6
-results
+Pair with different tag         picked together in their pick cycle with one    3.6
+results                         data read, and return data for the hit and a
+                                replay for the miss
 Lane load and conflict buffer   the buffer allocates only in a cycle with no    3.4
 entry for one bank              lane allocation, except that the older entry
                                 of a full buffer, or one that has waited
@@ -777,8 +817,9 @@ Errors in several banks, one    the lowest bank is logged, OVERFLOW is set      
 cycle
 Error and a write clearing      the error is logged and VALID stays set         6
 ECC_STATUS.VALID
-Counter event and a write       the event may be counted or not                 6
-clearing the counter
+Counter event and a write       the event may be counted or not when the write  6
+clearing the counter            takes effect within the window of cycles that
+                                section 6 gives
 Register write and load, fill   the write takes effect before its OKAY          6
 or store traffic                response, in an order against the traffic that
                                 is not specified

@@ -317,12 +317,6 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   bank's 28 of 30. The store-read way compare still survives, because it
   changes only `el_syndrome` and `el_uncorrectable` in cycles with
   `el_valid` low, which the interface specification leaves undefined.
-  Writing the bank bench found two points where the interface
-  specification is unclear: a pair whose two loads get different tag
-  results is picked together in its section on the pick, but as single
-  entries in its table of cases (the bench follows the pick section),
-  and the cycle of `ev_merged` is given one cycle later than the RTL
-  raises it (the bench checks only its count).
 - The netlist of release 1.1 (R20, as R16's and R19's) holds 73 scan
   flops at drive x2 to x4, taken by the first three ECO rounds, which
   loaded the routed database without the flow's list of barred cells.
