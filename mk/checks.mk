@@ -97,7 +97,9 @@ xcheck-bad:
 # reset at every power-up value of the handshake flops without reset, with
 # the clk and hresetn offsets varied; hresetn falling in the first data-phase
 # cycle of a write, early, midway and 200 ps before the edge that ends it,
-# held for four and eight edges; and falling in the second data-phase cycle.
+# held for four and eight edges; falling in the second data-phase cycle; and
+# a core reset of the minimum length at offsets from 7.5 ns before to 25 ns
+# after a write, followed by accesses from the fourth hclk edge after edge H.
 AHB_RESET_TB  := tests/ahb_reset/lsu_ahb_reset_tb.sv
 AHB_RESET_BAD := $(CHECK_DIR)/ahb_reset_bad
 
@@ -120,6 +122,10 @@ ahb_reset_runs = status=0; : > $(1)/summary.txt; \
   for fall in 100 1000 2300; do \
     args="+case=late_fall +fall_ps=$$fall +hold=4"; \
     $(call ahb_reset_one,$(1),late_fall_$$fall); \
+  done; \
+  for fall in -7500 -2500 0 1250 2500 3750 5000 6250 7500 8750 10000 11250 12500 15000 17500 20000 25000; do \
+    args="+case=core_cut +fall_ps=$$fall"; \
+    $(call ahb_reset_one,$(1),core_cut_$$fall); \
   done; \
   echo "ahb-reset: $$(grep -c ' PASS$$' $(1)/summary.txt) of $$(wc -l < $(1)/summary.txt) runs passed"; \
   [ $$status -eq 0 ]

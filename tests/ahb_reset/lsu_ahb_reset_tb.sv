@@ -16,6 +16,10 @@
 // +case=late_fall: hresetn falls in the second data-phase cycle of a write
 //   to CTRL, after the first ended with HWDATA valid. The write must take
 //   effect (section 5.2).
+// +case=core_cut: rst_n falls for eight clk edges +fall_ps=T after the
+//   start of a write's address phase (T may be negative), with hclk running.
+//   A write and a read of CTRL whose address phases come from the fourth
+//   rising edge of hclk after edge H must complete normally (section 5.1).
 //
 // The last line is AHBRESET PASS or AHBRESET FAIL.
 
@@ -325,6 +329,7 @@ module lsu_ahb_reset_tb;
   int    hreset_len = 8;
   int    fall_ps    = 1000;
   int    hold       = 4;
+  logic  edge_h     = 1'b0;
 
   initial begin
     logic [31:0] value;
@@ -368,6 +373,48 @@ module lsu_ahb_reset_tb;
       end else begin
         cut_write(CTRL, 32'h10, 32'h12, 32'h5, 1, fall_ps, hold, "write cut in its second data-phase cycle");
       end
+    end else if (test == "core_cut") begin
+      hclk_run = 1'b1;
+      hclk_edges(hreset_len);
+      hresetn = 1'b1;
+      hclk_edges(20);
+      expect_read(CTRL, 32'h10, "reset value");
+      hclk_edges(12);
+      fork
+        begin
+          logic [31:0] rdata;
+          logic        resp;
+          logic        done;
+          // The write cut by the core reset may get either response. With
+          // FALL_PS negative it starts that many ps after the reset, in
+          // whole hclk cycles.
+          if (fall_ps < 0) begin
+            hclk_edges((-fall_ps + 2499) / 2500);
+          end
+          transfer(1'b1, CTRL, 32'h12, 2000, rdata, resp, done);
+          if (!done) begin
+            fail("core reset during a write: the write did not finish");
+          end
+        end
+        begin
+          // rst_n falls FALL_PS after the start of the address phase, or
+          // before it when negative
+          if (fall_ps >= 0) begin
+            #(fall_ps / 1000.0);
+          end
+          rst_n = 1'b0;
+          repeat (8) @(posedge clk);
+          #(DRIVE);
+          rst_n = 1'b1;
+          repeat (3) @(posedge clk);
+          edge_h = 1'b1;
+        end
+      join
+      wait (edge_h);
+      repeat (4) @(posedge hclk);
+      #(DRIVE);
+      expect_write(CTRL, 32'h13, "from the fourth hclk edge after edge H");
+      expect_read(CTRL, 32'h13, "from the fourth hclk edge after edge H");
     end else begin
       fail($sformatf("no case named '%s'", test));
     end
