@@ -353,7 +353,7 @@ and Python 3. `make model` also needs rumur from Debian.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency and four-state checks, the bank through placement with its floorplan, Vt and scan shift checks, the bad-input runs of the own checks, early constraint checks of both levels |
+| `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency, four-state and reset-order checks, the bank through placement with its floorplan, Vt and scan shift checks, the bad-input runs of the own checks, early constraint checks of both levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks on both levels |
 | `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing and its six ECO rounds, `eco` and `eco2` to `eco6`, on ten threads) |
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
@@ -366,5 +366,6 @@ and Python 3. `make model` also needs rumur from Debian.
 | `make clock-groups` | a report of the top registers' clock arrivals by clock gate on a stage's database (`CLOCK_GROUPS_STAGE`, `CLOCK_GROUPS_WIRES`) |
 | `make cases`, `make bench bench-run` | regenerate the test cases, build and run the bench |
 | `make check-bus-plan`, `make xcheck` | measured latencies against the bus plan, four-state reset simulation |
+| `make ahb-reset` | register accesses against the order and timing of the two resets (58 runs of tests/ahb_reset); `make ahb-reset-bad` must fail |
 | `make model` | the Murphi models (outside CI) |
 | `signoff run signoff/lsu_bank.toml` | sign-off of a level (then `lsu_cluster`) |
