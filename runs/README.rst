@@ -80,6 +80,11 @@ R23   lsu_bank    final        +13.0    0        +9.5     0        0     22,325 
 R23   lsu_cluster clock tree   +33.1    0        -13.4    --       --    35,928   5,024
 R23   lsu_cluster global route +39.7    0        +11.1    0        --    38,479   5,414
 R24   lsu_cluster clock tree   +32.7    0        +0.8     --       --    35,791   4,992
+R25   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
+R25   lsu_cluster clock tree   +14.9    0        -27.2    --       --    36,348   5,122
+R25   lsu_cluster global route +5.2     0        -29.6    0        --    39,149   5,514
+R25   lsu_cluster route        -10.9    -18.9    -61.8    0        0     39,149   5,514
+R25   lsu_cluster ECO round 1  -38.0    -121     -70.0    --       0     40,003   5,666
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -97,8 +102,9 @@ and clock on routed wires" (runs R14 and R15), R16 "Top ECO stage on
 extracted wires, the bank view", and R17 "Flat timing's bank-edge terms
 in the top's ECO" (runs R17 to R19) and R20 "Bank clock pins at both
 corners, ECO round 6", R22 "Bank port budgets by bus and the rebuilt
-bank" and R23 "Rebuild of both levels and the top's hold repair at global
-route". R17's databases and logs were lost
+bank", R23 "Rebuild of both levels and the top's hold repair at global
+route" and R25 "Rebuild of both levels with the mended register
+handshake". R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
 its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
@@ -131,7 +137,12 @@ delay cells in front of the endpoints. R24 takes the R23 bank and
 rebuilds the top from the tree stage with resistance-aware global routing;
 its global-route stage stopped twice with a router fault (GRT-0183), and
 the top was then rebuilt from its tree stage with R23's flow (same record,
-section 4).
+section 4); that rebuild was in detailed routing when its machine was
+replaced. R25 rebuilds both levels from an empty build folder on another
+new machine with the top's mended register handshake (record "R25 Rebuild
+of both levels with the mended register handshake"); its bank stages equal
+R22's and R23's, and its top was in its ECO rounds when the record was
+written.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

@@ -30,6 +30,37 @@ north-south wiring in the three channels.*
 
 ## Status
 
+### Since release 1.1: register handshake mended (run R25)
+
+The top's RTL changed once since release 1.1 (commit `b2d4db4`), in the
+`hclk` side of the register handshake (interface specification,
+sections 5.2 and 5.3). With `hclk` started only after the core reset and
+the request flop powered up high, every register access hung; the `clk`
+side now keeps showing its reset state until it has seen the request low.
+A write that `hresetn` cut in its first data-phase cycle stored whatever
+`HWDATA` held then; the slave now captures the access at that edge and
+raises the request two edges later, once a reset that began before the
+capture edge has passed the synchronizer, so core-register accesses take
+two more `hclk` cycles. `make ahb-reset` runs 58 cases of power-up state,
+clock order and reset timing; all pass, and on the RTL before the change
+the hang and every cut write fail (`make ahb-reset-bad` puts both faults
+back and must fail). The bench, the four-state reset check and the sign-off
+command's function checks of the top (lock, design, bench, coverage,
+mutants, with the same three survivors as before) pass on the new RTL.
+
+Run R25 rebuilds both levels with it from an empty build folder
+(runs/r25_ahb_rebuild.rst). The bank repeats R22 and R23 and is SIGNOFF
+PASS with 29 checks (setup +13.0 ps at SS, hold +9.5 ps at FF). The top
+is **not signed off**: its stages read +14.9 / -27.2 ps (setup at SS /
+hold at FF) after the tree, +5.2 / -29.6 ps at global route, -10.9 /
+-61.8 ps after routing and -38.0 / -70.0 ps after its first ECO round,
+against R23's +39.7 / +11.1 ps at global route on the same flow. Its
+worst paths are those of the north strip's late clock leaves (open items).
+Its later ECO rounds were running at this landing and are not recorded.
+
+The views handed over are still those of release 1.1, whose top carries
+both faults of the handshake.
+
 ### Since release 1.1: bank port budgets by bus (runs R22 and R23)
 
 The bank port budgets of release 1.1 gave every bus the same split of the
@@ -70,9 +101,9 @@ R22's databases were not available (runs/r23_rebuild.rst):
   but the global-route stage of run R24 built with it stopped twice with
   an OpenROAD fault in the repair's incremental reroute (GRT-0183), so the
   flow keeps the router's stock mode. The top was rebuilt from its tree
-  stage with the flow of R23, repeated R23's tree and global-route stage
-  reports exactly, and was in detailed routing when this was written; it
-  has not been signed off.
+  stage with the flow of R23 and repeated R23's tree and global-route stage
+  reports exactly; it was in detailed routing when its machine was
+  replaced, and was not finished. Run R25 (above) replaces it.
 - The test command of CI passed 12 of 12 steps on the new machine in clean
   clones of commits `c5da16a`, `058888a` and `79cf0b4` (about 22 minutes
   of steps).
@@ -132,7 +163,8 @@ checks fails on R20: the bank port budgets. The `al_` inputs take up to
 bank outputs fall under 0 ps at FF. It is listed under open items with
 what limits it.
 
-The RTL is frozen (doc/plan.rst, section 6.4). Run records are in `runs/`.
+The RTL is frozen (doc/plan.rst, section 6.4), but for the top's register
+handshake, mended since release 1.1 (above). Run records are in `runs/`.
 
 Sizes against the specification's estimates are listed below. The top
 synthesizes to about twice the specification's 12,000 cells, because its
@@ -172,9 +204,10 @@ measured.
 | Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, bank R19, top R20 (R16 and R19 the same); `make ir-split` on R20 |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R19, top R20, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | pass: every bank within at both corners, the largest errors `u_bank3` +13.8 ps at SS and `u_bank4` -13.8 ps at FF (R19: `u_bank6` +24.3 ps late at SS, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF) | routed top R20, `make clock-targets` |
-| Bank port budgets in all eight contexts | split by bus since R22: top part up to 1,000 ps on `al_` and `el_`, 925 ps on `rt_`, 875 ps on the rest, at least 0 ps on inputs and -30 ps on outputs (first split: 875 ps and 0 ps) | R20 top against the split by bus: pass, least margins `al_` 29.9 ps, `el_` 28.6 ps, `rt_` 18.2 ps at SS, `rd_data1[5]` 9.1 ps at FF; R22 bank side: every bus at least 15 ps; against the first split R20 took `al_` up to 970.1 ps and -20.9 ps at FF; no top built on the R22 or R23 bank checked yet | routed top R20 and bank R22, `make budgets` and `make port-clocks-lsu_bank` (doc/budgets.rst, sections 5.3 and 5.5) |
+| Bank port budgets in all eight contexts | split by bus since R22: top part up to 1,000 ps on `al_` and `el_`, 925 ps on `rt_`, 875 ps on the rest, at least 0 ps on inputs and -30 ps on outputs (first split: 875 ps and 0 ps) | R20 top against the split by bus: pass, least margins `al_` 29.9 ps, `el_` 28.6 ps, `rt_` 18.2 ps at SS, `rd_data1[5]` 9.1 ps at FF; R22 bank side: every bus at least 15 ps; against the first split R20 took `al_` up to 970.1 ps and -20.9 ps at FF; no top built on the R22, R23 or R25 bank checked yet | routed top R20 and bank R22, `make budgets` and `make port-clocks-lsu_bank` (doc/budgets.rst, sections 5.3 and 5.5) |
 | Flat timing of both levels | no negative slack | pass: func setup +14.5 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R19: +11.2 ps and +2.9 ps; R16: -61.6 ps and -4.0 ps) | routed top R20 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
+| Register accesses against reset order and timing | every access completes; a cut write takes effect at most once, with its data | pass, 58 of 58 runs (hclk after the core reset at 32 power-up values, writes cut by hresetn, core resets around a write); release 1.1's RTL fails them | `make ahb-reset` at `b2d4db4` |
 | Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off at the tag `v1.1`, bank R19, top R20 |
 
 ## Releases
@@ -235,8 +268,9 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   section 2.2). The routed top of run R20 meets the new split on every pin,
   and the rebuilt banks of runs R22 and R23 meet their side with at least
   15 ps on every bus, but R20's top was built on the R19 bank. The top
-  built on the R23 bank was in its stages at the end of this session, so
-  no top and bank of one build have met the split yet. Its thinnest
+  of run R25, built on the R25 bank (equal to R22's and R23's), was in its
+  ECO rounds at this landing, so no top and bank of one build have met the
+  split yet. Its thinnest
   margins on R20 are 9.1 ps at FF on `rd_data1` and 18.2 ps on `rt_` at
   SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
   970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
@@ -249,6 +283,16 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   registers (runs/r23_rebuild.rst, section 2). Resistance-aware global
   routing puts the feeds on M7 but stops in OpenROAD's incremental reroute
   with GRT-0183 (section 4); a planned branch for the strip was not tried.
+  On the R25 top, the same leaves leave -29.6 ps of hold at FF at global
+  route and -61.8 ps after routing (runs/r25_ahb_rebuild.rst, section 3).
+- The register handshake from power-up (found by a probe): every flop of
+  the `hclk` side is unknown until `hresetn` has passed its synchronizer,
+  two edges after `hclk` starts. With `hclk` started after the core reset,
+  a power-up state of the slave can raise a request in those edges, which
+  the `clk` side serves: a probe that deposited such a state with a held
+  write of 3 to CTRL read CTRL as 0x3 after both resets. A mend needs a
+  request flop with an asynchronous reset; the kit's scan flops have none.
+  Not mended (runs/r25_ahb_rebuild.rst, section 1).
 - The bank's global-route stage (R22 and R23) ends with -32.8 ps of setup
   on the payload register files' read address (R19: +80.4 ps) after its
   hold pass on the allocation inputs stops short, and the ECO round mends
