@@ -92,7 +92,7 @@ xcheck-bad:
 # Register accesses against the order and timing of the resets
 # ----------------------------------------------------------------------------
 
-# tests/ahb_reset/lsu_ahb_reset_tb.sv in three cases (Interface
+# tests/ahb_reset/lsu_ahb_reset_tb.sv in four cases (Interface
 # specification, sections 5.2 to 5.4): hclk started only after the core
 # reset at every power-up value of the handshake flops without reset, with
 # the clk and hresetn offsets varied; hresetn falling in the first data-phase
@@ -108,36 +108,9 @@ ahb_reset_build = mkdir -p $(1) && \
   iverilog -g2012 -o $(1)/ahb_reset.vvp -s lsu_ahb_reset_tb $(2) $(XCHECK_MODELS) $(AHB_RESET_TB) \
     > $(1)/build.log 2>&1 || { grep -v 'sorry: constant selects' $(1)/build.log; exit 1; }
 
-# $(call ahb_reset_runs,DIRECTORY): every run, one log each, and a summary
-# line per run in DIRECTORY/summary.txt; fails if any run fails
-ahb_reset_runs = status=0; : > $(1)/summary.txt; \
-  for p in $$(seq 0 31); do \
-    args="+case=late_hclk +powerup=$$p +clk_after=$$((20 + 13 * (p % 4))) +hreset_len=$$((8 + (p / 4) % 4))"; \
-    $(call ahb_reset_one,$(1),late_hclk_$$p); \
-  done; \
-  for fall in 100 1000 2300; do for hold in 4 8; do \
-    args="+case=cut_write +fall_ps=$$fall +hold=$$hold"; \
-    $(call ahb_reset_one,$(1),cut_write_$${fall}_$$hold); \
-  done; done; \
-  for fall in 100 1000 2300; do \
-    args="+case=late_fall +fall_ps=$$fall +hold=4"; \
-    $(call ahb_reset_one,$(1),late_fall_$$fall); \
-  done; \
-  for fall in -7500 -2500 0 1250 2500 3750 5000 6250 7500 8750 10000 11250 12500 15000 17500 20000 25000; do \
-    args="+case=core_cut +fall_ps=$$fall"; \
-    $(call ahb_reset_one,$(1),core_cut_$$fall); \
-  done; \
-  echo "ahb-reset: $$(grep -c ' PASS$$' $(1)/summary.txt) of $$(wc -l < $(1)/summary.txt) runs passed"; \
-  [ $$status -eq 0 ]
-
-# A run passes when its last line ahead of $$finish is AHBRESET PASS
-ahb_reset_one = timeout 300 vvp -n $(1)/ahb_reset.vvp $$args > $(1)/$(2).log 2>&1; \
-  if grep -v '\$$finish' $(1)/$(2).log | tail -n 1 | grep -qx 'AHBRESET PASS'; then \
-    echo "$(2) PASS" >> $(1)/summary.txt; \
-  else \
-    echo "$(2) FAIL" >> $(1)/summary.txt; status=1; \
-    grep '^AHBRESET miss' $(1)/$(2).log | head -3 | sed "s/^/  $(2): /"; \
-  fi
+# Every run, AHB_RESET_JOBS at a time (scripts/ahb_reset_runs.sh)
+AHB_RESET_JOBS ?= 4
+ahb_reset_runs = scripts/ahb_reset_runs.sh $(1) $(AHB_RESET_JOBS)
 
 .PHONY: ahb-reset ahb-reset-bad
 ahb-reset:

@@ -356,8 +356,13 @@ module lsu_ahb_reset_tb;
       hresetn = 1'b1;
       hclk_edges(3);
       expect_read(CTRL, 32'h10, "late hclk, first access");
-      expect_write(CTRL, 32'h12, "late hclk");
-      expect_read(CTRL, 32'h12, "late hclk, after a write");
+      // A hung handshake stays hung, so the case ends at its first miss
+      if (failures == 0) begin
+        expect_write(CTRL, 32'h12, "late hclk");
+      end
+      if (failures == 0) begin
+        expect_read(CTRL, 32'h12, "late hclk, after a write");
+      end
     end else if (test == "cut_write" || test == "late_fall") begin
       hclk_run = 1'b1;
       hclk_edges(hreset_len);
