@@ -85,6 +85,7 @@ R25   lsu_cluster clock tree   +14.9    0        -27.2    --       --    36,348 
 R25   lsu_cluster global route +5.2     0        -29.6    0        --    39,149   5,514
 R25   lsu_cluster route        -10.9    -18.9    -61.8    0        0     39,149   5,514
 R25   lsu_cluster ECO round 1  -38.0    -121     -70.0    --       0     40,003   5,666
+R25   lsu_cluster ECO round 2  -395.0   -3,843   +3.6     --       0     40,192   5,685
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -141,8 +142,8 @@ section 4); that rebuild was in detailed routing when its machine was
 replaced. R25 rebuilds both levels from an empty build folder on another
 new machine with the top's mended register handshake (record "R25 Rebuild
 of both levels with the mended register handshake"); its bank stages equal
-R22's and R23's, and its top was in its ECO rounds when the record was
-written.
+R22's and R23's, and its top was stopped after its second ECO round as
+not converging.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

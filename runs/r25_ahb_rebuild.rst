@@ -85,6 +85,7 @@ clock tree   +14.9    -27.2    36,348   5,122    4,285
 global route +5.2     -29.6    39,149   5,514    4,285
 route        -10.9    -61.8    39,149   5,514    4,285
 ECO round 1  -38.0    -70.0    40,003   5,666    4,653
+ECO round 2  -395.0   +3.6     40,192   5,685    4,842
 ============ ======== ======== ======== ======== ========
 
 R23's top, on the same flow and an equal bank, read +33.1 / -13.4 ps after
@@ -104,13 +105,20 @@ the same lane's issue register (``is0_base[21]``, -38.0 ps), whose clock
 arrives 747.6 ps after the source at SS against 365.9 ps at the earliest
 bank clock pin.
 
-The ECO rounds were left running after this record was written, and no
-later figure is recorded here.
+The second ECO round repaired hold to +3.6 ps at FF with 189 more hold
+buffers, read without wire, on the slot-history registers and their input
+ports, and setup fell to -395.0 ps at SS (TNS -3,843 ps), worst from
+``dst_history[57]`` to ``dst_history[65]`` and from ``is1_dst`` and
+``is2_dst`` into ``dst_history``, all in the north strip. Setup and hold of
+the same registers now trade against each other across rounds because
+their capture clock is late, so the run was stopped after the second
+round as not converging; the third to sixth rounds and the final stage
+were not run.
 
 4 Not done
 ==========
 
-- The top of R25 has not finished its ECO rounds or its final stage, and
-  has not been signed off. Flat timing, scan shift, the clock targets, the
+- The top of R25 was stopped after its second ECO round and has not
+  been through its final stage or signed off. Flat timing, scan shift, the clock targets, the
   bank budgets and the IR split were not run on it.
 - The north strip's clock feed was not changed.

@@ -53,10 +53,13 @@ Run R25 rebuilds both levels with it from an empty build folder
 PASS with 29 checks (setup +13.0 ps at SS, hold +9.5 ps at FF). The top
 is **not signed off**: its stages read +14.9 / -27.2 ps (setup at SS /
 hold at FF) after the tree, +5.2 / -29.6 ps at global route, -10.9 /
--61.8 ps after routing and -38.0 / -70.0 ps after its first ECO round,
-against R23's +39.7 / +11.1 ps at global route on the same flow. Its
-worst paths are those of the north strip's late clock leaves (open items).
-Its later ECO rounds were running at this landing and are not recorded.
+-61.8 ps after routing, -38.0 / -70.0 ps after its first ECO round and
+-395.0 / +3.6 ps after its second, against R23's +39.7 / +11.1 ps at global
+route on the same flow. Its worst paths all end at registers of the north
+strip, whose clock leaves come out late (open items), so that each round's
+hold repair breaks setup; the run was stopped after the second round as
+not converging. The test command of CI passed 12 of 12 steps in a clean
+clone of commit `7eb8256` (about 25 minutes of steps).
 
 The views handed over are still those of release 1.1, whose top carries
 both faults of the handshake.
@@ -268,8 +271,8 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   section 2.2). The routed top of run R20 meets the new split on every pin,
   and the rebuilt banks of runs R22 and R23 meet their side with at least
   15 ps on every bus, but R20's top was built on the R19 bank. The top
-  of run R25, built on the R25 bank (equal to R22's and R23's), was in its
-  ECO rounds at this landing, so no top and bank of one build have met the
+  of run R25, built on the R25 bank (equal to R22's and R23's), was
+  stopped in its ECO rounds, so no top and bank of one build have met the
   split yet. Its thinnest
   margins on R20 are 9.1 ps at FF on `rd_data1` and 18.2 ps on `rt_` at
   SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
@@ -284,7 +287,10 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   routing puts the feeds on M7 but stops in OpenROAD's incremental reroute
   with GRT-0183 (section 4); a planned branch for the strip was not tried.
   On the R25 top, the same leaves leave -29.6 ps of hold at FF at global
-  route and -61.8 ps after routing (runs/r25_ahb_rebuild.rst, section 3).
+  route and -61.8 ps after routing, and the ECO rounds trade that hold
+  against setup on the same registers (-395.0 ps at SS after the second
+  round); until the strip's clock arrives on time, the top does not close
+  (runs/r25_ahb_rebuild.rst, section 3).
 - The register handshake from power-up (found by a probe): every flop of
   the `hclk` side is unknown until `hresetn` has passed its synchronizer,
   two edges after `hclk` starts. With `hclk` started after the core reset,
