@@ -385,7 +385,7 @@ Every miss stands in `signoff/pending` with its figure or reason.
 | `rtl/` | SystemVerilog: `rtl/top`, `rtl/bank`, SRAM wrappers in `rtl/mem`, clock gate and synchronizers in `rtl/common` |
 | `models/` | simulation models of the three SRAM macros (plain writes and bit masks) |
 | `model/` | Python reference model and case generator; Murphi models in `model/murphi` |
-| `tb/`, `tests/` | self-checking testbench, its generated cases, the four-state reset bench and the bad inputs of the own checks |
+| `tb/`, `tests/` | self-checking testbench, its generated cases, the four-state reset bench, the reset-order bench (`tests/ahb_reset`) and the bad inputs of the own checks |
 | `constraints/` | SDC of each level in modes `func` and `shift` |
 | `flow/` | flow library (`flow/lib`) and per-level settings, floorplan, pins, power grid, scan, placement, clock tree and final scripts; the ECO stage is `flow/lib/eco.tcl` |
 | `scripts/` | own checks: floorplan, Vt mix, bus plan, scan shift, flat timing, port-register clocks, bank budgets, IR split and drop by layer, bump feed points, bus routes, hand-off set; the report of register clock arrivals by clock gate |
