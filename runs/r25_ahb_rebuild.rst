@@ -115,7 +115,19 @@ their capture clock is late, so the run was stopped after the second
 round as not converging; the third to sixth rounds and the final stage
 were not run.
 
-4 Not done
+4 Resistance-aware global routing without the tree's non-default rules
+======================================================================
+
+A probe took the non-default rules of the clock tree off its 81 nets on
+the R25 tree's database and ran the top's global-route stage with
+resistance-aware routing (ENABLE_RESISTANCE_AWARE, eight threads, in a
+work folder outside the build). The first route took 697 s with no
+overflow; the repair of slew and capacitance then stopped after about
+37,000 of its 39,009 nets with the fault of run R24, ``[ERROR GRT-0183]
+Net net27320: heap underflow during 3D maze routing``. Taking the rules
+off does not avoid the fault on this design.
+
+5 Not done
 ==========
 
 - The top of R25 was stopped after its second ECO round and has not

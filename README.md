@@ -286,6 +286,9 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   registers (runs/r23_rebuild.rst, section 2). Resistance-aware global
   routing puts the feeds on M7 but stops in OpenROAD's incremental reroute
   with GRT-0183 (section 4); a planned branch for the strip was not tried.
+  A probe with the clock tree's non-default rules taken off stopped with
+  the same fault in the stage's slew repair (runs/r25_ahb_rebuild.rst,
+  section 4).
   On the R25 top, the same leaves leave -29.6 ps of hold at FF at global
   route and -61.8 ps after routing, and the ECO rounds trade that hold
   against setup on the same registers (-395.0 ps at SS after the second
