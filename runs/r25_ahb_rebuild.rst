@@ -127,7 +127,42 @@ overflow; the repair of slew and capacitance then stopped after about
 Net net27320: heap underflow during 3D maze routing``. Taking the rules
 off does not avoid the fault on this design.
 
-5 Not done
+5 Global route without the stage's repair, stock and resistance-aware
+=====================================================================
+
+Two more probes ran the global-route stage on the R25 tree's database with
+the stage's incremental repair skipped (SKIP_INCREMENTAL_REPAIR, seven
+threads each, in work folders outside the build), one with the router's
+stock mode and one resistance-aware, with the tree's rules left on. Both
+finished, with no overflow. The report of each stage is below (the
+endpoint count is the flow's list of violated endpoints; clock latency
+is the clock's network latency report at SS).
+
+======================= ============ ===============
+Figure                  Stock        Resistance-
+                                     aware
+======================= ============ ===============
+Route time              4 min 50 s   11 min 5 s
+Wire length (um)        1,045,627    1,036,775
+Setup at SS (ps)        -223.8       -94.2
+Setup TNS at SS (ps)    -7,585.8     -1,467.0
+Hold at FF (ps)         -91.8        -4.6
+Violated endpoints      172          76
+Clock latency (ps)      380.6-768.2  349.5-633.9
+======================= ============ ===============
+
+In the stock mode the worst hold path is the R25 stage's
+(``g_lane[0].u_lane.issue_load[44]``), and the latest clock pin is
+``g_lane[0].u_lane.issue_load[71]`` at 768.2 ps. Resistance-aware, that
+path is no longer among the worst: the worst hold path is a conflict
+buffer entry of ``u_steer`` at -4.6 ps, and the latest clock pin comes at
+633.9 ps. The worst setup path in both is
+``is1_base[47]`` into ``g_lane[1].u_lane.issue_load[79]``. The fault of
+section 4 is in the stage's repair, not in the first route, so a flow
+that routes resistance-aware and moves the repair to the routed database
+would avoid it; that flow was not built or run.
+
+6 Not done
 ==========
 
 - The top of R25 was stopped after its second ECO round and has not
