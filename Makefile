@@ -70,7 +70,7 @@ lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/io.tcl flow
 lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
 lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl \
                          flow/lsu_cluster/balance.tcl flow/lsu_cluster/bank_clock.tcl flow/lib/clock.tcl
-lsu_cluster_grt       := flow/lsu_cluster/config.mk flow/lsu_cluster/grt_repair.tcl flow/lib/hold_mend.tcl
+lsu_cluster_grt       := flow/lsu_cluster/config.mk
 lsu_cluster_route     := flow/lsu_cluster/config.mk
 lsu_cluster_eco       := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
@@ -88,17 +88,19 @@ lsu_bank_grt_args := SETUP_SLACK_MARGIN=80 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_bank_place_args    := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 
-# At the top, sign-off read up to 33% more slew than the global-route
-# estimate on the spine's buffered nets of run R13 (427 ps against the
-# 320 ps limit, a BUFx3 with 15 loads over 90 um), so the repair at global
-# route keeps 35% in hand. Its timing repair fixes setup alone and then
-# puts a delay cell in front of each endpoint short of hold, within the
-# stage's setup margin (flow/lsu_cluster/grt_repair.tcl).
-lsu_cluster_grt_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=35 CAP_MARGIN=20 \
-                          PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_repair.tcl \
-                          GRT_HOLD_MARGIN=15 GRT_HOLD_SETUP_MARGIN=50
+# The top is routed globally in resistance-aware mode, which puts the
+# clock tree's long nets on the upper layers: on the tree of run R25 the
+# latest clock pin came 634 ps after the source instead of 768 ps, and the
+# north strip's late leaves no longer decided setup and hold. In this mode
+# the stage's own repair stops with GRT-0183 inside its incremental route
+# (with or without the tree's non-default rules), so the stage repairs
+# nothing, and slew, setup and hold are repaired on the routed database
+# with extracted wires (the ECO rounds below). Run R25's stage repaired
+# slew, setup and hold here, with flow/lsu_cluster/grt_repair.tcl, which
+# stays in the tree for that run (commit 080fb11) and no longer runs.
+lsu_cluster_grt_args   := ENABLE_RESISTANCE_AWARE=1 SKIP_INCREMENTAL_REPAIR=1
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
-lsu_cluster_eco_args   := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco_args   := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
                           CLOCK_BALANCE_ECO_PERCENTILE=85 CLOCK_BALANCE_ECO_STEP=22
 
@@ -204,7 +206,7 @@ $(eval $(call stage,lsu_cluster,final,eco6))
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
-lsu_cluster_eco2_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco2_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
 
@@ -265,7 +267,7 @@ endef
 # get strong drivers, and hold, at +6.6 ps after the second round, gets
 # buffers only where it misses.
 lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
-lsu_cluster_eco3_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco3_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
 $(eval $(call eco_round,eco3,eco2))
@@ -277,7 +279,7 @@ $(eval $(call eco_round,eco3,eco2))
 # mends what the fourth round's new wires show once extracted. Hold keeps
 # 5 ps, the part of the R16 miss that the derate alone left.
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl
-lsu_cluster_eco_flat_args := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R ECO_BANK_EARLY_DERATE=0.905 \
                              ECO_BANK_SETUP_UNCERTAINTY=u_bank6:105,u_bank7:105

@@ -185,7 +185,15 @@ dict for {name pins} $after {
 }
 set touched [dict size $rerouted]
 utl::info FLW 951 "eco: $touched nets touched"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# A level whose global route stage runs in resistance-aware mode routes the
+# round's nets in the same mode (ECO_RESISTANCE_AWARE), so that a changed
+# clock net keeps the upper layers that the stage gave it.
+set resistance_aware {}
+if {[info exists ::env(ECO_RESISTANCE_AWARE)] && $::env(ECO_RESISTANCE_AWARE)} {
+  set resistance_aware -resistance_aware
+}
+global_route -end_incremental {*}$resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
 # ----------------------------------------------------------------------------
