@@ -101,7 +101,7 @@ lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_grt_args   := ENABLE_RESISTANCE_AWARE=1 SKIP_INCREMENTAL_REPAIR=1
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_eco_args   := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
-                          NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
+                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
                           CLOCK_BALANCE_ECO_PERCENTILE=85 CLOCK_BALANCE_ECO_STEP=22
 
 # The top's ECO stage is in its chain again. In run R12 its legalization
@@ -115,7 +115,10 @@ lsu_cluster_eco_args   := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MA
 # limit.
 
 # The top's detailed routing took 82 minutes on six threads (run R10b), so
-# its routing stages run on ten, fixed here so that a rerun repeats.
+# its route stage runs on ten threads and its ECO rounds, whose router
+# passes over the whole die in each of six rounds (40 minutes a round on
+# ten threads in run R25), on fourteen; each count is fixed here so that a
+# rerun repeats.
 lsu_cluster_route_args := NUM_CORES=10
 
 # The top's GDS takes the routed bank's layout for every bank instance.
@@ -207,7 +210,7 @@ eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
 lsu_cluster_eco2_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
-                         NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
+                         NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
 
 $(FLOW_BUILD)/lsu_cluster/eco2.sig: FORCE
@@ -268,7 +271,7 @@ endef
 # buffers only where it misses.
 lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
 lsu_cluster_eco3_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
-                         NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
+                         NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
 $(eval $(call eco_round,eco3,eco2))
 
@@ -280,7 +283,7 @@ $(eval $(call eco_round,eco3,eco2))
 # 5 ps, the part of the R16 miss that the derate alone left.
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl
 lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
-                             NUM_CORES=10 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
+                             NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R ECO_BANK_EARLY_DERATE=0.905 \
                              ECO_BANK_SETUP_UNCERTAINTY=u_bank6:105,u_bank7:105
 lsu_cluster_eco4      := $(lsu_cluster_eco_flat)
