@@ -2,7 +2,7 @@
 # eco_slew.tcl: nets with pins over the slew limit mended on extracted wires
 # ============================================================================
 
-# Sourced by the top's second ECO round (flow/lib/eco.tcl, as its
+# Sourced by the top's ECO rounds 2 to 6 (flow/lib/eco.tcl, as their
 # ECO_CLOCK_TCL hook) with the first round's extraction loaded, ahead of
 # the repair. In run R16 the first round's repair_design reported four
 # nets repaired with no cell added or resized, and sign-off then found the
@@ -10,8 +10,8 @@
 # u_bank4/rd_data0[2] over 75 um, a BUFx3 over 112 um, and an output
 # buffer driving its port 99 um away. Each net with a load pin over the
 # limit here gets a strong driver: a buffer driver becomes the
-# ECO_SLEW_BUFFER, and any other driver (a bank output, a gate) gets an
-# ECO_SLEW_BUFFER beside it that drives the whole net. The stage then
+# ECO_SLEW_BUFFER, and any other driver (a bank output, a gate, an input
+# port) gets an ECO_SLEW_BUFFER beside it that drives the whole net. The stage then
 # legalizes and routes them with its repair.
 
 set eco_slew_report $::env(REPORTS_DIR)/eco_slew_violators.rpt
@@ -50,7 +50,26 @@ dict for {name net} $eco_slew_nets {
     if {[$iterm isOutputSignal]} { set driver $iterm }
   }
   if {$driver eq "NULL"} {
-    utl::error FLW 987 "eco slew: net $name has no driving instance pin"
+    # A net driven by an input port gets its buffer at the port, moved
+    # into the core.
+    set port NULL
+    foreach bterm [$db_net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set port $bterm }
+    }
+    if {$port eq "NULL"} {
+      utl::error FLW 987 "eco slew: net $name has no driving instance pin or input port"
+    }
+    set box  [$port getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ecoslew_$eco_slew_index -net_name ecoslewnet_$eco_slew_index
+    utl::info FLW 988 "eco slew: net $name, input port, buffer ecoslew_$eco_slew_index at it"
+    incr eco_slew_index
+    incr eco_slew_added
+    continue
   }
   set inst   [$driver getInst]
   set master [[$inst getMaster] getName]
@@ -71,3 +90,17 @@ dict for {name net} $eco_slew_nets {
   incr eco_slew_added
 }
 utl::info FLW 989 "eco slew: [dict size $eco_slew_nets] nets with pins over the limit, $eco_slew_resized drivers resized, $eco_slew_added buffers added"
+
+# The round's repair times each net that it changes on placement estimates,
+# with the tree stage's clock wire, and every other net on the extraction.
+# The estimates are made after this step's own edits: made before them,
+# the step stopped with EST-0104 (inconsistent parasitics state).
+# Without estimates the changed nets had no wire at all (EST-0027): in
+# run R26 the first round repaired to +11.2 ps of setup at SS, and its
+# routed result read -168.5 ps, with 613 pins over the slew limit, most of
+# them behind delay cells that drive long wires.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(WORK_HOME)/reports/route.spef
+}
