@@ -86,6 +86,9 @@ R25   lsu_cluster global route +5.2     0        -29.6    0        --    39,149 
 R25   lsu_cluster route        -10.9    -18.9    -61.8    0        0     39,149   5,514
 R25   lsu_cluster ECO round 1  -38.0    -121     -70.0    --       0     40,003   5,666
 R25   lsu_cluster ECO round 2  -395.0   -3,843   +3.6     --       0     40,192   5,685
+R26   lsu_cluster global route -94.2    -1,467   -4.6     0        --    36,348   5,122
+R26   lsu_cluster route        -319.4   -16,693  -63.6    0        0     36,348   5,122
+R26   lsu_cluster ECO round 1  -168.5   -962     -0.6     --       0     37,232   5,241
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -104,8 +107,9 @@ extracted wires, the bank view", and R17 "Flat timing's bank-edge terms
 in the top's ECO" (runs R17 to R19) and R20 "Bank clock pins at both
 corners, ECO round 6", R22 "Bank port budgets by bus and the rebuilt
 bank", R23 "Rebuild of both levels and the top's hold repair at global
-route" and R25 "Rebuild of both levels with the mended register
-handshake". R17's databases and logs were lost
+route", R25 "Rebuild of both levels with the mended register
+handshake" and R26 "Top routed resistance-aware, with its repair on the
+routed wires". R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
 its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
@@ -143,7 +147,10 @@ replaced. R25 rebuilds both levels from an empty build folder on another
 new machine with the top's mended register handshake (record "R25 Rebuild
 of both levels with the mended register handshake"); its bank stages equal
 R22's and R23's, and its top was stopped after its second ECO round as
-not converging.
+not converging. R26 takes the R25 bank and the R25 top's tree and
+routes the top resistance-aware, with no repair at global route and the
+repair in the ECO rounds on the routed wires (record "R26 Top routed
+resistance-aware, with its repair on the routed wires").
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 
