@@ -94,6 +94,25 @@ build) read -168.5 ps / -0.6 ps / 613 slew pins on the extraction alone,
 extraction's figures once the extraction was read after the estimates, so
 the estimates change only the nets that the round changes.
 
+Round 2 did not finish. Its repair read +11.7 ps of setup (7 cells
+resized) and +10.0 ps of hold (44 delay cells); repair_design found 96
+pins over the slew limit and changed no cell for them. The round touched
+922 nets. Its router stopped twice with DRT-1231 (no access point on the
+scan inputs of ``g_lane[2].u_lane.issue_load[27]`` and ``[45]``), and each
+time the round took the pin's net out and routed again, as
+flow/lib/eco.tcl does. The third route ran its 64 iterations and ended
+with 1,604 markers (573 metal spacing, 553 cut spacing, 230 shorts, 211
+end-of-line keep-out), within 1,604 to 1,624 from the fourth iteration on,
+so the round stopped with FLW-0949 and wrote no database; the chain
+stopped there. The markers lie on 415 nets: 121 of the 409 nets that the
+strong-driver step changed (a BUFx12f is 3.6 times as wide as the BUFx2
+that it replaced on most of them) and 14 of its new nets, and clock-gate
+root nets of ``u_steer`` and the lanes with their non-default rule, on M2
+beside the rails and on M6 with vias V4 to V6 in the spine. The first
+round, whose nets were repaired by ordinary sizing and buffering, routed
+with no marker. The strong-driver step was written for the nine pins over
+the limit in run R16; here it changed 409 nets at once.
+
 3 Probes
 ========
 
@@ -103,3 +122,15 @@ the estimates change only the nets that the round changes.
   a fault (about 10 minutes on four threads). GRT-0183 therefore belongs
   to the stage's repair with global-route parasitics, not to the
   incremental route as such.
+
+4 Not done
+==========
+
+- Round 2 did not finish, so rounds 3 to 6, the final stage and the
+  top's sign-off were not run on R26. Flat timing, scan shift, the clock
+  targets, the bank budgets and the IR split were not run on it.
+- The north strip's clock feed was not changed; after routing its leaf
+  net still takes 101.4 ps at FF (section 1).
+- Whether a smaller strong driver (or none, with the slew repaired by
+  sizing and buffering on placement estimates) routes clean was not
+  tried when this record was written.

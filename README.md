@@ -30,6 +30,27 @@ north-south wiring in the three channels.*
 
 ## Status
 
+### Since release 1.1: top routed resistance-aware (run R26, open)
+
+Run R26 (runs/r26_top_ra.rst) takes the R25 bank and the R25 top's clock
+tree and changes the top's flow after the tree (commits `f1013ea`,
+`b35c51f` and `4cd2bf6`): the global-route stage routes resistance-aware
+and skips its own repair, which stops with GRT-0183 in that mode; the ECO
+rounds route their nets in the same mode on fourteen threads, and from the
+second round on time the nets that they change on placement estimates.
+The bank's ECO round gave R25's bank and views byte for byte with the
+changed eco.tcl.
+
+The top is still **not signed off**. Setup at SS / hold at FF: global
+route -94.2 / -4.6 ps, route -319.4 / -63.6 ps (no repair since the tree;
+1,510 pins over the slew limit), first ECO round -168.5 / -0.6 ps (613
+slew pins, worst on input paths through delay cells that drive long
+wires). The second round's router ended with 1,604 markers on 415 nets
+after 64 iterations, 135 of them nets that its strong-driver step had
+widened or added (it changed 409 nets at once), so the round wrote
+nothing and the chain stopped. Global route, route and the first round
+ran the flow of commit `b35c51f`, the second round that of `4cd2bf6`.
+
 ### Since release 1.1: register handshake mended (run R25)
 
 The top's RTL changed once since release 1.1 (commit `b2d4db4`), in the
@@ -278,6 +299,15 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
   970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
   -20.9 ps at FF on `rd_data1`.
+- The top of run R26 (resistance-aware routing, repair on the routed
+  wires) stopped in its second ECO round with 1,604 router markers after
+  its strong-driver step had widened the drivers of 409 nets over the
+  slew limit (runs/r26_top_ra.rst, section 2). Rounds 3 to 6, the final
+  stage, the top's sign-off, flat timing, scan shift, the clock targets,
+  the bank budgets and the IR split have not run on a top with the mended
+  handshake, so the top's closure on the new RTL is open. The
+  first round's repair still times the nets that it changes with no wire
+  (EST-0027), which is why its result loses 180 ps of setup once routed.
 - The top's north-strip clock leaves are fed from the spine across the
   north bank row, and the global router takes those feeds through the
   channels on M4 and M5, so the leaves come out up to 100 ps late at FF,
@@ -296,7 +326,10 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   route and -61.8 ps after routing, and the ECO rounds trade that hold
   against setup on the same registers (-395.0 ps at SS after the second
   round); until the strip's clock arrives on time, the top does not close
-  (runs/r25_ahb_rebuild.rst, section 3).
+  (runs/r25_ahb_rebuild.rst, section 3). Routed resistance-aware without
+  the stage's repair (R26), the feed's leaf net still takes 101.4 ps at
+  FF after detailed routing, and the first ECO round repairs the hold
+  that it leaves (runs/r26_top_ra.rst, section 1).
 - The register handshake from power-up (found by a probe): every flop of
   the `hclk` side is unknown until `hresetn` has passed its synchronizer,
   two edges after `hclk` starts. With `hclk` started after the core reset,
@@ -327,10 +360,12 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   and hold buffers after the bank's input buffers need a rebuild of both
   levels.
 - The ECO stage passes its router over the whole die in each of its six
-  rounds (about 30 minutes a round on ten threads), since this OpenROAD
-  build has no incremental detailed routing, and each round's repair reads
-  the nets that it changes without wire, which is why the second and
-  third rounds exist (runs/r16_eco.rst, section 3).
+  rounds (about 30 minutes a round on ten threads, 52 minutes for R26's
+  first round on fourteen), since this OpenROAD build has no incremental
+  detailed routing, and a DRT-1231 stop costs a whole route more. Each
+  round's repair read the nets that it changes without wire, which is why
+  the second and third rounds exist (runs/r16_eco.rst, section 3); since
+  commit `4cd2bf6` rounds 2 to 6 read them on placement estimates.
 - The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk, which
   described the bank-pin rule before R14, states the rule of
   flow/lsu_cluster/bank_clock.tcl since commit `46a0013`. The file is an
