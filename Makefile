@@ -206,12 +206,18 @@ $(eval $(call stage,lsu_cluster,final,eco6))
 # becomes the top's routed database. In run R16 the first round's repair
 # read the wires of the nets that its clock step had changed from no
 # extraction at all, and its router then left -16.1 ps of hold at FF.
+#
+# The strong driver is a BUFx6f, twice a BUFx2's width. The BUFx12f of
+# runs R16 to R25 (3.6 times) served while the step changed a few nets;
+# in run R26 it changed 409, mostly BUFx2 drivers of the first round, and
+# the router ended with 1,604 markers, 135 of their 415 nets among them.
+eco_slew_buffer := BUFx6f_ASAP7_75t_R
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
 lsu_cluster_eco2_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
-                         ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
+                         ECO_SLEW_BUFFER=$(eco_slew_buffer)
 
 $(FLOW_BUILD)/lsu_cluster/eco2.sig: FORCE
 	@flow/lib/signature.sh $@ '$(SETTINGS) $(lsu_cluster_eco2_args)' $(lsu_cluster_eco2)
@@ -272,7 +278,7 @@ endef
 lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
 lsu_cluster_eco3_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
-                         ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R
+                         ECO_SLEW_BUFFER=$(eco_slew_buffer)
 $(eval $(call eco_round,eco3,eco2))
 
 # Fourth and fifth rounds: the repair with the terms by which flat timing
@@ -284,7 +290,7 @@ $(eval $(call eco_round,eco3,eco2))
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl
 lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
-                             ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_R ECO_BANK_EARLY_DERATE=0.905 \
+                             ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_BANK_EARLY_DERATE=0.905 \
                              ECO_BANK_SETUP_UNCERTAINTY=u_bank6:105,u_bank7:105
 lsu_cluster_eco4      := $(lsu_cluster_eco_flat)
 lsu_cluster_eco4_args := $(lsu_cluster_eco_flat_args)
