@@ -2,6 +2,10 @@
 # grt_repair.tcl: top repair at global route, hold at the capturing pins
 # ============================================================================
 
+# Run R25 and earlier runs of the top (flow of commit 080fb11) sourced this
+# file as the global-route stage's PRE_GLOBAL_ROUTE_TCL. Since commit
+# f1013ea that stage routes resistance-aware and repairs nothing, so the
+# file no longer runs; it stays for those runs.
 # The stage's own repair fixes hold with buffers at the driver of each net.
 # In run R22 its hold pass put 1,825 of them at the top's input ports and
 # lane buffers, ahead of wires of up to 500 um, and the stage ended at

@@ -320,8 +320,9 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   the same fault in the stage's slew repair (runs/r25_ahb_rebuild.rst,
   section 4). With the stage's repair skipped, both modes finish on the
   R25 tree: stock -223.8 ps of setup at SS and -91.8 ps of hold at FF,
-  resistance-aware -94.2 ps and -4.6 ps (section 5). A flow that routes
-  resistance-aware and repairs on the routed database was not built.
+  resistance-aware -94.2 ps and -4.6 ps (section 5). Run R26 builds the
+  flow that routes resistance-aware and repairs on the routed database
+  (item above).
   On the R25 top, the same leaves leave -29.6 ps of hold at FF at global
   route and -61.8 ps after routing, and the ECO rounds trade that hold
   against setup on the same registers (-395.0 ps at SS after the second
