@@ -131,6 +131,10 @@ the limit in run R16; here it changed 409 nets at once.
   targets, the bank budgets and the IR split were not run on it.
 - The north strip's clock feed was not changed; after routing its leaf
   net still takes 101.4 ps at FF (section 1).
-- Whether a smaller strong driver (or none, with the slew repaired by
-  sizing and buffering on placement estimates) routes clean was not
-  tried when this record was written.
+- A second try of round 2 with a BUFx6f as the strong driver (commit
+  ``0b101a3``) changed the same 409 nets and touched 936; when this
+  record was written its router had stopped once with DRT-1231 on the
+  same scan input as the first try (``g_lane[2].u_lane.issue_load[27]``)
+  and was routing again, so it has no figures here. The repeated pin
+  points to the cells placed around that register rather than to the
+  strong driver's width; its neighbourhood was not examined.

@@ -49,7 +49,10 @@ wires). The second round's router ended with 1,604 markers on 415 nets
 after 64 iterations, 135 of them nets that its strong-driver step had
 widened or added (it changed 409 nets at once), so the round wrote
 nothing and the chain stopped. Global route, route and the first round
-ran the flow of commit `b35c51f`, the second round that of `4cd2bf6`.
+ran the flow of commit `b35c51f`, the second round that of `4cd2bf6`. A
+second try of the second round with a smaller strong driver (commit
+`0b101a3`) stopped once with DRT-1231 on the same register pin as the
+first and has no result in this commit.
 
 ### Since release 1.1: register handshake mended (run R25)
 
