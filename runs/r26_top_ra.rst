@@ -113,6 +113,13 @@ round, whose nets were repaired by ordinary sizing and buffering, routed
 with no marker. The strong-driver step was written for the nine pins over
 the limit in run R16; here it changed 409 nets at once.
 
+.. figure:: ../doc/images/lsu_cluster_r26_eco1.png
+
+   The R26 top after its first ECO round (flow/lib/image.tcl on the
+   round's 5_route.odb, supply nets hidden): the wiring of the spine and
+   of the north and south strips, the feeds through the three channels,
+   and the banks' M6 supply pins.
+
 3 Probes
 ========
 
