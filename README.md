@@ -52,7 +52,8 @@ nothing and the chain stopped. Global route, route and the first round
 ran the flow of commit `b35c51f`, the second round that of `4cd2bf6`. A
 second try of the second round with a smaller strong driver (commit
 `0b101a3`) stopped once with DRT-1231 on the same register pin as the
-first and has no result in this commit.
+first and has no result in this commit. The test command of CI passed 12
+of 12 steps in clean clones of commits `f1013ea` and `0b101a3`.
 
 ### Since release 1.1: register handshake mended (run R25)
 
