@@ -120,6 +120,29 @@ the limit in run R16; here it changed 409 nets at once.
    of the north and south strips, the feeds through the three channels,
    and the banks' M6 supply pins.
 
+A second try of round 2 with a BUFx6f as the strong driver (commit
+``0b101a3``, twice a BUFx2's width) changed the same 409 nets (372
+drivers resized, 36 buffers added), repaired to the same margins (50
+delay cells) and touched 936 nets. Its router stopped with DRT-1231 on
+the same two scan inputs in the same order, and its third route ended
+with 1,634 markers (654 cut spacing, 567 metal spacing, 196 end-of-line
+keep-out, 169 shorts) on 401 nets, 276 of them among the first try's 415
+and 114 of them strong-driver nets. The strong driver's width is
+therefore not the cause. The two scan inputs belong to
+``g_lane[2].u_lane.issue_load[27]`` and ``[45]``, SDFHx1 flops stacked at
+x = 196.074 um in the rows at 245.16 and 245.70 um, next to the die's
+north edge, among the lane's issue registers, its clock buffers and four
+HB4xp67 delay cells (read from the first round's database).
+
+Besides its hook's own edits, round 2 differs from round 1, which routed
+clean, in the placement-estimate step added in commit ``4cd2bf6``: it
+runs while the global router is in incremental mode, and it made the
+strong-driver step stop with EST-0104 when it came first. Whether that
+step keeps the global router from seeing some of the nets that the round
+changes (their wires are taken out by pin comparison, their guides come
+from the router's own list) was not checked; it is a guess from the order
+of events, not a finding.
+
 3 Probes
 ========
 
@@ -138,10 +161,4 @@ the limit in run R16; here it changed 409 nets at once.
   targets, the bank budgets and the IR split were not run on it.
 - The north strip's clock feed was not changed; after routing its leaf
   net still takes 101.4 ps at FF (section 1).
-- A second try of round 2 with a BUFx6f as the strong driver (commit
-  ``0b101a3``) changed the same 409 nets and touched 936; when this
-  record was written its router had stopped once with DRT-1231 on the
-  same scan input as the first try (``g_lane[2].u_lane.issue_load[27]``)
-  and was routing again, so it has no figures here. The repeated pin
-  points to the cells placed around that register rather than to the
-  strong driver's width; its neighbourhood was not examined.
+- The cause of round 2's markers was not found (section 2).
