@@ -207,11 +207,10 @@ $(eval $(call stage,lsu_cluster,final,eco6))
 # read the wires of the nets that its clock step had changed from no
 # extraction at all, and its router then left -16.1 ps of hold at FF.
 #
-# The strong driver is a BUFx6f, twice a BUFx2's width. The BUFx12f of
-# runs R16 to R25 (3.6 times) served while the step changed a few nets;
-# in run R26 it changed 409, mostly BUFx2 drivers of the first round, and
-# the router ended with 1,604 markers, 135 of their 415 nets among them.
-eco_slew_buffer := BUFx6f_ASAP7_75t_R
+# The strong driver is a BUFx12f. In run R26 a BUFx6f in its place left
+# the second round's router with as many markers (1,634 against 1,604),
+# so the width is not what stops that round.
+eco_slew_buffer := BUFx12f_ASAP7_75t_R
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl

@@ -128,7 +128,8 @@ the same two scan inputs in the same order, and its third route ended
 with 1,634 markers (654 cut spacing, 567 metal spacing, 196 end-of-line
 keep-out, 169 shorts) on 401 nets, 276 of them among the first try's 415
 and 114 of them strong-driver nets. The strong driver's width is
-therefore not the cause. The two scan inputs belong to
+therefore not the cause, and the flow went back to the BUFx12f (commit
+after ``3e3ffb2``). The two scan inputs belong to
 ``g_lane[2].u_lane.issue_load[27]`` and ``[45]``, SDFHx1 flops stacked at
 x = 196.074 um in the rows at 245.16 and 245.70 um, next to the die's
 north edge, among the lane's issue registers, its clock buffers and four

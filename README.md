@@ -306,9 +306,9 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
   -20.9 ps at FF on `rd_data1`.
 - The top of run R26 (resistance-aware routing, repair on the routed
-  wires) stopped in its second ECO round with 1,604 router markers after
-  its strong-driver step had widened the drivers of 409 nets over the
-  slew limit (runs/r26_top_ra.rst, section 2). Rounds 3 to 6, the final
+  wires) stopped in its second ECO round with 1,604 router markers, and
+  with 1,634 on a second try with strong drivers half as wide; the cause
+  was not found (runs/r26_top_ra.rst, section 2). Rounds 3 to 6, the final
   stage, the top's sign-off, flat timing, scan shift, the clock targets,
   the bank budgets and the IR split have not run on a top with the mended
   handshake, so the top's closure on the new RTL is open. The
