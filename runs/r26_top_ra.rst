@@ -121,19 +121,19 @@ the limit in run R16; here it changed 409 nets at once.
    and the banks' M6 supply pins.
 
 A second try of round 2 with a BUFx6f as the strong driver (commit
-``0b101a3``, twice a BUFx2's width) changed the same 409 nets (372
-drivers resized, 36 buffers added), repaired to the same margins (50
-delay cells) and touched 936 nets. Its router stopped with DRT-1231 on
-the same two scan inputs in the same order, and its third route ended
-with 1,634 markers (654 cut spacing, 567 metal spacing, 196 end-of-line
-keep-out, 169 shorts) on 401 nets, 276 of them among the first try's 415
-and 114 of them strong-driver nets. The strong driver's width is
-therefore not the cause, and the flow went back to the BUFx12f (commit
-after ``3e3ffb2``). The two scan inputs belong to
-``g_lane[2].u_lane.issue_load[27]`` and ``[45]``, SDFHx1 flops stacked at
-x = 196.074 um in the rows at 245.16 and 245.70 um, next to the die's
-north edge, among the lane's issue registers, its clock buffers and four
-HB4xp67 delay cells (read from the first round's database).
+``0b101a3``, twice a BUFx2's width) changed the same 409 nets (372 drivers
+resized, 36 buffers added), repaired to the same margins (50 delay cells)
+and touched 936 nets. Its router stopped with DRT-1231 on the same two
+scan inputs in the same order, and its third route ended with 1,634
+markers (654 cut spacing, 567 metal spacing, 196 end-of-line keep-out, 169
+shorts) on 401 nets, 276 of them among the first try's 415 and 114 of them
+strong-driver nets. The strong driver's width is therefore not the cause,
+and the flow went back to the BUFx12f (commit ``971e93f``). The two scan
+inputs belong to ``g_lane[2].u_lane.issue_load[27]`` and ``[45]``, SDFHx1
+flops stacked at x = 196.074 um in the rows at 245.16 and 245.70 um, next
+to the die's north edge, among the lane's issue registers, its clock
+buffers and four HB4xp67 delay cells (read from the first round's
+database).
 
 Besides its hook's own edits, round 2 differs from round 1, which routed
 clean, in the placement-estimate step added in commit ``4cd2bf6``: it
