@@ -136,13 +136,17 @@ buffers and four HB4xp67 delay cells (read from the first round's
 database).
 
 Besides its hook's own edits, round 2 differs from round 1, which routed
-clean, in the placement-estimate step added in commit ``4cd2bf6``: it
-runs while the global router is in incremental mode, and it made the
-strong-driver step stop with EST-0104 when it came first. Whether that
-step keeps the global router from seeing some of the nets that the round
-changes (their wires are taken out by pin comparison, their guides come
-from the router's own list) was not checked; it is a guess from the order
-of events, not a finding.
+clean, in the placement-estimate step added in commit ``4cd2bf6``, which
+runs while the global router is in incremental mode. A probe on the
+first round's database (four threads, in a work folder outside the
+build) swapped every twentieth BUFx2 for a BUFx12f, legalized, took out
+the wires of the nets whose pins changed and routed them again
+resistance-aware, once without and once with that step: 1,330 nets had
+changed pins in both, and the global router routed 803 of them in both.
+The step therefore does not change which nets get new guides, and the
+cause of the markers is still not known. The probe also shows that the
+router gives new guides to only part of the nets whose wires a round
+takes out; round 1 routed clean with the same gap.
 
 3 Probes
 ========

@@ -53,9 +53,10 @@ ran the flow of commit `b35c51f`, the second round that of `4cd2bf6`. A
 second try of the second round with a strong driver half as wide (commit
 `0b101a3`) ended the same way, with 1,634 markers on 401 nets, 276 of
 them the first try's, so the width is not the cause (the flow is back
-at the wider driver since commit `971e93f`); the placement
-estimates that the second round added while the router is in incremental
-mode are a suspect that was not checked (runs/r26_top_ra.rst, section 2). The test command of CI passed 12
+at the wider driver since commit `971e93f`). A probe cleared the
+placement estimates that the second round added of changing which nets
+the global router routes again; the cause is not known
+(runs/r26_top_ra.rst, section 2). The test command of CI passed 12
 of 12 steps in clean clones of commits `f1013ea` and `0b101a3`.
 
 ### Since release 1.1: register handshake mended (run R25)
