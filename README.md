@@ -36,8 +36,9 @@ Run R26 (runs/r26_top_ra.rst) takes the R25 bank and the R25 top's clock
 tree and changes the top's flow after the tree (commits `f1013ea`,
 `b35c51f` and `4cd2bf6`): the global-route stage routes resistance-aware
 and skips its own repair, which stops with GRT-0183 in that mode; the ECO
-rounds route their nets in the same mode on fourteen threads, and from the
-second round on time the nets that they change on placement estimates.
+rounds route their nets in the same mode on fourteen threads and, from
+the second round on, time the nets that they change on placement
+estimates.
 The bank's ECO round gave R25's bank and views byte for byte with the
 changed eco.tcl.
 
@@ -50,7 +51,7 @@ after 64 iterations, 135 of them nets that its strong-driver step had
 widened or added (it changed 409 nets at once), so the round wrote
 nothing and the chain stopped. Global route, route and the first round
 ran the flow of commit `b35c51f`, the second round that of `4cd2bf6`. A
-second try of the second round with a strong driver half as wide (commit
+second try of the second round with a strong driver about half as wide (commit
 `0b101a3`) ended the same way, with 1,634 markers on 401 nets, 276 of
 them the first try's, so the width is not the cause (the flow is back
 at the wider driver since commit `971e93f`). A probe cleared the
