@@ -307,9 +307,10 @@ whatever their tag results, so a pair with a hit and a miss (for example
 after a malformed response) returns data and a replay in its two slots.
 
 With two grants, the bank picks the oldest late entry and the partner that
-it reported on ``pk_pair``, when both are still ready. Otherwise it returns
-one result and the second grant is left unused. Merging a late pair is
-therefore allowed but not required.
+it reported on ``pk_pair``, when both are still ready. The ``pk_pair`` row
+of section 7.1 defines that partner. Otherwise the bank returns one result
+and the second grant is left unused. Merging a late pair is therefore
+allowed but not required.
 
 3.7 Tag misses and replays
 --------------------------
@@ -753,8 +754,15 @@ pick                        c+3 on time, or the cycle after ``gr_``
                             queue, those picked in it included, so a late load
                             counts from c+3, and an on-time load that misses
                             its pick from c+5, up to the cycle after its pick
-``pk_pair`` in cycle x      high for a partner among the late entries of cycle
-                            x-1 to the oldest late entry of cycle x-2
+``pk_pair`` in cycle x      high when the oldest late entry of cycle x-2 is
+                            still a late entry in x-1, and another late entry
+                            of x-1 loads the same line, holds its payload in
+                            copy 1 if the oldest one holds its payload in
+                            copy 0 (otherwise in copy 0), and is a replay
+                            entry exactly when the oldest one is; a fill
+                            written in x-1 counts as having made an entry a
+                            replay entry. That other entry is the partner of
+                            the oldest one
 =========================== ===================================================
 
 The top drives ``rd_`` from the result of each lane onto ``wbN_`` in the next
