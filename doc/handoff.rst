@@ -43,16 +43,18 @@ The hand-off set of section 2 is written by ``make handoff`` from the R19
 bank and the R20 top. It holds 22 files, and the target stops without a
 manifest unless the set passes its check.
 
-The R20 top carries two faults of the register handshake that the RTL of
-commit ``b2d4db4`` mends (interface specification, sections 5.2 and 5.3):
-with ``hclk`` started only after the core reset, some power-up states hang
-every register access, and a write cut by ``hresetn`` in its first
-data-phase cycle can store the bus value of that cycle. No layout with the
-mended RTL has signed off yet, so the set of section 2 still has both.
-Read from the RTL and not simulated: the hang cannot happen while ``hclk``
-runs for at least four of its cycles before ``rst_n`` is released, and the
-cut write cannot happen while ``hresetn`` is asserted only with no register
-write in its first data-phase cycle.
+The R20 top carries two faults of the register handshake that the RTL
+mends (interface specification, sections 5.2 and 5.3): with ``hclk``
+started only after the core reset, some power-up states hang every register
+access, and a write cut by ``hresetn`` in its first data-phase cycle can
+store the bus value of that cycle. No layout with the mended RTL has signed
+off yet, so the set of section 2 still has both. Read from the RTL and not
+simulated: the hang cannot happen while ``hclk`` runs for at least four of
+its cycles before ``rst_n`` is released, and the cut write cannot happen
+while ``hresetn`` is asserted only with no register write in its first
+data-phase cycle. The RTL also mends a third fault, of the RTL of commit
+``b2d4db4``: a power-up state of the slave could write a register that no
+master wrote (section 5.3). The R20 RTL was not checked for it.
 
 2 Views
 =======

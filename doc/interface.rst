@@ -445,8 +445,9 @@ timing below is counted from four edges. Edge E is the third rising edge of
 ``hclk`` for ``hresetn``.
 
 ``rst_n`` must stay low for at least eight rising edges of ``clk``, and
-``hresetn`` for at least four rising edges of ``hclk``. The data and check
-arrays keep their contents through either reset.
+``hresetn`` for at least four rising edges of ``hclk``. Both are low from
+power-up, and from the end of a scan test, until those edges have come. The
+data and check arrays keep their contents through either reset.
 
 5.1 Core reset
 --------------
@@ -522,18 +523,25 @@ acknowledge.
 After any reset, each side starts a new access only when it has seen the
 other side's signal low. The ``hclk`` side raises a new request only after
 seeing the acknowledge low, and the ``clk`` side acts on a request only
-after seeing it low. A request kept through ``hresetn`` is not bound by that
-rule. It is lowered as soon as the acknowledge is seen high, during or after
+after seeing it low while it sees ``hresetn`` high, through a two-flop
+synchronizer of its own. A request kept through ``hresetn`` is not bound by
+that rule. It is lowered as soon as the acknowledge is seen high, during or after
 the fabric reset, so the handshake always finishes. An access accepted after
 the fabric reset waits, with ``ahb_readyout`` low, until that handshake has
 finished.
 
 A core reset lowers the acknowledge and clears the ``clk`` side. The
 ``hclk`` side sees the core reset through a synchronizer, answers a waiting
-access with ERROR and lowers its request. The ``clk`` side keeps showing the
-core reset after edge H until it has seen the request low, so a request left
+access with ERROR and lowers its request. After edge H, a request that the
+``clk`` side sees high before it has seen one low in that way has no effect,
+and is always lowered. While the ``clk`` side sees ``hresetn`` high, it
+keeps showing the core reset until it sees the request low. While it sees
+``hresetn`` low, it acknowledges the request instead, and the ``hclk`` side
+waits for that handshake to finish as for a kept request. A request left
 high by power-up, scan or a core reset that the ``hclk`` side did not see,
-with ``hclk`` stopped, is always lowered.
+with ``hclk`` stopped, and one raised by the power-up or scan state of the
+``hclk`` side in the first ``hclk`` cycles of its reset, therefore write no
+register.
 
 5.4 First transfers after a reset
 ---------------------------------

@@ -95,7 +95,9 @@ xcheck-bad:
 # tests/ahb_reset/lsu_ahb_reset_tb.sv in four cases (Interface
 # specification, sections 5.2 to 5.4): hclk started only after the core
 # reset at every power-up value of the handshake flops without reset, with
-# the clk and hresetn offsets varied; hresetn falling in the first data-phase
+# the clk and hresetn offsets varied, and at 16 power-up states of the fabric
+# side in the middle of a write, with hresetn held for the minimum of four
+# edges and for eight; hresetn falling in the first data-phase
 # cycle of a write, early, midway and 200 ps before the edge that ends it,
 # held for four and eight edges; falling in the second data-phase cycle; and
 # a core reset of the minimum length at offsets from 7.5 ns before to 25 ns
@@ -117,15 +119,24 @@ ahb-reset:
 	$(call ahb_reset_build,$(CHECK_DIR)/ahb_reset,$(XCHECK_PACKAGES) $(XCHECK_UNITS))
 	$(call ahb_reset_runs,$(CHECK_DIR)/ahb_reset)
 
-# The same runs on a copy with the two faults that they exist for: the
-# core-reset status dropped at once after the reset, and the request raised
-# one edge after the capture, before a reset at the capture edge has passed
-# the synchronizer. The late-hclk and the cut-write runs must both fail.
+# The same runs on a copy with the three faults that they exist for: the
+# core-reset status dropped at once after the reset, with no acknowledge in
+# its place; a request seen low while hresetn is low counted; and the request
+# raised one edge after the capture, before a reset at the capture edge has
+# passed the synchronizer. The late-hclk runs, the runs with a power-up state
+# of the fabric side and the cut-write runs must all fail.
 ahb-reset-bad:
 	rm -rf $(AHB_RESET_BAD)
 	mkdir -p $(AHB_RESET_BAD)
 	cp -r rtl $(AHB_RESET_BAD)/rtl
-	sed -i "s/pending <= request_sync & !seen_low;/pending <= 1'b0;/" $(AHB_RESET_BAD)/rtl/top/lsu_regs.sv
+	sed -i -e "s/pending <= request_sync & !seen_low & fabric_up & !acknowledge;/pending <= 1'b0;/" \
+	  -e "s/assign flush  = request_sync & !seen_low & !fabric_up;/assign flush  = 1'b0;/" \
+	  -e "s/if (!request_sync \&\& fabric_up) begin/if (!request_sync) begin/" \
+	  $(AHB_RESET_BAD)/rtl/top/lsu_regs.sv
+	for line in "pending <= 1'b0;" "assign flush  = 1'b0;" "if (!request_sync) begin"; do \
+	  grep -qF "$$line" $(AHB_RESET_BAD)/rtl/top/lsu_regs.sv \
+	    || { echo "ahb-reset-bad: a line to damage was not found"; exit 1; }; \
+	done
 	sed -i "s/state_next = CAPTURED;/state_next = CHECKED;/" $(AHB_RESET_BAD)/rtl/top/lsu_ahb_slave.sv
 	if cmp -s rtl/top/lsu_regs.sv $(AHB_RESET_BAD)/rtl/top/lsu_regs.sv \
 	   || cmp -s rtl/top/lsu_ahb_slave.sv $(AHB_RESET_BAD)/rtl/top/lsu_ahb_slave.sv; then \
@@ -137,6 +148,8 @@ ahb-reset-bad:
 	fi
 	grep -q '^late_hclk_.* FAIL' $(AHB_RESET_BAD)/summary.txt \
 	  || { echo "ahb-reset-bad: the hang after a late hclk was not caught"; exit 1; }
+	grep -q '^late_state_.* FAIL' $(AHB_RESET_BAD)/summary.txt \
+	  || { echo "ahb-reset-bad: the write from a power-up state was not caught"; exit 1; }
 	grep -q '^cut_write_.* FAIL' $(AHB_RESET_BAD)/summary.txt \
 	  || { echo "ahb-reset-bad: the cut write was not caught"; exit 1; }
-	echo "ahb-reset-bad: both faults were caught"
+	echo "ahb-reset-bad: all three faults were caught"

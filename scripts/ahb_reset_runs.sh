@@ -18,6 +18,9 @@ runs() {
   for p in $(seq 0 31); do
     echo "late_hclk_$p +case=late_hclk +powerup=$p +clk_after=$((20 + 13 * (p % 4))) +hreset_len=$((8 + (p / 4) % 4))"
   done
+  for p in $(seq 0 31); do
+    echo "late_state_$p +case=late_hclk +powerup=0 +state=$((p % 16)) +clk_after=$((20 + 13 * (p % 3))) +hreset_len=$((4 + 4 * (p / 16)))"
+  done
   for fall in 100 1000 2300; do
     for hold in 4 8; do
       echo "cut_write_${fall}_$hold +case=cut_write +fall_ps=$fall +hold=$hold"

@@ -134,6 +134,7 @@ module lsu_cluster
   logic [BANKS-1:0]                    bank_rst_n;
   logic                                fabric_rst_n_sync;
   logic                                fabric_run;
+  logic                                fabric_up;
 
   // Lanes
   logic [LANES-1:0]                    is_valid;
@@ -284,6 +285,13 @@ module lsu_cluster
   always_ff @(posedge hclk) begin
     fabric_run <= fabric_rst_n_sync;
   end
+
+  // The core side's own view of hresetn, for the register handshake
+  lsu_sync u_fabric_up_sync (
+    .clk (clk),
+    .d   (hresetn),
+    .q   (fabric_up)
+  );
 
   // ==========================================================================
   // Issue lanes
@@ -538,6 +546,7 @@ module lsu_cluster
     .clk                 (clk),
     .rst                 (core_rst),
     .request             (request),
+    .fabric_up           (fabric_up),
     .held_addr           (held_addr),
     .held_write          (held_write),
     .held_wdata          (held_wdata),

@@ -10,6 +10,7 @@ module lsu_regs
 
   // Handshake from the fabric side
   input  logic                           request,
+  input  logic                           fabric_up,
   input  logic [9:0]                     held_addr,
   input  logic                           held_write,
   input  logic [18:0]                    held_wdata,
@@ -69,6 +70,7 @@ module lsu_regs
   logic                          request_sync;
   logic                          seen_low;
   logic                          access;
+  logic                          flush;
   logic                          write;
 
   logic                          status_valid;
@@ -100,28 +102,33 @@ module lsu_regs
 
   // The reset state goes to the fabric side, which answers a waiting access
   // with ERROR and lowers its request. After the reset a request is served
-  // only once it has been seen low, and the reset state stays up until then,
-  // so that a request left high by power-up, scan or a reset that the fabric
-  // side did not see is always taken down.
+  // only once it has been seen low while hresetn, through the synchronizer
+  // of fabric_up, was high, and the reset state stays up until the request
+  // is low, so that a request left high by power-up, scan or a reset that
+  // the fabric side did not see is always taken down. While hresetn is low
+  // such a request is acknowledged instead and has no effect: it may come
+  // from the power-up or scan state of a fabric side whose clock was stopped
+  // until then, and the fabric side then waits for it like a kept request.
   always_ff @(posedge clk) begin
     if (rst) begin
       pending     <= 1'b1;
       seen_low    <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      pending <= request_sync & !seen_low;
-      if (!request_sync) begin
+      pending <= request_sync & !seen_low & fabric_up & !acknowledge;
+      if (!request_sync && fabric_up) begin
         seen_low <= 1'b1;
       end
       if (!request_sync) begin
         acknowledge <= 1'b0;
-      end else if (access) begin
+      end else if (access || flush) begin
         acknowledge <= 1'b1;
       end
     end
   end
 
   assign access = request_sync & seen_low & !pending & !acknowledge;
+  assign flush  = request_sync & !seen_low & !fabric_up;
   assign write  = access & held_write;
 
   // ==========================================================================

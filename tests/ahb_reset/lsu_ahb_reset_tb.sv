@@ -9,6 +9,11 @@
 //   synchronizer, bits 3 and 4 the core-reset status synchronizer). After
 //   the fabric reset a read of CTRL must return 16 with OKAY, and a write
 //   and a read of CTRL must then complete normally.
+//   With +state=N the fabric side also powers up in the middle of a write
+//   that no master made: in state CHECKED (bit 0 clear) or CAPTURED (bit 0
+//   set), holding a write of 3 to CTRL (bit 1 clear) or of 0x44857 to
+//   INJECT (bit 1 set), with the two flops of the hresetn synchronizer at
+//   bits 2 and 3. CTRL must then read 16 and INJECT 0 (sections 5.1 and 6).
 // +case=cut_write: hresetn falls in the first data-phase cycle of a write to
 //   CTRL and then to INJECT, +fall_ps=T after the edge that starts that
 //   cycle, while the master's HWDATA changes. Each register must afterwards
@@ -309,15 +314,25 @@ module lsu_ahb_reset_tb;
   // ==========================================================================
 
   int powerup = 0;
+  int state    = -1;
 
   initial begin
     void'($value$plusargs("powerup=%d", powerup));
+    void'($value$plusargs("state=%d", state));
     #0;
     dut.u_ahb_slave.request                 = powerup[0];
     dut.u_ahb_slave.u_acknowledge_sync.meta = powerup[1];
     dut.u_ahb_slave.u_acknowledge_sync.q    = powerup[2];
     dut.u_ahb_slave.u_pending_sync.meta     = powerup[3];
     dut.u_ahb_slave.u_pending_sync.q        = powerup[4];
+    if (state >= 0) begin
+      dut.u_ahb_slave.state                = state[0] ? dut.u_ahb_slave.CAPTURED : dut.u_ahb_slave.CHECKED;
+      dut.u_ahb_slave.held_write           = 1'b1;
+      dut.u_ahb_slave.held_addr            = state[1] ? 10'd2 : 10'd1;
+      dut.u_ahb_slave.held_wdata           = state[1] ? 19'h44857 : 19'h3;
+      dut.u_fabric_reset_sync.meta         = state[2];
+      dut.u_fabric_reset_sync.rst_n_out    = state[3];
+    end
   end
 
   // ==========================================================================
@@ -356,6 +371,9 @@ module lsu_ahb_reset_tb;
       hresetn = 1'b1;
       hclk_edges(3);
       expect_read(CTRL, 32'h10, "late hclk, first access");
+      if (state >= 0 && failures == 0) begin
+        expect_read(INJECT, 32'h0, "late hclk, power-up state");
+      end
       // A hung handshake stays hung, so the case ends at its first miss
       if (failures == 0) begin
         expect_write(CTRL, 32'h12, "late hclk");

@@ -240,7 +240,7 @@ measured.
 | Bank port budgets in all eight contexts | split by bus since R22: top part up to 1,000 ps on `al_` and `el_`, 925 ps on `rt_`, 875 ps on the rest, at least 0 ps on inputs and -30 ps on outputs (first split: 875 ps and 0 ps) | R20 top against the split by bus: pass, least margins `al_` 29.9 ps, `el_` 28.6 ps, `rt_` 18.2 ps at SS, `rd_data1[5]` 9.1 ps at FF; R22 bank side: every bus at least 15 ps; against the first split R20 took `al_` up to 970.1 ps and -20.9 ps at FF; no top built on the R22, R23 or R25 bank checked yet | routed top R20 and bank R22, `make budgets` and `make port-clocks-lsu_bank` (doc/budgets.rst, sections 5.3 and 5.5) |
 | Flat timing of both levels | no negative slack | pass: func setup +14.5 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R19: +11.2 ps and +2.9 ps; R16: -61.6 ps and -4.0 ps) | routed top R20 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Register accesses against reset order and timing | every access completes; a cut write takes effect at most once, with its data | pass, 58 of 58 runs (hclk after the core reset at 32 power-up values, writes cut by hresetn, core resets around a write); release 1.1's RTL fails them | `make ahb-reset` at `b2d4db4` |
+| Register accesses against reset order and timing | every access completes; a cut write takes effect at most once, with its data; no power-up state writes a register | pass, 90 of 90 runs (hclk after the core reset at 32 power-up values of the handshake flops and 16 power-up states of the slave, writes cut by hresetn, core resets around a write); the RTL of `b2d4db4` fails 12 of the 32 power-up-state runs; `make ahb-reset-bad` puts the three faults back and must fail | `make ahb-reset` at COMMIT_PENDING |
 | Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off at the tag `v1.1`, bank R19, top R20 |
 
 ## Releases
@@ -340,14 +340,18 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   the stage's repair (R26), the feed's leaf net still takes 101.4 ps at
   FF after detailed routing, and the first ECO round repairs the hold
   that it leaves (runs/r26_top_ra.rst, section 1).
-- The register handshake from power-up (found by a probe): every flop of
-  the `hclk` side is unknown until `hresetn` has passed its synchronizer,
-  two edges after `hclk` starts. With `hclk` started after the core reset,
-  a power-up state of the slave can raise a request in those edges, which
-  the `clk` side serves: a probe that deposited such a state with a held
-  write of 3 to CTRL read CTRL as 0x3 after both resets. A mend needs a
-  request flop with an asynchronous reset; the kit's scan flops have none.
-  Not mended (runs/r25_ahb_rebuild.rst, section 1).
+- The register handshake from power-up: a power-up or scan state of the
+  `hclk` side could raise a request in the first `hclk` edges of the
+  fabric reset, with `hclk` started after the core reset, and the `clk`
+  side served it (a held write of 3 to CTRL read back 0x3 after both
+  resets). The RTL mends it (interface specification, section 5.3): the
+  `clk` side counts a low request only while its own synchronizer shows
+  `hresetn` high, and acknowledges with no effect a request that it has
+  not yet seen low while `hresetn` is low. The layout of the top does not
+  have this RTL yet (status above). The mend rests on both resets being low
+  from power-up and from the end of a scan test (section 5): a `hclk` side
+  left with `hresetn` high and `hclk` stopped is not in reset, and its
+  first edges act on its state.
 - The bank's global-route stage (R22 and R23) ends with -32.8 ps of setup
   on the payload register files' read address (R19: +80.4 ps) after its
   hold pass on the allocation inputs stops short, and the ECO round mends
