@@ -240,7 +240,7 @@ measured.
 | Bank port budgets in all eight contexts | split by bus since R22: top part up to 1,000 ps on `al_` and `el_`, 925 ps on `rt_`, 875 ps on the rest, at least 0 ps on inputs and -30 ps on outputs (first split: 875 ps and 0 ps) | R20 top against the split by bus: pass, least margins `al_` 29.9 ps, `el_` 28.6 ps, `rt_` 18.2 ps at SS, `rd_data1[5]` 9.1 ps at FF; R22 bank side: every bus at least 15 ps; against the first split R20 took `al_` up to 970.1 ps and -20.9 ps at FF; no top built on the R22, R23 or R25 bank checked yet | routed top R20 and bank R22, `make budgets` and `make port-clocks-lsu_bank` (doc/budgets.rst, sections 5.3 and 5.5) |
 | Flat timing of both levels | no negative slack | pass: func setup +14.5 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R19: +11.2 ps and +2.9 ps; R16: -61.6 ps and -4.0 ps) | routed top R20 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| Register accesses against reset order and timing | every access completes; a cut write takes effect at most once, with its data; no power-up state writes a register | pass, 90 of 90 runs (hclk after the core reset at 32 power-up values of the handshake flops and 16 power-up states of the slave, writes cut by hresetn, core resets around a write); the RTL of `b2d4db4` fails 12 of the 32 power-up-state runs; `make ahb-reset-bad` puts the three faults back and must fail | `make ahb-reset` at COMMIT_PENDING |
+| Register accesses against reset order and timing | every access completes; a cut write takes effect at most once, with its data; no power-up state writes a register | pass, 90 of 90 runs (hclk after the core reset at 32 power-up values of the handshake flops and 16 power-up states of the slave, writes cut by hresetn, core resets around a write); the RTL of `b2d4db4` fails 12 of the 32 power-up-state runs; `make ahb-reset-bad` puts the three faults back and must fail | `make ahb-reset` at `8aed886` |
 | Sign-off | SIGNOFF PASS | both levels SIGNOFF PASS with the release bars: bank 29 checks, top 30 checks | sign-off at the tag `v1.1`, bank R19, top R20 |
 
 ## Releases
