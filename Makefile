@@ -72,7 +72,8 @@ lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repai
                          flow/lsu_cluster/balance.tcl flow/lsu_cluster/bank_clock.tcl flow/lib/clock.tcl
 lsu_cluster_grt       := flow/lsu_cluster/config.mk
 lsu_cluster_route     := flow/lsu_cluster/config.mk
-lsu_cluster_eco       := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl
+lsu_cluster_eco       := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl \
+                         flow/lsu_cluster/eco_estimate.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
 
 # Settings of one stage alone, which count in its signature. The repair
@@ -100,7 +101,7 @@ lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 # stays in the tree for that run (commit 080fb11) and no longer runs.
 lsu_cluster_grt_args   := ENABLE_RESISTANCE_AWARE=1 SKIP_INCREMENTAL_REPAIR=1
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
-lsu_cluster_eco_args   := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco_args   := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
                           CLOCK_BALANCE_ECO_PERCENTILE=85 CLOCK_BALANCE_ECO_STEP=22
 
@@ -209,12 +210,18 @@ $(eval $(call stage,lsu_cluster,final,eco6))
 #
 # The strong driver is a BUFx12f. In run R26 a BUFx6f in its place left
 # the second round's router with as many markers (1,634 against 1,604),
-# so the width is not what stops that round.
+# so the width is not what stopped that round.
+#
+# Every round of the top routes the whole design afresh from its guides
+# (ECO_REROUTE_ALL in flow/lib/eco.tcl). The router passes over the whole
+# die in any case, and in run R26 the second round's router, which kept the
+# unchanged nets' wires, stalled at about 1,600 markers for 60 iterations
+# (four hours), where the route stage from guides had ended with none.
 eco_slew_buffer := BUFx12f_ASAP7_75t_R
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
-lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
-lsu_cluster_eco2_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl
+lsu_cluster_eco2_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=$(eco_slew_buffer)
 
@@ -274,8 +281,8 @@ endef
 # them drove long nets at up to 480 ps after routing (run R16); here they
 # get strong drivers, and hold, at +6.6 ps after the second round, gets
 # buffers only where it misses.
-lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl
-lsu_cluster_eco3_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl
+lsu_cluster_eco3_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_SLEW_BUFFER=$(eco_slew_buffer)
 $(eval $(call eco_round,eco3,eco2))
@@ -286,8 +293,9 @@ $(eval $(call eco_round,eco3,eco2))
 # flat timing read up to 79 ps less slack than the top. The fifth round
 # mends what the fourth round's new wires show once extracted. Hold keeps
 # 5 ps, the part of the R16 miss that the derate alone left.
-lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl
-lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl \
+                        flow/lsu_cluster/eco_estimate.tcl
+lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_BANK_EARLY_DERATE=0.905 \
                              ECO_BANK_SETUP_UNCERTAINTY=u_bank6:105,u_bank7:105

@@ -196,6 +196,26 @@ global_route -end_incremental {*}$resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
+# A level may take out the wires of every other net as well and route the
+# whole design afresh from its guides (ECO_REROUTE_ALL), as its route stage
+# did. On the top of run R26 the second round's router ended with about
+# 1,600 markers that stayed from its fifth to its 64th iteration, most of
+# them on the clock gates' root nets and next to the supply rails, around
+# wires that the round had left in place.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr kept
+    }
+    dict set rerouted [$net getName] 1
+  }
+  utl::info FLW 960 "eco: wires of $kept more nets taken out, every net routed afresh from its guides"
+}
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------

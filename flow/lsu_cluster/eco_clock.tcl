@@ -344,3 +344,6 @@ if {![info exists ::env(ECO_CLOCK_PLAN)]} {
   }
   eco_clock_split_far_leaves $::env(CLOCK_SPLIT_RADIUS)
 }
+
+# The round's repair times each net that it changes on placement estimates
+source [file join [file dirname [info script]] eco_estimate.tcl]

@@ -91,16 +91,5 @@ dict for {name net} $eco_slew_nets {
 }
 utl::info FLW 989 "eco slew: [dict size $eco_slew_nets] nets with pins over the limit, $eco_slew_resized drivers resized, $eco_slew_added buffers added"
 
-# The round's repair times each net that it changes on placement estimates,
-# with the tree stage's clock wire, and every other net on the extraction.
-# The estimates are made after this step's own edits: made before them,
-# the step stopped with EST-0104 (inconsistent parasitics state).
-# Without estimates the changed nets had no wire at all (EST-0027): in
-# run R26 the first round repaired to +11.2 ps of setup at SS, and its
-# routed result read -168.5 ps, with 613 pins over the slew limit, most of
-# them behind delay cells that drive long wires.
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(WORK_HOME)/reports/route.spef
-}
+# The round's repair times each net that it changes on placement estimates
+source [file join [file dirname [info script]] eco_estimate.tcl]
