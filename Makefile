@@ -70,7 +70,8 @@ lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/io.tcl flow
 lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
 lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl \
                          flow/lsu_cluster/balance.tcl flow/lsu_cluster/bank_clock.tcl flow/lib/clock.tcl
-lsu_cluster_grt       := flow/lsu_cluster/config.mk flow/lsu_cluster/grt_slivers.tcl
+lsu_cluster_grt       := flow/lsu_cluster/config.mk flow/lsu_cluster/grt_slivers.tcl \
+                         flow/lsu_cluster/grt_slivers_remove.tcl
 lsu_cluster_route     := flow/lsu_cluster/config.mk
 lsu_cluster_eco       := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl \
                          flow/lsu_cluster/eco_estimate.tcl
@@ -104,7 +105,8 @@ lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 # R27 left one short at a bank edge after the route stage and after the
 # first ECO round.
 lsu_cluster_grt_args   := ENABLE_RESISTANCE_AWARE=1 SKIP_INCREMENTAL_REPAIR=1 \
-                          PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_slivers.tcl
+                          PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_slivers.tcl \
+                          POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_slivers_remove.tcl
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_eco_args   := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \

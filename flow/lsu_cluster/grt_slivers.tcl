@@ -1,5 +1,5 @@
 # ============================================================================
-# grt_slivers.tcl: the banks' edge strips blocked for the routers
+# grt_slivers.tcl: the banks' edge strips blocked for the global router
 # ============================================================================
 
 # Sourced ahead of the top's global route (PRE_GLOBAL_ROUTE_TCL). The
@@ -11,13 +11,18 @@
 # where the detailed router found no legal track beside the blockage: the
 # route stage and the first ECO round each ended with one short between
 # that net and u_bank7 on M6. The strip between the blockage and the
-# outline is blocked here on M1 to M6 for every bank, and the obstructions
-# stay in the database for detailed routing and the ECO rounds. The
-# bank's pins and the top's supply straps lie outside these strips.
+# outline is blocked here on M1 to M6 for every bank while the global
+# router runs, and flow/lsu_cluster/grt_slivers_remove.tcl takes the
+# obstructions out again after it (POST_GLOBAL_ROUTE_TCL): left in for the
+# detailed router (run R28), they made wires that run along a bank's
+# outline outside it illegal, and detailed routing held at six or seven
+# markers. Region adjustments of the router's resources in the strips
+# instead (run R29) left the guides as they were.
 
 set grt_slivers_block [ord::get_db_block]
 set grt_slivers_tech  [[ord::get_db] getTech]
 set grt_slivers_made 0
+set ::grt_slivers_obstructions {}
 foreach inst [$grt_slivers_block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -53,7 +58,8 @@ foreach inst [$grt_slivers_block getInsts] {
   if {$cy1 < [$outline yMax]} { lappend strips [list [$outline xMin] $cy1 [$outline xMax] [$outline yMax]] }
   foreach strip $strips {
     foreach name {M1 M2 M3 M4 M5 M6} {
-      odb::dbObstruction_create $grt_slivers_block [$grt_slivers_tech findLayer $name] {*}$strip
+      lappend ::grt_slivers_obstructions \
+        [odb::dbObstruction_create $grt_slivers_block [$grt_slivers_tech findLayer $name] {*}$strip]
       incr grt_slivers_made
     }
   }
