@@ -525,10 +525,10 @@ other side's signal low. The ``hclk`` side raises a new request only after
 seeing the acknowledge low, and the ``clk`` side acts on a request only
 after seeing it low while it sees ``hresetn`` high, through a two-flop
 synchronizer of its own. A request kept through ``hresetn`` is not bound by
-that rule. It is lowered as soon as the acknowledge is seen high, during or after
-the fabric reset, so the handshake always finishes. An access accepted after
-the fabric reset waits, with ``ahb_readyout`` low, until that handshake has
-finished.
+that rule. It is lowered as soon as the acknowledge is seen high, during or
+after the fabric reset, so the handshake always finishes. An access accepted
+after the fabric reset waits, with ``ahb_readyout`` low, until that
+handshake has finished.
 
 A core reset lowers the acknowledge and clears the ``clk`` side. The
 ``hclk`` side sees the core reset through a synchronizer, answers a waiting

@@ -89,6 +89,11 @@ R25   lsu_cluster ECO round 2  -395.0   -3,843   +3.6     --       0     40,192 
 R26   lsu_cluster global route -94.2    -1,467   -4.6     0        --    36,348   5,122
 R26   lsu_cluster route        -319.4   -16,693  -63.6    0        0     36,348   5,122
 R26   lsu_cluster ECO round 1  -168.5   -962     -0.6     --       0     37,232   5,241
+R27   lsu_cluster clock tree   +19.4    0        -0.2     --       --    35,566   4,974
+R27   lsu_cluster global route -231.6   -3,303   -17.9    0        --    35,566   4,974
+R27   lsu_cluster route        -445.9   -30,091  -23.3    0        1     35,566   4,974
+R28   lsu_cluster global route -224.9   -3,239   -21.2    0        --    35,566   4,974
+R30   lsu_cluster global route -224.9   -3,239   -21.2    0        --    35,566   4,974
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -108,8 +113,9 @@ in the top's ECO" (runs R17 to R19) and R20 "Bank clock pins at both
 corners, ECO round 6", R22 "Bank port budgets by bus and the rebuilt
 bank", R23 "Rebuild of both levels and the top's hold repair at global
 route", R25 "Rebuild of both levels with the mended register
-handshake" and R26 "Top routed resistance-aware, with its repair on the
-routed wires". R17's databases and logs were lost
+handshake", R26 "Top routed resistance-aware, with its repair on the
+routed wires", and R27 to R30 "Top rebuilt with the power-up mend, ECO
+rounds routed afresh". R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
 its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
@@ -150,7 +156,13 @@ R22's and R23's, and its top was stopped after its second ECO round as
 not converging. R26 takes the R25 bank and the R25 top's tree and
 routes the top resistance-aware, with no repair at global route and the
 repair in the ECO rounds on the routed wires (record "R26 Top routed
-resistance-aware, with its repair on the routed wires").
+resistance-aware, with its repair on the routed wires"). R27 rebuilds the
+top from synthesis with the RTL of commit ``8aed886`` on the R25 bank; its
+first ECO round kept the route stage's one marker and wrote nothing. R28 to
+R30 rerun R27's top from its tree with the banks' edge strips closed to the
+routers in three ways; R28 and R29 were stopped, and R30 blocks them for
+the global router alone (record "R27 to R30 Top rebuilt with the power-up
+mend, ECO rounds routed afresh").
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

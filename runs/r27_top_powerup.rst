@@ -1,0 +1,144 @@
+.. ===========================================================================
+.. r27_top_powerup.rst: top rebuilt with the power-up mend of the handshake
+.. ===========================================================================
+
+============================================================================
+R27 to R30 Top rebuilt with the power-up mend, ECO rounds routed afresh
+============================================================================
+
+Run R27 rebuilds the top from synthesis with the RTL of commit ``8aed886``,
+in which the ``clk`` side of the register handshake no longer serves a
+request raised by a power-up or scan state of the slave (interface
+specification, section 5.3). It takes the R25 bank. The flow is R26's
+(resistance-aware global route with no repair there, the repair in the ECO
+rounds on the routed wires) with two changes of commit ``e3439f8``:
+
+- Every ECO round of the top takes out the wires of every net once its
+  incremental global route has given the changed nets new guides, and
+  routes the whole design afresh from the guides (ECO_REROUTE_ALL in
+  flow/lib/eco.tcl), as the route stage does. In R26 the second round,
+  which kept the unchanged nets' wires, stalled at about 1,600 markers
+  for 60 iterations.
+- The first round's clock step ends with the placement-estimate step that
+  the later rounds had (flow/lsu_cluster/eco_estimate.tcl), so that its
+  repair times the nets that it changes on estimates instead of no wire.
+
+The bank's ECO round reads the same eco.tcl with the new setting off. Run
+again after the change, its ECO and final stages gave R25's routed and
+final databases and final netlist byte for byte, and the four views again
+byte for byte (SHA-256), so the bank keeps its R25 sign-off. Only the GDS
+differs; it was not compared beyond its checksum.
+
+Runs R28 to R30 take R27's clock tree and rerun the top from global
+routing, with the banks' edge strips closed to the routers in three ways
+(sections 2 to 4).
+
+1 Run R27
+=========
+
+======================= ======== ========= ======== ======== ======== ======= =======
+Stage                   Setup    Setup TNS Hold     Cells    Area     Markers Run
+                        (ps)     (ps)      (ps)              (um2)            time
+======================= ======== ========= ======== ======== ======== ======= =======
+clock tree              +19.4    0         -0.2     35,566   4,974    --      12 min
+global route            -231.6   -3,303    -17.9    35,566   4,974    --      14 min
+route                   -445.9   -30,091   -23.3    35,566   4,974    1       74 min
+======================= ======== ========= ======== ======== ======== ======= =======
+
+Setup is at SS and hold at FF, from the stage reports (flow/lib/report.tcl).
+The tree stage put 4,360 hold buffers; the global-route stage repairs
+nothing in this flow, so global route and route keep the tree's cells.
+
+The worst setup paths after the tree's stage run from input ports through
+a repair buffer and a delay cell of the tree stage's hold repair that drive
+long wires: at global route ``is0_imm[11]`` reaches
+``g_lane[0].u_lane.skid_load[31]`` through a BUFx2 (41.5 fF, 273 ps of slew)
+and an HB4xp67 (38.8 fF, 904 ps of slew), against the 320 ps limit. The
+``fl_data`` inputs of the write station follow the same pattern.
+
+The route stage ended with one marker: a short on M6 between ``fl_data[393]``
+and ``u_bank7`` at x = 619.06 um, 0.54 um inside the bank's east edge. The
+global router had taken that net from its pin on the south edge down from
+M7 to M5 and M6 in the gcell column over the bank's edge, on its way to a
+repair buffer in the 3.9 um strip between the bank and the die edge (84
+cells of the top lie in that strip). The bank's abstract blocks M1 to M6
+only over the bank's core, 0.54 um inside its outline on the east and west
+sides, so the global router counted room there, and the detailed router
+found no legal track beside the blockage.
+
+ECO round 1 of R27 went as follows. Its clock step padded early leaves to
+552.5 ps at SS (310 padding buffers added, 14 taken out, 18 changes bounded
+by setup). On placement estimates for the nets that it changed, its repair
+found 756 slew violations (539 cells resized, 307 buffers on 728 nets), then
+10 setup endpoints (17 cells resized, +17.7 ps) and 229 hold endpoints (231
+delay cells, +10.0 ps). Legalization moved 1,198 cells by up to 22.9 um;
+2,472 nets had changed pins, and the wires of the other 36,171 nets were
+taken out too. Detailed routing from the guides on fourteen threads went
+from 22,960 markers to 16 in five iterations and then held at one or two
+until its 64th iteration (51 minutes): the same short of ``fl_data[393]``
+against ``u_bank7`` at x = 619.06 um, whose guide the round had not
+changed. The round stopped with FLW-0949 and wrote no database.
+
+2 Run R28
+=========
+
+Commit ``33cabac`` blocked the strips between each bank's blockage and its
+outline on M1 to M6 with obstructions (flow/lsu_cluster/grt_slivers.tcl,
+sourced ahead of the top's global route; 144 obstructions). No pin of the
+bank and no supply wire of the top lies in them (checked on the R27 tree
+database). A probe that added the obstructions to R27's routed database
+and then ran an incremental global route did not change the net's guide,
+since the incremental router keeps the guides of the nets that it does not
+reroute, so R28 reran the top from R27's tree.
+
+Its global route read -224.9 ps of setup at SS (TNS -3,239 ps) and
+-21.2 ps of hold at FF, with no overflow (14 minutes), and took
+``fl_data[393]`` up on M7 in the gcell column east of the bank's outline.
+Detailed routing went from 21,599 markers to 12 in seven iterations and
+then held at six or seven; at its twentieth iteration they were all
+against the new obstructions: metal spacing on M2 and M4 and shorts on M6
+at the east outline of ``u_bank3`` (x = 306.018 um) and of ``u_bank2``,
+from wires that run along the outline outside it, which the strip had
+left legal before. The stage was stopped there, after 75 minutes.
+
+3 Run R29
+=========
+
+R29 took the obstructions out and took away the global router's resources
+in the strips instead (set_global_routing_region_adjustment on M2 to M6,
+first over the strips, then widened to the gcell columns that lie at
+least half inside them; this version of the hook was not committed). Both
+global routes gave the same guide for ``fl_data[393]`` as R27's, down to M5
+and M6 in the gcell column over ``u_bank7``'s east edge, and the same total
+resources in the router's congestion report, so the adjustments had no
+effect on the route. Each try was stopped after its global route.
+
+4 Run R30
+=========
+
+Commit ``2be9c3f`` puts the obstructions of R28 in ahead of the global route
+(flow/lsu_cluster/grt_slivers.tcl) and takes them out again after it,
+before the database is written (flow/lsu_cluster/grt_slivers_remove.tcl,
+POST_GLOBAL_ROUTE_TCL), so that the global router keeps out of the strips
+and the detailed router sees them free, as in R27.
+
+Its global route gave R28's figures, as it should with the same
+obstructions in place: -224.9 ps of setup at SS (TNS -3,239 ps) and
+-21.2 ps of hold at FF, no overflow, 12 minutes, with ``fl_data[393]``
+taken up on M7 east of ``u_bank7``'s outline. The hook then took the 144
+obstructions out, and the database that the stage wrote has none. Its
+route stage (ten threads) and its ECO rounds had not finished when this
+record was written.
+
+5 Not done
+==========
+
+- The top of runs R27 to R30 has no ECO round, final stage or sign-off.
+  R27's first round wrote no database, and R28 and R29 were stopped.
+- Whether routing every net afresh in each ECO round clears the markers
+  that stopped R26's second round is not known: no second round has run.
+- How closely the placement estimates of R27's first round predicted its
+  routed slack is not known, since that round wrote no database.
+- Flat timing, scan shift, the clock targets, the bank budgets and the IR
+  split have not run on a top with the RTL of commit ``8aed886``.
+- The north strip's clock feed was not changed.

@@ -30,6 +30,47 @@ north-south wiring in the three channels.*
 
 ## Status
 
+### Since release 1.1: power-up write mended, top rebuilt (runs R27 to R30, open)
+
+The top's RTL changed again (commit `8aed886`): a power-up or scan state of
+the AHB slave could raise a request in the first `hclk` edges of the fabric
+reset, with `hclk` started after the core reset, and the `clk` side served
+it, so that a register held a value that no master wrote. The `clk` side
+now counts a low request only while its own synchronizer of `hresetn` shows
+it high, and acknowledges with no effect a request that it has not yet seen
+low while `hresetn` is low, so that the slave waits for it as for a kept
+request (interface specification, section 5.3). The reset-order bench
+deposits 16 power-up states of the slave with `hresetn` held four and eight
+edges; `make ahb-reset` passes 90 of 90 runs, and 12 of the new runs fail
+on the RTL before the change. The sign-off command's function checks of the
+top (lock, design, bench, coverage, mutants, the same three survivors)
+and the four-state reset check pass on it.
+
+Run R27 rebuilt the top with it from synthesis (runs/r27_top_powerup.rst),
+on R26's flow with two changes (commit `e3439f8`): every ECO round of the
+top routes the whole design afresh from its guides, and the first round's
+repair, like the later ones, times the nets that it changes on placement
+estimates. The bank's ECO and final stages, run again with the changed
+eco.tcl, gave R25's databases, netlist and views byte for byte. R27's route
+stage ended at -445.9 ps of setup at SS and -23.3 ps of hold at FF with one
+short at the east edge of `u_bank7`, and its first ECO round, which
+repaired to +17.7 / +10.0 ps on estimates, kept that short through 64
+iterations and wrote nothing. The global router had taken the net through
+the 0.54 um strip inside the bank's outline that its abstract leaves
+unblocked. Blocking those strips with obstructions for both routers (run
+R28) left six or seven markers against the obstructions from wires along
+the banks' outlines, and region adjustments of the global router (R29)
+did not change its guides. The top's global route now blocks the strips
+with obstructions that it takes out again after routing (commit
+`2be9c3f`), so that only the global router keeps out of them; run R30
+reruns the top from R27's tree with that flow. Its global route reads
+-224.9 ps of setup at SS and -21.2 ps of hold at FF with no overflow, and
+keeps the net out of the strip; its route stage and ECO rounds had not
+finished at commit time, so R30 has no routed figures here.
+
+The top is **not signed off** with this RTL. The views handed over are
+still those of release 1.1 (doc/handoff.rst).
+
 ### Since release 1.1: top routed resistance-aware (run R26, open)
 
 Run R26 (runs/r26_top_ra.rst) takes the R25 bank and the R25 top's clock
@@ -71,10 +112,10 @@ A write that `hresetn` cut in its first data-phase cycle stored whatever
 `HWDATA` held then; the slave now captures the access at that edge and
 raises the request two edges later, once a reset that began before the
 capture edge has passed the synchronizer, so core-register accesses take
-two more `hclk` cycles. `make ahb-reset` runs 58 cases of power-up state,
-clock order and reset timing; all pass, and on the RTL before the change
-the hang and every cut write fail (`make ahb-reset-bad` puts both faults
-back and must fail). The bench, the four-state reset check and the sign-off
+two more `hclk` cycles. `make ahb-reset` runs cases of power-up state,
+clock order and reset timing (checks table below); on the RTL before the
+change the hang and every cut write fail (`make ahb-reset-bad` puts the
+faults back and must fail). The bench, the four-state reset check and the sign-off
 command's function checks of the top (lock, design, bench, coverage,
 mutants, with the same three survivors as before) pass on the new RTL.
 
@@ -308,15 +349,18 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
   970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
   -20.9 ps at FF on `rd_data1`.
-- The top of run R26 (resistance-aware routing, repair on the routed
-  wires) stopped in its second ECO round with 1,604 router markers, and
-  with 1,634 on a second try with strong drivers half as wide; the cause
-  was not found (runs/r26_top_ra.rst, section 2). Rounds 3 to 6, the final
-  stage, the top's sign-off, flat timing, scan shift, the clock targets,
-  the bank budgets and the IR split have not run on a top with the mended
-  handshake, so the top's closure on the new RTL is open. The
-  first round's repair still times the nets that it changes with no wire
-  (EST-0027), which is why its result loses 180 ps of setup once routed.
+- The top's closure on the RTL of commit `8aed886` (runs R27 to R30,
+  status above). R27's route stage read -445.9 ps of setup at SS and
+  -23.3 ps of hold at FF, its worst paths running from input ports
+  through delay cells that drive long wires; the first ECO round repaired to +17.7 / +10.0 ps
+  on estimates but wrote nothing, so no routed round exists yet. No ECO
+  round has finished on this RTL, and the final stage, the top's
+  sign-off, flat timing, scan shift, the clock targets, the bank budgets
+  and the IR split have not run on a top with the mended handshake. R26, on the previous RTL,
+  stopped in its second round with about 1,600 router markers on the
+  nets whose wires that round kept; its rounds now route every net
+  afresh, and whether that clears those markers is not yet known
+  (runs/r26_top_ra.rst, section 2).
 - The top's north-strip clock leaves are fed from the spine across the
   north bank row, and the global router takes those feeds through the
   channels on M4 and M5, so the leaves come out up to 100 ps late at FF,
@@ -374,12 +418,13 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   and hold buffers after the bank's input buffers need a rebuild of both
   levels.
 - The ECO stage passes its router over the whole die in each of its six
-  rounds (about 30 minutes a round on ten threads, 52 minutes for R26's
-  first round on fourteen), since this OpenROAD build has no incremental
-  detailed routing, and a DRT-1231 stop costs a whole route more. Each
-  round's repair read the nets that it changes without wire, which is why
-  the second and third rounds exist (runs/r16_eco.rst, section 3); since
-  commit `4cd2bf6` rounds 2 to 6 read them on placement estimates.
+  rounds (52 minutes for R27's first round on fourteen threads, which
+  routes every net afresh), since this OpenROAD build has no incremental
+  detailed routing. Each round's repair read the nets that it changes
+  without wire, which is why the second and third rounds exist
+  (runs/r16_eco.rst, section 3); since commit `e3439f8` every round reads
+  them on placement estimates, and how closely those estimates predict the
+  routed result has not yet been measured on a routed round.
 - The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk, which
   described the bank-pin rule before R14, states the rule of
   flow/lsu_cluster/bank_clock.tcl since commit `46a0013`. The file is an
