@@ -66,6 +66,13 @@ only over the bank's core, 0.54 um inside its outline on the east and west
 sides, so the global router counted room there, and the detailed router
 found no legal track beside the blockage.
 
+.. figure:: ../doc/images/lsu_cluster_r27_route.png
+
+   The R27 top after its route stage (flow/lib/image.tcl on the stage's
+   5_route.odb, supply nets hidden): the spine between the two bank rows,
+   the north and south strips, the feeds in the channels, and the 3.9 um
+   strip east of ``u_bank7`` and ``u_bank6`` at the die's east edge.
+
 ECO round 1 of R27 went as follows. Its clock step padded early leaves to
 552.5 ps at SS (310 padding buffers added, 14 taken out, 18 changes bounded
 by setup). On placement estimates for the nets that it changed, its repair
