@@ -100,10 +100,11 @@ lsu_cluster_place_args := SLEW_MARGIN=20 CAP_MARGIN=20
 # with extracted wires (the ECO rounds below). Run R25's stage repaired
 # slew, setup and hold here, with flow/lsu_cluster/grt_repair.tcl, which
 # stays in the tree for that run (commit 080fb11) and no longer runs.
-# Ahead of its route the stage blocks the strips between each bank's
-# blockage and its outline (flow/lsu_cluster/grt_slivers.tcl), which in run
-# R27 left one short at a bank edge after the route stage and after the
-# first ECO round.
+# While the global router runs, the strips between each bank's blockage
+# and its outline are blocked (flow/lsu_cluster/grt_slivers.tcl, taken out
+# again by grt_slivers_remove.tcl before the database is written): the
+# router's guides through them left one short at a bank edge after the
+# route stage and after the first ECO round of run R27.
 lsu_cluster_grt_args   := ENABLE_RESISTANCE_AWARE=1 SKIP_INCREMENTAL_REPAIR=1 \
                           PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_slivers.tcl \
                           POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_slivers_remove.tcl
