@@ -94,6 +94,7 @@ R27   lsu_cluster global route -231.6   -3,303   -17.9    0        --    35,566 
 R27   lsu_cluster route        -445.9   -30,091  -23.3    0        1     35,566   4,974
 R28   lsu_cluster global route -224.9   -3,239   -21.2    0        --    35,566   4,974
 R30   lsu_cluster global route -224.9   -3,239   -21.2    0        --    35,566   4,974
+R30   lsu_cluster route        -424.3   -29,772  -28.1    0        0     35,566   4,974
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

@@ -133,9 +133,30 @@ Its global route gave R28's figures, as it should with the same
 obstructions in place: -224.9 ps of setup at SS (TNS -3,239 ps) and
 -21.2 ps of hold at FF, no overflow, 12 minutes, with ``fl_data[393]``
 taken up on M7 east of ``u_bank7``'s outline. The hook then took the 144
-obstructions out, and the database that the stage wrote has none. Its
-route stage (ten threads) and its ECO rounds had not finished when this
-record was written.
+obstructions out, and the database that the stage wrote has none.
+
+Its route stage was stopped once in its first optimization iteration
+with the machine's session, and was run again from the same global-route
+database (the same counts of violations at every step that the two logs
+share). The route stage and the ECO rounds so far:
+
+======================= ======== ========= ======== ======== ======== ======= =======
+Stage                   Setup    Setup TNS Hold     Cells    Area     Markers Run
+                        (ps)     (ps)      (ps)              (um2)            time
+======================= ======== ========= ======== ======== ======== ======= =======
+global route            -224.9   -3,239    -21.2    35,566   4,974    --      12 min
+route                   -424.3   -29,772   -28.1    35,566   4,974    0       57 min
+======================= ======== ========= ======== ======== ======== ======= =======
+
+The detailed router went from 20,974 violations after its first iteration to
+none after its ninth, on ten threads (55 minutes of the stage's 57). As in
+R27, the worst setup paths run from input ports through the tree stage's
+repair buffers and delay cells into long wires: ``is0_rob[8]`` to
+``g_lane[0].u_lane.issue_load[11]`` at -424.3 ps, the ``is0_op`` and
+``is0_imm`` inputs of lane 0, and the ``fl_data`` inputs of the write
+station from -319.0 ps down. The worst register-to-register path, from
+``g_lane[0].u_lane.issue_load[42]`` into the match logic of ``u_steer``,
+reads -297.9 ps.
 
 5 Not done
 ==========

@@ -65,8 +65,10 @@ with obstructions that it takes out again after routing (commit
 `2be9c3f`), so that only the global router keeps out of them; run R30
 reruns the top from R27's tree with that flow. Its global route reads
 -224.9 ps of setup at SS and -21.2 ps of hold at FF with no overflow, and
-keeps the net out of the strip; its route stage and ECO rounds had not
-finished at commit time, so R30 has no routed figures here.
+keeps the net out of the strip. Its route stage ended with no marker, at
+-424.3 ps of setup at SS and -28.1 ps of hold at FF, with the worst paths
+again from input ports through delay cells into long wires. Its ECO rounds
+had not finished at commit time.
 
 The top is **not signed off** with this RTL. The views handed over are
 still those of release 1.1 (doc/handoff.rst).
