@@ -95,6 +95,7 @@ R27   lsu_cluster route        -445.9   -30,091  -23.3    0        1     35,566 
 R28   lsu_cluster global route -224.9   -3,239   -21.2    0        --    35,566   4,974
 R30   lsu_cluster global route -224.9   -3,239   -21.2    0        --    35,566   4,974
 R30   lsu_cluster route        -424.3   -29,772  -28.1    0        0     35,566   4,974
+R30   lsu_cluster ECO round 1  -151.2   -1,056   -11.2    --       0     36,417   5,140
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

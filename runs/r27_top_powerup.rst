@@ -146,6 +146,7 @@ Stage                   Setup    Setup TNS Hold     Cells    Area     Markers Ru
 ======================= ======== ========= ======== ======== ======== ======= =======
 global route            -224.9   -3,239    -21.2    35,566   4,974    --      12 min
 route                   -424.3   -29,772   -28.1    35,566   4,974    0       57 min
+ECO round 1             -151.2   -1,056    -11.2    36,417   5,140    0       51 min
 ======================= ======== ========= ======== ======== ======== ======= =======
 
 The detailed router went from 20,974 violations after its first iteration to
@@ -157,6 +158,34 @@ repair buffers and delay cells into long wires: ``is0_rob[8]`` to
 station from -319.0 ps down. The worst register-to-register path, from
 ``g_lane[0].u_lane.issue_load[42]`` into the match logic of ``u_steer``,
 reads -297.9 ps.
+
+ECO round 1 padded early clock leaves to a target of 559.8 ps at SS (294
+padding buffers added, 9 taken out, 15 changes bounded by setup). On
+placement estimates for the nets that it changed, its repair found 782
+slew violations (534 cells resized, 314 buffers on 755 nets), then 10
+setup endpoints (17 cells resized) and 253 hold endpoints (251 delay
+cells), and read +10.0 ps of hold before routing. Legalization moved
+1,184 cells by up to 22.9 um; 2,497 nets had changed pins, and the wires
+of the other 36,162 were taken out too. The router went from 23,277
+violations after its first iteration to none after its eighth, and the
+round wrote its database, the first routed ECO round on this RTL.
+
+Routed and extracted, the round reads -151.2 ps of setup at SS (TNS
+-1,056 ps) and -11.2 ps of hold at FF, so the estimates of its repair
+missed the routed setup by about 160 ps. Its worst setup paths are of two
+kinds:
+
+- From ``g_lane[0].u_lane.issue_load[42]`` into the match logic of
+  ``u_steer`` (34 levels, -151.2 ps): the launching register sits behind
+  the lane's north issue clock gate at 561.9 ps of clock arrival and the
+  capturing one on a leaf of the register tree at 498.0 ps, and the path
+  crosses the spine on three long wires, each taken by a BUFx16f or
+  BUFx12f of the repair (50 to 55 fF), through single-drive NOR2, AOI21
+  and OA21 gates at 141 to 164 ps each.
+- From the ``is0_valid`` to ``is2_valid`` inputs to the enables of the
+  lanes' issue and skid clock gates (-126.2 to -36.4 ps), and from lane
+  registers to the enables of ``u_steer``'s entry clock gates (-27.2 to
+  -1.8 ps).
 
 5 Not done
 ==========

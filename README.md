@@ -67,8 +67,11 @@ reruns the top from R27's tree with that flow. Its global route reads
 -224.9 ps of setup at SS and -21.2 ps of hold at FF with no overflow, and
 keeps the net out of the strip. Its route stage ended with no marker, at
 -424.3 ps of setup at SS and -28.1 ps of hold at FF, with the worst paths
-again from input ports through delay cells into long wires. Its ECO rounds
-had not finished at commit time.
+again from input ports through delay cells into long wires. Its first ECO
+round, the first routed round on this RTL, ended with no marker at
+-151.2 ps of setup at SS and -11.2 ps of hold at FF (on estimates before
+routing it had read +10.0 ps of hold); the later rounds had not finished
+at commit time.
 
 The top is **not signed off** with this RTL. The views handed over are
 still those of release 1.1 (doc/handoff.rst).
