@@ -74,7 +74,7 @@ lsu_cluster_grt       := flow/lsu_cluster/config.mk flow/lsu_cluster/grt_slivers
                          flow/lsu_cluster/grt_slivers_remove.tcl
 lsu_cluster_route     := flow/lsu_cluster/config.mk
 lsu_cluster_eco       := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl \
-                         flow/lsu_cluster/eco_estimate.tcl
+                         flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
 
 # Settings of one stage alone, which count in its signature. The repair
@@ -111,6 +111,7 @@ lsu_cluster_grt_args   := ENABLE_RESISTANCE_AWARE=1 SKIP_INCREMENTAL_REPAIR=1 \
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_eco_args   := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
+                          ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                           CLOCK_BALANCE_ECO_PERCENTILE=85 CLOCK_BALANCE_ECO_STEP=22
 
 # The top's ECO stage is in its chain again. In run R12 its legalization
@@ -228,9 +229,11 @@ $(eval $(call stage,lsu_cluster,final,eco6))
 eco_slew_buffer := BUFx12f_ASAP7_75t_R
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
-lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl
+lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
+                         flow/lsu_cluster/eco_timing_estimate.tcl
 lsu_cluster_eco2_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
+                         ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                          ECO_SLEW_BUFFER=$(eco_slew_buffer)
 
 $(FLOW_BUILD)/lsu_cluster/eco2.sig: FORCE
@@ -289,9 +292,11 @@ endef
 # them drove long nets at up to 480 ps after routing (run R16); here they
 # get strong drivers, and hold, at +6.6 ps after the second round, gets
 # buffers only where it misses.
-lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl
+lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
+                         flow/lsu_cluster/eco_timing_estimate.tcl
 lsu_cluster_eco3_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
+                         ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                          ECO_SLEW_BUFFER=$(eco_slew_buffer)
 $(eval $(call eco_round,eco3,eco2))
 
@@ -302,9 +307,10 @@ $(eval $(call eco_round,eco3,eco2))
 # mends what the fourth round's new wires show once extracted. Hold keeps
 # 5 ps, the part of the R16 miss that the derate alone left.
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl \
-                        flow/lsu_cluster/eco_estimate.tcl
+                        flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl
 lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
+                             ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                              ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_BANK_EARLY_DERATE=0.905 \
                              ECO_BANK_SETUP_UNCERTAINTY=u_bank6:105,u_bank7:105
 lsu_cluster_eco4      := $(lsu_cluster_eco_flat)

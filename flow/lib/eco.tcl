@@ -75,6 +75,12 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# A level may change the estimates that the timing repair reads
+# (ECO_TIMING_ESTIMATE_TCL), once the slew repair has placed its buffers.
+if {[info exists ::env(ECO_TIMING_ESTIMATE_TCL)] && $::env(ECO_TIMING_ESTIMATE_TCL) ne ""} {
+  source $::env(ECO_TIMING_ESTIMATE_TCL)
+}
 set bound {}
 if {[info exists ::env(ECO_MAX_ITERATIONS)]} {
   set bound [list -max_iterations $::env(ECO_MAX_ITERATIONS)]
