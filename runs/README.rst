@@ -96,6 +96,7 @@ R28   lsu_cluster global route -224.9   -3,239   -21.2    0        --    35,566 
 R30   lsu_cluster global route -224.9   -3,239   -21.2    0        --    35,566   4,974
 R30   lsu_cluster route        -424.3   -29,772  -28.1    0        0     35,566   4,974
 R30   lsu_cluster ECO round 1  -151.2   -1,056   -11.2    --       0     36,417   5,140
+R30   lsu_cluster ECO round 2  -102.7   -652     +2.6     --       0     36,484   5,183
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -116,7 +117,7 @@ corners, ECO round 6", R22 "Bank port budgets by bus and the rebuilt
 bank", R23 "Rebuild of both levels and the top's hold repair at global
 route", R25 "Rebuild of both levels with the mended register
 handshake", R26 "Top routed resistance-aware, with its repair on the
-routed wires", and R27 to R30 "Top rebuilt with the power-up mend, ECO
+routed wires", and R27 to R31 "Top rebuilt with the power-up mend, ECO
 rounds routed afresh". R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
@@ -163,7 +164,9 @@ top from synthesis with the RTL of commit ``8aed886`` on the R25 bank; its
 first ECO round kept the route stage's one marker and wrote nothing. R28 to
 R30 rerun R27's top from its tree with the banks' edge strips closed to the
 routers in three ways; R28 and R29 were stopped, and R30 blocks them for
-the global router alone (record "R27 to R30 Top rebuilt with the power-up
+the global router alone and was stopped after its second ECO round. R31
+reruns R30's ECO rounds from the first with the timing repair on
+global-route estimates (record "R27 to R31 Top rebuilt with the power-up
 mend, ECO rounds routed afresh").
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.

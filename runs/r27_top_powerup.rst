@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ============================================================================
-R27 to R30 Top rebuilt with the power-up mend, ECO rounds routed afresh
+R27 to R31 Top rebuilt with the power-up mend, ECO rounds routed afresh
 ============================================================================
 
 Run R27 rebuilds the top from synthesis with the RTL of commit ``8aed886``,
@@ -147,6 +147,7 @@ Stage                   Setup    Setup TNS Hold     Cells    Area     Markers Ru
 global route            -224.9   -3,239    -21.2    35,566   4,974    --      12 min
 route                   -424.3   -29,772   -28.1    35,566   4,974    0       57 min
 ECO round 1             -151.2   -1,056    -11.2    36,417   5,140    0       51 min
+ECO round 2             -102.7   -652      +2.6     36,484   5,183    0       60 min
 ======================= ======== ========= ======== ======== ======== ======= =======
 
 The detailed router went from 20,974 violations after its first iteration to
@@ -187,15 +188,76 @@ kinds:
   registers to the enables of ``u_steer``'s entry clock gates (-27.2 to
   -1.8 ps).
 
-5 Not done
+ECO round 2 gave strong drivers to the 237 nets with a pin over the slew
+limit (188 drivers resized, 29 buffers added). On placement estimates for
+the nets that it changed, its repair then found 131 nets over the slew
+limit (one buffer), 14 setup endpoints (24 cells resized, +14.7 ps) and
+37 hold endpoints (37 delay cells, +10.1 ps). It touched 564 nets and
+routed the design afresh with no marker (55 minutes of routing on
+fourteen threads), where R26's second round, which kept the unchanged
+nets' wires, had stalled at about 1,600 markers. Routed and extracted it reads -102.7 ps of setup at SS
+(TNS -652 ps) and +2.6 ps of hold at FF, so its estimates missed routed
+setup by 117 ps. The same two kinds of path lead: the ``is0_valid`` to
+``is2_valid`` inputs into the enables of the lanes' clock gates (-102.7 ps
+at ``g_lane[2].u_lane.u_skid_gate``) and lane 0's issue registers into
+``u_steer``'s match logic (-90.0 ps). On the first kind the input's
+budget refers to a leaf of the register tree at 562.9 ps, while the gate,
+at the root of its lane's gated tree, is clocked at 323.6 ps; the port's
+own net (50.9 fF, 167 ps of slew) takes 114 ps, and the two gates and
+four repair buffers from there to the gate's enable 355 ps.
+
+A probe (in a work folder outside the build, four threads) measured the
+estimates on round 1's database, whose own extraction reads -151.2 ps:
+
+- On the worst path, three nets whose pins lie 92 um apart had 16 to
+  18 fF of wire on placement estimates, 38 to 39 fF on the global
+  router's routes and 50 to 53 fF extracted. Their routes take 93 to
+  111 um of M6 and 106 to 134 um of M7: they cross the bank row on M7, the
+  only vertical layer above the banks' blockage, and reach a free M7
+  track along M6. Timed with every net on each kind, the path reads
+  +212.7 ps, -20.5 ps and -151.2 ps.
+- Over all 38,659 nets, extraction read 2.53 times the placement
+  estimates and 1.22 times the global-route estimates on the nets with
+  30 fF or more of extracted wire, and 1.17 and 1.08 times on those with
+  15 to 30 fF; on nets under 2 fF the global-route estimates read high
+  (extraction 0.72 times them).
+- With global-route estimates for the nets that the repair changes and
+  the extraction for the rest, round 2's repair left -24.0 ps at SS on
+  three clock-gate enables (input paths of the first kind), where on
+  placement estimates it had read +14.7 ps; after legalization and the
+  incremental global route the probe read -25.1 ps.
+
+The slew repair on global-route estimates stopped at once with RSZ-0074
+(no tree from the global routes for a scan-enable net whose 18 pins lie
+within 5 um), with and without a full global route of the design first.
+The flow therefore changed after round 2 (section 5): the timing repair
+of every top round reads global-route estimates, and the slew repair
+keeps the placement estimates.
+
+5 Run R31
+=========
+
+Commit ``a4b691e`` gives flow/lib/eco.tcl a hook after the slew repair
+(ECO_TIMING_ESTIMATE_TCL), which every top round sets to
+flow/lsu_cluster/eco_timing_estimate.tcl: the global router routes the
+nets that the round has changed so far, and the setup and hold repair
+then time each net that they change on its global route, with the
+extraction for every other net. R31 reruns R30's ECO rounds with it from
+the first, on R30's routed database.
+
+The bank's ECO round reads the same eco.tcl with the hook unset. Run again
+after the change, its ECO and final stages gave R25's routed and final
+databases and its four views byte for byte (SHA-256), so the bank keeps its
+R25 sign-off.
+
+R31's first round started when this record was written.
+
+6 Not done
 ==========
 
-- The top of runs R27 to R30 has no ECO round, final stage or sign-off.
-  R27's first round wrote no database, and R28 and R29 were stopped.
-- Whether routing every net afresh in each ECO round clears the markers
-  that stopped R26's second round is not known: no second round has run.
-- How closely the placement estimates of R27's first round predicted its
-  routed slack is not known, since that round wrote no database.
+- The top of runs R27 to R31 has no final stage or sign-off. R27's first
+  round wrote no database, R28 and R29 were stopped, and R30 was stopped
+  after its second round for the change of section 5.
 - Flat timing, scan shift, the clock targets, the bank budgets and the IR
   split have not run on a top with the RTL of commit ``8aed886``.
 - The north strip's clock feed was not changed.

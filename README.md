@@ -30,7 +30,7 @@ north-south wiring in the three channels.*
 
 ## Status
 
-### Since release 1.1: power-up write mended, top rebuilt (runs R27 to R30, open)
+### Since release 1.1: power-up write mended, top rebuilt (runs R27 to R31, open)
 
 The top's RTL changed again (commit `8aed886`): a power-up or scan state of
 the AHB slave could raise a request in the first `hclk` edges of the fabric
@@ -67,11 +67,17 @@ reruns the top from R27's tree with that flow. Its global route reads
 -224.9 ps of setup at SS and -21.2 ps of hold at FF with no overflow, and
 keeps the net out of the strip. Its route stage ended with no marker, at
 -424.3 ps of setup at SS and -28.1 ps of hold at FF, with the worst paths
-again from input ports through delay cells into long wires. Its first ECO
-round, the first routed round on this RTL, ended with no marker at
--151.2 ps of setup at SS and -11.2 ps of hold at FF (on estimates before
-routing it had read +10.0 ps of hold); the later rounds had not finished
-at commit time.
+again from input ports through delay cells into long wires. Its first two
+ECO rounds routed with no marker and read -151.2 and -102.7 ps of setup
+at SS (-11.2 and +2.6 ps of hold at FF), where their repairs, on
+placement estimates for the nets that they changed, had read setup
+within margin. Nets between the north or south strip and the spine cross
+a bank row on M7 and reach a free track along M6: three such nets had
+16 to 18 fF of wire on placement estimates, 38 to 39 fF on global-route
+estimates and 50 to 53 fF extracted. From commit `a4b691e` the timing repair
+of each top round reads global-route estimates for the nets that it
+changes (flow/lsu_cluster/eco_timing_estimate.tcl); run R31 reruns R30's
+ECO rounds with it, and had not finished at commit time.
 
 The top is **not signed off** with this RTL. The views handed over are
 still those of release 1.1 (doc/handoff.rst).
@@ -354,18 +360,19 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
   970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
   -20.9 ps at FF on `rd_data1`.
-- The top's closure on the RTL of commit `8aed886` (runs R27 to R30,
-  status above). R27's route stage read -445.9 ps of setup at SS and
-  -23.3 ps of hold at FF, its worst paths running from input ports
-  through delay cells that drive long wires; the first ECO round repaired to +17.7 / +10.0 ps
-  on estimates but wrote nothing, so no routed round exists yet. No ECO
-  round has finished on this RTL, and the final stage, the top's
+- The top's closure on the RTL of commit `8aed886` (runs R27 to R31,
+  status above). R30's route stage read -424.3 ps of setup at SS and
+  -28.1 ps of hold at FF, and its first two ECO rounds -151.2 and
+  -102.7 ps of setup, their repairs having read setup within margin on
+  placement estimates. Their worst paths run from the `is0_valid` to
+  `is2_valid` inputs into the lanes' clock-gate enables, whose gates are
+  clocked about 240 ps before the input budgets' reference, and from lane
+  0's issue registers into `u_steer`'s match logic across a bank row. No
+  round has met timing on this RTL, and the final stage, the top's
   sign-off, flat timing, scan shift, the clock targets, the bank budgets
-  and the IR split have not run on a top with the mended handshake. R26, on the previous RTL,
-  stopped in its second round with about 1,600 router markers on the
-  nets whose wires that round kept; its rounds now route every net
-  afresh, and whether that clears those markers is not yet known
-  (runs/r26_top_ra.rst, section 2).
+  and the IR split have not run on a top with the mended handshake.
+  Routing every net afresh in each round cleared the markers that had
+  stopped R26's second round: both of R30's rounds routed with none.
 - The top's north-strip clock leaves are fed from the spine across the
   north bank row, and the global router takes those feeds through the
   channels on M4 and M5, so the leaves come out up to 100 ps late at FF,
