@@ -227,14 +227,20 @@ $(eval $(call stage,lsu_cluster,final,eco6))
 # unchanged nets' wires, stalled at about 1,600 markers for 60 iterations
 # (four hours), where the route stage from guides had ended with none.
 eco_slew_buffer := BUFx12f_ASAP7_75t_R
+
+# From the second round on, the slew step also copies the enable logic of a
+# clock gate next to the gate where its enable path starts near the gate
+# and its logic lies more than 40 um away (eco_gate_enable.tcl): the lanes'
+# strip gates, whose enables came down from an issue-valid port in the
+# strip to logic in the spine and back up.
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
-                         flow/lsu_cluster/eco_timing_estimate.tcl
+                         flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl
 lsu_cluster_eco2_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
-                         ECO_SLEW_BUFFER=$(eco_slew_buffer)
+                         ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40
 
 $(FLOW_BUILD)/lsu_cluster/eco2.sig: FORCE
 	@flow/lib/signature.sh $@ '$(SETTINGS) $(lsu_cluster_eco2_args)' $(lsu_cluster_eco2)
@@ -293,11 +299,11 @@ endef
 # get strong drivers, and hold, at +6.6 ps after the second round, gets
 # buffers only where it misses.
 lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
-                         flow/lsu_cluster/eco_timing_estimate.tcl
+                         flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl
 lsu_cluster_eco3_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
-                         ECO_SLEW_BUFFER=$(eco_slew_buffer)
+                         ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40
 $(eval $(call eco_round,eco3,eco2))
 
 # Fourth and fifth rounds: the repair with the terms by which flat timing
@@ -307,11 +313,12 @@ $(eval $(call eco_round,eco3,eco2))
 # mends what the fourth round's new wires show once extracted. Hold keeps
 # 5 ps, the part of the R16 miss that the derate alone left.
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl \
-                        flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl
+                        flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl \
+                        flow/lsu_cluster/eco_gate_enable.tcl
 lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
-                             ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_BANK_EARLY_DERATE=0.905 \
+                             ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_BANK_EARLY_DERATE=0.905 \
                              ECO_BANK_SETUP_UNCERTAINTY=u_bank6:105,u_bank7:105
 lsu_cluster_eco4      := $(lsu_cluster_eco_flat)
 lsu_cluster_eco4_args := $(lsu_cluster_eco_flat_args)

@@ -91,5 +91,11 @@ dict for {name net} $eco_slew_nets {
 }
 utl::info FLW 989 "eco slew: [dict size $eco_slew_nets] nets with pins over the limit, $eco_slew_resized drivers resized, $eco_slew_added buffers added"
 
+# Enable logic of clock gates copied next to the gates whose enable paths
+# cross a bank row twice (ECO_GATE_ENABLE_DISTANCE, in um)
+if {[info exists ::env(ECO_GATE_ENABLE_DISTANCE)]} {
+  source [file join [file dirname [info script]] eco_gate_enable.tcl]
+}
+
 # The round's repair times each net that it changes on placement estimates
 source [file join [file dirname [info script]] eco_estimate.tcl]

@@ -24,6 +24,24 @@
 # estimates and 1.22 times the global-route ones. The first two rounds of
 # R30 repaired setup on placement estimates to within their 10 ps margin
 # but for 10 and 14 endpoints, and routed they read -151.2 and -102.7 ps.
+# The cells that the round has added or grown so far are legalized first,
+# with every other cell locked, as flow/lib/eco.tcl does after the repair:
+# on R31's first round the global router spent over 20 minutes in maze
+# routing on the unlegalized cells and was stopped.
+set eco_timing_estimate_status {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  set former [lindex [dict get $cells_before $name] 0]
+  if {[[[ord::get_db] findMaster $former] getWidth] != [[$inst getMaster] getWidth]} continue
+  dict set eco_timing_estimate_status $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement {20 10}
+dict for {name former} $eco_timing_estimate_status {
+  [$block findInst $name] setPlacementStatus $former
+}
+
 set eco_timing_estimate_mode {}
 if {[info exists ::env(ECO_RESISTANCE_AWARE)] && $::env(ECO_RESISTANCE_AWARE)} {
   set eco_timing_estimate_mode -resistance_aware
