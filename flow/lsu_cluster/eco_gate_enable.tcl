@@ -3,8 +3,7 @@
 # ============================================================================
 
 # Sourced by eco_slew.tcl in the top's ECO rounds 2 to 6, on the previous
-# round's extraction, after the strong-driver step and ahead of the
-# estimates. Each lane has a copy of its issue and skid clock gates in the
+# round's extraction, ahead of the strong-driver step and the estimates. Each lane has a copy of its issue and skid clock gates in the
 # north or south strip and one in the spine, both on one enable net. The
 # placer puts that enable's logic in the spine, beside the ready and take
 # signals that it reads, while the lane's issue-valid input arrives at a

@@ -14,6 +14,15 @@
 # port) gets an ECO_SLEW_BUFFER beside it that drives the whole net. The stage then
 # legalizes and routes them with its repair.
 
+# Enable logic of clock gates copied next to the gates whose enable paths
+# cross a bank row twice (ECO_GATE_ENABLE_DISTANCE, in um). It comes first,
+# on the extraction alone: after the strong drivers, whose nets have no
+# wire until the estimates, R31's second round read all but one of those
+# enables as met and copied nothing for them.
+if {[info exists ::env(ECO_GATE_ENABLE_DISTANCE)]} {
+  source [file join [file dirname [info script]] eco_gate_enable.tcl]
+}
+
 set eco_slew_report $::env(REPORTS_DIR)/eco_slew_violators.rpt
 report_check_types -max_slew -violators > $eco_slew_report
 set channel [open $eco_slew_report]
@@ -90,12 +99,6 @@ dict for {name net} $eco_slew_nets {
   incr eco_slew_added
 }
 utl::info FLW 989 "eco slew: [dict size $eco_slew_nets] nets with pins over the limit, $eco_slew_resized drivers resized, $eco_slew_added buffers added"
-
-# Enable logic of clock gates copied next to the gates whose enable paths
-# cross a bank row twice (ECO_GATE_ENABLE_DISTANCE, in um)
-if {[info exists ::env(ECO_GATE_ENABLE_DISTANCE)]} {
-  source [file join [file dirname [info script]] eco_gate_enable.tcl]
-}
 
 # The round's repair times each net that it changes on placement estimates
 source [file join [file dirname [info script]] eco_estimate.tcl]
