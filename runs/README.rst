@@ -97,6 +97,7 @@ R30   lsu_cluster global route -224.9   -3,239   -21.2    0        --    35,566 
 R30   lsu_cluster route        -424.3   -29,772  -28.1    0        0     35,566   4,974
 R30   lsu_cluster ECO round 1  -151.2   -1,056   -11.2    --       0     36,417   5,140
 R30   lsu_cluster ECO round 2  -102.7   -652     +2.6     --       0     36,484   5,183
+R31   lsu_cluster ECO round 1  -135.4   -433     -3.9     --       0     36,407   5,141
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

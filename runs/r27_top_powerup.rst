@@ -250,14 +250,68 @@ after the change, its ECO and final stages gave R25's routed and final
 databases and its four views byte for byte (SHA-256), so the bank keeps its
 R25 sign-off.
 
-R31's first round started when this record was written.
+A first try of R31's first round was stopped after its hook's incremental
+global route had spent 20 minutes in maze routing on cells that the clock
+step and the slew repair had added but not yet legalized; from commit
+``f867ffd`` the hook legalizes them first, as eco.tcl does after the
+repair (every other cell locked, 20 um along a row and 10 um across).
+
+From the second round on, the slew step also copies the enable logic of
+a clock gate next to the gate (flow/lsu_cluster/eco_gate_enable.tcl,
+ECO_GATE_ENABLE_DISTANCE of 40 um; commits ``f867ffd`` and ``f0b8f78``).
+Each lane has a copy of its issue and skid clock gates in the north or
+south strip and one in the spine on one enable net, whose logic the placer
+put in the spine beside the ready and take signals that it reads; the
+lane's issue-valid input arrives at a port in the strip, so the strip
+copy's enable path crossed the bank row twice. For a gate whose enable
+misses setup, whose worst enable path starts within 40 um of it and whose
+logic cells on that path (four at most, buffers not counted) all lie
+further away, the step copies those cells next to the gate, the path's
+input taken from the net ahead of its first buffer and every side input
+from the original's net, so that the copies compute the same function;
+buffers left with no load are taken out. A probe of round 3 on R30's
+round-2 database copied 13 cells for six gates and repaired to +11.4 ps
+at SS on global-route estimates after legalization (-90.0 ps before its
+repair, on the match paths of ``u_steer``).
+
+======================= ======== ========= ======== ======== ======== ======= =======
+Stage                   Setup    Setup TNS Hold     Cells    Area     Markers Run
+                        (ps)     (ps)      (ps)              (um2)            time
+======================= ======== ========= ======== ======== ======== ======= =======
+ECO round 1             -135.4   -433      -3.9     36,407   5,141    0       68 min
+======================= ======== ========= ======== ======== ======== ======= =======
+
+R31's first round made the same clock step and slew repair as R30's (294
+padding buffers, 534 cells resized and 314 buffers on 755 nets). Its hook
+legalized them, routed them globally and read -157.3 ps of setup at SS and
+-35.7 ps of hold at FF on the global router's routes before the timing
+repair. The repair resized 107 cells and left -27.3 ps on four strip
+clock-gate enables, then put in 57 delay cells for 241 hold endpoints
+(+10.1 ps), where R30's round, on placement estimates, had read setup
+within margin but for 10 endpoints and put in 251. It touched 2,516 nets
+and routed every net afresh with no marker (58 minutes of routing).
+
+Routed and extracted it reads -135.4 ps of setup at SS (TNS -433 ps,
+against R30's -151.2 ps and -1,056 ps) and -3.9 ps of hold at FF. The
+clock-gate enables read -25.9 ps at worst (R30: -126.2 ps). The match
+paths from ``g_lane[0].u_lane.issue_load[30]`` into ``u_steer`` lead,
+from -135.4 to -68.5 ps; the round's global-route estimates had read them
+within the -27.3 ps that the gates left.
+
+R31's second round, with the gate-enable step first, copied 9 cells for
+four gates and read -123.4 ps of setup and -19.6 ps of hold on its
+estimates before its timing repair; it was routing when this record was
+written.
 
 6 Not done
 ==========
 
 - The top of runs R27 to R31 has no final stage or sign-off. R27's first
-  round wrote no database, R28 and R29 were stopped, and R30 was stopped
-  after its second round for the change of section 5.
+  round wrote no database, R28 and R29 were stopped, R30 was stopped
+  after its second round for the change of section 5, and R31 had routed
+  only its first round.
+- Why the global-route estimates of R31's first round missed the match
+  paths into ``u_steer`` by about 110 ps is not known.
 - Flat timing, scan shift, the clock targets, the bank budgets and the IR
   split have not run on a top with the RTL of commit ``8aed886``.
 - The north strip's clock feed was not changed.

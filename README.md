@@ -76,8 +76,16 @@ a bank row on M7 and reach a free track along M6: three such nets had
 16 to 18 fF of wire on placement estimates, 38 to 39 fF on global-route
 estimates and 50 to 53 fF extracted. From commit `a4b691e` the timing repair
 of each top round reads global-route estimates for the nets that it
-changes (flow/lsu_cluster/eco_timing_estimate.tcl); run R31 reruns R30's
-ECO rounds with it, and had not finished at commit time.
+changes (flow/lsu_cluster/eco_timing_estimate.tcl), and from the second
+round on the enable logic of a strip clock gate is copied next to the
+gate (flow/lsu_cluster/eco_gate_enable.tcl), since the lanes' issue-valid
+inputs arrive in the strip and their gates' enable logic sat in the
+spine, two bank-row crossings away (commits `f867ffd` and `f0b8f78`).
+Run R31 reruns R30's ECO rounds with these changes. Its first round
+routed with no marker at -135.4 ps of setup at SS (TNS -433 ps, against
+-1,056 ps in R30) and -3.9 ps of hold at FF; the clock-gate enables came
+to -25.9 ps at worst, and the match paths from lane 0's issue registers
+into `u_steer` lead. Its second round was routing at commit time.
 
 The top is **not signed off** with this RTL. The views handed over are
 still those of release 1.1 (doc/handoff.rst).
@@ -367,7 +375,10 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   placement estimates. Their worst paths run from the `is0_valid` to
   `is2_valid` inputs into the lanes' clock-gate enables, whose gates are
   clocked about 240 ps before the input budgets' reference, and from lane
-  0's issue registers into `u_steer`'s match logic across a bank row. No
+  0's issue registers into `u_steer`'s match logic across a bank row.
+  R31's first round, with the timing repair on global-route estimates,
+  read -135.4 ps routed: its estimates still missed the match paths by
+  about 110 ps, for reasons not yet found. No
   round has met timing on this RTL, and the final stage, the top's
   sign-off, flat timing, scan shift, the clock targets, the bank budgets
   and the IR split have not run on a top with the mended handshake.
