@@ -298,6 +298,19 @@ paths from ``g_lane[0].u_lane.issue_load[30]`` into ``u_steer`` lead,
 from -135.4 to -68.5 ps; the round's global-route estimates had read them
 within the -27.3 ps that the gates left.
 
+A probe on the round's database (one thread, in a work folder outside the
+build) timed the worst match path with every net on global-route
+estimates and then on the round's extraction: +77.3 ps and -135.4 ps. The
+path crosses the bank row three times, on nets that repair buffers drive
+(a BUFx3, a BUFx12f and a BUFx16f). Those nets carry 36.8, 35.6 and
+33.0 fF on the global routes and 55.6, 58.6 and 50.9 fF extracted, and
+the stage after each takes 101.9, 121.3 and 85.1 ps on the estimates
+against 174.9, 210.5 and 140.5 ps extracted, mostly wire delay. The
+launching register's clock also arrives 24.0 ps later on the extraction.
+The estimates thus miss both the capacitance and the resistance of these
+long M6 and M7 routes, and the path's logic sits on both sides of the
+bank row, so each crossing lies on the path.
+
 R31's second round, with the gate-enable step first, copied 9 cells for
 four gates and read -123.4 ps of setup and -19.6 ps of hold on its
 estimates before its timing repair; it was routing when this record was
@@ -310,8 +323,10 @@ written.
   round wrote no database, R28 and R29 were stopped, R30 was stopped
   after its second round for the change of section 5, and R31 had routed
   only its first round.
-- Why the global-route estimates of R31's first round missed the match
-  paths into ``u_steer`` by about 110 ps is not known.
+- The match paths from lane 0's issue registers into ``u_steer`` cross the
+  bank row three times, and no step of the flow yet places their logic on
+  one side; the global-route estimates read them about 210 ps
+  optimistic.
 - Flat timing, scan shift, the clock targets, the bank budgets and the IR
   split have not run on a top with the RTL of commit ``8aed886``.
 - The north strip's clock feed was not changed.

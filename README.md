@@ -377,8 +377,11 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   clocked about 240 ps before the input budgets' reference, and from lane
   0's issue registers into `u_steer`'s match logic across a bank row.
   R31's first round, with the timing repair on global-route estimates,
-  read -135.4 ps routed: its estimates still missed the match paths by
-  about 110 ps, for reasons not yet found. No
+  read -135.4 ps routed. The worst match path crosses the bank row three
+  times on repair-buffered nets of 51 to 59 fF, whose stages take 140 to
+  211 ps extracted against 85 to 121 ps on the estimates, so the repair
+  still reads it about 210 ps optimistic; no step yet places that logic
+  on one side of the row. No
   round has met timing on this RTL, and the final stage, the top's
   sign-off, flat timing, scan shift, the clock targets, the bank budgets
   and the IR split have not run on a top with the mended handshake.
