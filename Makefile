@@ -66,7 +66,8 @@ lsu_cluster_synth     := $(top_rtl) flow/lsu_cluster/config.mk constraints/lsu_c
                          flow/lib/orfs.mk $(bank_abstract)
 lsu_cluster_floorplan := $(addprefix flow/lsu_cluster/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl) \
                          flow/lib/plan.tcl flow/lib/scan.tcl
-lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/io.tcl flow/lib/scan.tcl
+lsu_cluster_gplace    := flow/lsu_cluster/place.tcl flow/lsu_cluster/io.tcl flow/lib/scan.tcl \
+                         flow/lsu_cluster/strips.tcl flow/lsu_cluster/strips_remove.tcl
 lsu_cluster_place     := flow/lib/supplies.tcl flow/lsu_cluster/resize.tcl
 lsu_cluster_cts       := flow/lsu_cluster/clock.tcl flow/lsu_cluster/clock_repair.tcl \
                          flow/lsu_cluster/balance.tcl flow/lsu_cluster/bank_clock.tcl flow/lib/clock.tcl

@@ -72,6 +72,7 @@ export MAX_ROUTING_LAYER    = M7
 export PLACE_DENSITY        = 0.55
 export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/io.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/strips.tcl
 export IO_PLACER_V          = M7
 export IO_PLACER_H          = M6
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl

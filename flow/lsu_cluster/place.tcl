@@ -1,7 +1,8 @@
 # ============================================================================
-# place.tcl: top scan chains after global placement
+# place.tcl: top scan chains after global placement, strips opened again
 # ============================================================================
 
+source $::env(BLOCK_DIR)/strips_remove.tcl
 source $::env(FLOW_LIB)/scan.tcl
 
 set block [ord::get_db_block]
