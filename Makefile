@@ -75,7 +75,7 @@ lsu_cluster_grt       := flow/lsu_cluster/config.mk flow/lsu_cluster/grt_slivers
                          flow/lsu_cluster/grt_slivers_remove.tcl
 lsu_cluster_route     := flow/lsu_cluster/config.mk
 lsu_cluster_eco       := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl \
-                         flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl
+                         flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_delay_move.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
 
 # Settings of one stage alone, which count in its signature. The repair
@@ -113,7 +113,14 @@ lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 lsu_cluster_eco_args   := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
                           ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
-                          CLOCK_BALANCE_ECO_PERCENTILE=85 CLOCK_BALANCE_ECO_STEP=22
+                          CLOCK_BALANCE_ECO_PERCENTILE=85 CLOCK_BALANCE_ECO_STEP=22 ECO_DELAY_MOVE_DISTANCE=30
+
+# Every top round first moves each hold delay cell whose nearest load lies
+# more than 30 um away next to its loads (eco_delay_move.tcl): the tree
+# stage's hold repair puts delay cells at the driving pin, and once global
+# placement kept the logic in the spine, those at the issue ports drove the
+# wire across the north bank row (run R32, up to -181.4 ps of setup at
+# global route; -33.7 ps with the cells moved).
 
 # The top's ECO stage is in its chain again. In run R12 its legalization
 # moved cells by up to 19.5 um and the router stopped with DRT-1231; the
@@ -237,11 +244,11 @@ eco_slew_buffer := BUFx12f_ASAP7_75t_R
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
-                         flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl
+                         flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl flow/lsu_cluster/eco_delay_move.tcl
 lsu_cluster_eco2_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
-                         ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40
+                         ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30
 
 $(FLOW_BUILD)/lsu_cluster/eco2.sig: FORCE
 	@flow/lib/signature.sh $@ '$(SETTINGS) $(lsu_cluster_eco2_args)' $(lsu_cluster_eco2)
@@ -300,11 +307,11 @@ endef
 # get strong drivers, and hold, at +6.6 ps after the second round, gets
 # buffers only where it misses.
 lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
-                         flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl
+                         flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl flow/lsu_cluster/eco_delay_move.tcl
 lsu_cluster_eco3_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
-                         ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40
+                         ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30
 $(eval $(call eco_round,eco3,eco2))
 
 # Fourth and fifth rounds: the repair with the terms by which flat timing
@@ -314,12 +321,12 @@ $(eval $(call eco_round,eco3,eco2))
 # mends what the fourth round's new wires show once extracted. Hold keeps
 # 5 ps, the part of the R16 miss that the derate alone left.
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl \
-                        flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl \
+                        flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_delay_move.tcl \
                         flow/lsu_cluster/eco_gate_enable.tcl
 lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
-                             ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_BANK_EARLY_DERATE=0.905 \
+                             ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30 ECO_BANK_EARLY_DERATE=0.905 \
                              ECO_BANK_SETUP_UNCERTAINTY=u_bank6:105,u_bank7:105
 lsu_cluster_eco4      := $(lsu_cluster_eco_flat)
 lsu_cluster_eco4_args := $(lsu_cluster_eco_flat_args)

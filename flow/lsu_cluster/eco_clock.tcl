@@ -28,6 +28,12 @@
 # are left alone. The stage legalizes and routes what changed with its
 # repair. With ECO_CLOCK_PLAN set, the plan is only reported.
 
+# Hold delay cells that drive far loads go next to them first
+# (eco_delay_move.tcl, ECO_DELAY_MOVE_DISTANCE in um).
+if {[info exists ::env(ECO_DELAY_MOVE_DISTANCE)]} {
+  source [file join [file dirname [info script]] eco_delay_move.tcl]
+}
+
 source $::env(BLOCK_DIR)/balance.tcl
 set ::env(CLOCK_BALANCE_STEP) $::env(CLOCK_BALANCE_ECO_STEP)
 

@@ -14,6 +14,12 @@
 # port) gets an ECO_SLEW_BUFFER beside it that drives the whole net. The stage then
 # legalizes and routes them with its repair.
 
+# Hold delay cells that drive far loads go next to them first
+# (eco_delay_move.tcl, ECO_DELAY_MOVE_DISTANCE in um).
+if {[info exists ::env(ECO_DELAY_MOVE_DISTANCE)]} {
+  source [file join [file dirname [info script]] eco_delay_move.tcl]
+}
+
 # Enable logic of clock gates copied next to the gates whose enable paths
 # cross a bank row twice (ECO_GATE_ENABLE_DISTANCE, in um). It comes first,
 # on the extraction alone: after the strong drivers, whose nets have no
