@@ -98,6 +98,10 @@ R30   lsu_cluster route        -424.3   -29,772  -28.1    0        0     35,566 
 R30   lsu_cluster ECO round 1  -151.2   -1,056   -11.2    --       0     36,417   5,140
 R30   lsu_cluster ECO round 2  -102.7   -652     +2.6     --       0     36,484   5,183
 R31   lsu_cluster ECO round 1  -135.4   -433     -3.9     --       0     36,407   5,141
+R32   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
+R32   lsu_cluster placement    -26.7    -457     -7.2     --       --    29,754   4,206
+R32   lsu_cluster clock tree   +28.3    0        -11.9    --       --    34,906   4,864
+R32   lsu_cluster global route -181.4   -22,149  -32.9    0        --    34,906   4,864
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -118,8 +122,9 @@ corners, ECO round 6", R22 "Bank port budgets by bus and the rebuilt
 bank", R23 "Rebuild of both levels and the top's hold repair at global
 route", R25 "Rebuild of both levels with the mended register
 handshake", R26 "Top routed resistance-aware, with its repair on the
-routed wires", and R27 to R31 "Top rebuilt with the power-up mend, ECO
-rounds routed afresh". R17's databases and logs were lost
+routed wires", R27 to R31 "Top rebuilt with the power-up mend, ECO
+rounds routed afresh", and R32 "Both levels rebuilt, with the top's
+global placement kept in the spine". R17's databases and logs were lost
 with its machine, so it has no row; its record gives the figures that it
 printed. R18 rebuilds both levels from an empty build folder, and each of
 its rows equals the R13 bank's or the R15 and R16 top's (rounds 1 to 3 included).
@@ -168,7 +173,11 @@ routers in three ways; R28 and R29 were stopped, and R30 blocks them for
 the global router alone and was stopped after its second ECO round. R31
 reruns R30's ECO rounds from the first with the timing repair on
 global-route estimates (record "R27 to R31 Top rebuilt with the power-up
-mend, ECO rounds routed afresh").
+mend, ECO rounds routed afresh"). R32 rebuilds both levels from an empty
+build folder on another new machine; its bank equals R25's in every row
+figure, and its top's global placement keeps the logic in the spine (record
+"R32 Both levels rebuilt, with the top's global placement kept in the
+spine").
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level.
 

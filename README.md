@@ -30,6 +30,32 @@ north-south wiring in the three channels.*
 
 ## Status
 
+### Since release 1.1: both levels rebuilt, top logic kept in the spine (run R32, open)
+
+Run R32 rebuilds both levels from an empty build folder with the RTL of
+commit `8aed886` (runs/r32_top_spine.rst). The bank repeats R25 in every
+figure of its final stage report, and the sign-off command ended SIGNOFF
+PASS on it with 29 checks (setup +13.0 ps at SS, hold +9.5 ps at FF; the
+release bars were not asked for).
+
+The top's global placement now sees the strips and channels blocked and
+puts its logic in the spine, as the design plan has it; the blockages are
+taken out after it (commit `c852636`, flow/lsu_cluster/strips.tcl). Left
+free, it had pulled the lanes' registers and about 1,400 gates into the
+north strip, so that the match logic of `u_steer` lay on both sides of the
+north bank row. On R32's placement the fan-in cones of the match registers
+lie wholly in the spine. Its stages read, setup at SS and hold at FF:
+placement -26.7 / -7.2 ps, tree +28.3 / -11.9 ps, global route -181.4 /
+-32.9 ps with no overflow. At global route the misses are input paths of
+the issue ports: the tree stage's hold repair put delay cells at the
+ports, which now drive the wire across the bank row. From commit `4f1a087`
+each ECO round of the top first moves such delay cells next to their loads
+(flow/lsu_cluster/eco_delay_move.tcl); on the global-route database that
+took setup to -33.7 ps. The route stage was running at commit time.
+
+The top is **not signed off** with this RTL. The views handed over are
+still those of release 1.1 (doc/handoff.rst).
+
 ### Since release 1.1: power-up write mended, top rebuilt (runs R27 to R31, open)
 
 The top's RTL changed again (commit `8aed886`): a power-up or scan state of
