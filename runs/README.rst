@@ -179,7 +179,9 @@ figure, and its top's global placement keeps the logic in the spine (record
 "R32 Both levels rebuilt, with the top's global placement kept in the
 spine").
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
-level.
+level; since run R32 scripts/signoff_figures.py writes a level's rows from
+the report of a sign-off run that passed (the bank's rows: R32, commit
+``c852636``).
 
 The release runs are listed below: the sign-off command with the release
 bars on a checkout at each release tag, and the test command of CI in a

@@ -3,8 +3,8 @@ lsu_bank,bench_load_to_use_cycles,10
 lsu_bank,bench_loads_per_cycle,3
 lsu_bank,bench_wakeup_lead_max_cycles,2
 lsu_bank,bench_wakeup_lead_min_cycles,2
-lsu_bank,bench_workload_window_end_ns,6604.4
-lsu_bank,bench_workload_window_start_ns,4104.4
+lsu_bank,bench_workload_window_end_ns,6654.4
+lsu_bank,bench_workload_window_start_ns,4154.4
 lsu_bank,cell_area_um2,3079.6
 lsu_bank,core_area_um2,12191.5
 lsu_bank,die_area_um2,12361.3
@@ -12,7 +12,7 @@ lsu_bank,excepted_endpoints,0
 lsu_bank,exceptions,2
 lsu_bank,hold_slack_ns,0.009507
 lsu_bank,period_ns,1.25
-lsu_bank,power_mw,39.6134
+lsu_bank,power_mw,39.6003
 lsu_bank,setup_slack_ns,0.013041
 lsu_bank,synth_cells,19662
 lsu_bank,timed_endpoints,12566

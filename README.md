@@ -52,6 +52,8 @@ ports, which now drive the wire across the bank row. From commit `4f1a087`
 each ECO round of the top first moves such delay cells next to their loads
 (flow/lsu_cluster/eco_delay_move.tcl); on the global-route database that
 took setup to -33.7 ps. The route stage was running at commit time.
+The test command of CI passed 12 of 12 steps in a clean clone of commit
+`c852636` (1,767 s of steps).
 
 The top is **not signed off** with this RTL. The views handed over are
 still those of release 1.1 (doc/handoff.rst).
