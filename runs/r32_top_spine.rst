@@ -94,6 +94,7 @@ Stage                   Setup    Setup TNS Hold     Cells    Area     Markers Ru
 placement               -26.7    -457      -7.2     29,754   4,206    --      --
 clock tree              +28.3    0         -11.9    34,906   4,864    --      15 min
 global route            -181.4   -22,149   -32.9    34,906   4,864    --      19 min
+route                   -463.5   -87,005   -62.6    34,906   4,864    0       81 min
 ======================= ======== ========= ======== ======== ======== ======= =======
 
 Setup is at SS and hold at FF, from the stage reports (flow/lib/report.tcl).
@@ -122,3 +123,14 @@ hold at FF stayed at -32.9 ps, at one slot-history register. From commit
 (flow/lsu_cluster/eco_delay_move.tcl, ECO_DELAY_MOVE_DISTANCE of 30 um).
 R32's make was stopped once its route stage had ended and started again,
 so that its ECO rounds read the flow of that commit.
+
+The route stage (ten threads) went from 21,488 violations after its first
+iteration to 4,997, 4,060, 231, 12, 7, 7 and none after its eighth, in
+81 minutes against R30's 57: the spine between x = 150 and 350 um is
+denser now. Extracted, it reads -463.5 ps of setup at SS (TNS
+-87,005 ps), all on the same input paths of ``is0_`` and ``is1_``, and
+-62.6 ps of hold at FF, from ``dst_history[153]`` to ``dst_history[161]``
+of the slot control: those registers are among the 31 that legalization
+left in the north strip, and their leaf is fed from the spine across the
+north bank row through a BUFx16f at the strip (125.6 ps), as in the open
+item on the north strip's clock feed.

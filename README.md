@@ -51,7 +51,9 @@ the issue ports: the tree stage's hold repair put delay cells at the
 ports, which now drive the wire across the bank row. From commit `4f1a087`
 each ECO round of the top first moves such delay cells next to their loads
 (flow/lsu_cluster/eco_delay_move.tcl); on the global-route database that
-took setup to -33.7 ps. The route stage was running at commit time.
+took setup to -33.7 ps. The route stage ended with no marker at
+-463.5 ps of setup at SS on the same input paths and -62.6 ps of hold at
+FF, on a north-strip leaf; the first ECO round was routing at commit time.
 The test command of CI passed 12 of 12 steps in a clean clone of commit
 `c852636` (1,767 s of steps).
 
@@ -398,27 +400,26 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
   970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
   -20.9 ps at FF on `rd_data1`.
-- The top's closure on the RTL of commit `8aed886` (runs R27 to R31,
-  status above). R30's route stage read -424.3 ps of setup at SS and
-  -28.1 ps of hold at FF, and its first two ECO rounds -151.2 and
-  -102.7 ps of setup, their repairs having read setup within margin on
-  placement estimates. Their worst paths run from the `is0_valid` to
-  `is2_valid` inputs into the lanes' clock-gate enables, whose gates are
-  clocked about 240 ps before the input budgets' reference, and from lane
-  0's issue registers into `u_steer`'s match logic across a bank row.
-  R31's first round, with the timing repair on global-route estimates,
-  read -135.4 ps routed. The worst match path crosses the bank row three
-  times on repair-buffered nets of 51 to 59 fF, whose stages take 140 to
-  211 ps extracted against 85 to 121 ps on the estimates, so the repair
-  still reads it about 210 ps optimistic; no step yet places that logic
-  on one side of the row. No
-  round has met timing on this RTL, and the final stage, the top's
-  sign-off, flat timing, scan shift, the clock targets, the bank budgets
-  and the IR split have not run on a top with the mended handshake.
-  Routing every net afresh in each round cleared the markers that had
-  stopped R26's second round: both of R30's rounds routed with none.
+- The top's closure on the RTL of commit `8aed886` (runs R27 to R32,
+  status above). R30 and R31 never met timing: their worst paths ran from
+  lane 0's issue registers in the north strip into `u_steer`'s match
+  logic in the spine, three times across the north bank row (R31's first
+  round, -135.4 ps at SS), and from the `is0_valid` to `is2_valid` inputs
+  into the strip copies of the lanes' clock gates. Run R32 keeps the
+  top's logic in the spine during global placement, and the match
+  logic's fan-in has no cell outside it; its ECO rounds move the tree
+  stage's hold delay cells, which sat at the issue ports, next to their
+  loads. Its route stage read -463.5 ps of setup at SS on those input
+  paths and -62.6 ps of hold at FF; no round has yet met timing on this
+  RTL, and the final stage, the top's sign-off, flat timing, scan shift,
+  the clock targets, the bank budgets and the IR split have not run on a
+  top with the mended handshake. The tree stage itself still puts its
+  hold delay cells at the driving pin, so a rebuild again depends on the
+  first ECO round to move them.
 - The top's north-strip clock leaves are fed from the spine across the
-  north bank row, and the global router takes those feeds through the
+  north bank row (in run R32 only 31 registers of the slot control remain
+  in the north strip, where global placement's last overflow left them,
+  and one such leaf gave the route stage's worst hold, -62.6 ps at FF), and the global router takes those feeds through the
   channels on M4 and M5, so the leaves come out up to 100 ps late at FF,
   which padding cannot mend. The global-route stage covers the resulting
   hold with about 750 delay cells in front of lane, slot-history and fill
