@@ -102,6 +102,8 @@ R32   lsu_bank    final        +13.0    0        +9.5     0        0     22,325 
 R32   lsu_cluster placement    -26.7    -457     -7.2     --       --    29,754   4,206
 R32   lsu_cluster clock tree   +28.3    0        -11.9    --       --    34,906   4,864
 R32   lsu_cluster global route -181.4   -22,149  -32.9    0        --    34,906   4,864
+R32   lsu_cluster route        -463.5   -87,005  -62.6    0        0     34,906   4,864
+R32   lsu_cluster ECO round 1  -103.2   -103     -18.8    --       0     35,406   4,953
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

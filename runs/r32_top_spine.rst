@@ -95,6 +95,7 @@ placement               -26.7    -457      -7.2     29,754   4,206    --      --
 clock tree              +28.3    0         -11.9    34,906   4,864    --      15 min
 global route            -181.4   -22,149   -32.9    34,906   4,864    --      19 min
 route                   -463.5   -87,005   -62.6    34,906   4,864    0       81 min
+ECO round 1             -103.2   -103      -18.8    35,406   4,953    0       74 min
 ======================= ======== ========= ======== ======== ======== ======= =======
 
 Setup is at SS and hold at FF, from the stage reports (flow/lib/report.tcl).
@@ -134,3 +135,39 @@ of the slot control: those registers are among the 31 that legalization
 left in the north strip, and their leaf is fed from the spine across the
 north bank row through a BUFx16f at the strip (125.6 ps), as in the open
 item on the north strip's clock feed.
+
+ECO round 1 (fourteen threads) first moved the 667 delay cells, as in the
+probe, from up to 98.1 um away. Its clock step padded early leaves to a
+target of 550.6 ps at SS (366 padding buffers added, one taken out, six
+changes bounded by setup, five leaves split). On placement estimates its
+slew repair found 724 violations (587 cells resized, 27 buffers on 723
+nets). Its hook's global route then read -56.7 ps of setup at SS and
+-61.8 ps of hold at FF, and the timing repair resized 42 cells for 17
+setup endpoints (to +10.1 ps) and put in 19 delay cells for 103 hold
+endpoints (+10.0 ps). It touched 2,331 nets and routed every net afresh:
+22,603 violations after the first iteration, then 5,408, 4,222, 236, 5, 1,
+1 and none after the eighth.
+
+Routed and extracted, the round reads -103.2 ps of setup at SS on one
+endpoint (TNS -103.2 ps; R31's first round: -135.4 ps and -433 ps, R30's:
+-151.2 ps and -1,056 ps) and -18.8 ps of hold at FF. Every other setup
+endpoint has at least +7.6 ps; the allocation paths into ``u_bank7`` and
+``u_bank1`` follow at +7.6 to +20 ps. The one miss is the wakeup output
+``wk1_dst[3]`` from ``u_return.wk_dst[11]``, through two delay cells of
+the hold repair on an output path, the second an HB4xp67 into 15.5 fF
+with 363 ps of slew (276 ps). The hold misses are the slot-control
+registers of the north strip (``is2_dst[1]`` into ``dst_history[113]``,
+-18.8 ps; ``dst_history[152]``, -11.7 ps), whose leaves come at 645 to
+654 ps at SS against a target of 550.6 ps, and two fill registers (-6.0
+and -1.9 ps).
+
+.. figure:: ../doc/images/lsu_cluster_r32_eco1.png
+
+   The R32 top after its first ECO round (flow/lib/image.tcl on the
+   round's 5_route.odb, supply nets hidden): the logic and its wiring in
+   the spine, the north-south wires in the channels between the bank
+   columns, and the port wires in the strips.
+
+The second round started at once on this database (six delay cells moved,
+no clock-gate enable copied) and was routing when this record was
+written.

@@ -53,7 +53,11 @@ each ECO round of the top first moves such delay cells next to their loads
 (flow/lsu_cluster/eco_delay_move.tcl); on the global-route database that
 took setup to -33.7 ps. The route stage ended with no marker at
 -463.5 ps of setup at SS on the same input paths and -62.6 ps of hold at
-FF, on a north-strip leaf; the first ECO round was routing at commit time.
+FF, on a north-strip leaf. The first ECO round routed with no marker and
+reads -103.2 ps of setup at SS on one endpoint alone (TNS -103.2 ps,
+against R31's -433 ps; the output `wk1_dst[3]` behind two hold delay
+cells) and -18.8 ps of hold at FF, on slot-control registers left in the
+north strip; the second round was routing at commit time.
 The test command of CI passed 12 of 12 steps in a clean clone of commit
 `c852636` (1,767 s of steps).
 
@@ -410,7 +414,8 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   logic's fan-in has no cell outside it; its ECO rounds move the tree
   stage's hold delay cells, which sat at the issue ports, next to their
   loads. Its route stage read -463.5 ps of setup at SS on those input
-  paths and -62.6 ps of hold at FF; no round has yet met timing on this
+  paths and -62.6 ps of hold at FF, and its first ECO round -103.2 ps of
+  setup on one output and -18.8 ps of hold; no round has yet met timing on this
   RTL, and the final stage, the top's sign-off, flat timing, scan shift,
   the clock targets, the bank budgets and the IR split have not run on a
   top with the mended handshake. The tree stage itself still puts its
