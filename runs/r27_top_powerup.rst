@@ -313,8 +313,9 @@ bank row, so each crossing lies on the path.
 
 R31's second round, with the gate-enable step first, copied 9 cells for
 four gates and read -123.4 ps of setup and -19.6 ps of hold on its
-estimates before its timing repair; it was routing when this record was
-written.
+estimates before its timing repair. It was routing when its machine was
+replaced, and its databases were lost with the machine's build folder;
+run R32 rebuilt both levels instead (R32 record).
 
 6 Not done
 ==========
@@ -322,7 +323,7 @@ written.
 - The top of runs R27 to R31 has no final stage or sign-off. R27's first
   round wrote no database, R28 and R29 were stopped, R30 was stopped
   after its second round for the change of section 5, and R31 had routed
-  only its first round.
+  only its first round; its second round did not finish.
 - The match paths from lane 0's issue registers into ``u_steer`` cross the
   bank row three times, and no step of the flow yet places their logic on
   one side; the global-route estimates read them about 210 ps

@@ -119,7 +119,8 @@ Run R31 reruns R30's ECO rounds with these changes. Its first round
 routed with no marker at -135.4 ps of setup at SS (TNS -433 ps, against
 -1,056 ps in R30) and -3.9 ps of hold at FF; the clock-gate enables came
 to -25.9 ps at worst, and the match paths from lane 0's issue registers
-into `u_steer` lead. Its second round was routing at commit time. The
+into `u_steer` lead. Its second round was routing when its machine was
+replaced and did not finish; run R32 took its place. The
 test command of CI passed 12 of 12 steps in clean clones of commits
 `4e64b3e` and `b670535`.
 
