@@ -104,6 +104,7 @@ R32   lsu_cluster clock tree   +28.3    0        -11.9    --       --    34,906 
 R32   lsu_cluster global route -181.4   -22,149  -32.9    0        --    34,906   4,864
 R32   lsu_cluster route        -463.5   -87,005  -62.6    0        0     34,906   4,864
 R32   lsu_cluster ECO round 1  -103.2   -103     -18.8    --       0     35,406   4,953
+R32   lsu_cluster ECO round 2  -1.0     -1       -7.2     --       0     35,799   5,062
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

@@ -96,6 +96,7 @@ clock tree              +28.3    0         -11.9    34,906   4,864    --      15
 global route            -181.4   -22,149   -32.9    34,906   4,864    --      19 min
 route                   -463.5   -87,005   -62.6    34,906   4,864    0       81 min
 ECO round 1             -103.2   -103      -18.8    35,406   4,953    0       74 min
+ECO round 2             -1.0     -1        -7.2     35,799   5,062    0       79 min
 ======================= ======== ========= ======== ======== ======== ======= =======
 
 Setup is at SS and hold at FF, from the stage reports (flow/lib/report.tcl).
@@ -168,6 +169,21 @@ and -1.9 ps).
    the spine, the north-south wires in the channels between the bank
    columns, and the port wires in the strips.
 
-The second round started at once on this database (six delay cells moved,
-no clock-gate enable copied) and was routing when this record was
-written.
+ECO round 2 moved six delay cells (from up to 62.3 um away) and copied
+no clock-gate enable logic. Its slew step gave strong drivers to the 400
+nets with pins over the limit (206 drivers resized, 194 buffers added),
+and its slew repair on placement estimates then found 53 violations. Its
+hook's global route read +7.6 ps of setup at SS and -72.1 ps of hold at
+FF before the timing repair, which resized one cell for three setup
+endpoints (+10.5 ps) and mended 217 hold endpoints (+8.8 ps). It touched
+1,049 nets and routed every net afresh: 28,059 violations after the first
+iteration, 5,615, 4,092, 217, 34 and then one or a few until none after
+the 52nd iteration.
+
+Routed and extracted it reads -1.0 ps of setup at SS on one endpoint,
+the enable of a clock gate in ``u_steer``'s conflict buffer of bank 4
+(from the head register of bank 5's, 28 levels), and -7.2 ps of hold at
+FF on one fill input (``fl_data[270]`` into ``fill_data[270]``); every
+other endpoint has at least +8.5 ps of hold and +10.1 ps of setup, and
+``wk1_dst[3]`` now reads +16.2 ps. The third round started at once on
+this database and was running when this record was written.

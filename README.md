@@ -57,7 +57,11 @@ FF, on a north-strip leaf. The first ECO round routed with no marker and
 reads -103.2 ps of setup at SS on one endpoint alone (TNS -103.2 ps,
 against R31's -433 ps; the output `wk1_dst[3]` behind two hold delay
 cells) and -18.8 ps of hold at FF, on slot-control registers left in the
-north strip; the second round was routing at commit time.
+north strip. The second round, also with no marker, reads -1.0 ps of
+setup at SS on one clock-gate enable of `u_steer` and -7.2 ps of hold at
+FF on one fill input, every other endpoint within margin; the third round
+was running at commit time. The test command of CI passed 12 of 12 steps
+in a clean clone of commit `cb9b163` (3,910 s of steps on one core).
 The test command of CI passed 12 of 12 steps in a clean clone of commit
 `c852636` (1,767 s of steps).
 
@@ -415,8 +419,9 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   logic's fan-in has no cell outside it; its ECO rounds move the tree
   stage's hold delay cells, which sat at the issue ports, next to their
   loads. Its route stage read -463.5 ps of setup at SS on those input
-  paths and -62.6 ps of hold at FF, and its first ECO round -103.2 ps of
-  setup on one output and -18.8 ps of hold; no round has yet met timing on this
+  paths and -62.6 ps of hold at FF, its first ECO round -103.2 ps of
+  setup on one output and -18.8 ps of hold, and its second -1.0 ps and
+  -7.2 ps, one endpoint each; no round has yet met timing on this
   RTL, and the final stage, the top's sign-off, flat timing, scan shift,
   the clock targets, the bank budgets and the IR split have not run on a
   top with the mended handshake. The tree stage itself still puts its
