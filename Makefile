@@ -301,6 +301,14 @@ $(FLOW_BUILD)/lsu_cluster/$(1).done: $(FLOW_BUILD)/lsu_cluster/$(1).sig $$($(1)_
 $(1)-lsu_cluster: $(FLOW_BUILD)/lsu_cluster/$(1).done
 endef
 
+# From the third round on, a round's changes are few, and its router first
+# keeps the wires of every net that the round did not change, for at most
+# 20 iterations (ECO_ROUTE_KEPT_ITERATIONS in flow/lib/eco.tcl); only where
+# markers remain after them does it take out every wire and route the whole
+# design afresh from its guides, as the first two rounds do. A route of the
+# whole top from its guides took 74 to 81 minutes in run R32.
+eco_kept := ECO_ROUTE_KEPT_ITERATIONS=20
+
 # Third round: the slew step and the repair once more, with no hold margin.
 # The second round's hold buffers were also read without wire, and two of
 # them drove long nets at up to 480 ps after routing (run R16); here they
@@ -308,7 +316,7 @@ endef
 # buffers only where it misses.
 lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
                          flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl flow/lsu_cluster/eco_delay_move.tcl
-lsu_cluster_eco3_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco3_args := $(eco_kept) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                          ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30
@@ -323,7 +331,7 @@ $(eval $(call eco_round,eco3,eco2))
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl \
                         flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_delay_move.tcl \
                         flow/lsu_cluster/eco_gate_enable.tcl
-lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco_flat_args := $(eco_kept) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                              ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30 ECO_BANK_EARLY_DERATE=0.905 \

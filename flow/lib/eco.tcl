@@ -208,10 +208,12 @@ global_connect
 # 1,600 markers that stayed from its fifth to its 64th iteration, most of
 # them on the clock gates' root nets and next to the supply rails, around
 # wires that the round had left in place.
-if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+proc eco_take_out_all {{everything 0}} {
+  upvar #0 rerouted rerouted
   set kept 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    if {!$everything && [dict exists $rerouted [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -222,62 +224,97 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   utl::info FLW 960 "eco: wires of $kept more nets taken out, every net routed afresh from its guides"
 }
 
+# A level that routes afresh may first try the round with the other nets'
+# wires kept, for at most ECO_ROUTE_KEPT_ITERATIONS iterations of the
+# router, and take out every wire, those of that try too, only where
+# markers remain after them.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+set kept_iterations 0
+if {$reroute_all && [info exists ::env(ECO_ROUTE_KEPT_ITERATIONS)]} {
+  set kept_iterations $::env(ECO_ROUTE_KEPT_ITERATIONS)
+}
+if {$reroute_all && $kept_iterations == 0} {
+  eco_take_out_all
+}
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
 # The router can stop with DRT-1231 on a pin of a net that kept its wires,
 # next to a changed cell. That net is taken out as well and the route
-# repeated, twice at most.
+# repeated, twice at most. The markers left are counted from the router's
+# report.
 set drc       $::env(REPORTS_DIR)/5_eco_drc.rpt
 set route_log $::env(LOG_DIR)/5_eco_route.log
-set rounds    0
-set markers   0
-set start     [clock seconds]
-while {$touched} {
-  set failed [catch {
-    tee -file $route_log [list detailed_route -output_drc $drc -verbose 1 -droute_end_iter 64]
-  } message]
-  if {!$failed} break
+proc eco_route {iterations} {
+  upvar #0 rerouted rerouted drc drc route_log route_log access_rounds rounds
+  set block [ord::get_db_block]
+  while {1} {
+    set failed [catch {
+      tee -file $route_log [list detailed_route -output_drc $drc -verbose 1 -droute_end_iter $iterations]
+    } message]
+    if {!$failed} break
 
-  set channel [open $route_log]
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {![llength $pins]} {
-    error $message
-  }
-  incr rounds
-  if {$rounds > 2} {
-    utl::error FLW 952 "eco: pins without access point after $rounds routes"
-  }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 953 "eco: no instance for pin $pin"
+    set channel [open $route_log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $pins]} {
+      error $message
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[dict exists $rerouted [$net getName]]} {
-      utl::error FLW 957 "eco: pin $pin has no access point on a net routed afresh"
+    incr rounds
+    if {$rounds > 2} {
+      utl::error FLW 952 "eco: pins without access point after $rounds routes"
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 953 "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[dict exists $rerouted [$net getName]]} {
+        utl::error FLW 957 "eco: pin $pin has no access point on a net routed afresh"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set rerouted [$net getName] 1
+      utl::info FLW 958 "eco: net [$net getName] of pin $pin routed afresh"
     }
-    dict set rerouted [$net getName] 1
-    utl::info FLW 958 "eco: net [$net getName] of pin $pin routed afresh"
   }
-}
-set route_seconds [expr {[clock seconds] - $start}]
-
-if {$touched} {
   if {![file exists $drc]} {
     utl::error FLW 959 "eco: no detailed route report $drc"
   }
   set channel [open $drc]
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
+  return $markers
 }
+
+set access_rounds 0
+set markers       0
+set kept_markers  0
+set fallback      0
+set start         [clock seconds]
+if {$touched} {
+  if {$kept_iterations > 0} {
+    set kept_markers [eco_route $kept_iterations]
+    set markers $kept_markers
+    if {$kept_markers} {
+      utl::info FLW 961 "eco: $kept_markers markers after $kept_iterations iterations with wires kept"
+      set fallback 1
+      eco_take_out_all 1
+      set markers [eco_route 64]
+    }
+  } else {
+    set markers [eco_route 64]
+  }
+}
+set route_seconds [expr {[clock seconds] - $start}]
+set rounds $access_rounds
+
 if {$markers} {
   utl::error FLW 949 "eco: $markers router markers remain"
 }
@@ -312,6 +349,9 @@ puts $summary [format "%-28s %.2f" largest_displacement_um $largest]
 puts $summary [format "%-28s %d" nets_touched $touched]
 puts $summary [format "%-28s %d" nets_rerouted [dict size $rerouted]]
 puts $summary [format "%-28s %d" access_point_rounds $rounds]
+puts $summary [format "%-28s %d" route_kept_iterations $kept_iterations]
+puts $summary [format "%-28s %d" route_kept_markers $kept_markers]
+puts $summary [format "%-28s %d" route_fallback $fallback]
 puts $summary [format "%-28s %d" route_markers $markers]
 puts $summary [format "%-28s %d" route_time_s $route_seconds]
 puts $summary [format "%-28s %.1f" setup_wns_slow_before_ps $setup_before]
