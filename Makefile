@@ -292,7 +292,10 @@ $$($(1)_results)/5_3_fillcell.odb: $(FLOW_BUILD)/lsu_cluster/$(2).done
 	mv $$@.tmp $$@
 
 $(FLOW_BUILD)/lsu_cluster/$(1).done: $(FLOW_BUILD)/lsu_cluster/$(1).sig $$($(1)_results)/5_3_fillcell.odb
-	$$(call orfs,lsu_cluster,$$(eco_steps) $$(lsu_cluster_$(1)_args) WORK_HOME=$$(CURDIR)/$$($(1)_home))
+	$$(call orfs,lsu_cluster,$$(eco_steps) $$(lsu_cluster_$(1)_args) WORK_HOME=$$(CURDIR)/$$($(1)_home)) \
+	  || { test -f $$($(1)_results)/eco_kept_failed && \
+	       $$(call orfs,lsu_cluster,$$(eco_steps) $$(filter-out ECO_ROUTE_KEPT_ITERATIONS=%,$$(lsu_cluster_$(1)_args)) \
+	         WORK_HOME=$$(CURDIR)/$$($(1)_home)); }
 	$$(call script,lsu_cluster,flow/lib/report.tcl,STAGE=eco WORK_HOME=$$(CURDIR)/$$($(1)_home))
 	cp $$($(1)_results)/5_route.odb $$(call results,lsu_cluster)/5_route.odb
 	touch $$@
@@ -303,10 +306,12 @@ endef
 
 # From the third round on, a round's changes are few, and its router first
 # keeps the wires of every net that the round did not change, for at most
-# 20 iterations (ECO_ROUTE_KEPT_ITERATIONS in flow/lib/eco.tcl); only where
-# markers remain after them does it take out every wire and route the whole
-# design afresh from its guides, as the first two rounds do. A route of the
-# whole top from its guides took 74 to 81 minutes in run R32.
+# 20 iterations (ECO_ROUTE_KEPT_ITERATIONS in flow/lib/eco.tcl). Where
+# markers remain after them, the round stops and leaves eco_kept_failed in
+# its results folder, and the recipe below runs it again without the try,
+# so that it routes the whole design afresh from its guides, as the first
+# two rounds do. A route of the whole top from its guides took 74 to 81
+# minutes in run R32.
 eco_kept := ECO_ROUTE_KEPT_ITERATIONS=20
 
 # Third round: the slew step and the repair once more, with no hold margin.

@@ -208,12 +208,11 @@ global_connect
 # 1,600 markers that stayed from its fifth to its 64th iteration, most of
 # them on the clock gates' root nets and next to the supply rails, around
 # wires that the round had left in place.
-proc eco_take_out_all {{everything 0}} {
+proc eco_take_out_all {} {
   upvar #0 rerouted rerouted
   set kept 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    if {!$everything && [dict exists $rerouted [$net getName]]} continue
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -226,13 +225,18 @@ proc eco_take_out_all {{everything 0}} {
 
 # A level that routes afresh may first try the round with the other nets'
 # wires kept, for at most ECO_ROUTE_KEPT_ITERATIONS iterations of the
-# router, and take out every wire, those of that try too, only where
-# markers remain after them.
+# router. Where markers remain after them, the round writes nothing and
+# leaves the file eco_kept_failed in its results folder, so that make runs
+# the round again without the try (ECO_ROUTE_KEPT_ITERATIONS unset), in a
+# session of its own: on the R33 bank, a second detailed_route in the same
+# session, after every wire had been taken out, kept the first one's 78
+# markers through 60 iterations.
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 set kept_iterations 0
 if {$reroute_all && [info exists ::env(ECO_ROUTE_KEPT_ITERATIONS)]} {
   set kept_iterations $::env(ECO_ROUTE_KEPT_ITERATIONS)
 }
+file delete $::env(RESULTS_DIR)/eco_kept_failed
 if {$reroute_all && $kept_iterations == 0} {
   eco_take_out_all
 }
@@ -295,18 +299,15 @@ proc eco_route {iterations} {
 
 set access_rounds 0
 set markers       0
-set kept_markers  0
-set fallback      0
 set start         [clock seconds]
 if {$touched} {
   if {$kept_iterations > 0} {
-    set kept_markers [eco_route $kept_iterations]
-    set markers $kept_markers
-    if {$kept_markers} {
-      utl::info FLW 961 "eco: $kept_markers markers after $kept_iterations iterations with wires kept"
-      set fallback 1
-      eco_take_out_all 1
-      set markers [eco_route 64]
+    set markers [eco_route $kept_iterations]
+    if {$markers} {
+      set channel [open $::env(RESULTS_DIR)/eco_kept_failed w]
+      puts $channel "$markers markers after $kept_iterations iterations with wires kept"
+      close $channel
+      utl::error FLW 961 "eco: $markers markers after $kept_iterations iterations with wires kept"
     }
   } else {
     set markers [eco_route 64]
@@ -350,8 +351,6 @@ puts $summary [format "%-28s %d" nets_touched $touched]
 puts $summary [format "%-28s %d" nets_rerouted [dict size $rerouted]]
 puts $summary [format "%-28s %d" access_point_rounds $rounds]
 puts $summary [format "%-28s %d" route_kept_iterations $kept_iterations]
-puts $summary [format "%-28s %d" route_kept_markers $kept_markers]
-puts $summary [format "%-28s %d" route_fallback $fallback]
 puts $summary [format "%-28s %d" route_markers $markers]
 puts $summary [format "%-28s %d" route_time_s $route_seconds]
 puts $summary [format "%-28s %.1f" setup_wns_slow_before_ps $setup_before]
