@@ -304,66 +304,57 @@ $(FLOW_BUILD)/lsu_cluster/$(1).done: $(FLOW_BUILD)/lsu_cluster/$(1).sig $$($(1)_
 $(1)-lsu_cluster: $(FLOW_BUILD)/lsu_cluster/$(1).done
 endef
 
-# From the third round on, a round's changes are few, and its router first
-# keeps the wires of every net that the round did not change, for at most
-# 20 iterations (ECO_ROUTE_KEPT_ITERATIONS in flow/lib/eco.tcl). Where
-# markers remain after them, the round stops and leaves eco_kept_failed in
-# its results folder, and the recipe below runs it again without the try,
-# so that it routes the whole design afresh from its guides, as the first
-# two rounds do. A route of the whole top from its guides took 74 to 81
-# minutes in run R32.
-eco_kept := ECO_ROUTE_KEPT_ITERATIONS=20
+# A round may first route with the wires of every net that it did not change
+# kept, for at most ECO_ROUTE_KEPT_ITERATIONS iterations (flow/lib/eco.tcl).
+# Where markers remain after them, the round stops and leaves
+# eco_kept_failed in its results folder, and the recipe above runs it again
+# without the try, so that it routes the whole design afresh from its
+# guides in a session of its own. No top round uses the try: on the R33
+# top, a third round that had changed 87 nets went from 3,371 violations
+# after the first iteration to 822 that stayed from the 7th to the 20th,
+# most of them shorts on M6 and M7 and spacing on M1 and M2, in 25 minutes.
 
-# Third round: the slew step and the repair once more, with no hold margin.
-# The second round's hold buffers were also read without wire, and two of
-# them drove long nets at up to 480 ps after routing (run R16); here they
-# get strong drivers, and hold, at +6.6 ps after the second round, gets
-# buffers only where it misses.
-lsu_cluster_eco3      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
-                         flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl flow/lsu_cluster/eco_delay_move.tcl
-lsu_cluster_eco3_args := $(eco_kept) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
-                         NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
-                         ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
-                         ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30
-$(eval $(call eco_round,eco3,eco2))
+# The rounds after the second keep their names from the chain of six
+# rounds that release 1.1 ran (eco3 and eco5 were the third and fifth).
+# From run R33 the chain is eco, eco2, eco4 and eco6: each round routes the
+# whole top afresh (about 50 minutes on fourteen threads), the fourth
+# round's step includes the third's slew step, and the sixth round repeats
+# the fourth's repair after its clock step, as the fifth did.
 
-# Fourth and fifth rounds: the repair with the terms by which flat timing
-# of run R16 differed from the top's at the bank edge (eco_flat.tcl), the
-# bank views' early arcs and their setup at u_bank6 and u_bank7, where
-# flat timing read up to 79 ps less slack than the top. The fifth round
-# mends what the fourth round's new wires show once extracted. Hold keeps
-# 5 ps, the part of the R16 miss that the derate alone left.
+# Fourth round: the slew step of the second round and the repair with the
+# terms by which flat timing of run R16 differed from the top's at the bank
+# edge (eco_flat.tcl), the bank views' early arcs and their setup at
+# u_bank6 and u_bank7, where flat timing read up to 79 ps less slack than
+# the top. Hold keeps 5 ps, the part of the R16 miss that the derate alone
+# left.
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl \
                         flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_delay_move.tcl \
                         flow/lsu_cluster/eco_gate_enable.tcl
-lsu_cluster_eco_flat_args := $(eco_kept) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                              ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30 ECO_BANK_EARLY_DERATE=0.905 \
                              ECO_BANK_SETUP_UNCERTAINTY=u_bank6:105,u_bank7:105
 lsu_cluster_eco4      := $(lsu_cluster_eco_flat)
 lsu_cluster_eco4_args := $(lsu_cluster_eco_flat_args)
-lsu_cluster_eco5      := $(lsu_cluster_eco_flat)
-lsu_cluster_eco5_args := $(lsu_cluster_eco_flat_args)
-$(eval $(call eco_round,eco4,eco3))
-$(eval $(call eco_round,eco5,eco4))
+$(eval $(call eco_round,eco4,eco2))
 
 # Sixth round: the bank clock pins brought to their latency targets at SS
-# and FF (eco_bank_pins.tcl), from make clock-targets on the fifth round's
-# routed database, then the repair of the fourth and fifth rounds. The
-# first round pads early bank pins at SS alone, and on run R19 two banks
-# that it left within 15 ps at SS were 23.3 and 25.8 ps early at FF.
+# and FF (eco_bank_pins.tcl), from make clock-targets on the fourth round's
+# routed database, then the repair of the fourth round. The first round
+# pads early bank pins at SS alone, and on run R19 two banks that it left
+# within 15 ps at SS were 23.3 and 25.8 ps early at FF.
 eco6_clocks := $(FLOW_BUILD)/lsu_cluster/eco6/clocks
 lsu_cluster_eco6      := $(lsu_cluster_eco_flat) flow/lsu_cluster/eco_bank_pins.tcl \
                          scripts/report_port_clocks_targets.py
 lsu_cluster_eco6_args := $(subst eco_flat.tcl,eco_bank_pins.tcl,$(lsu_cluster_eco_flat_args)) \
                          ECO_BANK_CLOCKS=$(CURDIR)/$(eco6_clocks) CLOCK_TOLERANCE_PS=$(CLOCK_TOLERANCE_PS) ECO_BANK_PIN_GUARD=3
-$(eval $(call eco_round,eco6,eco5))
+$(eval $(call eco_round,eco6,eco4))
 
-$(eco6_clocks)/lsu_cluster.fast.txt: $(FLOW_BUILD)/lsu_cluster/eco5.done $(FLOW_BUILD)/lsu_bank/final.done \
+$(eco6_clocks)/lsu_cluster.fast.txt: $(FLOW_BUILD)/lsu_cluster/eco4.done $(FLOW_BUILD)/lsu_bank/final.done \
                                      scripts/report_port_clocks.tcl scripts/report_port_clocks_session.tcl
 	$(MAKE) --no-print-directory port-clocks-lsu_cluster port-clocks-lsu_bank CLOCK_DIR=$(eco6_clocks) \
-	  TOP_CLOCK_ODB=$(eco5_results)/5_route.odb TOP_CLOCK_SPEF=$(eco5_home)/reports/eco.spef
+	  TOP_CLOCK_ODB=$(eco4_results)/5_route.odb TOP_CLOCK_SPEF=$(eco4_home)/reports/eco.spef
 
 $(FLOW_BUILD)/lsu_cluster/eco6.done: $(eco6_clocks)/lsu_cluster.fast.txt
 
