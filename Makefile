@@ -311,8 +311,8 @@ endef
 # without the try, so that it routes the whole design afresh from its
 # guides in a session of its own. No top round uses the try: on the R33
 # top, a third round that had changed 87 nets went from 3,371 violations
-# after the first iteration to 822 that stayed from the 7th to the 20th,
-# most of them shorts on M6 and M7 and spacing on M1 and M2, in 25 minutes.
+# after the first iteration to 822 that stayed from the fourth iteration
+# to the last (21 in all, 23 minutes), 456 of them shorts on M6 and M7.
 
 # The rounds after the second keep their names from the chain of six
 # rounds that release 1.1 ran (eco3 and eco5 were the third and fifth).

@@ -105,6 +105,10 @@ R32   lsu_cluster global route -181.4   -22,149  -32.9    0        --    34,906 
 R32   lsu_cluster route        -463.5   -87,005  -62.6    0        0     34,906   4,864
 R32   lsu_cluster ECO round 1  -103.2   -103     -18.8    --       0     35,406   4,953
 R32   lsu_cluster ECO round 2  -1.0     -1       -7.2     --       0     35,799   5,062
+R33   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
+R33   lsu_cluster route        -463.5   -87,005  -62.6    0        0     34,906   4,864
+R33   lsu_cluster ECO round 2  -1.0     -1       -7.2     --       0     35,799   5,062
+R33   lsu_cluster ECO round 4  +22.6    0        +5.9     --       0     35,818   5,070
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -180,11 +184,16 @@ mend, ECO rounds routed afresh"). R32 rebuilds both levels from an empty
 build folder on another new machine; its bank equals R25's in every row
 figure, and its top's global placement keeps the logic in the spine (record
 "R32 Both levels rebuilt, with the top's global placement kept in the
-spine").
+spine"). R33 rebuilds both levels from an empty build folder on another
+new machine (record "R33 Both levels rebuilt on the current RTL, four top
+ECO rounds"); its bank and its top through the second ECO round equal
+R32's in every row figure, so of those only its final bank row, route row
+and second-round row are listed, with its fourth round, the first run of
+the chain of four rounds.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level; since run R32 scripts/signoff_figures.py writes a level's rows from
 the report of a sign-off run that passed (the bank's rows: R32, commit
-``c852636``).
+``c852636``, and R33, commit ``ad63f51``, with the same figures).
 
 The release runs are listed below: the sign-off command with the release
 bars on a checkout at each release tag, and the test command of CI in a

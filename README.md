@@ -30,223 +30,135 @@ north-south wiring in the three channels.*
 
 ## Status
 
-### Since release 1.1: both levels rebuilt, top logic kept in the spine (run R32, open)
+The design handed over is release 1.1 (below, and doc/handoff.rst): both
+levels SIGNOFF PASS with the release bars, the bank of run R19 and the top
+of run R20. Its top has the RTL from before the two mends of the AHB-Lite
+slave's register handshake, so the views handed over carry three faults of
+that handshake (interface specification, section 5): with `hclk` started
+only after the core reset, a register access can hang for good after some
+power-ups; a write whose first data-phase cycle sees `hresetn` fall stores
+the bus value; and a power-up or scan state of the slave can write a
+register that no master wrote. The RTL of commit `8aed886` mends all
+three. The top built from it is **not signed off**: run R33 (below) ends
+its fourth ECO round with timing met and 121 pins over the slew limit,
+and its sixth round stopped.
 
-Run R32 rebuilds both levels from an empty build folder with the RTL of
-commit `8aed886` (runs/r32_top_spine.rst). The bank repeats R25 in every
-figure of its final stage report, and the sign-off command ended SIGNOFF
-PASS on it with 29 checks (setup +13.0 ps at SS, hold +9.5 ps at FF; the
-release bars were not asked for).
+### RTL since release 1.1
 
-The top's global placement now sees the strips and channels blocked and
-puts its logic in the spine, as the design plan has it; the blockages are
-taken out after it (commit `c852636`, flow/lsu_cluster/strips.tcl). Left
-free, it had pulled the lanes' registers and about 1,400 gates into the
-north strip, so that the match logic of `u_steer` lay on both sides of the
-north bank row. On R32's placement the fan-in cones of the match registers
-lie wholly in the spine. Its stages read, setup at SS and hold at FF:
-placement -26.7 / -7.2 ps, tree +28.3 / -11.9 ps, global route -181.4 /
--32.9 ps with no overflow. At global route the misses are input paths of
-the issue ports: the tree stage's hold repair put delay cells at the
-ports, which now drive the wire across the bank row. From commit `4f1a087`
-each ECO round of the top first moves such delay cells next to their loads
-(flow/lsu_cluster/eco_delay_move.tcl); on the global-route database that
-took setup to -33.7 ps. The route stage ended with no marker at
--463.5 ps of setup at SS on the same input paths and -62.6 ps of hold at
-FF, on a north-strip leaf. The first ECO round routed with no marker and
-reads -103.2 ps of setup at SS on one endpoint alone (TNS -103.2 ps,
-against R31's -433 ps; the output `wk1_dst[3]` behind two hold delay
-cells) and -18.8 ps of hold at FF, on slot-control registers left in the
-north strip. The second round, also with no marker, reads -1.0 ps of
-setup at SS on one clock-gate enable of `u_steer` and -7.2 ps of hold at
-FF on one fill input, every other endpoint within margin; the third round
-was running at commit time. The test command of CI passed 12 of 12 steps
-in a clean clone of commit `cb9b163` (3,910 s of steps on one core).
-The test command of CI passed 12 of 12 steps in a clean clone of commit
-`c852636` (1,767 s of steps).
+Only the top's register handshake changed (commits `b2d4db4` and
+`8aed886`, `rtl/top/lsu_ahb_slave.sv` and `rtl/top/lsu_regs.sv`):
 
-The top is **not signed off** with this RTL. The views handed over are
-still those of release 1.1 (doc/handoff.rst).
+- The `clk` side shows its reset state to the `hclk` side until it has
+  seen the request low, so no power-up value of the request,
+  acknowledge or core-reset synchronizers leaves an access waiting for
+  good.
+- The slave captures an access at the first edge of its data phase and
+  raises the request two `hclk` edges later, once a reset that began
+  before the capture edge has passed its synchronizer; a write cut by
+  `hresetn` in that cycle has no effect. Core-register accesses take two
+  more `hclk` cycles than in release 1.1.
+- The `clk` side counts a low request only while its own synchronizer
+  of `hresetn` shows it high, and acknowledges with no effect a request
+  that it has not yet seen low while `hresetn` is low, so that the slave
+  waits for it as for a kept request (section 5.3). A power-up state of
+  the slave therefore writes no register.
 
-### Since release 1.1: power-up write mended, top rebuilt (runs R27 to R31, open)
+`make ahb-reset` passes 90 of 90 runs of the reset-order bench (power-up
+values of the handshake flops, 16 power-up states of the slave with
+`hresetn` held four and eight edges, writes cut by `hresetn`, core resets
+around a write); the RTL of `b2d4db4` fails 12 of the power-up-state runs,
+and `make ahb-reset-bad` puts the three faults back and must fail. The
+sign-off command's function checks of the top (lock, design, bench,
+coverage, mutants, with the three survivors listed under open items) and
+the four-state reset check pass on this RTL.
 
-The top's RTL changed again (commit `8aed886`): a power-up or scan state of
-the AHB slave could raise a request in the first `hclk` edges of the fabric
-reset, with `hclk` started after the core reset, and the `clk` side served
-it, so that a register held a value that no master wrote. The `clk` side
-now counts a low request only while its own synchronizer of `hresetn` shows
-it high, and acknowledges with no effect a request that it has not yet seen
-low while `hresetn` is low, so that the slave waits for it as for a kept
-request (interface specification, section 5.3). The reset-order bench
-deposits 16 power-up states of the slave with `hresetn` held four and eight
-edges; `make ahb-reset` passes 90 of 90 runs, and 12 of the new runs fail
-on the RTL before the change. The sign-off command's function checks of the
-top (lock, design, bench, coverage, mutants, the same three survivors)
-and the four-state reset check pass on it.
+### Run R33: both levels on the current RTL and flow (open)
 
-Run R27 rebuilt the top with it from synthesis (runs/r27_top_powerup.rst),
-on R26's flow with two changes (commit `e3439f8`): every ECO round of the
-top routes the whole design afresh from its guides, and the first round's
-repair, like the later ones, times the nets that it changes on placement
-estimates. The bank's ECO and final stages, run again with the changed
-eco.tcl, gave R25's databases, netlist and views byte for byte. R27's route
-stage ended at -445.9 ps of setup at SS and -23.3 ps of hold at FF with one
-short at the east edge of `u_bank7`, and its first ECO round, which
-repaired to +17.7 / +10.0 ps on estimates, kept that short through 64
-iterations and wrote nothing. The global router had taken the net through
-the 0.54 um strip inside the bank's outline that its abstract leaves
-unblocked. Blocking those strips with obstructions for both routers (run
-R28) left six or seven markers against the obstructions from wires along
-the banks' outlines, and region adjustments of the global router (R29)
-did not change its guides. The top's global route now blocks the strips
-with obstructions that it takes out again after routing (commit
-`2be9c3f`), so that only the global router keeps out of them; run R30
-reruns the top from R27's tree with that flow. Its global route reads
--224.9 ps of setup at SS and -21.2 ps of hold at FF with no overflow, and
-keeps the net out of the strip. Its route stage ended with no marker, at
--424.3 ps of setup at SS and -28.1 ps of hold at FF, with the worst paths
-again from input ports through delay cells into long wires. Its first two
-ECO rounds routed with no marker and read -151.2 and -102.7 ps of setup
-at SS (-11.2 and +2.6 ps of hold at FF), where their repairs, on
-placement estimates for the nets that they changed, had read setup
-within margin. Nets between the north or south strip and the spine cross
-a bank row on M7 and reach a free track along M6: three such nets had
-16 to 18 fF of wire on placement estimates, 38 to 39 fF on global-route
-estimates and 50 to 53 fF extracted. From commit `a4b691e` the timing repair
-of each top round reads global-route estimates for the nets that it
-changes (flow/lsu_cluster/eco_timing_estimate.tcl), and from the second
-round on the enable logic of a strip clock gate is copied next to the
-gate (flow/lsu_cluster/eco_gate_enable.tcl), since the lanes' issue-valid
-inputs arrive in the strip and their gates' enable logic sat in the
-spine, two bank-row crossings away (commits `f867ffd` and `f0b8f78`).
-Run R31 reruns R30's ECO rounds with these changes. Its first round
-routed with no marker at -135.4 ps of setup at SS (TNS -433 ps, against
--1,056 ps in R30) and -3.9 ps of hold at FF; the clock-gate enables came
-to -25.9 ps at worst, and the match paths from lane 0's issue registers
-into `u_steer` lead. Its second round was routing when its machine was
-replaced and did not finish; run R32 took its place. The
-test command of CI passed 12 of 12 steps in clean clones of commits
-`4e64b3e` and `b670535`.
+Run R33 rebuilds both levels from an empty build folder on a new machine,
+with the flow of commit `f90fd42` (runs/r33_rebuild.rst). It repeats run
+R32 up to the top's second ECO round, where R32 stopped.
 
-The top is **not signed off** with this RTL. The views handed over are
-still those of release 1.1 (doc/handoff.rst).
+The bank repeats runs R25 and R32 in every figure of its final stage
+report: 22,325 cells, 3,079.6 um2 of cells, 52.9% utilization, +13.0 ps
+of setup at SS and +9.5 ps of hold at FF, no router marker. The sign-off
+command ended SIGNOFF PASS on it with 29 checks (`signoff run
+signoff/lsu_bank.toml -j 4`; the release bars were not asked for), and
+runs/signoff.csv holds its figures.
 
-### Since release 1.1: top routed resistance-aware (run R26, open)
+The top's stages, from the stage reports (flow/lib/report.tcl; setup at
+SS, hold at FF):
 
-Run R26 (runs/r26_top_ra.rst) takes the R25 bank and the R25 top's clock
-tree and changes the top's flow after the tree (commits `f1013ea`,
-`b35c51f` and `4cd2bf6`): the global-route stage routes resistance-aware
-and skips its own repair, which stops with GRT-0183 in that mode; the ECO
-rounds route their nets in the same mode on fourteen threads and, from
-the second round on, time the nets that they change on placement
-estimates.
-The bank's ECO round gave R25's bank and views byte for byte with the
-changed eco.tcl.
+| Stage | Setup (ps) | Setup TNS (ps) | Hold (ps) | Cells | Markers | Run time |
+|---|---|---|---|---|---|---|
+| placement | -26.7 | -457 | -7.2 | 29,754 | -- | -- |
+| clock tree | +28.3 | 0 | -11.9 | 34,906 | -- | -- |
+| global route | -181.4 | -22,149 | -32.9 | 34,906 | -- | -- |
+| route | -463.5 | -87,005 | -62.6 | 34,906 | 0 | 53 min on ten threads |
+| ECO round 1 (`eco`) | -103.2 | -103 | -18.8 | 35,406 | 0 | 50 min on fourteen threads |
+| ECO round 2 (`eco2`) | -1.0 | -1 | -7.2 | 35,799 | 0 | 55 min |
+| ECO round 4 (`eco4`) | +22.6 | 0 | +5.9 | 35,818 | 0 | 44 min |
+| ECO round 6 (`eco6`) | stopped | | | | | EST-0104 after its clock step |
 
-The top is still **not signed off**. Setup at SS / hold at FF: global
-route -94.2 / -4.6 ps, route -319.4 / -63.6 ps (no repair since the tree;
-1,510 pins over the slew limit), first ECO round -168.5 / -0.6 ps (613
-slew pins, worst on input paths through delay cells that drive long
-wires). The second round's router ended with 1,604 markers on 415 nets
-after 64 iterations, 135 of them nets that its strong-driver step had
-widened or added (it changed 409 nets at once), so the round wrote
-nothing and the chain stopped. Global route, route and the first round
-ran the flow of commit `b35c51f`, the second round that of `4cd2bf6`. A
-second try of the second round with a strong driver about half as wide (commit
-`0b101a3`) ended the same way, with 1,634 markers on 401 nets, 276 of
-them the first try's, so the width is not the cause (the flow is back
-at the wider driver since commit `971e93f`). A probe cleared the
-placement estimates that the second round added of changing which nets
-the global router routes again; the cause is not known
-(runs/r26_top_ra.rst, section 2). The test command of CI passed 12
-of 12 steps in clean clones of commits `f1013ea` and `0b101a3`.
+Every row through the second ECO round equals R32's. The route stage's
+misses are the issue ports' input paths, where the tree stage's hold delay
+cells drive the wire across the north bank row, and a leaf of
+slot-control registers left in the north strip; the first ECO round moves
+those delay cells next to their loads before it repairs. After the fourth
+round every endpoint meets setup at SS (+22.6 ps; +2.5 ps with the flat
+terms of flow/lsu_cluster/eco_flat.tcl) and hold at FF (+5.9 ps), with no
+router marker, but 121 pins are over the 320 ps slew limit at SS on the
+extracted wires (147 after the second round). They lie on nets that
+cross a bank row from a strip to the spine or back (issue inputs from
+their port buffers, writeback outputs to their port logic, scan links
+and the inputs of hold delay cells moved next to their loads), about 90
+to 110 um with 45 to 57 fF of wire. Most already have a BUFx12f driver,
+and the round's repair_design counted 112 of them as repaired while it
+added and resized nothing, so no round mends them as the flow stands.
 
-### Since release 1.1: register handshake mended (run R25)
+The sixth round stopped after its clock step, which upsized the clock
+feed buffers of `u_bank6` and `u_bank7` towards their latency targets:
+the round's slew repair then ended with EST-0104 ("inconsistent
+parasitics state"). The final stage, the top's sign-off and its own
+checks have not run on R33.
 
-The top's RTL changed once since release 1.1 (commit `b2d4db4`), in the
-`hclk` side of the register handshake (interface specification,
-sections 5.2 and 5.3). With `hclk` started only after the core reset and
-the request flop powered up high, every register access hung; the `clk`
-side now keeps showing its reset state until it has seen the request low.
-A write that `hresetn` cut in its first data-phase cycle stored whatever
-`HWDATA` held then; the slave now captures the access at that edge and
-raises the request two edges later, once a reset that began before the
-capture edge has passed the synchronizer, so core-register accesses take
-two more `hclk` cycles. `make ahb-reset` runs cases of power-up state,
-clock order and reset timing (checks table below); on the RTL before the
-change the hang and every cut write fail (`make ahb-reset-bad` puts the
-faults back and must fail). The bench, the four-state reset check and the sign-off
-command's function checks of the top (lock, design, bench, coverage,
-mutants, with the same three survivors as before) pass on the new RTL.
+The top's flow, stage by stage:
 
-Run R25 rebuilds both levels with it from an empty build folder
-(runs/r25_ahb_rebuild.rst). The bank repeats R22 and R23 and is SIGNOFF
-PASS with 29 checks (setup +13.0 ps at SS, hold +9.5 ps at FF). The top
-is **not signed off**: its stages read +14.9 / -27.2 ps (setup at SS /
-hold at FF) after the tree, +5.2 / -29.6 ps at global route, -10.9 /
--61.8 ps after routing, -38.0 / -70.0 ps after its first ECO round and
--395.0 / +3.6 ps after its second, against R23's +39.7 / +11.1 ps at global
-route on the same flow. Its worst paths all end at registers of the north
-strip, whose clock leaves come out late (open items), so that each round's
-hold repair breaks setup; the run was stopped after the second round as
-not converging. The test command of CI passed 12 of 12 steps in a clean
-clone of commit `7eb8256` (about 25 minutes of steps).
+- Global placement sees hard blockages over the north and south strips
+  and the channels (flow/lsu_cluster/strips.tcl) and so puts the top's
+  logic in the spine between the bank rows, as the design plan has it;
+  the blockages are taken out before legalization.
+- The tree stage builds the clock tree, pads early leaves to one
+  insertion (flow/lsu_cluster/balance.tcl) and repairs setup and hold on
+  estimated wires; its hold delay cells stand at the driving pin.
+- Global routing is resistance-aware, so that the clock tree's long nets
+  take the upper layers, with the strips inside each bank's outline
+  closed to it (flow/lsu_cluster/grt_slivers.tcl). The stage repairs
+  nothing, since its repair stops with GRT-0183 in that mode.
+- Detailed routing routes every net from its guides, on ten threads.
+- Four ECO rounds (flow/lib/eco.tcl, on fourteen threads), named `eco`,
+  `eco2`, `eco4` and `eco6` after their places in the six-round chain of
+  release 1.1, repair on the previous round's extracted wires. Each first
+  moves the tree stage's hold delay cells that lie more than 30 um from
+  their nearest load next to their loads
+  (flow/lsu_cluster/eco_delay_move.tcl). The first round pads the leaves
+  that came out early (flow/lsu_cluster/eco_clock.tcl); the second gives
+  nets over the slew limit strong drivers (flow/lsu_cluster/eco_slew.tcl)
+  and copies a strip clock gate's enable logic next to it
+  (flow/lsu_cluster/eco_gate_enable.tcl); the fourth does the same and
+  repairs with the terms by which flat timing reads the bank edge worse
+  than the bank views (flow/lsu_cluster/eco_flat.tcl); the sixth first
+  brings the bank clock pins to their latency targets at SS and FF
+  (flow/lsu_cluster/eco_bank_pins.tcl) and then repairs as the fourth.
+  Each round's timing repair reads global-route estimates for the nets
+  that it changes (flow/lsu_cluster/eco_timing_estimate.tcl), and each
+  routes every net afresh from its guides.
+- The final stage fills, extracts and writes the GDS with the routed
+  bank merged into every bank instance.
 
-The views handed over are still those of release 1.1, whose top carries
-both faults of the handshake.
+The test command of CI passed 12 of 12 steps in clean clones of commits
+`4bef7e9` (1,099 s of steps on four cores) and `ad63f51` (1,532 s on two).
 
-### Since release 1.1: bank port budgets by bus (runs R22 and R23)
-
-The bank port budgets of release 1.1 gave every bus the same split of the
-cycle, 875 ps for the top and 375 ps for the bank, and the routed top of
-run R20 missed it on the three buses that cross the die from one end of
-the spine. The split is now derived from the placed contexts of run R20, as
-the design plan asks: 1,000 ps for `al_` and `el_`, 925 ps for `rt_`,
-875 ps for the rest, and every bank output changes no earlier than 30 ps
-after the bank's mean clock arrival (doc/budgets.rst, sections 1 and 2.2).
-Run R22 rebuilt the bank with it and took the top through routing
-(runs/r22_bank_budgets.rst), and run
-R23 rebuilds them again from an empty build folder on a new machine, where
-R22's databases were not available (runs/r23_rebuild.rst):
-
-- The bank of run R23 (flow of commit `5462133`) repeats R22's bank in
-  every stage report and meets its side of the new split with at least
-  15 ps on every bus at both corners (`make port-clocks-lsu_bank` on R23:
-  `al_` +27.8 ps of setup at SS and +16.7 ps of hold at FF, every bus as
-  in R22), after its ECO round put 217 delay cells in
-  front of the allocation registers and the outputs. The sign-off command
-  ended SIGNOFF PASS on it with 29 checks (release bars not asked): setup
-  +13.0 ps at SS, hold +9.5 ps at FF, 22,325 cells, 52.9% utilization.
-- The ECO round now sets the flow's list of barred cells, with the scan
-  flops left free for sizing; with those barred too, the R23 bank's round
-  ended at -2.9 ps behind an SDFHx1 of the queue.
-- The top of run R22 came out of its global-route stage at -618.0 ps of
-  setup, after the stage's hold pass put 1,825 buffers at input ports ahead
-  of long wires. The hold it repaired is real: the global router took the
-  clock feeds of the north strip across the north bank row through the
-  channels on M4 and M5, and the strip's leaves came out up to 100 ps late
-  at FF. The top's global-route stage now repairs setup alone and then puts
-  a delay cell in front of each endpoint short of hold (commit `ab15ba1`),
-  which brought the R23 top's stage to +39.7 ps of setup at SS and
-  +11.1 ps of hold at FF with 749 delay cells (R22: -618.0 ps and
-  -33.2 ps). Resistance-aware global routing takes those clock feeds onto
-  M7 over the banks (on the R23 tree the spread of clock arrivals at FF
-  falls from 65 to 29 ps and hold before repair from -37.5 to -5.8 ps),
-  but the global-route stage of run R24 built with it stopped twice with
-  an OpenROAD fault in the repair's incremental reroute (GRT-0183), so the
-  flow keeps the router's stock mode. The top was rebuilt from its tree
-  stage with the flow of R23 and repeated R23's tree and global-route stage
-  reports exactly; it was in detailed routing when its machine was
-  replaced, and was not finished. Run R25 (above) replaces it.
-- The test command of CI passed 12 of 12 steps on the new machine in clean
-  clones of commits `c5da16a`, `058888a` and `79cf0b4` (about 22 minutes
-  of steps).
-
-Until a top built on the new bank has signed off, the views handed over
-are those of release 1.1 (the R19 bank), and the bank port budgets stay
-open.
-
-The rest of this section gives the figures of release 1.1.
+### Release 1.1 and the targets
 
 The bank's figures come from run R19, a rebuild of both levels from an
 empty build folder with the flow files of commit `1cd5e6e`, and the top's
@@ -291,11 +203,12 @@ bank copy's SPEF passes in both modes: func setup +14.5 ps at SS and hold
 +2.9 ps at FF, shift setup +476.3 ps and hold +2.9 ps (R16, before rounds
 4 to 6: -61.6 ps and -4.0 ps).
 
-The design is not signed off in full, because one of the project's own
-checks fails on R20: the bank port budgets. The `al_` inputs take up to
-970.1 ps of the top part against 875 ps, `el_valid` 971.4 ps, and four
-bank outputs fall under 0 ps at FF. It is listed under open items with
-what limits it.
+At release 1.1 the design was not signed off in full, because one of the
+project's own checks failed on R20: the bank port budgets of that time,
+875 ps of the top part and 0 ps on every bus. The `al_` inputs took up to
+970.1 ps, `el_valid` 971.4 ps, and four bank outputs fell under 0 ps at
+FF. The split by bus that replaced them (run R22) is met by R20's top,
+but on the R19 bank; it is listed under open items.
 
 The RTL is frozen (doc/plan.rst, section 6.4), but for the top's register
 handshake, mended since release 1.1 (above). Run records are in `runs/`.
@@ -338,7 +251,7 @@ measured.
 | Static IR drop | 1.0% bank, 2.0% top, 3% in all | bank 0.62%; top 1.93% (VDD), 1.76% (VSS), counting each bank's power (R13 without it: 0.70% and 0.52%); in all 2.55% and 2.35% | sign-off, bank R19, top R20 (R16 and R19 the same); `make ir-split` on R20 |
 | Scan shift through every chain | every bit at its length | bank: 4 chains, 2,781 flops, pass; top with eight bank copies: 33 chains, 26,459 flops, pass | bank R19, top R20, `make scan-shift` |
 | Bank clock pins against the top registers | within 15 ps | pass: every bank within at both corners, the largest errors `u_bank3` +13.8 ps at SS and `u_bank4` -13.8 ps at FF (R19: `u_bank6` +24.3 ps late at SS, `u_bank2` and `u_bank3` 23.3 and 25.8 ps early at FF) | routed top R20, `make clock-targets` |
-| Bank port budgets in all eight contexts | split by bus since R22: top part up to 1,000 ps on `al_` and `el_`, 925 ps on `rt_`, 875 ps on the rest, at least 0 ps on inputs and -30 ps on outputs (first split: 875 ps and 0 ps) | R20 top against the split by bus: pass, least margins `al_` 29.9 ps, `el_` 28.6 ps, `rt_` 18.2 ps at SS, `rd_data1[5]` 9.1 ps at FF; R22 bank side: every bus at least 15 ps; against the first split R20 took `al_` up to 970.1 ps and -20.9 ps at FF; no top built on the R22, R23 or R25 bank checked yet | routed top R20 and bank R22, `make budgets` and `make port-clocks-lsu_bank` (doc/budgets.rst, sections 5.3 and 5.5) |
+| Bank port budgets in all eight contexts | split by bus since R22: top part up to 1,000 ps on `al_` and `el_`, 925 ps on `rt_`, 875 ps on the rest, at least 0 ps on inputs and -30 ps on outputs (first split: 875 ps and 0 ps) | R20 top against the split by bus: pass, least margins `al_` 29.9 ps, `el_` 28.6 ps, `rt_` 18.2 ps at SS, `rd_data1[5]` 9.1 ps at FF; R33 bank side: every bus at least 27.8 ps of setup at SS (`al_`) and 16.7 ps of hold at FF (`al_`); against the first split R20 took `al_` up to 970.1 ps and -20.9 ps at FF; no top built on a bank of the split checked yet | routed top R20, `make budgets`; bank R33, `make port-clocks-lsu_bank` (doc/budgets.rst, sections 5.3 and 5.5) |
 | Flat timing of both levels | no negative slack | pass: func setup +14.5 ps at SS, hold +2.9 ps at FF; shift setup +476.3 ps at SS, hold +2.9 ps at FF (R19: +11.2 ps and +2.9 ps; R16: -61.6 ps and -4.0 ps) | routed top R20 with each bank copy's SPEF, `make flat-timing` |
 | No unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | Register accesses against reset order and timing | every access completes; a cut write takes effect at most once, with its data; no power-up state writes a register | pass, 90 of 90 runs (hclk after the core reset at 32 power-up values of the handshake flops and 16 power-up states of the slave, writes cut by hresetn, core resets around a write); the RTL of `b2d4db4` fails 12 of the 32 power-up-state runs; `make ahb-reset-bad` puts the three faults back and must fail | `make ahb-reset` at `8aed886` |
@@ -398,73 +311,52 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
 
 ## Open items
 
+- The top on the current RTL (run R33, status above) is not signed off:
+  its fourth ECO round meets setup and hold with no marker but leaves
+  121 pins over the slew limit on nets across a bank row, which neither
+  the strong-driver step nor repair_design mends; its sixth round stops
+  with EST-0104 in the slew repair after its clock step; and the final
+  stage, the top's sign-off and the own checks that read its netlist
+  (flat timing, scan shift, clock targets, bank budgets, IR split) have
+  not run on it. The views handed over are those of release 1.1, whose
+  top carries the three faults of the register handshake.
 - Bank port budgets: split by bus since run R22 (doc/budgets.rst,
-  section 2.2). The routed top of run R20 meets the new split on every pin,
-  and the rebuilt banks of runs R22 and R23 meet their side with at least
-  15 ps on every bus, but R20's top was built on the R19 bank. The top
-  of run R25, built on the R25 bank (equal to R22's and R23's), was
-  stopped in its ECO rounds, so no top and bank of one build have met the
-  split yet. Its thinnest
-  margins on R20 are 9.1 ps at FF on `rd_data1` and 18.2 ps on `rt_` at
-  SS. Under the first split (875 ps and 0 ps on every bus) R20 took up to
-  970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on `rt_lane0` and
-  -20.9 ps at FF on `rd_data1`.
-- The top's closure on the RTL of commit `8aed886` (runs R27 to R32,
-  status above). R30 and R31 never met timing: their worst paths ran from
-  lane 0's issue registers in the north strip into `u_steer`'s match
-  logic in the spine, three times across the north bank row (R31's first
-  round, -135.4 ps at SS), and from the `is0_valid` to `is2_valid` inputs
-  into the strip copies of the lanes' clock gates. Run R32 keeps the
-  top's logic in the spine during global placement, and the match
-  logic's fan-in has no cell outside it; its ECO rounds move the tree
-  stage's hold delay cells, which sat at the issue ports, next to their
-  loads. Its route stage read -463.5 ps of setup at SS on those input
-  paths and -62.6 ps of hold at FF, its first ECO round -103.2 ps of
-  setup on one output and -18.8 ps of hold, and its second -1.0 ps and
-  -7.2 ps, one endpoint each; no round has yet met timing on this
-  RTL, and the final stage, the top's sign-off, flat timing, scan shift,
-  the clock targets, the bank budgets and the IR split have not run on a
-  top with the mended handshake. The tree stage itself still puts its
-  hold delay cells at the driving pin, so a rebuild again depends on the
-  first ECO round to move them.
-- The top's north-strip clock leaves are fed from the spine across the
-  north bank row (in run R32 only 31 registers of the slot control remain
-  in the north strip, where global placement's last overflow left them,
-  and one such leaf gave the route stage's worst hold, -62.6 ps at FF), and the global router takes those feeds through the
-  channels on M4 and M5, so the leaves come out up to 100 ps late at FF,
-  which padding cannot mend. The global-route stage covers the resulting
-  hold with about 750 delay cells in front of lane, slot-history and fill
-  registers (runs/r23_rebuild.rst, section 2). Resistance-aware global
-  routing puts the feeds on M7 but stops in OpenROAD's incremental reroute
-  with GRT-0183 (section 4); a planned branch for the strip was not tried.
-  A probe with the clock tree's non-default rules taken off stopped with
-  the same fault in the stage's slew repair (runs/r25_ahb_rebuild.rst,
-  section 4). With the stage's repair skipped, both modes finish on the
-  R25 tree: stock -223.8 ps of setup at SS and -91.8 ps of hold at FF,
-  resistance-aware -94.2 ps and -4.6 ps (section 5). Run R26 builds the
-  flow that routes resistance-aware and repairs on the routed database
-  (item above).
-  On the R25 top, the same leaves leave -29.6 ps of hold at FF at global
-  route and -61.8 ps after routing, and the ECO rounds trade that hold
-  against setup on the same registers (-395.0 ps at SS after the second
-  round); until the strip's clock arrives on time, the top does not close
-  (runs/r25_ahb_rebuild.rst, section 3). Routed resistance-aware without
-  the stage's repair (R26), the feed's leaf net still takes 101.4 ps at
-  FF after detailed routing, and the first ECO round repairs the hold
-  that it leaves (runs/r26_top_ra.rst, section 1).
-- The register handshake from power-up: a power-up or scan state of the
-  `hclk` side could raise a request in the first `hclk` edges of the
-  fabric reset, with `hclk` started after the core reset, and the `clk`
-  side served it (a held write of 3 to CTRL read back 0x3 after both
-  resets). The RTL mends it (interface specification, section 5.3): the
-  `clk` side counts a low request only while its own synchronizer shows
-  `hresetn` high, and acknowledges with no effect a request that it has
-  not yet seen low while `hresetn` is low. The layout of the top does not
-  have this RTL yet (status above). The mend rests on both resets being low
-  from power-up and from the end of a scan test (section 5): a `hclk` side
-  left with `hresetn` high and `hclk` stopped is not in reset, and its
-  first edges act on its state.
-- The bank's global-route stage (R22 and R23) ends with -32.8 ps of setup
+  section 2.2). The routed top of run R20 meets the split on every pin,
+  and the banks rebuilt to it meet their side with at least 15 ps on
+  every bus (`make port-clocks-lsu_bank` on R22, R23 and R33), but R20's top was built on the R19
+  bank, so no top and bank of one build have met the split yet. Its
+  thinnest margins on R20 are 9.1 ps at FF on `rd_data1` and 18.2 ps on
+  `rt_` at SS. Under the first split (875 ps and 0 ps on every bus) R20
+  took up to 970.1 ps on `al_`, 971.4 ps on `el_valid`, 906.8 ps on
+  `rt_lane0` and -20.9 ps at FF on `rd_data1`.
+- The north strip's clock leaves are fed from the spine across the north
+  bank row. Global placement's last overflow leaves 80 registers outside
+  the spine (72 of the slot control, 8 of the return path; run R32,
+  whose placement R33 repeats), 31 of them slot-control registers in the north strip, whose leaf
+  gives the route stage's worst hold (-62.6 ps at FF); the ECO rounds
+  cover it with delay cells. Resistance-aware global routing puts the
+  feeds on M7 over the banks; a clock branch of the strip's own was not
+  tried (runs/r25_ahb_rebuild.rst, section 3; runs/r32_top_spine.rst,
+  section 3).
+- The top's tree stage puts its hold delay cells at the driving pin, so
+  that those at the issue ports drive the wire across the north bank row:
+  the global-route stage reads -181.4 ps of setup at SS on those paths
+  and the route stage -463.5 ps, until the first ECO round moves the cells
+  next to their loads (runs/r32_top_spine.rst, section 3).
+- An ECO round's timing repair reads global-route estimates for the nets
+  that it changes, and the routed round reads worse: in R32 the first
+  round repaired to +10.1 ps of setup at SS and came out at -103.2 ps on
+  one output, the second repaired to +10.5 ps and came out at -1.0 ps.
+  Every round routes every net afresh from its guides (about 50 minutes a
+  round on fourteen threads in R33), because a round that kept the other
+  nets' wires stalled: at about 1,600 markers in run R26, and at 822
+  markers after 20 iterations in R33's third round, which had changed 87
+  nets (runs/r33_rebuild.rst, section 3).
+- The register handshake's mend rests on both resets being low from
+  power-up and from the end of a scan test (interface specification,
+  section 5): a `hclk` side left with `hresetn` high and `hclk` stopped is
+  not in reset, and its first edges act on its state.
+- The bank's global-route stage (R22 on) ends with -32.8 ps of setup
   on the payload register files' read address (R19: +80.4 ps) after its
   hold pass on the allocation inputs stops short, and the ECO round mends
   it by sizing; the cause inside the stage was not found. The bank's
@@ -485,19 +377,10 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   written so that the top derates once, a slew limit on the bank inputs
   and hold buffers after the bank's input buffers need a rebuild of both
   levels.
-- The ECO stage passes its router over the whole die in each of its six
-  rounds (52 minutes for R27's first round on fourteen threads, which
-  routes every net afresh), since this OpenROAD build has no incremental
-  detailed routing. Each round's repair read the nets that it changes
-  without wire, which is why the second and third rounds exist
-  (runs/r16_eco.rst, section 3); since commit `e3439f8` every round reads
-  them on placement estimates, and how closely those estimates predict the
-  routed result has not yet been measured on a routed round.
-- The comment on `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk, which
-  described the bank-pin rule before R14, states the rule of
-  flow/lsu_cluster/bank_clock.tcl since commit `46a0013`. The file is an
-  input of every top stage, so the tops of release 1.1 were built with the
-  old comment, and the top of run R22 is the first with the new one.
+- The tops of release 1.1 were built with an older comment on
+  `CLOCK_BANK_REACH` in flow/lsu_cluster/config.mk, an input of every top
+  stage; the comment now states the rule of flow/lsu_cluster/bank_clock.tcl
+  (since commit `46a0013`), so a rebuild of release 1.1 needs its tag.
 - Mutants left uncaught by sign-off's mutant check (default draw). At
   commit `1cd5e6e` the bank left 4 of 30 and 1 of 20 in control logic,
   the top 4 of 30 and 1 of 20. Four new phases of the throttle case
@@ -573,7 +456,7 @@ and Python 3. `make model` also needs rumur from Debian.
 |---|---|
 | `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency, four-state and reset-order checks, the bank through placement with its floorplan, Vt and scan shift checks, the bad-input runs of the own checks, early constraint checks of both levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks on both levels |
-| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing and its six ECO rounds, `eco` and `eco2` to `eco6`, on ten threads) |
+| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing on ten threads and its four ECO rounds, `eco`, `eco2`, `eco4` and `eco6`, on fourteen) |
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
 | `make check-floorplan check-vt` | own checks of the placed levels (outline ratio 2.45 to 2.55 and die-area goal included) |
 | `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
@@ -584,6 +467,6 @@ and Python 3. `make model` also needs rumur from Debian.
 | `make clock-groups` | a report of the top registers' clock arrivals by clock gate on a stage's database (`CLOCK_GROUPS_STAGE`, `CLOCK_GROUPS_WIRES`) |
 | `make cases`, `make bench bench-run` | regenerate the test cases, build and run the bench |
 | `make check-bus-plan`, `make xcheck` | measured latencies against the bus plan, four-state reset simulation |
-| `make ahb-reset` | register accesses against the order and timing of the two resets (58 runs of tests/ahb_reset); `make ahb-reset-bad` must fail |
+| `make ahb-reset` | register accesses against the order and timing of the two resets (90 runs of tests/ahb_reset); `make ahb-reset-bad` must fail |
 | `make model` | the Murphi models (outside CI) |
 | `signoff run signoff/lsu_bank.toml` | sign-off of a level (then `lsu_cluster`) |
