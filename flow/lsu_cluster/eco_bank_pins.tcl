@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Sourced by the top's sixth ECO round (flow/lib/eco.tcl, as its
-# ECO_CLOCK_TCL hook) with the fifth round's extraction loaded, ahead of
-# the repair of the fourth and fifth rounds (eco_flat.tcl). The first
+# ECO_CLOCK_TCL hook) with the fourth round's extraction loaded, ahead of
+# the repair of the fourth round (eco_flat.tcl). The first
 # round's clock step pads early bank pins at SS alone. On run R19 that left
 # u_bank2 and u_bank3 within 15 ps of their target at SS (-6.2 and -9.2 ps)
 # but 23.3 and 25.8 ps early at FF, because the pin-driving stage of a bank
@@ -12,7 +12,7 @@
 # 24.3 ps late at SS and 20.9 ps at FF, fed from the tree's root over
 # 311 um through five BUFx12, one of whose nets the router took over 152 um.
 #
-# The errors come from make clock-targets on the fifth round's routed
+# The errors come from make clock-targets on the fourth round's routed
 # database (ECO_BANK_CLOCKS). An early pin gets a padding buffer beside it,
 # which adds the delay of the stage that drives the bank's clock load, and
 # a late pin's feed buffers are upsized one at a time, the slowest stage
@@ -211,3 +211,9 @@ proc eco_pins_apply {} {
   utl::info FLW 1005 "eco bank pins: $padded padding buffers, $resized feed buffers upsized"
 }
 eco_pins_apply
+
+# The slew step's placement estimates (eco_estimate.tcl, sourced by
+# eco_slew.tcl) were made before the changes above, and the round's slew
+# repair stops with EST-0104 (inconsistent parasitics state) on estimates
+# older than an edit (run R33), so they are made again after them.
+source [file join [file dirname [info script]] eco_estimate.tcl]
