@@ -174,13 +174,68 @@ repeater on the way, and the strongest buffer does not bring the far end
 under 320 ps. The flow has no step that buffers such a net in a channel
 or keeps its logic on the same side of the row as its port.
 
-6 Sixth round
-=============
+6 Sixth round and final stage
+=============================
 
 The sixth round's clock step (from ``make port-clocks-lsu_cluster
 port-clocks-lsu_bank`` on the fourth round's database) put no padding
 buffer and upsized the clock feed buffers of ``u_bank6`` and ``u_bank7``
 to BUFx16f, expecting them to go from +18.1 / +13.3 ps to +10.8 / +9.7 ps
 and from +15.5 / +11.2 ps to +8.6 / +7.7 ps off their targets at SS / FF.
-The round's repair_design then stopped with EST-0104 ("inconsistent
-parasitics state"), and the round wrote nothing.
+In its first run (flow of commit ``f90fd42``) the round's repair_design
+then stopped with EST-0104 ("inconsistent parasitics state") and the
+round wrote nothing: the placement estimates of the slew step
+(``eco_estimate.tcl``) had been made before the upsizing. Since commit
+``ae23058`` ``eco_bank_pins.tcl`` makes them again after its changes; the
+round's second run made the same clock changes and went on.
+
+It resized 5 cells and added 3 for setup (to +11.9 ps with the flat
+terms) and hold (+5.9 ps), touched 22 nets and routed every net afresh
+(29,186 violations after the first iteration, none after the last), in
+49 minutes. Extracted, it reads +24.2 ps of setup at SS without the flat
+terms and -3.5 ps with them, and -6.7 ps of hold at FF, on the scan input
+of ``u_slot_control.dst_history[160]`` in the north strip from
+``u_write_station.fill_data[236]`` (its capture clock through the strip's
+late leaf); 116 pins are over the slew limit. The final stage (5 minutes)
+repeats these figures with no marker: 35,821 cells, 5,071.0 um2, 67.3%
+utilization, 7.6% SLVT.
+
+.. figure:: ../doc/images/lsu_cluster_r33_final.png
+
+   The R33 top after its final stage (flow/lib/image.tcl on 6_final.odb).
+
+7 Checks on the final stage
+===========================
+
+The sign-off command ran on the top's final stage in three parts, each
+with ``--only`` and its own ``--out`` (so none is a sign-off), at commit
+``ae23058``:
+
+- timing (slack, electrical, clocks, corners, parasitics): fail. Setup
+  +25.9 ps at SS; hold -6.7 ps at FF in func and shift mode on the scan
+  input of ``u_slot_control.dst_history[160]``, 1 of 10,812 endpoints;
+  116 pins over the 320 ps slew limit at SS, 87 at TT, 73 at FF, the worst
+  ``_23597_/A`` at 682 ps (section 5); port-register skew 103.6 ps at SS,
+  94.4 ps at TT and 91.3 ps at FF against 62.5 ps, 4 of 1,611 port
+  registers over, the worst ``u_return.wb_dst[11]`` at 621.8 ps against a
+  mean of 518.2 ps at SS; corners and parasitics pass.
+- physical (ir, power, grid, routing, macros): fail on ir, 2.36% of static
+  drop on VDD against 2.0% (16.5 mV at ``ecoslew_3529712``, a slew buffer
+  at (224.6, 248.9) um on the north edge), 1.77% on VSS; 331.9 mW of
+  power, 316.8 mW of it in the banks; 987,932 um of wire, no router
+  violation.
+- netlist (equiv, structure, crossings, size, frozen): pass, frozen not
+  applicable.
+
+The bench, coverage, mutants, gate-level simulation, DRC, LVS, antenna
+and lock checks were not run. The own checks on the same database:
+``make flat-timing`` fails in func mode at FF (hold -6.7 ps, one endpoint)
+and passes the other three sessions (func SS +3.5 / +11.0 ps, shift SS
++424.5 / +13.7 ps, shift FF +809.7 / +8.3 ps, setup / hold); ``make
+scan-shift`` passes (4 bank chains, 33 top chains through the eight bank
+copies); ``make clock-targets`` passes (largest error ``u_bank6``, +7.9 ps
+at SS and +8.2 ps at FF); ``make budgets`` passes at both corners, every
+bank pin of 3,952 within its budget, least margins 8.1 ps at SS on
+``u_bank5`` ``el_valid`` and 17.7 ps at FF on ``u_bank4`` ``fl_data[6]``;
+``make ir-split`` passes (VDD 0.62% + 2.36% = 2.98% of 3%). The bank port
+budgets are thus met by a top and a bank of one build for the first time.

@@ -39,9 +39,9 @@ only after the core reset, a register access can hang for good after some
 power-ups; a write whose first data-phase cycle sees `hresetn` fall stores
 the bus value; and a power-up or scan state of the slave can write a
 register that no master wrote. The RTL of commit `8aed886` mends all
-three. The top built from it is **not signed off**: run R33 (below) ends
-its fourth ECO round with timing met and 121 pins over the slew limit,
-and its sixth round stopped.
+three. The top built from it is **not signed off**: run R33 (below)
+reaches its final stage with setup met, -6.7 ps of hold at FF on one scan
+path and 116 pins over the slew limit.
 
 ### RTL since release 1.1
 
@@ -97,7 +97,8 @@ SS, hold at FF):
 | ECO round 1 (`eco`) | -103.2 | -103 | -18.8 | 35,406 | 0 | 50 min on fourteen threads |
 | ECO round 2 (`eco2`) | -1.0 | -1 | -7.2 | 35,799 | 0 | 55 min |
 | ECO round 4 (`eco4`) | +22.6 | 0 | +5.9 | 35,818 | 0 | 44 min |
-| ECO round 6 (`eco6`) | stopped | | | | | EST-0104 after its clock step |
+| ECO round 6 (`eco6`) | +24.2 | 0 | -6.7 | 35,821 | 0 | 49 min |
+| final | +24.2 | 0 | -6.7 | 35,821 | 0 | 5 min |
 
 Every row through the second ECO round equals R32's. The route stage's
 misses are the issue ports' input paths, where the tree stage's hold delay
@@ -115,11 +116,44 @@ to 110 um with 45 to 57 fF of wire. Most already have a BUFx12f driver,
 and the round's repair_design counted 112 of them as repaired while it
 added and resized nothing, so no round mends them as the flow stands.
 
-The sixth round stopped after its clock step, which upsized the clock
-feed buffers of `u_bank6` and `u_bank7` towards their latency targets:
-the round's slew repair then ended with EST-0104 ("inconsistent
-parasitics state"). The final stage, the top's sign-off and its own
-checks have not run on R33.
+The sixth round's clock step upsized the clock feed buffers of `u_bank6`
+and `u_bank7` towards their latency targets; its first run then stopped
+with EST-0104 ("inconsistent parasitics state") in the slew repair,
+because the placement estimates had been made before that change, and
+from commit `ae23058` they are made again after it. Routed afresh, the
+round reads +24.2 ps of setup at SS (-3.5 ps with the flat terms) and
+-6.7 ps of hold at FF, on the scan input of a slot-control register in
+the north strip (from `u_write_station.fill_data[236]`), where its repair
+had read +5.9 ps; 116 pins are over the slew limit. The final stage
+repeats those figures with no marker.
+
+On the final stage, the sign-off command was run in three parts (`signoff
+run signoff/lsu_cluster.toml --only ...`, each with its own `--out`, so
+none of them is a sign-off), with the bank signed off above:
+
+| Part | Checks | Result |
+|---|---|---|
+| timing | slack, electrical, clocks, corners, parasitics | fail: hold -6.7 ps at FF in both modes on the one scan path above (1 of 10,812 endpoints; setup +25.9 ps at SS); 116 pins over the 320 ps slew limit at SS (73 at FF); port-register skew 103.6 ps at SS against 62.5 ps, 4 of 1,611 port registers over, the worst `u_return.wb_dst[11]` clocked at 621.8 ps against a mean of 518.2 ps; corners and parasitics pass |
+| physical | ir, power, grid, routing, macros | fail: static drop 2.36% on VDD against the top's 2.0% (16.5 mV at a slew buffer at the north edge, `ecoslew_3529712`), 1.77% on VSS; power 331.9 mW (316.8 mW of it the banks'), grid, routing (no router violation) and macros pass |
+| netlist | equiv, structure, crossings, size, frozen | pass (frozen not applicable) |
+
+The bench, coverage, mutants, gate-level simulation, DRC, LVS, antenna,
+lock and the rest were not run on R33's top. The own checks on the same
+database:
+
+| Check | Result |
+|---|---|
+| `make flat-timing` | fail in func at FF: hold -6.7 ps, one endpoint (the same scan path); func setup +3.5 ps at SS and hold +11.0 ps at SS, shift +424.5 / +13.7 ps at SS and +809.7 / +8.3 ps at FF pass |
+| `make scan-shift` | pass: bank 4 chains, top 33 chains through the eight bank copies, no scan flop off a chain |
+| `make clock-targets` | pass: every bank clock pin within 15 ps at both corners, the largest `u_bank6` +7.9 ps at SS and +8.2 ps at FF |
+| `make budgets` | pass at both corners: every bank pin of 3,952 within its budget, least margins 8.1 ps at SS (`u_bank5` `el_valid`) and 17.7 ps at FF (`u_bank4` `fl_data[6]`) |
+| `make ir-split` | pass: bank 0.62% and top 2.36% on VDD, 2.98% against the 3% in all; the top's own share of 2.0% is the sign-off command's and fails above |
+
+So the top and bank of one build meet the bank port budgets for the
+first time. What keeps R33's top from sign-off is the slew on the
+bank-row crossings, one scan hold path, four late port registers of
+`u_return` and the drop at the north edge, and the parts of the sign-off
+command that were not run.
 
 The top's flow, stage by stage:
 
@@ -312,13 +346,15 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
 ## Open items
 
 - The top on the current RTL (run R33, status above) is not signed off:
-  its fourth ECO round meets setup and hold with no marker but leaves
-  121 pins over the slew limit on nets across a bank row, which neither
-  the strong-driver step nor repair_design mends; its sixth round stops
-  with EST-0104 in the slew repair after its clock step; and the final
-  stage, the top's sign-off and the own checks that read its netlist
-  (flat timing, scan shift, clock targets, bank budgets, IR split) have
-  not run on it. The views handed over are those of release 1.1, whose
+  its final stage meets setup (+24.2 ps at SS) with no marker, but misses
+  hold by 6.7 ps at FF on one scan path into the north strip, and leaves
+  116 pins over the slew limit on nets across a bank row, which neither
+  the strong-driver step nor repair_design mends. The sign-off command,
+  run on it in three parts, also finds four port registers of `u_return`
+  up to 103.6 ps from the mean clock arrival (62.5 ps allowed) and 2.36%
+  of static drop on VDD (2.0% allowed); the bench, coverage, mutants,
+  gate-level simulation, DRC, LVS and antenna checks were not run on it
+  (status above). The views handed over are those of release 1.1, whose
   top carries the three faults of the register handshake.
 - Bank port budgets: split by bus since run R22 (doc/budgets.rst,
   section 2.2). The routed top of run R20 meets the split on every pin,
