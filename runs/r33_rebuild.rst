@@ -46,7 +46,7 @@ Stage                   Setup    Setup TNS Hold     Cells    Area     Markers Ru
 placement               -26.7    -457      -7.2     29,754   4,206    --      --
 clock tree              +28.3    0         -11.9    34,906   4,864    --      --
 global route            -181.4   -22,149   -32.9    34,906   4,864    --      --
-route                   -463.5   -87,005   -62.6    34,906   4,864    0       54 min
+route                   -463.5   -87,005   -62.6    34,906   4,864    0       53 min
 ECO round 1 (eco)       -103.2   -103      -18.8    35,406   4,953    0       50 min
 ECO round 2 (eco2)      -1.0     -1        -7.2     35,799   5,062    0       55 min
 ECO round 4 (eco4)      +22.6    0         +5.9     35,818   5,070    0       44 min
@@ -58,7 +58,7 @@ second ECO round equals R32's (runs/r32_top_spine.rst, section 3), and so
 do the rounds' summaries: the first round moved the same 667 delay cells
 and touched 2,331 nets, the second touched 1,049; the second round's
 router needed 45 iterations here against R32's 52. The route stage took
-54 minutes on ten threads (R32: 81), the rounds 50 and 55 minutes on
+53 minutes on ten threads (R32: 81), the rounds 50 and 55 minutes on
 fourteen (R32: 74 and 79), on a machine that ran nothing else
 alongside most of the time.
 

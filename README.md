@@ -75,7 +75,7 @@ the four-state reset check pass on this RTL.
 ### Run R33: both levels on the current RTL and flow (open)
 
 Run R33 rebuilds both levels from an empty build folder on a new machine,
-with the flow of commit `f90fd42` (runs/r33_rebuild.rst). It repeats run
+with the flow of commit `ae23058` (runs/r33_rebuild.rst). It repeats run
 R32 up to the top's second ECO round, where R32 stopped.
 
 The bank repeats runs R25 and R32 in every figure of its final stage
@@ -148,6 +148,13 @@ database:
 | `make clock-targets` | pass: every bank clock pin within 15 ps at both corners, the largest `u_bank6` +7.9 ps at SS and +8.2 ps at FF |
 | `make budgets` | pass at both corners: every bank pin of 3,952 within its budget, least margins 8.1 ps at SS (`u_bank5` `el_valid`) and 17.7 ps at FF (`u_bank4` `fl_data[6]`) |
 | `make ir-split` | pass: bank 0.62% and top 2.36% on VDD, 2.98% against the 3% in all; the top's own share of 2.0% is the sign-off command's and fails above |
+
+![lsu_cluster R33 final](doc/images/lsu_cluster_r33_final.png)
+
+*`lsu_cluster` of run R33 after its final stage (flow/lib/image.tcl on
+6_final.odb): the logic in the spine, the north-south wires in the
+channels, and the port wires in the strips along the north and south
+edges.*
 
 So the top and bank of one build meet the bank port budgets for the
 first time. What keeps R33's top from sign-off is the slew on the
