@@ -40,8 +40,10 @@ power-ups; a write whose first data-phase cycle sees `hresetn` fall stores
 the bus value; and a power-up or scan state of the slave can write a
 register that no master wrote. The RTL of commit `8aed886` mends all
 three. The top built from it is **not signed off**: run R33 (below)
-reaches its final stage with setup met, -6.7 ps of hold at FF on one scan
-path and 116 pins over the slew limit.
+reaches its final stage with setup met but -6.7 ps of hold at FF on one
+scan path, 116 pins over the slew limit, four port registers beyond the
+port skew limit and 2.36% of static drop on VDD against 2.0%; the bank
+port budgets are met.
 
 ### RTL since release 1.1
 
