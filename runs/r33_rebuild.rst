@@ -169,9 +169,14 @@ the build) read three of them in full:
   ``u_slot_control.dst_history[136]`` in the north strip: 48.4 fF of wire,
   478 ps.
 
-Each crosses the north bank row, about 93 to 107 um, with no site for a
-repeater on the way, and the strongest buffer does not bring the far end
-under 320 ps. The flow has no step that buffers such a net in a channel
+Each crosses the north bank row, about 93 to 107 um apart, with no site
+for a repeater on the way, and the strongest buffer does not bring the far
+end under 320 ps. The final DEF shows how the first of them is routed:
+from its driver at (365.8, 148.5) um south on M3 to y = 117 um, west on
+M2 and M4 through the spine to x = 311 um, north on M3 through the channel
+between ``u_bank2`` and ``u_bank4`` from y = 153.3 to 240.8 um, and east
+on M2 along the north strip to the INVx1 at x = 364.9 um: about 230 um on
+M2 and M3, not over the bank on M7. The flow has no step that buffers such a net in a channel
 or keeps its logic on the same side of the row as its port.
 
 6 Sixth round and final stage
