@@ -75,7 +75,8 @@ lsu_cluster_grt       := flow/lsu_cluster/config.mk flow/lsu_cluster/grt_slivers
                          flow/lsu_cluster/grt_slivers_remove.tcl
 lsu_cluster_route     := flow/lsu_cluster/config.mk
 lsu_cluster_eco       := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_clock.tcl flow/lsu_cluster/balance.tcl \
-                         flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_delay_move.tcl
+                         flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_delay_move.tcl \
+                         flow/lsu_cluster/eco_crossing_guides.tcl
 lsu_cluster_final     := flow/lsu_cluster/config.mk flow/lsu_cluster/final.tcl
 
 # Settings of one stage alone, which count in its signature. The repair
@@ -110,7 +111,12 @@ lsu_cluster_grt_args   := ENABLE_RESISTANCE_AWARE=1 SKIP_INCREMENTAL_REPAIR=1 \
                           PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_slivers.tcl \
                           POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lsu_cluster/grt_slivers_remove.tcl
 lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
-lsu_cluster_eco_args   := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+# Every top round guides the nets across a bank row over the bank on M7
+# before its detailed route (eco_crossing_guides.tcl): the global router
+# takes M7 over the banks as full and sends them round through a channel.
+eco_guides := ECO_GUIDES_TCL=$(CURDIR)/flow/lsu_cluster/eco_crossing_guides.tcl ECO_GUIDE_MAX_PINS=8 ECO_GUIDE_COLUMN_NETS=4
+
+lsu_cluster_eco_args   := $(eco_guides) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
                           ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                           CLOCK_BALANCE_ECO_PERCENTILE=85 CLOCK_BALANCE_ECO_STEP=22 ECO_DELAY_MOVE_DISTANCE=30
@@ -244,8 +250,9 @@ eco_slew_buffer := BUFx12f_ASAP7_75t_R
 eco2_home    := $(FLOW_BUILD)/lsu_cluster/eco2
 eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
-                         flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl flow/lsu_cluster/eco_delay_move.tcl
-lsu_cluster_eco2_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+                         flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl flow/lsu_cluster/eco_delay_move.tcl \
+                         flow/lsu_cluster/eco_crossing_guides.tcl
+lsu_cluster_eco2_args := $(eco_guides) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                          ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30
@@ -329,8 +336,8 @@ endef
 # left.
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl \
                         flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_delay_move.tcl \
-                        flow/lsu_cluster/eco_gate_enable.tcl
-lsu_cluster_eco_flat_args := ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+                        flow/lsu_cluster/eco_gate_enable.tcl flow/lsu_cluster/eco_crossing_guides.tcl
+lsu_cluster_eco_flat_args := $(eco_guides) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                              ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30 ECO_BANK_EARLY_DERATE=0.905 \

@@ -201,6 +201,12 @@ if {[info exists ::env(ECO_RESISTANCE_AWARE)] && $::env(ECO_RESISTANCE_AWARE)} {
 global_route -end_incremental {*}$resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
+# A level may replace the guides of some nets before the detailed router
+# routes them (ECO_GUIDES_TCL); the hook adds each such net to rerouted and
+# takes out its wires.
+if {[info exists ::env(ECO_GUIDES_TCL)] && $::env(ECO_GUIDES_TCL) ne ""} {
+  source $::env(ECO_GUIDES_TCL)
+}
 
 # A level may take out the wires of every other net as well and route the
 # whole design afresh from its guides (ECO_REROUTE_ALL), as its route stage
