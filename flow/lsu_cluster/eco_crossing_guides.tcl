@@ -18,8 +18,8 @@
 # M3 and read 679 ps of slew against the 320 ps limit.
 #
 # Each signal net with pins on both sides of a bank row (at most
-# ECO_GUIDE_MAX_PINS pins, no clock net, no bank pin) whose guides have no
-# M7 box over a bank gets new guides in the global router's own form: one M7 column
+# ECO_GUIDE_MAX_PINS pins, no clock net, no pin on a bank or in a channel
+# beside one) whose guides have no M7 box over a bank gets new guides in the global router's own form: one M7 column
 # gcell from its lowest to its highest pin, at the x of its strip pins,
 # an M6 row of gcells from each pin to the column, and a stack of gcells
 # from M1 to M7 at each pin and at each end of a row. A column gcell
@@ -180,7 +180,7 @@ set ecg_column_use {}
 set ecg_guided 0
 set ecg_crossing 0
 set ecg_skipped 0
-set ecg_bank_pins 0
+set ecg_in_row 0
 foreach net [$ecg_block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   set points [ecg_points $net]
@@ -192,14 +192,22 @@ foreach net [$ecg_block getNets] {
     incr ecg_skipped
     continue
   }
-  # A bank's pin lies under the bank's M6 blockage, at its spine edge: such
-  # nets keep the global router's guides.
-  set on_bank 0
+  # A bank's pin lies under the bank's M6 blockage, at its spine edge, and
+  # a pin in a channel lies beside the banks of its row, where an M6 row to
+  # the column would cross a bank: such nets keep the global router's
+  # guides. In the first try of run R34's first round, two nets with a pin
+  # in the channel between u_bank0 and u_bank2 got M6 rows over u_bank2 and
+  # left 8 shorts with it that the router could not mend.
+  set in_row 0
   foreach point $points {
-    if {[ecg_in_bank {*}$point]} { set on_bank 1 }
+    lassign $point x y
+    dict for {key row} $ecg_rows {
+      lassign $row y0 y1
+      if {$y >= $y0 && $y <= $y1} { set in_row 1 }
+    }
   }
-  if {$on_bank} {
-    incr ecg_bank_pins
+  if {$in_row} {
+    incr ecg_in_row
     continue
   }
   # The column stands at the middle x of the pins in the strips, which lie
@@ -267,4 +275,4 @@ foreach net [$ecg_block getNets] {
   }
   incr ecg_guided
 }
-utl::info FLW 979 "crossing guides: $ecg_crossing signal nets across a bank row, $ecg_guided guided over a bank on M7, $ecg_skipped with more than $ecg_max_pins pins and $ecg_bank_pins with a bank pin left to the global router"
+utl::info FLW 979 "crossing guides: $ecg_crossing signal nets across a bank row, $ecg_guided guided over a bank on M7, $ecg_skipped with more than $ecg_max_pins pins and $ecg_in_row with a pin beside or on a bank left to the global router"
