@@ -111,6 +111,8 @@ R33   lsu_cluster ECO round 2  -1.0     -1       -7.2     --       0     35,799 
 R33   lsu_cluster ECO round 4  +22.6    0        +5.9     --       0     35,818   5,070
 R33   lsu_cluster ECO round 6  +24.2    0        -6.7     --       0     35,821   5,071
 R33   lsu_cluster final        +24.2    0        -6.7     --       0     35,821   5,071
+R34   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
+R34   lsu_cluster route        -463.5   -87,005  -62.6    0        0     34,906   4,864
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -191,11 +193,16 @@ new machine (record "R33 Both levels rebuilt on the current RTL, four top
 ECO rounds"); its bank and its top through the second ECO round equal
 R32's in every row figure, so of those only its final bank row, route row
 and second-round row are listed, with its fourth and sixth rounds and
-final stage, the first run of the chain of four rounds.
+final stage, the first run of the chain of four rounds. R34 rebuilds both
+levels once more (record "R34 Both levels rebuilt, the top's bank-row
+crossings guided over M7"); its bank and its top through the route stage
+equal R33's, and its ECO rounds guide the nets across a bank row over the
+bank on M7.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level; since run R32 scripts/signoff_figures.py writes a level's rows from
 the report of a sign-off run that passed (the bank's rows: R32, commit
-``c852636``, and R33, commit ``ad63f51``, with the same figures).
+``c852636``, R33, commit ``ad63f51``, and R34, commit ``44f231e``, with the
+same figures).
 
 The release runs are listed below: the sign-off command with the release
 bars on a checkout at each release tag, and the test command of CI in a

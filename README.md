@@ -43,7 +43,10 @@ three. The top built from it is **not signed off**: run R33 (below)
 reaches its final stage with setup met but -6.7 ps of hold at FF on one
 scan path, 116 pins over the slew limit, four port registers beyond the
 port skew limit and 2.36% of static drop on VDD against 2.0%; the bank
-port budgets are met.
+port budgets are met. Run R34 (below) finds the cause of the slew misses, nets across a bank
+row that the global router sends round through a channel, and guides
+them over the banks on M7 in the top's ECO rounds; its top has not yet
+completed an ECO round.
 
 ### RTL since release 1.1
 
@@ -73,6 +76,30 @@ and `make ahb-reset-bad` puts the three faults back and must fail. The
 sign-off command's function checks of the top (lock, design, bench,
 coverage, mutants, with the three survivors listed under open items) and
 the four-state reset check pass on this RTL.
+
+### Run R34: crossings guided over the banks (open)
+
+Run R34 rebuilds both levels from an empty build folder on another new
+machine (runs/r34_crossing_guides.rst). Its bank and its top through the
+route stage repeat run R33 in every figure of their stage reports; the
+bank is SIGNOFF PASS with 29 checks again, also on its files after the
+rerun that the changed ECO script caused (same ODB and views, SHA-256).
+
+The slew misses of R33 have a cause in the global router: it takes every
+M7 gcell over a bank as full (1,405,543 M7 resources with M7 as its top
+layer, 2,544,405 with M8; the bank's abstract blocks only M1 to M6), so
+that 578 of the 582 signal nets across a bank row on R34's global route
+went round through a channel on the lower layers. From commit `44f231e`
+(with `1c68a31`) every top ECO round gives each such net, before its
+detailed route, guides in the router's own form with one M7 column
+straight over the bank (flow/lsu_cluster/eco_crossing_guides.tcl); nets
+with a pin on a bank or in a channel keep the router's guides.
+
+The first ECO round with the guides stopped on its first try with 8
+shorts between the bank `u_bank2` and two nets that had a pin in a
+channel, which commit `1c68a31` mends; no ECO round of R34 has completed
+on it yet, so R34's top has no figures after the route stage, and the
+top's figures below are still R33's.
 
 ### Run R33: both levels on the current RTL and flow (open)
 
@@ -358,7 +385,10 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   its final stage meets setup (+24.2 ps at SS) with no marker, but misses
   hold by 6.7 ps at FF on one scan path into the north strip, and leaves
   116 pins over the slew limit on nets across a bank row, which neither
-  the strong-driver step nor repair_design mends. The sign-off command,
+  the strong-driver step nor repair_design mends. Those nets went round
+  the bank row through a channel because the global router takes M7
+  over the banks as full; run R34's ECO rounds guide them over the banks
+  on M7 (status above), and no R34 round has completed yet. The sign-off command,
   run on it in three parts, also finds four port registers of `u_return`
   up to 103.6 ps from the mean clock arrival (62.5 ps allowed) and 2.36%
   of static drop on VDD (2.0% allowed); the bench, coverage, mutants,
