@@ -113,6 +113,7 @@ R33   lsu_cluster ECO round 6  +24.2    0        -6.7     --       0     35,821 
 R33   lsu_cluster final        +24.2    0        -6.7     --       0     35,821   5,071
 R34   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
 R34   lsu_cluster route        -463.5   -87,005  -62.6    0        0     34,906   4,864
+R34   lsu_cluster ECO round 1  -6.3     -6       -26.6    --       0     35,406   4,953
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

@@ -112,7 +112,34 @@ bank or in a channel beside one) keeps the global router's guides; on the
 global-route database the step then guides 563 nets and leaves 5. The
 round was run again with it.
 
-The second try had not ended when this record was last written.
+The second try (flow of commit ``1c68a31``) made the same clock changes and
+the same repair, touched the same 2,331 nets, and guided 872 of the 938
+nets across a row, leaving two with a pin in a channel. Its router read
+20,174 violations after the first iteration, 4,935 after the second, 153,
+21, 2 and 2 after the next ones and none after the eighth (52 minutes of
+routing, 61 minutes for the round). Extracted, R34's first round against
+R33's, from the stage reports (setup at SS, hold at FF):
+
+======================= ========= ========= ========= ========= =========
+Round                   Setup     Hold      Pins over Cells     Area
+                        (ps)      (ps)      the slew            (um2)
+                                            limit
+======================= ========= ========= ========= ========= =========
+R33 ECO round 1         -103.2    -18.8     --        35,406    4,953
+R34 ECO round 1         -6.3      -26.6     18        35,406    4,953
+======================= ========= ========= ========= ========= =========
+
+The repair and the cells are the same; only the routes differ. Setup is
+96.9 ps better. The round's own count of pins over the slew limit at SS
+fell from 1,365 on the route stage's extraction to 18 (R33's first round
+did not record its count; its second round's extraction had 147). Hold is
+7.8 ps worse, as the shorter wires across the rows speed the paths that
+cross them; the later rounds repair hold.
+
+The second round started on this database with the flow of commit
+``1c68a31`` and had not ended when this record was last written: its slew
+step found 15 nets over the limit, resized 7 drivers and added 8 buffers,
+and its repair added 582 cells and touched 1,192 nets.
 
 5 Final stage and checks
 ========================

@@ -45,8 +45,8 @@ scan path, 116 pins over the slew limit, four port registers beyond the
 port skew limit and 2.36% of static drop on VDD against 2.0%; the bank
 port budgets are met. Run R34 (below) finds the cause of the slew misses, nets across a bank
 row that the global router sends round through a channel, and guides
-them over the banks on M7 in the top's ECO rounds; its top has not yet
-completed an ECO round.
+them over the banks on M7 in the top's ECO rounds; its top has completed
+the first of its four ECO rounds.
 
 ### RTL since release 1.1
 
@@ -97,9 +97,13 @@ with a pin on a bank or in a channel keep the router's guides.
 
 The first ECO round with the guides stopped on its first try with 8
 shorts between the bank `u_bank2` and two nets that had a pin in a
-channel, which commit `1c68a31` mends; no ECO round of R34 has completed
-on it yet, so R34's top has no figures after the route stage, and the
-top's figures below are still R33's.
+channel, which commit `1c68a31` mends. Its second try routed with no
+marker and, with the same repair and cells as R33's first round, reads
+-6.3 ps of setup at SS against R33's -103.2 ps, 18 pins over the slew
+limit at SS (1,365 before the round), and -26.6 ps of hold at FF against
+-18.8 ps, since the shorter wires speed the paths across the rows. The
+later rounds of R34 have not completed yet, so the top's figures below
+are still R33's.
 
 ### Run R33: both levels on the current RTL and flow (open)
 
@@ -388,7 +392,8 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   the strong-driver step nor repair_design mends. Those nets went round
   the bank row through a channel because the global router takes M7
   over the banks as full; run R34's ECO rounds guide them over the banks
-  on M7 (status above), and no R34 round has completed yet. The sign-off command,
+  on M7 (status above); R34's first round reads 18 pins over the limit
+  and -6.3 ps of setup, and its later rounds have not completed. The sign-off command,
   run on it in three parts, also finds four port registers of `u_return`
   up to 103.6 ps from the mean clock arrival (62.5 ps allowed) and 2.36%
   of static drop on VDD (2.0% allowed); the bench, coverage, mutants,
