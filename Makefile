@@ -116,6 +116,13 @@ lsu_cluster_cts_args   := SETUP_SLACK_MARGIN=50 SLEW_MARGIN=20 CAP_MARGIN=20
 # takes M7 over the banks as full and sends them round through a channel.
 eco_guides := ECO_GUIDES_TCL=$(CURDIR)/flow/lsu_cluster/eco_crossing_guides.tcl ECO_GUIDE_MAX_PINS=8 ECO_GUIDE_COLUMN_NETS=4
 
+# From the second round on, endpoints that the hold repair leaves under its
+# margin get delay cells in front of their own pins (ECO_HOLD_MEND, as in
+# the bank's round): on R34's second round, with the crossings routed
+# straight, the repair stopped at -41.2 ps on u_write_station.fill_data[320]
+# after 520 iterations (RSZ-0064).
+eco_hold_mend := ECO_HOLD_MEND=1
+
 lsu_cluster_eco_args   := $(eco_guides) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                           NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_clock.tcl \
                           ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
@@ -252,7 +259,7 @@ eco2_results := $(eco2_home)/results/asap7/lsu_cluster/base
 lsu_cluster_eco2      := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_estimate.tcl \
                          flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_gate_enable.tcl flow/lsu_cluster/eco_delay_move.tcl \
                          flow/lsu_cluster/eco_crossing_guides.tcl
-lsu_cluster_eco2_args := $(eco_guides) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco2_args := $(eco_guides) $(eco_hold_mend) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                          NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_slew.tcl \
                          ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                          ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30
@@ -337,7 +344,7 @@ endef
 lsu_cluster_eco_flat := flow/lib/eco.tcl flow/lib/hold_mend.tcl flow/lsu_cluster/eco_slew.tcl flow/lsu_cluster/eco_flat.tcl \
                         flow/lsu_cluster/eco_estimate.tcl flow/lsu_cluster/eco_timing_estimate.tcl flow/lsu_cluster/eco_delay_move.tcl \
                         flow/lsu_cluster/eco_gate_enable.tcl flow/lsu_cluster/eco_crossing_guides.tcl
-lsu_cluster_eco_flat_args := $(eco_guides) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
+lsu_cluster_eco_flat_args := $(eco_guides) $(eco_hold_mend) ECO_RESISTANCE_AWARE=1 ECO_REROUTE_ALL=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=0 ECO_MAX_ITERATIONS=400 \
                              NUM_CORES=14 ECO_CLOCK_TCL=$(CURDIR)/flow/lsu_cluster/eco_flat.tcl \
                              ECO_TIMING_ESTIMATE_TCL=$(CURDIR)/flow/lsu_cluster/eco_timing_estimate.tcl \
                              ECO_SLEW_BUFFER=$(eco_slew_buffer) ECO_GATE_ENABLE_DISTANCE=40 ECO_DELAY_MOVE_DISTANCE=30 ECO_BANK_EARLY_DERATE=0.905 \

@@ -198,7 +198,17 @@ set resistance_aware {}
 if {[info exists ::env(ECO_RESISTANCE_AWARE)] && $::env(ECO_RESISTANCE_AWARE)} {
   set resistance_aware -resistance_aware
 }
-global_route -end_incremental {*}$resistance_aware \
+# A level that replaces guides (ECO_GUIDES_TCL) lets the router end with
+# overflow, which the detailed router is left to resolve: the round starts
+# from the replaced guides of the round before, which run over gcells that
+# the router takes as full, and on the second round of run R34 it rerouted
+# 1,029 nets and stopped with GRT-0116 on one overflowed M6 edge (a probe
+# outside the build, run with -allow_congestion, counted the edge).
+set allow_congestion {}
+if {[info exists ::env(ECO_GUIDES_TCL)] && $::env(ECO_GUIDES_TCL) ne ""} {
+  set allow_congestion -allow_congestion
+}
+global_route -end_incremental {*}$resistance_aware {*}$allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 # A level may replace the guides of some nets before the detailed router

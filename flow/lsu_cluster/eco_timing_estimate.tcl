@@ -46,6 +46,11 @@ set eco_timing_estimate_mode {}
 if {[info exists ::env(ECO_RESISTANCE_AWARE)] && $::env(ECO_RESISTANCE_AWARE)} {
   set eco_timing_estimate_mode -resistance_aware
 }
+# With replaced guides the router may end with overflow, as in
+# flow/lib/eco.tcl.
+if {[info exists ::env(ECO_GUIDES_TCL)] && $::env(ECO_GUIDES_TCL) ne ""} {
+  lappend eco_timing_estimate_mode -allow_congestion
+}
 global_route -end_incremental {*}$eco_timing_estimate_mode
 global_route -start_incremental
 estimate_parasitics -global_routing
