@@ -131,17 +131,52 @@ R34 ECO round 1         -6.3      -26.6     18        35,406    4,953
 
 The repair and the cells are the same; only the routes differ. Setup is
 96.9 ps better. The round's own count of pins over the slew limit at SS
-fell from 1,365 on the route stage's extraction to 18 (R33's first round
-did not record its count; its second round's extraction had 147). Hold is
-7.8 ps worse, as the shorter wires across the rows speed the paths that
-cross them; the later rounds repair hold.
+fell from 1,365 on the route stage's extraction to 18 (R33's
+record does not give its first round's count; its second round's
+extraction had 147). Hold is 7.8 ps worse, as the shorter wires across the
+rows speed the paths that cross them; the later rounds repair hold.
 
-The second round started on this database with the flow of commit
-``1c68a31`` and had not ended when this record was last written: its slew
-step found 15 nets over the limit, resized 7 drivers and added 8 buffers,
-and its repair added 582 cells and touched 1,192 nets.
+The 18 pins, read by a probe on the round's database and extraction
+(one thread, outside the build), are at most 423.4 ps: 10 inputs and one
+output of hold delay cells, 3 gate outputs, the outputs of 2 input
+buffers and the inputs of a wire buffer and a placement buffer.
 
-5 Final stage and checks
+The second round (flow of commit ``1c68a31``) then stopped before its
+detailed route. Its slew step found 15 nets over the limit, resized 7
+drivers and added 8 buffers; its hold repair stopped at -41.2 ps on
+``u_write_station.fill_data[320]`` after 520 iterations (RSZ-0064,
+"unable to repair all hold checks within margin"), 22 hold buffers in its
+last pass; it added 582 cells and touched 1,192 nets; and its global
+route ended with GRT-0116 (congestion). The same round, run again as a
+probe outside the build (eight threads) with ``-allow_congestion`` on that
+global route, rerouted 1,029 nets and ended with one overflowed edge, on
+M6, and no other.
+
+From commit ``9a2680f`` a round that replaces guides ends its global
+routes with overflow allowed and leaves it to the detailed router, and
+the top's rounds 2, 4 and 6 put delay cells in front of endpoints that
+the hold repair leaves under its margin (``ECO_HOLD_MEND``, as the bank's
+round does). Since ``flow/lib/eco.tcl`` changed again, the bank's ECO,
+final and view stages and the top's first round must run again before
+the second round can run in the build. A second-round probe outside the
+build, on the first round's database with the flow of that commit
+(fourteen threads), had not ended when this record was last written.
+
+5 The global router's top layer
+===============================
+
+The probes of section 2 also ran the router with other layer ranges on
+the tree-stage database: with M2 to M8 as signal layers M7 has 2,544,405
+resources, M7 over the banks included; with M2 to M7 as signal layers and
+M2 to M8 for clocks, or M3 to M7, it has 1,405,543 again. Taking the
+supply straps and vias of M6, M7 or M8 off changed M7 by at most 98,233.
+So the router takes M7 over a bank as full only while M7 is its top
+signal layer; no setting that keeps M7 the top layer was found that
+changes it. Routing the top's signals up to M8 would let the global
+router itself send these nets over the banks, but the platform gives M8
+no resistance for the estimates, and that was not tried.
+
+6 Final stage and checks
 ========================
 
 Not reached.

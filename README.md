@@ -30,9 +30,10 @@ north-south wiring in the three channels.*
 
 ## Status
 
-The design handed over is release 1.1 (below, and doc/handoff.rst): both
-levels SIGNOFF PASS with the release bars, the bank of run R19 and the top
-of run R20. Its top has the RTL from before the two mends of the AHB-Lite
+The design handed over is release 1.1 (tag `v1.1`, commit `f1988c4`;
+below, and doc/handoff.rst): both levels SIGNOFF PASS with the release
+bars, the bank of run R19 and the top of run R20; it is the last layout
+signed off. Its top has the RTL from before the two mends of the AHB-Lite
 slave's register handshake, so the views handed over carry three faults of
 that handshake (interface specification, section 5): with `hclk` started
 only after the core reset, a register access can hang for good after some
@@ -43,10 +44,10 @@ three. The top built from it is **not signed off**: run R33 (below)
 reaches its final stage with setup met but -6.7 ps of hold at FF on one
 scan path, 116 pins over the slew limit, four port registers beyond the
 port skew limit and 2.36% of static drop on VDD against 2.0%; the bank
-port budgets are met. Run R34 (below) finds the cause of the slew misses, nets across a bank
-row that the global router sends round through a channel, and guides
-them over the banks on M7 in the top's ECO rounds; its top has completed
-the first of its four ECO rounds.
+port budgets are met. Run R34 (below) finds the cause of the slew misses,
+nets across a bank row that the global router sends round through a
+channel, and guides them over the banks on M7 in the top's ECO rounds; its
+top stands after the first of its four ECO rounds.
 
 ### RTL since release 1.1
 
@@ -101,9 +102,23 @@ channel, which commit `1c68a31` mends. Its second try routed with no
 marker and, with the same repair and cells as R33's first round, reads
 -6.3 ps of setup at SS against R33's -103.2 ps, 18 pins over the slew
 limit at SS (1,365 before the round), and -26.6 ps of hold at FF against
--18.8 ps, since the shorter wires speed the paths across the rows. The
-later rounds of R34 have not completed yet, so the top's figures below
-are still R33's.
+-18.8 ps, since the shorter wires speed the paths across the rows.
+
+The second round stopped before its detailed route: its hold repair
+stalled at -41.2 ps on `u_write_station.fill_data[320]`, and its global
+route ended with GRT-0116 on one overflowed M6 edge. Commit `9a2680f`
+lets a round that replaces guides end its global routes with overflow
+and has the top's rounds 2, 4 and 6 put delay cells in front of
+endpoints that the hold repair leaves short. That commit changes
+`flow/lib/eco.tcl` again, so the bank's ECO, final and view stages and
+the top's first round run again before the second round; none of that
+has run yet. R34's top thus stands after its first ECO round, and the
+top's figures below are still R33's.
+
+A full rebuild now takes longer than one working session: the bank 84
+minutes to its views on six threads, the top about 105 minutes to the
+end of its route stage, and each of its four ECO rounds about an hour
+on fourteen threads.
 
 ### Run R33: both levels on the current RTL and flow (open)
 
@@ -393,7 +408,16 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   the bank row through a channel because the global router takes M7
   over the banks as full; run R34's ECO rounds guide them over the banks
   on M7 (status above); R34's first round reads 18 pins over the limit
-  and -6.3 ps of setup, and its later rounds have not completed. The sign-off command,
+  and -6.3 ps of setup, and its later rounds have not completed.
+- The global router takes M7 over a bank as full while M7 is its top
+  signal layer (M7 resources 1,405,543; with M8 as the top signal layer
+  2,544,405), so the top's ECO rounds replace the guides of the nets
+  across a bank row (flow/lsu_cluster/eco_crossing_guides.tcl). The
+  route stage still routes from the router's own guides, round the rows
+  through the channels, and a round's global route may then end with
+  overflow (runs/r34_crossing_guides.rst, sections 2 to 5). Signals up
+  to M8, where the platform gives M8 no resistance for the estimates,
+  were not tried. The sign-off command,
   run on it in three parts, also finds four port registers of `u_return`
   up to 103.6 ps from the mean clock arrival (62.5 ps allowed) and 2.36%
   of static drop on VDD (2.0% allowed); the bench, coverage, mutants,
