@@ -240,12 +240,18 @@ The top's flow, stage by stage:
   (flow/lsu_cluster/eco_bank_pins.tcl) and then repairs as the fourth.
   Each round's timing repair reads global-route estimates for the nets
   that it changes (flow/lsu_cluster/eco_timing_estimate.tcl), and each
-  routes every net afresh from its guides.
+  routes every net afresh from its guides. Since commit `44f231e` (run
+  R34, not R33) each round first gives the nets across a bank row guides
+  straight over the bank on M7 (flow/lsu_cluster/eco_crossing_guides.tcl);
+  since commit `9a2680f` each round ends its global routes with overflow
+  allowed, and the second, fourth and sixth put delay cells in front of
+  endpoints that the hold repair leaves short.
 - The final stage fills, extracts and writes the GDS with the routed
   bank merged into every bank instance.
 
 The test command of CI passed 12 of 12 steps in clean clones of commits
-`4bef7e9` (1,099 s of steps on four cores) and `ad63f51` (1,532 s on two).
+`4bef7e9` (1,099 s of steps on four cores), `ad63f51` (1,532 s on two) and
+`5bf5fdb` (one core).
 
 ### Release 1.1 and the targets
 
