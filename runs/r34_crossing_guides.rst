@@ -160,7 +160,13 @@ round does). Since ``flow/lib/eco.tcl`` changed again, the bank's ECO,
 final and view stages and the top's first round must run again before
 the second round can run in the build. A second-round probe outside the
 build, on the first round's database with the flow of that commit
-(fourteen threads), had not ended when this record was last written.
+(fourteen threads), repaired as the stopped round had, put 6 delay cells
+in front of endpoints with none left under the margin, ended its global
+route with overflow as allowed, and guided 35 more nets (the other 644 of
+679 across a row kept the first round's guides). Its router read 21,104
+violations after the first iteration, then 4,755, 3,700, 216, 13, and 2
+after each of the next nine; it had not ended when this record was last
+written.
 
 5 The global router's top layer
 ===============================

@@ -112,8 +112,11 @@ and has the top's rounds 2, 4 and 6 put delay cells in front of
 endpoints that the hold repair leaves short. That commit changes
 `flow/lib/eco.tcl` again, so the bank's ECO, final and view stages and
 the top's first round run again before the second round; none of that
-has run yet. R34's top thus stands after its first ECO round, and the
-top's figures below are still R33's.
+has run in the build yet; a probe of the second round with it, outside
+the build, got past its repair and global route and was down to 2
+router violations after 14 iterations when this was written. R34's top
+thus stands after its first ECO round, and the top's figures below are
+still R33's.
 
 A full rebuild now takes longer than one working session: the bank 84
 minutes to its views on six threads, the top about 105 minutes to the
@@ -250,8 +253,8 @@ The top's flow, stage by stage:
   bank merged into every bank instance.
 
 The test command of CI passed 12 of 12 steps in clean clones of commits
-`4bef7e9` (1,099 s of steps on four cores), `ad63f51` (1,532 s on two) and
-`5bf5fdb` (one core).
+`4bef7e9` (1,099 s of steps on four cores), `ad63f51` (1,532 s on two),
+`5bf5fdb` and `6f7f364` (one core each).
 
 ### Release 1.1 and the targets
 
