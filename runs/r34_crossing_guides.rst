@@ -165,8 +165,8 @@ in front of endpoints with none left under the margin, ended its global
 route with overflow as allowed, and guided 35 more nets (the other 644 of
 679 across a row kept the first round's guides). Its router read 21,104
 violations after the first iteration, then 4,755, 3,700, 216, 13, and 2
-after each of the next nine; it had not ended when this record was last
-written.
+after each of the next nine, and none after the 48th iteration; its
+extraction had not ended when this record was last written.
 
 5 The global router's top layer
 ===============================

@@ -113,8 +113,8 @@ endpoints that the hold repair leaves short. That commit changes
 `flow/lib/eco.tcl` again, so the bank's ECO, final and view stages and
 the top's first round run again before the second round; none of that
 has run in the build yet; a probe of the second round with it, outside
-the build, got past its repair and global route and was down to 2
-router violations after 14 iterations when this was written. R34's top
+the build, got past its repair and global route and its router ended
+with no violation after 48 iterations; its timing was not read. R34's top
 thus stands after its first ECO round, and the top's figures below are
 still R33's.
 
