@@ -165,8 +165,11 @@ in front of endpoints with none left under the margin, ended its global
 route with overflow as allowed, and guided 35 more nets (the other 644 of
 679 across a row kept the first round's guides). Its router read 21,104
 violations after the first iteration, then 4,755, 3,700, 216, 13, and 2
-after each of the next nine, and none after the 48th iteration; its
-extraction had not ended when this record was last written.
+after each of the next nine, and none after the 48th iteration.
+Extracted (the round's own summary), it reads -12.4 ps of setup at SS,
+-16.5 ps of hold at FF and 24 pins over the slew limit at SS, against
+-6.3 ps, -26.6 ps and 18 before it: the round helped hold and cost setup
+and slew, and the later rounds remain to be run.
 
 5 The global router's top layer
 ===============================

@@ -114,7 +114,8 @@ endpoints that the hold repair leaves short. That commit changes
 the top's first round run again before the second round; none of that
 has run in the build yet; a probe of the second round with it, outside
 the build, got past its repair and global route and its router ended
-with no violation after 48 iterations; its timing was not read. R34's top
+with no violation after 48 iterations, reading -12.4 ps of setup at
+SS, -16.5 ps of hold at FF and 24 pins over the slew limit. R34's top
 thus stands after its first ECO round, and the top's figures below are
 still R33's.
 
