@@ -1501,6 +1501,35 @@ def reset_core():
     case.ahb_read(m.REG_CTRL)
     case.ahb_sync()
     case.drain()
+
+    # Loads, fills and stores stay offered while rst_n is low, up to the
+    # cycle that ends at edge E, so that transfers are accepted in the two
+    # cycles before it and at it. Such a fill or store is written or dropped
+    # (interface specification, core reset), so they go to sets 3 and 5,
+    # which no later load reads; what shows is that no event of a transfer
+    # accepted before the reset reaches a counter after it. Fills go back to
+    # back, so that one is accepted in each cycle up to edge E; full stores
+    # are accepted every third cycle, and the reset starts zero to three
+    # cycles after the writes, so that a store meets each of those cycles.
+    case.phase("transfers up to edge E")
+    window_sets = (3, 5)
+    populate(case, window_sets, gap=1)
+    for start in range(16):
+        case.clear_counters()
+        traffic(case, lines, 6 + start % 3, chance=1.0)
+        for n in range(8):
+            set_index = window_sets[n % 2]
+            way = (start + 3 * n) % m.WAYS
+            if start % 2:
+                case.store(case.rng.randrange(m.BANKS), set_index, way, 0xFF,
+                           case.rng.getrandbits(64))
+            else:
+                case.fill(new_line(case, set_index), way)
+        case.wait(start // 2 % 4)
+        case.reset_core(8 + start % 4, offset_ps=150 + 70 * start, through=True)
+        traffic(case, lines, 12, chance=1.0)
+        case.drain()
+        case.check_counters()
     return case
 
 

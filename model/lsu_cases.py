@@ -241,8 +241,11 @@ class Case:
     def window(self, cycles):
         self.emit(command(OP_WINDOW, (cycles, 0, 32)))
 
-    def reset_core(self, cycles, offset_ps=370):
-        self.emit(command(OP_RESET_CORE, (cycles, 0, 32), (offset_ps, 32, 16)))
+    def reset_core(self, cycles, offset_ps=370, through=False):
+        # through: the bench keeps offering on every port while rst_n is low,
+        # up to the cycle that ends at edge E
+        self.emit(command(OP_RESET_CORE, (cycles, 0, 32), (offset_ps, 32, 16),
+                          (int(through), 48, 1)))
         self.regs.reset()
         self.last_va = [None] * m.LANES
 

@@ -109,6 +109,11 @@ module lsu_cluster_tb;
   logic core_done;
   int   core_cycles;
   int   core_offset_ps;
+  // Set by a core reset command that keeps offering transfers on every port
+  // while rst_n is low, up to the cycle that ends at edge E (interface
+  // specification, core reset): the master does not see rst_n before the
+  // ports drop ready. Cleared in the first cycle after the reset.
+  logic core_through;
   logic ahb_core_toggle;
   logic ahb_core_done;
   int   ahb_core_cycles;
@@ -120,6 +125,7 @@ module lsu_cluster_tb;
     core_done      = 1'b0;
     core_cycles    = 0;
     core_offset_ps = 370;
+    core_through   = 1'b0;
     ahb_core_done  = 1'b0;
     wait (clock_started);
     repeat (16) @(posedge clk);
@@ -1008,6 +1014,7 @@ module lsu_cluster_tb;
     logic        ahb_pushed;
     logic        found;
     logic        paired;
+    logic        offer;
     int          bank_results [8];
     int          bank_kind    [8];
     logic [44:0] bank_word    [8];
@@ -1026,6 +1033,8 @@ module lsu_cluster_tb;
 
     if (required_low)
       checking = 1'b1;
+    if (first_high)
+      core_through = 1'b0;
 
     if (window_start >= 0 && cycle == window_start + window_length - 1)
       window_end_ns = $realtime;
@@ -1622,6 +1631,7 @@ module lsu_cluster_tb;
             OP_RESET_CORE: begin
               core_cycles    = int'(word[31:0]);
               core_offset_ps = int'(word[47:32]);
+              core_through   = word[48];
               core_request   = !core_request;
             end
             OP_MARK: begin
@@ -1651,9 +1661,14 @@ module lsu_cluster_tb;
     // Drive the next cycle
     // ------------------------------------------------------------------------
 
+    // Transfers are offered while rst_n is high, and with core_through also
+    // in the next cycle while this edge is the first or second at which
+    // rst_n is low, so up to the cycle that ends at edge E
+    offer = rst_n || (core_through && (core_highs > 0 ? 1 : core_lows + 1) < 3);
+
     for (int lane = 0; lane < 3; lane++) begin
       head = lane_head[lane] != lane_tail[lane] ? lane_queue[lane][lane_head[lane] % LANE_DEPTH] : -1;
-      if (head >= 0 && rst_n && rob_owner[load_rob[head]] < 0) begin
+      if (head >= 0 && offer && rob_owner[load_rob[head]] < 0) begin
         is_valid[lane] <= 1'b1;
         is_base[lane]  <= load_base[head];
         is_imm[lane]   <= load_imm[head];
@@ -1672,7 +1687,7 @@ module lsu_cluster_tb;
 
     offered_fill  = -1;
     offered_store = -1;
-    if (rst_n && write_head != write_tail) begin
+    if (offer && write_head != write_tail) begin
       word   = command_memory[write_queue[write_head % WRITE_DEPTH]];
       paired = word[255:248] == OP_FILL ? word[76] : word[109];
       for (int i = write_head; i < write_tail && i <= write_head + int'(paired); i++) begin

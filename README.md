@@ -78,6 +78,26 @@ sign-off command's function checks of the top (lock, design, bench,
 coverage, mutants, with the three survivors listed under open items) and
 the four-state reset check pass on this RTL.
 
+### Core reset with transfers up to edge E
+
+The core may offer loads, fills and stores in the cycles after `rst_n`
+falls and up to the cycle that ends at edge E, where its ports drop ready
+(interface specification, section 5.1). The bench's last phase of the
+`reset_core` case, "transfers up to edge E", does so around 16 core
+resets (a command flag of `OP_RESET_CORE`; until then the bench stopped
+offering at the first edge with `rst_n` low, so that nothing was accepted
+later than two cycles before edge E). Fills go back to back, so that one
+is accepted in each cycle up to edge E; full stores come every third
+cycle, with the reset started zero to three cycles after them. Such a
+fill or store is written or dropped, so they go to sets that no later
+load reads, and the counters are read after each reset. A write station
+whose fill-valid register keeps its value through the reset (its reset
+assignment taken out of `rtl/top/lsu_write_station.sv`) now fails 8 of the
+16 resets, with a fill counter one above the fills accepted after the
+reset; the same fault on the store-valid register fails 4, by the store
+counter and the first-cycle ready rule. Both passed every run of the bench
+before.
+
 ### Run R34: crossings guided over the banks (open)
 
 Run R34 rebuilds both levels from an empty build folder on another new
