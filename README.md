@@ -40,14 +40,29 @@ only after the core reset, a register access can hang for good after some
 power-ups; a write whose first data-phase cycle sees `hresetn` fall stores
 the bus value; and a power-up or scan state of the slave can write a
 register that no master wrote. The RTL of commit `8aed886` mends all
-three. The top built from it is **not signed off**: run R33 (below)
-reaches its final stage with setup met but -6.7 ps of hold at FF on one
-scan path, 116 pins over the slew limit, four port registers beyond the
-port skew limit and 2.36% of static drop on VDD against 2.0%; the bank
-port budgets are met. Run R34 (below) finds the cause of the slew misses,
-nets across a bank row that the global router sends round through a
-channel, and guides them over the banks on M7 in the top's ECO rounds; its
-top stands after the first of its four ECO rounds.
+three. The top built from it is **not signed off**. Built from a clean
+checkout with `make signoff` at commit `ffefbb1` (the flow of run R34:
+the crossing guides in every top ECO round), the sign-off command failed
+that top on three checks, each now a row of signoff/pending:
+
+- electrical: slew over the 320 ps limit on 3 pins at SS (worst
+  `wire25013/A` at 386.1 ps, then `hold27901/A` at 321.9 ps) and on 1 at
+  TT and FF (`wire25013/A`), in func mode; three more items of the check
+  failed, which that run's summary did not name;
+- slack: hold at FF by 4.7 ps on one endpoint of 10,812 in both modes,
+  the input `fl_data[499]` to `u_write_station.fill_data[499]`; setup is
+  met;
+- record: runs/signoff.csv keeps the top of release 1.1, and this top
+  has 5,011.4 um2 of cells (5,538.4 recorded), 930,260 um of wire
+  (974,737) and 1,756 excepted endpoints (1,752).
+
+No other check of the sign-off command failed there, so R33's four port
+registers beyond the port skew limit did not recur; the own checks'
+results of that build (IR split, bank budgets) are not known here. Later
+commits change no input of the flow. The bench's phase of core resets
+with transfers up to edge E (below) came after that build; CI's function
+checks of both levels pass with it (commit `88eac82`). Run R35 (below)
+repeats that build in this project's build folder.
 
 ### RTL since release 1.1
 
@@ -97,6 +112,16 @@ assignment taken out of `rtl/top/lsu_write_station.sv`) now fails 8 of the
 reset; the same fault on the store-valid register fails 4, by the store
 counter and the first-cycle ready rule. Both passed every run of the bench
 before.
+
+### Run R35: the current flow rebuilt (open)
+
+Run R35 rebuilds both levels with `make signoff` from an empty build
+folder, with the flow inputs of commit `ffefbb1` (runs/r35_rebuild.rst),
+to repeat the clean-checkout build above and give its own sign-off
+report. A whole rebuild takes longer than a working session (about 84
+minutes for the bank on six threads, 105 for the top to its route stage,
+then four ECO rounds of about an hour on fourteen threads), so its
+progress is recorded stage by stage.
 
 ### Run R34: crossings guided over the banks (open)
 
@@ -430,15 +455,13 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
 
 ## Open items
 
-- The top on the current RTL (run R33, status above) is not signed off:
-  its final stage meets setup (+24.2 ps at SS) with no marker, but misses
-  hold by 6.7 ps at FF on one scan path into the north strip, and leaves
-  116 pins over the slew limit on nets across a bank row, which neither
-  the strong-driver step nor repair_design mends. Those nets went round
-  the bank row through a channel because the global router takes M7
-  over the banks as full; run R34's ECO rounds guide them over the banks
-  on M7 (status above); R34's first round reads 18 pins over the limit
-  and -6.3 ps of setup, and its later rounds have not completed.
+- The top on the current RTL is not signed off (status above): built
+  from a clean checkout at commit `ffefbb1`, it fails the sign-off
+  command on slew (3 pins at SS up to 386.1 ps, 1 at TT and FF, three
+  more items of the electrical check unnamed), on hold at FF by 4.7 ps
+  on the input `fl_data[499]`, and on the record, which keeps release
+  1.1's top. Run R33's top, before the crossing guides, had 116 pins over
+  the slew limit and missed hold by 6.7 ps on a scan path.
 - The global router takes M7 over a bank as full while M7 is its top
   signal layer (M7 resources 1,405,543; with M8 as the top signal layer
   2,544,405), so the top's ECO rounds replace the guides of the nets
@@ -447,13 +470,11 @@ and 30 on the top, and the test command of CI passed 12 of 12 steps in
   through the channels, and a round's global route may then end with
   overflow (runs/r34_crossing_guides.rst, sections 2 to 5). Signals up
   to M8, where the platform gives M8 no resistance for the estimates,
-  were not tried. The sign-off command,
-  run on it in three parts, also finds four port registers of `u_return`
-  up to 103.6 ps from the mean clock arrival (62.5 ps allowed) and 2.36%
-  of static drop on VDD (2.0% allowed); the bench, coverage, mutants,
-  gate-level simulation, DRC, LVS and antenna checks were not run on it
-  (status above). The views handed over are those of release 1.1, whose
-  top carries the three faults of the register handshake.
+  were not tried.
+- Run R33's top also missed the own IR split (2.36% of static drop on
+  VDD against the top's 2.0%); that check has not been run on a top of
+  the current flow. The views handed over are those of release 1.1,
+  whose top carries the three faults of the register handshake.
 - Bank port budgets: split by bus since run R22 (doc/budgets.rst,
   section 2.2). The routed top of run R20 meets the split on every pin,
   and the banks rebuilt to it meet their side with at least 15 ps on
