@@ -21,7 +21,31 @@ The run started at 22:51 UTC. Its progress, stage by stage, is below.
 1 Bank
 ======
 
-The bank's stages up to its global route took 18 minutes (synthesis 2,
-floorplan 1.5, global placement 2, placement 1, clock tree 1.5, global
-route 11); its route stage was running when this record was last
-written.
+The bank took 66 minutes to its views (synthesis 2, floorplan 1.5,
+global placement 2, placement 1, clock tree 1.5, global route 11, route
+30, ECO round, final stage and views 18). It repeats R25, R32, R33 and
+R34 in every figure of its final stage report: 22,325 cells, 3,079.6 um2
+of cell area, 52.9% utilization, +13.0 ps of setup at SS and +9.5 ps of
+hold at FF, no marker; its ECO round resized 10 cells, added 218 and left
+no marker.
+
+The sign-off command ended SIGNOFF PASS on it with 29 checks passed and
+frozen, antenna, rebuilt, levels and faults not applicable
+(``signoff run signoff/lsu_bank.toml -j 4 --out build/signoff/bank_r35``,
+at commit ``e68a70a``): setup +13.0 ps, hold +9.5 ps, 12,566 timed
+endpoints, 243,090 um of wire, 39.6 mW, the figures of runs/signoff.csv.
+
+2 Top
+=====
+
+The top's stages repeat R33 and R34 in every figure of their stage
+reports so far (setup at SS, hold at FF):
+
+============ ========== ============== ========= ======= ======== ========
+Stage        Setup (ps) Setup TNS (ps) Hold (ps) Cells   Markers  Done at
+============ ========== ============== ========= ======= ======== ========
+synthesis    --         --             --        --      --       23:58
+floorplan    --         --             --        --      --       23:59
+placement    -26.7      -457           -7.2      29,754  --       00:12
+clock tree   +28.3      0              -11.9     34,906  --       00:28
+============ ========== ============== ========= ======= ======== ========
