@@ -48,4 +48,6 @@ synthesis    --         --             --        --      --       23:58
 floorplan    --         --             --        --      --       23:59
 placement    -26.7      -457           -7.2      29,754  --       00:12
 clock tree   +28.3      0              -11.9     34,906  --       00:28
+global route -181.4     -22,149        -32.9     34,906  --       00:44
+route        -463.5     -87,005        -62.6     34,906  0        01:51
 ============ ========== ============== ========= ======= ======== ========
