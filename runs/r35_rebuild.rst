@@ -50,4 +50,5 @@ placement    -26.7      -457           -7.2      29,754  --       00:12
 clock tree   +28.3      0              -11.9     34,906  --       00:28
 global route -181.4     -22,149        -32.9     34,906  --       00:44
 route        -463.5     -87,005        -62.6     34,906  0        01:51
+ECO round 1  -6.3       -6             -26.6     35,406  0        02:54
 ============ ========== ============== ========= ======= ======== ========
