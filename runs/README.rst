@@ -114,6 +114,8 @@ R33   lsu_cluster final        +24.2    0        -6.7     --       0     35,821 
 R34   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
 R34   lsu_cluster route        -463.5   -87,005  -62.6    0        0     34,906   4,864
 R34   lsu_cluster ECO round 1  -6.3     -6       -26.6    --       0     35,406   4,953
+R35   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
+R35   lsu_cluster ECO round 2  -12.4    -12      -16.5    --       0     35,994   5,003
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the
@@ -198,7 +200,10 @@ final stage, the first run of the chain of four rounds. R34 rebuilds both
 levels once more (record "R34 Both levels rebuilt, the top's bank-row
 crossings guided over M7"); its bank and its top through the route stage
 equal R33's, and its ECO rounds guide the nets across a bank row over the
-bank on M7.
+bank on M7. R35 (record "R35 Both levels rebuilt with the current flow")
+rebuilds both levels with the flow of commit ``ffefbb1``; its bank and its
+top through the first ECO round equal R34's, and its second ECO round
+equals R34's probe of that round.
 runs/signoff.csv holds the figures of the last recorded sign-off run of each
 level; since run R32 scripts/signoff_figures.py writes a level's rows from
 the report of a sign-off run that passed (the bank's rows: R32, commit

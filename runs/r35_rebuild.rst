@@ -51,4 +51,20 @@ clock tree   +28.3      0              -11.9     34,906  --       00:28
 global route -181.4     -22,149        -32.9     34,906  --       00:44
 route        -463.5     -87,005        -62.6     34,906  0        01:51
 ECO round 1  -6.3       -6             -26.6     35,406  0        02:54
+ECO round 2  -12.4      -12            -16.5     35,994  0        04:19
 ============ ========== ============== ========= ======= ======== ========
+
+The first ECO round took 63 minutes on fourteen threads. The second
+round took 85 minutes: its hold repair stopped at -41.2 ps on
+``u_write_station.fill_data[320]`` (RSZ-0064, as in R34's first try) and
+the mend put delay cells in front of the 6 endpoints that it left short
+(none left); it repaired to +10.9 ps of setup at SS and +10.0 ps of hold
+at FF, added 588 cells, and its router, over all 38,284 nets from their
+guides, ended with no violation after 48 iterations (3,964 s). Extracted,
+the round reads -12.4 ps of setup at SS, -16.5 ps of hold at FF and 24
+pins over the slew limit at SS (18 before it; worst ``hold25941/A`` at
+423.4 ps), the figures of R34's probe of that round.
+
+The fourth ECO round was running when this record was last written; the
+fourth and sixth rounds, the final stage and the sign-off run of the top
+are still to come.

@@ -123,6 +123,16 @@ minutes for the bank on six threads, 105 for the top to its route stage,
 then four ECO rounds of about an hour on fourteen threads), so its
 progress is recorded stage by stage.
 
+R35's bank equals that of R25 and R32 to R34 in every figure of its final
+stage report and is SIGNOFF PASS with 29 checks (66 minutes to its
+views). Its top repeats R33 and R34 through the route stage and R34
+through the first ECO round; its second round, which R34 ran only as a
+probe outside the build, reads -12.4 ps of setup at SS, -16.5 ps of
+hold at FF and 24 pins over the slew limit, with no marker (85 minutes).
+The top's fourth and sixth rounds, its final stage and its sign-off run
+had not run in R35 at commit time, so the top's figures in signoff/pending
+are still those of the clean-checkout build.
+
 ### Run R34: crossings guided over the banks (open)
 
 Run R34 rebuilds both levels from an empty build folder on another new
