@@ -99,29 +99,30 @@ The core may offer loads, fills and stores in the cycles after `rst_n`
 falls and up to the cycle that ends at edge E, where its ports drop ready
 (interface specification, section 5.1). The bench's last phase of the
 `reset_core` case, "transfers up to edge E", does so around 16 core
-resets (a command flag of `OP_RESET_CORE`; until then the bench stopped
-offering at the first edge with `rst_n` low, so that nothing was accepted
-later than two cycles before edge E). Fills go back to back, so that one
+resets (a command flag of `OP_RESET_CORE`); every other phase stops
+offering at the first edge with `rst_n` low, so that nothing is accepted
+there later than two cycles before edge E. Fills go back to back, so that one
 is accepted in each cycle up to edge E; full stores come every third
 cycle, with the reset started zero to three cycles after them. Such a
 fill or store is written or dropped, so they go to sets that no later
 load reads, and the counters are read after each reset. A write station
 whose fill-valid register keeps its value through the reset (its reset
-assignment taken out of `rtl/top/lsu_write_station.sv`) now fails 8 of the
+assignment taken out of `rtl/top/lsu_write_station.sv`) fails 8 of the
 16 resets, with a fill counter one above the fills accepted after the
 reset; the same fault on the store-valid register fails 4, by the store
-counter and the first-cycle ready rule. Both passed every run of the bench
-before.
+counter and the first-cycle ready rule. No other phase shows either
+fault.
 
 ### Run R35: the current flow rebuilt (open)
 
 Run R35 rebuilds both levels with `make signoff` from an empty build
 folder, with the flow inputs of commit `ffefbb1` (runs/r35_rebuild.rst),
 to repeat the clean-checkout build above and give its own sign-off
-report. A whole rebuild takes longer than a working session (about 84
-minutes for the bank on six threads, 105 for the top to its route stage,
-then four ECO rounds of about an hour on fourteen threads), so its
-progress is recorded stage by stage.
+report. A whole rebuild takes longer than a working session (in R35, 66
+minutes for the bank on six threads, 114 for the top to the end of its
+route stage, 63 and 85 for its first two ECO rounds on fourteen threads,
+with two more rounds to come), so its progress is recorded stage by
+stage.
 
 R35's bank equals that of R25 and R32 to R34 in every figure of its final
 stage report and is SIGNOFF PASS with 29 checks (66 minutes to its
