@@ -116,6 +116,7 @@ R34   lsu_cluster route        -463.5   -87,005  -62.6    0        0     34,906 
 R34   lsu_cluster ECO round 1  -6.3     -6       -26.6    --       0     35,406   4,953
 R35   lsu_bank    final        +13.0    0        +9.5     0        0     22,325   3,080
 R35   lsu_cluster ECO round 2  -12.4    -12      -16.5    --       0     35,994   5,003
+R35   lsu_cluster ECO round 4  +7.6     0        -9.8     --       0     36,051   5,010
 ===== =========== ============ ======== ======== ======== ======== ===== ======== ======
 
 Hold is listed before any hold repair at placement, which comes with the

@@ -52,6 +52,7 @@ global route -181.4     -22,149        -32.9     34,906  --       00:44
 route        -463.5     -87,005        -62.6     34,906  0        01:51
 ECO round 1  -6.3       -6             -26.6     35,406  0        02:54
 ECO round 2  -12.4      -12            -16.5     35,994  0        04:19
+ECO round 4  +7.6       0              -9.8      36,051  0        05:12
 ============ ========== ============== ========= ======= ======== ========
 
 The first ECO round took 63 minutes on fourteen threads. The second
@@ -65,6 +66,13 @@ the round reads -12.4 ps of setup at SS, -16.5 ps of hold at FF and 24
 pins over the slew limit at SS (18 before it; worst ``hold25941/A`` at
 423.4 ps), the figures of R34's probe of that round.
 
-The fourth ECO round was running when this record was last written; the
-fourth and sixth rounds, the final stage and the sign-off run of the top
-are still to come.
+The fourth round took 53 minutes: it repaired to +10.8 ps of setup and
++5.1 ps of hold, resized 27 cells and added 57, and routed all 38,341 nets
+from their guides with no violation (3,460 s). Extracted, its stage
+report reads +7.6 ps of setup at SS and -9.8 ps of hold at FF; the
+round's own summary, with the flat terms of eco_flat.tcl, reads -1.4 ps
+of setup, and 3 pins over the slew limit at SS (24 before it).
+
+The sixth round started at 05:12 UTC and was running when this record was
+last written; the final stage and the sign-off run of the top are still
+to come.

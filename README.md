@@ -130,9 +130,11 @@ views). Its top repeats R33 and R34 through the route stage and R34
 through the first ECO round; its second round, which R34 ran only as a
 probe outside the build, reads -12.4 ps of setup at SS, -16.5 ps of
 hold at FF and 24 pins over the slew limit, with no marker (85 minutes).
-The top's fourth and sixth rounds, its final stage and its sign-off run
-had not run in R35 at commit time, so the top's figures in signoff/pending
-are still those of the clean-checkout build.
+Its fourth round reads +7.6 ps of setup at SS, -9.8 ps of hold at FF and
+3 pins over the slew limit, with no marker (53 minutes). The top's sixth
+round, its final stage and its sign-off run had not ended in R35 at
+commit time, so the top's figures in signoff/pending are still those of
+the clean-checkout build.
 
 ### Run R34: crossings guided over the banks (open)
 
