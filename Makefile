@@ -225,7 +225,7 @@ $(eval $(call stage,lsu_cluster,cts,place))
 $(eval $(call stage,lsu_cluster,grt,cts))
 $(eval $(call stage,lsu_cluster,route,grt))
 $(eval $(call stage,lsu_cluster,eco,route))
-$(eval $(call stage,lsu_cluster,final,eco6))
+$(eval $(call stage,lsu_cluster,final,eco8))
 
 # Second ECO round of the top: the repair alone, with strong drivers on
 # the nets over the slew limit (eco_slew.tcl), on the first round's routed
@@ -371,6 +371,24 @@ $(eco6_clocks)/lsu_cluster.fast.txt: $(FLOW_BUILD)/lsu_cluster/eco4.done $(FLOW_
 	  TOP_CLOCK_ODB=$(eco4_results)/5_route.odb TOP_CLOCK_SPEF=$(eco4_home)/reports/eco.spef
 
 $(FLOW_BUILD)/lsu_cluster/eco6.done: $(eco6_clocks)/lsu_cluster.fast.txt
+
+# Eighth round: repeaters half way along long nets whose far pins read
+# over 92% of the slew limit on the sixth round's extraction, and strong
+# drivers on the other such nets (eco_repeat.tcl), then the repair of the
+# fourth round with 10 ps of hold. The sixth round of run R35 left three
+# pins over the limit at SS: a BUFx12f that the slew step had put there
+# drove 156 um of wire, and two nets that its repair had timed on
+# estimates read 321.9 and 320.3 ps once routed. It repaired hold to
+# +5.4 ps and read -7.6 ps after its router had routed the whole top
+# afresh, so the margins cover that move. The round routes the whole top
+# afresh as well: with the wires of every unchanged net kept, this round's
+# router stayed at 566 markers from its 14th to its 24th iteration, shorts
+# and spacing between the clock gates' root nets and the supply rails on
+# M1 and M2, as in run R26.
+lsu_cluster_eco8      := $(lsu_cluster_eco_flat) flow/lsu_cluster/eco_repeat.tcl
+lsu_cluster_eco8_args := $(subst ECO_HOLD_MARGIN=5,ECO_HOLD_MARGIN=10,$(subst eco_flat.tcl,eco_repeat.tcl,$(lsu_cluster_eco_flat_args))) \
+                         ECO_REPEAT_MARGIN=8 ECO_REPEAT_DISTANCE=40 ECO_REPEAT_CLEARANCE=2
+$(eval $(call eco_round,eco8,eco6))
 
 # The top reads the bank through its abstract.
 $(FLOW_BUILD)/lsu_cluster/synth.sig: $(bank_abstract)

@@ -53,6 +53,8 @@ route        -463.5     -87,005        -62.6     34,906  0        01:51
 ECO round 1  -6.3       -6             -26.6     35,406  0        02:54
 ECO round 2  -12.4      -12            -16.5     35,994  0        04:19
 ECO round 4  +7.6       0              -9.8      36,051  0        05:12
+ECO round 6  +16.2      0              -7.6      36,060  0        07:46
+final        +16.2      0              -7.6      36,060  0        07:57
 ============ ========== ============== ========= ======= ======== ========
 
 The first ECO round took 63 minutes on fourteen threads. The second
@@ -73,6 +75,86 @@ report reads +7.6 ps of setup at SS and -9.8 ps of hold at FF; the
 round's own summary, with the flat terms of eco_flat.tcl, reads -1.4 ps
 of setup, and 3 pins over the slew limit at SS (24 before it).
 
-The sixth round started at 05:12 UTC and was running when this record was
-last written; the final stage and the sign-off run of the top are still
-to come.
+The sixth round ran twice: its first run ended with the working session
+at 05:50 UTC, in the router's second iteration, and it ran again from the
+fourth round's result at 06:21 UTC (make final-lsu_cluster; the bank's
+views and the round's clock targets were written again first, with the
+same content). It resized 20 cells and added 9 (70 nets touched),
+repaired to +10.6 ps of setup and +5.4 ps of hold, and routed all 38,350
+nets from their guides with no violation (4,316 s). Extracted, it reads
++16.2 ps of setup at SS and -7.6 ps of hold at FF (its summary, with the
+flat terms: -1.3 ps and -7.6 ps), and 3 pins over the slew limit, the
+same three as before it. The final stage took 9 minutes (07:57 UTC):
+5,011.4 um2 of cells, 67.2% utilization.
+
+3 Top sign-off, timing group
+============================
+
+``signoff run signoff/lsu_cluster.toml --only timing -j 6 --out
+build/signoff/top_r35_eco6_timing`` on that final stage (commit
+``ee1a1aa`` with this record's changes, SIGNOFF PARTIAL) gives the
+figures of the clean-checkout build of ``ffefbb1`` in every item that it
+shares with signoff/pending:
+
+- electrical, 6 of 13 items fail: slew at SS in func and in shift mode
+  (3 pins: ``wire25013/A`` 386.1 ps, ``hold27901/A`` 321.9 ps,
+  ``hold26392/A`` 320.3 ps), and at TT and FF in both modes (1 pin,
+  ``wire25013/A``, 380.2 and 379.1 ps). The three items that the earlier
+  summary did not name are the shift-mode slew items at SS, TT and FF,
+  on the same pins as in func mode.
+- slack: hold at FF by 4.7 ps in func and shift mode, ``fl_data[499]`` to
+  ``u_write_station.fill_data[499]``, one endpoint of 10,812; the other 28
+  items pass.
+- parasitics and corners pass.
+
+The three pins share two causes. ``net25013`` runs 156 um from a BUFx12f
+(``wire25014``, at 315, 207 um in the channel between ``u_bank2`` and
+``u_bank4``) to ``wire25013`` in the spine; the slew step of the fourth
+and sixth rounds had already made that driver a BUFx12f, so the slew at
+the far pin comes from the wire itself and a stronger driver changes
+nothing. ``hold27901`` and ``hold26392`` are a hold cell and an input
+buffer's load whose nets the rounds' repairs timed on estimates, and
+whose routed wires then read just over the limit. The hold miss is of the
+same kind: each round times its changes on estimates and then routes the
+whole top afresh from its guides, and the routed extraction moves its
+slack (the sixth round repaired to +5.4 ps of hold on 70 changed nets and
+read -7.6 ps after its router).
+
+4 Eighth ECO round
+==================
+
+The eighth round (eco_repeat.tcl; Makefile, "Eighth round") takes every
+net with a load pin near the slew limit on the sixth round's extraction,
+which equals sign-off's: a repeater half way along an L-shaped route to
+its far loads where a free row site lies there, a strong driver
+otherwise. It then runs the fourth round's repair and routes.
+
+First try (97% of the limit, 5 ps of hold, wires of unchanged nets kept
+for at most 24 router iterations). It stopped in the slew step: the
+step's reduced limit, set back to 320 ps as a design limit, also limited
+the bank's input pins, which the bank's view leaves without a limit, and
+the slew step after it stopped on ``u_bank1/scan_in[0]``. The step now
+raises the design limit above every library limit after its report; a
+probe on the sixth round's database read the same violators before and
+after (3 pins).
+
+Second try (same settings, from 08:42 UTC). The step found 13 nets: 6
+repeaters (among them ``net25013``, a repeater at 35% of the way, in the
+spine at 315.8, 153.1 um, and five bank input nets ``al_line`` and
+``tw_way0``), 5 strong drivers (four input ports and the input buffer
+of ``hold26392``'s net) and 2 nets left, whose drivers are BUFx24 with no
+free site on their routes: ``u_bank1/scan_in[0]`` (396.8 ps) and
+``u_bank0/scan_in[0]`` (316.0 ps), bank scan inputs for which the bank's
+view gives no slew limit and which sign-off does not judge. The repair
+resized 4 cells and added 17 (47 nets touched; hold repaired from -7.6
+to +5.1 ps with 7 buffers, setup +11.4 ps with the flat terms). The
+router, with the wires of every other net kept, had 1,307 markers after
+its first iteration and stayed at 566 from the 14th to the 24th (09:42
+UTC): 316 spacing, 162 shorts, most between the clock gates' root nets
+(``clknet_0_*gated_clk``) and the supply rails on M1 and M2, spread over
+the spine, as in R26. The round wrote nothing.
+
+Third try (from 10:15 UTC): 92% of the slew limit and 10 ps of hold,
+since the sixth round's routing of the whole top moved the hold slack
+that it had repaired by 13 ps (+5.4 to -7.6 ps), and the whole top routed
+afresh from its guides, with no kept try.

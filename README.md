@@ -62,7 +62,8 @@ results of that build (IR split, bank budgets) are not known here. Later
 commits change no input of the flow. The bench's phase of core resets
 with transfers up to edge E (below) came after that build; CI's function
 checks of both levels pass with it (commit `88eac82`). Run R35 (below)
-repeats that build in this project's build folder.
+repeats that build in this project's build folder, with the same
+figures, and adds an eighth ECO round aimed at the misses.
 
 ### RTL since release 1.1
 
@@ -117,24 +118,36 @@ fault.
 
 Run R35 rebuilds both levels with `make signoff` from an empty build
 folder, with the flow inputs of commit `ffefbb1` (runs/r35_rebuild.rst),
-to repeat the clean-checkout build above and give its own sign-off
-report. A whole rebuild takes longer than a working session (in R35, 66
-minutes for the bank on six threads, 114 for the top to the end of its
-route stage, 63 and 85 for its first two ECO rounds on fourteen threads,
-with two more rounds to come), so its progress is recorded stage by
-stage.
+and then adds an eighth ECO round of the top. A whole rebuild takes
+longer than a working session (in R35, 66 minutes for the bank on six
+threads, 114 for the top to the end of its route stage, then 63, 85, 53
+and 72 minutes for its four ECO rounds on fourteen threads), so its
+progress is recorded stage by stage.
 
 R35's bank equals that of R25 and R32 to R34 in every figure of its final
-stage report and is SIGNOFF PASS with 29 checks (66 minutes to its
-views). Its top repeats R33 and R34 through the route stage and R34
-through the first ECO round; its second round, which R34 ran only as a
-probe outside the build, reads -12.4 ps of setup at SS, -16.5 ps of
-hold at FF and 24 pins over the slew limit, with no marker (85 minutes).
-Its fourth round reads +7.6 ps of setup at SS, -9.8 ps of hold at FF and
-3 pins over the slew limit, with no marker (53 minutes). The top's sixth
-round, its final stage and its sign-off run had not ended in R35 at
-commit time, so the top's figures in signoff/pending are still those of
-the clean-checkout build.
+stage report and is SIGNOFF PASS with 29 checks. Its top after the sixth
+ECO round and the final stage is the clean-checkout build above, figure
+for figure: the sign-off command's timing group on it (`--only timing`,
+SIGNOFF PARTIAL) fails the same slew and hold items, and the three
+electrical items that the earlier summary did not name are the
+shift-mode slew items at SS, TT and FF, on the same pins as in func mode
+(third pin at SS: `hold26392/A`, 320.3 ps).
+
+The misses have two causes. `wire25013/A` sits 156 um from a driver
+that the slew step had already made a BUFx12f, so its slew comes from
+the wire and a stronger driver changes nothing. The other two pins and
+the hold endpoint are on nets that a round timed on estimates and then
+routed, with the whole top, from its guides: the sixth round repaired
+hold to +5.4 ps and read -7.6 ps once routed. The eighth round
+(flow/lsu_cluster/eco_repeat.tcl) puts a repeater half way along each
+long net with a load pin over 92% of the limit on the extraction, which
+equals sign-off's, and a strong driver on the other such nets, then
+repairs with 10 ps of hold and routes the whole top afresh. A try that
+kept every unchanged net's wires stayed at 566 markers from the router's
+14th to its 24th iteration, between the clock gates' root nets and the
+supply rails on M1 and M2. At this commit the eighth round is running;
+its result, the final stage and the sign-off run of the top are still
+to come.
 
 ### Run R34: crossings guided over the banks (open)
 
@@ -624,7 +637,7 @@ and Python 3. `make model` also needs rumur from Debian.
 |---|---|
 | `bash .ci/run` | the test command of CI: function checks, coverage and mutants of both levels, the latency, four-state and reset-order checks, the bank through placement with its floorplan, Vt and scan shift checks, the bad-input runs of the own checks, early constraint checks of both levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks on both levels |
-| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing on ten threads and its four ECO rounds, `eco`, `eco2`, `eco4` and `eco6`, on fourteen) |
+| `make final-lsu_bank`, `make final-lsu_cluster` | one level through synthesis, floorplan, placement, clock tree, routing, ECO and final stages (`NUM_CORES`, default 6; the top's routing on ten threads and its five ECO rounds, `eco`, `eco2`, `eco4`, `eco6` and `eco8`, on fourteen) |
 | `make abstract-lsu_bank` | the bank's LEF and Liberty views from the routed bank, one corner a session |
 | `make check-floorplan check-vt` | own checks of the placed levels (outline ratio 2.45 to 2.55 and die-area goal included) |
 | `make scan-shift flat-timing clock-targets budgets ir-split` | own checks of the routed levels; each has a `-bad` twin that must fail |
