@@ -158,3 +158,16 @@ Third try (from 10:15 UTC): 92% of the slew limit and 10 ps of hold,
 since the sixth round's routing of the whole top moved the hold slack
 that it had repaired by 13 ps (+5.4 to -7.6 ps), and the whole top routed
 afresh from its guides, with no kept try.
+
+Third try result: 45 load pins on 26 nets (11 repeaters, 12 strong
+drivers, 3 nets left); the repair resized 4 cells and added 75 (158 nets
+touched; hold +10.0 ps, setup +11.4 ps with the flat terms); the router
+routed all 38,425 nets with no marker (3,619 s). Extracted: +6.4 ps of
+setup at SS and -4.0 ps of hold at FF with the flat terms, 1 pin over
+the slew limit. Final stage and sign-off run (``--out
+build/signoff/top_r35``, commit ``cbed963``): SIGNOFF OPEN, 27 checks
+passed; open electrical (``hold28340/A`` 345.8 ps at SS, func and
+shift), slack (hold -1.4 ps at FF, ``is2_imm[1]`` to
+``g_lane[2].u_lane.skid_load[21]``; setup +15.5 ps) and record. Own
+checks: scan shift, clock targets, budgets and IR split (VDD 2.518%)
+pass; flat timing fails hold in func mode (-5.2 ps SS, -4.5 ps FF).

@@ -145,9 +145,21 @@ equals sign-off's, and a strong driver on the other such nets, then
 repairs with 10 ps of hold and routes the whole top afresh. A try that
 kept every unchanged net's wires stayed at 566 markers from the router's
 14th to its 24th iteration, between the clock gates' root nets and the
-supply rails on M1 and M2. At this commit the eighth round is running;
-its result, the final stage and the sign-off run of the top are still
-to come.
+supply rails on M1 and M2. The eighth round resized 4 cells and added 75 (158 nets touched) and
+routed in 60 minutes with no marker. The sign-off run of that top
+(`signoff run signoff/lsu_cluster.toml -j 10 --out build/signoff/top_r35`,
+at commit `cbed963`) ends **SIGNOFF OPEN**, 27 checks passed, open:
+electrical (1 pin over the slew limit at SS in both modes,
+`hold28340/A` at 345.8 ps), slack (hold at FF by 1.4 ps on one endpoint,
+`is2_imm[1]` to `g_lane[2].u_lane.skid_load[21]`; setup +15.5 ps) and
+record. The round cleared all three earlier pins and the earlier hold
+endpoint; routing the whole top afresh moved other nets (the round
+repaired hold to +10.0 ps and read -4.0 ps after routing). Own checks on
+the same databases: scan shift, clock targets, bank budgets (both
+corners) and the IR split (VDD 2.518% of 3%) pass; flat timing fails
+hold in func mode (-5.2 ps at SS, -4.5 ps at FF; shift passes). The
+hand-off views were not rebuilt from this top. The top is not signed
+off.
 
 ### Run R34: crossings guided over the banks (open)
 
